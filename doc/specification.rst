@@ -1,0 +1,464 @@
+Starogard-HSW specification
+===========================
+
+Starogard-HSW is the hitless space-diversity branch switch of a four-carrier
+microwave modem. Each carrier is received by a main and a diversity
+demodulator, and both deliver the same frames, decoded, as 16-bit words. For
+every codeword the block forwards the copy of the branch that decoded clean,
+or else the one with the lower mean-squared error, and it swaps branches only
+between codewords, so the framer sees one stream per carrier with no word lost
+or repeated.
+
+The block is built in IHP SG13G2 and signed off at the slow corner (1.08 V,
+125 C) at 115 MHz, with hold also at the fast corner (1.32 V, -40 C). It has
+two levels: the slice ``hsw_slice``, a hardened partition placed four times,
+and the top ``hsw_top``, which holds the four slices and the shared logic.
+Ports and registers are in the interface document.
+
+Normal operation
+----------------
+
+Each branch writes its words into its own 512-word two-port SRAM, the elastic
+buffer, one word per cycle at most. The read side reads both buffers in step,
+one word pair per cycle, and trails the writes by a target fill ``T``. Reading
+in step means that both read pointers point at the same word of the same frame
+once the branches are aligned, whatever their arrival delays. The selector
+decides at each codeword start which of the two copies goes out, and the
+egress sends it to the framer four cycles after the read.
+
+A correlator watches the two read streams at the start of each frame and
+measures how far apart they are. A small residual lag is removed by slipping
+the branch that is not on the output by one word per frame. A branch that is
+far off, or has just come back, is placed by coarse alignment: its read
+pointer jumps to its own frame start while the selected branch reads the same
+frame start.
+
+Example: carrier 2 runs with main selected, both branches clean, diversity
+arriving 20 words after main. Main's fill is held at ``T`` = 328, so
+diversity's fill is 308. Main's codeword 17 fails its syndrome check, and
+diversity's copy passes. At the start of codeword 17 the selector takes
+diversity; ``fr_branch`` is 1 with that codeword's ``fr_cw_start`` and the
+switch counter of slice 2 steps. Reading goes on at one word per cycle, since
+main's fill still paces the read side.
+
+Main sizes
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - quantity
+     - value
+     - derivation
+   * - codeword length
+     - 64 to 256 words
+     - demodulator rule
+   * - coarse range
+     - +/-64 words
+     - largest difference in arrival delay between the branches
+   * - target fill ``T``
+     - 328 words
+     - longest codeword (256), so that a codeword is complete in the trailing buffer when its first word is read, plus the coarse range (64) by which the trailing branch can be behind the leading one, plus 8 for the status and the pipeline
+   * - highest fill
+     - 392 words
+     - ``T`` plus the coarse range, for the leading branch; below the 511 at which a buffer overflows
+   * - descriptor FIFO
+     - 8 entries
+     - 392 words hold at most 6 whole codewords of 64 words and one partial one
+   * - frame length
+     - at least 512 words
+     - more than ``T`` plus the coarse range, so that the latest frame start in the other buffer is always the one that the selected branch reads
+   * - lag window
+     - ``-LAGS/2`` to ``LAGS/2 - 1``
+     - ``LAGS`` taps, centred; -24 to +23 for ``LAGS`` = 48
+   * - header
+     - 32 words
+     - correlated over 32 x 16 = 512 bits; random words agree on 256 +/- 11
+   * - peak minimum
+     - 448 (default)
+     - 17 standard deviations above random data, and 64 bit errors below a perfect match
+   * - read latency
+     - 4 cycles
+     - pointer (0), SRAM read (1), capture at the macro pins (2), selection (3), output register (4); the limit is 5
+
+Slice
+-----
+
+Ingress
+~~~~~~~
+
+The ingress of each branch registers the demodulator's bits at the west edge
+and writes each valid word into the buffer at the write pointer, which then
+advances. After a reset, a BIST run or an ingress restart it drops words until
+the first frame start, so that every buffer begins with a frame. It accepts
+no word while the slice is in reset, held for BIST or not yet configured
+(``RUN`` = 0).
+
+At each codeword start the ingress pushes a descriptor into an 8-entry FIFO:
+start address and frame-start flag. At the codeword's end it completes the
+newest entry with pass, MSE, the address of the last word and a status-valid
+flag. A full FIFO drops its oldest entry when a new codeword starts. The
+ingress also keeps the address of the latest frame start and a flag saying it
+is current; the flag is cleared when the branch stops (see Lock state) or its
+buffer overflows. A codeword whose status arrives fails (``dm_cw_pass`` = 0)
+pulses ``ev_err_main`` or ``ev_err_div``.
+
+Read side
+~~~~~~~~~
+
+Each branch has a read pointer, and ``fill`` is the number of written words
+not yet passed by it. In every cycle the read side either advances or holds.
+It advances when any of these holds:
+
+- the selected branch has more than ``T`` words;
+- the other branch is locked and aligned and has more than ``T`` words;
+- the selected branch has stopped and the codeword that it is reading has
+  words left.
+
+The second rule keeps the pace when the selection swaps to the branch that
+arrives later, so a switch never opens a gap. It also keeps the output moving
+when the selected branch stops: the codeword that was being read is complete
+in its buffer and is finished at the other branch's pace. When the selected
+branch that stops is the leading one, ``fr_valid`` pauses once by the
+difference in arrival delay, because the words that follow exist only in the
+later branch.
+
+When the read side advances, each branch's pointer moves by one if its buffer
+holds a word, and stays otherwise. A buffer that is full (511 words) when a
+word arrives pushes its read pointer on by one, dropping the oldest word, and
+counts as an overflow. The pointer update, with slip, coarse step and
+overflow push, is done in one cycle.
+
+A descriptor leaves its FIFO once the read pointer has passed its start. The
+descriptor whose start equals the read pointer is the codeword about to be
+read.
+
+Selection
+~~~~~~~~~
+
+The output is either idle or inside a codeword. When it is idle and the read
+side is about to read a codeword start, the selector decides. A branch offers
+a codeword when its descriptor starts at its read pointer and its status is
+valid. The other branch is eligible when it also is locked and aligned. Then:
+
+1. If only one branch offers a codeword (the selected one, or an eligible
+   other one), that one is taken.
+2. If the selected one and an eligible other one both offer, the other is
+   taken when it passed and the selected one failed; or, when both passed or
+   both failed, when its MSE plus ``HYSTERESIS`` is below the selected one's
+   MSE. Otherwise the selected one stays.
+3. If neither offers, the output stays idle.
+
+The whole codeword then goes out from the taken branch, up to the address of
+its last word. ``fr_cw_start`` comes with its first word, with its pass flag
+and branch, and ``fr_frame_start`` when the descriptor says so. A change of
+branch pulses ``ev_switch``, and a codeword sent with its pass flag 0 pulses
+``ev_err_out``.
+
+Restart. When the selected branch has stopped and the output is idle, the
+other branch is taken as soon as the latest frame start in its buffer is
+exactly ``T`` words old: its read pointer is set to that frame start and the
+selection swaps, without the lag condition. This covers the start after a
+reset (main is selected by default, and may be silent), and the case in which
+both branches were lost and only the one not selected comes back. The same
+rule starts the selected branch itself when it has stopped and comes back
+first.
+
+Correlator and alignment
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The correlator takes the words of both read streams from the capture
+registers at the macro pins. Main's words run through a ``LAGS``-tap delay
+line, and diversity's words are delayed by ``LAGS/2``. Tap ``j`` compares the
+delayed diversity word with main's word ``j`` steps back, so a match at tap
+``j`` means that diversity's read stream trails main's by ``j - LAGS/2``
+words. For 32 advances, starting when the selected branch's frame-start word
+reaches the centre of the line (the centre tap for main, the end of the
+``LAGS/2`` delay for diversity), each tap counts the bits that agree. A pipelined search then gives
+the tap with the highest count, which is the lag, and the count, which is the
+peak. The lower tap wins a tie.
+
+The measurement of a frame is applied at the next frame start that the
+selected branch reads, in this order:
+
+1. The other branch is locked if a measurement was completed since the last
+   frame start, its peak reaches ``PEAK_MIN``, and the other branch is
+   running. The lag error is the measured lag.
+2. If the other branch is not locked and ``coarse_en`` is 1, its read pointer
+   is set to the latest frame start in its buffer (if that one is current),
+   which aligns the two frame starts.
+3. If it is locked with a lag error other than 0, it slips one word toward
+   alignment, and the lag error moves one step toward 0. A slip skips a word
+   (the pointer advances by two) or repeats one (the pointer holds for one
+   advance), depending on the sign and on which branch is selected.
+4. It is aligned if it is locked and the lag error is 0.
+
+Only the branch that is not selected is ever slipped or moved, and only at a
+frame start. The selected branch's pointer moves only by reading, so the
+output never skips or repeats a word. A slip pending in a frame shows as a
+lag error other than 0, so a branch with one is never switched to.
+
+Lock state
+~~~~~~~~~~
+
+A branch is running while it has delivered a word within the last
+``SILENCE`` cycles. It stops after that many cycles without one, and runs
+again at its next word. The other branch loses lock at once when it stops or
+overflows. A lost branch is never switched to except by the restart rule.
+
+Example (start-up with a lag error, coarse alignment off): diversity's stream
+starts six words later in the frame than main's. Frame 0's measurement gives
+lag 6. At frame 1's start the branch is locked with lag error 6 and slips to
+5; frame 2 starts at 4. A main codeword that fails in frame 2 is still sent
+from main, because diversity is not aligned. From frame 6's start on,
+diversity is aligned and can be switched to.
+
+Configuration
+~~~~~~~~~~~~~
+
+``hsw_slice_regs`` holds the slice's copy of ``CTRL``, ``FILL_TARGET``,
+``PEAK_MIN``, ``HYSTERESIS`` and ``SILENCE`` twice: a pending copy, written
+from the configuration bus, and the active copy that the logic uses. The
+active copy takes the pending one at each frame start that the selected
+branch reads, and at once while the slice is not running (``RUN`` = 0 or
+no codeword read since the last restart). ``RUN`` is written 1 by the top at
+the end of each replay.
+
+Egress
+~~~~~~
+
+The egress captures both macros' read data in registers next to their pins,
+selects the taken branch into the selection register, and drives the framer
+from output registers at the east edge. ``fr_valid`` is 1 exactly for the
+words of codewords that are sent.
+
+Memory BIST mode
+~~~~~~~~~~~~~~~~
+
+BIST is a slice mode of its own. ``bist_hold`` makes the slice drop incoming
+words, stop the read side, set ``fr_valid`` to 0 and turn the functional
+memory enables off. The BIST collar forwards the command to the macros'
+BIST pins and raises ``BIST_EN`` only after one cycle in which neither
+functional nor BIST enables are on, and lowers it one such cycle before
+``bist_hold`` falls, as the macro's datasheet asks. When ``bist_hold`` falls
+the slice starts again as after a core reset, with its configuration kept.
+
+Top
+---
+
+Clocks and modes
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 68
+
+   * - clock
+     - period
+     - clocks
+   * - ``clk``
+     - 8.695 ns
+     - slices, counters, BIST, configuration and status side of the top
+   * - ``pclk``
+     - 20 ns
+     - APB register file and the APB side of the configuration transfer
+   * - ``tck``
+     - 50 ns
+     - TAP
+   * - ``test_clk0`` to ``test_clk4``
+     - 50 ns
+     - shift group 0 (top) and groups 1 to 4 (slices 0 to 3); edges at 0, 10, 20, 30 and 40 ns
+
+The three clocks of the functional mode are asynchronous to each other.
+Setup uncertainty is 3% of each period and hold uncertainty 0.05 ns; cells
+and nets get 5% OCV. Clocks made inside the design carry their master's name
+as a prefix (``clk_occ_s0`` to ``clk_occ_s4``, ``pclk_occ``).
+
+The on-chip clock controller ``hsw_occ`` has a core channel with five
+outputs, one per shift group, and an APB channel with one.
+
+- ``func`` (``test_mode`` = 0): every output is its functional clock.
+- ``shift`` (``test_mode`` = 1, ``scan_en`` = 1): output ``g`` of the core
+  channel is ``test_clk[g]``, and the APB channel gives ``test_clk[0]``, since
+  the APB flops belong to the top's group.
+- ``capture`` (``test_mode`` = 1, ``scan_en`` = 0): the core channel sends
+  exactly two ``clk`` pulses, launch and capture, to all five outputs, and
+  the APB channel two ``pclk`` pulses. Each channel synchronizes ``scan_en``
+  in its own clock and starts its pulses two cycles after its synchronized
+  copy is low, through a clock gate that is otherwise off. Every domain is
+  captured at its own functional frequency, so there are no multicycle paths
+  in capture.
+
+The select of each output mux is ``scan_en`` itself, which changes only in
+the dead period described below, while all inputs of the mux are low.
+
+``scan_en`` protocol. The tester holds all five test clocks low from 50 ns
+before each change of ``scan_en`` to 50 ns after it, and keeps ``scan_en`` low
+for at least 150 ns. The APB channel needs that long: two ``pclk`` edges to
+synchronize (up to 40 ns), then launch and capture pulses (up to 80 ns), plus
+the insertion delay. The core channel is done within 60 ns. The testbench
+asserts the protocol, and it is the reason that the shift mode may treat
+``scan_en`` as static.
+
+The TAP and the clock controller's own registers are not scanned.
+
+Resets
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - reset
+     - domain
+     - what a reset of this domain alone does
+   * - ``rst_n``
+     - ``clk``
+     - Asserted asynchronously and released through a synchronizer in each slice and one in the top; bypassed in test mode. Slices, counters, BIST and the core side of the configuration transfer return to reset. Demodulator words are dropped and ``fr_valid`` is 0. APB accesses to core-side registers answer with ``pslverr``; configuration registers keep their values and accept accesses. When the reset ends, the whole master copy is sent to all four slices, followed by ``RUN``; only then do the slices accept words, and ``core_ready`` rises.
+   * - ``presetn``
+     - ``pclk``
+     - The register file returns to its defaults and the APB side of the configuration transfer to idle. The slices keep running. When the reset ends, the defaults are sent to all slices, and each applies them at its next output frame start. Counters and BIST are not touched.
+   * - ``trst_n``
+     - ``tck``
+     - The TAP goes to Test-Logic-Reset with IDCODE selected. A BIST run that is under way completes, and its result can be read afterwards.
+
+No port accepts a transfer while the logic behind it is in reset: the
+demodulator ports while the slice is in reset or unconfigured, the APB port
+while ``presetn`` is low (the slave does not answer), core-side registers
+while the core is in reset, and the TAP while ``trst_n`` is low. The first
+cycle after a reset ends is served normally: an APB access in the first
+``pclk`` cycle after ``presetn`` rises completes with one wait state, and a
+TAP clock in the first cycle after ``trst_n`` rises moves the TAP state
+machine.
+
+Configuration transfer
+~~~~~~~~~~~~~~~~~~~~~~
+
+The register file holds the master copy of every slice's configuration in
+the ``pclk`` domain, and ``hsw_cfg_sync`` sends it to the slices over a
+four-phase handshake into ``clk``. Each of the 20 registers has a pending
+flag. A write sets the register's flag, and a replay sets all of them. The
+transfer engine sends the lowest flagged register, clearing its flag when it
+starts, so that a write during the transfer flags it again. After the last
+register of a replay it sends ``RUN`` to all slices. A replay starts when the
+core leaves reset (seen through a synchronizer) and when ``presetn`` is
+released. If the core enters reset during a transfer, the engine abandons it
+and replays once the core is out of reset.
+
+Counters and snapshot
+~~~~~~~~~~~~~~~~~~~~~
+
+``hsw_counters`` keeps four 32-bit saturating counters per slice in the
+``clk`` domain, counting ``ev_err_main``, ``ev_err_div``, ``ev_err_out`` and
+``ev_switch``. A snapshot request from the APB side crosses by handshake. In
+one ``clk`` cycle the counters and the slices' status are copied into the
+snapshot registers, and the counters are cleared if asked. The APB side reads
+the snapshot registers only after the handshake has returned, so they are
+stable while read.
+
+Memory BIST
+~~~~~~~~~~~
+
+``hsw_mbist`` runs March C- (``{up: w0} {up: r0 w1} {up: r1 w0} {down: r0 w1}
+{down: r1 w0} {up: r0}``, 10 operations per word) over all eight macros at
+once, first through port A and then through port B, about 10,240 cycles. A
+run is started from the TAP and its status is read there and mirrored in APB
+``STATUS``. The sequence is: hold the slices, wait two cycles, raise
+``BIST_EN``, wait one cycle, run the March elements, wait one cycle, lower
+``BIST_EN``, wait one cycle, release the hold. Each slice's collar compares
+the read data with the expected value and keeps a sticky failure bit per
+macro, cleared at the start of each run.
+
+Scan
+----
+
+Chains hold at most 250 flops and stay in one shift group: the top, or one
+slice instance. Flops are ``sg13g2_sdfrbpq_1`` after the scan swap, and clock
+gates are ``sg13g2_slgcp_1`` with the test enable on ``scan_en``. A slice has
+13 chains and the top 9. No chain ends on the first stage of a synchronizer.
+Shift-mode port budgets are 25 ns, counted against the test clock of the
+group whose registers the port meets: a slice's ``dm_*`` and ``fr_*`` bits
+against ``test_clk[c+1]``, top ports against ``test_clk0``.
+
+Floorplan
+---------
+
+The die is a rectangle, taller than wide, about 1.5:1, with the four slices
+stacked south to north (``u_slice0`` south), all in R0, and the top's own
+logic in a region across the south edge. Demodulator pins are on the west
+edge, framer pins on the east edge, and APB, TAP, scan, clock and reset pins
+on the south edge.
+
+In the slice the data flows west to east. The ingress registers are at the
+west edge and feed the write stage beside port A. The two macros sit side by
+side at the north edge of the east half, in R0, so their pins face south; a
+channel of 20 um under the pin edge holds only the capture registers. The
+read side sits under the address pins, the selection between the two
+macros' data pins, and the output registers at the east edge. The correlator
+takes the space south and west of the macros. The slice's south edge carries
+its configuration, status, BIST, scan, clock and reset pins, with the clock
+pin at the middle.
+
+The slice outline is computed from the synthesized area at 52% utilization,
+and the die from the slices, 30 um channels between them, a 20 um margin and
+the top region. The figures are recorded with the run that gave them.
+
+Clock tree
+----------
+
+``clk`` enters at the middle of the south edge, passes the clock controller
+in the top region and climbs the die centreline to each slice's clock pin.
+At the slow corner the budget is 2.5 ns from the port to a slice pin, 1.8 ns
+inside the slice and 0.3 ns margin, against the limit of 4.6 ns to every flop
+and SRAM. Skew is held to 0.7 ns over all flops and SRAM clock pins of the
+block together. The top balances its own flops against the slices'
+insertion, taken from the slice's timing view.
+
+Power
+-----
+
+The slice's grid is Metal5 (horizontal) and TopMetal1 (vertical), with Metal5
+straps across the macros' Metal4 supply pins. The TopMetal1 straps are the
+slice's supply pins, at a pitch and offset that the top follows: the top's
+TopMetal2 straps run north to south over the whole die, directly above the
+slices' TopMetal1 straps of the same net and joined to them along their
+length, so all current from the taps to the slices flows in the top's own
+metal. Each rail has six TopMetal2 taps, three on the north edge and three on
+the south, and these are the only sources in the top's IR analysis.
+
+The static IR limit is 2% at 1.25 times the load. Drop scales with current,
+so at the load itself it is 1.6%, shared as 0.6% inside a slice and 1.0% from
+the taps to the slice pins, which are the two levels' limits. The same split
+holds at 1.25 times shift power. Current density stays under 70% of each
+layer's DC limit. The inner slices (1 and 2) are farthest from the taps and
+set the top's figure.
+
+Timing budgets
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - interface
+     - budget
+     - derivation
+   * - demodulators into the slice
+     - input 4.2 ns
+     - the top's 3.9 ns plus 0.3 ns for the wire from the west pins, which are beside the slice's own
+   * - slice to framer
+     - output 4.6 ns
+     - the top's 4.3 ns plus 0.3 ns for the wire to the east pins
+   * - slice south-edge ports
+     - input and output 4.35 ns
+     - registered on both sides, so each level has half the period
+   * - all slice ports in shift
+     - 25 ns
+     - against the slice's own test clock
+   * - SRAM read
+     - 1.4 ns left
+     - clock to ``B_DOUT`` is about 6.5 ns at slow, so the capture registers sit within 40 um of the pins
+
+Hold into the macros is about 0.8 ns on data and mask pins and 0.4 ns on
+enables at slow. Hold buffers stay under 8% of cell area.
