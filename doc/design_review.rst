@@ -1,0 +1,108 @@
+Starogard-HSW design review
+===========================
+
+The plan was reviewed before any design work by working concrete cases
+through it: ordinary traffic, limits, errors and mode changes, and the
+budgets across boundaries and corners. Each finding below has a failing case
+that breaks the plan as it stood, and the fix that the specification now
+carries. No requirement was eased. A second reading of the plan against the
+requirements added R13 to R17.
+
+The last column names the bench run (``+test=NAME``) or layout run that
+covers the finding. Its state is kept in the README's results table and in
+``runs/``; a run that has not been made yet is marked so here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 33 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Payload arrives 15 words in 16 cycles. A read side that moves a word pair every cycle drains a 300-word fill in 4,800 cycles, then reads unwritten words and meets the write address.
+     - high
+     - The read side advances only while a pacing branch holds more than ``T`` words, and ``fr_valid`` shows the gaps.
+     - bench ``gaps``
+   * - R2
+     - With the delay line on main words only, a diversity branch that leads by 5 words matches no tap. The argmax returns a noise peak (random words agree on about 8 of 16 bits) and the loop slips toward it.
+     - high
+     - The diversity word is delayed by ``LAGS/2``, so lags run from ``-LAGS/2`` to ``LAGS/2 - 1``, and a lag counts only if its peak reaches ``PEAK_MIN``.
+     - bench ``lags`` (-24, -1, 0, +23) and ``nolock`` (outside the window, no lock)
+   * - R3
+     - At start-up the lag error is 6 words and one word is removed per frame. A main codeword fails in frame 2, the selector takes diversity 4 words off, and the output skips 4 words. A slip on the first word of a switched codeword loses a word as well.
+     - high
+     - A lock state per branch. The selector switches only to a branch that is locked with lag error 0, and slips are made only at frame starts and only on the branch that is not selected.
+     - bench ``startup``
+   * - R4
+     - The TAP starts BIST while ``dm_valid`` is 1. ``A_MEN`` is 1 one cycle before ``A_BIST_EN`` rises, which the macro forbids, and for 10,240 cycles the framer receives March patterns with ``fr_valid`` at 1; afterwards the pointers describe overwritten data.
+     - high
+     - BIST is a slice mode. The slice is held (words dropped, ``fr_valid`` 0, functional enables 0), ``BIST_EN`` changes only next to idle cycles, and the slice restarts as after a core reset.
+     - bench ``bist`` with the enable assertions in ``hsw_sram_512x16``; gate-level BIST on the final netlist (not run yet)
+   * - R5
+     - Diversity sends nothing for 700 cycles in mid-codeword. Waiting for its status stops ``fr_valid`` and overflows main's buffer; not waiting leaves its pointer 188 words off, outside the window, and the selector may jump to it.
+     - high
+     - A branch without words for ``SILENCE`` cycles is stopped and loses lock, is never switched to, and the read side never waits for it. Coarse alignment places it again at a frame start.
+     - bench ``silence``
+   * - R6
+     - ``scan_en`` timed from ``test_clk0`` falls at 25 ns, so slices 2 and 3 take their 30 and 40 ns edges with ``scan_en`` low (a capture at 20 MHz), and the first capture pulse can meet the ``test_clk4`` pulse in the clock mux.
+     - medium
+     - ``scan_en`` changes only in a dead period with all test clocks low, and the clock controller pulses only after its synchronized ``scan_en`` is low.
+     - protocol assertions in ``hsw_occ``, bench ``scan``; capture-mode timing and a gate-level capture through the clock controller (not run yet)
+   * - R7
+     - Hysteresis is set to 6. ``rst_n`` alone returns the slices to 2 while the APB reads 6, and ``presetn`` alone does the reverse.
+     - medium
+     - The register file holds the master copy, and the whole copy is replayed to the slices when either reset ends; the slices accept words only after the replay.
+     - bench ``resets``
+   * - R8
+     - Slice 3's ``fr_*`` bits launch on ``test_clk4`` at 40 ns. Timed against ``test_clk0`` at 50 ns with a 25 ns budget the slack is about -17 ns.
+     - high
+     - In shift, each slice's ``dm_*`` and ``fr_*`` bits are timed against the test clock of their own group, top ports against ``test_clk0``.
+     - shift-mode timing at both levels (not run yet)
+   * - R9
+     - ``tdo`` launched on the falling edge at 25 ns and sampled at 50 ns, with a 25 ns output budget and 1.5 ns uncertainty, has a slack of about -2.2 ns at slow.
+     - high
+     - ``tdo`` is launched on the rising edge and still sampled at the next rising edge; the interface records the departure from IEEE 1149.1.
+     - bench ``bist`` (IDCODE and BIST status through the TAP); TAP timing in every mode (not run yet)
+   * - R10
+     - 3,100 scan flops at 63.5 um2 and 12,000 other cells at about 12 um2 give 340,000 um2 before the tree, which is 56 to 58% of a 1,760 x 575 um core.
+     - medium
+     - The outline is computed from the first synthesis at 52% utilization.
+     - first synthesis and placement, recorded in ``runs/``
+   * - R11
+     - With the taps on the north and south edges and TopMetal2 running east to west, the current to the inner slices flows through the slices' own TopMetal1 straps, which neither level's analysis counts: about 13 mV, 1.1% of 1.2 V at 100 mA.
+     - medium
+     - The top's TopMetal2 straps run north to south above the slices' TopMetal1 straps of the same net and are joined to them along their length, so the top carries all current from the taps.
+     - top IR with the six taps as the only sources, at functional and shift load, and the current-density check (not run yet)
+   * - R12
+     - The insertion limit bounds the latest arrival, not the spread between groups, so it cannot prove the separation of the shift edges.
+     - low
+     - The separation rests on balanced trees and matched test-clock port paths, under 2 ns together, and is measured.
+     - separation script at slow and fast (not run yet)
+   * - R13
+     - Main is selected and stops. The read side moves only while main holds more than ``T`` words, so it halts inside a codeword, the selector never reaches a codeword start, and diversity overflows its buffer.
+     - high
+     - An aligned other branch paces the read side too, and a stopped selected branch is drained to the end of its codeword. The next codeword then comes from the other branch.
+     - bench ``silence``
+   * - R14
+     - Both branches are lost and only diversity comes back, decoding clean. The switch needs lag error 0, but with main silent nothing can be measured, so main stays selected and the carrier stays silent. The same happens after a core reset with main failed.
+     - high
+     - Restart rule: with the selected branch stopped and the output idle, the other branch is taken at the moment its latest frame start is ``T`` words old, without the lag condition.
+     - bench ``silence``
+   * - R15
+     - Diversity arrives 30 words after main. The correlator, fed from the ingress, covers -24 to +23, so the branch stays unlocked, and moving its read pointer changes nothing at the ingress. The carrier loses its protection for good.
+     - high
+     - The correlator compares the two read streams, so it measures what is left after coarse alignment, and coarse alignment places the branch by its frame start. ``T`` covers a coarse range of 64 words.
+     - bench ``nolock`` (arrival delays of +30 and -30 with coarse alignment on)
+   * - R16
+     - Diversity arrives 20 words after main and is aligned. After a switch to it, reads wait for its fill to exceed ``T``, and the framer sees a 20-cycle gap that neither input had.
+     - high
+     - Pacing does not follow the selection: the read side advances when either the selected branch or an aligned other branch holds more than ``T`` words.
+     - bench ``switch`` and ``workload`` (no gap, ``words_per_kcycle``)
+   * - R17
+     - ``scan_en`` may rise 50 ns after it fell, but the APB channel's capture pulse comes 60 to 80 ns after the fall plus insertion delay, so the APB flops shift instead of capturing.
+     - medium
+     - ``scan_en`` stays low for at least 150 ns, with the test clocks low throughout, and the bench asserts it.
+     - protocol assertions in ``hsw_occ``, bench ``scan``
