@@ -1,0 +1,89 @@
+// Event counters and their snapshot.
+// Each slice has four 32-bit counters that stop at all ones; a registered full flag keeps the
+// 32-bit compare out of the increment path. A snapshot request from pclk arrives as a four-phase
+// handshake, and in one cycle right after it is seen we copy the counters and the slice status
+// and, if asked, clear the counters; an increment in that cycle lands after the copy.
+module hsw_counters (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic [15:0]       events,
+  input  logic [3:0][21:0]  slice_status,
+  input  logic              snapshot_request,
+  input  logic              snapshot_clear,
+  output logic              snapshot_ack,
+  output logic [15:0][31:0] snapshot_counts,
+  output logic [3:0][21:0]  snapshot_status
+);
+
+  // snapshot handshake
+  // take and clear are registers of their own, one copy per slice, one cycle after the request
+  // is seen, because together they fan out to over a thousand flops. pclk holds the clear flag
+  // for the whole request, so we sample it only as the request arrives.
+  logic       request_seen;
+  logic       request_new;
+  logic [3:0] take;
+  logic [3:0] clear;
+
+  hsw_sync u_request_sync (
+    .clk  (clk),
+    .rst_n(rst_n),
+    .d    (snapshot_request),
+    .q    (request_seen)
+  );
+
+  assign request_new = request_seen & ~snapshot_ack;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      snapshot_ack <= 1'b0;
+      take <= '0;
+      clear <= '0;
+    end else begin
+      snapshot_ack <= request_seen;
+      take <= {4{request_new}};
+      clear <= {4{request_new & snapshot_clear}};
+    end
+  end
+
+  // counters
+  logic [15:0][31:0] count;
+  logic [15:0]       count_full;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      count <= '0;
+      count_full <= '0;
+    end else begin
+      for (int n = 0; n < 16; n++) begin
+        if (clear[n / 4]) begin
+          count[n] <= 32'(events[n]);
+          count_full[n] <= 1'b0;
+        end else if (events[n] && !count_full[n]) begin
+          count[n] <= count[n] + 32'd1;
+          count_full[n] <= count[n] == 32'hFFFF_FFFE;
+        end
+      end
+    end
+  end
+
+  // snapshot registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      snapshot_counts <= '0;
+      snapshot_status <= '0;
+    end else begin
+      for (int c = 0; c < 4; c++) begin
+        if (take[c]) begin
+          snapshot_counts[4 * c +: 4] <= count[4 * c +: 4];
+          snapshot_status[c] <= slice_status[c];
+        end
+      end
+    end
+  end
+
+  for (genvar n = 0; n < 16; n++) begin : g_count_full
+    a_count_full : assert property (@(posedge clk) disable iff (!rst_n)
+      count_full[n] == (&count[n]));
+  end
+
+endmodule

@@ -1,0 +1,184 @@
+// IEEE 1149.1 TAP with IDCODE, BYPASS and the memory BIST control and status registers.
+// All flops run on the rising edge of tck, tdo included: it is loaded with the bit that the
+// next Shift-DR or Shift-IR state presents, so the tester still samples each bit at the
+// following rising edge. A BIST start leaves as a four-phase request to clk.
+module hsw_tap (
+  input  logic       tck,
+  input  logic       trst_n,
+  input  logic       tms,
+  input  logic       tdi,
+  output logic       tdo,
+  output logic       bist_start_request,
+  input  logic       bist_start_ack,
+  input  logic [9:0] bist_status
+);
+
+  typedef enum logic [3:0] {
+    TEST_LOGIC_RESET,
+    RUN_TEST_IDLE,
+    SELECT_DR,
+    CAPTURE_DR,
+    SHIFT_DR,
+    EXIT1_DR,
+    PAUSE_DR,
+    EXIT2_DR,
+    UPDATE_DR,
+    SELECT_IR,
+    CAPTURE_IR,
+    SHIFT_IR,
+    EXIT1_IR,
+    PAUSE_IR,
+    EXIT2_IR,
+    UPDATE_IR
+  } tap_state_t;
+
+  localparam logic [3:0] IR_IDCODE = 4'b0001;
+  localparam logic [3:0] IR_MBIST_CTRL = 4'b1000;
+  localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
+  localparam logic [3:0] IR_CAPTURE = 4'b0101;
+
+  // state machine
+  tap_state_t state;
+  tap_state_t state_next;
+
+  always_comb begin
+    case (state)
+      TEST_LOGIC_RESET: state_next = tms ? TEST_LOGIC_RESET : RUN_TEST_IDLE;
+      RUN_TEST_IDLE: state_next = tms ? SELECT_DR : RUN_TEST_IDLE;
+      SELECT_DR: state_next = tms ? SELECT_IR : CAPTURE_DR;
+      CAPTURE_DR: state_next = tms ? EXIT1_DR : SHIFT_DR;
+      SHIFT_DR: state_next = tms ? EXIT1_DR : SHIFT_DR;
+      EXIT1_DR: state_next = tms ? UPDATE_DR : PAUSE_DR;
+      PAUSE_DR: state_next = tms ? EXIT2_DR : PAUSE_DR;
+      EXIT2_DR: state_next = tms ? UPDATE_DR : SHIFT_DR;
+      UPDATE_DR: state_next = tms ? SELECT_DR : RUN_TEST_IDLE;
+      SELECT_IR: state_next = tms ? TEST_LOGIC_RESET : CAPTURE_IR;
+      CAPTURE_IR: state_next = tms ? EXIT1_IR : SHIFT_IR;
+      SHIFT_IR: state_next = tms ? EXIT1_IR : SHIFT_IR;
+      EXIT1_IR: state_next = tms ? UPDATE_IR : PAUSE_IR;
+      PAUSE_IR: state_next = tms ? EXIT2_IR : PAUSE_IR;
+      EXIT2_IR: state_next = tms ? UPDATE_IR : SHIFT_IR;
+      default: state_next = tms ? SELECT_DR : RUN_TEST_IDLE;
+    endcase
+  end
+
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      state <= TEST_LOGIC_RESET;
+    end else begin
+      state <= state_next;
+    end
+  end
+
+  // crossings from clk
+  logic       start_ack_seen;
+  logic [9:0] status_seen;
+
+  hsw_sync u_start_ack_sync (
+    .clk  (tck),
+    .rst_n(trst_n),
+    .d    (bist_start_ack),
+    .q    (start_ack_seen)
+  );
+
+  // Each status bit stands alone. The BIST controller raises done only after the fail bits have
+  // settled for more than one tck period, so a capture that sees done also sees the final fail bits.
+  hsw_sync #(
+    .WIDTH(10)
+  ) u_status_sync (
+    .clk  (tck),
+    .rst_n(trst_n),
+    .d    (bist_status),
+    .q    (status_seen)
+  );
+
+  // instruction register
+  logic [3:0] instruction;
+  logic [3:0] ir_shift;
+  logic [3:0] ir_next;
+
+  always_comb begin
+    ir_next = ir_shift;
+    if (state == CAPTURE_IR) begin
+      ir_next = IR_CAPTURE;
+    end
+    if (state == SHIFT_IR) begin
+      ir_next = {tdi, ir_shift[3:1]};
+    end
+  end
+
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      ir_shift <= '0;
+      instruction <= IR_IDCODE;
+    end else begin
+      ir_shift <= ir_next;
+      if (state == TEST_LOGIC_RESET) begin
+        instruction <= IR_IDCODE;
+      end else if (state == UPDATE_IR) begin
+        instruction <= ir_shift;
+      end
+    end
+  end
+
+  // data registers
+  // One 32-bit shift register serves every instruction; tdi enters at the selected length.
+  logic [31:0] dr_shift;
+  logic [31:0] dr_next;
+
+  always_comb begin
+    dr_next = dr_shift;
+    if (state == CAPTURE_DR) begin
+      case (instruction)
+        IR_IDCODE: dr_next = hsw_pkg::JTAG_IDCODE;
+        IR_MBIST_STATUS: dr_next = 32'(status_seen);
+        default: dr_next = '0;
+      endcase
+    end
+    if (state == SHIFT_DR) begin
+      case (instruction)
+        IR_IDCODE: dr_next = {tdi, dr_shift[31:1]};
+        IR_MBIST_STATUS: dr_next = {22'b0, tdi, dr_shift[9:1]};
+        default: dr_next = {31'b0, tdi};
+      endcase
+    end
+  end
+
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      dr_shift <= '0;
+    end else begin
+      dr_shift <= dr_next;
+    end
+  end
+
+  // tdo, launched on the rising edge
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      tdo <= 1'b0;
+    end else if (state_next == SHIFT_DR) begin
+      tdo <= dr_next[0];
+    end else if (state_next == SHIFT_IR) begin
+      tdo <= ir_next[0];
+    end else begin
+      tdo <= 1'b0;
+    end
+  end
+
+  // BIST start request
+  // A start is sent only while the handshake is idle; clk ignores it if a run is under way.
+  logic start_update;
+
+  assign start_update = state == UPDATE_DR && instruction == IR_MBIST_CTRL && dr_shift[0];
+
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      bist_start_request <= 1'b0;
+    end else if (start_update && !bist_start_request && !start_ack_seen) begin
+      bist_start_request <= 1'b1;
+    end else if (start_ack_seen) begin
+      bist_start_request <= 1'b0;
+    end
+  end
+
+endmodule
