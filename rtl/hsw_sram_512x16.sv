@@ -1,0 +1,73 @@
+// Elastic buffer: 512 x 16 two-port SRAM, port A writes, port B reads
+module hsw_sram_512x16 (
+  input  logic        clk,
+  input  logic        a_men,
+  input  logic        a_wen,
+  input  logic [8:0]  a_addr,
+  input  logic [15:0] a_din,
+  output logic [15:0] a_dout,
+  input  logic        b_men,
+  input  logic        b_ren,
+  input  logic [8:0]  b_addr,
+  output logic [15:0] b_dout,
+  input  logic        bist_en,
+  input  logic        bist_a_men,
+  input  logic        bist_a_wen,
+  input  logic        bist_a_ren,
+  input  logic        bist_b_men,
+  input  logic        bist_b_wen,
+  input  logic        bist_b_ren,
+  input  logic [8:0]  bist_addr,
+  input  logic [15:0] bist_din
+);
+
+  RM_IHPSG13_2P_512x16_c2_bm_bist u_ram (
+    .A_CLK      (clk),
+    .A_MEN      (a_men),
+    .A_WEN      (a_wen),
+    .A_REN      (1'b0),
+    .A_ADDR     (a_addr),
+    .A_DIN      (a_din),
+    .A_DLY      (1'b1),
+    .A_DOUT     (a_dout),
+    .A_BM       ({16{1'b1}}),
+    .A_BIST_CLK (clk),
+    .A_BIST_EN  (bist_en),
+    .A_BIST_MEN (bist_a_men),
+    .A_BIST_WEN (bist_a_wen),
+    .A_BIST_REN (bist_a_ren),
+    .A_BIST_ADDR(bist_addr),
+    .A_BIST_DIN (bist_din),
+    .A_BIST_BM  ({16{1'b1}}),
+    .B_CLK      (clk),
+    .B_MEN      (b_men),
+    .B_WEN      (1'b0),
+    .B_REN      (b_ren),
+    .B_ADDR     (b_addr),
+    .B_DIN      (16'h0000),
+    .B_DLY      (1'b1),
+    .B_DOUT     (b_dout),
+    .B_BM       ({16{1'b1}}),
+    .B_BIST_CLK (clk),
+    .B_BIST_EN  (bist_en),
+    .B_BIST_MEN (bist_b_men),
+    .B_BIST_WEN (bist_b_wen),
+    .B_BIST_REN (bist_b_ren),
+    .B_BIST_ADDR(bist_addr),
+    .B_BIST_DIN (bist_din),
+    .B_BIST_BM  ({16{1'b1}})
+  );
+
+  // Datasheet rule on BIST_EN, which the macro's timing model leaves untimed: no access at the
+  // last edge with the old value and the first edge with the new one, and no functional access in
+  // BIST mode. We write them as plain Boolean properties, which read_slang takes too; they need no
+  // reset, since the registers that drive these pins are reset asynchronously.
+  logic any_men;
+
+  assign any_men = a_men | b_men | bist_a_men | bist_b_men;
+
+  bist_en_quiet_before: assert property (@(posedge clk) (bist_en == $past(bist_en)) || !$past(any_men));
+  bist_en_quiet_after: assert property (@(posedge clk) (bist_en == $past(bist_en)) || !any_men);
+  bist_functional_off: assert property (@(posedge clk) !(bist_en && (a_men || b_men)));
+
+endmodule
