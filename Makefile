@@ -1,0 +1,212 @@
+# Starogard-HSW layout flow. One level at a time: make place LEVEL=hsw_slice, then LEVEL=hsw_top.
+# The tools behind synthesis, layout and equivalence are named in tools/tools.mk.
+
+LEVEL ?= hsw_slice
+BUILD ?= build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+# a setting of the other level's file, for figures that both levels share
+setting_of = $(shell sed -n 's/^export $(2) *= *//p' flow/$(1).mk)
+
+include tools/tools.mk
+include flow/ihp-sg13g2.mk
+include flow/$(LEVEL).mk
+
+B := $(BUILD)/$(LEVEL)
+STAGE_SCRIPT = flow/$(STAGE).tcl
+SLICE := $(BUILD)/hsw_slice
+OPENROAD ?= openroad
+PYTHON ?= python3
+
+export THREADS
+export REPORTS = $(B)/reports
+export SYNTH_SOURCES := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
+export LEF_FILES = $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
+export LIB_SLOW = $(SC_LIB_SLOW) $(MACRO_LIBS_SLOW)
+export LIBERTY = $(LIB_SLOW)
+SDC_INPUTS := $(SDC_FILE) $(wildcard $(dir $(SDC_FILE))*.tcl)
+$(shell mkdir -p $(B)/logs $(REPORTS))
+
+# The top reads the placed slice's views, which the slice's own flow keeps up to date.
+ifneq ($(SLICE_VIEW_FILES),)
+$(SLICE_VIEW_FILES) &: FORCE
+	$(MAKE) --no-print-directory LEVEL=hsw_slice BUILD=$(BUILD) MAKEOVERRIDES= views
+endif
+
+.PHONY: all synth floorplan scan_swap pdn place_global scan_stitch place views picture \
+  equiv check-floorplan check-floorplan-case check-stage-case check-sdc-case ci-flow clean FORCE
+
+all: place
+
+# Stage stamps. A stamp changes only when the content of the stage's inputs or the values of its
+# settings change, so a stage runs again for new content and not for a newer date.
+define newline
+
+
+endef
+define stamp
+	$(file >$@.settings,$(foreach v,$(sort $(filter $(1),$(.VARIABLES))),$(v)=$($(v))$(newline)))
+	@sha256sum $(filter-out FORCE,$^) $@.settings | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+KIT_SETTINGS = KIT_% TECH_LEF SC_% SRAM% SITE POWER_NET GROUND_NET TRACKS DESIGN SDC_FILE LEF_FILES LIBERTY \
+  DONT_USE_CELLS
+
+# synthesis
+synth: $(B)/synth.v
+
+$(B)/synth.stamp: $(SYNTH_SOURCES) $(SDC_INPUTS) tools/synth.tcl $(SYNTH_LIBERTY) $(MACRO_LEFS) FORCE
+	$(call stamp,SYNTH_% DONT_USE_CELLS MACRO_LEFS $(KIT_SETTINGS))
+
+$(B)/synth.v: $(B)/synth.stamp
+	rm -rf $(B)/synth_stages
+	SYNTH_NETLIST=$@ SYNTH_STAGES=$(B)/synth_stages $(SYNTH_RUN) 2>&1 | tee $(B)/logs/synth.log
+
+# layout stages, each from the database of the stage before
+# $(1) stage and its script, $(2) its input, $(3) its database, $(4) patterns of its settings,
+# $(5) further inputs
+define layout_stage
+$(1): $(B)/$(3).odb
+
+$(B)/$(3).stamp: flow/$(1).tcl flow/open.tcl tools/pnr_stage.tcl $(2) $(SDC_INPUTS) $(5) FORCE
+	$$(call stamp,$(4) $(KIT_SETTINGS))
+
+$(B)/$(3).odb: STAGE = $(1)
+$(B)/$(3).odb: RUN = $(1)
+$(B)/$(3).odb: STAGE_SCRIPT = flow/$(1).tcl
+$(B)/$(3).odb: $(B)/$(3).stamp
+	STAGE_INPUT=$(2) STAGE_OUTPUT=$$@ $$(PNR_RUN) 2>&1 | tee $(B)/logs/$(1).log
+endef
+
+$(eval $(call layout_stage,floorplan,$(B)/synth.v,floorplan,FLOOR_% SCAN_%,flow/tracks.tcl flow/floorplan_$(LEVEL).tcl $(SLICE_VIEW_FILES)))
+$(eval $(call layout_stage,scan_swap,$(B)/floorplan.odb,scan_swap,SCAN_%))
+$(eval $(call layout_stage,pdn,$(B)/scan_swap.odb,pdn,PDN_% SUPPLY_% FLOOR_CHANNEL,flow/pdn_$(LEVEL).tcl))
+$(eval $(call layout_stage,place_global,$(B)/pdn.odb,place_global,PLACE_% ROUTE_% FLOOR_ROUTING_LAYERS))
+$(eval $(call layout_stage,scan_stitch,$(B)/place_global.odb,scan_stitch,SCAN_%))
+$(eval $(call layout_stage,place,$(B)/scan_stitch.odb,placed,PLACE_% ROUTE_% FLOOR_ROUTING_LAYERS,flow/checks.tcl))
+
+# Timing views and abstract of the placed level, each corner in a session of its own and from
+# constraints without the driving cells, which the timing model would count into every arc.
+VIEWS := $(B)/views
+views: $(VIEWS)/$(DESIGN).lef $(foreach corner,slow typ fast,$(VIEWS)/$(DESIGN)_$(corner).lib)
+
+$(VIEWS)/sdc/$(notdir $(SDC_FILE)): $(SDC_INPUTS)
+	@mkdir -p $(@D)
+	for file in $^; do sed '/set_driving_cell/d' $$file > $(@D)/$$(basename $$file); done
+
+# $(1) corner, $(2) its libraries, $(3) the abstract written in the same session
+define view_corner
+$(VIEWS)/$(1).stamp: flow/views.tcl flow/open.tcl tools/pnr_stage.tcl $(B)/placed.odb $(VIEWS)/sdc/$(notdir $(SDC_FILE)) $(2) FORCE
+	$$(call stamp,$(KIT_SETTINGS))
+
+$(VIEWS)/$(DESIGN)_$(1).lib $(3) &: STAGE = views
+$(VIEWS)/$(DESIGN)_$(1).lib $(3) &: RUN = views_$(1)
+$(VIEWS)/$(DESIGN)_$(1).lib $(3) &: STAGE_SCRIPT = flow/views.tcl
+$(VIEWS)/$(DESIGN)_$(1).lib $(3) &: $(VIEWS)/$(1).stamp
+	STAGE_INPUT=$(B)/placed.odb SDC_FILE=$(VIEWS)/sdc/$(notdir $(SDC_FILE)) LIBERTY="$(2)" \
+	VIEW_CORNER=$(1) VIEW_LIB=$(VIEWS)/$(DESIGN)_$(1).lib VIEW_LEF=$(3) \
+	$$(PNR_RUN) 2>&1 | tee $(B)/logs/views_$(1).log
+endef
+$(eval $(call view_corner,slow,$(SC_LIB_SLOW) $(MACRO_LIBS_SLOW),$(VIEWS)/$(DESIGN).lef))
+$(eval $(call view_corner,typ,$(SC_LIB_TYP) $(MACRO_LIBS_TYP),))
+$(eval $(call view_corner,fast,$(SC_LIB_FAST) $(MACRO_LIBS_FAST),))
+
+# Equivalence of the placed netlist, scan stitched, with the RTL. The checker refuses paths
+# through links and inputs in its working folder, so it runs in the real folder with its
+# inputs one folder below.
+EQ := $(B)/equiv
+EQ_BUDGET ?= 1800
+equiv: $(EQ)/passed
+
+$(EQ)/in/reference.v: $(SYNTH_SOURCES)
+	@mkdir -p $(@D)
+	$(SYNTH_REF) --top $(DESIGN) $(foreach lib,$(SYNTH_LIBERTY),--lib $(lib)) \
+	  $(foreach box,$(SYNTH_BLACKBOXES),--blackbox $(box)) --remove-port scan_out -o $@ $(SYNTH_SOURCES)
+
+$(EQ)/in/netlist.v: private STAGE = eq_netlist
+$(EQ)/in/netlist.v: private RUN = eq_netlist
+$(EQ)/in/netlist.v: $(B)/placed.odb flow/eq_netlist.tcl tools/pnr_stage.tcl
+	@mkdir -p $(@D)
+	STAGE_INPUT=$(B)/placed.odb STAGE_OUTPUT=$@ $(PNR_RUN) 2>&1 | tee $(B)/logs/eq_netlist.log
+
+$(EQ)/job.yaml: tools/equiv.yaml.in $(B)/synth.v Makefile flow/$(LEVEL).mk
+	@mkdir -p $(EQ)/in $(EQ)/out
+	rm -rf $(EQ)/in/stages && cp -r $(B)/synth_stages $(EQ)/in/stages
+	sed -e 's|@TOP@|$(DESIGN)|' -e "s|@LIBERTY@|$(foreach lib,$(SYNTH_LIBERTY),'$(lib)',)|" \
+	  -e "s|@CLOCKS@|$(foreach clock,$(EQ_CLOCKS),'$(clock)',)|" -e 's|,]|]|' \
+	  -e 's|@THREADS@|$(THREADS)|' -e 's|@BUDGET@|$(EQ_BUDGET)|' $< > $@
+
+$(EQ)/passed: $(EQ)/job.yaml $(EQ)/in/reference.v $(EQ)/in/netlist.v
+	rm -f $@
+	cd $$(realpath $(EQ)) && $(EQUIV_RUN) job.yaml
+	touch $@
+
+# Floorplan and scan targets on the placed level, and once on a case that must fail
+check-floorplan: private STAGE = check_floorplan
+check-floorplan: private RUN = check_floorplan
+check-floorplan: $(B)/placed.odb flow/check_floorplan.tcl
+	CHECK_DEF=$(B)/placed.def $(PNR_RUN) 2>&1 | tee $(B)/logs/check_floorplan.log
+	$(MAKE) --no-print-directory check-floorplan-case check-stage-case check-sdc-case
+
+check-floorplan-case: private STAGE = check_floorplan
+check-floorplan-case: private RUN = check_case
+check-floorplan-case: $(B)/cases/misplaced_macro_and_pin.def flow/check_floorplan.tcl
+	if CHECK_DEF=$< $(PNR_RUN) > $(B)/logs/check_case.log 2>&1; then \
+	  echo "check-floorplan passed a misplaced macro and pin"; exit 1; fi
+	grep -q "MISS: macro .* in MX, not R0" $(B)/logs/check_case.log
+	grep -q "MISS: pin dm_data.0. on the south edge, not west" $(B)/logs/check_case.log
+	grep "^MISS" $(B)/logs/check_case.log
+
+$(B)/cases/misplaced_macro_and_pin.def: private STAGE = case_edit
+$(B)/cases/misplaced_macro_and_pin.def: private RUN = case_edit
+$(B)/cases/misplaced_macro_and_pin.def: private STAGE_SCRIPT = tests/cases/misplaced_macro_and_pin.tcl
+$(B)/cases/misplaced_macro_and_pin.def: $(B)/placed.odb tests/cases/misplaced_macro_and_pin.tcl
+	@mkdir -p $(@D)
+	STAGE_INPUT=$< STAGE_OUTPUT=$@ $(PNR_RUN) > $(B)/logs/case_edit.log 2>&1
+
+# The placement stage's own checks, once on a broken copy of the placed level. The layout tool
+# ends such a run as not checked, since its script met errors, so the log decides.
+check-stage-case: private STAGE = check_stage
+check-stage-case: private RUN = check_stage_case
+check-stage-case: private STAGE_SCRIPT = tests/cases/illegal_macro_and_open_supply.tcl
+check-stage-case: $(B)/placed.odb flow/checks.tcl tests/cases/illegal_macro_and_open_supply.tcl
+	STAGE_INPUT=$< $(PNR_RUN) > $(B)/logs/check_stage_case.log 2>&1 || true
+	grep -q "^ALL FAULTS STOPPED THE CHECKS" $(B)/logs/check_stage_case.log
+	grep -q "CAUGHT: macro .* is off the manufacturing grid" $(B)/logs/check_stage_case.log
+	grep -q "CAUGHT: 1 supply pins are not connected" $(B)/logs/check_stage_case.log
+	grep -q "unconstrained endpoint" $(B)/logs/check_stage_case.log
+	grep "^CAUGHT" $(B)/logs/check_stage_case.log
+
+# A layout stage, once on constraints that name a port that does not exist
+check-sdc-case: private STAGE = floorplan
+check-sdc-case: private RUN = check_sdc_case
+check-sdc-case: private STAGE_SCRIPT = flow/floorplan.tcl
+check-sdc-case: $(B)/synth.v tests/cases/unmatched_name.sdc
+	@mkdir -p $(B)/cases
+	if SDC_FILE=tests/cases/unmatched_name.sdc STAGE_INPUT=$< STAGE_OUTPUT=$(B)/cases/unmatched_name.odb \
+	    $(PNR_RUN) > $(B)/logs/check_sdc_case.log 2>&1; then \
+	  echo "a stage passed constraints that name a missing port"; exit 1; fi
+	grep "no_such_port" $(B)/logs/check_sdc_case.log
+
+# picture of the placed level, by the open tool
+picture: $(B)/placed.png
+
+$(B)/placed.png: $(B)/placed.odb flow/picture.tcl
+	PICTURE_DEF=$(B)/placed.def PICTURE=$@ PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl 2>&1 | tee $(B)/logs/picture.log
+	test -s $@
+
+# What CI runs: the slice through placement, whose stages stop on an unconstrained endpoint, a
+# constraint that matches nothing, an illegal macro or an open supply; then equivalence and the
+# floorplan and scan check.
+ci-flow:
+	$(MAKE) --no-print-directory LEVEL=hsw_slice place
+	$(MAKE) --no-print-directory LEVEL=hsw_slice equiv
+	$(MAKE) --no-print-directory LEVEL=hsw_slice check-floorplan
+
+clean:
+	rm -rf $(B)

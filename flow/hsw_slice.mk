@@ -1,0 +1,76 @@
+# hsw_slice, the hardened slice
+
+export DESIGN = hsw_slice
+export DESIGN_JSON = designs/hsw_slice.json
+export SDC_FILE = constraints/hsw_slice/flow.sdc
+
+# macros
+export MACRO_LEFS = $(SRAM_LEF)
+export MACRO_LIBS_SLOW = $(SRAM_LIB_SLOW)
+export MACRO_LIBS_TYP = $(SRAM_LIB_TYP)
+export MACRO_LIBS_FAST = $(SRAM_LIB_FAST)
+
+# synthesis
+export SYNTH_BLACKBOXES =
+export SYNTH_UNITS = 1
+export SYNTH_EFFORT = medium
+export SYNTH_LIBERTY = $(SC_LIB_SLOW) $(SRAM_LIB_SLOW)
+
+# floorplan
+# The core holds the synthesized cells, grown by the scan swap, and the macros at 52 %.
+# A core 3.1 times as wide as it is tall stacks four slices and the top region into a die of about 1.5:1.
+export FLOOR_UTILIZATION = 52
+export FLOOR_ASPECT = 3.1
+export FLOOR_CORE_MARGIN_X = 10.08
+export FLOOR_CORE_MARGIN_Y = 11.34
+export FLOOR_MACRO_HALO = 10
+export FLOOR_CAPTURE_CHANNEL = 20
+export FLOOR_PIN_LAYER_H = Metal3
+export FLOOR_PIN_LAYER_V = Metal2
+export FLOOR_ROUTING_LAYERS = Metal2-Metal5
+
+# scan
+export SCAN_CHAINS = $(shell sed -n 's/.*SLICE_CHAINS *= *\([0-9]*\).*/\1/p' rtl/hsw_pkg.sv)
+export SCAN_EXCLUDE =
+export SCAN_SYNC_FIRST = *.stage1*
+
+# power grid
+# The TopMetal1 straps are the slice's supply pins; the top's TopMetal2 straps stand above them,
+# so the top reads these three figures from here.
+export SUPPLY_WIDTH = 6.0
+export SUPPLY_PITCH = 60.0
+export SUPPLY_OFFSET = 15.0
+export PDN_RAIL_WIDTH = 0.44
+# Metal5 straps lie midway between two rails, clear of the rails' via stacks to TopMetal1; over
+# a rail they would cut its stacks, and pdngen cannot repair that. Pitch 20 rows, offset 5.5.
+export PDN_M5_WIDTH = 2.0
+export PDN_M5_PITCH = 75.6
+export PDN_M5_OFFSET = 20.79
+export PDN_MACRO_M5_WIDTH = 2.0
+export PDN_MACRO_M5_PITCH = 15.0
+export PDN_MACRO_M5_OFFSET = 5.0
+
+# placement
+export PLACE_DENSITY = 0.65
+export PLACE_SEED = 1
+export PLACE_SETUP_MARGIN = 0.0
+export PICTURE_RESOLUTION = 1.0
+
+# global routing capacity held back per layer, against crowding of Metal2 and Metal3
+export ROUTE_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+
+# equivalence
+export EQ_CLOCKS = clk
+
+# targets of the floorplan and scan check
+export CHECK_TOP_LAYER = Metal5
+export CHECK_SUPPLY_LAYER = TopMetal1
+export CHECK_UTILIZATION = 52
+export CHECK_UTILIZATION_TOLERANCE = 2
+export CHECK_MACROS = $(SRAM)
+export CHECK_MACRO_COUNT = 2
+export CHECK_MACRO_EDGE = north
+export CHECK_PIN_SIDES = dm_* west fr_* east * south
+export CHECK_CLOCK_WINDOW = 5
+export CHECK_GROUP_PORTS =
+export CHECK_GROUP_CHAINS = 0

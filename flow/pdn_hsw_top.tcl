@@ -1,0 +1,117 @@
+# Top grid: TopMetal2 straps north to south over the whole die, each above a slice's TopMetal1
+# supply strap of its net and joined to it along its length; TopMetal1 straps east to west in
+# the channels; rails in the top region. All current from the taps to the slices stays in the
+# top's own metal.
+
+set slices {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(SLICE_MASTER)} {
+    lappend slices $inst
+  }
+}
+set slices [lsort -dictionary -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $slices]
+set core [$block getCoreArea]
+set die [$block getDieArea]
+
+# The slice's straps count from its core, which starts where its first row does.
+set slice_block_x [expr {double([[[lindex $slices 0] getBBox] xMin]) / $dbu}]
+set slice_core_x ""
+foreach mterm [[[lindex $slices 0] getMaster] getMTerms] {
+  if {[$mterm getName] eq $::env(POWER_NET)} {
+    set first ""
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set centre [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
+        if {$first eq "" || $centre < $first} {
+          set first $centre
+        }
+      }
+    }
+    set slice_core_x [expr {$first - $::env(SUPPLY_OFFSET)}]
+  }
+}
+if {$slice_core_x eq ""} {
+  error "the slice has no $::env(POWER_NET) pin"
+}
+set strap_offset [expr {$slice_block_x + $slice_core_x + $::env(SUPPLY_OFFSET) - double([$core xMin]) / $dbu}]
+
+# pdngen draws straps along a layer's preferred direction: TopMetal2, which carries no signal
+# here, stands upright for good, and TopMetal1 lies across only while the grid is built.
+set top_metal1 [$tech findLayer TopMetal1]
+set top_metal2 [$tech findLayer TopMetal2]
+$top_metal2 setDirection VERTICAL
+$top_metal1 setDirection HORIZONTAL
+
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer Metal1 -width $::env(PDN_RAIL_WIDTH) -followpins
+add_pdn_stripe -grid core -layer TopMetal2 -width $::env(PDN_TOP_WIDTH) -pitch $::env(SUPPLY_PITCH) \
+  -offset $strap_offset -starts_with POWER -extend_to_boundary
+
+# A pair of joins, VDD then VSS, across each channel: over the top region and between slices.
+# None lies in the top region itself, where TopMetal1 over the rows would cut the rails' via
+# stacks to TopMetal2.
+set core_y [expr {double([$core yMin]) / $dbu}]
+set region_top 0
+foreach row [$block getRows] {
+  set region_top [expr {max($region_top, [[$row getBBox] yMax])}]
+}
+set bands {}
+set below $region_top
+foreach slice $slices {
+  lappend bands [list [expr {double($below) / $dbu}] [expr {double([[$slice getBBox] yMin]) / $dbu}]]
+  set below [[$slice getBBox] yMax]
+}
+foreach band $bands {
+  lassign $band bottom top
+  set height [expr {$top - $bottom}]
+  add_pdn_stripe -grid core -layer TopMetal1 -width $::env(PDN_JOIN_WIDTH) -pitch $height \
+    -offset [expr {$bottom - $core_y + $height / 4}] -number_of_straps 2 -starts_with POWER
+}
+add_pdn_connect -grid core -layers {Metal1 TopMetal2}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+define_pdn_grid -macro -name slices -cells $::env(SLICE_MASTER) -grid_over_pg_pins
+add_pdn_connect -grid slices -layers {TopMetal1 TopMetal2}
+
+pdngen
+$top_metal1 setDirection VERTICAL
+
+# Taps: a TopMetal2 pin on the die edge for each named figure, on the strap of the net nearest
+# its share of the die width. These pins are the only sources of the top's grid.
+set taps [open $::env(REPORTS)/supply_taps.rpt w]
+puts $taps "# tap, net, layer, x and y of the feed point in um"
+foreach net_name [list $::env(POWER_NET) $::env(GROUND_NET)] {
+  set net [$block findNet $net_name]
+  set straps {}
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [[$wire getTechLayer] getName] eq "TopMetal2" && [$wire yMax] == [$die yMax]} {
+        lappend straps [list [$wire xMin] [$wire xMax]]
+      }
+    }
+  }
+  foreach {name share} $::env(PDN_TAPS) {
+    set target [expr {$share * [$die xMax]}]
+    set best [lindex [lsort -real -index 0 [lmap strap $straps {
+      list [expr {abs(([lindex $strap 0] + [lindex $strap 1]) / 2.0 - $target)}] {*}$strap
+    }]] 0]
+    lassign $best distance x0 x1
+    set length [expr {round($::env(PDN_TAP_LENGTH) * $dbu)}]
+    if {[string index $name 0] eq "N"} {
+      set y0 [expr {[$die yMax] - $length}]
+      set y1 [$die yMax]
+    } else {
+      set y0 [$die yMin]
+      set y1 [expr {[$die yMin] + $length}]
+    }
+    set bterm [odb::dbBTerm_create $net ${net_name}_$name]
+    $bterm setSigType [expr {$net_name eq $::env(POWER_NET) ? "POWER" : "GROUND"}]
+    $bterm setIoType INOUT
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin $top_metal2 $x0 $y0 $x1 $y1
+    $bpin setPlacementStatus FIRM
+    puts $taps [format "%s %s TopMetal2 %.3f %.3f" ${net_name}_$name $net_name \
+      [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]]
+  }
+}
+close $taps

@@ -1,0 +1,11 @@
+source [file join [file dirname [info script]] open.tcl]
+
+set_routing_layers -signal $::env(FLOOR_ROUTING_LAYERS)
+foreach {layer share} $::env(ROUTE_LAYER_ADJUSTMENTS) {
+  set_global_routing_layer_adjustment $layer $share
+}
+
+global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
+
+write_db $::env(STAGE_OUTPUT)
+write_def [file rootname $::env(STAGE_OUTPUT)].def
