@@ -1,0 +1,34 @@
+# The flow's generic commands and the tools behind them
+
+THREADS ?= 8
+
+# synthesis
+SYNTH = gatesyn
+SYNTH_RUN = $(SYNTH) --run-record $(B)/logs/synth.run.json tools/synth.tcl
+SYNTH_REF = $(SYNTH) ref --threads $(THREADS)
+
+# place and route; a name in the constraints that matches nothing stops the run
+PNR = laypnr
+PNR_RUN = STAGE_SCRIPT=$(STAGE_SCRIPT) PNR_CHECKS="$(PNR_CHECKS_$(STAGE))" \
+  $(PNR) --run-record $(B)/logs/$(RUN).run.json --no-guess -no_init -no_splash -threads $(THREADS) \
+  -exit tools/pnr_stage.tcl
+
+# laypnr's own checks at the end of each stage
+PNR_CHECKS_floorplan =
+PNR_CHECKS_scan_swap =
+PNR_CHECKS_pdn = power_grid
+PNR_CHECKS_place_global =
+PNR_CHECKS_scan_stitch =
+PNR_CHECKS_place = placement power_grid clocked timed
+PNR_CHECKS_views =
+PNR_CHECKS_eq_netlist =
+PNR_CHECKS_check_floorplan =
+PNR_CHECKS_case_edit =
+PNR_CHECKS_check_stage =
+
+# equivalence
+EQUIV = eqcheck
+EQUIV_RUN = $(EQUIV) --config
+
+# simulation
+SIM = poppy
