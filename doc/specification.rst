@@ -199,6 +199,42 @@ frame start. The selected branch's pointer moves only by reading, so the
 output never skips or repeats a word. A slip pending in a frame shows as a
 lag error other than 0, so a branch with one is never switched to.
 
+Cycle rules
+~~~~~~~~~~~
+
+These settle what the rules above leave to the cycle. The reference model
+follows them.
+
+- A frame start is read in the advance in which the branch selected after
+  that cycle's decision reads a frame-start descriptor at its pointer. The
+  four steps then apply to the branch that is not selected after the
+  decision, and the decision itself uses the lock state from before them, so
+  the codeword at the frame start where lock is first gained is not switched.
+- A skip moves the pointer by two, or by one when the buffer holds a single
+  word (the next measurement corrects it). A repeat reads the word at the
+  pointer and holds the pointer.
+- A coarse step loads the latest frame start and reads it in the same
+  advance. It needs a current frame start and no overflow of that branch in
+  the same cycle.
+- The restart loads the frame start without reading in that cycle, clears
+  the lock, any pending measurement and the correlator, and needs only that
+  the frame start is still in the buffer. The selected branch wins a tie.
+- A measurement that completes in a frame-start cycle waits for the next
+  frame start; one that completes in a restart cycle or the cycle after is
+  dropped.
+- A stopped selected branch still offers its complete codewords. Without an
+  aligned other branch, the slice then waits for the restart, and the other
+  branch's codewords before its restart frame are not sent.
+- Status becomes valid one cycle after it is stored, so a codeword whose
+  status arrives in the cycle its first word is read does not offer.
+- ``fr_frame_start``, ``fr_cw_pass`` and ``fr_branch`` are 0 while
+  ``fr_valid`` is 0, and pass and branch are given only with a codeword
+  start. A hold or a ``RUN`` of 0 cuts a codeword that is being sent.
+- ``ev_switch`` follows any change of selection one cycle later, a restart
+  onto diversity included, but not the return to main when the datapath is
+  cleared. ``st_lag`` is the lag error and ``st_peak`` the last completed
+  peak.
+
 Lock state
 ~~~~~~~~~~
 

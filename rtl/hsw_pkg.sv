@@ -2,7 +2,7 @@
 package hsw_pkg;
 
   // correlator taps, 32 to 64, set from the first synthesis
-  localparam int LAGS = 48;
+  localparam int LAGS = 34;
 
   // buffer and codeword framing
   localparam int ADDR_W = 9;

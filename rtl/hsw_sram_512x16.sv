@@ -61,13 +61,14 @@ module hsw_sram_512x16 (
   // Datasheet rule on BIST_EN, which the macro's timing model leaves untimed: no access at the
   // last edge with the old value and the first edge with the new one, and no functional access in
   // BIST mode. We write them as plain Boolean properties, which read_slang takes too; they need no
-  // reset, since the registers that drive these pins are reset asynchronously.
+  // reset, since the registers that drive these pins are reset asynchronously. At the first edge a
+  // four-state simulator has no past value yet, so an unknown past skips that edge.
   logic any_men;
 
   assign any_men = a_men | b_men | bist_a_men | bist_b_men;
 
-  bist_en_quiet_before: assert property (@(posedge clk) (bist_en == $past(bist_en)) || !$past(any_men));
-  bist_en_quiet_after: assert property (@(posedge clk) (bist_en == $past(bist_en)) || !any_men);
+  bist_en_quiet_before: assert property (@(posedge clk) $isunknown($past(bist_en)) || (bist_en == $past(bist_en)) || !$past(any_men));
+  bist_en_quiet_after: assert property (@(posedge clk) $isunknown($past(bist_en)) || (bist_en == $past(bist_en)) || !any_men);
   bist_functional_off: assert property (@(posedge clk) !(bist_en && (a_men || b_men)));
 
 endmodule
