@@ -32,3 +32,6 @@ EQUIV_RUN = $(EQUIV) --config
 
 # simulation
 SIM = poppy
+
+# four-state simulation of one bench run: $(1) file list, $(2) plusargs
+SIM_RUN = $(SIM) sim -f $(1) --top hsw_tb --seed 1 $(2)
