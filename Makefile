@@ -38,7 +38,7 @@ $(SLICE_VIEW_FILES) &: FORCE
 endif
 
 .PHONY: all synth floorplan scan_swap pdn place_global scan_stitch place views picture \
-  equiv check-floorplan check-floorplan-case check-stage-case check-sdc-case ci-flow clean FORCE
+  equiv check-floorplan check-floorplan-case check-stage-case check-sdc-case ci-flow ci bench-4state run-pictures clean FORCE
 
 all: place
 
@@ -192,6 +192,26 @@ check-sdc-case: $(B)/synth.v tests/cases/unmatched_name.sdc
 	  echo "a stage passed constraints that name a missing port"; exit 1; fi
 	grep "no_such_port" $(B)/logs/check_sdc_case.log
 
+# Every bench run once more in the four-state simulator, with the kit's models of the SRAM and
+# of the cells that the RTL instantiates.
+SIM_DIR := $(BUILD)/bench_4state
+KIT_MODELS = $(SRAM_MODEL_FILES) $(SC_MODEL_FILES)
+BENCH_RUNS := $(shell $(PYTHON) -c 'import json; [print(" ".join(p.split()).replace(" ", "@")) for p in json.load(open("design.json"))["bench"]["plusargs"]]')
+
+$(SIM_DIR)/files.f: design.json
+	@mkdir -p $(@D)
+	{ echo "+define+FUNCTIONAL"; echo "--timescale 1ns/1ps"; \
+	  for file in $(KIT_MODELS); do echo $$file; done; \
+	  $(PYTHON) -c 'import json, os; d = json.load(open("design.json")); [print(os.path.abspath(f)) for f in d["files"] + d["bench"]["files"]]'; } > $@
+
+bench-4state: $(SIM_DIR)/files.f
+	for run in $(BENCH_RUNS); do \
+	  args="$${run//@/ }"; log=$(SIM_DIR)/$$(echo $$run | tr -c 'a-z0-9\n' '_').log; \
+	  (cd $(SIM_DIR) && $(call SIM_RUN,files.f,$$args +period_ns=8.695)) > $$log 2>&1 || true; \
+	  if tail -n 5 $$log | grep -q '^BENCH PASS'; then echo "pass  $$args"; else echo "FAIL  $$args ($$log)"; touch $(SIM_DIR)/failed; fi; \
+	done
+	! test -e $(SIM_DIR)/failed || { rm -f $(SIM_DIR)/failed; exit 1; }
+
 # picture of the placed level, by the open tool
 picture: $(B)/placed.png
 
@@ -200,6 +220,13 @@ $(B)/placed.png: $(B)/placed.odb flow/picture.tcl
 	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl 2>&1 | tee $(B)/logs/picture.log
 	test -s $@
 
+# Small copies of both placed pictures for the run records
+run-pictures:
+	$(MAKE) --no-print-directory LEVEL=hsw_slice picture
+	$(MAKE) --no-print-directory LEVEL=hsw_top picture
+	convert $(BUILD)/hsw_slice/placed.png -resize 900x -colors 64 runs/hsw_slice_placed.png
+	convert $(BUILD)/hsw_top/placed.png -resize 420x -colors 64 runs/hsw_top_placed.png
+
 # What CI runs: the slice through placement, whose stages stop on an unconstrained endpoint, a
 # constraint that matches nothing, an illegal macro or an open supply; then equivalence and the
 # floorplan and scan check.
@@ -207,6 +234,18 @@ ci-flow:
 	$(MAKE) --no-print-directory LEVEL=hsw_slice place
 	$(MAKE) --no-print-directory LEVEL=hsw_slice equiv
 	$(MAKE) --no-print-directory LEVEL=hsw_slice check-floorplan
+
+# The README's test command: sign-off's function checks on both levels, the slice's flow, then
+# the early constraint and tap checks on both placed levels.
+SIGNOFF ?= signoff
+CI := $(BUILD)/ci
+ci:
+	$(SIGNOFF) run signoff/hsw_top.toml --only lock,design,bench --out $(CI)/hsw_top
+	$(SIGNOFF) run signoff/hsw_slice.toml --only lock,design,bench --out $(CI)/hsw_slice
+	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory LEVEL=hsw_top place
+	$(SIGNOFF) run signoff/hsw_slice.toml --early $(BUILD)/hsw_slice/placed.def --out $(CI)/hsw_slice-early
+	$(SIGNOFF) run signoff/hsw_top.toml --early $(BUILD)/hsw_top/placed.def --out $(CI)/hsw_top-early
 
 clean:
 	rm -rf $(B)

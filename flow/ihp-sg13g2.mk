@@ -15,6 +15,11 @@ export SRAM_LIB_SLOW = $(KIT_REF)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
 export SRAM_LIB_TYP = $(KIT_REF)/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib
 export SRAM_LIB_FAST = $(KIT_REF)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
 
+# simulation models: the SRAM's behaviour and the cells that the RTL instantiates
+SRAM_MODEL_FILES = $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(KIT_REF)/sg13g2_sram/verilog/$(SRAM).v
+SC_MODEL_FILES = $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
 # wire parasitics of the kit's flow, read at run time
 export KIT_RC = $(KIT_PLATFORM)/setRC.tcl
 
