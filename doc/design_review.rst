@@ -30,7 +30,7 @@ covers the finding. Its state is kept in the README's results table and in
      - With the delay line on main words only, a diversity branch that leads by 5 words matches no tap. The argmax returns a noise peak (random words agree on about 8 of 16 bits) and the loop slips toward it.
      - high
      - The diversity word is delayed by ``LAGS/2``, so lags run from ``-LAGS/2`` to ``LAGS/2 - 1``, and a lag counts only if its peak reaches ``PEAK_MIN``.
-     - bench ``lags`` (-24, -1, 0, +23) and ``nolock`` (outside the window, no lock)
+     - bench ``lags`` (-17, -1, 0, +16 at ``LAGS`` = 34) and ``nolock`` (-23 and +23, outside the window, no lock)
    * - R3
      - At start-up the lag error is 6 words and one word is removed per frame. A main codeword fails in frame 2, the selector takes diversity 4 words off, and the output skips 4 words. A slip on the first word of a switched codeword loses a word as well.
      - high

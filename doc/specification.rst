@@ -71,7 +71,7 @@ Main sizes
      - more than ``T`` plus the coarse range, so that the latest frame start in the other buffer is always the one that the selected branch reads
    * - lag window
      - ``-LAGS/2`` to ``LAGS/2 - 1``
-     - ``LAGS`` taps, centred; -24 to +23 for ``LAGS`` = 48
+     - ``LAGS`` taps, centred; -17 to +16 for ``LAGS`` = 34, which the first synthesis set (``runs/``)
    * - header
      - 32 words
      - correlated over 32 x 16 = 512 bits; random words agree on 256 +/- 11
