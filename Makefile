@@ -235,12 +235,13 @@ ci-flow:
 	$(MAKE) --no-print-directory LEVEL=hsw_slice equiv
 	$(MAKE) --no-print-directory LEVEL=hsw_slice check-floorplan
 
-# The README's test command: sign-off's function checks on both levels, the slice's flow, then
-# the early constraint and tap checks on both placed levels.
+# The README's test command: sign-off's function checks on both levels (mutants over the whole
+# RTL at the top), the slice's flow, then the early constraint and tap checks on both placed
+# levels.
 SIGNOFF ?= signoff
 CI := $(BUILD)/ci
 ci:
-	$(SIGNOFF) run signoff/hsw_top.toml --only lock,design,bench --out $(CI)/hsw_top
+	$(SIGNOFF) run signoff/hsw_top.toml --only lock,design,bench,mutants --out $(CI)/hsw_top
 	$(SIGNOFF) run signoff/hsw_slice.toml --only lock,design,bench --out $(CI)/hsw_slice
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory LEVEL=hsw_top place

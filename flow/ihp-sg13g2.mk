@@ -1,5 +1,9 @@
 # IHP SG13G2 files and layers shared by both levels
 
+# where the machine installs the kit and the open flow's platform files
+export PDK_ROOT ?= /opt/pdk
+export FLOW_HOME ?= /opt/orfs/flow
+
 export KIT_REF = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 export KIT_PLATFORM = $(FLOW_HOME)/platforms/ihp-sg13g2
 
