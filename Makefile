@@ -28,6 +28,7 @@ export SYNTH_SOURCES := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(j
 export LEF_FILES = $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
 export LIB_SLOW = $(SC_LIB_SLOW) $(MACRO_LIBS_SLOW)
 export LIBERTY = $(LIB_SLOW)
+export LIB_FAST = $(SC_LIB_FAST) $(MACRO_LIBS_FAST)
 SDC_INPUTS := $(SDC_FILE) $(wildcard $(dir $(SDC_FILE))*.tcl)
 $(shell mkdir -p $(B)/logs $(REPORTS))
 
@@ -38,6 +39,7 @@ $(SLICE_VIEW_FILES) &: FORCE
 endif
 
 .PHONY: all synth floorplan scan_swap pdn place_global scan_stitch place views picture \
+  cts route_global route finish final gds routed-picture \
   equiv check-floorplan check-floorplan-case check-stage-case check-sdc-case ci-flow ci bench-4state run-pictures clean FORCE
 
 all: place
@@ -88,6 +90,28 @@ $(eval $(call layout_stage,pdn,$(B)/scan_swap.odb,pdn,PDN_% SUPPLY_% FLOOR_CHANN
 $(eval $(call layout_stage,place_global,$(B)/pdn.odb,place_global,PLACE_% ROUTE_% FLOOR_ROUTING_LAYERS))
 $(eval $(call layout_stage,scan_stitch,$(B)/place_global.odb,scan_stitch,SCAN_%))
 $(eval $(call layout_stage,place,$(B)/scan_stitch.odb,placed,PLACE_% ROUTE_% FLOOR_ROUTING_LAYERS,flow/checks.tcl))
+
+# Stages behind placement, timed at the slow and the fast corner in one session
+CORNER_STAGE_SETTINGS = LIB_FAST ROUTE_% FLOOR_ROUTING_LAYERS HOLD_% CLOCK_PORT MAX_FANOUT BUFFERED_PORTS \
+  EXTRACTION_RULES
+CORNER_STAGE_FILES = flow/open_corners.tcl flow/stage_reports.tcl flow/checks.tcl
+$(eval $(call layout_stage,cts,$(B)/placed.odb,cts,CTS_% $(CORNER_STAGE_SETTINGS),$(CORNER_STAGE_FILES) flow/clock_checks.tcl))
+$(eval $(call layout_stage,route_global,$(B)/cts.odb,route_global,GROUTE_% ANTENNA_% $(CORNER_STAGE_SETTINGS),$(CORNER_STAGE_FILES)))
+$(eval $(call layout_stage,route,$(B)/route_global.odb,routed,DROUTE_% ANTENNA_% $(CORNER_STAGE_SETTINGS),$(CORNER_STAGE_FILES)))
+$(eval $(call layout_stage,finish,$(B)/routed.odb,final,FINISH_% ANTENNA_% $(CORNER_STAGE_SETTINGS),$(CORNER_STAGE_FILES) flow/clock_checks.tcl))
+
+# The routed level in DEF and in GDS, merged by KLayout with the kit's cell and SRAM layouts
+final: $(B)/final.def $(B)/final.gds
+gds: $(B)/final.gds
+
+$(B)/final.def: $(B)/final.odb
+	test -s $@
+
+GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+$(B)/final.gds: $(B)/final.def flow/gds.py $(GDS_FILES)
+	$(GDS_PYTHON) flow/gds.py --def $< --top $(DESIGN) --tech $(KIT_PLATFORM)/sg13g2.lyt \
+	  --map $(KIT_PLATFORM)/sg13g2.map --lef $(LEF_FILES) --gds $(GDS_FILES) --out $@ \
+	  2>&1 | tee $(B)/logs/gds.log
 
 # Timing views and abstract of the placed level, each corner in a session of its own and from
 # constraints without the driving cells, which the timing model would count into every arc.
@@ -218,6 +242,14 @@ picture: $(B)/placed.png
 $(B)/placed.png: $(B)/placed.odb flow/picture.tcl
 	PICTURE_DEF=$(B)/placed.def PICTURE=$@ PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl 2>&1 | tee $(B)/logs/picture.log
+	test -s $@
+
+# picture of the routed level
+routed-picture: $(B)/final.png
+
+$(B)/final.png: $(B)/final.def flow/picture.tcl
+	PICTURE_DEF=$(B)/final.def PICTURE=$@ PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit flow/picture.tcl 2>&1 | tee $(B)/logs/final_picture.log
 	test -s $@
 
 # Small copies of both placed pictures for the run records

@@ -59,6 +59,35 @@ export PICTURE_RESOLUTION = 1.0
 # global routing capacity held back per layer, against crowding of Metal2 and Metal3
 export ROUTE_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 
+# clock tree
+# The Liberty fanout limit of 8 binds the tree's leaf clusters and every buffered net; the
+# stages report the buffer trees of the test controls and the reset.
+export CLOCK_PORT = clk
+export MAX_FANOUT = 8
+export BUFFERED_PORTS = scan_en test_mode rst_n
+export CTS_CLUSTER_SIZE = 8
+# The slice keeps its skew small, since the block's 0.7 ns also covers the top's tree.
+export CTS_MAX_SKEW = 0.15
+export CTS_SETUP_MARGIN = 0.1
+export CTS_HOLD_MARGIN = 0.05
+# The SRAMs' clock pins get the SDC's hold uncertainty of 0.05 ns and 0.1 ns more.
+export HOLD_UNCERTAINTY_SRAM = 0.15
+# hold buffers, percent of the standard-cell area
+export HOLD_BUFFER_SHARE_MAX = 8
+
+# global and detailed routing
+export ANTENNA_DIODE = sg13g2_antennanp
+# percent below the antenna ratios of the technology LEF
+export ANTENNA_MARGIN = 10
+export GROUTE_SETUP_MARGIN = 0.0
+export DROUTE_END_ITERATION = 64
+export EXTRACTION_RULES = $(KIT_PLATFORM)/rcx_patterns.rules
+
+# fill and GDS
+# Fill cells only: the decap cells break the Metal1 spacing rule M1.b.
+export FINISH_FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export GDS_FILES = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT_REF)/sg13g2_sram/gds/$(SRAM).gds
+
 # equivalence
 export EQ_CLOCKS = clk
 
