@@ -10,8 +10,8 @@ SYNTH_REF = $(SYNTH) ref --threads $(THREADS)
 # place and route; a name in the constraints that matches nothing stops the run
 PNR = laypnr
 PNR_RUN = STAGE_SCRIPT=$(STAGE_SCRIPT) PNR_CHECKS="$(PNR_CHECKS_$(STAGE))" \
-  $(PNR) --run-record $(B)/logs/$(RUN).run.json --no-guess -no_init -no_splash -threads $(THREADS) \
-  -exit tools/pnr_stage.tcl
+  $(PNR) --run-record $(B)/logs/$(RUN).run.json --no-guess $(addprefix --allow ,$(PNR_ALLOW_$(STAGE))) \
+  -no_init -no_splash -threads $(THREADS) -exit tools/pnr_stage.tcl
 
 # laypnr's own checks at the end of each stage
 PNR_CHECKS_floorplan =
@@ -25,6 +25,19 @@ PNR_CHECKS_eq_netlist =
 PNR_CHECKS_check_floorplan =
 PNR_CHECKS_case_edit =
 PNR_CHECKS_check_stage =
+# From the clock tree on, the stages time two corners in one session, where laypnr's clocked,
+# timed, setup and hold checks name no corner and stop on STA-1556; the flow's own checks and
+# reports time both corners instead.
+PNR_CHECKS_cts = placement power_grid
+PNR_CHECKS_route_global = placement power_grid antennas
+PNR_CHECKS_route = placement routed route_violations antennas
+PNR_CHECKS_finish = placement power_grid routed route_violations antennas
+
+# Messages that a stage lets pass. The router names the LEF rules that it does not check (cut
+# enclosure preference, metal density, current density). The kit's DRC deck judges enclosure and
+# density; no check of the flow or of sign-off judges current density yet.
+PNR_ALLOW_route = DRT-9890
+PNR_ALLOW_finish = DRT-9890
 
 # equivalence
 EQUIV = eqcheck
