@@ -80,8 +80,50 @@ Each run that decided something has a record beside this file.
      - --
      - --
      - 19 of 30 caught (26 needed), control 16 of 20
+   * - r05b
+     - ``ceb034c``
+     - top
+     - sign-off mutants, RTL
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 26 of 30 caught, control 20 of 20
+   * - r06
+     - ``4173275``
+     - slice
+     - routed, GDS
+     - +0.891
+     - 0
+     - +0.035 (fast)
+     - 1 (global route)
+     - 0 (router)
+     - cells 303,919 um2, hold buffers 0.69%
+   * - r07
+     - ``d6f389e``
+     - slice
+     - whole sign-off
+     - +1.155
+     - 0
+     - +0.063 (fast)
+     - --
+     - 0 (deck)
+     - 29 checks pass; ``record`` fails (no row yet)
+   * - r08
+     - ``ceb034c``
+     - slice
+     - whole sign-off, ``--record``
+     - +1.155
+     - 0
+     - +0.063 (fast)
+     - --
+     - 0 (deck)
+     - SIGNOFF PASS
 
-Records: ``r01_first_synthesis.rst`` (r01, r02), ``r03_placement.rst`` (r03)
-and ``r04_bench_and_mutants.rst`` (r04, r05). The pictures in this folder come
-from ``make run-pictures``, which draws both placed levels and shrinks the
+Records: ``r01_first_synthesis.rst`` (r01, r02), ``r03_placement.rst`` (r03),
+``r04_bench_and_mutants.rst`` (r04, r05, r05b) and ``r06_slice_routed.rst``
+(r06, r07, r08). ``signoff.csv`` holds the figures of r08,
+written by ``signoff run signoff/hsw_slice.toml --record``, against which later
+runs are compared. The pictures in this folder come from ``make run-pictures``, which draws both placed levels and shrinks the
 drawings.

@@ -34,3 +34,25 @@ port shows in a two-state run or within the bench's time: a register without
 reset that starts at 0, the unread-buffer mask, BIST port A's enable (no
 fault can be put into a macro from the ports), and bit 21 of a counter
 snapshot.
+
+r05b repeated the mutant check on the bench of commit ``ceb034c``, which
+answers those survivors: the ``lags`` run flips known header bits so that
+the peak is checked exactly, down to ``PEAK_MIN`` (448, locks) and one below
+(447, no lock), and sweeps every lag from -17 to +16; ``switch`` rewrites
+``HYSTERESIS`` to high values; ``resets`` keeps words coming during the
+replay; ``scan`` reads the APB over ``test_clk[0]`` in shift and holds a read
+across a capture.
+
+::
+
+   all pass 86.667 % (at least 85), 26 of 30 caught (2 others proved equivalent)
+   control pass 100 % (at least 70), 20 of 20 caught (0 others proved equivalent)
+
+Four survivors remain, each out of reach of a legal test within the bench's
+time: the frame-start slot reuse in the descriptor FIFO (it needs codewords
+shorter than 64 words or branches more than 64 words apart), the unread-buffer
+mask (the word it hides is undefined), BIST port A's enable (no memory fault
+can be put in from the ports), and bit 21 of a counter snapshot (2^21 events
+need over 130 s of simulation). The twelve runs take 18.5 to 20.3 s together
+in the two-state simulator, the longest (``lags``) 3.4 s, and all pass in the
+four-state simulator too.

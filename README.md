@@ -12,33 +12,38 @@ staggered scan shift and at-speed capture.
 
 <img src="runs/hsw_top_placed.png" alt="hsw_top placed: four slices stacked south to north over the top region" width="240">
 
-The design is placed at both levels; it is not routed and not signed off.
-Figures below come from commit `f07d725` unless the run says otherwise.
+The slice is routed and signed off: its whole sign-off run on commit
+`ceb034c` ends in SIGNOFF PASS (r08), with no metal fill drawn yet. The top is
+placed only and is not signed off. Figures below come from the commits that
+the runs in `runs/README.rst` name.
 
 | target (specification) | measured | run |
 |---|---|---|
-| core clock 115 MHz at slow, 5% OCV | placed WNS +0.714 ns (slice), +1.609 ns (top), TNS 0, before the clock tree | r03 |
+| core clock 115 MHz at slow, 5% OCV | slice routed: setup +1.155 ns (sign-off, every mode); top placed: +1.609 ns before the clock tree | r08, r03 |
+| hold, also at fast | slice: +0.063 ns at fast, +0.262 ns at slow; top not measured | r08 |
 | one word per branch per cycle | `words_per_kcycle` 1000 (goal at least 1000) | r04 |
-| slice about 15,000 cells, `LAGS` 32 to 64 | 14,966 cells at `LAGS` = 34 | r02 |
+| slice about 15,000 cells, `LAGS` 32 to 64 | 14,966 cells at `LAGS` = 34 (15,020 in sign-off's count) | r02, r07 |
 | top about 11,000 cells of its own | 8,017 | r01 |
 | slice utilization 52% | 51.8% at the floorplan, 53.2% placed | r03 |
 | outline about 1.5:1, taller than wide | die 1,717.92 x 2,574.18 um, 1.50:1 | r03 |
 | channels under 40 um | 30.24 um | r03 |
 | chains of at most 250 flops, one group each | slice 13 chains, at most 209; top 9, at most 184 | r03 |
-| equivalence of the flow's netlist with the RTL | proved for the placed slice | r03 |
+| hold buffers under 8% of cell area | slice 0.69% | r06 |
+| insertion at most 4.6 ns, skew 0.7 ns, flat over the block | slice alone: 0.873 ns, skew 0.063 ns; the whole block is not measured | r07 |
+| static IR within 2% at 1.25 times load (0.6% inside a slice) | slice: 0.026% on VDD and 0.039% on VSS at the workload's 32.7 mW; top and shift load not run | r07 |
 | bench, twelve runs, two simulators | all pass in both | r04 |
-| mutants: 26 of 30, 14 of 20 in control | 19 of 30, 16 of 20 | r05 |
-| insertion at most 4.6 ns, skew 0.7 ns | not measured: no clock tree yet | |
-| hold at fast; hold buffers under 8% of area | not measured: no clock tree yet | |
-| shift edges at least 6 ns apart | not measured | |
-| static IR within 2% at 1.25 times load; current density under 70% | not run | |
+| mutants: 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | r05b |
+| shift edges at least 6 ns apart; current density under 70% | not measured | |
 
-Closed: the specification, interface and review table (`doc/`), the RTL and
+Closed: the specification, interface and review table (`doc/`), the RTL with
 its reference model and bench, the constraints of all three modes at both
-levels, and the flow through placement. Open, with their figures in
-`signoff/pending` where sign-off judges them: the main mutant draw, the top's
-routing congestion (about 2,200 tracks of overflow in the placement estimate,
-r03), and everything from the clock tree on.
+levels, the flow through placement at both levels, and the slice through
+routing and GDS. Open, with their figures in `signoff/pending` where sign-off
+judges them: the top's routing (its placement's congestion estimate
+overflows by about 2,200 tracks in the side margins, r03), the top's clock
+tree and everything after it, the slice's timing views from its routed
+database, metal fill, and the project's own scripts for flat timing,
+separation, shift and BIST simulation on the final netlist, and top IR.
 
 ## Using it
 
