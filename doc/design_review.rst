@@ -50,7 +50,7 @@ covers the finding. Its state is kept in the README's results table and in
      - ``scan_en`` timed from ``test_clk0`` falls at 25 ns, so slices 2 and 3 take their 30 and 40 ns edges with ``scan_en`` low (a capture at 20 MHz), and the first capture pulse can meet the ``test_clk4`` pulse in the clock mux.
      - medium
      - ``scan_en`` changes only in a dead period with all test clocks low, and the clock controller pulses only after its synchronized ``scan_en`` is low.
-     - protocol assertions in ``hsw_occ``, bench ``scan``; capture-mode timing and a gate-level capture through the clock controller (not run yet)
+     - protocol assertions in ``hsw_occ``, bench ``scan``; capture-mode timing (the slice passes, r08; the top is not run yet) and a gate-level capture through the clock controller (not run yet)
    * - R7
      - Hysteresis is set to 6. ``rst_n`` alone returns the slices to 2 while the APB reads 6, and ``presetn`` alone does the reverse.
      - medium
@@ -60,7 +60,7 @@ covers the finding. Its state is kept in the README's results table and in
      - Slice 3's ``fr_*`` bits launch on ``test_clk4`` at 40 ns. Timed against ``test_clk0`` at 50 ns with a 25 ns budget the slack is about -17 ns.
      - high
      - In shift, each slice's ``dm_*`` and ``fr_*`` bits are timed against the test clock of their own group, top ports against ``test_clk0``.
-     - shift-mode timing at both levels (not run yet)
+     - shift-mode timing at both levels: the slice passes (``runs/`` r08), the top is not run yet
    * - R9
      - ``tdo`` launched on the falling edge at 25 ns and sampled at 50 ns, with a 25 ns output budget and 1.5 ns uncertainty, has a slack of about -2.2 ns at slow.
      - high
