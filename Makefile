@@ -39,7 +39,7 @@ $(SLICE_VIEW_FILES) &: FORCE
 endif
 
 .PHONY: all synth floorplan scan_swap pdn place_global scan_stitch place views picture \
-  cts route_global route finish final gds routed-picture \
+  cts route_global route finish final gds fill routed-picture \
   equiv check-floorplan check-floorplan-case check-stage-case check-sdc-case ci-flow ci bench-4state run-pictures clean FORCE
 
 all: place
@@ -112,6 +112,22 @@ $(B)/final.gds: $(B)/final.def flow/gds.py $(GDS_FILES)
 	$(GDS_PYTHON) flow/gds.py --def $< --top $(DESIGN) --tech $(KIT_PLATFORM)/sg13g2.lyt \
 	  --map $(KIT_PLATFORM)/sg13g2.map --lef $(LEF_FILES) --gds $(GDS_FILES) --out $@ \
 	  2>&1 | tee $(B)/logs/gds.log
+
+# Density fill, kept apart from final.gds for now: the slice's TopMetal1 fill would lie under the
+# top's signal wires, which the slice's abstract does not keep off TopMetal1.
+fill: $(B)/filled.gds
+
+# the kit's rule values, as its deck reads them: defaults, then the process's own
+FILL_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json \
+  $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/python/sg13g2_pycell_lib/sg13g2_tech_mod.json
+$(B)/fill.stamp: flow/fill.py $(B)/final.gds $(FILL_RULES) $(KIT_PLATFORM)/sg13g2.lyp FORCE
+	$(call stamp,FILL_% $(KIT_SETTINGS))
+
+$(B)/filled.gds: $(B)/fill.stamp
+	$(GDS_PYTHON) flow/fill.py --gds $(B)/final.gds --top $(DESIGN) --out $@ \
+	  --layers $(KIT_PLATFORM)/sg13g2.lyp --rules $(FILL_RULES) --macros $(FILL_MACROS) \
+	  --macro-margin $(FILL_MACRO_MARGIN) $(foreach layer,$(FILL_LAYERS),--fill $(layer) $(FILL_$(layer))) \
+	  2>&1 | tee $(B)/logs/fill.log
 
 # Timing views and abstract of the placed level, each corner in a session of its own and from
 # constraints without the driving cells, which the timing model would count into every arc.

@@ -88,6 +88,21 @@ export EXTRACTION_RULES = $(KIT_PLATFORM)/rcx_patterns.rules
 export FINISH_FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export GDS_FILES = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT_REF)/sg13g2_sram/gds/$(SRAM).gds
 
+# Density fill of the GDS, in boxes on the kit's filler datatypes: for each pass a width, a height
+# and a gap in um, the largest first. Activ fill keeps off every cell, and all fill off the SRAMs.
+# TopMetal2 stays empty: the top's supply straps run over the slice on it, and the top fills it.
+export FILL_LAYERS = Activ Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
+export FILL_Activ = 4.8 4.8 1.0 4.8 2.0 1.0 2.0 4.8 1.0 1.2 1.2 1.0
+# Metal1 fills the rows between the rails with 2 um boxes.
+export FILL_Metal1 = 4.0 4.0 0.6 5.0 2.0 0.6 2.0 2.0 0.6
+export FILL_Metal2 = 4.0 4.0 0.6 2.0 2.0 0.6
+export FILL_Metal3 = 4.0 4.0 0.6 2.0 2.0 0.6
+export FILL_Metal4 = 3.0 3.0 1.0 2.0 2.0 0.6
+export FILL_Metal5 = 3.0 3.0 0.8 2.0 2.0 0.6
+export FILL_TopMetal1 = 8.0 8.0 4.0
+export FILL_MACROS = $(SRAM)
+export FILL_MACRO_MARGIN = 3.0
+
 # equivalence
 export EQ_CLOCKS = clk
 
