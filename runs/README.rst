@@ -120,10 +120,20 @@ Each run that decided something has a record beside this file.
      - --
      - 0 (deck)
      - SIGNOFF PASS
+   * - r09
+     - ``ceb034c`` database
+     - slice
+     - density fill, kit deck
+     - --
+     - --
+     - --
+     - --
+     - 0 (main rules); TopMetal2 density left to the top
+     - every other density within limits
 
 Records: ``r01_first_synthesis.rst`` (r01, r02), ``r03_placement.rst`` (r03),
 ``r04_bench_and_mutants.rst`` (r04, r05, r05b) and ``r06_slice_routed.rst``
-(r06, r07, r08). ``signoff.csv`` holds the figures of r08,
+(r06 to r09). ``signoff.csv`` holds the figures of r08,
 written by ``signoff run signoff/hsw_slice.toml --record``, against which later
 runs are compared. The pictures in this folder come from ``make run-pictures``, which draws both placed levels and shrinks the
 drawings.

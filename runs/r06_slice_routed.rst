@@ -112,3 +112,69 @@ reset of ``st_locked``. Each still wants a better test.
 Not done yet: the slice's timing views for the top are still written from
 the placed database, with ideal clocks, so the top cannot yet balance its
 tree against the slice's real insertion.
+
+r09: density fill
+-----------------
+
+The kit's DRC deck, run apart from sign-off with its main rules, misses only
+the global minimum densities on the routed slice, since no metal or Activ fill
+was drawn. ``flow/fill.py`` (``make fill``) adds boxes on the kit's filler
+datatypes to a copy of the GDS, clear of every shape by the kit's fill rules
+and off the SRAMs, and writes ``build/hsw_slice/filled.gds`` only when its own
+checks pass: no fill box touches a shape or cut of its layer, the spacings to
+the keep-out layers hold, and the densities lie within the deck's limits. It
+refused a test clip with a Metal2 box laid over a wire. The deck then ran on
+a copy of the r06 database with its fill (main rules 11.5 min, densities
+2.5 min):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 20
+
+   * - layer
+     - before
+     - after
+     - deck's limits
+   * - Activ
+     - 33.31%
+     - 35.71%
+     - 35 to 55%
+   * - Metal1
+     - 25.52%
+     - 36.70%
+     - 35 to 60%
+   * - Metal2
+     - 12.38%
+     - 36.03%
+     - 35 to 60%
+   * - Metal3
+     - 15.33%
+     - 37.45%
+     - 35 to 60%
+   * - Metal4
+     - 11.54%
+     - 40.45%
+     - 35 to 60%
+   * - Metal5
+     - 12.38%
+     - 39.98%
+     - 35 to 60%
+   * - TopMetal1
+     - 18.90%
+     - 33.02%
+     - 25 to 70%
+   * - TopMetal2
+     - 0%
+     - 0%
+     - 25 to 70%
+
+The main rules found nothing; the density rules all pass but TopMetal2's,
+which the slice leaves to the top, whose supply straps run over the slice on
+that layer. The deck's extra rules were not run.
+
+The fill is not in ``final.gds`` yet, which is the GDS that r08 signed off.
+The slice's abstract keeps Metal1 to Metal5 closed but leaves TopMetal1 open
+for the top's wires, which the slice's TopMetal1 fill would then lie under,
+so the abstract or the fill on that layer has to change first. The fill is
+also in the GDS only, so timing does not see its capacitance, and the Activ
+density has little margin (35.71% against 35%).

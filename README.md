@@ -42,7 +42,8 @@ routing and GDS. Open, with their figures in `signoff/pending` where sign-off
 judges them: the top's routing (its placement's congestion estimate
 overflows by about 2,200 tracks in the side margins, r03), the top's clock
 tree and everything after it, the slice's timing views from its routed
-database, metal fill, and the project's own scripts for flat timing,
+database, density fill in the signed-off GDS (`make fill` draws it apart,
+r09), and the project's own scripts for flat timing,
 separation, shift and BIST simulation on the final netlist, and top IR.
 
 ## Using it
@@ -51,13 +52,16 @@ The test command, which CI runs on a clean clone:
 
     make ci
 
-It runs sign-off's lock, design and bench checks on both levels, the slice's
-flow through placement with equivalence and the floorplan and scan check, the
-top's placement, and sign-off's early constraint checks on both placed levels.
+It runs sign-off's lock, design and bench checks on both levels (and mutants
+at the top), the slice's flow through placement with equivalence and the
+floorplan and scan check, the top's placement, and sign-off's early constraint
+checks on both placed levels; a clean clone took 7 min 43 s.
 `make place LEVEL=hsw_slice` and `make place LEVEL=hsw_top` build the levels,
-`make equiv` and `make check-floorplan` check them, `make bench-4state` runs
-the bench in the four-state simulator, and `make run-pictures` redraws the
-pictures in `runs/`.
+`make final LEVEL=hsw_slice` routes the slice and writes its GDS, `make fill`
+adds density fill to a copy of it, `make equiv` and `make check-floorplan`
+check a placed level, `make bench-4state` runs the bench in the four-state
+simulator, and `make run-pictures` redraws the pictures in `runs/`. A whole
+sign-off of the slice is `signoff run signoff/hsw_slice.toml` (about 18 min).
 
 Required tools: the installed `signoff` command, which is the project's
 sign-off (only its SIGNOFF PASS signs a level off), the synthesis, layout,
