@@ -13,6 +13,7 @@ SHELL := /bin/bash
 setting_of = $(shell sed -n 's/^export $(2) *= *//p' flow/$(1).mk)
 
 include tools/tools.mk
+include $(sort $(wildcard tools/check_*.mk))
 include flow/ihp-sg13g2.mk
 include flow/$(LEVEL).mk
 
@@ -32,15 +33,18 @@ export LIB_FAST = $(SC_LIB_FAST) $(MACRO_LIBS_FAST)
 SDC_INPUTS := $(SDC_FILE) $(wildcard $(dir $(SDC_FILE))*.tcl)
 $(shell mkdir -p $(B)/logs $(REPORTS))
 
-# The top reads the placed slice's views, which the slice's own flow keeps up to date.
+# The top reads the routed slice's views, which the slice's own flow keeps up to date.
 ifneq ($(SLICE_VIEW_FILES),)
 $(SLICE_VIEW_FILES) &: FORCE
 	$(MAKE) --no-print-directory LEVEL=hsw_slice BUILD=$(BUILD) MAKEOVERRIDES= views
+
+$(SLICE)/final.gds: FORCE
+	$(MAKE) --no-print-directory LEVEL=hsw_slice BUILD=$(BUILD) MAKEOVERRIDES= gds
 endif
 
 .PHONY: all synth floorplan scan_swap pdn place_global scan_stitch place views picture \
-  cts route_global route finish final gds fill routed-picture \
-  equiv check-floorplan check-floorplan-case check-stage-case check-sdc-case ci-flow ci bench-4state run-pictures clean FORCE
+  cts route_global route eco finish final gds fill routed-picture \
+  equiv check-floorplan check-floorplan-case check-stage-case check-sdc-case ci-flow ci bench-4state run-pictures script clean FORCE
 
 all: place
 
@@ -56,7 +60,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef
 KIT_SETTINGS = KIT_% TECH_LEF SC_% SRAM% SITE POWER_NET GROUND_NET TRACKS DESIGN SDC_FILE LEF_FILES LIBERTY \
-  DONT_USE_CELLS
+  DONT_USE_CELLS WIRE_%
 
 # synthesis
 synth: $(B)/synth.v
@@ -86,19 +90,20 @@ endef
 
 $(eval $(call layout_stage,floorplan,$(B)/synth.v,floorplan,FLOOR_% SCAN_%,flow/tracks.tcl flow/floorplan_$(LEVEL).tcl $(SLICE_VIEW_FILES)))
 $(eval $(call layout_stage,scan_swap,$(B)/floorplan.odb,scan_swap,SCAN_%))
-$(eval $(call layout_stage,pdn,$(B)/scan_swap.odb,pdn,PDN_% SUPPLY_% FLOOR_CHANNEL,flow/pdn_$(LEVEL).tcl))
+$(eval $(call layout_stage,pdn,$(B)/scan_swap.odb,pdn,PDN_% SUPPLY_% FLOOR_CHANNEL FLOOR_CHANNEL_KEEP,flow/pdn_$(LEVEL).tcl))
 $(eval $(call layout_stage,place_global,$(B)/pdn.odb,place_global,PLACE_% ROUTE_% FLOOR_ROUTING_LAYERS))
 $(eval $(call layout_stage,scan_stitch,$(B)/place_global.odb,scan_stitch,SCAN_%))
 $(eval $(call layout_stage,place,$(B)/scan_stitch.odb,placed,PLACE_% ROUTE_% FLOOR_ROUTING_LAYERS,flow/checks.tcl))
 
 # Stages behind placement, timed at the slow and the fast corner in one session
-CORNER_STAGE_SETTINGS = LIB_FAST ROUTE_% FLOOR_ROUTING_LAYERS HOLD_% CLOCK_PORT MAX_FANOUT BUFFERED_PORTS \
+CORNER_STAGE_SETTINGS = LIB_FAST ROUTE_% FLOOR_ROUTING_LAYERS HOLD_% CLOCK_PORT MAX_FANOUT BUFFERED_PORTS TIMING_% \
   EXTRACTION_RULES
 CORNER_STAGE_FILES = flow/open_corners.tcl flow/stage_reports.tcl flow/checks.tcl
-$(eval $(call layout_stage,cts,$(B)/placed.odb,cts,CTS_% $(CORNER_STAGE_SETTINGS),$(CORNER_STAGE_FILES) flow/clock_checks.tcl))
+$(eval $(call layout_stage,cts,$(B)/placed.odb,cts,CTS_% PORT_BUFFER HOLD_ROOM_% $(CORNER_STAGE_SETTINGS),$(CORNER_STAGE_FILES) flow/clock_checks.tcl))
 $(eval $(call layout_stage,route_global,$(B)/cts.odb,route_global,GROUTE_% ANTENNA_% $(CORNER_STAGE_SETTINGS),$(CORNER_STAGE_FILES)))
 $(eval $(call layout_stage,route,$(B)/route_global.odb,routed,DROUTE_% ANTENNA_% $(CORNER_STAGE_SETTINGS),$(CORNER_STAGE_FILES)))
-$(eval $(call layout_stage,finish,$(B)/routed.odb,final,FINISH_% ANTENNA_% $(CORNER_STAGE_SETTINGS),$(CORNER_STAGE_FILES) flow/clock_checks.tcl))
+$(eval $(call layout_stage,eco,$(B)/routed.odb,eco,ECO_% DROUTE_% ANTENNA_% $(CORNER_STAGE_SETTINGS),$(CORNER_STAGE_FILES)))
+$(eval $(call layout_stage,finish,$(B)/eco.odb,final,FINISH_% ANTENNA_% $(CORNER_STAGE_SETTINGS),$(CORNER_STAGE_FILES) flow/clock_checks.tcl))
 
 # The routed level in DEF and in GDS, merged by KLayout with the kit's cell and SRAM layouts
 final: $(B)/final.def $(B)/final.gds
@@ -129,7 +134,7 @@ $(B)/filled.gds: $(B)/fill.stamp
 	  --macro-margin $(FILL_MACRO_MARGIN) $(foreach layer,$(FILL_LAYERS),--fill $(layer) $(FILL_$(layer))) \
 	  2>&1 | tee $(B)/logs/fill.log
 
-# Timing views and abstract of the placed level, each corner in a session of its own and from
+# Timing views and abstract of the routed level, each corner in a session of its own and from
 # constraints without the driving cells, which the timing model would count into every arc.
 VIEWS := $(B)/views
 views: $(VIEWS)/$(DESIGN).lef $(foreach corner,slow typ fast,$(VIEWS)/$(DESIGN)_$(corner).lib)
@@ -140,14 +145,14 @@ $(VIEWS)/sdc/$(notdir $(SDC_FILE)): $(SDC_INPUTS)
 
 # $(1) corner, $(2) its libraries, $(3) the abstract written in the same session
 define view_corner
-$(VIEWS)/$(1).stamp: flow/views.tcl flow/open.tcl tools/pnr_stage.tcl $(B)/placed.odb $(VIEWS)/sdc/$(notdir $(SDC_FILE)) $(2) FORCE
+$(VIEWS)/$(1).stamp: flow/views.tcl flow/open.tcl tools/pnr_stage.tcl $(B)/final.odb $(VIEWS)/sdc/$(notdir $(SDC_FILE)) $(2) FORCE
 	$$(call stamp,$(KIT_SETTINGS))
 
 $(VIEWS)/$(DESIGN)_$(1).lib $(3) &: STAGE = views
 $(VIEWS)/$(DESIGN)_$(1).lib $(3) &: RUN = views_$(1)
 $(VIEWS)/$(DESIGN)_$(1).lib $(3) &: STAGE_SCRIPT = flow/views.tcl
 $(VIEWS)/$(DESIGN)_$(1).lib $(3) &: $(VIEWS)/$(1).stamp
-	STAGE_INPUT=$(B)/placed.odb SDC_FILE=$(VIEWS)/sdc/$(notdir $(SDC_FILE)) LIBERTY="$(2)" \
+	STAGE_INPUT=$(B)/final.odb VIEW_SPEF=$(B)/final.spef SDC_FILE=$(VIEWS)/sdc/$(notdir $(SDC_FILE)) LIBERTY="$(2)" \
 	VIEW_CORNER=$(1) VIEW_LIB=$(VIEWS)/$(DESIGN)_$(1).lib VIEW_LEF=$(3) \
 	$$(PNR_RUN) 2>&1 | tee $(B)/logs/views_$(1).log
 endef
@@ -296,5 +301,16 @@ ci:
 	$(SIGNOFF) run signoff/hsw_slice.toml --early $(BUILD)/hsw_slice/placed.def --out $(CI)/hsw_slice-early
 	$(SIGNOFF) run signoff/hsw_top.toml --early $(BUILD)/hsw_top/placed.def --out $(CI)/hsw_top-early
 
+# A script of one's own on a stage's database, with the level's settings, for looking into a result:
+# make script LEVEL=hsw_top SCRIPT=look.tcl INPUT=build/hsw_top/cts.odb
+script: private STAGE = script
+script: private RUN = script
+script: private STAGE_SCRIPT = $(SCRIPT)
+script:
+	STAGE_INPUT=$(INPUT) $(PNR_RUN) 2>&1 | tee $(B)/logs/script.log
+
 clean:
 	rm -rf $(B)
+
+# the project's own checks, one fragment each
+include $(sort $(wildcard checks/*.mk))

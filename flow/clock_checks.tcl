@@ -1,8 +1,8 @@
 # Rules for the built tree and the buffered nets; each miss stops the stage
 
-# every register and SRAM clock pin (named CLK or *_CLK) reaches the clock port through tree
-# cells, and the port drives no more pins than a leaf cluster
-set clock_port [$block findBTerm $::env(CLOCK_PORT)]
+# every register and SRAM clock pin (named CLK or *_CLK) reaches a clock port through tree
+# cells, gates and muxes, and each port drives no more pins than a leaf cluster
+set clock_ports [lmap name $::env(CLOCK_PORT) {$block findBTerm $name}]
 set sinks 0
 set unreached {}
 foreach inst [$block getInsts] {
@@ -18,14 +18,22 @@ foreach inst [$block getInsts] {
     while {[llength [$net getBTerms]] == 0} {
       set driver [$net getFirstOutput]
       if {$driver eq "NULL" || [incr depth] > 30} break
-      set input [lindex [lmap term [[$driver getInst] getITerms] {
+      set inputs [lmap term [[$driver getInst] getITerms] {
         if {![$term isInputSignal] || [$term getNet] eq "NULL"} continue
         set term
-      }] 0]
+      }]
+      set clock_inputs [lmap term $inputs {
+        if {[[$term getMTerm] getName] ne "CLK"} continue
+        set term
+      }]
+      set input [lindex [concat $clock_inputs $inputs] 0]
       if {$input eq ""} break
       set net [$input getNet]
     }
-    if {[lsearch -exact [$net getBTerms] $clock_port] < 0} {
+    if {![llength [lmap port $clock_ports {
+      if {[lsearch -exact [$net getBTerms] $port] < 0} continue
+      set port
+    }]]} {
       lappend unreached [$iterm getName]
     }
   }
@@ -33,9 +41,11 @@ foreach inst [$block getInsts] {
 if {[llength $unreached]} {
   error "[llength $unreached] clock pins do not reach $::env(CLOCK_PORT): [lrange $unreached 0 9]"
 }
-set port_loads [llength [[$clock_port getNet] getITerms]]
-if {$port_loads > $::env(CTS_CLUSTER_SIZE)} {
-  error "the clock port drives $port_loads pins: no tree was built"
+foreach clock_port $clock_ports {
+  set port_loads [llength [[$clock_port getNet] getITerms]]
+  if {$port_loads > $::env(CTS_CLUSTER_SIZE)} {
+    error "[$clock_port getName] drives $port_loads pins: no tree was built"
+  }
 }
 
 # fanout within the Liberty limit on every signal net, the test controls and reset included
@@ -57,7 +67,7 @@ foreach net [$block getNets] {
     lappend over "[$net getName] ($loads)"
   }
 }
-puts $report "$sinks clock pins on the tree of $::env(CLOCK_PORT), the port drives $port_loads"
+puts $report "$sinks clock pins on the trees of $::env(CLOCK_PORT)"
 foreach port $::env(BUFFERED_PORTS) {
   set net [[$block findBTerm $port] getNet]
   set loads [llength [$net getITerms]]
@@ -72,11 +82,16 @@ if {[llength $over]} {
   error "[llength $over] nets over the fanout limit of $::env(MAX_FANOUT): [lrange $over 0 9]"
 }
 
-# a buffer or delay cell alone at each signal port but the clock, as sign-off asks
+# a buffer or delay cell alone at each signal port but the clocks and unread inputs, as sign-off
+# asks; an antenna diode that the router put on the port's wire does not count
 set unbuffered {}
 foreach bterm [$block getBTerms] {
-  if {[$bterm getSigType] in {POWER GROUND} || $bterm eq $clock_port} continue
-  set iterms [[$bterm getNet] getITerms]
+  if {[$bterm getSigType] in {POWER GROUND} || $bterm in $clock_ports} continue
+  if {[$bterm getNet] eq "NULL" || [llength [[$bterm getNet] getITerms]] == 0} continue
+  set iterms [lmap iterm [[$bterm getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq $::env(ANTENNA_DIODE)} continue
+    set iterm
+  }]
   if {[llength $iterms] != 1 || ![regexp {buf|dly} [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
     lappend unbuffered [$bterm getName]
   }

@@ -5,6 +5,19 @@ source [file join [file dirname [info script]] stage_reports.tcl]
 # A buffer at each port that switches, as sign-off asks; the placement stage's repairs left
 # about half of the ports without one.
 buffer_ports
+
+# An input that repair left driving several cells gets a buffer of its own in front of them,
+# here and again after the repairs below.
+proc buffer_shared_inputs {} {
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $::env(CLOCK_PORT)
+        || $net eq "NULL" || [llength [$net getITerms]] <= 1} continue
+    insert_buffer -buffer_cell $::env(PORT_BUFFER) -net [get_nets -of_objects [get_ports [$bterm getName]]] \
+      -buffer_name port_buffer -net_name port_net
+  }
+}
+buffer_shared_inputs
 detailed_placement
 
 # Clock tree to every flop and to the four clock pins of each SRAM. The Liberty fanout limit
@@ -12,15 +25,64 @@ detailed_placement
 clock_tree_synthesis -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -max_skew $::env(CTS_MAX_SKEW)
 report_cts -out_file $::env(REPORTS)/cts.rpt
 
+# A clock of few registers can come out with its port driving every leaf buffer, more than the
+# fanout limit. Such a port gets a level of its own, the leaves split by position.
+foreach port $::env(CLOCK_PORT) {
+  set net [[$block findBTerm $port] getNet]
+  set loads [lsort -command {apply {{a b} {expr {[[[$a getInst] getBBox] xMin] - [[[$b getInst] getBBox] xMin]}}}} \
+    [lmap iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set iterm
+    }]]
+  if {[llength $loads] <= $::env(CTS_CLUSTER_SIZE)} continue
+  set groups [expr {int(ceil(double([llength $loads]) / $::env(CTS_CLUSTER_SIZE)))}]
+  set size [expr {int(ceil(double([llength $loads]) / $groups))}]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    set pins [lmap iterm [lrange $loads $first [expr {$first + $size - 1}]] {get_pins [$iterm getName]}]
+    insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -load_pins $pins \
+      -buffer_name clock_root_[string map {[ _ ] _} $port] -net_name clock_root_[string map {[ _ ] _} $port]
+  }
+  puts "$port: [llength $loads] loads under $groups new root buffers"
+}
+
 # constraints again, so the port budgets count from the mean arrival at the registers
 set ::clock_tree_built 1
 estimate_parasitics -placement
 read_constraints
 
+# Room for hold buffers beside the blocks: fill placed with the floorplan is taken out of a strip
+# along each block's edge, now that the repairs that add repeaters are done.
+if {$::env(HOLD_ROOM_WIDTH) ne ""} {
+  set room [expr {round($::env(HOLD_ROOM_WIDTH) * $dbu)}]
+  set edges [lmap inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    $inst getBBox
+  }]
+  set fills [lmap inst [$block getInsts] {
+    if {![string match $::env(HOLD_ROOM_FILL) [$inst getName]]} continue
+    set inst
+  }]
+  set freed 0
+  foreach inst $fills {
+    set box [$inst getBBox]
+    foreach edge $edges {
+      if {[$box yMin] >= [$edge yMin] && [$box yMax] <= [$edge yMax]
+          && ([$box xMin] >= [$edge xMin] - $room && [$box xMax] <= [$edge xMin]
+              || [$box xMin] >= [$edge xMax] && [$box xMax] <= [$edge xMax] + $room)} {
+        odb::dbInst_destroy $inst
+        incr freed
+        break
+      }
+    }
+  }
+  puts "hold room: $freed fill cells taken out"
+}
+
 # setup, then hold at both corners
 repair_design
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN)
+buffer_shared_inputs
 detailed_placement
 check_placement -verbose
 

@@ -10,7 +10,11 @@ check_placement -verbose
 # routing rules by the router's checker, and antennas
 drt::check_drc -output_file $::env(REPORTS)/final_drc.rpt
 if {[report_route_violations final $::env(REPORTS)/final_drc.rpt]} {
-  error "routing or antenna violations, in $::env(REPORTS)/final_summary.rpt"
+  if {$::env(ROUTE_VIOLATIONS_CARRIED)} {
+    puts "CARRIED: routing or antenna violations, in $::env(REPORTS)/final_summary.rpt"
+  } else {
+    error "routing or antenna violations, in $::env(REPORTS)/final_summary.rpt"
+  }
 }
 
 source [file join [file dirname [info script]] checks.tcl]

@@ -168,5 +168,31 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
 place_pin -pin_name clk -layer $::env(FLOOR_PIN_LAYER_V) -location [list [expr {$die_width / 2}] 0] -force_to_die_boundary
 place_pins -hor_layers $::env(FLOOR_PIN_LAYER_H) -ver_layers $::env(FLOOR_PIN_LAYER_V)
 
+# South pins spread evenly along the edge, in the order found above, with clk kept in the middle
+# slot. The top's wires to slices 1 to 3 cross the slices below on TopMetal1, which has about two
+# tracks in 7 um, and crowded pins overflowed it.
+set south_pins {}
+foreach bterm [$block getBTerms] {
+  set box [$bterm getBBox]
+  if {[$bterm getName] ne "clk" && [$bterm getSigType] ni {POWER GROUND} && [$box yMin] == 0} {
+    lappend south_pins [list [$box xCenter] [$bterm getName]]
+  }
+}
+set slots [expr {[llength $south_pins] + 1}]
+set slots [expr {$slots + 1 - $slots % 2}]
+set track_x 0.48
+set step [expr {floor($core_width / $slots / $track_x) * $track_x}]
+set first [expr {$die_width / 2 - ($slots - 1) / 2 * $step}]
+set index 0
+foreach pin [lsort -real -index 0 $south_pins] {
+  if {$index == ($slots - 1) / 2} {
+    incr index
+  }
+  place_pin -pin_name [lindex $pin 1] -layer $::env(FLOOR_PIN_LAYER_V) \
+    -location [list [expr {$first + $index * $step}] 0] -force_to_die_boundary
+  incr index
+}
+puts $report "south pins                 [llength $south_pins] and clk, [format %.2f $step] um apart"
+
 puts $report "pins                       [llength $west] west, [llength $east] east, [expr {[llength $south] + [llength $scan] + 1}] south with clk at x = [format %.2f [expr {$die_width / 2}]]"
 close $report

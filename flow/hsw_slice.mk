@@ -51,10 +51,15 @@ export PDN_MACRO_M5_PITCH = 15.0
 export PDN_MACRO_M5_OFFSET = 5.0
 
 # placement
+export WIRE_RC_SIGNAL =
+export WIRE_RC_CLOCK =
 export PLACE_DENSITY = 0.65
+export PLACE_TIMING_DRIVEN = 1
 export PLACE_SEED = 1
 export PLACE_SETUP_MARGIN = 0.0
 export PICTURE_RESOLUTION = 1.0
+
+export ROUTE_CLOCK_LAYERS =
 
 # global routing capacity held back per layer, against crowding of Metal2 and Metal3
 export ROUTE_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
@@ -65,15 +70,22 @@ export ROUTE_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 export CLOCK_PORT = clk
 export MAX_FANOUT = 8
 export BUFFERED_PORTS = scan_en test_mode rst_n
+export PORT_BUFFER = sg13g2_buf_2
 export CTS_CLUSTER_SIZE = 8
+export CTS_ROOT_BUFFER = sg13g2_buf_8
 # The slice keeps its skew small, since the block's 0.7 ns also covers the top's tree.
 export CTS_MAX_SKEW = 0.15
 export CTS_SETUP_MARGIN = 0.1
 export CTS_HOLD_MARGIN = 0.05
+export HOLD_ROOM_WIDTH =
+export HOLD_ROOM_FILL =
 # The SRAMs' clock pins get the SDC's hold uncertainty of 0.05 ns and 0.1 ns more.
 export HOLD_UNCERTAINTY_SRAM = 0.15
 # hold buffers, percent of the standard-cell area
 export HOLD_BUFFER_SHARE_MAX = 8
+
+export TIMING_CARRIED =
+export ROUTE_VIOLATIONS_CARRIED = 0
 
 # global and detailed routing
 export ANTENNA_DIODE = sg13g2_antennanp
@@ -81,6 +93,8 @@ export ANTENNA_DIODE = sg13g2_antennanp
 export ANTENNA_MARGIN = 10
 export GROUTE_SETUP_MARGIN = 0.0
 export DROUTE_END_ITERATION = 64
+# hold repair on the routed database, in ns beyond the constraints' uncertainty
+export ECO_HOLD_MARGIN = 0.02
 export EXTRACTION_RULES = $(KIT_PLATFORM)/rcx_patterns.rules
 
 # fill and GDS

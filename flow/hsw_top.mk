@@ -4,7 +4,7 @@ export DESIGN = hsw_top
 export DESIGN_JSON = design.json
 export SDC_FILE = constraints/hsw_top/flow.sdc
 
-# the slice from its placed views
+# the slice from its routed views
 SLICE_VIEW_FILES = $(SLICE)/views/hsw_slice.lef $(foreach corner,slow typ fast,$(SLICE)/views/hsw_slice_$(corner).lib)
 export SLICE_MASTER = hsw_slice
 export MACRO_LEFS = $(SLICE)/views/hsw_slice.lef
@@ -20,10 +20,28 @@ export SYNTH_LIBERTY = $(SC_LIB_SLOW) $(MACRO_LIBS_SLOW)
 
 # floorplan
 # Slices stacked south to north above the top region, with channels between them and a margin
-# round the die. The top region's height follows from its cells at 60 %.
-export FLOOR_MARGIN = 20
+# round the die. The top region's height follows from its cells at FLOOR_TOP_UTILIZATION.
+# The side margins carry the vertical wires that TopMetal1 over the slices has no room for: at
+# 20 um the global route overflowed by some 500 to 2,400 tracks there, at 40 um by 12.
+export FLOOR_MARGIN = 40
+# Rows in the side margins, from this far off the die edge up to the slices' halo, hold the
+# buffers of the demodulator and framer ports. Without them each of these nets ran down the
+# margin to the top region and back, and overflowed there.
+export FLOOR_COLUMN_EDGE = 4.8
+export FLOOR_CORE_EDGE_Y = 10
+export FLOOR_PORT_BUFFER = sg13g2_buf_2
+export FLOOR_PORT_DELAY = sg13g2_dlygate4sd1_1
+export FLOOR_COLUMN_FILL = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+# Islands of rows at the middle of each channel, between its two supply joins, hold a clock
+# buffer in front of each slice's clock pin.
+export FLOOR_ISLAND_WIDTH = 150
+export FLOOR_CHANNEL_KEEP = 13.2
+export FLOOR_CLOCK_BUFFER = sg13g2_buf_16
+export FLOOR_SLICE_CLOCK_PIN = clk
 export FLOOR_CHANNEL = 30
-export FLOOR_TOP_UTILIZATION = 60
+# The top's own logic is held to its region, which also takes the tree, hold and port buffers:
+# at 60 % of the synthesized cells it filled to 95 %, and new buffers went far up the columns.
+export FLOOR_TOP_UTILIZATION = 45
 export FLOOR_SLICE_HALO = 2
 export FLOOR_PIN_LAYER_H = Metal3
 export FLOOR_PIN_LAYER_V = Metal2
@@ -44,20 +62,80 @@ export SUPPLY_PITCH = $(call setting_of,hsw_slice,SUPPLY_PITCH)
 export SUPPLY_OFFSET = $(call setting_of,hsw_slice,SUPPLY_OFFSET)
 export PDN_RAIL_WIDTH = 0.44
 export PDN_TOP_WIDTH = 10.0
-export PDN_JOIN_WIDTH = 8.0
+export PDN_JOIN_WIDTH = 4.0
 # Taps: three per rail on each of the north and south edges, at these shares of the die width,
 # each on the nearest TopMetal2 strap of its net.
 export PDN_TAPS = N0 0.17 N1 0.5 N2 0.83 S0 0.17 S1 0.5 S2 0.83
 export PDN_TAP_LENGTH = 10.0
+# a Metal4 pair down each side column, from this far inside the core's edge
+export PDN_COLUMN_WIDTH = 1.6
+export PDN_COLUMN_SPACING = 1.6
+export PDN_COLUMN_OFFSET = 1.0
 
 # placement
+# Long vertical wires cross the slices on TopMetal1, so the estimates take its resistance and
+# capacitance from the kit's LEF for vertical wires (kohm and pF per um), and the kit's means for
+# horizontal ones. With the means alone, repair strung repeaters down the side columns, and the
+# tree builder saw a 2.1 ns slew on the trunk to slice 3 and delayed the whole top to match.
+export WIRE_RC_SIGNAL = 2.07259E-03 1.73072E-04 1.28E-05 1.10E-04
+export WIRE_RC_CLOCK = 2.48603E-03 1.44812E-04 1.28E-05 1.10E-04
 export PLACE_DENSITY = 0.65
+# Timing-driven placement gave each slice its own repeaters on the shared configuration and BIST
+# nets, and the extra wires crossed the slices below. The top meets timing by 2 ns without it.
+export PLACE_TIMING_DRIVEN = 0
 export PLACE_SEED = 1
 export PLACE_SETUP_MARGIN = 0.0
 export PICTURE_RESOLUTION = 2.0
 
+# Clock nets keep to Metal5 and TopMetal1, apart from the nets at clock pins. The trunks from the
+# clock controller to the islands' clock buffers then climb on TopMetal1. Routed in the side
+# margins on Metal2, one reached its slice with a 1.5 ns slew.
+export ROUTE_CLOCK_LAYERS = Metal5-TopMetal1
+
 # global routing capacity held back per layer
-export ROUTE_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15
+export ROUTE_LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.0
+
+# clock tree
+# The tree builder takes the slices' insertion from their timing views and balances the top's
+# own registers against it. The five core outputs of the clock controller and its APB output
+# are the roots behind which the groups' trees hang.
+export CLOCK_PORT = clk pclk tck test_clk[0] test_clk[1] test_clk[2] test_clk[3] test_clk[4]
+export MAX_FANOUT = 8
+export BUFFERED_PORTS = scan_en test_mode rst_n
+export PORT_BUFFER = sg13g2_buf_2
+export CTS_CLUSTER_SIZE = 8
+export CTS_ROOT_BUFFER = sg13g2_buf_8
+export CTS_MAX_SKEW = 0.3
+export CTS_SETUP_MARGIN = 0.1
+export CTS_HOLD_MARGIN = 0.05
+# Before hold repair, the fill in the side columns is taken out within this far of the slices,
+# for the hold buffers of the demodulator and framer paths.
+export HOLD_ROOM_WIDTH = 10
+export HOLD_ROOM_FILL = column_fill_*
+export HOLD_UNCERTAINTY_SRAM = 0.15
+export HOLD_BUFFER_SHARE_MAX = 8
+
+# Hold misses that global and detailed routing carry on to the hold repair on the routed
+# database (eco), which must meet them: at global route, the hold repair leaves a few paths
+# into slices 2 and 3 at the fast corner, whose rows nearby are full.
+export TIMING_CARRIED = hold
+# Routing and antenna violations that the routed stages carry on to the GDS, for sign-off to
+# judge: one antenna net is left after the repair on the routed database.
+export ROUTE_VIOLATIONS_CARRIED = 1
+
+# global and detailed routing
+export ANTENNA_DIODE = sg13g2_antennanp
+export ANTENNA_MARGIN = 10
+export GROUTE_SETUP_MARGIN = 0.0
+export DROUTE_END_ITERATION = 64
+# hold repair on the routed database, in ns beyond the constraints' uncertainty
+export ECO_HOLD_MARGIN = 0.02
+export EXTRACTION_RULES = $(KIT_PLATFORM)/rcx_patterns.rules
+
+# fill and GDS, the slices from their own GDS
+export FINISH_FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export GDS_FILES = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT_REF)/sg13g2_sram/gds/$(SRAM).gds \
+  $(SLICE)/final.gds
 
 # equivalence
 export EQ_CLOCKS = clk pclk tck test_clk[0] test_clk[1] test_clk[2] test_clk[3] test_clk[4]

@@ -18,6 +18,15 @@ foreach liberty $::env(LIB_FAST) {
 read_db $::env(STAGE_INPUT)
 source $::env(KIT_RC)
 
+foreach kind {signal clock} {
+  set values $::env(WIRE_RC_[string toupper $kind])
+  if {$values ne ""} {
+    lassign $values h_resistance h_capacitance v_resistance v_capacitance
+    set_wire_rc -$kind -h_resistance $h_resistance -h_capacitance $h_capacitance \
+      -v_resistance $v_resistance -v_capacitance $v_capacitance
+  }
+}
+
 set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
@@ -25,6 +34,9 @@ set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
 
 set_routing_layers -signal $::env(FLOOR_ROUTING_LAYERS)
+if {$::env(ROUTE_CLOCK_LAYERS) ne ""} {
+  set_routing_layers -clock $::env(ROUTE_CLOCK_LAYERS)
+}
 foreach {layer share} $::env(ROUTE_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $share
 }
@@ -36,7 +48,7 @@ proc read_constraints {} {
   if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
     foreach inst [[ord::get_db_block] getInsts] {
-      if {[[$inst getMaster] isBlock]} {
+      if {[[$inst getMaster] getName] eq $::env(SRAM)} {
         set_clock_uncertainty -hold $::env(HOLD_UNCERTAINTY_SRAM) [get_pins "[$inst getName]/*CLK"]
       }
     }

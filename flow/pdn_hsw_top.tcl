@@ -47,28 +47,55 @@ add_pdn_stripe -grid core -layer Metal1 -width $::env(PDN_RAIL_WIDTH) -followpin
 add_pdn_stripe -grid core -layer TopMetal2 -width $::env(PDN_TOP_WIDTH) -pitch $::env(SUPPLY_PITCH) \
   -offset $strap_offset -starts_with POWER -extend_to_boundary
 
-# A pair of joins, VDD then VSS, across each channel: over the top region and between slices.
-# None lies in the top region itself, where TopMetal1 over the rows would cut the rails' via
-# stacks to TopMetal2.
+# A pair of joins, VDD then VSS, across each channel, a quarter of its height from either edge.
+# The gaps at the edges let the wires that climb over the slices on TopMetal1 step down to
+# Metal5 and pass under the joins, and the island rows lie between the two. None lies over the
+# region's rows, where TopMetal1 would cut the rails' via stacks to TopMetal2.
 set core_y [expr {double([$core yMin]) / $dbu}]
 set region_top 0
+set slice_box [[lindex $slices 0] getBBox]
 foreach row [$block getRows] {
-  set region_top [expr {max($region_top, [[$row getBBox] yMax])}]
+  set box [$row getBBox]
+  if {[$box xMin] < [$slice_box xMin] && [$box xMax] > [$slice_box xMax]} {
+    set region_top [expr {max($region_top, [$box yMax])}]
+  }
 }
-set bands {}
+# bands: the south margin below the top region, each channel, and the north margin
+set region_bottom [$core yMax]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] < [$slice_box xMin] && [$box xMax] > [$slice_box xMax]} {
+    set region_bottom [expr {min($region_bottom, [$box yMin])}]
+  }
+}
+set bands [list [list [expr {double([$core yMin]) / $dbu}] [expr {double($region_bottom) / $dbu}]]]
 set below $region_top
 foreach slice $slices {
   lappend bands [list [expr {double($below) / $dbu}] [expr {double([[$slice getBBox] yMin]) / $dbu}]]
   set below [[$slice getBBox] yMax]
 }
+lappend bands [list [expr {double($below) / $dbu}] [expr {double([$core yMax]) / $dbu}]]
 foreach band $bands {
   lassign $band bottom top
   set height [expr {$top - $bottom}]
+  if {$height / 4 + $::env(PDN_JOIN_WIDTH) / 2 + 0.5 > $::env(FLOOR_CHANNEL_KEEP)} {
+    error "the channel joins reach into the islands' rows"
+  }
   add_pdn_stripe -grid core -layer TopMetal1 -width $::env(PDN_JOIN_WIDTH) -pitch $height \
-    -offset [expr {$bottom - $core_y + $height / 4}] -number_of_straps 2 -starts_with POWER
+    -offset [expr {$bottom - $core_y + $height / 4}] -number_of_straps 1 -starts_with POWER
 }
 add_pdn_connect -grid core -layers {Metal1 TopMetal2}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+# Side columns: a Metal4 pair down each, which feeds the column rows from the channel joins
+set core_width [expr {double([$core dx]) / $dbu}]
+set column_pair [expr {2 * $::env(PDN_COLUMN_WIDTH) + $::env(PDN_COLUMN_SPACING)}]
+foreach offset [list $::env(PDN_COLUMN_OFFSET) [expr {$core_width - $::env(PDN_COLUMN_OFFSET) - $column_pair}]] {
+  add_pdn_stripe -grid core -layer Metal4 -width $::env(PDN_COLUMN_WIDTH) -spacing $::env(PDN_COLUMN_SPACING) \
+    -pitch [expr {$core_width / 2}] -offset $offset -number_of_straps 1 -starts_with POWER
+}
+add_pdn_connect -grid core -layers {Metal1 Metal4}
+add_pdn_connect -grid core -layers {Metal4 TopMetal1}
 
 define_pdn_grid -macro -name slices -cells $::env(SLICE_MASTER) -grid_over_pg_pins
 add_pdn_connect -grid slices -layers {TopMetal1 TopMetal2}

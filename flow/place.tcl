@@ -6,7 +6,7 @@ foreach {layer share} $::env(ROUTE_LAYER_ADJUSTMENTS) {
 }
 
 # placement again with the chains stitched
-global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
+global_placement -incremental {*}[expr {$::env(PLACE_TIMING_DRIVEN) ? "-timing_driven" : ""}] -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 
 # electrical repair, which also builds the buffer tree of scan_en, then setup before the tree
 estimate_parasitics -placement

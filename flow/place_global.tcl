@@ -5,7 +5,7 @@ foreach {layer share} $::env(ROUTE_LAYER_ADJUSTMENTS) {
   set_global_routing_layer_adjustment $layer $share
 }
 
-global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
+global_placement {*}[expr {$::env(PLACE_TIMING_DRIVEN) ? "-timing_driven" : ""}] -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 
 write_db $::env(STAGE_OUTPUT)
 write_def [file rootname $::env(STAGE_OUTPUT)].def

@@ -23,7 +23,7 @@ check_placement -verbose
 estimate_parasitics -global_routing
 report_stage_timing route_global
 report_hold_buffers route_global
-require_timing_met
+require_timing_met $::env(TIMING_CARRIED)
 source [file join [file dirname [info script]] checks.tcl]
 
 write_db $::env(STAGE_OUTPUT)

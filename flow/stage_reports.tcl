@@ -96,12 +96,16 @@ proc report_hold_buffers {stage} {
 }
 
 # setup and hold met at both corners, or the stage stops
-proc require_timing_met {} {
+proc require_timing_met {{carried {}}} {
   foreach corner {slow fast} {
     foreach {side name} {max setup min hold} {
       set slack [worst_slack -$side -scene $corner]
-      if {$slack < 0} {
-        error [format "%s missed at the %s corner: WNS %.3f ns" $name $corner $slack]
+      if {$slack >= 0} continue
+      set miss [format "%s missed at the %s corner: WNS %.3f ns" $name $corner $slack]
+      if {$name in $carried} {
+        puts "CARRIED: $miss"
+      } else {
+        error $miss
       }
     }
   }

@@ -1,7 +1,9 @@
 source [file join [file dirname [info script]] open.tcl]
 
-# timing view of one corner, from a session that holds only that corner
-estimate_parasitics -placement
+# timing view of one corner, from a session that holds only that corner, on the routed
+# slice's extracted wires and its built clock tree
+read_spef $::env(VIEW_SPEF)
+set_propagated_clock [all_clocks]
 write_timing_model -library_name $::env(DESIGN)_$::env(VIEW_CORNER) -cell_name $::env(DESIGN) $::env(VIEW_LIB)
 
 # Abstract: Metal1 to Metal5 are closed over the whole slice, since its signals will use them all.

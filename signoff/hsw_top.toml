@@ -174,14 +174,14 @@ reason = "flops are swapped after the floorplan and chains stitched after global
 # Three TopMetal2 taps a rail on each of the north and south edges, the only sources of the top's
 # drop. The points are the centres of the tap pins that the grid script places on the strap of
 # its net nearest 0.17, 0.5 and 0.83 of the die width (reports/supply_taps.rpt), here on a die of
-# 1,825.44 x 2,698.92 um; they move with the die.
+# 1,758.24 x 2,657.34 um; they move with the die.
 
 [power.sources]
 VDD = [
-  ["TopMetal2", 285.24, 5.0], ["TopMetal2", 885.24, 5.0], ["TopMetal2", 1485.24, 5.0],
-  ["TopMetal2", 285.24, 2693.92], ["TopMetal2", 885.24, 2693.92], ["TopMetal2", 1485.24, 2693.92],
+  ["TopMetal2", 305.4, 5.0], ["TopMetal2", 905.4, 5.0], ["TopMetal2", 1445.4, 5.0],
+  ["TopMetal2", 305.4, 2652.34], ["TopMetal2", 905.4, 2652.34], ["TopMetal2", 1445.4, 2652.34],
 ]
 VSS = [
-  ["TopMetal2", 315.24, 5.0], ["TopMetal2", 915.24, 5.0], ["TopMetal2", 1515.24, 5.0],
-  ["TopMetal2", 315.24, 2693.92], ["TopMetal2", 915.24, 2693.92], ["TopMetal2", 1515.24, 2693.92],
+  ["TopMetal2", 275.4, 5.0], ["TopMetal2", 875.4, 5.0], ["TopMetal2", 1475.4, 5.0],
+  ["TopMetal2", 275.4, 2652.34], ["TopMetal2", 875.4, 2652.34], ["TopMetal2", 1475.4, 2652.34],
 ]

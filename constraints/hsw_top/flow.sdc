@@ -48,16 +48,24 @@ foreach slice {0 1 2 3} {
   set_output_delay {*}$outside -min 0.0 $slice_scan_outputs($slice)
 }
 
-# Test controls and core reset
-# test_mode and scan_en stay free, so that both the functional and the shift paths are repaired.
-# Like rst_n, which test mode passes around the reset synchronizers, they change only while the
-# clocks are stopped. Still, the scan enable pins and the slices' reset pins need a clocked
-# arrival. All three pass the top unregistered into the slices, which take them 4.35 ns after the
-# core clock edge, so we give them 2 ns outside and leave the rest to the trunk.
+# Core reset
+# Test mode passes rst_n around the reset synchronizers, so the slices' reset pins need a clocked
+# arrival. rst_n passes the top unregistered into the slices, which take it 4.35 ns after the core
+# clock edge, so we give it 2 ns outside and leave the rest to the trunk. It has no hold check,
+# as in every mode's constraints.
 set outside [at_mean_arrival clk]
-set test_controls [get_ports {test_mode scan_en rst_n}]
-set_input_delay {*}$outside -max 2.0 $test_controls
-set_input_delay {*}$outside -min 0.0 $test_controls
+set_input_delay {*}$outside -max 2.0 [get_ports rst_n]
+set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+
+# Test controls
+# test_mode and scan_en stay free, so that both the functional and the shift paths are repaired.
+# Every mode's constraints hold them by case analysis. They change only while the test clocks
+# have been low for 50 ns and stay low 50 ns more (hsw_occ and the testbench assert this for
+# scan_en), so we bound their wires by 40 ns and leave out their hold checks.
+set_input_delay 0.0 -clock clk [get_ports {test_mode scan_en}]
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports {test_mode scan_en}]
+set_false_path -hold -from [get_ports {test_mode scan_en}]
 
 # Clock domain crossings
 # Configuration, snapshot and BIST handshakes cross through two-flop synchronizers, and the data
