@@ -49,13 +49,14 @@ endif
 all: place
 
 # Stage stamps. A stamp changes only when the content of the stage's inputs or the values of its
-# settings change, so a stage runs again for new content and not for a newer date.
+# settings change, so a stage runs again for new content and not for a newer date. Settings that
+# come from the environment are left out: the top's make exports its own to the slice's.
 define newline
 
 
 endef
 define stamp
-	$(file >$@.settings,$(foreach v,$(sort $(filter $(1),$(.VARIABLES))),$(v)=$($(v))$(newline)))
+	$(file >$@.settings,$(foreach v,$(sort $(filter $(1),$(.VARIABLES))),$(if $(filter environment%,$(origin $(v))),,$(v)=$($(v))$(newline))))
 	@sha256sum $(filter-out FORCE,$^) $@.settings | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef

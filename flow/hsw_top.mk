@@ -115,13 +115,11 @@ export HOLD_ROOM_FILL = column_fill_*
 export HOLD_UNCERTAINTY_SRAM = 0.15
 export HOLD_BUFFER_SHARE_MAX = 8
 
-# Hold misses that global and detailed routing carry on to the hold repair on the routed
-# database (eco), which must meet them: at global route, the hold repair leaves a few paths
-# into slices 2 and 3 at the fast corner, whose rows nearby are full.
-export TIMING_CARRIED = hold
-# Routing and antenna violations that the routed stages carry on to the GDS, for sign-off to
-# judge: one antenna net is left after the repair on the routed database.
-export ROUTE_VIOLATIONS_CARRIED = 1
+# Timing misses that global routing may carry on to the hold repair on the routed database
+# (eco), and whether the routed stages carry routing and antenna violations on to the GDS for
+# sign-off to judge. Neither is needed now.
+export TIMING_CARRIED =
+export ROUTE_VIOLATIONS_CARRIED = 0
 
 # global and detailed routing
 export ANTENNA_DIODE = sg13g2_antennanp

@@ -7,12 +7,9 @@ proc port_bits {name first count} {
   return [get_ports $bits]
 }
 
-# The register file reads only part of pwdata and pstrb. The bits that drive nothing get no
-# budget: on the built tree an input delay there counts as an unconstrained endpoint.
-set apb_inputs [lmap port [get_ports {paddr* psel penable pwrite pwdata* pstrb*}] {
-  if {![llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects $port]]]} continue
-  set port
-}]
+# The register file reads only pwdata[15:0] and pstrb[1:0]. The other bits drive nothing and
+# get no budget: on the built tree an input delay there counts as an unconstrained endpoint.
+set apb_inputs [concat [get_ports {paddr* psel penable pwrite}] [port_bits pwdata 0 16] [port_bits pstrb 0 2]]
 set apb_outputs [get_ports {prdata* pready pslverr}]
 set tap_inputs [get_ports {tms tdi}]
 set tap_outputs [get_ports tdo]
