@@ -34,7 +34,9 @@ PNR_CHECKS_cts = placement power_grid
 PNR_CHECKS_route_global = placement power_grid
 # A level that carries routing violations on to its GDS leaves these two checks to sign-off.
 PNR_ROUTE_CHECKS = $(if $(filter 1,$(ROUTE_VIOLATIONS_CARRIED)),,route_violations antennas)
-PNR_CHECKS_route = placement routed $(PNR_ROUTE_CHECKS)
+# Antennas that detailed routing leaves are repaired on the routed database (eco), whose checks
+# include them.
+PNR_CHECKS_route = placement routed $(filter-out antennas,$(PNR_ROUTE_CHECKS))
 PNR_CHECKS_eco = placement routed $(PNR_ROUTE_CHECKS)
 PNR_CHECKS_finish = placement power_grid routed $(PNR_ROUTE_CHECKS)
 
