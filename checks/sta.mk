@@ -1,0 +1,101 @@
+# Flat static timing of the routed block, the slices read as netlists with their own parasitics
+
+STA ?= sta
+# one thread a session, so that make -j2 times two sessions side by side
+STA_THREADS ?= 1
+STA_DIR := $(BUILD)/checks/sta
+STA_TOP_NETLIST = $(BUILD)/hsw_top/final.v
+STA_TOP_SPEF = $(BUILD)/hsw_top/final.spef
+STA_SLICE_NETLIST = $(BUILD)/hsw_slice/final.v
+STA_SLICE_SPEF = $(BUILD)/hsw_slice/final.spef
+STA_INPUTS = $(STA_TOP_NETLIST) $(STA_TOP_SPEF) $(STA_SLICE_NETLIST) $(STA_SLICE_SPEF)
+STA_SCRIPTS := $(wildcard checks/sta/*.tcl)
+STA_CONSTRAINTS := $(wildcard constraints/hsw_top/*.sdc constraints/hsw_top/*.tcl)
+
+# Each corner is timed in a session of its own with only its libraries, since generated clocks
+# of several corners in one session share their latencies and hide hold misses.
+STA_LIBERTY_slow = $(SC_LIB_SLOW) $(SRAM_LIB_SLOW)
+STA_LIBERTY_fast = $(SC_LIB_FAST) $(SRAM_LIB_FAST)
+STA_CHECKS_func = timing clock_tree
+STA_CHECKS_shift = timing clock_tree separation
+STA_CHECKS_capture = timing
+STA_SESSIONS := func_slow func_fast shift_slow shift_fast capture_slow capture_fast
+
+# Limits of the specification: insertion and skew (Clock tree), separation of the shift edges
+STA_INSERTION_MAX = 4.6
+STA_SKEW_MAX = 0.7
+STA_SEPARATION_MIN = 6.0
+# owner of each shift group, in the order of test_clk[0] to test_clk[4]
+STA_GROUP_OWNERS = top u_slice0 u_slice1 u_slice2 u_slice3
+
+# one session: $(1) mode, $(2) corner, $(3) folder, $(4) checks, $(5) case file
+define sta_run
+	rm -rf $(3) && mkdir -p $(3)
+	STA_MODE=$(1) STA_CORNER=$(2) STA_OUT=$(3) STA_CHECKS="$(4)" STA_CASE=$(5) \
+	STA_SDC=constraints/hsw_top/$(1).sdc STA_LIBERTY="$(STA_LIBERTY_$(2))" \
+	STA_TOP_NETLIST=$(STA_TOP_NETLIST) STA_TOP_SPEF=$(STA_TOP_SPEF) \
+	STA_SLICE_NETLIST=$(STA_SLICE_NETLIST) STA_SLICE_SPEF=$(STA_SLICE_SPEF) \
+	STA_SLICES="u_slice0 u_slice1 u_slice2 u_slice3" STA_SRAM=$(SRAM) \
+	STA_INSERTION_MAX=$(STA_INSERTION_MAX) STA_SKEW_MAX=$(STA_SKEW_MAX) \
+	STA_SEPARATION_MIN=$(STA_SEPARATION_MIN) STA_GROUP_OWNERS="$(STA_GROUP_OWNERS)" \
+	$(STA) -no_init -no_splash -threads $(STA_THREADS) -exit checks/sta/session.tcl > $(3)/session.log 2>&1 \
+	  || { tail -n 20 $(3)/session.log; exit 1; }
+	test -e $(3)/session.done
+endef
+
+# A check passes where each of its reports ends on its PASS line: $(1) check, $(2) sessions
+define sta_judge
+	@status=0; for session in $(2); do \
+	  echo "== $$session"; cat $(STA_DIR)/$$session/$(1).rpt; \
+	  tail -n 1 $(STA_DIR)/$$session/$(1).rpt | grep -qx '$(1): PASS' || status=1; \
+	done; \
+	for session in $(2); do printf '%-14s %s\n' $$session "$$(tail -n 1 $(STA_DIR)/$$session/$(1).rpt)"; done; \
+	exit $$status
+endef
+
+define sta_session
+$(STA_DIR)/$(1)_$(2)/session.done: $(STA_INPUTS) $(STA_SCRIPTS) $(STA_CONSTRAINTS) $(STA_LIBERTY_$(2))
+	$$(call sta_run,$(1),$(2),$$(@D),$(STA_CHECKS_$(1)),)
+endef
+$(foreach mode,func shift capture,$(foreach corner,slow fast,$(eval $(call sta_session,$(mode),$(corner)))))
+
+.PHONY: check-sta check-sta-timing check-sta-clock-tree check-sta-separation \
+  check-sta-cases check-sta-timing-case check-sta-clock-tree-case check-sta-separation-case
+
+check-sta: check-sta-timing check-sta-clock-tree check-sta-separation check-sta-cases
+
+# setup, hold, recovery and removal in every mode at slow and fast
+check-sta-timing: $(foreach session,$(STA_SESSIONS),$(STA_DIR)/$(session)/session.done)
+	$(call sta_judge,timing,$(STA_SESSIONS))
+
+# judged at slow, where insertion is largest; fast is reported
+check-sta-clock-tree: $(foreach session,func_slow shift_slow func_fast shift_fast,$(STA_DIR)/$(session)/session.done)
+	@for session in func_fast shift_fast; do echo "== $$session, reported"; cat $(STA_DIR)/$$session/clock_tree.rpt; done
+	$(call sta_judge,clock_tree,func_slow shift_slow)
+
+check-sta-separation: $(STA_DIR)/shift_slow/session.done $(STA_DIR)/shift_fast/session.done
+	$(call sta_judge,separation,shift_slow shift_fast)
+
+# Each check once on a bad input, passing only where the check fails with the expected message
+STA_CASES := $(STA_DIR)/cases
+check-sta-cases: check-sta-timing-case check-sta-clock-tree-case check-sta-separation-case
+
+check-sta-timing-case: $(STA_INPUTS) $(STA_SCRIPTS) tests/cases/sta_late_branch_hold.tcl
+	$(call sta_run,func,fast,$(STA_CASES)/timing,timing,tests/cases/sta_late_branch_hold.tcl)
+	! grep -qx 'timing: PASS' $(STA_CASES)/timing/timing.rpt
+	grep -q '^MISS: hold: [0-9]* endpoints violate, WNS -[0-9.]* ns at u_slice0/' $(STA_CASES)/timing/timing.rpt
+	grep -q '^MISS: 1 unconstrained endpoints, first tdo' $(STA_CASES)/timing/timing.rpt
+	grep '^MISS\|^timing: FAIL' $(STA_CASES)/timing/timing.rpt
+
+check-sta-clock-tree-case: $(STA_INPUTS) $(STA_SCRIPTS) tests/cases/sta_late_branch_tree.tcl
+	$(call sta_run,func,slow,$(STA_CASES)/clock_tree,clock_tree,tests/cases/sta_late_branch_tree.tcl)
+	! grep -qx 'clock_tree: PASS' $(STA_CASES)/clock_tree/clock_tree.rpt
+	grep -q '^MISS: clk: insertion [0-9.]* ns at u_slice3/.*, over $(STA_INSERTION_MAX) ns' $(STA_CASES)/clock_tree/clock_tree.rpt
+	grep -q '^MISS: clk: skew [0-9.]* ns from .* to u_slice3/' $(STA_CASES)/clock_tree/clock_tree.rpt
+	grep '^MISS\|^clock_tree: FAIL' $(STA_CASES)/clock_tree/clock_tree.rpt
+
+check-sta-separation-case: $(STA_INPUTS) $(STA_SCRIPTS) tests/cases/sta_late_shift_group.tcl
+	$(call sta_run,shift,slow,$(STA_CASES)/separation,separation,tests/cases/sta_late_shift_group.tcl)
+	! grep -qx 'separation: PASS' $(STA_CASES)/separation/separation.rpt
+	grep -q '^MISS: groups 2 and 3 are [0-9.]* ns apart, under $(STA_SEPARATION_MIN) ns' $(STA_CASES)/separation/separation.rpt
+	grep '^MISS\|^separation: FAIL' $(STA_CASES)/separation/separation.rpt
