@@ -43,7 +43,7 @@ $(SLICE)/final.gds: FORCE
 endif
 
 .PHONY: all synth floorplan scan_swap pdn place_global scan_stitch place views picture \
-  cts route_global route eco finish final gds fill routed-picture \
+  cts route_global route eco_shift eco finish final gds fill routed-picture \
   equiv check-floorplan check-floorplan-case check-stage-case check-sdc-case ci-flow ci bench-4state run-pictures script clean FORCE
 
 all: place
@@ -103,7 +103,8 @@ CORNER_STAGE_FILES = flow/open_corners.tcl flow/stage_reports.tcl flow/checks.tc
 $(eval $(call layout_stage,cts,$(B)/placed.odb,cts,CTS_% PORT_BUFFER HOLD_ROOM_% $(CORNER_STAGE_SETTINGS),$(CORNER_STAGE_FILES) flow/clock_checks.tcl))
 $(eval $(call layout_stage,route_global,$(B)/cts.odb,route_global,GROUTE_% ANTENNA_% $(CORNER_STAGE_SETTINGS),$(CORNER_STAGE_FILES)))
 $(eval $(call layout_stage,route,$(B)/route_global.odb,routed,DROUTE_% ANTENNA_% $(CORNER_STAGE_SETTINGS),$(CORNER_STAGE_FILES)))
-$(eval $(call layout_stage,eco,$(B)/routed.odb,eco,ECO_% DROUTE_% ANTENNA_% $(CORNER_STAGE_SETTINGS),$(CORNER_STAGE_FILES)))
+$(eval $(call layout_stage,eco_shift,$(B)/routed.odb,eco_shift,ECO_% DROUTE_% $(CORNER_STAGE_SETTINGS),$(CORNER_STAGE_FILES) $(ECO_SHIFT_SDC)))
+$(eval $(call layout_stage,eco,$(B)/eco_shift.odb,eco,ECO_% DROUTE_% ANTENNA_% $(CORNER_STAGE_SETTINGS),$(CORNER_STAGE_FILES)))
 $(eval $(call layout_stage,finish,$(B)/eco.odb,final,FINISH_% ANTENNA_% $(CORNER_STAGE_SETTINGS),$(CORNER_STAGE_FILES) flow/clock_checks.tcl))
 
 # The routed level in DEF and in GDS, merged by KLayout with the kit's cell and SRAM layouts

@@ -437,19 +437,41 @@ its configuration, status, BIST, scan, clock and reset pins, with the clock
 pin at the middle.
 
 The slice outline is computed from the synthesized area at 52% utilization,
-and the die from the slices, 30 um channels between them, a 20 um margin and
-the top region. The figures are recorded with the run that gave them.
+and the die from the slices, 30 um channels between them, a 40 um margin and
+the top region. The top region is sized for its synthesized cells at 45%,
+because the clock tree, hold and port buffers of the top must fit there too.
+The figures are recorded with the run that gave them.
+
+The slice's south pins are spread evenly along its edge, about 17 um apart,
+with the clock pin in the middle. The top's wires to slices 1 to 3 cross the
+slices below on TopMetal1, the only layer open over a slice, and the side
+margins carry the rest. With pins in clusters and 20 um margins, the top's
+global route overflowed by up to 2,400 tracks.
+
+The side margins of the top hold a column of rows each. Every demodulator
+and framer port has a buffer there, fixed beside its slice pin (a short delay
+cell on the inputs, for hold into the slice), and fill closes the rest of the
+column during placement, so that no repeater or register of the top drifts
+up the die. Before hold repair a strip of 10 um along the slices is opened
+again for the hold buffers of these ports. Each channel has a one-row island
+of rows at its middle, which holds the clock buffer in front of the slice
+above it.
 
 Clock tree
 ----------
 
-``clk`` enters at the middle of the south edge, passes the clock controller
-in the top region and climbs the die centreline to each slice's clock pin.
-At the slow corner the budget is 2.5 ns from the port to a slice pin, 1.8 ns
-inside the slice and 0.3 ns margin, against the limit of 4.6 ns to every flop
-and SRAM. Skew is held to 0.7 ns over all flops and SRAM clock pins of the
-block together. The top balances its own flops against the slices'
-insertion, taken from the slice's timing view.
+``clk`` enters at the middle of the south edge and passes the clock
+controller in the top region. Each of the controller's four slice outputs
+drives a strong buffer at the north edge of the top region, whose trunk
+climbs the die centreline on TopMetal1 to the clock buffer in the island
+below its slice, which drives the slice's clock pin. Trunks, drivers and
+island buffers are fixed before the tree is built, and the tree builder
+leaves them as they are. At the slow corner the budget is 2.5 ns from the
+port to a slice pin, 1.8 ns inside the slice and 0.3 ns margin, against the
+limit of 4.6 ns to every flop and SRAM. Skew is held to 0.7 ns over all flops
+and SRAM clock pins of the block together. The top balances its own flops
+against the slices' insertion, taken from the slice's timing view, which is
+written from the routed slice.
 
 Power
 -----
@@ -462,6 +484,11 @@ slices' TopMetal1 straps of the same net and joined to them along their
 length, so all current from the taps to the slices flows in the top's own
 metal. Each rail has six TopMetal2 taps, three on the north edge and three on
 the south, and these are the only sources in the top's IR analysis.
+TopMetal1 joins the straps east to west in each channel and in the south and
+north margins, a quarter of the band's height from either edge, so that the
+current near the taps spreads in TopMetal1 and not in the top region's
+Metal1 rails. Metal4 pairs down the side columns feed the column rows from
+these joins.
 
 The static IR limit is 2% at 1.25 times the load. Drop scales with current,
 so at the load itself it is 1.6%, shared as 0.6% inside a slice and 1.0% from

@@ -89,7 +89,7 @@ check_placement -verbose
 estimate_parasitics -placement
 report_stage_timing cts
 report_hold_buffers cts
-require_timing_met
+require_timing_met $::env(TIMING_CARRIED)
 source [file join [file dirname [info script]] checks.tcl]
 source [file join [file dirname [info script]] clock_checks.tcl]
 

@@ -95,6 +95,7 @@ export GROUTE_SETUP_MARGIN = 0.0
 export DROUTE_END_ITERATION = 64
 # hold repair on the routed database, in ns beyond the constraints' uncertainty
 export ECO_HOLD_MARGIN = 0.02
+export ECO_SHIFT_SDC =
 export EXTRACTION_RULES = $(KIT_PLATFORM)/rcx_patterns.rules
 
 # fill and GDS

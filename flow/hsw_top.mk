@@ -30,7 +30,7 @@ export FLOOR_MARGIN = 40
 export FLOOR_COLUMN_EDGE = 4.8
 export FLOOR_CORE_EDGE_Y = 10
 export FLOOR_PORT_BUFFER = sg13g2_buf_2
-export FLOOR_PORT_DELAY = sg13g2_dlygate4sd1_1
+export FLOOR_PORT_DELAY = sg13g2_dlygate4sd3_1
 export FLOOR_COLUMN_FILL = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 # Islands of rows at the middle of each channel, between its two supply joins, hold a clock
 # buffer in front of each slice's clock pin.
@@ -110,15 +110,16 @@ export CTS_SETUP_MARGIN = 0.1
 export CTS_HOLD_MARGIN = 0.05
 # Before hold repair, the fill in the side columns is taken out within this far of the slices,
 # for the hold buffers of the demodulator and framer paths.
-export HOLD_ROOM_WIDTH = 10
+export HOLD_ROOM_WIDTH = 20
 export HOLD_ROOM_FILL = column_fill_*
 export HOLD_UNCERTAINTY_SRAM = 0.15
 export HOLD_BUFFER_SHARE_MAX = 8
 
-# Timing misses that global routing may carry on to the hold repair on the routed database
-# (eco), and whether the routed stages carry routing and antenna violations on to the GDS for
-# sign-off to judge. Neither is needed now.
+# Timing misses that the tree and global routing may carry on to the repairs on the routed
+# database, which must meet them; none now.
 export TIMING_CARRIED =
+# Whether the routed stages carry routing and antenna violations on to the GDS for sign-off to
+# judge; not needed now.
 export ROUTE_VIOLATIONS_CARRIED = 0
 
 # global and detailed routing
@@ -128,6 +129,11 @@ export GROUTE_SETUP_MARGIN = 0.0
 export DROUTE_END_ITERATION = 64
 # hold repair on the routed database, in ns beyond the constraints' uncertainty
 export ECO_HOLD_MARGIN = 0.02
+# Hold in shift is repaired first under the shift mode's own constraints. The flow constraints
+# time the demodulator and framer ports against clk only, while in shift they count from the
+# clock controller's outputs, which only the mode's generated clocks carry; sign-off found 281
+# of these paths short by up to 0.52 ns at slow.
+export ECO_SHIFT_SDC = constraints/hsw_top/shift.sdc
 export EXTRACTION_RULES = $(KIT_PLATFORM)/rcx_patterns.rules
 
 # fill and GDS, the slices from their own GDS

@@ -170,6 +170,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped after the floorplan and chains stitched after global placement, and the RTL ties scan_out low"
 
+# Unread inputs
+
+[[allow]]
+what = "unread_input"
+names = ["pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]",
+  "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]",
+  "pstrb[2]", "pstrb[3]"]
+reason = "no writable field lies above bit 15 of any register, so the register file takes only pwdata[15:0] and pstrb[1:0] (interface, APB registers)"
+
 # Supply taps
 # Three TopMetal2 taps a rail on each of the north and south edges, the only sources of the top's
 # drop. The points are the centres of the tap pins that the grid script places on the strap of
