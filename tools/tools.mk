@@ -37,6 +37,7 @@ PNR_ROUTE_CHECKS = $(if $(filter 1,$(ROUTE_VIOLATIONS_CARRIED)),,route_violation
 # Antennas that detailed routing leaves are repaired on the routed database (eco), whose checks
 # include them.
 PNR_CHECKS_route = placement routed $(filter-out antennas,$(PNR_ROUTE_CHECKS))
+PNR_CHECKS_eco_shift = placement routed
 PNR_CHECKS_eco = placement routed $(PNR_ROUTE_CHECKS)
 PNR_CHECKS_finish = placement power_grid routed $(PNR_ROUTE_CHECKS)
 
@@ -44,6 +45,9 @@ PNR_CHECKS_finish = placement power_grid routed $(PNR_ROUTE_CHECKS)
 # enclosure preference, metal density, current density). The kit's DRC deck judges enclosure and
 # density; no check of the flow or of sign-off judges current density yet.
 PNR_ALLOW_route = DRT-9890
+# Under the shift mode's case analysis, scan_en and test_mode are tied at the slices' pins, whose
+# timing views were written with both free, as sign-off also reads them.
+PNR_ALLOW_eco_shift = DRT-9890 STA-3793
 PNR_ALLOW_eco = DRT-9890
 PNR_ALLOW_finish = DRT-9890
 
