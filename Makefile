@@ -44,7 +44,8 @@ endif
 
 .PHONY: all synth floorplan scan_swap pdn place_global scan_stitch place views picture \
   cts route_global route eco_shift eco finish final gds fill routed-picture \
-  equiv check-floorplan check-floorplan-case check-stage-case check-sdc-case ci-flow ci bench-4state run-pictures script clean FORCE
+  equiv check-floorplan check-floorplan-case check-stage-case check-sdc-case ci-flow own-checks signoff ci bench-4state \
+  run-pictures script clean FORCE
 
 all: place
 
@@ -290,18 +291,43 @@ ci-flow:
 	$(MAKE) --no-print-directory LEVEL=hsw_slice equiv
 	$(MAKE) --no-print-directory LEVEL=hsw_slice check-floorplan
 
-# The README's test command: sign-off's function checks on both levels (mutants over the whole
-# RTL at the top), the slice's flow, then the early constraint and tap checks on both placed
-# levels.
+# The project's own checks of the routed block: gate-level simulation, flat timing, the clock
+# tree and shift separation, coverage, and the physical checks, whose functional load is
+# sign-off's power of each level (POWER_RUNS: folder of each level's sign-off power run).
 SIGNOFF ?= signoff
+POWER_RUNS ?= $(BUILD)/signoff
+own-checks:
+	$(MAKE) --no-print-directory LEVEL=hsw_top final gds
+	$(MAKE) --no-print-directory coverage
+	$(MAKE) --no-print-directory check-gate
+	$(MAKE) --no-print-directory -j2 check-sta
+	$(MAKE) --no-print-directory gate-activity
+	$(MAKE) --no-print-directory check-physical PHYS_SLICE_POWER=$(POWER_RUNS)/hsw_slice/power/instances.tsv \
+	  PHYS_TOP_POWER=$(POWER_RUNS)/hsw_top/power/instances.tsv
+
+# Sign-off from a clean checkout: both levels built, each signed off whole, the slice first since
+# the top's run reads the slice's, then the project's own checks.
+signoff:
+	$(MAKE) --no-print-directory LEVEL=hsw_top final gds
+	$(SIGNOFF) run signoff/hsw_slice.toml
+	$(SIGNOFF) run signoff/hsw_top.toml
+	$(MAKE) --no-print-directory own-checks
+
+# The README's test command: sign-off's function checks on both levels (mutants over the whole
+# RTL at the top), the slice's flow with equivalence and the floorplan check, both levels to GDS,
+# the early constraint and tap checks on both placed levels, each level's power run, and the
+# project's own checks on the routed block.
 CI := $(BUILD)/ci
 ci:
 	$(SIGNOFF) run signoff/hsw_top.toml --only lock,design,bench,mutants --out $(CI)/hsw_top
 	$(SIGNOFF) run signoff/hsw_slice.toml --only lock,design,bench --out $(CI)/hsw_slice
 	$(MAKE) --no-print-directory ci-flow
-	$(MAKE) --no-print-directory LEVEL=hsw_top place
+	$(MAKE) --no-print-directory LEVEL=hsw_top final gds
 	$(SIGNOFF) run signoff/hsw_slice.toml --early $(BUILD)/hsw_slice/placed.def --out $(CI)/hsw_slice-early
 	$(SIGNOFF) run signoff/hsw_top.toml --early $(BUILD)/hsw_top/placed.def --out $(CI)/hsw_top-early
+	$(SIGNOFF) run signoff/hsw_slice.toml --only power --out $(CI)/power/hsw_slice
+	$(SIGNOFF) run signoff/hsw_top.toml --only power --out $(CI)/power/hsw_top
+	$(MAKE) --no-print-directory own-checks POWER_RUNS=$(CI)/power
 
 # A script of one's own on a stage's database, with the level's settings, for looking into a result:
 # make script LEVEL=hsw_top SCRIPT=look.tcl INPUT=build/hsw_top/cts.odb
