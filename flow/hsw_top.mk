@@ -63,6 +63,7 @@ export SUPPLY_OFFSET = $(call setting_of,hsw_slice,SUPPLY_OFFSET)
 export PDN_RAIL_WIDTH = 0.44
 export PDN_TOP_WIDTH = 10.0
 export PDN_JOIN_WIDTH = 4.0
+export PDN_EDGE_JOIN_PAIRS = 2
 # Taps: three per rail on each of the north and south edges, at these shares of the die width,
 # each on the nearest TopMetal2 strap of its net.
 export PDN_TAPS = N0 0.17 N1 0.5 N2 0.83 S0 0.17 S1 0.5 S2 0.83

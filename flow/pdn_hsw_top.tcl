@@ -75,14 +75,22 @@ foreach slice $slices {
   set below [[$slice getBBox] yMax]
 }
 lappend bands [list [expr {double($below) / $dbu}] [expr {double([$core yMax]) / $dbu}]]
-foreach band $bands {
+# The margins' joins, next to the taps, carry the current that spreads between the straps
+# there, and come in more pairs, each with its own vias to the taps' straps.
+foreach band $bands index [lsearch -all $bands *] {
   lassign $band bottom top
   set height [expr {$top - $bottom}]
-  if {$height / 4 + $::env(PDN_JOIN_WIDTH) / 2 + 0.5 > $::env(FLOOR_CHANNEL_KEEP)} {
+  set edge [expr {$index == 0 || $index == [llength $bands] - 1}]
+  set pairs [expr {$edge ? $::env(PDN_EDGE_JOIN_PAIRS) : 1}]
+  set pitch [expr {$height / $pairs}]
+  if {!$edge && $height / 4 + $::env(PDN_JOIN_WIDTH) / 2 + 0.5 > $::env(FLOOR_CHANNEL_KEEP)} {
     error "the channel joins reach into the islands' rows"
   }
-  add_pdn_stripe -grid core -layer TopMetal1 -width $::env(PDN_JOIN_WIDTH) -pitch $height \
-    -offset [expr {$bottom - $core_y + $height / 4}] -number_of_straps 1 -starts_with POWER
+  if {$pitch / 2 - $::env(PDN_JOIN_WIDTH) < 1.64} {
+    error "the joins in a band of [format %.2f $height] um stand too close"
+  }
+  add_pdn_stripe -grid core -layer TopMetal1 -width $::env(PDN_JOIN_WIDTH) -pitch $pitch \
+    -offset [expr {$bottom - $core_y + $pitch / 4}] -number_of_straps $pairs -starts_with POWER
 }
 add_pdn_connect -grid core -layers {Metal1 TopMetal2}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
