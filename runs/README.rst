@@ -130,10 +130,60 @@ Each run that decided something has a record beside this file.
      - --
      - 0 (main rules); TopMetal2 density left to the top
      - every other density within limits
+   * - r10
+     - ``0ad8f82``
+     - top
+     - routed, GDS
+     - +2.068
+     - 0
+     - +0.056 (fast)
+     - 7 (global route)
+     - 0 (router)
+     - die 1,758.24 x 2,657.34 um, hold buffers 2.65%
+   * - r10
+     - ``ca0e2c3``
+     - top
+     - routed, shift hold repaired, GDS
+     - +0.847
+     - 0
+     - +0.059 (fast)
+     - 7 (global route)
+     - 0 (router)
+     - 11,013 cells, hold buffers 5.73%
+   * - r11
+     - ``169c370``
+     - top
+     - whole sign-off
+     - pass
+     - --
+     - -0.519 (shift, slow)
+     - --
+     - not finished
+     - 25 checks pass; structure, slack, lvs fail
+   * - r12
+     - ``ca0e2c3`` build
+     - block
+     - own checks
+     - +0.814 (flat)
+     - 0
+     - +0.059 (flat, fast)
+     - --
+     - --
+     - skew 0.664 ns, separation 9.19 ns
+   * - r13
+     - ``d2e0f3d``
+     - slice
+     - whole sign-off
+     - +1.092
+     - 0
+     - +0.080 (fast)
+     - --
+     - 0 (deck)
+     - SIGNOFF PASS, 32.54 mW, IR 0.0495%
 
 Records: ``r01_first_synthesis.rst`` (r01, r02), ``r03_placement.rst`` (r03),
-``r04_bench_and_mutants.rst`` (r04, r05, r05b) and ``r06_slice_routed.rst``
-(r06 to r09). ``signoff.csv`` holds the figures of r08,
+``r04_bench_and_mutants.rst`` (r04, r05, r05b), ``r06_slice_routed.rst``
+(r06 to r09) and ``r10_top_routed.rst`` (r10 to r14). ``signoff.csv`` holds the figures of r08,
 written by ``signoff run signoff/hsw_slice.toml --record``, against which later
 runs are compared. The pictures in this folder come from ``make run-pictures``, which draws both placed levels and shrinks the
 drawings.

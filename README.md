@@ -10,41 +10,46 @@ or repeated. The top (`hsw_top`) holds four copies of the hardened slice
 memory BIST over the eight buffers and the on-chip clock controller for
 staggered scan shift and at-speed capture.
 
-<img src="runs/hsw_top_placed.png" alt="hsw_top placed: four slices stacked south to north over the top region" width="240">
+<img src="runs/hsw_top_routed.png" alt="hsw_top routed: four slices stacked south to north over the top region" width="240">
 
-The slice is routed and signed off: its whole sign-off run on commit
-`ceb034c` ends in SIGNOFF PASS (r08), with no metal fill drawn yet. The top is
-placed only and is not signed off. Figures below come from the commits that
-the runs in `runs/README.rst` name.
+Both levels are routed to GDS. The slice's whole sign-off run on commit
+`d2e0f3d` ends in SIGNOFF PASS (r13). The top's whole sign-off run on the same
+commit is recorded as r14 in `runs/`. RTL freeze is declared below. Figures
+come from the commits that the runs in `runs/README.rst` name.
 
 | target (specification) | measured | run |
 |---|---|---|
-| core clock 115 MHz at slow, 5% OCV | slice routed: setup +1.155 ns (sign-off, every mode); top placed: +1.609 ns before the clock tree | r08, r03 |
-| hold, also at fast | slice: +0.063 ns at fast, +0.262 ns at slow; top not measured | r08 |
-| one word per branch per cycle | `words_per_kcycle` 1000 (goal at least 1000) | r04 |
-| slice about 15,000 cells, `LAGS` 32 to 64 | 14,966 cells at `LAGS` = 34 (15,020 in sign-off's count) | r02, r07 |
-| top about 11,000 cells of its own | 8,017 | r01 |
-| slice utilization 52% | 51.8% at the floorplan, 53.2% placed | r03 |
-| outline about 1.5:1, taller than wide | die 1,717.92 x 2,574.18 um, 1.50:1 | r03 |
-| channels under 40 um | 30.24 um | r03 |
-| chains of at most 250 flops, one group each | slice 13 chains, at most 209; top 9, at most 184 | r03 |
-| hold buffers under 8% of cell area | slice 0.69% | r06 |
-| insertion at most 4.6 ns, skew 0.7 ns, flat over the block | slice alone: 0.873 ns, skew 0.063 ns; the whole block is not measured | r07 |
-| static IR within 2% at 1.25 times load (0.6% inside a slice) | slice: 0.026% on VDD and 0.039% on VSS at the workload's 32.7 mW; top and shift load not run | r07 |
-| bench, twelve runs, two simulators | all pass in both | r04 |
-| mutants: 26 of 30, 14 of 20 in control | 26 of 30, 20 of 20 | r05b |
-| shift edges at least 6 ns apart; current density under 70% | not measured | |
+| core clock 115 MHz at slow, 5% OCV | slice: setup +1.092 ns (sign-off, every mode); block flat: +0.814 ns in func and capture, +3.558 ns in shift | r13, r12 |
+| hold, also at fast | slice: +0.080 ns at fast, +0.293 ns at slow; block flat: +0.059 ns at fast, +0.212 ns at slow in every mode | r13, r12 |
+| one word per branch per cycle | `words_per_kcycle` 1000 (goal at least 1000) | r04, r13 |
+| slice about 15,000 cells, `LAGS` 32 to 64 | 14,966 at synthesis (`LAGS` = 34), 14,274 logic cells in sign-off's count, 17,373 placed | r02, r13 |
+| top about 11,000 cells of its own; block about 71,000 | top 11,013 placed; block 80,505 placed, tree, repair and hold buffers included | r10 |
+| slice utilization 52% | 51.8% at the floorplan, 53.96% routed (the flow's limit 52 + 2%) | r03, r12 |
+| outline about 1.5:1, taller than wide | die 1,758.24 x 2,657.34 um, 1.51:1 | r10 |
+| channels under 40 um | 30.24 um between slices (30.66 um between their placed edges) | r10, r12 |
+| chains of at most 250 flops, one group each | slice 13 chains, at most 209; top 9, at most 190; all 61 shift through at gate level | r12 |
+| hold buffers under 8% of cell area | slice 0.66%, top 5.73% | r12 |
+| insertion at most 4.6 ns, skew 0.7 ns, flat over the block | 2.429 ns and 0.664 ns at slow, 1.040 ns and 0.251 ns at fast | r12 |
+| shift edges at least 6 ns apart | 9.190 ns at slow, 9.630 ns at fast | r12 |
+| static IR within 2% at 1.25 times load (0.6% in a slice, 1.0% taps to slices) | slice: 0.0495% at its 32.54 mW; top at functional load in r14; shift load: see r12 | r13, r14, r12 |
+| current density under 70% of the DC limit | see r12 | r12 |
+| bench, twelve runs, two simulators; coverage at least 90% | all pass in both; lines 921 of 921, branches 380 of 380 | r04, r12 |
+| mutants: 26 of 30, 14 of 20 in control | top 26 of 30 and 20 of 20; slice 29 of 30 and 18 of 20 | r12 |
 
 Closed: the specification, interface and review table (`doc/`), the RTL with
 its reference model and bench, the constraints of all three modes at both
-levels, the flow through placement at both levels, and the slice through
-routing and GDS. Open, with their figures in `signoff/pending` where sign-off
-judges them: the top's routing (its placement's congestion estimate
-overflows by about 2,200 tracks in the side margins, r03), the top's clock
-tree and everything after it, the slice's timing views from its routed
-database, density fill in the signed-off GDS (`make fill` draws it apart,
-r09), and the project's own scripts for flat timing,
-separation, shift and BIST simulation on the final netlist, and top IR.
+levels, the flow from RTL to GDS at both levels, and the project's own checks
+of the routed block (gate-level shift, capture, BIST and reset; flat timing,
+clock tree and shift separation; coverage; hold buffers, utilization,
+channels, IR at shift load and current density). Open, with the reasons in
+`runs/` and, where sign-off judges them, in `signoff/pending`: density fill in
+the signed-off GDS (`make fill` draws it apart for the slice, r09) and the
+items that r14 lists.
+
+RTL freeze: the RTL in `rtl/` is frozen from commit `d2e0f3d`. Its last change
+was `0fe3ed5`; the layout, sign-off and own-check results of this round asked
+for none. From here an RTL change needs a reason from a report, a review or a
+failing test, and the run record names it.
 
 ## Using it
 
@@ -54,14 +59,23 @@ The test command, which CI runs on a clean clone:
 
 It runs sign-off's lock, design and bench checks on both levels (and mutants
 at the top), the slice's flow through placement with equivalence and the
-floorplan and scan check, the top's placement, and sign-off's early constraint
-checks on both placed levels; a clean clone took 7 min 43 s.
-`make place LEVEL=hsw_slice` and `make place LEVEL=hsw_top` build the levels,
-`make final LEVEL=hsw_slice` routes the slice and writes its GDS, `make fill`
-adds density fill to a copy of it, `make equiv` and `make check-floorplan`
+floorplan and scan check, both levels to GDS, sign-off's early constraint and
+tap checks on both placed levels, each level's power run, and the project's
+own checks (`make own-checks`).
+
+`make final gds LEVEL=hsw_top` builds both levels from RTL to GDS (the slice
+first, since the top reads its routed views and GDS), and `make final
+LEVEL=hsw_slice` the slice alone. `make signoff` rebuilds both levels, signs
+off the slice and then the top, whole, and runs the own checks; a whole run
+takes about 20 min for the slice and longer for the top, whose DRC decks take
+most of it. The own checks are `make coverage`, `make check-gate`,
+`make check-sta`, `make check-physical` (after `make gate-activity`), each of
+which also runs on a bad input that it must reject. `make fill` adds density
+fill to a copy of the slice's GDS, `make equiv` and `make check-floorplan`
 check a placed level, `make bench-4state` runs the bench in the four-state
-simulator, and `make run-pictures` redraws the pictures in `runs/`. A whole
-sign-off of the slice is `signoff run signoff/hsw_slice.toml` (about 18 min).
+simulator, `make script SCRIPT=... INPUT=...` runs a Tcl script of one's own
+on a stage's database, and `make run-pictures` redraws the placed pictures in
+`runs/`.
 
 Required tools: the installed `signoff` command, which is the project's
 sign-off (only its SIGNOFF PASS signs a level off), the synthesis, layout,
@@ -75,10 +89,11 @@ The IHP SG13G2 kit is read from `$PDK_ROOT`.
 |---|---|
 | `doc/` | specification, interface, design review |
 | `rtl/` | SystemVerilog, one module per file |
-| `model/`, `tb/` | reference model and self-checking testbench |
+| `model/`, `tb/` | reference model, self-checking testbench and gate-level benches |
 | `constraints/` | SDC by level and mode |
 | `flow/`, `Makefile` | layout flow, one script per stage |
 | `tools/` | everything that names the tools |
 | `signoff/` | sign-off configurations, locked limits, open items |
 | `runs/` | run table and records |
-| `tests/cases/` | inputs that the flow's checks must reject |
+| `checks/` | the project's own checks of the routed block |
+| `tests/cases/` | inputs that the flow's and the own checks must reject |
