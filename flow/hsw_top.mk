@@ -64,6 +64,10 @@ export PDN_RAIL_WIDTH = 0.44
 export PDN_TOP_WIDTH = 10.0
 export PDN_JOIN_WIDTH = 4.0
 export PDN_EDGE_JOIN_PAIRS = 2
+# The margins' joins sit this much lower than evenly spaced, which keeps the upper one of the
+# south margin clear of the via stacks on the top region's first rail. At 1.78 um from it, that
+# rail lost its stacks and sign-off read a drop of 1.18% on its cells.
+export PDN_EDGE_JOIN_SHIFT = 1.5
 # Taps: three per rail on each of the north and south edges, at these shares of the die width,
 # each on the nearest TopMetal2 strap of its net.
 export PDN_TAPS = N0 0.17 N1 0.5 N2 0.83 S0 0.17 S1 0.5 S2 0.83

@@ -89,8 +89,9 @@ foreach band $bands index [lsearch -all $bands *] {
   if {$pitch / 2 - $::env(PDN_JOIN_WIDTH) < 1.64} {
     error "the joins in a band of [format %.2f $height] um stand too close"
   }
+  set shift [expr {$edge ? $::env(PDN_EDGE_JOIN_SHIFT) : 0}]
   add_pdn_stripe -grid core -layer TopMetal1 -width $::env(PDN_JOIN_WIDTH) -pitch $pitch \
-    -offset [expr {$bottom - $core_y + $pitch / 4}] -number_of_straps $pairs -starts_with POWER
+    -offset [expr {$bottom - $core_y + $pitch / 4 - $shift}] -number_of_straps $pairs -starts_with POWER
 }
 add_pdn_connect -grid core -layers {Metal1 TopMetal2}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}

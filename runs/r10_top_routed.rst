@@ -138,7 +138,9 @@ r12: the project's own checks on ``ca0e2c3``
        static drop at 1.25 times shift power, from the gate-level shift
        activity: 0.0129% inside a slice (limit 0.75%), 0.2059% from the taps
        to a slice pin (limit 1.25%), 0.2201% in all (limit 2%); current
-       density in r14's section
+       density at shift load 15.9% at worst (limit 70%); at functional load
+       (r14's power) the top misses: VSS Metal1 rails near the south taps at
+       100.45% and the north join's TopVia2 cuts at 76.17%
 
 The shift activity covers every signal net of the slices and 98.5% of the
 top's. Each physical check was seen failing on its bad input during its
@@ -164,3 +166,48 @@ Setup +1.092 ns at slow, hold +0.080 ns at fast and +0.293 ns at slow, clock
 latency 0.728 ns and skew 0.073 ns, 32.54 mW at the workload, drop 0.0495%,
 utilization 53.96%, mutants 29 of 30 and 18 of 20 in control. Density is not
 checked: the signed-off GDS holds no fill (r09).
+
+r14: the top's whole sign-off run, and the grid near the taps
+-------------------------------------------------------------
+
+``signoff run signoff/hsw_top.toml`` on commit ``d2e0f3d``, after r13: 30
+checks pass, DRC and LVS among them, and only ``record`` fails, since
+``runs/signoff.csv`` had no row for the top yet.
+
+::
+
+   PASS  slack        72 of 72 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  lvs          10 of 10 items passed
+   PASS  drc          3 of 3 items passed
+   ERROR record       0 of 1 items passed
+         error run: runs/signoff.csv has no row for hsw_top: run once with --record, and commit it
+   SIGNOFF FAIL hsw_top (not signed off): 30 passed; failed: record
+
+Setup +0.911 ns at slow, hold +0.059 ns at fast, clock latency 2.31 ns and
+skew 0.061 ns, 140.87 mW with each slice at the 32.54 mW of its own run, drop
+0.536% from the six taps a rail (limit 1.0%), 11,085 cells placed at the top.
+
+The current-density check at functional load then found the south taps'
+rails and the north join's vias over 70% (r12). The current that spreads
+between the straps near the taps ran in the top region's Metal1 rails. The
+south and north margins now carry two pairs of joins each, every one with its
+own vias to the taps' straps (commit ``f1a1142``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - worst share of the DC limit
+     - ``d2e0f3d``
+     - ``f1a1142``
+   * - functional load, top
+     - 100.45% (VSS Metal1)
+     - 61.27%
+   * - shift load, top
+     - 15.87%
+     - 16.45%
+   * - shift drop, taps to a slice pin, at 1.25 times
+     - 0.2059%
+     - 0.1575%
+
