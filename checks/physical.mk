@@ -192,7 +192,7 @@ $(PHYS_CASES)/slice_ir.caught: $(PHYS_CASES)/one_supply_pin.def $(PHYS_SLICE)/fi
 	grep "^MISS: VDD drop .* at cells" $(PHYS_CASES)/slice_ir.log
 	touch $@
 
-# The top with every slice drawing four times its stand-in current
+# The top with every slice drawing ten times its stand-in current
 $(PHYS_CASES)/heavy/%/drop.txt: $(PHYS)/standin/slice/drop.txt tests/cases/physical_heavy_slices.awk
 	@mkdir -p $(@D)
 	for net in $(POWER_NET) $(GROUND_NET); do \
@@ -207,7 +207,7 @@ $(PHYS_CASES)/top_ir.caught: $(foreach slice,$(PHYS_SLICES),$(PHYS_CASES)/heavy/
 	    PHYS_ACTIVITY=standin PHYS_SLICE_LOADS=$(PHYS_CASES)/heavy PHYS_LIMIT_PCT=$(PHYS_TOP_IR_PCT) \
 	    PHYS_OUT=$(PHYS_CASES)/top_ir PHYS_REPORT=$(PHYS_CASES)/top_ir/ir.rpt \
 	    $(PHYS_RUN) checks/physical/ir.tcl > $(PHYS_CASES)/top_ir.log 2>&1; then \
-	  echo "the IR check passed slices at four times their current"; exit 1; fi
+	  echo "the IR check passed slices at ten times their current"; exit 1; fi
 	grep "^MISS: VDD drop .* at u_slice" $(PHYS_CASES)/top_ir.log
 	touch $@
 

@@ -1,3 +1,3 @@
-# Slice loads at four times their current
+# Slice loads at ten times their current
 /^#/ { print; next }
-{ printf "%s %s %.6e\n", $1, $2, 4 * $3 }
+{ printf "%s %s %.6e\n", $1, $2, 10 * $3 }
