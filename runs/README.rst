@@ -180,10 +180,50 @@ Each run that decided something has a record beside this file.
      - --
      - 0 (deck)
      - SIGNOFF PASS, 32.54 mW, IR 0.0495%
+   * - r14
+     - ``d2e0f3d``
+     - top
+     - whole sign-off
+     - +0.911
+     - 0
+     - +0.059 (fast)
+     - --
+     - 0 (deck)
+     - 30 checks pass, record has no row; IR 0.536%
+   * - r15
+     - ``f1a1142``
+     - top
+     - whole sign-off, stopped after IR
+     - pass
+     - --
+     - pass
+     - --
+     - --
+     - IR 1.18% on VSS, over 1.0%
+   * - r16
+     - ``f498fcb``
+     - top
+     - whole sign-off, ``--record``
+     - +0.922
+     - 0
+     - +0.065 (fast)
+     - --
+     - 0 (deck)
+     - 29 pass; electrical: 2 slice pins over 300 fF
+   * - r17
+     - ``f498fcb`` build
+     - block
+     - own checks
+     - +0.814 (flat)
+     - 0
+     - +0.061 (flat, fast)
+     - --
+     - --
+     - skew 0.501 ns, current density 67.5%
 
 Records: ``r01_first_synthesis.rst`` (r01, r02), ``r03_placement.rst`` (r03),
 ``r04_bench_and_mutants.rst`` (r04, r05, r05b), ``r06_slice_routed.rst``
-(r06 to r09) and ``r10_top_routed.rst`` (r10 to r14). ``signoff.csv`` holds the figures of r08,
-written by ``signoff run signoff/hsw_slice.toml --record``, against which later
-runs are compared. The pictures in this folder come from ``make run-pictures``, which draws both placed levels and shrinks the
+(r06 to r09) and ``r10_top_routed.rst`` (r10 to r17). ``signoff.csv`` holds the figures of r08
+for the slice and of r16 for the top, each written by ``signoff run ... --record``, against
+which later runs are compared. The pictures in this folder come from ``make run-pictures``, which draws both placed levels and shrinks the
 drawings.

@@ -211,3 +211,64 @@ own vias to the taps' straps (commit ``f1a1142``):
      - 0.2059%
      - 0.1575%
 
+The two pairs, evenly spaced, put the upper join of the south margin 1.78 um
+from the top region's first rail, whose via stacks then went. r15, a whole
+sign-off run on ``f1a1142`` stopped after its IR check, read a drop of 1.18%
+on VSS at a cell of that row (limit 1.0%), against 0.536% in r14. With the
+margins' joins set 1.5 um lower (``f498fcb``) a power and IR run read 0.453%,
+and the current-density check 67.52% at functional load and 17.33% at shift
+load.
+
+r16: the top's whole sign-off run with ``--record``
+---------------------------------------------------
+
+``signoff run signoff/hsw_top.toml --record`` on commit ``f498fcb``: 29 checks
+pass, and ``electrical`` fails on two slice output pins, over their
+capacitance limit at slow and typical in every mode. The row for the top in
+``runs/signoff.csv`` was written by this run.
+
+::
+
+   FAIL  electrical   22 of 28 items passed
+         fail capacitance/func/slow_1p08V_125C: 2 pins over; worst u_slice1/st_lag[0] 338.1 fF (at most 300), u_slice1/st_lag[3] 312.9 fF (at most 300)
+   PASS  slack        72 of 72 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  lvs          10 of 10 items passed
+   PASS  drc          3 of 3 items passed
+   SIGNOFF FAIL hsw_top (not signed off): 29 passed; failed: electrical
+
+Setup +0.922 ns at slow, hold +0.065 ns at fast, clock latency 2.13 ns and
+skew 0.064 ns, 141.22 mW, drop 0.453%, 10,975 cells placed at the top. The
+slice's status outputs leave it through its own port buffers, which drive
+the top's wires down over slice 0, and no row near the slice pins can hold a
+repeater. The miss is listed in ``signoff/pending``; stronger port buffers on
+the slice's outputs are the fix that the next round takes. r14 on
+``d2e0f3d`` passed this check, with the same wires placed a little differently, so the margin is small
+either way.
+
+r17: the project's own checks on ``f498fcb``
+---------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - check
+     - result
+   * - ``make check-gate``
+     - pass, as in r12
+   * - ``make check-sta``, flat
+     - timing passes in every mode at slow and fast: setup +0.814 ns in func
+       and capture at slow, hold +0.061 ns at fast; ``clk`` insertion 1.743
+       to 2.244 ns and skew 0.501 ns at slow, 0.172 ns at fast; closest shift
+       edges 9.246 ns apart at slow and 9.646 ns at fast
+   * - ``make check-physical``
+     - hold buffers 0.66% and 5.05%; utilization 53.96%; channels 30.66 um;
+       shift drop 0.0129% in a slice and 0.1585% from the taps at 1.25 times;
+       current density 67.52% at functional load (a VSS Metal1 rail beside
+       the south tap's strap) and 17.33% at shift load (limit 70%); every bad
+       input caught once its top IR case drew ten times the slices' current
+       instead of four, which the stronger grid no longer failed on
+   * - ``make coverage``
+     - pass, as in r12
+

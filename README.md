@@ -13,40 +13,43 @@ staggered scan shift and at-speed capture.
 <img src="runs/hsw_top_routed.png" alt="hsw_top routed: four slices stacked south to north over the top region" width="240">
 
 Both levels are routed to GDS. The slice's whole sign-off run on commit
-`d2e0f3d` ends in SIGNOFF PASS (r13). The top's whole sign-off run on the same
-commit is recorded as r14 in `runs/`. RTL freeze is declared below. Figures
-come from the commits that the runs in `runs/README.rst` name.
+`d2e0f3d` ends in SIGNOFF PASS (r13), on the slice that the top holds. The
+top's whole sign-off run on commit `f498fcb` (r16) passes 29 of its 30 checks,
+DRC, LVS, every mode's timing and the IR drop with the six taps among them,
+and fails `electrical` on two slice output pins over their capacitance limit,
+which `signoff/pending` lists. RTL freeze is declared below. Figures come from
+the commits that the runs in `runs/README.rst` name.
 
 | target (specification) | measured | run |
 |---|---|---|
-| core clock 115 MHz at slow, 5% OCV | slice: setup +1.092 ns (sign-off, every mode); block flat: +0.814 ns in func and capture, +3.558 ns in shift | r13, r12 |
-| hold, also at fast | slice: +0.080 ns at fast, +0.293 ns at slow; block flat: +0.059 ns at fast, +0.212 ns at slow in every mode | r13, r12 |
-| one word per branch per cycle | `words_per_kcycle` 1000 (goal at least 1000) | r04, r13 |
+| core clock 115 MHz at slow, 5% OCV | slice: setup +1.092 ns; top with the slices' views: +0.922 ns; block flat: +0.814 ns in func and capture, +3.290 ns in shift | r13, r16, r17 |
+| hold, also at fast | slice +0.080 ns at fast; top +0.065 ns; block flat +0.061 ns at fast, +0.232 ns at slow, in every mode | r13, r16, r17 |
+| one word per branch per cycle | `words_per_kcycle` 1000 (goal at least 1000) | r04, r16 |
 | slice about 15,000 cells, `LAGS` 32 to 64 | 14,966 at synthesis (`LAGS` = 34), 14,274 logic cells in sign-off's count, 17,373 placed | r02, r13 |
-| top about 11,000 cells of its own; block about 71,000 | top 11,013 placed; block 80,505 placed, tree, repair and hold buffers included | r10 |
-| slice utilization 52% | 51.8% at the floorplan, 53.96% routed (the flow's limit 52 + 2%) | r03, r12 |
+| top about 11,000 cells of its own; block about 71,000 | top 7,458 logic cells, 10,975 placed; block 64,554 logic cells, 80,467 placed with tree, repair and hold buffers | r16 |
+| slice utilization 52% | 51.8% at the floorplan, 53.96% routed (the flow's limit 52 + 2%) | r03, r17 |
 | outline about 1.5:1, taller than wide | die 1,758.24 x 2,657.34 um, 1.51:1 | r10 |
-| channels under 40 um | 30.24 um between slices (30.66 um between their placed edges) | r10, r12 |
-| chains of at most 250 flops, one group each | slice 13 chains, at most 209; top 9, at most 190; all 61 shift through at gate level | r12 |
-| hold buffers under 8% of cell area | slice 0.66%, top 5.73% | r12 |
-| insertion at most 4.6 ns, skew 0.7 ns, flat over the block | 2.429 ns and 0.664 ns at slow, 1.040 ns and 0.251 ns at fast | r12 |
-| shift edges at least 6 ns apart | 9.190 ns at slow, 9.630 ns at fast | r12 |
-| static IR within 2% at 1.25 times load (0.6% in a slice, 1.0% taps to slices) | slice: 0.0495% at its 32.54 mW; top at functional load in r14; shift load: see r12 | r13, r14, r12 |
-| current density under 70% of the DC limit | see r12 | r12 |
+| channels under 40 um | 30.24 um between slices (30.66 um between their placed edges) | r10, r17 |
+| chains of at most 250 flops, one group each | slice 13 chains, at most 209; top 9, at most 190; all 61 shift through at gate level | r12, r17 |
+| hold buffers under 8% of cell area | slice 0.66%, top 5.05% | r17 |
+| insertion at most 4.6 ns, skew 0.7 ns, flat over the block | 2.244 ns and 0.501 ns at slow, 0.957 ns and 0.172 ns at fast | r17 |
+| shift edges at least 6 ns apart | 9.246 ns at slow, 9.646 ns at fast | r17 |
+| static IR within 2% at 1.25 times load (0.6% in a slice, 1.0% taps to slices) | functional load: slice 0.0495%, top 0.453% at 141.22 mW; 1.25 times shift power: 0.0129% in a slice, 0.1585% from the taps | r13, r16, r17 |
+| current density under 70% of the DC limit | functional load 67.52% (a VSS Metal1 rail beside the south tap's strap), shift load 17.33% | r17 |
 | bench, twelve runs, two simulators; coverage at least 90% | all pass in both; lines 921 of 921, branches 380 of 380 | r04, r12 |
-| mutants: 26 of 30, 14 of 20 in control | top 26 of 30 and 20 of 20; slice 29 of 30 and 18 of 20 | r12 |
+| mutants: 26 of 30, 14 of 20 in control | top 26 of 30 and 20 of 20; slice 29 of 30 and 18 of 20 | r13, r16 |
 
 Closed: the specification, interface and review table (`doc/`), the RTL with
 its reference model and bench, the constraints of all three modes at both
 levels, the flow from RTL to GDS at both levels, and the project's own checks
 of the routed block (gate-level shift, capture, BIST and reset; flat timing,
 clock tree and shift separation; coverage; hold buffers, utilization,
-channels, IR at shift load and current density). Open, with the reasons in
-`runs/` and, where sign-off judges them, in `signoff/pending`: density fill in
-the signed-off GDS (`make fill` draws it apart for the slice, r09) and the
-items that r14 lists.
+channels, IR at shift load and current density). Open: the top's
+`electrical` miss in `signoff/pending` (r16), density fill in the signed-off
+GDS (`make fill` draws it apart for the slice, r09), and the mutants that no
+test catches yet (`runs/` r04 and r13).
 
-RTL freeze: the RTL in `rtl/` is frozen from commit `d2e0f3d`. Its last change
+RTL freeze: the RTL in `rtl/` is frozen from commit `f498fcb`. Its last change
 was `0fe3ed5`; the layout, sign-off and own-check results of this round asked
 for none. From here an RTL change needs a reason from a report, a review or a
 failing test, and the run record names it.
