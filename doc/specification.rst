@@ -484,11 +484,12 @@ slices' TopMetal1 straps of the same net and joined to them along their
 length, so all current from the taps to the slices flows in the top's own
 metal. Each rail has six TopMetal2 taps, three on the north edge and three on
 the south, and these are the only sources in the top's IR analysis.
-TopMetal1 joins the straps east to west in each channel and in the south and
-north margins, a quarter of the band's height from either edge, so that the
-current near the taps spreads in TopMetal1 and not in the top region's
-Metal1 rails. Metal4 pairs down the side columns feed the column rows from
-these joins.
+TopMetal1 joins the straps east to west: one pair in each channel, a quarter
+of its height from either edge, and two pairs in each of the south and north
+margins next to the taps, so that the current that spreads between the
+straps there runs in TopMetal1 and not in the top region's Metal1 rails. The
+margins' joins keep clear of the via stacks on the top region's first rail.
+Metal4 pairs down the side columns feed the column rows from the joins.
 
 The static IR limit is 2% at 1.25 times the load. Drop scales with current,
 so at the load itself it is 1.6%, shared as 0.6% inside a slice and 1.0% from
