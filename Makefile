@@ -44,7 +44,7 @@ endif
 
 .PHONY: all synth floorplan scan_swap pdn place_global scan_stitch place views picture \
   cts route_global route eco_shift eco finish final gds fill routed-picture \
-  equiv check-floorplan check-floorplan-case check-stage-case check-sdc-case ci-flow own-checks signoff ci bench-4state \
+  equiv check-floorplan check-floorplan-case check-stage-case check-sdc-case ci-flow handoff own-checks signoff ci bench-4state \
   run-pictures script clean FORCE
 
 all: place
@@ -290,6 +290,18 @@ ci-flow:
 	$(MAKE) --no-print-directory LEVEL=hsw_slice place
 	$(MAKE) --no-print-directory LEVEL=hsw_slice equiv
 	$(MAKE) --no-print-directory LEVEL=hsw_slice check-floorplan
+
+# Hand-off views of the routed level: GDS, DEF, netlist and parasitics, each mode's constraints
+# and, for the slice, its abstract and timing views, gathered in build/handoff/LEVEL.
+HANDOFF := $(BUILD)/handoff/$(LEVEL)
+handoff: $(B)/final.gds $(if $(filter hsw_slice,$(LEVEL)),views)
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/constraints
+	cp $(B)/final.gds $(B)/final.def $(B)/final.v $(B)/final.spef $(HANDOFF)/
+	cp constraints/$(LEVEL)/func.sdc constraints/$(LEVEL)/shift.sdc constraints/$(LEVEL)/capture.sdc \
+	  $(wildcard constraints/$(LEVEL)/*.tcl) $(HANDOFF)/constraints/
+	$(if $(filter hsw_slice,$(LEVEL)),cp $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_*.lib $(HANDOFF)/)
+	ls $(HANDOFF) $(HANDOFF)/constraints
 
 # The project's own checks of the routed block: gate-level simulation, flat timing, the clock
 # tree and shift separation, coverage, and the physical checks, whose functional load is

@@ -73,7 +73,11 @@ off the slice and then the top, whole, and runs the own checks; a whole run
 takes about 20 min for the slice and longer for the top, whose DRC decks take
 most of it. The own checks are `make coverage`, `make check-gate`,
 `make check-sta`, `make check-physical` (after `make gate-activity`), each of
-which also runs on a bad input that it must reject. `make fill` adds density
+which also runs on a bad input that it must reject. `make handoff
+LEVEL=...` gathers a routed level's GDS, DEF, netlist, parasitics and each
+mode's constraints (which source sign-off's `/opt/signoff/sdc.tcl` for their
+port budgets), and for the slice its abstract and timing views, in
+`build/handoff/LEVEL`. `make fill` adds density
 fill to a copy of the slice's GDS, `make equiv` and `make check-floorplan`
 check a placed level, `make bench-4state` runs the bench in the four-state
 simulator, `make script SCRIPT=... INPUT=...` runs a Tcl script of one's own
