@@ -64,7 +64,8 @@ It runs sign-off's lock, design and bench checks on both levels (and mutants
 at the top), the slice's flow through placement with equivalence and the
 floorplan and scan check, both levels to GDS, sign-off's early constraint and
 tap checks on both placed levels, each level's power run, and the project's
-own checks (`make own-checks`).
+own checks (`make own-checks`). A clean clone of commit `f498fcb`, with the top's IR case
+of `e6d22e7`, took 50 min 34 s while other runs shared the machine.
 
 `make final gds LEVEL=hsw_top` builds both levels from RTL to GDS (the slice
 first, since the top reads its routed views and GDS), and `make final
