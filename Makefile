@@ -101,7 +101,7 @@ $(eval $(call layout_stage,place,$(B)/scan_stitch.odb,placed,PLACE_% ROUTE_% FLO
 CORNER_STAGE_SETTINGS = LIB_FAST ROUTE_% FLOOR_ROUTING_LAYERS HOLD_% CLOCK_PORT MAX_FANOUT BUFFERED_PORTS TIMING_% \
   EXTRACTION_RULES
 CORNER_STAGE_FILES = flow/open_corners.tcl flow/stage_reports.tcl flow/checks.tcl
-$(eval $(call layout_stage,cts,$(B)/placed.odb,cts,CTS_% PORT_BUFFER HOLD_ROOM_% $(CORNER_STAGE_SETTINGS),$(CORNER_STAGE_FILES) flow/clock_checks.tcl))
+$(eval $(call layout_stage,cts,$(B)/placed.odb,cts,CTS_% PORT_BUFFER PORT_DIODE HOLD_ROOM_% $(CORNER_STAGE_SETTINGS),$(CORNER_STAGE_FILES) flow/clock_checks.tcl))
 $(eval $(call layout_stage,route_global,$(B)/cts.odb,route_global,GROUTE_% ANTENNA_% $(CORNER_STAGE_SETTINGS),$(CORNER_STAGE_FILES)))
 $(eval $(call layout_stage,route,$(B)/route_global.odb,routed,DROUTE_% ANTENNA_% $(CORNER_STAGE_SETTINGS),$(CORNER_STAGE_FILES)))
 $(eval $(call layout_stage,eco_shift,$(B)/routed.odb,eco_shift,ECO_% DROUTE_% $(CORNER_STAGE_SETTINGS),$(CORNER_STAGE_FILES) $(ECO_SHIFT_SDC)))
@@ -149,7 +149,7 @@ $(VIEWS)/sdc/$(notdir $(SDC_FILE)): $(SDC_INPUTS)
 # $(1) corner, $(2) its libraries, $(3) the abstract written in the same session
 define view_corner
 $(VIEWS)/$(1).stamp: flow/views.tcl flow/open.tcl tools/pnr_stage.tcl $(B)/final.odb $(VIEWS)/sdc/$(notdir $(SDC_FILE)) $(2) FORCE
-	$$(call stamp,$(KIT_SETTINGS))
+	$$(call stamp,VIEW_% $(KIT_SETTINGS))
 
 $(VIEWS)/$(DESIGN)_$(1).lib $(3) &: STAGE = views
 $(VIEWS)/$(DESIGN)_$(1).lib $(3) &: RUN = views_$(1)

@@ -83,6 +83,27 @@ repair_design
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN)
 buffer_shared_inputs
+
+# A diode beside each input's port buffer. The level above sees only the pin, so its router
+# cannot protect the gates behind it from a long wire; the diode does, and its area stands in
+# the abstract.
+if {$::env(PORT_DIODE) ne ""} {
+  set diode_master [[ord::get_db] findMaster $::env(PORT_DIODE)]
+  set diodes 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND} || [$bterm getName] in $::env(CLOCK_PORT)
+        || $net eq "NULL" || [llength [$net getITerms]] == 0} continue
+    set buffer [[lindex [$net getITerms] 0] getInst]
+    set diode [odb::dbInst_create $block $diode_master port_diode_[string map {[ _ ] _} [$bterm getName]]]
+    $diode setLocation {*}[$buffer getLocation]
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    incr diodes
+  }
+  global_connect
+  puts "port diodes: $diodes"
+}
 detailed_placement
 check_placement -verbose
 

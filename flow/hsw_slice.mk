@@ -71,6 +71,8 @@ export CLOCK_PORT = clk
 export MAX_FANOUT = 8
 export BUFFERED_PORTS = scan_en test_mode rst_n
 export PORT_BUFFER = sg13g2_buf_2
+# A diode beside each input port buffer guards the gates behind the pin from the top's wires.
+export PORT_DIODE = sg13g2_antennanp
 export CTS_CLUSTER_SIZE = 8
 export CTS_ROOT_BUFFER = sg13g2_buf_8
 # The slice keeps its skew small, since the block's 0.7 ns also covers the top's tree.
@@ -120,6 +122,10 @@ export FILL_MACRO_MARGIN = 3.0
 
 # equivalence
 export EQ_CLOCKS = clk
+
+# abstract
+# The slice's TopMetal1 holds only its supply straps, so the top may route there between them.
+export VIEW_OPEN_LAYERS = TopMetal1
 
 # targets of the floorplan and scan check
 export CHECK_TOP_LAYER = Metal5

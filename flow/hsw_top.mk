@@ -108,6 +108,7 @@ export CLOCK_PORT = clk pclk tck test_clk[0] test_clk[1] test_clk[2] test_clk[3]
 export MAX_FANOUT = 8
 export BUFFERED_PORTS = scan_en test_mode rst_n
 export PORT_BUFFER = sg13g2_buf_2
+export PORT_DIODE = 
 export CTS_CLUSTER_SIZE = 8
 export CTS_ROOT_BUFFER = sg13g2_buf_8
 export CTS_MAX_SKEW = 0.3
@@ -148,6 +149,9 @@ export GDS_FILES = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT_REF)/s
 
 # equivalence
 export EQ_CLOCKS = clk pclk tck test_clk[0] test_clk[1] test_clk[2] test_clk[3] test_clk[4]
+
+# abstract: every layer up to TopMetal1 stays closed
+export VIEW_OPEN_LAYERS =
 
 # targets of the floorplan and scan check
 export CHECK_TOP_LAYER = TopMetal1

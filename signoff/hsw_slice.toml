@@ -62,6 +62,11 @@ name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
+# the top's wires at the south edge and the scan outputs, as in the flow constraints
+[[timing.port]]
+name = ["st_*", "ev_*", "bist_fail*", "scan_out*"]
+load_ff = 420
+
 # Macros
 
 [[macro]]

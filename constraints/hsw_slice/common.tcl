@@ -7,8 +7,18 @@ set scan_inputs [get_ports {scan_in*}]
 set scan_outputs [get_ports {scan_out*}]
 
 # Boundary
+# The south edge and the scan ports run up to about 1 mm of the top's wire past the slices
+# below. For setup, their inputs are driven into a load that gives the slew that the top
+# delivers (1.08 ns at most in run r18) with a quarter added, and hold keeps the bare driver.
+# Their outputs carry the wire (338 fF at most in r18) with a quarter added, so the port buffers
+# are sized for it here. The demodulator and framer ports meet the top's side columns within a
+# few microns, and their inputs get 0.26 ns of slew.
+set long_inputs [concat $south_inputs $scan_inputs [get_ports {scan_en test_mode rst_n}]]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load -max 0.85 $long_inputs
+set_load -max 0.15 $west_inputs
 set_load 0.02 [all_outputs]
+set_load 0.42 [concat $south_outputs $scan_outputs]
 
 # On-chip variation
 set_timing_derate -early -cell_delay 0.95
