@@ -28,7 +28,10 @@ export FLOOR_MARGIN = 40
 # buffers of the demodulator and framer ports. Without them each of these nets ran down the
 # margin to the top region and back, and overflowed there.
 export FLOOR_COLUMN_EDGE = 4.8
-export FLOOR_CORE_EDGE_Y = 10
+# The core reaches this close to the south and north die edges, so that the margins' wide joins
+# fit between it and the top region or the last slice. It starts a whole number of row pairs
+# below the region, which keeps each rail on the net that the channels' joins expect beside it.
+export FLOOR_CORE_EDGE_Y = 3
 export FLOOR_PORT_BUFFER = sg13g2_buf_2
 export FLOOR_PORT_DELAY = sg13g2_dlygate4sd3_1
 export FLOOR_COLUMN_FILL = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
@@ -63,11 +66,14 @@ export SUPPLY_OFFSET = $(call setting_of,hsw_slice,SUPPLY_OFFSET)
 export PDN_RAIL_WIDTH = 0.44
 export PDN_TOP_WIDTH = 10.0
 export PDN_JOIN_WIDTH = 4.0
-export PDN_EDGE_JOIN_PAIRS = 2
-# The margins' joins sit this much lower than evenly spaced, which keeps the upper one of the
-# south margin clear of the via stacks on the top region's first rail. At 1.78 um from it, that
+# Two pairs of joins in each of the south and north margins, wider than the channels' and packed
+# 2 um apart, sit this much below the middle of their band, which keeps the upper one of the south
+# margin 3.9 um clear of the via stacks on the top region's first rail. At 1.78 um from it, that
 # rail lost its stacks and sign-off read a drop of 1.18% on its cells.
-export PDN_EDGE_JOIN_SHIFT = 1.5
+export PDN_EDGE_JOIN_PAIRS = 2
+export PDN_EDGE_JOIN_WIDTH = 6.5
+export PDN_EDGE_JOIN_SPACING = 2.0
+export PDN_EDGE_JOIN_SHIFT = 1.0
 # Taps: three per rail on each of the north and south edges, at these shares of the die width,
 # each on the nearest TopMetal2 strap of its net.
 export PDN_TAPS = N0 0.17 N1 0.5 N2 0.83 S0 0.17 S1 0.5 S2 0.83
@@ -108,7 +114,7 @@ export CLOCK_PORT = clk pclk tck test_clk[0] test_clk[1] test_clk[2] test_clk[3]
 export MAX_FANOUT = 8
 export BUFFERED_PORTS = scan_en test_mode rst_n
 export PORT_BUFFER = sg13g2_buf_2
-export PORT_DIODE = 
+export PORT_DIODE =
 export CTS_CLUSTER_SIZE = 8
 export CTS_ROOT_BUFFER = sg13g2_buf_8
 export CTS_MAX_SKEW = 0.3

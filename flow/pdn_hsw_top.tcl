@@ -47,9 +47,7 @@ add_pdn_stripe -grid core -layer Metal1 -width $::env(PDN_RAIL_WIDTH) -followpin
 add_pdn_stripe -grid core -layer TopMetal2 -width $::env(PDN_TOP_WIDTH) -pitch $::env(SUPPLY_PITCH) \
   -offset $strap_offset -starts_with POWER -extend_to_boundary
 
-# A pair of joins, VDD then VSS, across each channel, a quarter of its height from either edge.
-# The gaps at the edges let the wires that climb over the slices on TopMetal1 step down to
-# Metal5 and pass under the joins, and the island rows lie between the two. None lies over the
+# TopMetal1 joins in the south and north margins and across each channel. None lies over the
 # region's rows, where TopMetal1 would cut the rails' via stacks to TopMetal2.
 set core_y [expr {double([$core yMin]) / $dbu}]
 set region_top 0
@@ -75,23 +73,38 @@ foreach slice $slices {
   set below [[$slice getBBox] yMax]
 }
 lappend bands [list [expr {double($below) / $dbu}] [expr {double([$core yMax]) / $dbu}]]
-# The margins' joins, next to the taps, carry the current that spreads between the straps
-# there, and come in more pairs, each with its own vias to the taps' straps.
+# The margins' joins, next to the taps, carry the current that spreads from each tap's strap to
+# the others. They come in wider pairs, packed in the middle of the band: the Metal1 rails of the
+# top region's first rows run parallel to them between the same straps and take a share of that
+# current, the smaller the lower the joins' resistance.
 foreach band $bands index [lsearch -all $bands *] {
   lassign $band bottom top
   set height [expr {$top - $bottom}]
-  set edge [expr {$index == 0 || $index == [llength $bands] - 1}]
-  set pairs [expr {$edge ? $::env(PDN_EDGE_JOIN_PAIRS) : 1}]
-  set pitch [expr {$height / $pairs}]
-  if {!$edge && $height / 4 + $::env(PDN_JOIN_WIDTH) / 2 + 0.5 > $::env(FLOOR_CHANNEL_KEEP)} {
+  if {$index == 0 || $index == [llength $bands] - 1} {
+    set width $::env(PDN_EDGE_JOIN_WIDTH)
+    set spacing $::env(PDN_EDGE_JOIN_SPACING)
+    set pairs $::env(PDN_EDGE_JOIN_PAIRS)
+    set group [expr {2 * $pairs * $width + (2 * $pairs - 1) * $spacing}]
+    set first [expr {$bottom + ($height - $group) / 2 - $::env(PDN_EDGE_JOIN_SHIFT)}]
+    if {$first < $bottom || $spacing < 1.64} {
+      error "the joins of the band at [format %.2f $bottom] um do not fit"
+    }
+    add_pdn_stripe -grid core -layer TopMetal1 -width $width -spacing $spacing -pitch [expr {2 * ($width + $spacing)}] \
+      -offset [expr {$first + $width / 2 - $core_y}] -number_of_straps $pairs -starts_with POWER
+    continue
+  }
+
+  # A pair of joins, VDD then VSS, across each channel, a quarter of its height from either edge.
+  # The gaps at the edges let the wires that climb over the slices on TopMetal1 step down to
+  # Metal5 and pass under the joins, and the island rows lie between the two.
+  if {$height / 4 + $::env(PDN_JOIN_WIDTH) / 2 + 0.5 > $::env(FLOOR_CHANNEL_KEEP)} {
     error "the channel joins reach into the islands' rows"
   }
-  if {$pitch / 2 - $::env(PDN_JOIN_WIDTH) < 1.64} {
+  if {$height / 2 - $::env(PDN_JOIN_WIDTH) < 1.64} {
     error "the joins in a band of [format %.2f $height] um stand too close"
   }
-  set shift [expr {$edge ? $::env(PDN_EDGE_JOIN_SHIFT) : 0}]
-  add_pdn_stripe -grid core -layer TopMetal1 -width $::env(PDN_JOIN_WIDTH) -pitch $pitch \
-    -offset [expr {$bottom - $core_y + $pitch / 4 - $shift}] -number_of_straps $pairs -starts_with POWER
+  add_pdn_stripe -grid core -layer TopMetal1 -width $::env(PDN_JOIN_WIDTH) -pitch $height \
+    -offset [expr {$bottom - $core_y + $height / 4}] -number_of_straps 1 -starts_with POWER
 }
 add_pdn_connect -grid core -layers {Metal1 TopMetal2}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
