@@ -16,7 +16,7 @@ STA_CONSTRAINTS := $(wildcard constraints/hsw_top/*.sdc constraints/hsw_top/*.tc
 # of several corners in one session share their latencies and hide hold misses.
 STA_LIBERTY_slow = $(SC_LIB_SLOW) $(SRAM_LIB_SLOW)
 STA_LIBERTY_fast = $(SC_LIB_FAST) $(SRAM_LIB_FAST)
-STA_CHECKS_func = timing clock_tree
+STA_CHECKS_func = timing clock_tree boundary
 STA_CHECKS_shift = timing clock_tree separation
 STA_CHECKS_capture = timing
 STA_SESSIONS := func_slow func_fast shift_slow shift_fast capture_slow capture_fast
@@ -27,6 +27,8 @@ STA_SKEW_MAX = 0.7
 STA_SEPARATION_MIN = 6.0
 # owner of each shift group, in the order of test_clk[0] to test_clk[4]
 STA_GROUP_OWNERS = top u_slice0 u_slice1 u_slice2 u_slice3
+# no net through a slice pin may reach this share of its capacitance or transition limit
+STA_BOUNDARY_MAX_PCT = 80
 
 # one session: $(1) mode, $(2) corner, $(3) folder, $(4) checks, $(5) case file
 define sta_run
@@ -38,6 +40,7 @@ define sta_run
 	STA_SLICES="u_slice0 u_slice1 u_slice2 u_slice3" STA_SRAM=$(SRAM) \
 	STA_INSERTION_MAX=$(STA_INSERTION_MAX) STA_SKEW_MAX=$(STA_SKEW_MAX) \
 	STA_SEPARATION_MIN=$(STA_SEPARATION_MIN) STA_GROUP_OWNERS="$(STA_GROUP_OWNERS)" \
+	STA_BOUNDARY_MAX_PCT=$(STA_BOUNDARY_MAX_PCT) \
 	$(STA) -no_init -no_splash -threads $(STA_THREADS) -exit checks/sta/session.tcl > $(3)/session.log 2>&1 \
 	  || { tail -n 20 $(3)/session.log; exit 1; }
 	test -e $(3)/session.done
@@ -59,10 +62,11 @@ $(STA_DIR)/$(1)_$(2)/session.done: $(STA_INPUTS) $(STA_SCRIPTS) $(STA_CONSTRAINT
 endef
 $(foreach mode,func shift capture,$(foreach corner,slow fast,$(eval $(call sta_session,$(mode),$(corner)))))
 
-.PHONY: check-sta check-sta-timing check-sta-clock-tree check-sta-separation \
-  check-sta-cases check-sta-timing-case check-sta-clock-tree-case check-sta-separation-case
+.PHONY: check-sta check-sta-timing check-sta-clock-tree check-sta-separation check-sta-boundary \
+  check-sta-cases check-sta-timing-case check-sta-clock-tree-case check-sta-separation-case \
+  check-sta-boundary-case
 
-check-sta: check-sta-timing check-sta-clock-tree check-sta-separation check-sta-cases
+check-sta: check-sta-timing check-sta-clock-tree check-sta-separation check-sta-boundary check-sta-cases
 
 # setup, hold, recovery and removal in every mode at slow and fast
 check-sta-timing: $(foreach session,$(STA_SESSIONS),$(STA_DIR)/$(session)/session.done)
@@ -76,9 +80,13 @@ check-sta-clock-tree: $(foreach session,func_slow shift_slow func_fast shift_fas
 check-sta-separation: $(STA_DIR)/shift_slow/session.done $(STA_DIR)/shift_fast/session.done
 	$(call sta_judge,separation,shift_slow shift_fast)
 
+# capacitance and slew of the nets through the slice pins, in func at slow and fast
+check-sta-boundary: $(STA_DIR)/func_slow/session.done $(STA_DIR)/func_fast/session.done
+	$(call sta_judge,boundary,func_slow func_fast)
+
 # Each check once on a bad input, passing only where the check fails with the expected message
 STA_CASES := $(STA_DIR)/cases
-check-sta-cases: check-sta-timing-case check-sta-clock-tree-case check-sta-separation-case
+check-sta-cases: check-sta-timing-case check-sta-clock-tree-case check-sta-separation-case check-sta-boundary-case
 
 check-sta-timing-case: $(STA_INPUTS) $(STA_SCRIPTS) tests/cases/sta_late_branch_hold.tcl
 	$(call sta_run,func,fast,$(STA_CASES)/timing,timing,tests/cases/sta_late_branch_hold.tcl)
@@ -99,3 +107,9 @@ check-sta-separation-case: $(STA_INPUTS) $(STA_SCRIPTS) tests/cases/sta_late_shi
 	! grep -qx 'separation: PASS' $(STA_CASES)/separation/separation.rpt
 	grep -q '^MISS: groups 2 and 3 are [0-9.]* ns apart, under $(STA_SEPARATION_MIN) ns' $(STA_CASES)/separation/separation.rpt
 	grep '^MISS\|^separation: FAIL' $(STA_CASES)/separation/separation.rpt
+
+check-sta-boundary-case: $(STA_INPUTS) $(STA_SCRIPTS) tests/cases/sta_boundary_heavy_load.tcl
+	$(call sta_run,func,slow,$(STA_CASES)/boundary,boundary,tests/cases/sta_boundary_heavy_load.tcl)
+	! grep -qx 'boundary: PASS' $(STA_CASES)/boundary/boundary.rpt
+	grep -q '^MISS: capacitance: [0-9]* nets at or over $(STA_BOUNDARY_MAX_PCT)%, worst u_slice2/dm_data\[5\] at [0-9.]*%' $(STA_CASES)/boundary/boundary.rpt
+	grep '^MISS\|^boundary: FAIL' $(STA_CASES)/boundary/boundary.rpt
