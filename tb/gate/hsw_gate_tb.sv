@@ -289,6 +289,22 @@ module hsw_gate_tb;
     #100;
   endtask
 
+  // A timed run first holds every reset with the clocks stopped for +settle_ns, so that the
+  // netlist settles from its unknown start before the first clock edge.
+  task automatic start_clocks();
+    int settle_ns = 0;
+    void'($value$plusargs("settle_ns=%d", settle_ns));
+    if (settle_ns > 0) begin
+      rst_n = 1'b0;
+      presetn = 1'b0;
+      trst_n = 1'b0;
+      #(settle_ns);
+    end
+    clk_on = 1;
+    pclk_on = 1;
+    tck_on = 1;
+  endtask
+
   task automatic reset_block();
     rst_n = 1'b0;
     presetn = 1'b0;
@@ -312,9 +328,7 @@ module hsw_gate_tb;
       fail($sformatf("+periods=%0d out of range", periods));
     read_chains();
     make_patterns(periods + 1);
-    clk_on = 1;
-    pclk_on = 1;
-    tck_on = 1;
+    start_clocks();
     reset_block();
     enter_shift();
     scan_in = '0;
@@ -440,9 +454,7 @@ module hsw_gate_tb;
   task automatic run_capture();
     read_chains();
     make_patterns(MAX_PERIODS);
-    clk_on = 1;
-    pclk_on = 1;
-    tck_on = 1;
+    start_clocks();
     reset_block();
     enter_shift();
     scan_in = '0;
@@ -560,9 +572,7 @@ module hsw_gate_tb;
     longint t_start;
     longint t_done;
     int polls = 0;
-    clk_on = 1;
-    pclk_on = 1;
-    tck_on = 1;
+    start_clocks();
 
     // power-on order of the RTL bench: presetn, trst_n, then rst_n
     rst_n = 1'b0;

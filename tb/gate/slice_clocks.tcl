@@ -1,0 +1,2 @@
+# The slice's clock, for its SDF
+create_clock -name clk -period 8.695 [get_ports clk]
