@@ -81,6 +81,12 @@ Main sizes
    * - read latency
      - 4 cycles
      - pointer (0), SRAM read (1), capture at the macro pins (2), selection (3), output register (4); the limit is 5
+   * - slice
+     - 14,966 cells
+     - first synthesis at ``LAGS`` = 34 (run r02), against the plan's 15,000
+   * - top's own logic
+     - 8,017 cells
+     - first synthesis with every unit of the top present (run r01): counters 4,879, APB register file 1,873, configuration transfer 518, TAP 235, BIST 201 and glue 311. The plan's 11,000 was an estimate, and no logic is added to reach it.
 
 Slice
 -----
@@ -417,6 +423,91 @@ Shift-mode port budgets are 25 ns, counted against the test clock of the
 group whose registers the port meets: a slice's ``dm_*`` and ``fr_*`` bits
 against ``test_clk[c+1]``, top ports against ``test_clk0``.
 
+At-speed capture
+~~~~~~~~~~~~~~~~
+
+Capture must test each register at the period that it has in functional
+use. A domain captured faster than it runs is over-tested, and parts that
+would work are rejected. A domain captured slower is under-tested, and parts
+with slow paths pass. A multicycle exception does the same, because ATPG
+masks the paths under it (*Minimizing Yield Impact by Avoiding Over-Testing
+and Under-Testing*, in Chinese, sections "Timing exceptions such as
+multicycle paths" and "At-speed testing"). That reference sorts the
+registers by their clock in the two modes. In this block every scanned
+register has the same period in capture as in functional use, and the core
+logic has no multicycle path, so a single capture pass at these periods
+neither over-tests nor under-tests any of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 38 14 34
+
+   * - domain
+     - registers
+     - functional period
+     - capture
+   * - ``clk``
+     - slices, counters, BIST and the core side of the configuration transfer (shift groups 0 to 4)
+     - 8.695 ns
+     - two pulses 8.695 ns apart from the core channel, on the same edges at all five outputs
+   * - ``pclk``
+     - APB register file and the APB side of the configuration transfer
+     - 20 ns
+     - two pulses 20 ns apart from the APB channel
+   * - ``tck``
+     - TAP
+     - 50 ns
+     - not scanned
+   * - ``clk``, ``pclk``
+     - the clock controller's own pulse and synchronizer flops
+     - 8.695 ns, 20 ns
+     - not scanned
+
+Paths between shift groups stay inside ``clk``. The five core outputs are
+generated clocks of ``clk`` behind one gate, and the capture constraints of
+both levels time a path between the top and a slice as a single-cycle path
+at 8.695 ns with its setup and hold, as in functional mode. These paths are
+tested at speed, and the 10 ns stagger of the shift clocks plays no part in
+capture. This is the arrangement that *At-Speed Test OCC: Launch and Capture
+Clock Switching and Timing Constraints* (in Chinese), section 3, asks for,
+with generated clocks at the controller's outputs and no exception on a path
+from launch to capture.
+
+Paths between ``clk`` and ``pclk``, and between ``clk`` and ``tck``, cross
+through two-flop synchronizers, and the data that they qualify is held until
+the request has been seen. The capture constraints treat them as the
+functional ones do. They are bounded by one core period without clock
+latency and have no hold check. The two channels synchronize ``scan_en``
+each in its own clock, so their pulses have no fixed phase to each other. A
+value launched in one domain can reach the other before or after its capture
+pulse, and ATPG must take such a capture as unknown. Its clock procedure
+must match the constraints, with two pulses per channel at the periods above
+(same reference, section 4).
+
+Capture therefore leaves these faults untested:
+
+- Transitions on the paths that cross between ``clk`` and ``pclk``
+  (configuration and snapshot handshakes and their data) and between ``clk``
+  and ``tck`` (BIST start and status). Stuck-at faults there are found only
+  by patterns in which the launching register keeps its shifted value through
+  both pulses.
+- The TAP and the clock controller's own registers, 78 flops at the first
+  synthesis (run r01), and the logic that only they drive or observe. The TAP
+  can be reached through its port protocol only.
+- The release of the core reset. In test mode ``rst_n`` bypasses the reset
+  synchronizers and comes straight from the tester, as *From Scan Test to
+  At-Speed Test: OCC, Clock Gating and Reset in Practice* (in Chinese),
+  section 4.2, recommends. The path from each synchronizer's last stage to
+  the reset pins is therefore never exercised, and ``rst_n``, ``test_mode``
+  and ``scan_en`` are static through capture.
+- The paths into the SRAMs' functional pins, and from their read data to the
+  capture registers. The macros are not in the chains, their content is
+  undefined after shift, and memory BIST reaches the arrays through their
+  BIST pins only.
+
+No pattern generation has been run for the block yet, so there is no fault
+coverage figure.
+
 Floorplan
 ---------
 
@@ -452,7 +543,7 @@ The side margins of the top hold a column of rows each. Every demodulator
 and framer port has a buffer there, fixed beside its slice pin (a short delay
 cell on the inputs, for hold into the slice), and fill closes the rest of the
 column during placement, so that no repeater or register of the top drifts
-up the die. Before hold repair a strip of 10 um along the slices is opened
+up the die. Before hold repair a strip of 20 um along the slices is opened
 again for the hold buffers of these ports. Each channel has a one-row island
 of rows at its middle, which holds the clock buffer in front of the slice
 above it.
