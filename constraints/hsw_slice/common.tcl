@@ -12,8 +12,10 @@ set scan_outputs [get_ports {scan_out*}]
 # delivers (1.08 ns at most in run r18) with a quarter added, and hold keeps the bare driver.
 # Their outputs carry the wire (338 fF at most in r18) with a quarter added, so the port buffers
 # are sized for it here. The demodulator and framer ports meet the top's side columns within a
-# few microns, and their inputs get 0.26 ns of slew.
-set long_inputs [concat $south_inputs $scan_inputs [get_ports {scan_en test_mode rst_n}]]
+# few microns, and their inputs get 0.26 ns of slew. The test controls and the reset keep the
+# bare driver: no mode times a path from them against a budget, and the top's buffer trees
+# bring them in at 0.56 ns at most.
+set long_inputs [concat $south_inputs $scan_inputs]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load -max 0.85 $long_inputs
 set_load -max 0.15 $west_inputs
