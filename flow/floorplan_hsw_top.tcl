@@ -239,10 +239,27 @@ foreach bterm [$block getBTerms] {
 
 
 # Clock buffer of each slice in the island below it, fixed, and a driver for the trunk up to it,
-# placed in the top region. The trunk then reaches no clock pin, so the router keeps it to the
-# clock layers, and the tree builder leaves it as it is: its strong driver and TopMetal1 make it
-# short in time, and its length barely counts.
+# in the top region. The trunk then reaches no clock pin, so the router keeps it to the clock
+# layers, and the tree builder leaves it as it is: its strong driver and TopMetal1 make it short
+# in time, and its length barely counts. The four drivers stand side by side in the region's
+# top row under the islands' buffers, fixed too. Left to the placer, which follows neither of
+# their clock nets, three of them went to the region's far ends, and the slices' clocks spread
+# over 0.7 ns.
 set clock_master [$db findMaster $::env(FLOOR_CLOCK_BUFFER)]
+set driver_row ""
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] == $region_top && [$box xMin] < $clock_pin_x && [$box xMax] > $clock_pin_x} {
+    set driver_row $row
+  }
+}
+if {$driver_row eq ""} {
+  error "no row of the top region under the slices' clock pins"
+}
+set driver_box [$driver_row getBBox]
+set driver_site [[$driver_row getSite] getWidth]
+set driver_x [expr {$clock_pin_x - 2 * [$clock_master getWidth]}]
+set driver_x [expr {[$driver_box xMin] + ($driver_x - [$driver_box xMin]) / $driver_site * $driver_site}]
 foreach slice $slices island $islands {
   lassign $island bottom top
   set row ""
@@ -273,6 +290,10 @@ foreach slice $slices island $islands {
   [$inst findITerm A] connect $trunk_net
   [$driver findITerm A] connect $trunk
   [$driver findITerm X] connect $trunk_net
+  $driver setOrient [$driver_row getOrient]
+  $driver setLocation $driver_x [$driver_box yMin]
+  $driver setPlacementStatus "FIRM"
+  set driver_x [expr {$driver_x + [$clock_master getWidth]}]
   $inst setDoNotTouch 1
   $driver setDoNotTouch 1
   $trunk_net setDoNotTouch 1
