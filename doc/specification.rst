@@ -343,6 +343,11 @@ the insertion delay. The core channel is done within 60 ns. The testbench
 asserts the protocol, and it is the reason that the shift mode may treat
 ``scan_en`` as static.
 
+``test_mode`` changes only while every clock is stopped: ``clk``, ``pclk``
+and all five test clocks are low, with no edge from 50 ns before the change to
+50 ns after it. The flow constraints' false paths from ``test_mode`` rest on
+this, and the testbench asserts it as it does the ``scan_en`` protocol.
+
 The TAP and the clock controller's own registers are not scanned.
 
 Resets
