@@ -291,55 +291,49 @@ ci-flow:
 	$(MAKE) --no-print-directory LEVEL=hsw_slice equiv
 	$(MAKE) --no-print-directory LEVEL=hsw_slice check-floorplan
 
-# Hand-off views of the routed level: GDS, DEF, netlist and parasitics, each mode's constraints
-# and, for the slice, its abstract and timing views, gathered in build/handoff/LEVEL.
-HANDOFF := $(BUILD)/handoff/$(LEVEL)
-handoff: $(B)/final.gds $(if $(filter hsw_slice,$(LEVEL)),views)
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/constraints
-	cp $(B)/final.gds $(B)/final.def $(B)/final.v $(B)/final.spef $(HANDOFF)/
-	cp constraints/$(LEVEL)/func.sdc constraints/$(LEVEL)/shift.sdc constraints/$(LEVEL)/capture.sdc \
-	  $(wildcard constraints/$(LEVEL)/*.tcl) $(HANDOFF)/constraints/
-	$(if $(filter hsw_slice,$(LEVEL)),cp $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_*.lib $(HANDOFF)/)
-	ls $(HANDOFF) $(HANDOFF)/constraints
-
-# The project's own checks of the routed block: gate-level simulation, flat timing, the clock
-# tree and shift separation, coverage, and the physical checks, whose functional load is
-# sign-off's power of each level (POWER_RUNS: folder of each level's sign-off power run).
+# The project's own checks of the routed block: coverage, the bench's test_mode rule on a bench
+# that breaks it, gate-level simulation with and without the routed delays, flat timing with the
+# clock tree, shift separation and the nets across the slice boundary, the physical checks, whose
+# functional load is sign-off's power of each level (POWER_RUNS: folder of each level's sign-off
+# power run), and the antennas across the slice boundary in the top's GDS. Every check runs, and
+# the target fails at the end if any did.
 SIGNOFF ?= signoff
+SIGNOFF_CORES ?= 8
 POWER_RUNS ?= $(BUILD)/signoff
+OWN_CHECKS = coverage bench-test-mode-case check-gate check-gate-timed check-sta gate-activity \
+  "check-physical PHYS_SLICE_POWER=$(POWER_RUNS)/hsw_slice/power/instances.tsv PHYS_TOP_POWER=$(POWER_RUNS)/hsw_top/power/instances.tsv" \
+  check-antenna
 own-checks:
 	$(MAKE) --no-print-directory LEVEL=hsw_top final gds
-	$(MAKE) --no-print-directory coverage
-	$(MAKE) --no-print-directory check-gate
-	$(MAKE) --no-print-directory -j2 check-sta
-	$(MAKE) --no-print-directory gate-activity
-	$(MAKE) --no-print-directory check-physical PHYS_SLICE_POWER=$(POWER_RUNS)/hsw_slice/power/instances.tsv \
-	  PHYS_TOP_POWER=$(POWER_RUNS)/hsw_top/power/instances.tsv
+	@failed=""; for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory -j2 $$check || failed="$$failed $${check%% *}"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
 
-# Sign-off from a clean checkout: both levels built, each signed off whole, the slice first since
-# the top's run reads the slice's, then the project's own checks.
+# Sign-off from a clean checkout: both levels built, each signed off whole and recorded, the
+# slice first since the top's run reads the slice's, then the project's own checks.
 signoff:
 	$(MAKE) --no-print-directory LEVEL=hsw_top final gds
-	$(SIGNOFF) run signoff/hsw_slice.toml
-	$(SIGNOFF) run signoff/hsw_top.toml
-	$(MAKE) --no-print-directory own-checks
+	@failed=""; \
+	$(SIGNOFF) run signoff/hsw_slice.toml --record -j $(SIGNOFF_CORES) || failed="$$failed hsw_slice"; \
+	$(SIGNOFF) run signoff/hsw_top.toml --record -j $(SIGNOFF_CORES) || failed="$$failed hsw_top"; \
+	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
 
-# The README's test command: sign-off's function checks on both levels (mutants over the whole
-# RTL at the top), the slice's flow with equivalence and the floorplan check, both levels to GDS,
-# the early constraint and tap checks on both placed levels, each level's power run, and the
-# project's own checks on the routed block.
+# The README's test command: sign-off's lock, design and bench checks, with mutants and coverage
+# over the whole RTL at the top; the slice's flow through placement, whose stages stop on an
+# unconstrained endpoint, a constraint that matches nothing, an illegal macro or an open supply,
+# with equivalence and the floorplan and scan check; and the early constraint and tap checks, on
+# the placed slice and on the top's netlist. CI does not route the slice, so the top is synthesized
+# there with the slices as black boxes of their RTL ports, in a folder of its own.
 CI := $(BUILD)/ci
 ci:
-	$(SIGNOFF) run signoff/hsw_top.toml --only lock,design,bench,mutants --out $(CI)/hsw_top
+	$(SIGNOFF) run signoff/hsw_top.toml --only lock,design,bench,coverage,mutants --out $(CI)/hsw_top
 	$(SIGNOFF) run signoff/hsw_slice.toml --only lock,design,bench --out $(CI)/hsw_slice
 	$(MAKE) --no-print-directory ci-flow
-	$(MAKE) --no-print-directory LEVEL=hsw_top final gds
 	$(SIGNOFF) run signoff/hsw_slice.toml --early $(BUILD)/hsw_slice/placed.def --out $(CI)/hsw_slice-early
-	$(SIGNOFF) run signoff/hsw_top.toml --early $(BUILD)/hsw_top/placed.def --out $(CI)/hsw_top-early
-	$(SIGNOFF) run signoff/hsw_slice.toml --only power --out $(CI)/power/hsw_slice
-	$(SIGNOFF) run signoff/hsw_top.toml --only power --out $(CI)/power/hsw_top
-	$(MAKE) --no-print-directory own-checks POWER_RUNS=$(CI)/power
+	$(MAKE) --no-print-directory LEVEL=hsw_top BUILD=$(CI)/unrouted SYNTH_LIBERTY="$(SC_LIB_SLOW)" MACRO_LEFS= synth
+	$(SIGNOFF) run signoff/hsw_top.toml --early $(CI)/unrouted/hsw_top/synth.v --out $(CI)/hsw_top-early
 
 # A script of one's own on a stage's database, with the level's settings, for looking into a result:
 # make script LEVEL=hsw_top SCRIPT=look.tcl INPUT=build/hsw_top/cts.odb
@@ -351,6 +345,9 @@ script:
 
 clean:
 	rm -rf $(B)
+
+# hand-off views
+-include flow/handoff.mk
 
 # the project's own checks, one fragment each
 include $(sort $(wildcard checks/*.mk))
