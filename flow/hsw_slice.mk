@@ -79,6 +79,10 @@ export CTS_ROOT_BUFFER = sg13g2_buf_8
 export CTS_MAX_SKEW = 0.15
 export CTS_SETUP_MARGIN = 0.1
 export CTS_HOLD_MARGIN = 0.05
+# After the repairs, cells on paths with slack are sized down again, over all such paths. The
+# slice's cells take 54.08% of its core without it (the floorplan's 52% and 2 points for the tree,
+# repair, hold buffers and port diodes), 53.96% with it, for 0.3 ns of setup slack at slow.
+export CTS_RECOVER_PERCENT = 100
 export HOLD_ROOM_WIDTH =
 export HOLD_ROOM_FILL =
 # The SRAMs' clock pins get the SDC's hold uncertainty of 0.05 ns and 0.1 ns more.

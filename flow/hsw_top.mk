@@ -120,6 +120,8 @@ export CTS_ROOT_BUFFER = sg13g2_buf_8
 export CTS_MAX_SKEW = 0.3
 export CTS_SETUP_MARGIN = 0.1
 export CTS_HOLD_MARGIN = 0.05
+# no sizing down after the repairs
+export CTS_RECOVER_PERCENT =
 # Before hold repair, the fill in the side columns is taken out within this far of the slices,
 # for the hold buffers of the demodulator and framer paths.
 export HOLD_ROOM_WIDTH = 20
