@@ -302,7 +302,7 @@ SIGNOFF_CORES ?= 8
 POWER_RUNS ?= $(BUILD)/signoff
 OWN_CHECKS = coverage bench-test-mode-case check-gate check-gate-timed check-sta gate-activity \
   "check-physical PHYS_SLICE_POWER=$(POWER_RUNS)/hsw_slice/power/instances.tsv PHYS_TOP_POWER=$(POWER_RUNS)/hsw_top/power/instances.tsv" \
-  check-antenna
+  "check-antenna check-antenna-case"
 own-checks:
 	$(MAKE) --no-print-directory LEVEL=hsw_top final gds
 	@failed=""; for check in $(OWN_CHECKS); do \
