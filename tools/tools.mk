@@ -50,6 +50,9 @@ PNR_ALLOW_route = DRT-9890
 PNR_ALLOW_eco_shift = DRT-9890 STA-3793
 PNR_ALLOW_eco = DRT-9890
 PNR_ALLOW_finish = DRT-9890
+# The top's timing view leaves out its exceptions with -through or -to (LPN-0006), so it times
+# those paths as ordinary ones and is tighter than the top, never looser.
+PNR_ALLOW_views = LPN-0006
 
 # equivalence
 EQUIV = eqcheck
