@@ -1,0 +1,733 @@
+Starogard-HSW integration notes
+===============================
+
+``hsw_top`` is the block that the chip receives. It is a rectangle of
+1,758.24 x 2,657.34 um in IHP SG13G2, with four copies of the hardened slice
+``hsw_slice`` stacked south to north in R0 over the top region, which holds
+the APB register file, counters, TAP, memory BIST and clock controller. The
+slice is delivered with it as its partition. The chip does not place the
+slice, but needs its views to time the top hierarchically and to check the
+top's layout against its netlist.
+
+Every figure below comes from run r20, the build of commit ``f55c295``,
+unless it names another run or the specification. Commit ``a90ca97`` adds
+only a check of the project and builds the same files. Two builds from clean
+clones gave routed DEF, netlists and parasitics of both levels equal byte for
+byte to the working build (r21). Behaviour at the ports and the registers is
+in the interface document, and the reasons behind the figures are in the
+specification.
+
+Outline and layers
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 46 20
+
+   * - item
+     - value
+     - source
+   * - die of ``hsw_top``
+     - 1,758.24 x 2,657.34 um, 1.51:1
+     - r20
+   * - die of ``hsw_slice``
+     - 1,677.60 x 559.44 um
+     - r20
+   * - slices in the top (lower left corner, R0)
+     - ``u_slice0`` at (40.32, 283.50), ``u_slice1`` at (40.32, 873.60), ``u_slice2`` at (40.32, 1,463.70), ``u_slice3`` at (40.32, 2,053.80) um
+     - r20
+   * - top region, south of the slices
+     - 1,748.64 x 211.68 um
+     - r20
+   * - channels between the slices' edges
+     - 30.66 um
+     - r20
+   * - signal layers
+     - slice Metal1 to Metal5, top up to TopMetal1
+     - specification
+   * - supply layers
+     - slice TopMetal1 straps, top TopMetal2 straps over the whole die
+     - specification
+
+Each slice holds two SRAM macros of 402.61 x 219.77 um, so the block has
+eight. In the slice's frame they sit at the north edge of the east half,
+``u_sram_div.u_ram`` at (841.92, 328.33) um and ``u_sram_main.u_ram`` at
+(1,264.53, 328.33) um (r20). In the top they are offset by the slice's corner
+above.
+
+Pins
+----
+
+The positions below were read from the routed DEF files of both levels in
+r20. Pins on the west and east edges are Metal3 shapes of 0.72 x 0.20 um on
+the die edge, and pins on the south edge are Metal2 shapes of 0.20 x 0.72 um.
+
+Top
+~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 14 40 24
+
+   * - edge
+     - layer
+     - pins
+     - ports
+     - span and closest pitch
+   * - west
+     - Metal3
+     - 296 inputs
+     - ``dm_*`` of the eight branches
+     - y 585.48 to 2,417.10 um, 0.84 um
+   * - east
+     - Metal3
+     - 84 outputs
+     - ``fr_*`` of the four carriers
+     - y 558.60 to 2,345.70 um, 0.84 um
+   * - south
+     - Metal2
+     - 127 inputs, 96 outputs
+     - APB, TAP, clocks, resets, test controls, 61 scan chains
+     - x 40.80 to 1,716.96 um, 0.96 um
+   * - south, north
+     - TopMetal2
+     - 12 taps, strap ends
+     - ``VDD``, ``VSS`` (section Supply)
+     -
+
+Each demodulator and framer pin stands level with the slice pin that it
+feeds, so the pins of one carrier lie beside its slice:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 28 28
+
+   * - carrier
+     - slice, y span (um)
+     - ``dm_*``, 74 pins, y (um)
+     - ``fr_*``, 21 pins, y (um)
+   * - 0
+     - ``u_slice0``, 283.50 to 842.94
+     - 585.48 to 646.80
+     - 558.60 to 575.40
+   * - 1
+     - ``u_slice1``, 873.60 to 1,433.04
+     - 1,175.58 to 1,236.90
+     - 1,148.70 to 1,165.50
+   * - 2
+     - ``u_slice2``, 1,463.70 to 2,023.14
+     - 1,765.68 to 1,827.00
+     - 1,738.80 to 1,755.60
+   * - 3
+     - ``u_slice3``, 2,053.80 to 2,613.24
+     - 2,355.78 to 2,417.10
+     - 2,328.90 to 2,345.70
+
+.. list-table:: South edge of the top
+   :header-rows: 1
+   :widths: 50 10 40
+
+   * - ports
+     - pins
+     - x (um)
+   * - ``clk``
+     - 1
+     - 879.36, the middle of the edge
+   * - ``test_clk[4:0]``
+     - 5
+     - 882.72 (bit 1), 884.64, 887.52, 889.44 (bit 4) and 890.40 (bit 0)
+   * - ``pclk``
+     - 1
+     - 905.76
+   * - ``rst_n``
+     - 1
+     - 1,553.76
+   * - ``presetn``
+     - 1
+     - 322.08
+   * - ``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata``, ``pstrb``, ``prdata``, ``pready``, ``pslverr``
+     - 85
+     - 41.76 to 1,716.96
+   * - ``tck``, ``tms``, ``tdi``, ``tdo``, ``trst_n``
+     - 5
+     - 1,430.88 to 1,448.16
+   * - ``scan_en``
+     - 1
+     - 137.76
+   * - ``test_mode``
+     - 1
+     - 1,584.48
+   * - ``scan_in``, ``scan_out``
+     - 122
+     - 40.80 to 1,687.20, the top's nine pairs and each slice's 13 pairs spread along the edge
+
+Slice
+~~~~~
+
+Coordinates are in the slice's frame.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 14 40 24
+
+   * - edge
+     - layer
+     - pins
+     - ports
+     - span and pitch
+   * - west
+     - Metal3
+     - 74 inputs
+     - ``dm_*`` of the carrier's two branches
+     - y 301.98 to 363.30 um, 0.84 um
+   * - east
+     - Metal3
+     - 21 outputs
+     - ``fr_*``
+     - y 275.10 to 291.90 um, 0.84 um
+   * - south
+     - Metal2
+     - 55 inputs, 42 outputs
+     - ``cfg_*`` (x 150.24 to 553.44 um), ``st_*`` and ``ev_*`` (133.44 to 1,611.84), ``bist_*`` (704.64 to 1,561.44), scan (49.44 to 1,645.44), ``clk`` (839.04), ``rst_n`` (1,578.24), ``test_mode`` (1,595.04), ``scan_en`` (32.64)
+     - x 32.64 to 1,645.44 um, 16.80 um
+   * - over the core
+     - TopMetal1
+     - 28 ``VDD``, 27 ``VSS`` straps
+     - supply
+     - 6 um wide, 60 um pitch, about 537 um long
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 24 40
+
+   * - clock
+     - period
+     - source
+     - relation
+   * - ``clk``
+     - 8.695 ns (115 MHz)
+     - the chip's core clock
+     - asynchronous to ``pclk`` and ``tck``
+   * - ``pclk``
+     - 20 ns (50 MHz)
+     - the APB bus clock
+     - asynchronous to ``clk`` and ``tck``
+   * - ``tck``
+     - at least 50 ns (20 MHz at most)
+     - the tester or the chip's TAP controller
+     - asynchronous to ``clk`` and ``pclk``
+   * - ``test_clk[4:0]``
+     - 50 ns (20 MHz), rising edges at 0, 10, 20, 30 and 40 ns of each period
+     - the tester
+     - used only with ``test_mode`` = 1, and never together with ``clk`` and ``pclk`` at a register
+
+The constraints allow 3% of each period for setup uncertainty and 0.05 ns for
+hold, and the chip's clock jitter must fit inside that. The clocks that cross
+between ``clk``, ``pclk`` and ``tck`` do so only through two-flop
+synchronizers, so the chip may derive them from any sources.
+
+``clk`` and ``pclk`` must keep running at their functional frequencies in
+test mode too, because the clock controller cuts the capture pulses from
+them. The five test clocks must keep their 10 ns stagger, which the shift of
+each group relies on.
+
+Inside the block ``clk`` reaches the registers late, and the port budgets
+count from that arrival. The chip should balance its demodulator and
+framer registers against it. ``clk`` enters the clock controller, whose four
+slice outputs each drive a trunk driver fixed in the top row of the top
+region, under the slices' clock pins. The figures below come from the flat
+timing check (``check-sta``) and, for the slice alone, from its sign-off run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 30 20
+
+   * - figure
+     - value
+     - run
+   * - ``clk`` insertion over the whole block (12,205 sinks), flat, slow corner
+     - 1.640 to 1.813 ns, skew 0.173 ns
+     - r20
+   * - ``clk`` insertion over the whole block, flat, fast corner
+     - 0.715 to 0.787 ns, skew 0.072 ns
+     - r20
+   * - ``clk`` at the top's own registers (1,328 sinks), slow corner
+     - 1.686 to 1.751 ns
+     - r20
+   * - latency inside the slice, mean at its port registers, slow corner
+     - 0.785 ns, skew 0.077 ns
+     - r20
+   * - ``pclk`` and ``tck`` insertion, slow corner
+     - 0.961 to 1.066 ns and 0.365 to 0.375 ns
+     - r20
+
+
+Resets
+------
+
+Each reset can be asserted alone, and the specification (section Resets)
+gives what a reset of one domain alone does. The three have no required
+order of release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - reset
+     - clock
+     - what the chip must do
+   * - ``rst_n``
+     - ``clk``
+     - Assert at any time. Release at any time while ``clk`` runs, since the top and each slice release it through two-stage synchronizers. After the release the configuration is replayed to the slices, and ``STATUS.core_ready`` rises when it is done.
+   * - ``presetn``
+     - ``pclk``
+     - Assert at any time. Release on a ``pclk`` edge within the APB input budget of 8 ns, because it reaches the APB registers without a synchronizer and is timed for recovery and removal.
+   * - ``trst_n``
+     - ``tck``
+     - Assert at power-up, or give five ``tms`` ones. Release against ``tck`` within the TAP budget of 25 ns. A ``trst_n`` held low keeps the TAP in Test-Logic-Reset, and memory BIST then cannot be started.
+
+At power-up we expect all three resets low while the supplies and clocks
+settle, with ``test_mode`` and ``scan_en`` at 0. Software should read
+``STATUS.core_ready`` before it uses the snapshot and counters. In test mode
+the reset synchronizers are bypassed, and the tester must change ``rst_n``,
+``presetn`` and ``trst_n`` only while all clocks are stopped.
+
+Scan, capture and TAP
+---------------------
+
+The block has 61 chains in five shift groups. The scan definition file lists
+the order of each chain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 24 44
+
+   * - group
+     - shift clock
+     - ``scan_in``, ``scan_out`` bits
+     - flops per chain, as shifted in the gate-level run (r20)
+   * - top
+     - ``test_clk[0]``
+     - 0 to 8
+     - 190, 162, 162, 190, 190, 190, 190, 190, 188
+   * - slice ``c``
+     - ``test_clk[c+1]``
+     - ``9 + 13*c`` to ``21 + 13*c``
+     - 209 in twelve chains, 202 in one
+
+The longest chain has 209 flops, so one load or unload takes 209 test clock
+cycles (10.45 us at 20 MHz). A test runs in these steps:
+
+1. Hold ``test_mode`` at 1 for the whole test, with ``clk`` and ``pclk``
+   running.
+2. Shift with ``scan_en`` at 1. Each group's ``scan_in`` is sampled and its
+   ``scan_out`` launched by the group's test clock, with 25 ns budgets.
+3. Stop all five test clocks low, wait 50 ns, lower ``scan_en``, and keep
+   the test clocks low with ``scan_en`` at 0 for at least 150 ns. In that
+   window the clock controller sends two ``clk`` pulses and two ``pclk``
+   pulses.
+4. Raise ``scan_en`` with the test clocks still low, wait 50 ns, and shift
+   the response out while the next pattern goes in.
+
+The specification (section At-speed capture) lists what capture leaves
+untested. ATPG must use two pulses per channel at the functional periods and
+take captures across ``clk`` and ``pclk`` as unknown.
+
+The TAP follows IEEE 1149.1 with the instructions of the interface document,
+but ``tdo`` is launched on the rising edge of ``tck``, half a period earlier
+than the standard asks. The tester samples it at the next rising edge, so
+the bit order is unchanged. If another TAP follows this one in a chain, the
+path from ``tdo`` to its ``tdi`` needs a hold check at the chip level,
+because both ends act on the same rising edge. ``tdo`` is also driven 0
+outside Shift-DR and Shift-IR, where the standard leaves it in high
+impedance, so a shared TDO pin needs a multiplexer. The IDCODE manufacturer
+field is 0 and is a constant of the RTL, so setting it rebuilds the block.
+
+Port budgets, loads and drive
+-----------------------------
+
+Budgets count from the mean clock arrival at the block's port registers, with
+a minimum delay of 0. At the top's ports, inputs are assumed to be driven by
+``sg13g2_buf_4``, and outputs to load 20 fF.
+
+.. list-table:: Top
+   :header-rows: 1
+   :widths: 34 16 16 34
+
+   * - ports
+     - clock
+     - budget
+     - modes
+   * - ``dm_*``
+     - ``clk``
+     - input 3.9 ns
+     - func, capture
+   * - ``fr_*``
+     - ``clk``
+     - output 4.3 ns
+     - func, capture
+   * - ``paddr``, ``psel``, ``penable``, ``pwrite``, ``pwdata[15:0]``, ``pstrb[1:0]``, ``presetn``
+     - ``pclk``
+     - input 8 ns
+     - func, capture
+   * - ``prdata``, ``pready``, ``pslverr``
+     - ``pclk``
+     - output 8 ns
+     - func, capture
+   * - ``tms``, ``tdi``, ``trst_n``
+     - ``tck``
+     - input 25 ns
+     - all
+   * - ``tdo``
+     - ``tck``
+     - output 25 ns
+     - all
+   * - all ports
+     - test clock of the group whose registers it meets
+     - 25 ns
+     - shift
+   * - ``rst_n``
+     - none
+     - asserted asynchronously
+     - all
+   * - ``test_mode``, ``scan_en``
+     - none
+     - static, changed only in the dead period
+     - all
+
+``pwdata[31:16]`` and ``pstrb[3:2]`` are not read inside the block, since no
+writable field lies above bit 15.
+
+The cells that meet the pins inside the top, read from r20's routed netlist,
+are these. Each demodulator input meets a ``sg13g2_dlygate4sd3_1`` delay cell
+fixed in the side column beside its pin, and on seven ``dm_data`` inputs
+(bits 7, 35, 49, 55, 86, 95 and 109) a hold cell (``sg13g2_buf_1``,
+``sg13g2_buf_2`` or ``sg13g2_dlygate4sd2_1``) stands in front of it in the
+same column. Each framer output is driven by a ``sg13g2_buf_2`` in the side
+column. ``prdata``, ``pready``, ``pslverr``, ``tdo`` and ``scan_out`` are
+driven by ``sg13g2_buf_1``.
+
+.. list-table:: Slice
+   :header-rows: 1
+   :widths: 40 16 16 28
+
+   * - ports
+     - clock
+     - budget
+     - modes
+   * - ``dm_*`` (west)
+     - ``clk``
+     - input 4.2 ns
+     - func, capture
+   * - ``fr_*`` (east)
+     - ``clk``
+     - output 4.6 ns
+     - func, capture
+   * - ``cfg_*`` and ``bist_*`` inputs (south)
+     - ``clk``
+     - input 4.35 ns
+     - func, capture
+   * - ``st_*``, ``ev_*`` and ``bist_fail`` outputs (south)
+     - ``clk``
+     - output 4.35 ns
+     - func, capture
+   * - all ports
+     - ``clk``, carrying the group's test clock
+     - 25 ns
+     - shift
+
+The slice's budgets are its share of the top's. The top registers each
+south-edge port on its side, so each level has half the period there.
+
+The slice is built for the wires that the top hangs on its south-edge and
+scan ports, which cross the slices below on TopMetal1. Every input is driven
+by ``sg13g2_buf_4``. For setup, a load on the port gives a slew a quarter
+above the worst that the top delivered in r18, and hold is timed with the
+bare driver.
+
+.. list-table:: Loads and slews at the slice pins
+   :header-rows: 1
+   :widths: 44 56
+
+   * - ports
+     - assumed in the slice's constraints
+   * - ``cfg_*``, ``bist_*`` inputs, ``scan_in``
+     - 1.35 ns of slew for setup
+   * - ``dm_*``
+     - 0.26 ns of slew for setup
+   * - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``
+     - the bare driver
+   * - ``st_*``, ``ev_*``, ``bist_fail``, ``scan_out``
+     - 0.42 pF
+   * - ``fr_*``
+     - 20 fF
+
+Each slice input except ``clk`` meets a port buffer with an
+``sg13g2_antennanp`` diode beside it. The south-edge outputs are driven by
+``sg13g2_buf_4``, the scan outputs by ``sg13g2_buf_4`` (``scan_out[1]`` by
+``sg13g2_buf_2``), and the framer outputs by ``sg13g2_buf_1``.
+
+In the r20 top the slice inputs receive at most 1.126 ns of slew at the slow
+corner (``cfg_addr[3]`` of ``u_slice0`` and ``u_slice1``, flat timing check).
+The top's extracted wire on a slice output reaches 0.491 pF
+(``u_slice3/st_peak[5]``), and nine outputs carry more than the 0.42 pF
+assumed (see Known limitations).
+
+Supply
+------
+
+The chip feeds the block through twelve TopMetal2 tap pins, three per net on
+each of the north and south edges. Each is 10 x 10 um, on the end of the
+TopMetal2 strap of its net nearest 0.17, 0.5 and 0.83 of the die width. They
+are the only sources in the top's IR analysis, so all twelve must be
+connected.
+
+.. list-table:: Supply taps of the top, r20
+   :header-rows: 1
+   :widths: 20 12 26 20 22
+
+   * - pins
+     - net
+     - x of the centre (um)
+     - y span (um)
+     - current at functional load (mA)
+   * - ``VDD_S0``, ``VDD_S1``, ``VDD_S2``
+     - ``VDD``
+     - 305.40, 905.40, 1,445.40
+     - 0 to 10
+     - 15.2, 23.3, 22.8
+   * - ``VDD_N0``, ``VDD_N1``, ``VDD_N2``
+     - ``VDD``
+     - 305.40, 905.40, 1,445.40
+     - 2,647.34 to 2,657.34
+     - 13.3, 21.0, 21.6
+   * - ``VSS_S0``, ``VSS_S1``, ``VSS_S2``
+     - ``VSS``
+     - 275.40, 875.40, 1,475.40
+     - 0 to 10
+     - 13.9, 22.8, 21.6
+   * - ``VSS_N0``, ``VSS_N1``, ``VSS_N2``
+     - ``VSS``
+     - 275.40, 875.40, 1,475.40
+     - 2,647.34 to 2,657.34
+     - 13.4, 22.6, 23.0
+
+The positions come from the routed DEF and the flow's tap report. The
+TopMetal2 straps are 10 um wide and run the full height of the die, 29
+``VDD`` straps from x = 65.40 um and 28 ``VSS`` straps from x = 95.40 um,
+each net at a 60 um pitch. Each strap also ends in a 10 x 2 um pin of its
+net on the north and south edges. The chip may join these too, but the
+block's analysis counted only the taps. Inside the top, TopMetal1 joins tie
+the straps of each net together east to west, with a 4 um pair in each
+channel and two pairs 6.5 um wide and 2 um apart in each of the south and
+north margins. The core reaches to 3.78 um from the south and north die
+edges to make room for them.
+
+The slice has no taps. Its supply pins are its TopMetal1 straps, and the
+top's TopMetal2 straps stand over them and are joined to them along their
+length.
+
+The block draws 140.72 mW at the testbench's workload, each slice 32.564 mW
+and the top's own cells 10.465 mW (sign-off's power at the typical corner).
+The currents per tap come from the top's functional IR run of
+``make check-physical``. It solves the grid at this load itself, scales only
+the reported drops to 1.25 times, and writes the current of every grid
+segment and via. We summed, for each tap, the currents
+of the segments and vias that join a node inside its TopMetal2 pin to the
+rest of the grid. The six taps of a net carry 117.27 mA together, which is
+the 140.72 mW at 1.2 V. The taps at 0.17 of the width carry the least. At
+1.25 times the load the largest tap carries 29.2 mA.
+
+The static IR limit of the block is 2% at 1.25 times the load, which is 1.6%
+at the load itself. It is shared between the levels, because their drops
+add. The table gives each level's worst drop at 1.25 times the load from
+``check-physical``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 26 26
+
+   * - part of the path
+     - limit
+     - functional load
+     - shift load
+   * - inside a slice
+     - 0.75%
+     - 0.0826%
+     - 0.0174%
+   * - taps to the slice pins
+     - 1.25%
+     - 0.5853%
+     - 0.1316%
+   * - chip grid up to the taps
+     - none
+     - not part of the block
+     - not part of the block
+
+The whole 2% is allotted inside the block, from the taps to the cells, so the
+chip's grid has no share of it. The chip must hold the nominal supply at the
+taps, or count its drop to them against the chip's supply budget. From a tap
+to a slice's cells the block uses at most 0.668% of its 2% at functional load
+(0.0826% plus 0.5853%, both on ``VSS``, an upper bound since the two worst
+points need not lie on one path) and 0.149% in shift. The slice's sign-off
+run reads the same slice drop, 0.0661% at the load itself against its 0.6%.
+
+Current density reaches 56.29% of the DC limit at functional load, in the
+TopVia2 array where the north tap's ``VSS`` strap meets the margin's joins,
+and 12.83% at shift load, against the limit of 70%.
+
+Density fill
+------------
+
+The GDS of both levels holds no metal or Activ fill, so the chip's fill must
+cover the whole block. Without fill the kit's DRC deck found the slice under
+its minimum densities on these layers (r09, on the routed slice of r06).
+Neither level was measured again on r20.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - layer
+     - slice without fill
+     - kit's window
+   * - Activ
+     - 33.31%
+     - 35 to 55%
+   * - Metal1
+     - 25.52%
+     - 35 to 60%
+   * - Metal2
+     - 12.38%
+     - 35 to 60%
+   * - Metal3
+     - 15.33%
+     - 35 to 60%
+   * - Metal4
+     - 11.54%
+     - 35 to 60%
+   * - Metal5
+     - 12.38%
+     - 35 to 60%
+   * - TopMetal1
+     - 18.90%
+     - 25 to 70%
+   * - TopMetal2
+     - 0%
+     - 25 to 70%
+
+Over the slices the top adds its TopMetal1 wires and its TopMetal2 straps,
+and the top's own densities have not been measured. The chip's fill should
+keep these keep-outs, which our fill for the slice (``make fill``, r09) used:
+
+- No fill on any layer over the eight SRAM macros or within 3 um of them.
+- No Activ fill over any standard cell.
+
+That fill is written apart from the delivered GDS, because the slice's
+TopMetal1 fill would lie under the top's wires. The parasitics contain no
+fill, so the coupling that the chip's fill adds has not been timed. The
+setup margins it must fit in at the slow corner are +2.114 ns for the top
+alone and +0.408 ns flat over the block, on a path inside the slice (r20).
+
+Antennas
+--------
+
+Inside each level the router left no antenna violation, and the slice passed
+sign-off's antenna check. Each of the slice's 128 inputs other than ``clk``
+has an ``sg13g2_antennanp`` beside its port buffer. The slice's abstract
+carries antenna areas on all 192 signal pins, gate and diffusion area on
+those 128 inputs (2.0154 um2 of diffusion each), the driver's diffusion
+area on the outputs and the gate area on ``clk``. The top places no diode on
+the net of any of its 603 signal pins, so the chip's wire to a top pin is
+protected only by what stands behind it. The chip must check its wires to
+the pins with the areas of the abstract and add diodes on its side where
+they fail.
+
+Across the slice boundary, ``make check-antenna`` runs a strict copy of the
+kit's antenna deck on the top's GDS with the slices merged in, crediting a
+diode or driver only from the layer that joins it to the gate. On r20 it
+found no violation. The worst cumulative ratio is 178.66 of 200 (89.3%) on
+Metal4, Metal5, TopMetal1 and TopMetal2, on a repeater of the top region
+(``max_length64``, ``sg13g2_buf_2``, at 1,169.71, 252.25 um).
+
+SRAM macros
+-----------
+
+The wrapper ``hsw_sram_512x16`` ties ``A_DLY`` and ``B_DLY`` of each
+``RM_IHPSG13_2P_512x16_c2_bm_bist`` to 1, as the macro's datasheet requires,
+and in r20's routed slice each of these pins has its own ``sg13g2_tiehi``.
+The array supply pin ``VDDARRAY!`` is joined to ``VDD`` with the macro's
+``VDD!``, so the chip has no separate array supply to provide. The macros
+take ``BIST_EN`` only next to cycles without an access, which the BIST collar
+ensures in functional use.
+
+Views
+-----
+
+``make handoff LEVEL=hsw_top`` gathers the top's views in
+``build/handoff/hsw_top`` and the slice's in ``build/handoff/hsw_slice``
+(``make handoff LEVEL=hsw_slice`` makes the slice's alone). Each folder also
+holds a README with the corners, the scan chains and the test protocol, the
+commit it was built from (``SOURCE``), and ``MANIFEST.sha256`` with the
+checksum of every other file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - view
+     - contents
+   * - GDS
+     - the routed level, with the kit's cells and SRAMs merged in, and for the top the slices' GDS, without fill
+   * - DEF
+     - the routed layout
+   * - routed netlist
+     - Verilog of the routed level
+   * - netlist with power pins
+     - the same with ``VDD`` and ``VSS`` connections, for LVS
+   * - LEF abstract
+     - outline, pins, obstructions and the antenna areas behind each signal pin
+   * - Liberty
+     - timing views at slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V, -40 C, SRAMs at -55 C)
+   * - SPEF
+     - parasitics of the routed level, extracted by OpenRCX with the flow's nominal rules, one file per corner with the capacitance scaled by 1.12 (slow), 1.0 (typical) and 0.88 (fast) and the resistance as extracted
+   * - SDC
+     - one file per mode (func, shift, capture) and corner, written by the timer from the project's constraints on the routed level, self-contained, with clocks propagated and each port budget referred to the register clock pin nearest the mean arrival
+   * - scan definitions
+     - JSON with every chain traced through the routed netlists, flop by flop in shift order, with its ports, test clock and the test protocol
+   * - view check
+     - ``views_check.rpt``, the abstract and the timing views held against the netlist and the flow's settings
+
+On r20 the slice's view check passed, and ``handoff-check``, which times the
+delivered files afresh in every mode and corner, agreed with the committed
+constraints in all nine sessions. With the delivered parasitics the slice's
+worst setup at slow is +0.344 ns and its worst hold at fast +0.041 ns.
+
+Known limitations
+-----------------
+
+- The slice passed its whole sign-off run on r20 (28 checks passed, the
+  other six not applicable). The top's sign-off verdict on r20 is not given
+  in this document.
+- Nine slice outputs, eight of ``u_slice3`` and ``st_peak[7]`` of
+  ``u_slice2``, carry more of the top's wire than the 0.42 pF that the slice
+  was built for, up to 0.491 pF on ``u_slice3/st_peak[5]``. The flat timing
+  check times them at their real loads and passes, and the worst of them
+  stands at 41.3% of its capacitance limit, but the slice's own sign-off
+  timed them at 0.42 pF.
+- The GDS holds no density fill, the top's densities are not measured, and
+  the fill's capacitance is not in the timing.
+- No pattern generation has been run, so there is no fault coverage figure,
+  and capture leaves some faults untested by design (specification, section
+  At-speed capture).
+- The SRAMs' functional and BIST enables are not blocked in shift, so scan
+  shift writes the buffers at random and does not keep the macros' rule on
+  ``BIST_EN``. The buffers' content is undefined after a scan test. Memory
+  BIST and the ingress both write before they read, so a core reset after
+  scan is enough, but the rule is broken during shift. This follows from the
+  RTL and has not been simulated.
+- ``tdo`` changes on the rising edge of ``tck`` and is not three-state, and the
+  IDCODE manufacturer field is 0.
