@@ -75,6 +75,14 @@ for name in sorted(set(ports) - set(signal_pins)):
 for name in sorted(set(signal_pins) - set(ports)):
     gaps.append(f"pin {name} of the abstract is no port of the netlist")
 
+# Inputs that the netlist leaves unread (the APB's unused byte lanes at the top) have no gate
+# behind them and no timing arc.
+netlist_text = open(args.netlist).read()
+unread = {name for name, direction in ports.items() if direction == "input"
+          and not re.search(r"\.\w+\(\s*\\?" + re.escape(name) + r"\s*\)", netlist_text)}
+if unread:
+    notes.append(f"inputs that nothing reads: {' '.join(sorted(unread))}")
+
 counts = {"edge": 0, "antenna": 0}
 for name, pin in sorted(signal_pins.items()):
     if name not in ports:
@@ -97,7 +105,9 @@ for name, pin in sorted(signal_pins.items()):
     # an output; a pin with an antenna diode has both.
     needed = {"INPUT": ["ANTENNAGATEAREA"], "OUTPUT": ["ANTENNADIFFAREA"]}.get(pin.direction, ["ANTENNAGATEAREA", "ANTENNADIFFAREA"])
     missing = [key for key in needed if key not in pin.antenna]
-    if missing:
+    if missing and name in unread:
+        pass
+    elif missing:
         gaps.append(f"pin {name} ({pin.direction.lower()}) has no {' or '.join(missing)}")
     else:
         counts["antenna"] += 1
@@ -105,18 +115,22 @@ say(f"signal pins: {len(signal_pins)}, {counts['edge']} on their edge and layer,
 both = sum(1 for pin in signal_pins.values() if {"ANTENNAGATEAREA", "ANTENNADIFFAREA"} <= set(pin.antenna))
 say(f"signal pins with both gate and diffusion areas: {both}")
 
+# A level with taps has one pin for each tap of each net (NET_TAP) beside the net's own pin, which
+# holds the straps' ends; a level without taps has the net's pin alone.
 for use, net in (("POWER", "VDD"), ("GROUND", "VSS")):
     pins = [pin for pin in macro.pins.values() if pin.use == use]
-    if len(pins) != 1:
+    taps = [pin for pin in pins if pin.name != net]
+    if not pins:
+        gaps.append(f"no {use.lower()} pin")
+    if args.supply_shapes and len(taps) != args.supply_shapes:
+        gaps.append(f"{len(taps)} {use.lower()} tap pins, not {args.supply_shapes}")
+    if not args.supply_shapes and len(pins) != 1:
         gaps.append(f"{len(pins)} {use.lower()} pins, not one")
-        continue
-    pin = pins[0]
-    layers = sorted({box[0] for box in pin.shapes})
-    say(f"supply pin {pin.name} ({use.lower()}): {len(pin.shapes)} shapes on {', '.join(layers) or 'no layer'}")
-    if layers != [args.supply_layer]:
-        gaps.append(f"supply pin {pin.name} is on {layers}, not {args.supply_layer}")
-    if args.supply_shapes and len(pin.shapes) != args.supply_shapes:
-        gaps.append(f"supply pin {pin.name} has {len(pin.shapes)} shapes, not {args.supply_shapes}")
+    for pin in pins:
+        layers = sorted({box[0] for box in pin.shapes})
+        say(f"supply pin {pin.name} ({use.lower()}): {len(pin.shapes)} shapes on {', '.join(layers) or 'no layer'}")
+        if layers != [args.supply_layer]:
+            gaps.append(f"supply pin {pin.name} is on {layers}, not {args.supply_layer}")
 
 routing = lef.layer_order(args.tech_lef)
 closed = routing[:routing.index(args.top_layer) + 1]
@@ -130,7 +144,7 @@ for layer in routing:
     say(f"obstruction {layer}: {state}")
     if layer in closed and not whole:
         gaps.append(f"{layer} is not closed over the whole block")
-    if layer not in closed and boxes:
+    if layer not in closed and boxes and layer != args.supply_layer:
         gaps.append(f"{layer} has obstructions above the closed layers")
 
 # Timing views
@@ -171,6 +185,8 @@ for entry in args.liberty:
             for kind in ("min_clock_tree_path", "max_clock_tree_path"):
                 if kind not in arcs:
                     gaps.append(f"{corner}: clock pin {name} has no {kind} (insertion delay)")
+            continue
+        if direction == "input" and name in unread:
             continue
         if direction == "input":
             if not any(arc.startswith(("setup_", "recovery_")) for arc in arcs):
