@@ -221,9 +221,62 @@ Each run that decided something has a record beside this file.
      - --
      - skew 0.501 ns, current density 67.5%
 
+   * - r18
+     - ``7f57bf6``
+     - slice
+     - routed, sign-off's timing groups
+     - +0.804
+     - 0
+     - +0.075 (fast)
+     - --
+     - 0 (router)
+     - cells 304,128 um2, 54.08% with the port diodes
+   * - r19
+     - ``507d8ee``
+     - top
+     - routed, sign-off's timing groups
+     - +1.974
+     - 0
+     - +0.048 (fast)
+     - --
+     - 0 (router)
+     - hold buffers 3.66%, current density 56.2%
+   * - r20
+     - ``f55c295``
+     - slice
+     - ``make signoff``: whole sign-off, ``--record``
+     - +0.585
+     - 0
+     - +0.079 (fast)
+     - --
+     - 0 (deck)
+     - SIGNOFF PASS, 28 checks; cells 303,076 um2, 53.96%
+   * - r20
+     - ``f55c295``
+     - top
+     - ``make signoff``: whole sign-off, ``--record``
+     - +2.140
+     - 0
+     - +0.044 (fast, shift)
+     - --
+     - 0 (deck)
+     - SIGNOFF PASS, 29 checks; IR 0.402% at 140.72 mW
+   * - r21
+     - ``f55c295``
+     - both
+     - two clean builds to GDS
+     - --
+     - --
+     - --
+     - --
+     - --
+     - DEF, netlists, SPEF and views identical
+
 Records: ``r01_first_synthesis.rst`` (r01, r02), ``r03_placement.rst`` (r03),
 ``r04_bench_and_mutants.rst`` (r04, r05, r05b), ``r06_slice_routed.rst``
-(r06 to r09) and ``r10_top_routed.rst`` (r10 to r17). ``signoff.csv`` holds the figures of r08
-for the slice and of r16 for the top, each written by ``signoff run ... --record``, against
-which later runs are compared. The pictures in this folder come from ``make run-pictures``, which draws both placed levels and shrinks the
-drawings.
+(r06 to r09), ``r10_top_routed.rst`` (r10 to r17), ``r18_boundary_and_grid.rst`` (r18, r19),
+``r20_closure_signoff.rst`` (r20) and ``r21_repeat.rst`` (r21). ``signoff.csv`` holds the
+figures of r20 for both levels, written by ``signoff run ... --record``, against which later runs
+are compared. ``hsw_slice_placed.png`` and ``hsw_top_placed.png`` come from ``make
+run-pictures``; ``hsw_top_routed.png`` and ``r20_routed.png`` are ``make routed-picture`` of
+r20's build, shrunk with ImageMagick.

@@ -1,0 +1,160 @@
+r20: both levels signed off on one commit
+=========================================
+
+``make signoff`` ran once, in one go, in a clean clone of commit ``f55c295``
+with an empty build folder: both levels from RTL to GDS (about 4 min), the
+slice's whole sign-off with ``--record`` (25 min), the top's (24 min), and
+then the own checks. Before the own checks began, the clone was moved to
+``a90ca97``, which adds only the antenna check (``checks/antenna*``) to them.
+
+::
+
+   SIGNOFF PASS hsw_slice: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS hsw_top: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
+
+``lock`` is not applicable in a clone outside the project's own folder, where
+the locked limits are not at hand; ``record`` wrote both levels' figures to
+``runs/signoff.csv``, against which later runs are compared. Figures of the
+top:
+
+::
+
+   die_area_um2=4672241 cell_area_um2=192746 power_mw=140.72 ir_drop_pct=0.40175
+   setup_slack_ns=2.13976 hold_slack_ns=0.043578 clock_latency_ns=1.7187 clock_skew_ns=0.05817
+   mutants_percent=86.667 control_mutants_percent=100 lines_percent=99.89 branches_percent=99.74
+
+Slack by mode and corner
+------------------------
+
+Setup / hold in ns, 5% OCV, the specification's uncertainty. The levels are
+sign-off's (the top with the slices' timing views); the block flat is the
+project's own check (``make check-sta``), which times slow and fast only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 24 24 24
+
+   * - level
+     - mode
+     - slow
+     - typical
+     - fast
+   * - slice
+     - func
+     - +0.585 / +0.283
+     - +1.902 / +0.156
+     - +2.671 / +0.079
+   * - slice
+     - shift
+     - +20.001 / +0.283
+     - +21.318 / +0.156
+     - +22.087 / +0.079
+   * - slice
+     - capture
+     - +0.585 / +0.283
+     - +1.902 / +0.156
+     - +2.671 / +0.079
+   * - top
+     - func
+     - +2.140 / +0.209
+     - +3.082 / +0.115
+     - +3.594 / +0.058
+   * - top
+     - shift
+     - +4.897 / +0.209
+     - +6.284 / +0.115
+     - +7.067 / +0.044
+   * - top
+     - capture
+     - +2.140 / +0.209
+     - +3.082 / +0.115
+     - +3.594 / +0.058
+   * - flat
+     - func, capture
+     - +0.408 / +0.199
+     - not timed
+     - +3.548 / +0.053
+   * - flat
+     - shift
+     - +5.095 / +0.199
+     - not timed
+     - +7.020 / +0.053
+
+The flat figures come from the same files (r21 shows the builds identical);
+doc/results.rst gives their endpoints. The flat check reads the kit's own
+Liberty and the flow's parasitics, sign-off the open flow's copy of the
+Liberty and its own extraction, which is why the slice's worst setup differs
+(+0.408 flat and in the flow, +0.585 in sign-off).
+
+Worst setup paths at slow, in func
+----------------------------------
+
+Slice (sign-off's parasitics, one path per endpoint):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 10 46
+
+   * - endpoint
+     - slack
+     - what limits it
+   * - ``u_sram_main.u_ram/B_BIST_MEN``
+     - +0.59
+     - ``bist_en``: 4.35 ns budget, 0.99 ns into the 0.85 pF boundary load, a hold delay cell of 0.64 ns, 0.55 ns macro setup
+   * - ``u_sram_div.u_ram/B_BIST_MEN``
+     - +0.59
+     - the same
+   * - ``u_sram_main.u_ram/A_BIST_MEN``
+     - +0.60
+     - the same, port A
+   * - ``u_sram_div.u_ram/A_BIST_MEN``
+     - +0.61
+     - the same, port A
+   * - ``u_align.above[1]``
+     - +0.66
+     - the fill compare after the read-pointer update: 36 levels of logic from ``u_ingress_main.head_index[0]`` in one cycle
+   * - ``u_select.in_codeword``
+     - +0.92
+     - codeword tracking behind the selection
+   * - ``u_align.read_ptr[17]``, ``[16]``
+     - +1.07, +1.11
+     - the read-pointer update with slip and overflow check, one cycle by the specification
+   * - ``u_egress.capture_div[2]``, ``[4]``
+     - +1.12, +1.16
+     - SRAM read data (clock to output) to the capture registers at the macro pins
+
+Top (the slices by their views):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 10 46
+
+   * - endpoint
+     - slack
+     - what limits it
+   * - ``u_slice3/dm_cw_mse[3]``, ``[24]``
+     - +2.14, +2.15
+     - 3.9 ns demodulator budget, the side column's port delay cell (0.61 ns) and two hold cells (1.0 ns) that hold into the slice needs
+   * - ``u_slice2/dm_valid[0]``
+     - +2.18
+     - the same
+   * - ``u_slice3/dm_cw_mse[25]``, ``[6]``, ``[30]``, ``[19]``, ``[2]``
+     - +2.18 to +2.20
+     - the same
+   * - ``u_slice3/dm_cw_mse[8]``, ``[16]``, ``dm_frame_start[1]``
+     - +2.20 to +2.24
+     - the same
+
+The top's own registers meet setup by more: its worst paths all end at slice
+pins, where hold cells stand in front of registers that the slice's input
+buffers reach in one cell.
+
+Picture
+-------
+
+``r20_routed.png``: the routed top (left, 1,758.24 x 2,657.34 um) and the
+routed slice (right, 1,677.60 x 559.44 um, drawn larger), by ``make
+routed-picture`` for each level.
+
+.. image:: r20_routed.png
+   :width: 640
