@@ -709,9 +709,11 @@ worst setup at slow is +0.344 ns and its worst hold at fast +0.041 ns.
 Known limitations
 -----------------
 
-- The slice passed its whole sign-off run on r20 (28 checks passed, the
-  other six not applicable). The top's sign-off verdict on r20 is not given
-  in this document.
+- Both levels passed their whole sign-off runs on r20: the slice with 28
+  checks passed and the top with 29, the rest not applicable. Sign-off's
+  antenna check reads each level's own routing, so the top's wires into the
+  slice pins are judged by the project's strict antenna check of the merged
+  GDS instead.
 - Nine slice outputs, eight of ``u_slice3`` and ``st_peak[7]`` of
   ``u_slice2``, carry more of the top's wire than the 0.42 pF that the slice
   was built for, up to 0.491 pF on ``u_slice3/st_peak[5]``. The flat timing

@@ -158,3 +158,57 @@ routed-picture`` for each level.
 
 .. image:: r20_routed.png
    :width: 640
+
+Mutants
+-------
+
+The bench of ``447d992`` catches the slice's three earlier survivors, and
+sign-off's draw on the slice is now 30 of 30 and 20 of 20 in control (r20):
+
+- #15, bit 9 of the correlator's argmax compare at tap 19, is set only by a
+  count of 512, a whole header matching. The ``lags`` run ends with the header
+  flips off and the peak minimum at 1023, so that no slice locks, and puts
+  diversity at lags +2, +16, +9 and +1 with every pair in the window
+  matching; each status must then show a clean peak of 512 at the target lag.
+- #101, the switch event's clear stuck in the first cycle of a BIST hold,
+  shows only if the selection changes in that cycle. The ``bist`` run starts
+  BIST from the TAP so that the hold cycle is known to the cycle, and lands a
+  restart onto diversity in it.
+- #109, ``st_locked`` without its reset, cannot show in functional mode: both
+  reset synchronizers hold for two edges after ``rst_n`` rises, and the slice
+  reloads ``st_locked`` from the reset lock state at the first edge, before
+  the top samples it. The ``scan`` run pulses ``rst_n`` in shift with the
+  slices locked and clocks only the top's group, through the configuration
+  replay and a snapshot, and every slice status must then read 0.
+
+The top's draw stays at 26 of 30 (the bar) and 20 of 20. For each of its four
+survivors no legal stimulus through the ports shows it:
+
+- #1, the descriptor FIFO's frame-start slot reuse (``frame_distance == 8``
+  stuck at 0). Between a frame start and the 8th codeword start after it lie
+  eight whole codewords of 64 to 256 words, so that start comes at frame
+  offset 512 or later, after the accept at offset 511 has cleared the frame's
+  state; the term then changes nothing. It would differ only with a codeword
+  shorter than 64 words, which the input rules exclude.
+- #5, the unread-buffer mask of ``u_slice2``'s diversity branch. It changes
+  the correlator's input only while diversity's buffer has not been read since
+  the last clear, when the macro's output holds the last read before the
+  clear: a word that is undefined after power-up and outside the read stream
+  that the specification measures over. The model takes such windows as not
+  clean, and a silent branch cannot change lock.
+- #11, BIST port A's enable in ``u_slice0``'s collar stuck at 0. Port B's
+  March writes every address before it reads any, so whatever port A's March
+  did is overwritten unseen, and port A's reads feed only its own compare. It
+  would show only with a memory fault seen through port A, which cannot be put
+  in from the ports; the ``bist`` run already runs BIST over buffers that
+  traffic has filled.
+- #12, bit 21 of slice 3's ``ERR_DIV`` snapshot. The counter steps at most once
+  per diversity codeword, at least 64 cycles, so bit 21 needs 2^21 events,
+  about 2^27 = 134,217,728 cycles or 1.17 s of device time at 8.695 ns. The
+  bench's simulator runs about 76 to 108 us of device time a second, so one
+  run would take about 3 h, against sign-off's 40 s for all runs together;
+  the spare of about 17 s reaches bit 11.
+
+The bench also asserts that ``test_mode`` changes only while every clock is
+stopped (``bench-test-mode-case`` fails a bench that raises it for 100 ns
+while ``clk`` runs).
