@@ -174,9 +174,9 @@ The same sessions check the clock tree, the shift edges and the slice pins.
      - 9.469 ns
      - 9.758 ns
      - at least 6 ns
-   * - worst net through a slice pin (``u_slice2/scan_in[5]``, capacitance)
-     - 56.5%
-     - 56.5%
+   * - worst net through a slice pin (``u_slice0/cfg_addr[3]``, shared with ``u_slice1``, capacitance)
+     - 59.4%
+     - 59.5%
      - 80%
 
 Hold buffers

@@ -212,3 +212,34 @@ survivors no legal stimulus through the ports shows it:
 The bench also asserts that ``test_mode`` changes only while every clock is
 stopped (``bench-test-mode-case`` fails a bench that raises it for 100 ns
 while ``clk`` runs).
+
+Hand-off
+--------
+
+``make handoff LEVEL=hsw_top`` on the same clone (at ``d811c1a``, whose view
+check takes the top's tap pins, grid and unread APB inputs as they are) wrote
+both levels' folders in ``build/handoff/``: GDS, DEF, routed netlist and one
+with supply pins, abstract, Liberty at slow, typical and fast, SPEF of the
+three RC corners, SDC of each mode and corner, the scan chains (61 chains,
+12,492 flops, traced through the routed netlists and equal in length to the
+stitching reports) and a manifest. Both view checks pass. ``make
+handoff-check`` timed the delivered files afresh and compared them with a
+session on the committed constraints, the same to 1 ps in every mode and
+corner:
+
+::
+
+   session            setup ref       setup    hold ref        hold      (hsw_top)
+   func_slow           2.103276    2.103276    0.196606    0.196606
+   shift_fast          7.044495    7.044495    0.040334    0.040334
+   handoff-check: PASS
+   capture_slow        0.343927    0.343927    0.215515    0.215515    (hsw_slice)
+   handoff-check: PASS
+
+Each check failed on its bad input: the top's shift constraints at slow
+without ``test_clk3`` (six mismatches, among them ``hold of test_clk3_occ is
+timed in the reference only``), the slice's func constraints without ``clk``,
+views with a pin off its edge and Metal1 opened, and a stitching report one
+flop longer than the netlist's chain 0. These sessions read the kit's
+Liberty and the hand-off's own extraction, so their slacks differ from
+sign-off's by a few tens of ps.
