@@ -272,10 +272,21 @@ Each run that decided something has a record beside this file.
      - --
      - DEF, netlists, SPEF and views identical
 
+   * - r22
+     - ``0b03fb4``, r20's build
+     - both
+     - ``signoff run --release``
+     - +0.585, +2.140
+     - 0
+     - +0.079, +0.044
+     - --
+     - 0 (deck)
+     - SIGNOFF PASS on both, ``lock`` and ``record`` included
+
 Records: ``r01_first_synthesis.rst`` (r01, r02), ``r03_placement.rst`` (r03),
 ``r04_bench_and_mutants.rst`` (r04, r05, r05b), ``r06_slice_routed.rst``
 (r06 to r09), ``r10_top_routed.rst`` (r10 to r17), ``r18_boundary_and_grid.rst`` (r18, r19),
-``r20_closure_signoff.rst`` (r20) and ``r21_repeat.rst`` (r21). ``signoff.csv`` holds the
+``r20_closure_signoff.rst`` (r20, r22) and ``r21_repeat.rst`` (r21). ``signoff.csv`` holds the
 figures of r20 for both levels, written by ``signoff run ... --record``, against which later runs
 are compared. ``hsw_slice_placed.png`` and ``hsw_top_placed.png`` come from ``make
 run-pictures``; ``hsw_top_routed.png`` and ``r20_routed.png`` are ``make routed-picture`` of

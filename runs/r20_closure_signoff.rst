@@ -243,3 +243,54 @@ views with a pin off its edge and Metal1 opened, and a stitching report one
 flop longer than the netlist's chain 0. These sessions read the kit's
 Liberty and the hand-off's own extraction, so their slacks differ from
 sign-off's by a few tens of ps.
+
+r22: release runs
+-----------------
+
+``signoff run --release`` ran on both levels of the same build, from a
+checkout of ``0b03fb4`` beside the project's locked limits, where ``lock`` is
+judged, and with ``runs/signoff.csv`` holding r20's figures:
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS hsw_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS hsw_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Every recorded figure of both levels came out equal to r20's (setup +0.585
+and +2.140 ns, hold +0.079 and +0.044 ns, 32.56 and 140.72 mW, IR 0.066% and
+0.402%), as the identical builds of r21 lead one to expect.
+
+Own checks
+----------
+
+The own checks of ``make signoff`` passed on the same build (``own checks
+passed``; the whole ``make signoff`` took 5,462 s, 91 min):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - check
+     - r20
+   * - coverage (own, Verilator)
+     - 100.0% of lines and branches
+   * - bench's ``test_mode`` rule
+     - the bad bench fails on the assertion
+   * - gate level, zero-delay and with SDF
+     - 61 chains shift at slow and fast, no timing-check violation; BIST over the eight buffers; reset run
+   * - flat timing
+     - every mode passes at slow and fast; skew 0.173 ns, shift edges 9.469 ns apart
+   * - slice boundary
+     - worst 59.5% of a capacitance limit (``u_slice0/cfg_addr[3]``, at fast)
+   * - hold buffers, utilization, channels
+     - 0.67% and 3.40%; 53.96%; 30.66 um
+   * - IR at 1.25 times shift power
+     - 0.0174% in a slice, 0.1415% from the taps to a slice's cells
+   * - current density
+     - 56.29% at functional load, 12.83% at shift load
+   * - antennas across the slice boundary
+     - worst 178.66 of 200 (89.3%), no violation; the copy without diodes: 280 violations
