@@ -580,10 +580,12 @@ slices' TopMetal1 straps of the same net and joined to them along their
 length, so all current from the taps to the slices flows in the top's own
 metal. Each rail has six TopMetal2 taps, three on the north edge and three on
 the south, and these are the only sources in the top's IR analysis.
-TopMetal1 joins the straps east to west: one pair in each channel, a quarter
-of its height from either edge, and two pairs in each of the south and north
-margins next to the taps, so that the current that spreads between the
-straps there runs in TopMetal1 and not in the top region's Metal1 rails. The
+TopMetal1 joins the straps east to west: one pair 4 um wide in each channel,
+a quarter of its height from either edge, and two pairs 6.5 um wide in each
+of the south and north margins next to the taps, so that the current that
+spreads between the straps there runs in TopMetal1 and not in the top
+region's Metal1 rails. With 4 um joins in the margins a rail beside the south
+tap carried 67.5% of its DC limit (r17); with 6.5 um it carries 38% (r19). The
 margins' joins keep clear of the via stacks on the top region's first rail.
 Metal4 pairs down the side columns feed the column rows from the joins.
 
@@ -622,3 +624,13 @@ Timing budgets
 
 Hold into the macros is about 0.8 ns on data and mask pins and 0.4 ns on
 enables at slow. Hold buffers stay under 8% of cell area.
+
+The slice is built for the loads and slews that the top puts on its pins. Its
+south-edge and scan outputs carry 0.42 pF and its south-edge and scan inputs
+are driven into a load that gives 1.35 ns of slew, the worst of the four
+instances in the routed top (338 fF and 1.08 ns in run r18) with a quarter
+added, since the top's wires to slices 1 to 3 pass over the slices below. The
+demodulator inputs get 0.26 ns and the framer outputs 20 fF, since the top's
+side-column buffers stand beside those pins. Every input but the clock has an
+antenna diode beside its port buffer, because a long top wire reaches the
+slice's gates only through the pin.

@@ -65,7 +65,7 @@ slice's flow through placement (whose stages stop on an unconstrained endpoint,
 a constraint that matches nothing, an illegal macro or an open supply) with
 its equivalence proof and the floorplan and scan check, and sign-off's early
 constraint and tap checks on the placed slice and on the top's netlist. A
-clean clone of `8f33135` passed it in 6 min 45 s.
+clean clone of `89c46f3` passed it in 7 min 22 s.
 
 `make signoff` is the rest, and runs outside CI: it builds both levels from
 RTL to GDS (the slice first, since the top reads its routed views and GDS),
