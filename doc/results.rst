@@ -6,8 +6,9 @@ and shift mode, for chip integration and for the record. Every figure here
 comes from run r20, which is the build of commit ``f55c295`` (routed files
 dated 2026-12-20, slice 20:33 UTC and top 20:35 UTC). The figures come from
 the project's own checks and from sign-off's partial power runs
-(``--only power``). The whole sign-off run of r20 is not part of these
-figures.
+(``--only power``) on the same build. Sign-off's whole runs of r20, which
+pass on both levels, and their slack in every mode and corner are in the run
+record ``runs/r20_closure_signoff.rst``.
 
 Both levels were extracted once, with the kit flow's rules, and the same
 parasitics serve the slow and the fast corner. The two corners therefore
