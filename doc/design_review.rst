@@ -50,7 +50,7 @@ covers the finding. Its state is kept in the README's results table and in
      - ``scan_en`` timed from ``test_clk0`` falls at 25 ns, so slices 2 and 3 take their 30 and 40 ns edges with ``scan_en`` low (a capture at 20 MHz), and the first capture pulse can meet the ``test_clk4`` pulse in the clock mux.
      - medium
      - ``scan_en`` changes only in a dead period with all test clocks low, and the clock controller pulses only after its synchronized ``scan_en`` is low.
-     - protocol assertions in ``hsw_occ``, bench ``scan``; capture-mode timing in sign-off at both levels (r13, r14) and flat (``make check-sta``, r12); gate-level capture through the clock controller (``make check-gate``, r12)
+     - protocol assertions in ``hsw_occ``, bench ``scan``; capture-mode timing in sign-off at both levels (r13, r14, r20) and flat (``make check-sta``, r12, r20); gate-level capture through the clock controller (``make check-gate``, r12)
    * - R7
      - Hysteresis is set to 6. ``rst_n`` alone returns the slices to 2 while the APB reads 6, and ``presetn`` alone does the reverse.
      - medium
@@ -60,27 +60,27 @@ covers the finding. Its state is kept in the README's results table and in
      - Slice 3's ``fr_*`` bits launch on ``test_clk4`` at 40 ns. Timed against ``test_clk0`` at 50 ns with a 25 ns budget the slack is about -17 ns.
      - high
      - In shift, each slice's ``dm_*`` and ``fr_*`` bits are timed against the test clock of their own group, top ports against ``test_clk0``.
-     - shift-mode timing at both levels in sign-off (r13, r14) and flat (r12); the top's first run missed hold on these ports, which the layout now repairs in shift (r10, r11)
+     - shift-mode timing at both levels in sign-off (r13, r14, r20) and flat (r12, r20); the top's first run missed hold on these ports, which the layout now repairs in shift (r10, r11)
    * - R9
      - ``tdo`` launched on the falling edge at 25 ns and sampled at 50 ns, with a 25 ns output budget and 1.5 ns uncertainty, has a slack of about -2.2 ns at slow.
      - high
      - ``tdo`` is launched on the rising edge and still sampled at the next rising edge; the interface records the departure from IEEE 1149.1.
-     - bench ``bist`` (IDCODE and BIST status through the TAP); TAP timing in every mode in the top's sign-off (r14) and flat (r12)
+     - bench ``bist`` (IDCODE and BIST status through the TAP); TAP timing in every mode in the top's sign-off (r14, r20) and flat (r12, r20)
    * - R10
      - 3,100 scan flops at 63.5 um2 and 12,000 other cells at about 12 um2 give 340,000 um2 before the tree, which is 56 to 58% of a 1,760 x 575 um core.
      - medium
      - The outline is computed from the first synthesis at 52% utilization.
-     - first synthesis and placement (r01 to r03); utilization of the routed slice in ``make check-physical`` (r12)
+     - first synthesis and placement (r01 to r03); utilization of the routed slice in ``make check-physical`` (r12; 53.96% in r20)
    * - R11
      - With the taps on the north and south edges and TopMetal2 running east to west, the current to the inner slices flows through the slices' own TopMetal1 straps, which neither level's analysis counts: about 13 mV, 1.1% of 1.2 V at 100 mA.
      - medium
      - The top's TopMetal2 straps run north to south above the slices' TopMetal1 straps of the same net and are joined to them along their length, so the top carries all current from the taps.
-     - top IR with the six taps as the only sources in sign-off (functional load, r14) and in ``make check-physical`` (shift load, and current density at both loads, r12)
+     - top IR with the six taps as the only sources in sign-off (functional load, r14; 0.402% in r20) and in ``make check-physical`` (shift load, and current density at both loads, r12, r20)
    * - R12
      - The insertion limit bounds the latest arrival, not the spread between groups, so it cannot prove the separation of the shift edges.
      - low
      - The separation rests on balanced trees and matched test-clock port paths, under 2 ns together, and is measured.
-     - ``make check-sta`` at slow and fast: closest edges 9.19 ns apart at slow (r12)
+     - ``make check-sta`` at slow and fast: closest edges 9.19 ns apart at slow (r12), 9.469 ns (r20)
    * - R13
      - Main is selected and stops. The read side moves only while main holds more than ``T`` words, so it halts inside a codeword, the selector never reaches a codeword start, and diversity overflows its buffer.
      - high
