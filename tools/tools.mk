@@ -40,6 +40,9 @@ PNR_CHECKS_route = placement routed $(filter-out antennas,$(PNR_ROUTE_CHECKS))
 PNR_CHECKS_eco_shift = placement routed
 PNR_CHECKS_eco = placement routed $(PNR_ROUTE_CHECKS)
 PNR_CHECKS_finish = placement power_grid routed $(PNR_ROUTE_CHECKS)
+# release 1.1: the slice's ECO on its routed database, and the top written again on its abstract
+PNR_CHECKS_eco_sram_idle = placement power_grid routed route_violations antennas
+PNR_CHECKS_eco_top = routed
 
 # Messages that a stage lets pass. The router names the LEF rules that it does not check (cut
 # enclosure preference, metal density, current density). The kit's DRC deck judges enclosure and
@@ -50,6 +53,7 @@ PNR_ALLOW_route = DRT-9890
 PNR_ALLOW_eco_shift = DRT-9890 STA-3793
 PNR_ALLOW_eco = DRT-9890
 PNR_ALLOW_finish = DRT-9890
+PNR_ALLOW_eco_sram_idle = DRT-9890
 # The top's timing view leaves out its exceptions with -through or -to (LPN-0006), so it times
 # those paths as ordinary ones and is tighter than the top, never looser.
 PNR_ALLOW_views = LPN-0006
