@@ -351,3 +351,4 @@ clean:
 
 # the project's own checks, one fragment each
 include $(sort $(wildcard checks/*.mk))
+include eco/eco.mk

@@ -2,27 +2,27 @@
 # the kit's antenna deck
 
 KLAYOUT ?= klayout
-ANTENNA_DIR ?= $(BUILD)/checks/antenna
-ANTENNA_GDS ?= $(BUILD)/hsw_top/final.gds
-ANTENNA_SLICE_GDS ?= $(BUILD)/hsw_slice/final.gds
-ANTENNA_SLICE_LEF ?= $(BUILD)/hsw_slice/views/hsw_slice.lef
-ANTENNA_TOP = hsw_top
+STRICT_ANTENNA_DIR ?= $(BUILD)/checks/antenna
+STRICT_ANTENNA_GDS ?= $(BUILD)/hsw_top/final.gds
+STRICT_ANTENNA_SLICE_GDS ?= $(BUILD)/hsw_slice/final.gds
+STRICT_ANTENNA_SLICE_LEF ?= $(BUILD)/hsw_slice/views/hsw_slice.lef
+STRICT_ANTENNA_TOP = hsw_top
 ANTENNA_DIODE := $(call setting_of,hsw_top,ANTENNA_DIODE)
-ANTENNA_KIT_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
-ANTENNA_DECK := $(ANTENNA_DIR)/strict_antenna.drc
-ANTENNA_SCRIPTS := $(wildcard checks/antenna/*.py)
+STRICT_ANTENNA_KIT_DECKS = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+STRICT_ANTENNA_DECK := $(STRICT_ANTENNA_DIR)/strict_antenna.drc
+STRICT_ANTENNA_SCRIPTS := $(wildcard checks/antenna/*.py)
 
 # The deck takes every core unless told. Only its derived layers use the threads, and the net
 # evaluations, most of the run, take one.
-ANTENNA_THREADS ?= 4
-ANTENNA_TIMEOUT ?= 3h
+STRICT_ANTENNA_THREADS ?= 4
+STRICT_ANTENNA_TIMEOUT ?= 3h
 
 .PHONY: check-antenna check-antenna-case
 
-check-antenna: $(ANTENNA_DIR)/top/antenna.passed
+check-antenna: $(STRICT_ANTENNA_DIR)/top/antenna.passed
 
 # The strict deck, written from the kit's own at each run and never kept in the repository
-$(ANTENNA_DECK): $(ANTENNA_KIT_DECKS)/antenna.drc $(ANTENNA_KIT_DECKS)/sg13g2_tech_default.json \
+$(STRICT_ANTENNA_DECK): $(STRICT_ANTENNA_KIT_DECKS)/antenna.drc $(STRICT_ANTENNA_KIT_DECKS)/sg13g2_tech_default.json \
     $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/python/sg13g2_pycell_lib/sg13g2_tech_mod.json checks/antenna/strict_deck.py
 	@mkdir -p $(@D)
 	$(PYTHON) checks/antenna/strict_deck.py --deck $< --out $@
@@ -34,37 +34,37 @@ $(ANTENNA_DECK): $(ANTENNA_KIT_DECKS)/antenna.drc $(ANTENNA_KIT_DECKS)/sg13g2_te
 define antenna_run
 	rm -rf $(2) && mkdir -p $(2)
 	cp -p $(1) $(2)/input.gds
-	timeout $(ANTENNA_TIMEOUT) $(KLAYOUT) -b -r $(abspath $(ANTENNA_DECK)) -rd input=$(abspath $(2))/input.gds \
-	  -rd topcell=$(ANTENNA_TOP) -rd threads=$(ANTENNA_THREADS) -rd report=$(abspath $(2))/antenna.lyrdb \
+	timeout $(STRICT_ANTENNA_TIMEOUT) $(KLAYOUT) -b -r $(abspath $(STRICT_ANTENNA_DECK)) -rd input=$(abspath $(2))/input.gds \
+	  -rd topcell=$(STRICT_ANTENNA_TOP) -rd threads=$(STRICT_ANTENNA_THREADS) -rd report=$(abspath $(2))/antenna.lyrdb \
 	  -rd ratios=$(abspath $(2))/ratios.txt -rd log=$(abspath $(2))/deck.log > $(2)/klayout.log 2>&1 \
 	  || echo "ERROR: KLayout ended with status $$?" >> $(2)/klayout.log
 	$(GDS_PYTHON) checks/antenna/report.py --lyrdb $(2)/antenna.lyrdb --ratios $(2)/ratios.txt \
-	  --log $(2)/klayout.log --gds $(2)/input.gds --source $(1) --top $(ANTENNA_TOP) --out $(2)/antenna.rpt > /dev/null || true
+	  --log $(2)/klayout.log --gds $(2)/input.gds --source $(1) --top $(STRICT_ANTENNA_TOP) --out $(2)/antenna.rpt > /dev/null || true
 	cat $(2)/antenna.rpt
 endef
 
-$(ANTENNA_DIR)/top/antenna.passed: $(ANTENNA_GDS) $(ANTENNA_SLICE_GDS) $(ANTENNA_DECK) $(ANTENNA_SCRIPTS)
-	$(call antenna_run,$(ANTENNA_GDS),$(@D))
+$(STRICT_ANTENNA_DIR)/top/antenna.passed: $(STRICT_ANTENNA_GDS) $(STRICT_ANTENNA_SLICE_GDS) $(STRICT_ANTENNA_DECK) $(STRICT_ANTENNA_SCRIPTS)
+	$(call antenna_run,$(STRICT_ANTENNA_GDS),$(@D))
 	tail -n 1 $(@D)/antenna.rpt | grep -qx "antenna: PASS"
 	touch $@
 
 # Bad input: the same GDS with every antenna diode taken out, the slices' and the top's, and one
 # west input of u_slice0 cut from the top's route and joined to a long TopMetal2 wire in the
 # margin. The check must find the slice's gate behind that pin over the limit.
-ANTENNA_CASE_SLICE = u_slice0
-ANTENNA_CASE := $(ANTENNA_DIR)/case
+STRICT_ANTENNA_CASE_SLICE = u_slice0
+STRICT_ANTENNA_CASE := $(STRICT_ANTENNA_DIR)/case
 
-check-antenna-case: $(ANTENNA_CASE)/no_diodes.gds $(ANTENNA_DECK) $(ANTENNA_SCRIPTS)
-	$(call antenna_run,$<,$(ANTENNA_CASE)/check)
-	@if tail -n 1 $(ANTENNA_CASE)/check/antenna.rpt | grep -qx "antenna: PASS"; then \
+check-antenna-case: $(STRICT_ANTENNA_CASE)/no_diodes.gds $(STRICT_ANTENNA_DECK) $(STRICT_ANTENNA_SCRIPTS)
+	$(call antenna_run,$<,$(STRICT_ANTENNA_CASE)/check)
+	@if tail -n 1 $(STRICT_ANTENNA_CASE)/check/antenna.rpt | grep -qx "antenna: PASS"; then \
 	  echo "check-antenna passed a GDS without antenna diodes and with a long wire on a slice input"; exit 1; fi
-	! grep "^ERROR" $(ANTENNA_CASE)/check/antenna.rpt
-	tail -n 1 $(ANTENNA_CASE)/check/antenna.rpt | grep -Ex "antenna: FAIL \([0-9]+ violations\)"
-	grep -E "^  Ant\.b_TopMetal2 +at .* $(ANTENNA_CASE_SLICE)/" $(ANTENNA_CASE)/check/antenna.rpt
+	! grep "^ERROR" $(STRICT_ANTENNA_CASE)/check/antenna.rpt
+	tail -n 1 $(STRICT_ANTENNA_CASE)/check/antenna.rpt | grep -Ex "antenna: FAIL \([0-9]+ violations\)"
+	grep -E "^  Ant\.b_TopMetal2 +at .* $(STRICT_ANTENNA_CASE_SLICE)/" $(STRICT_ANTENNA_CASE)/check/antenna.rpt
 
-$(ANTENNA_CASE)/no_diodes.gds: $(ANTENNA_GDS) $(ANTENNA_SLICE_GDS) $(ANTENNA_SLICE_LEF) tests/cases/antenna_no_diodes.py
+$(STRICT_ANTENNA_CASE)/no_diodes.gds: $(STRICT_ANTENNA_GDS) $(STRICT_ANTENNA_SLICE_GDS) $(STRICT_ANTENNA_SLICE_LEF) tests/cases/antenna_no_diodes.py
 	@mkdir -p $(@D)
-	$(GDS_PYTHON) tests/cases/antenna_no_diodes.py --gds $(ANTENNA_GDS) --top $(ANTENNA_TOP) \
-	  --diode $(ANTENNA_DIODE) --slice-instance $(ANTENNA_CASE_SLICE) --slice-lef $(ANTENNA_SLICE_LEF) \
+	$(GDS_PYTHON) tests/cases/antenna_no_diodes.py --gds $(STRICT_ANTENNA_GDS) --top $(STRICT_ANTENNA_TOP) \
+	  --diode $(ANTENNA_DIODE) --slice-instance $(STRICT_ANTENNA_CASE_SLICE) --slice-lef $(STRICT_ANTENNA_SLICE_LEF) \
 	  --out $@ > $(@D)/no_diodes.log 2>&1 || { cat $(@D)/no_diodes.log; exit 1; }
 	cat $(@D)/no_diodes.log

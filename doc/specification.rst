@@ -428,6 +428,32 @@ Shift-mode port budgets are 25 ns, counted against the test clock of the
 group whose registers the port meets: a slice's ``dm_*`` and ``fr_*`` bits
 against ``test_clk[c+1]``, top ports against ``test_clk0``.
 
+SRAMs in scan test
+~~~~~~~~~~~~~~~~~~
+
+``test_mode`` holds every SRAM enable low. In each slice the SRAM wrapper
+puts a gate in front of the four enable pins of both macros, ``A_MEN`` and
+``B_MEN`` of the functional ports and ``A_BIST_MEN`` and ``B_BIST_MEN`` of
+the BIST ports, and each pin gets its enable and not ``test_mode``. The rule
+holds from the rise of ``test_mode`` to its fall: through shift, through both
+capture pulses, and across every change of ``scan_en`` in between, whatever
+the chains shift into the registers that drive the enables. Since
+``test_mode`` changes only while every clock is stopped, no macro clock edge
+sees an enable in the middle of a change.
+
+The other macro inputs (``BIST_EN``, write and read enables, addresses, data
+and masks) still follow the shifted state, and the macro ignores them while
+its enables are low. ``BIST_EN`` may therefore change at any test clock edge
+without breaking the datasheet rule of the wrapper's assertions, which asks
+for no enabled port at the edges around such a change.
+
+After a scan test, each macro holds exactly the words that it held when
+``test_mode`` rose. The registers hold shifted data, so the slice must be
+reset (``rst_n`` low with ``test_mode`` low) before functional use. The
+reset then does what it does at any other time (section Resets). Memory BIST
+may also run after a scan test, and its March test writes every word before
+reading it.
+
 At-speed capture
 ~~~~~~~~~~~~~~~~
 
@@ -505,10 +531,15 @@ Capture therefore leaves these faults untested:
   section 4.2, recommends. The path from each synchronizer's last stage to
   the reset pins is therefore never exercised, and ``rst_n``, ``test_mode``
   and ``scan_en`` are static through capture.
-- The paths into the SRAMs' functional pins, and from their read data to the
-  capture registers. The macros are not in the chains, their content is
-  undefined after shift, and memory BIST reaches the arrays through their
-  BIST pins only.
+- The paths into the SRAMs' pins, functional and BIST, and from their read
+  data to the capture registers. The macros are not in the chains, and with
+  their enables held low they capture nothing and their read data stay at
+  the last word read before ``test_mode`` rose. A pattern generator must
+  take that word as unknown, as for any black box (*From Scan Test to
+  At-Speed Test*, section 6.2). These paths are not captured at a wrong
+  period, so they are not over- or under-tested in the reference's sense.
+  They are not tested by scan at all. Sign-off times them, and memory BIST
+  exercises the BIST pins and the read data at the core period.
 
 No pattern generation has been run for the block yet, so there is no fault
 coverage figure.
