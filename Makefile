@@ -44,7 +44,7 @@ endif
 
 .PHONY: all synth floorplan scan_swap pdn place_global scan_stitch place views picture \
   cts route_global route eco_shift eco finish final gds fill routed-picture \
-  equiv check-floorplan check-floorplan-case check-stage-case check-sdc-case ci-flow handoff own-checks signoff ci bench-4state \
+  equiv check-floorplan check-floorplan-case check-stage-case check-sdc-case ci-flow handoff own-checks signoff signoff-1.0 ci bench-4state \
   run-pictures script clean FORCE
 
 all: place
@@ -310,30 +310,47 @@ own-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
 
-# Sign-off from a clean checkout: both levels built, each signed off whole and recorded, the
-# slice first since the top's run reads the slice's, then the project's own checks.
+# Sign-off of release 1.1 from a clean checkout: release 1.0 rebuilt and compared with its
+# checksums, the ECO on it, each level of 1.1 signed off whole and recorded (the slice first,
+# since the top's run reads the slice's), then the project's own checks on the 1.1 build.
 signoff:
+	$(MAKE) --no-print-directory eco
+	@failed=""; \
+	$(SIGNOFF) run signoff/hsw_slice_eco.toml --record -j $(SIGNOFF_CORES) || failed="$$failed hsw_slice_eco"; \
+	$(SIGNOFF) run signoff/hsw_top_eco.toml --record -j $(SIGNOFF_CORES) || failed="$$failed hsw_top_eco"; \
+	$(MAKE) --no-print-directory own-checks-eco || failed="$$failed own-checks-eco"; \
+	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
+
+# Release 1.0's sign-off, as it was made
+signoff-1.0:
 	$(MAKE) --no-print-directory LEVEL=hsw_top final gds
 	@failed=""; \
 	$(SIGNOFF) run signoff/hsw_slice.toml --record -j $(SIGNOFF_CORES) || failed="$$failed hsw_slice"; \
 	$(SIGNOFF) run signoff/hsw_top.toml --record -j $(SIGNOFF_CORES) || failed="$$failed hsw_top"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
-	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
+	if [ -n "$$failed" ]; then echo "make signoff-1.0 failed:$$failed"; exit 1; fi
 
 # The README's test command: sign-off's lock, design and bench checks, with mutants and coverage
-# over the whole RTL at the top; the slice's flow through placement, whose stages stop on an
-# unconstrained endpoint, a constraint that matches nothing, an illegal macro or an open supply,
-# with equivalence and the floorplan and scan check; and the early constraint and tap checks, on
-# the placed slice and on the top's netlist. CI does not route the slice, so the top is synthesized
-# there with the slices as black boxes of their RTL ports, in a folder of its own.
+# over the whole RTL at the top, for release 1.1 and for 1.0; the slice's flow through placement,
+# whose stages stop on an unconstrained endpoint, a constraint that matches nothing, an illegal
+# macro or an open supply, with equivalence and the floorplan and scan check; and the early
+# constraint and tap checks, on the placed slice and on the top's netlist, and on 1.1's slice
+# netlist. CI does not route the slice, so the ECO of 1.1 is not run there, and the top is
+# synthesized with the slices as black boxes of their RTL ports, in a folder of its own.
 CI := $(BUILD)/ci
 ci:
+	$(MAKE) --no-print-directory eco-sources
+	$(SIGNOFF) run signoff/hsw_top_eco.toml --only lock,design,bench,coverage,mutants --out $(CI)/hsw_top_eco
+	$(SIGNOFF) run signoff/hsw_slice_eco.toml --only lock,design,bench --out $(CI)/hsw_slice_eco
 	$(SIGNOFF) run signoff/hsw_top.toml --only lock,design,bench,coverage,mutants --out $(CI)/hsw_top
 	$(SIGNOFF) run signoff/hsw_slice.toml --only lock,design,bench --out $(CI)/hsw_slice
 	$(MAKE) --no-print-directory ci-flow
 	$(SIGNOFF) run signoff/hsw_slice.toml --early $(BUILD)/hsw_slice/placed.def --out $(CI)/hsw_slice-early
+	$(MAKE) --no-print-directory eco-synth
+	$(SIGNOFF) run signoff/hsw_slice_eco.toml --early $(BUILD)/eco/synth/hsw_slice/synth.v --out $(CI)/hsw_slice_eco-early
 	$(MAKE) --no-print-directory LEVEL=hsw_top BUILD=$(CI)/unrouted SYNTH_LIBERTY="$(SC_LIB_SLOW)" MACRO_LEFS= synth
 	$(SIGNOFF) run signoff/hsw_top.toml --early $(CI)/unrouted/hsw_top/synth.v --out $(CI)/hsw_top-early
+	$(SIGNOFF) run signoff/hsw_top_eco.toml --early $(CI)/unrouted/hsw_top/synth.v --out $(CI)/hsw_top_eco-early
 
 # A script of one's own on a stage's database, with the level's settings, for looking into a result:
 # make script LEVEL=hsw_top SCRIPT=look.tcl INPUT=build/hsw_top/cts.odb

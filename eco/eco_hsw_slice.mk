@@ -55,3 +55,14 @@ endef
 $(eval $(call eco_view_corner,slow,$(SC_LIB_SLOW) $(MACRO_LIBS_SLOW),$(VIEWS_ECO)/$(DESIGN).lef))
 $(eval $(call eco_view_corner,typ,$(SC_LIB_TYP) $(MACRO_LIBS_TYP),))
 $(eval $(call eco_view_corner,fast,$(SC_LIB_FAST) $(MACRO_LIBS_FAST),))
+
+# pictures of the ECO's cells and wires beside each macro, side by side
+eco-picture: $(SLICE_ECO)/eco_region.png
+
+$(SLICE_ECO)/eco_region.png: $(SLICE_ECO)/final.def $(SLICE_ECO)/reports/eco_changes.rpt eco/picture.tcl
+	PICTURE_DEF=$< PICTURE=$@ PICTURE_CHANGES=$(SLICE_ECO)/reports/eco_changes.rpt \
+	  PICTURE_MACROS="u_sram_div.u_ram u_sram_main.u_ram" PICTURE_RESOLUTION=0.05 PICTURE_MARGIN=8 \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -threads $(THREADS) -exit eco/picture.tcl \
+	  2>&1 | tee $(SLICE_ECO)/logs/picture.log
+	convert $(@D)/eco_region_u_sram_div.u_ram.png $(@D)/eco_region_u_sram_main.u_ram.png -background white \
+	  -splice 20x0 +append $@

@@ -37,11 +37,11 @@ set added {}
 set touched [list $test_net]
 foreach macro [$block getInsts] {
   if {[[$macro getMaster] getName] ne $::env(SRAM)} continue
-  set name [$macro getName]
+  set name [string map {. _} [$macro getName]]
   set below [expr {[[$macro getBBox] yMin] - round($::env(FLOOR_MACRO_HALO) * $dbu) - 2 * $row_height}]
 
   set buffer [odb::dbInst_create $block $buffer_master eco_test_mode_$name]
-  set buffer_net [odb::dbNet_create $block eco_test_mode_$name]
+  set buffer_net [odb::dbNet_create $block eco_test_$name]
   [$buffer findITerm A] connect $test_net
   [$buffer findITerm X] connect $buffer_net
   lappend added $buffer
@@ -55,7 +55,7 @@ foreach macro [$block getInsts] {
     lappend pin_x $x
 
     set gate [odb::dbInst_create $block $gate_master eco_idle_${name}_$pin]
-    set gated_net [odb::dbNet_create $block eco_idle_${name}_$pin]
+    set gated_net [odb::dbNet_create $block eco_gated_${name}_$pin]
     $iterm disconnect
     $iterm connect $gated_net
     [$gate findITerm A] connect $buffer_net
