@@ -51,13 +51,15 @@ all: place
 
 # Stage stamps. A stamp changes only when the content of the stage's inputs or the values of its
 # settings change, so a stage runs again for new content and not for a newer date. Settings that
-# come from the environment are left out: the top's make exports its own to the slice's.
+# come from the environment are left out: the top's make exports its own to the slice's. The lines
+# lose the spaces that the left-out settings leave, so that the file reads the same from either level.
 define newline
 
 
 endef
 define stamp
 	$(file >$@.settings,$(foreach v,$(sort $(filter $(1),$(.VARIABLES))),$(if $(filter environment%,$(origin $(v))),,$(v)=$($(v))$(newline))))
+	@sed -i 's/^ *//' $@.settings
 	@sha256sum $(filter-out FORCE,$^) $@.settings | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
 endef

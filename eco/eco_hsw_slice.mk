@@ -8,8 +8,12 @@ export IDLE_ENABLE_PINS = A_MEN B_MEN A_BIST_MEN B_BIST_MEN
 
 eco-slice: $(SLICE_ECO)/final.odb $(SLICE_ECO)/final.gds $(SLICE_ECO)/reports/scan_chains.rpt eco-slice-views
 
+# The ECO reads the patched flow constraints alone, so a bench patch does not run it again.
+SDC_ECO = $(addprefix $(SOURCES_ECO)/constraints/hsw_slice/,flow.sdc common.tcl)
+$(SDC_ECO): $(SOURCES_ECO)/applied
+
 $(SLICE_ECO)/final.stamp: eco/sram_idle.tcl flow/open_corners.tcl flow/stage_reports.tcl flow/checks.tcl \
-    flow/clock_checks.tcl tools/pnr_stage.tcl $(B)/final.odb $(SOURCES_ECO)/applied FORCE
+    flow/clock_checks.tcl tools/pnr_stage.tcl $(B)/final.odb $(SDC_ECO) FORCE
 	$(call stamp,IDLE_% FINISH_FILL_CELLS FLOOR_MACRO_HALO DROUTE_% ANTENNA_% $(CORNER_STAGE_SETTINGS) $(KIT_SETTINGS))
 
 $(SLICE_ECO)/final.odb: STAGE = eco_sram_idle

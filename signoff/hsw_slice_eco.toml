@@ -10,7 +10,7 @@ gds = "build/eco/hsw_slice/final.gds"
 
 # The ECO adds gates in front of the SRAM enables and touches nothing else of the 1.0 layout.
 [frozen]
-start = "build/hsw_slice/final.odb"
+start = "build/hsw_slice/final.def"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
 
 # Cell views

@@ -10,7 +10,7 @@ gds = "build/eco/hsw_top/final.gds"
 
 # The top keeps every cell and wire of 1.0; only the slice's views and layout are new.
 [frozen]
-start = "build/hsw_top/final.odb"
+start = "build/hsw_top/final.def"
 keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 
