@@ -1,19 +1,26 @@
 # Gate-level simulation of the routed block with the kit's cell and SRAM models
 
-GATE := $(BUILD)/checks/gate
+# Every input and the work folder can be given on the command line, as release 1.1 does. Such names
+# must match none of the layout stages' setting patterns, whose stamps would take them in.
+GATE ?= $(BUILD)/checks/gate
 GATE_TOP_NETLIST ?= $(BUILD)/hsw_top/final.v
 GATE_SLICE_NETLIST ?= $(BUILD)/hsw_slice/final.v
 GATE_TOP_CHAINS ?= $(BUILD)/hsw_top/reports/scan_chains.txt
 GATE_SLICE_CHAINS ?= $(BUILD)/hsw_slice/reports/scan_chains.txt
 GATE_MODELS = $(SRAM_MODEL_FILES) $(SC_MODEL_FILES)
-GATE_BENCH = tb/gate/hsw_gate_tb.sv
-GATE_RUNS = shift capture bist reset
+GATE_BENCH ?= tb/gate/hsw_gate_tb.sv
 
-.PHONY: check-gate gate-activity check-gate-inputs-case \
-  $(foreach run,$(GATE_RUNS),check-gate-$(run) check-gate-$(run)-case)
+# runs of the bench, then the bad inputs; the at-speed run and the SRAM enable check need the bench
+# of release 1.1
+GATE_RUNS ?= shift capture bist reset
+GATE_BAD ?= inputs shift capture bist reset
+
+.PHONY: check-gate gate-activity check-gate-atspeed \
+  $(foreach run,shift capture bist reset,check-gate-$(run)) \
+  $(foreach case,inputs shift capture bist reset atspeed sram-idle,check-gate-$(case)-case)
 
 check-gate: $(foreach run,$(GATE_RUNS),check-gate-$(run))
-	$(MAKE) --no-print-directory check-gate-inputs-case $(foreach run,$(GATE_RUNS),check-gate-$(run)-case)
+	$(MAKE) --no-print-directory $(foreach case,$(GATE_BAD),check-gate-$(case)-case)
 
 # Copies of the netlists and chain reports, so that a layout run that rewrites them meanwhile
 # cannot mix two versions. The copies leave out the cells that drive nothing (fill, decap,
@@ -46,15 +53,29 @@ $(GATE)/files.f: $(GATE_INPUTS) $(GATE_BENCH)
 	  echo $$file; done > $@
 
 # The bench ends each run with GATE PASS or GATE FAIL and exits with an error on a fault.
+# $(1) run, $(2) further plusargs
+gate_run = cd $(GATE) && $(call GATE_SIM_RUN,files.f,+test=$(1) +chains=in/chains.txt $(2)) > $(1).log 2>&1 \
+  || { grep -E "^GATE|rror" $(GATE)/$(1).log | head -n 40; echo "check-gate-$(1) failed ($(GATE)/$(1).log)"; exit 1; }
+gate_verdict = grep -q "^GATE PASS $(1)$$" $(GATE)/$(1).log; \
+  grep -E "^ *[0-9]+ +[0-9]+ +[0-9]+ +[0-9]+ +[0-9-]+$$|^capture|^BIST|^STATUS|^control|^SRAM|^atspeed|^GATE" $(GATE)/$(1).log
+
 # $(1) run
 define gate_check
 check-gate-$(1): $(GATE)/files.f
-	cd $(GATE) && $$(call GATE_SIM_RUN,files.f,+test=$(1) +chains=in/chains.txt) > $(1).log 2>&1 \
-	  || { grep -E "^GATE|rror" $(GATE)/$(1).log | head -n 40; echo "check-gate-$(1) failed ($(GATE)/$(1).log)"; exit 1; }
-	grep -q "^GATE PASS $(1)$$$$" $(GATE)/$(1).log
-	grep -E "^ *[0-9]+ +[0-9]+ +[0-9]+ +[0-9]+ +[0-9-]+$$$$|^capture|^BIST|^STATUS|^control|^GATE" $(GATE)/$(1).log
+	$$(call gate_run,$(1),)
+	$$(call gate_verdict,$(1))
 endef
-$(foreach run,$(GATE_RUNS),$(eval $(call gate_check,$(run))))
+$(foreach run,shift capture bist reset,$(eval $(call gate_check,$(run))))
+
+# At-speed capture: every chain loaded, the clock controller's two pulses, every chain unloaded. The
+# unload in zero delay is the reference that the timed runs must give back bit for bit.
+check-gate-atspeed: $(GATE)/atspeed_unload.txt
+
+$(GATE)/atspeed_unload.txt: $(GATE)/files.f
+	rm -f $@
+	$(call gate_run,atspeed,+unload=atspeed_unload.txt)
+	$(call gate_verdict,atspeed)
+	test -s $@
 
 # Broken copies, one per check: a chain cut short and two swapped at the top, the core pulse gate
 # of the clock controller held open and two of its test clocks swapped, one SRAM data bit stuck,
@@ -98,6 +119,48 @@ check-gate-reset-case: $(GATE)/cases/open_reset/files.f $(GATE_BENCH)
 	$(call gate_case_run,reset,open_reset)
 	grep -q "GATE FAIL reset: fr_valid.2. is x in reset, before any clock edge" $(GATE)/cases/open_reset/reset.log
 	grep "^GATE FAIL" $(GATE)/cases/open_reset/reset.log
+
+check-gate-atspeed-case: $(GATE)/cases/broken_occ/files.f $(GATE_BENCH)
+	$(call gate_case_run,atspeed,broken_occ)
+	grep -q "GATE FAIL atspeed: capture 1: clk_occ.4. gave [0-9]* pulses, expected 2" $(GATE)/cases/broken_occ/atspeed.log
+	grep "^GATE FAIL" $(GATE)/cases/broken_occ/atspeed.log
+
+# The SRAM enable check of the bench of release 1.1, once on the netlists of release 1.0, whose
+# enables follow the shifted state. Every one of the 32 enable pins must be named.
+GATE_SRAM_IDLE_CASE ?= $(BUILD)/checks/gate_sram_idle_case
+GATE_SRAM_IDLE_CASE_TOP ?= $(BUILD)/hsw_top/final.v
+GATE_SRAM_IDLE_CASE_SLICE ?= $(BUILD)/hsw_slice/final.v
+GATE_SRAM_IDLE_CASE_TOP_CHAINS ?= $(BUILD)/hsw_top/reports/scan_chains.txt
+GATE_SRAM_IDLE_CASE_SLICE_CHAINS ?= $(BUILD)/hsw_slice/reports/scan_chains.txt
+GATE_SRAM_IDLE_CASE_BENCH ?= $(BUILD)/eco/src/tb/gate/hsw_gate_tb.sv
+GATE_SRAM_IDLE_PIN = GATE FAIL shift: SRAM enable u_slice[0-3]\.u_sram_(main|div)\.u_ram\.[AB]_(BIST_)?MEN rose
+
+# the patched copy of the sources, up to date with its patches
+$(BUILD)/eco/src/tb/gate/hsw_gate_tb.sv: $(BUILD)/eco/src/applied
+
+$(GATE_SRAM_IDLE_CASE)/files.f: $(GATE_SRAM_IDLE_CASE_TOP) $(GATE_SRAM_IDLE_CASE_SLICE) $(GATE_SRAM_IDLE_CASE_TOP_CHAINS) \
+    $(GATE_SRAM_IDLE_CASE_SLICE_CHAINS) $(GATE_SRAM_IDLE_CASE_BENCH) tb/gate/netlist.py tb/gate/chains.py rtl/hsw_pkg.sv
+	rm -rf $(@D)
+	mkdir -p $(@D)/layout
+	cp -p $(GATE_SRAM_IDLE_CASE_TOP) $(@D)/layout/hsw_top.v
+	cp -p $(GATE_SRAM_IDLE_CASE_SLICE) $(@D)/layout/hsw_slice.v
+	$(PYTHON) tb/gate/netlist.py --netlist $(@D)/layout/hsw_slice.v --out $(@D)/hsw_slice.v --models $(GATE_MODELS)
+	$(PYTHON) tb/gate/netlist.py --netlist $(@D)/layout/hsw_top.v --out $(@D)/hsw_top.v --models $(GATE_MODELS) \
+	  --known hsw_slice
+	$(PYTHON) tb/gate/chains.py --top-chains $(GATE_SRAM_IDLE_CASE_TOP_CHAINS) \
+	  --slice-chains $(GATE_SRAM_IDLE_CASE_SLICE_CHAINS) --top-netlist $(@D)/layout/hsw_top.v \
+	  --slice-netlist $(@D)/layout/hsw_slice.v --top-count $(GATE_TOP_CHAIN_COUNT) \
+	  --slice-count $(GATE_SLICE_CHAIN_COUNT) --groups $(call setting_of,hsw_top,CHECK_GROUP_PORTS) \
+	  --max-length $(SCAN_MAX_LENGTH) --out $(@D)/chains.txt
+	for file in $(GATE_MODELS) $(abspath $(@D)/hsw_slice.v $(@D)/hsw_top.v $(GATE_SRAM_IDLE_CASE_BENCH)); do \
+	  echo $$file; done > $@
+
+check-gate-sram-idle-case: $(GATE_SRAM_IDLE_CASE)/files.f
+	if (cd $(GATE_SRAM_IDLE_CASE) && $(call GATE_SIM_RUN,files.f,+test=shift +chains=chains.txt)) \
+	    > $(GATE_SRAM_IDLE_CASE)/shift.log 2>&1; then \
+	  echo "check-gate-shift passed the netlists of release 1.0, whose SRAM enables follow the scan data"; exit 1; fi
+	grep -E "^GATE FAIL|^SRAM" $(GATE_SRAM_IDLE_CASE)/shift.log
+	test "$$(grep -E "$(GATE_SRAM_IDLE_PIN)" $(GATE_SRAM_IDLE_CASE)/shift.log | cut -d' ' -f6 | sort -u | wc -l)" = 32
 
 # The copy step, once on a slice netlist with a cell that has no model and a chain report that
 # misses one of its flops

@@ -1,15 +1,27 @@
 # Timed gate-level simulation of the routed block, with SDF from each level's routed parasitics
 
-GATE_TIMED := $(BUILD)/checks/gate_timed
+# The netlists, chain reports and bench are those of the zero-delay runs (checks/gatesim.mk).
+GATE_TIMED ?= $(BUILD)/checks/gate_timed
 GATE_TIMED_IN := $(GATE_TIMED)/in
 GATE_TIMED_LAYOUT := $(GATE_TIMED_IN)/layout
 GATE_TIMED_TOP_SPEF ?= $(BUILD)/hsw_top/final.spef
 GATE_TIMED_SLICE_SPEF ?= $(BUILD)/hsw_slice/final.spef
 GATE_TIMED_SLICE_VIEWS ?= $(BUILD)/hsw_slice/views
+GATE_TIMED_TOP_CLOCKS ?= constraints/hsw_top/clocks.tcl
 GATE_TIMED_CORNERS = slow fast
 GATE_TIMED_SLICES = u_slice0 u_slice1 u_slice2 u_slice3
 GATE_TIMED_MODELS = $(SRAM_MODEL_FILES) $(SC_MODEL_FILES)
-GATE_TIMED_BENCH = tb/gate/hsw_gate_tb.sv
+GATE_TIMED_BENCH ?= $(GATE_BENCH)
+
+# runs at both corners, then the bad inputs; the at-speed run needs the bench of release 1.1
+GATE_TIMED_RUNS ?= shift bist reset
+GATE_TIMED_BAD ?= shift bist reset inputs
+
+# The at-speed run must unload what the zero-delay run unloaded. Its pulses may be up to 0.1 ns
+# narrower than half a period, since the clock network's rise and fall delays differ: clk_occ[0]
+# stays high for 4.319 ns at slow, 0.029 ns short of half the core period.
+GATE_TIMED_REFERENCE ?= $(GATE)/atspeed_unload.txt
+GATE_TIMED_PLUSARGS_atspeed = +unload_ref=$(abspath $(GATE_TIMED_REFERENCE)) +pulse_tolerance_ns=0.1
 
 # The resets are held with every clock stopped for this long before a run's first edge. Clocks
 # that ran from the start met the netlist still settling from X, and flops in reset saw setup
@@ -17,14 +29,12 @@ GATE_TIMED_BENCH = tb/gate/hsw_gate_tb.sv
 GATE_TIMED_SETTLE_NS = 200
 
 .PHONY: check-gate-timed check-gate-timed-cases check-gate-timed-shift-case check-gate-timed-bist-case \
-  check-gate-timed-reset-case check-gate-timed-inputs-case
+  check-gate-timed-reset-case check-gate-timed-inputs-case check-gate-timed-atspeed-case
 
-check-gate-timed: check-gate-timed-shift-slow check-gate-timed-shift-fast check-gate-timed-bist-slow \
-    check-gate-timed-bist-fast check-gate-timed-reset-slow check-gate-timed-reset-fast
+check-gate-timed: $(foreach run,$(GATE_TIMED_RUNS),$(foreach corner,$(GATE_TIMED_CORNERS),check-gate-timed-$(run)-$(corner)))
 	$(MAKE) --no-print-directory check-gate-timed-cases
 
-check-gate-timed-cases: check-gate-timed-shift-case check-gate-timed-bist-case check-gate-timed-reset-case \
-  check-gate-timed-inputs-case
+check-gate-timed-cases: $(foreach case,$(GATE_TIMED_BAD),check-gate-timed-$(case)-case)
 
 # Copies of the netlists, parasitics, slice views and chain reports, taken together so that a layout
 # run meanwhile cannot mix two versions. The simulation copies leave out the cells that drive nothing.
@@ -65,7 +75,7 @@ GATE_TIMED_LIBERTY_hsw_slice_slow = $(SC_LIB_SLOW) $(SRAM_LIB_SLOW)
 GATE_TIMED_LIBERTY_hsw_slice_fast = $(SC_LIB_FAST) $(SRAM_LIB_FAST)
 GATE_TIMED_LIBERTY_hsw_top_slow = $(SC_LIB_SLOW) $(GATE_TIMED_LAYOUT)/hsw_slice_slow.lib
 GATE_TIMED_LIBERTY_hsw_top_fast = $(SC_LIB_FAST) $(GATE_TIMED_LAYOUT)/hsw_slice_fast.lib
-GATE_TIMED_CLOCKS_hsw_top = constraints/hsw_top/clocks.tcl
+GATE_TIMED_CLOCKS_hsw_top = $(GATE_TIMED_TOP_CLOCKS)
 GATE_TIMED_CLOCKS_hsw_slice = tb/gate/slice_clocks.tcl
 # The slices' st_ready pins drive no net of the top, so nothing there carries parasitics.
 GATE_TIMED_OPEN_DRIVERS_hsw_top = u_slice?/st_ready
@@ -147,17 +157,18 @@ $(GATE_TIMED)/files.f: $(GATE_TIMED_INPUTS) $(GATE_TIMED_BENCH)
 # $(7) further top modules
 gate_timed_verdict = { status=0; \
   (cd $(1) && $(call GATE_TIMED_RUN,$(2),$(4),$(5),$(6),$(3)_$(4).tchk,+test=$(3) \
-    +chains=$(abspath $(GATE_TIMED_IN))/chains.txt +settle_ns=$(GATE_TIMED_SETTLE_NS),$(7))) \
+    +chains=$(abspath $(GATE_TIMED_IN))/chains.txt +settle_ns=$(GATE_TIMED_SETTLE_NS) $(GATE_TIMED_PLUSARGS_$(3)),$(7))) \
     > $(1)/$(3)_$(4).log 2>&1 || status=1; \
-  grep -E "^GATE|^BIST|^STATUS|^control|rror" $(1)/$(3)_$(4).log | sed -n 1,40p || true; \
+  grep -E "^GATE|^BIST|^STATUS|^control|^capture|^atspeed|^SRAM|rror" $(1)/$(3)_$(4).log | sed -n 1,40p || true; \
   $(call GATE_TIMED_JUDGE,$(1)/$(3)_$(4).log,$(1)/$(3)_$(4).tchk) || status=1; \
   grep -q "^GATE PASS $(3)$$" $(1)/$(3)_$(4).log || status=1; \
+  $(if $(filter atspeed,$(3)),grep -q "^atspeed: 0 unload bits differ from " $(1)/$(3)_$(4).log || status=1;) \
   [ $$status = 0 ]; }
 
 # $(1) run, $(2) corner
 define gate_timed_check
 .PHONY: check-gate-timed-$(1)-$(2)
-check-gate-timed-$(1)-$(2): $(GATE_TIMED)/files.f $(call gate_timed_sdf_files,$(2))
+check-gate-timed-$(1)-$(2): $(GATE_TIMED)/files.f $(call gate_timed_sdf_files,$(2)) $(if $(filter atspeed,$(1)),$(GATE_TIMED_REFERENCE))
 	@start=$$$$(date +%s); \
 	$$(call gate_timed_verdict,$(GATE_TIMED),files.f,$(1),$(2),sim/hsw_top_$(2).sdf,sim/hsw_slice_$(2)) \
 	  || { echo "check-gate-timed-$(1)-$(2) failed ($(GATE_TIMED)/$(1)_$(2).log)"; exit 1; }; \
@@ -169,6 +180,8 @@ $(eval $(call gate_timed_check,bist,slow))
 $(eval $(call gate_timed_check,bist,fast))
 $(eval $(call gate_timed_check,reset,slow))
 $(eval $(call gate_timed_check,reset,fast))
+$(eval $(call gate_timed_check,atspeed,slow))
+$(eval $(call gate_timed_check,atspeed,fast))
 
 # Each timed check once on a bad input, passing only where the check fails as expected: a scan flop
 # of u_slice2 whose scan input must be held 5 ns after its clock, a read data bit of
@@ -238,3 +251,23 @@ check-gate-timed-inputs-case: $(GATE_TIMED)/files.f $(call gate_timed_sdf_files,
 	ln -sf $(abspath $(GATE_TIMED))/sdf/hsw_slice_slow.u_slice0.sdf $(GATE_TIMED_INPUTS_CASE)/hsw_slice_slow.u_slice0.sdf
 	$(call gate_timed_case_run,$(GATE_TIMED_INPUTS_CASE),$(abspath $(GATE_TIMED))/files.f,reset,hsw_slice_slow,)
 	grep -q "TIMED FAIL: not every entry applied: .*scope hsw_gate_tb.dut.u_slice0" $(GATE_TIMED_INPUTS_CASE)/verdict.log
+
+# The at-speed run once with the wire from one scan flop of u_slice2 to the D of another made 10 ns
+# longer, past the core period, chosen so that exactly one unload bit must differ from the reference
+GATE_TIMED_LATE_PATH := $(GATE_TIMED_CASES)/late_path
+GATE_TIMED_U_SLICE2_PORT := $(shell sed -n 's/^export CHECK_GROUP_PORTS *=.* u_slice2 \([0-9]*\).*/\1/p' flow/hsw_top.mk)
+
+$(GATE_TIMED_LATE_PATH)/case.txt: $(call gate_timed_sdf_files,slow) $(GATE_TIMED_REFERENCE) tests/cases/gate_timed_late_path.py
+	rm -rf $(@D) && mkdir -p $(@D)
+	for slice in $(GATE_TIMED_SLICES); do cp $(GATE_TIMED)/sim/hsw_slice_slow.$$slice.sdf $(@D)/; done
+	$(PYTHON) tests/cases/gate_timed_late_path.py --sdf $(GATE_TIMED)/sim/hsw_slice_slow.u_slice2.sdf \
+	  --slice-chains $(GATE_TIMED_LAYOUT)/slice_chains.txt --chains $(GATE_TIMED_IN)/chains.txt \
+	  --reference $(GATE_TIMED_REFERENCE) --first-port $(GATE_TIMED_U_SLICE2_PORT) \
+	  --out $(@D)/hsw_slice_slow.u_slice2.sdf | tee $@
+
+check-gate-timed-atspeed-case: $(GATE_TIMED_LATE_PATH)/case.txt $(GATE_TIMED)/files.f $(GATE_TIMED_REFERENCE)
+	$(call gate_timed_case_run,$(GATE_TIMED_LATE_PATH),$(abspath $(GATE_TIMED))/files.f,atspeed,hsw_slice_slow,)
+	expected="$$(sed -n 's/^late_path: expect: //p' $<)"; test -n "$$expected"; \
+	  grep -F "$$expected" $(GATE_TIMED_LATE_PATH)/verdict.log; \
+	  ! grep "^GATE FAIL atspeed: scan_out" $(GATE_TIMED_LATE_PATH)/verdict.log | grep -v -F "$$expected"
+	grep "^atspeed: 1 unload bits differ" $(GATE_TIMED_LATE_PATH)/verdict.log
