@@ -2,7 +2,29 @@
 
 HANDOFF_ROOT ?= $(BUILD)/handoff
 HANDOFF := $(HANDOFF_ROOT)/$(LEVEL)
-HANDOFF_WORK := $(B)/handoff
+
+# The routed levels, their views and stitching reports come from this build, and the hand-off's
+# own sessions work and log in it. Another release's hand-off names its own build, constraints
+# and folders here.
+HANDOFF_FROM ?= $(BUILD)
+HANDOFF_RUNS ?= $(BUILD)
+HANDOFF_CONSTRAINTS ?= constraints
+HANDOFF_REPORTS_hsw_slice ?= $(HANDOFF_FROM)/hsw_slice/reports
+HANDOFF_REPORTS_hsw_top ?= $(HANDOFF_FROM)/hsw_top/reports
+HANDOFF_VIEWS_hsw_slice ?= $(HANDOFF_FROM)/hsw_slice/views
+HANDOFF_VIEWS_hsw_top ?= $(HANDOFF_FROM)/hsw_top/views
+HANDOFF_RELEASE ?=
+HANDOFF_RELEASE_NOTE ?=
+HANDOFF_PASSED = HANDOFF_FROM HANDOFF_RUNS HANDOFF_CONSTRAINTS HANDOFF_REPORTS_hsw_slice HANDOFF_VIEWS_hsw_slice \
+  HANDOFF_RELEASE HANDOFF_RELEASE_NOTE
+HANDOFF_LAYOUT := $(HANDOFF_FROM)/$(LEVEL)
+HANDOFF_VIEWS := $(HANDOFF_VIEWS_$(LEVEL))
+HANDOFF_REPORTS := $(HANDOFF_REPORTS_$(LEVEL))
+HANDOFF_SDC_DIR := $(HANDOFF_CONSTRAINTS)/$(LEVEL)
+HANDOFF_LEF_FILES = $(patsubst $(SLICE)/views/%,$(HANDOFF_VIEWS_hsw_slice)/%,$(LEF_FILES))
+HANDOFF_WORK := $(HANDOFF_RUNS)/$(LEVEL)/handoff
+HANDOFF_LOGS := $(HANDOFF_RUNS)/$(LEVEL)/logs
+$(shell mkdir -p $(HANDOFF_LOGS))
 # threads of each session; with make -j2, give 1
 HANDOFF_THREADS ?= 2
 HANDOFF_MODES := func shift capture
@@ -21,9 +43,9 @@ HANDOFF_SLICE_LIBERTY = $(HANDOFF_SLICE)/hsw_slice_$(1).lib
 HANDOFF_SLICE_CHAINS := $(shell sed -n 's/.*SLICE_CHAINS *= *\([0-9]*\).*/\1/p' rtl/hsw_pkg.sv)
 HANDOFF_CHAINS := $(shell echo $$(( $(SCAN_CHAINS) + $(CHECK_MACRO_COUNT) * $(HANDOFF_SLICE_CHAINS) )))
 HANDOFF_SCAN_GROUPS = hsw_top u_slice0 u_slice1 u_slice2 u_slice3
-HANDOFF_SCAN_INPUTS = $(HANDOFF_SLICE)/hsw_slice.v $(SLICE)/reports/scan_chains.rpt
+HANDOFF_SCAN_INPUTS = $(HANDOFF_SLICE)/hsw_slice.v $(HANDOFF_REPORTS_hsw_slice)/scan_chains.rpt
 HANDOFF_SCAN_OPTIONS = --slice-design hsw_slice --slice-netlist $(HANDOFF_SLICE)/hsw_slice.v \
-  --slice-stitching $(SLICE)/reports/scan_chains.rpt --slice-chains $(HANDOFF_SLICE_CHAINS) \
+  --slice-stitching $(HANDOFF_REPORTS_hsw_slice)/scan_chains.rpt --slice-chains $(HANDOFF_SLICE_CHAINS) \
   --groups $(HANDOFF_SCAN_GROUPS)
 HANDOFF_SUPPLY_SHAPES = $(words $(filter-out N% S%,$(PDN_TAPS)))
 # the bad input of handoff-check-case: this mode's constraints at slow without this clock
@@ -31,7 +53,8 @@ HANDOFF_CASE_MODE = shift
 HANDOFF_CASE_CLOCK = test_clk3
 
 $(HANDOFF_SLICE)/hsw_slice.v $(HANDOFF_SLICE)/hsw_slice.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_SLICE)/hsw_slice_$(corner).lib) &: FORCE
-	$(MAKE) --no-print-directory LEVEL=hsw_slice BUILD=$(BUILD) HANDOFF_ROOT=$(HANDOFF_ROOT) MAKEOVERRIDES= handoff
+	$(MAKE) --no-print-directory LEVEL=hsw_slice BUILD=$(BUILD) HANDOFF_ROOT=$(HANDOFF_ROOT) \
+	  $(foreach name,$(HANDOFF_PASSED),'$(name)=$($(name))') MAKEOVERRIDES= handoff
 else
 HANDOFF_SLICE_LIBERTY =
 HANDOFF_CHAINS := $(SCAN_CHAINS)
@@ -59,7 +82,7 @@ HANDOFF_OPENROAD = $(OPENROAD) -no_init -no_splash -threads $(HANDOFF_THREADS) -
 handoff: THREADS = $(HANDOFF_THREADS)
 handoff: $(HANDOFF_FILES) flow/handoff/readme.py flow/handoff/protocol_$(LEVEL).json
 	find $(HANDOFF) -type f $(foreach file,$(HANDOFF_FILES),! -path $(file)) -delete
-	{ echo "commit $$(git rev-parse HEAD)"; \
+	{ $(if $(HANDOFF_RELEASE),echo "release $(HANDOFF_RELEASE): $(HANDOFF_RELEASE_NOTE)";) echo "commit $$(git rev-parse HEAD)"; \
 	  changes=$$(git status --porcelain --untracked-files=no); \
 	  if [ -n "$$changes" ]; then echo "The work tree had changes to committed files:"; echo "$$changes"; \
 	  else echo "The work tree had no changes to committed files."; fi; } > $(HANDOFF)/SOURCE
@@ -72,70 +95,73 @@ handoff: $(HANDOFF_FILES) flow/handoff/readme.py flow/handoff/protocol_$(LEVEL).
 	wc -l $(HANDOFF)/MANIFEST.sha256
 
 # layout, netlist and views as the flow left them
-$(B)/final.v: $(B)/final.odb
+$(HANDOFF_LAYOUT)/final.v: $(HANDOFF_LAYOUT)/final.odb
 	test -s $@
 
-$(HANDOFF)/$(DESIGN).gds: $(B)/final.gds
-$(HANDOFF)/$(DESIGN).def: $(B)/final.def
-$(HANDOFF)/$(DESIGN).v: $(B)/final.v
-$(HANDOFF)/$(DESIGN).lef: $(VIEWS)/$(DESIGN).lef
+$(HANDOFF)/$(DESIGN).gds: $(HANDOFF_LAYOUT)/final.gds
+$(HANDOFF)/$(DESIGN).def: $(HANDOFF_LAYOUT)/final.def
+$(HANDOFF)/$(DESIGN).v: $(HANDOFF_LAYOUT)/final.v
+$(HANDOFF)/$(DESIGN).lef: $(HANDOFF_VIEWS)/$(DESIGN).lef
 $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).def $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN).lef:
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN)_%.lib
+$(HANDOFF)/$(DESIGN)_%.lib: $(HANDOFF_VIEWS)/$(DESIGN)_%.lib
 	@mkdir -p $(@D)
 	cp $< $@
 
-# The layout tool reads the routed database, which openroad cannot.
+# The layout tool reads the routed database, which openroad cannot. It keeps its run record in
+# $(B)/logs, which here is the hand-off's own.
+$(HANDOFF)/$(DESIGN)_pg.v: private B := $(HANDOFF_RUNS)/$(LEVEL)
 $(HANDOFF)/$(DESIGN)_pg.v: private STAGE = handoff_netlist
 $(HANDOFF)/$(DESIGN)_pg.v: private RUN = handoff_netlist
 $(HANDOFF)/$(DESIGN)_pg.v: private STAGE_SCRIPT = flow/handoff/power_netlist.tcl
 $(HANDOFF)/$(DESIGN)_pg.v: private THREADS = $(HANDOFF_THREADS)
-$(HANDOFF)/$(DESIGN)_pg.v: $(B)/final.odb flow/handoff/power_netlist.tcl
+$(HANDOFF)/$(DESIGN)_pg.v: $(HANDOFF_LAYOUT)/final.odb flow/handoff/power_netlist.tcl
 	@mkdir -p $(@D)
-	STAGE_INPUT=$< STAGE_OUTPUT=$@ $(PNR_RUN) > $(B)/logs/handoff_netlist.log 2>&1 || { tail -n 20 $(B)/logs/handoff_netlist.log; exit 1; }
+	LEF_FILES="$(HANDOFF_LEF_FILES)" STAGE_INPUT=$< STAGE_OUTPUT=$@ $(PNR_RUN) > $(HANDOFF_LOGS)/handoff_netlist.log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_LOGS)/handoff_netlist.log; exit 1; }
 	grep -q "\.VDD(" $@
 
 # Parasitics and constraints of each corner. OpenRCX in openroad extracts as sign-off does, from the
 # DEF that the finish stage writes beside the database.
 define handoff_corner
-$(HANDOFF)/spef/$(DESIGN)_$(1).spef: $(B)/final.def flow/handoff/extract.tcl $(EXTRACTION_RULES) $(LEF_FILES)
+$(HANDOFF)/spef/$(DESIGN)_$(1).spef: $(HANDOFF_LAYOUT)/final.def flow/handoff/extract.tcl $(EXTRACTION_RULES) $(HANDOFF_LEF_FILES)
 	@mkdir -p $$(@D)
-	HANDOFF_LEFS="$(LEF_FILES)" HANDOFF_DEF=$(B)/final.def HANDOFF_RC_SCALE=$(HANDOFF_RC_SCALE_$(1)) HANDOFF_OUT=$$@ \
-	  $(HANDOFF_OPENROAD) flow/handoff/extract.tcl > $(B)/logs/handoff_spef_$(1).log 2>&1 \
-	  || { tail -n 20 $(B)/logs/handoff_spef_$(1).log; exit 1; }
+	HANDOFF_LEFS="$(HANDOFF_LEF_FILES)" HANDOFF_DEF=$(HANDOFF_LAYOUT)/final.def HANDOFF_RC_SCALE=$(HANDOFF_RC_SCALE_$(1)) HANDOFF_OUT=$$@ \
+	  $(HANDOFF_OPENROAD) flow/handoff/extract.tcl > $(HANDOFF_LOGS)/handoff_spef_$(1).log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_LOGS)/handoff_spef_$(1).log; exit 1; }
 	grep -q "^\*D_NET" $$@
 endef
 $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(corner))))
 
 define handoff_sdc
-$(HANDOFF_WORK)/sdc/$(1)_$(2).sdc: $(B)/final.def $(HANDOFF)/spef/$(DESIGN)_$(2).spef flow/handoff/write_sdc.tcl \
-  constraints/$(LEVEL)/$(1).sdc $(wildcard constraints/$(LEVEL)/*.tcl) $(HANDOFF_LIBERTY_$(2))
+$(HANDOFF_WORK)/sdc/$(1)_$(2).sdc: $(HANDOFF_LAYOUT)/final.def $(HANDOFF)/spef/$(DESIGN)_$(2).spef flow/handoff/write_sdc.tcl \
+  $(HANDOFF_SDC_DIR)/$(1).sdc $(wildcard $(HANDOFF_SDC_DIR)/*.tcl) $(HANDOFF_LIBERTY_$(2))
 	@mkdir -p $$(@D)
-	HANDOFF_LEFS="$(LEF_FILES)" HANDOFF_LIBERTY="$(HANDOFF_LIBERTY_$(2))" HANDOFF_DEF=$(B)/final.def \
-	HANDOFF_SPEF=$(HANDOFF)/spef/$(DESIGN)_$(2).spef HANDOFF_SDC=constraints/$(LEVEL)/$(1).sdc HANDOFF_OUT=$$@ \
-	  $(HANDOFF_OPENROAD) flow/handoff/write_sdc.tcl > $(B)/logs/handoff_sdc_$(1)_$(2).log 2>&1 \
-	  || { tail -n 20 $(B)/logs/handoff_sdc_$(1)_$(2).log; exit 1; }
+	HANDOFF_LEFS="$(HANDOFF_LEF_FILES)" HANDOFF_LIBERTY="$(HANDOFF_LIBERTY_$(2))" HANDOFF_DEF=$(HANDOFF_LAYOUT)/final.def \
+	HANDOFF_SPEF=$(HANDOFF)/spef/$(DESIGN)_$(2).spef HANDOFF_SDC=$(HANDOFF_SDC_DIR)/$(1).sdc HANDOFF_OUT=$$@ \
+	  $(HANDOFF_OPENROAD) flow/handoff/write_sdc.tcl > $(HANDOFF_LOGS)/handoff_sdc_$(1)_$(2).log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_LOGS)/handoff_sdc_$(1)_$(2).log; exit 1; }
 	test -s $$@
 
 $(HANDOFF)/sdc/$(DESIGN)_$(1)_$(2).sdc: $(HANDOFF_WORK)/sdc/$(1)_$(2).sdc flow/handoff/clean_sdc.py
 	@mkdir -p $$(@D)
 	$(PYTHON) flow/handoff/clean_sdc.py --raw $$< --out $$@ \
-	  --header "$(DESIGN), mode $(1), $(2) corner: constraints/$(LEVEL)/$(1).sdc as the timer holds it on the routed level.|Written by flow/handoff/write_sdc.tcl and flow/handoff/clean_sdc.py (make handoff)."
+	  --header "$(DESIGN), mode $(1), $(2) corner: constraints/$(LEVEL)/$(1).sdc$(if $(HANDOFF_RELEASE), of release $(HANDOFF_RELEASE)) as the timer holds it on the routed level.|Written by flow/handoff/write_sdc.tcl and flow/handoff/clean_sdc.py (make handoff)."
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_sdc,$(mode),$(corner)))))
 
 # Scan chains from the routed netlists, against the stitching reports
-$(HANDOFF)/scan/$(DESIGN)_scan.json: $(HANDOFF)/$(DESIGN).v $(REPORTS)/scan_chains.rpt $(HANDOFF_SCAN_INPUTS) \
+$(HANDOFF)/scan/$(DESIGN)_scan.json: $(HANDOFF)/$(DESIGN).v $(HANDOFF_REPORTS)/scan_chains.rpt $(HANDOFF_SCAN_INPUTS) \
   flow/handoff/scan_chains.py flow/handoff/netlist.py flow/handoff/lef.py flow/handoff/protocol_$(LEVEL).json
 	@mkdir -p $(@D)
-	$(PYTHON) flow/handoff/scan_chains.py --design $(DESIGN) --netlist $< --stitching $(REPORTS)/scan_chains.rpt \
+	$(PYTHON) flow/handoff/scan_chains.py --design $(DESIGN) --netlist $< --stitching $(HANDOFF_REPORTS)/scan_chains.rpt \
 	  --lef $(SC_LEF) $(SRAM_LEF) $(if $(HANDOFF_SLICE),$(HANDOFF_SLICE)/hsw_slice.lef) --scan-cell $(SCAN_SWAP_TO) \
 	  --chains $(HANDOFF_CHAINS) --max-length $(SCAN_MAX_LENGTH) $(HANDOFF_SCAN_OPTIONS) \
-	  --protocol flow/handoff/protocol_$(LEVEL).json --out $@ > $(B)/logs/handoff_scan.log 2>&1 \
-	  || { cat $(B)/logs/handoff_scan.log; exit 1; }
-	tail -n 1 $(B)/logs/handoff_scan.log
+	  --protocol flow/handoff/protocol_$(LEVEL).json --out $@ > $(HANDOFF_LOGS)/handoff_scan.log 2>&1 \
+	  || { cat $(HANDOFF_LOGS)/handoff_scan.log; exit 1; }
+	tail -n 1 $(HANDOFF_LOGS)/handoff_scan.log
 
 # The abstract and the timing views against the netlist and the flow's settings
 HANDOFF_VIEW_CHECK = $(PYTHON) flow/handoff/check_views.py --design $(DESIGN) --tech-lef $(TECH_LEF) \
@@ -164,8 +190,8 @@ endef
 
 define handoff_session
 $(HANDOFF_CHECK)/reference/$(1)_$(2).txt: $(HANDOFF)/$(DESIGN).v $(HANDOFF)/spef/$(DESIGN)_$(2).spef flow/handoff/timing.tcl \
-  constraints/$(LEVEL)/$(1).sdc $(wildcard constraints/$(LEVEL)/*.tcl) $(HANDOFF_LIBERTY_$(2))
-	$$(call handoff_timing,$(1),$(2),$$@,constraints/$(LEVEL)/$(1).sdc,$(LEF_FILES))
+  $(HANDOFF_SDC_DIR)/$(1).sdc $(wildcard $(HANDOFF_SDC_DIR)/*.tcl) $(HANDOFF_LIBERTY_$(2))
+	$$(call handoff_timing,$(1),$(2),$$@,$(HANDOFF_SDC_DIR)/$(1).sdc,$(HANDOFF_LEF_FILES))
 
 $(HANDOFF_CHECK)/handoff/$(1)_$(2).txt: $(HANDOFF)/$(DESIGN).v $(HANDOFF)/spef/$(DESIGN)_$(2).spef flow/handoff/timing.tcl \
   $(HANDOFF)/sdc/$(DESIGN)_$(1)_$(2).sdc $(HANDOFF_LIBERTY_$(2))
@@ -211,10 +237,10 @@ handoff-views-case: $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN)_slow.lib $(HAN
 	grep -q "^GAP: slow: clock pin $(firstword $(CLOCK_PORT)) has no max_clock_tree_path" $(HANDOFF_CASES)/views/views.rpt
 	grep "^GAP\|^views:" $(HANDOFF_CASES)/views/views.rpt
 
-handoff-scan-case: $(HANDOFF)/$(DESIGN).v $(REPORTS)/scan_chains.rpt $(HANDOFF_SCAN_INPUTS) tests/cases/handoff_long_chain.py \
+handoff-scan-case: $(HANDOFF)/$(DESIGN).v $(HANDOFF_REPORTS)/scan_chains.rpt $(HANDOFF_SCAN_INPUTS) tests/cases/handoff_long_chain.py \
   flow/handoff/scan_chains.py
 	rm -rf $(HANDOFF_CASES)/scan && mkdir -p $(HANDOFF_CASES)/scan
-	$(PYTHON) tests/cases/handoff_long_chain.py $(REPORTS)/scan_chains.rpt 0 $(HANDOFF_CASES)/scan/scan_chains.rpt
+	$(PYTHON) tests/cases/handoff_long_chain.py $(HANDOFF_REPORTS)/scan_chains.rpt 0 $(HANDOFF_CASES)/scan/scan_chains.rpt
 	if $(PYTHON) flow/handoff/scan_chains.py --design $(DESIGN) --netlist $(HANDOFF)/$(DESIGN).v \
 	    --stitching $(HANDOFF_CASES)/scan/scan_chains.rpt \
 	    --lef $(SC_LEF) $(SRAM_LEF) $(if $(HANDOFF_SLICE),$(HANDOFF_SLICE)/hsw_slice.lef) --scan-cell $(SCAN_SWAP_TO) \
@@ -225,7 +251,7 @@ handoff-scan-case: $(HANDOFF)/$(DESIGN).v $(REPORTS)/scan_chains.rpt $(HANDOFF_S
 	grep "^FAULT\|^scan:" $(HANDOFF_CASES)/scan/scan.log
 
 # the committed constraints source the machine's helper, which the hand-off must not
-handoff-sdc-case: constraints/$(LEVEL)/func.sdc flow/handoff/clean_sdc.py
+handoff-sdc-case: $(HANDOFF_SDC_DIR)/func.sdc flow/handoff/clean_sdc.py
 	mkdir -p $(HANDOFF_CASES)
 	if $(PYTHON) flow/handoff/clean_sdc.py --raw $(dir $<)common.tcl --out $(HANDOFF_CASES)/common.sdc --header case \
 	    > $(HANDOFF_CASES)/sdc.log 2>&1; then echo "clean_sdc passed a file that sources the machine's helper"; exit 1; fi
