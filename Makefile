@@ -317,6 +317,7 @@ own-checks:
 # since the top's run reads the slice's), then the project's own checks on the 1.1 build.
 signoff:
 	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory -j3 LEVEL=hsw_slice eco-timing eco-picture
 	@failed=""; \
 	$(SIGNOFF) run signoff/hsw_slice_eco.toml --record -j $(SIGNOFF_CORES) || failed="$$failed hsw_slice_eco"; \
 	$(SIGNOFF) run signoff/hsw_top_eco.toml --record -j $(SIGNOFF_CORES) || failed="$$failed hsw_top_eco"; \

@@ -11,7 +11,7 @@ PATCHES_ECO := $(sort $(wildcard eco/*.patch))
 COPIED_ECO := rtl tb model constraints
 $(shell mkdir -p $(SOURCES_ECO) $(SLICE_ECO)/reports $(SLICE_ECO)/logs $(SLICE_ECO)/views $(TOP_ECO)/reports $(TOP_ECO)/logs)
 
-.PHONY: base base-check base-check-case eco eco-sources eco-synth eco-slice eco-slice-views eco-top eco-picture
+.PHONY: base base-check base-check-case eco eco-sources eco-synth eco-slice eco-slice-views eco-top eco-picture eco-timing
 
 # patched copy of the sources
 eco-sources: $(SOURCES_ECO)/applied

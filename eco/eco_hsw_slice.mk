@@ -70,3 +70,30 @@ $(SLICE_ECO)/eco_region.png: $(SLICE_ECO)/final.def $(SLICE_ECO)/reports/eco_cha
 	  2>&1 | tee $(SLICE_ECO)/logs/picture.log
 	convert $(@D)/eco_region_u_sram_div.u_ram.png $(@D)/eco_region_u_sram_main.u_ram.png -background white \
 	  -splice 20x0 +append $@
+
+# Slack of the slice before and after the ECO, each mode and corner in a session of its own, on
+# the flow's parasitics: make eco-timing LEVEL=hsw_slice
+MODE_SESSIONS = $(foreach label,before after,$(foreach mode,func shift capture,$(foreach corner,slow typ fast,$(label)_$(mode)_$(corner))))
+MODE_REPORTS = $(SLICE_ECO)/reports/modes
+eco-timing: $(MODE_REPORTS)/summary.rpt
+
+$(MODE_REPORTS)/summary.rpt: $(foreach session,$(MODE_SESSIONS),$(MODE_REPORTS)/$(session).rpt)
+	cat $^ > $@
+	grep -E "^(before|after)" $@
+
+mode_input = $(if $(filter before,$(1)),$(B)/final,$(SLICE_ECO)/final)
+mode_sdc = $(if $(filter before,$(1)),constraints,$(SOURCES_ECO)/constraints)/hsw_slice/$(2).sdc
+mode_liberty = $(SC_LIB_$(call uppercase,$(1))) $(SRAM_LIB_$(call uppercase,$(1)))
+uppercase = $(subst slow,SLOW,$(subst typ,TYP,$(subst fast,FAST,$(1))))
+$(MODE_REPORTS)/%.rpt: private STAGE = eco_timing
+$(MODE_REPORTS)/%.rpt: private RUN = eco_timing_$*
+$(MODE_REPORTS)/%.rpt: private STAGE_SCRIPT = eco/report_modes.tcl
+$(MODE_REPORTS)/%.rpt: private THREADS = 2
+$(MODE_REPORTS)/%.rpt: eco/report_modes.tcl $(B)/final.odb $(SLICE_ECO)/final.odb $(SDC_ECO)
+	@mkdir -p $(@D)
+	$(eval label := $(word 1,$(subst _, ,$*)))
+	$(eval mode := $(word 2,$(subst _, ,$*)))
+	$(eval corner := $(word 3,$(subst _, ,$*)))
+	STAGE_INPUT=$(call mode_input,$(label)).odb MODE_SPEF=$(call mode_input,$(label)).spef \
+	  MODE_SDC=$(call mode_sdc,$(label),$(mode)) LIBERTY="$(call mode_liberty,$(corner))" MODE_REPORT=$@ \
+	  MODE_LABEL=$(label) MODE_NAME=$(mode) MODE_CORNER=$(corner) $(PNR_RUN) > $(@D)/$*.log 2>&1 || { tail -n 20 $(@D)/$*.log; exit 1; }
