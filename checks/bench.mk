@@ -3,8 +3,9 @@
 BENCH := $(BUILD)/checks/bench
 BENCH_JOBS ?= 3
 BENCH_TIMEOUT ?= 120
-BENCH_FILES := $(shell $(PYTHON) -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
-BENCH_PERIOD := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+BENCH_DESIGN ?= design.json
+BENCH_FILES := $(shell $(PYTHON) -c 'import json; d = json.load(open("$(BENCH_DESIGN)")); print(" ".join(d["files"] + d["bench"]["files"]))')
+BENCH_PERIOD := $(shell $(PYTHON) -c 'import json; print(json.load(open("$(BENCH_DESIGN)"))["clocks"][0]["period_ns"])')
 BENCH_CASE := tests/cases/bench_test_mode_toggle.sv
 
 .PHONY: bench-test-mode-case

@@ -20,8 +20,10 @@ PHYS_SLICE_MASTER := $(call setting_of,hsw_top,SLICE_MASTER)
 PHYS_SLICE_COUNT := $(call setting_of,hsw_top,CHECK_MACRO_COUNT)
 PHYS_SLICE_PIN_LAYER := $(call setting_of,hsw_slice,CHECK_SUPPLY_LAYER)
 PHYS_TAP_LAYER := $(call setting_of,hsw_top,CHECK_SUPPLY_LAYER)
-PHYS_SLICE_IR_PCT := $(shell sed -n 's/^ir_drop_pct *= *//p' signoff/hsw_slice.limits.toml)
-PHYS_TOP_IR_PCT := $(shell sed -n 's/^ir_drop_pct *= *//p' signoff/hsw_top.limits.toml)
+PHYS_SLICE_LIMITS ?= signoff/hsw_slice.limits.toml
+PHYS_TOP_LIMITS ?= signoff/hsw_top.limits.toml
+PHYS_SLICE_IR_PCT := $(shell sed -n 's/^ir_drop_pct *= *//p' $(PHYS_SLICE_LIMITS))
+PHYS_TOP_IR_PCT := $(shell sed -n 's/^ir_drop_pct *= *//p' $(PHYS_TOP_LIMITS))
 PHYS_CHANNEL_MAX = 40
 PHYS_TAPS_PER_EDGE = 3
 PHYS_LOAD_SCALE = 1.25
@@ -82,10 +84,11 @@ PHYS_IR_SETTINGS = PHYS_SUPPLY=$(PHYS_SUPPLY) PHYS_POWER_NET=$(POWER_NET) PHYS_G
   PHYS_SCALE=$(PHYS_LOAD_SCALE) PHYS_SLICE_PIN_LAYER=$(PHYS_SLICE_PIN_LAYER) PHYS_SLICE_MASTER=$(PHYS_SLICE_MASTER) \
   PHYS_SLICE_COUNT=$(PHYS_SLICE_COUNT) PHYS_TAP_LAYER=$(PHYS_TAP_LAYER) PHYS_TAPS_PER_EDGE=$(PHYS_TAPS_PER_EDGE) \
   PHYS_LOAD_BIN=$(PHYS_LOAD_BIN) PHYS_ACTIVITY_COVERAGE=$(PHYS_ACTIVITY_COVERAGE) PHYS_SLICE_LIMIT_PCT=$(PHYS_SLICE_IR_PCT)
+PHYS_CONSTRAINTS ?= constraints
 PHYS_SLICE_IR = PHYS_LEVEL=slice PHYS_LEFS="$(PHYS_SLICE_LEFS)" PHYS_LIBERTY="$(SC_LIB_TYP) $(SRAM_LIB_TYP)" \
-  PHYS_SDC=constraints/hsw_slice/shift.sdc PHYS_STANDIN_CLOCK=clk
+  PHYS_SDC=$(PHYS_CONSTRAINTS)/hsw_slice/shift.sdc PHYS_STANDIN_CLOCK=clk
 PHYS_TOP_IR = PHYS_LEVEL=top PHYS_LEFS="$(PHYS_TOP_LEFS)" PHYS_LIBERTY="$(SC_LIB_TYP)" \
-  PHYS_SDC=constraints/hsw_top/shift.sdc PHYS_STANDIN_CLOCK=test_clk0
+  PHYS_SDC=$(PHYS_CONSTRAINTS)/hsw_top/shift.sdc PHYS_STANDIN_CLOCK=test_clk0
 
 # $(1) output folder, $(2) settings of the run; the run's drop.txt is its target
 define phys_ir_run

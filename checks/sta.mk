@@ -10,7 +10,8 @@ STA_SLICE_NETLIST = $(BUILD)/hsw_slice/final.v
 STA_SLICE_SPEF = $(BUILD)/hsw_slice/final.spef
 STA_INPUTS = $(STA_TOP_NETLIST) $(STA_TOP_SPEF) $(STA_SLICE_NETLIST) $(STA_SLICE_SPEF)
 STA_SCRIPTS := $(wildcard checks/sta/*.tcl)
-STA_CONSTRAINTS := $(wildcard constraints/hsw_top/*.sdc constraints/hsw_top/*.tcl)
+STA_CONSTRAINT_DIR ?= constraints/hsw_top
+STA_CONSTRAINTS := $(wildcard $(STA_CONSTRAINT_DIR)/*.sdc $(STA_CONSTRAINT_DIR)/*.tcl)
 
 # Each corner is timed in a session of its own with only its libraries, since generated clocks
 # of several corners in one session share their latencies and hide hold misses.
@@ -34,7 +35,7 @@ STA_BOUNDARY_MAX_PCT = 80
 define sta_run
 	rm -rf $(3) && mkdir -p $(3)
 	STA_MODE=$(1) STA_CORNER=$(2) STA_OUT=$(3) STA_CHECKS="$(4)" STA_CASE=$(5) \
-	STA_SDC=constraints/hsw_top/$(1).sdc STA_LIBERTY="$(STA_LIBERTY_$(2))" \
+	STA_SDC=$(STA_CONSTRAINT_DIR)/$(1).sdc STA_LIBERTY="$(STA_LIBERTY_$(2))" \
 	STA_TOP_NETLIST=$(STA_TOP_NETLIST) STA_TOP_SPEF=$(STA_TOP_SPEF) \
 	STA_SLICE_NETLIST=$(STA_SLICE_NETLIST) STA_SLICE_SPEF=$(STA_SLICE_SPEF) \
 	STA_SLICES="u_slice0 u_slice1 u_slice2 u_slice3" STA_SRAM=$(SRAM) \
@@ -63,7 +64,7 @@ endef
 $(foreach mode,func shift capture,$(foreach corner,slow fast,$(eval $(call sta_session,$(mode),$(corner)))))
 
 .PHONY: check-sta check-sta-timing check-sta-clock-tree check-sta-separation check-sta-boundary \
-  check-sta-cases check-sta-timing-case check-sta-clock-tree-case check-sta-separation-case \
+  check-sta-cases check-sta-timing-case check-sta-sram-case check-sta-clock-tree-case check-sta-separation-case \
   check-sta-boundary-case
 
 check-sta: check-sta-timing check-sta-clock-tree check-sta-separation check-sta-boundary check-sta-cases
@@ -86,7 +87,8 @@ check-sta-boundary: $(STA_DIR)/func_slow/session.done $(STA_DIR)/func_fast/sessi
 
 # Each check once on a bad input, passing only where the check fails with the expected message
 STA_CASES := $(STA_DIR)/cases
-check-sta-cases: check-sta-timing-case check-sta-clock-tree-case check-sta-separation-case check-sta-boundary-case
+check-sta-cases: check-sta-timing-case check-sta-sram-case check-sta-clock-tree-case check-sta-separation-case \
+  check-sta-boundary-case
 
 check-sta-timing-case: $(STA_INPUTS) $(STA_SCRIPTS) tests/cases/sta_late_branch_hold.tcl
 	$(call sta_run,func,fast,$(STA_CASES)/timing,timing,tests/cases/sta_late_branch_hold.tcl)
@@ -94,6 +96,12 @@ check-sta-timing-case: $(STA_INPUTS) $(STA_SCRIPTS) tests/cases/sta_late_branch_
 	grep -q '^MISS: hold: [0-9]* endpoints violate, WNS -[0-9.]* ns at u_slice0/' $(STA_CASES)/timing/timing.rpt
 	grep -q '^MISS: 1 unconstrained endpoints, first tdo' $(STA_CASES)/timing/timing.rpt
 	grep '^MISS\|^timing: FAIL' $(STA_CASES)/timing/timing.rpt
+
+check-sta-sram-case: $(STA_INPUTS) $(STA_SCRIPTS) tests/cases/sta_sram_check_off.tcl
+	$(call sta_run,func,slow,$(STA_CASES)/sram,timing,tests/cases/sta_sram_check_off.tcl)
+	! grep -qx 'timing: PASS' $(STA_CASES)/sram/timing.rpt
+	grep -q '^MISS: 1 unconstrained endpoints, first {u_slice0/u_sram_main.u_ram/A_ADDR.0.}$$' $(STA_CASES)/sram/timing.rpt
+	grep '^MISS\|^timing: FAIL' $(STA_CASES)/sram/timing.rpt
 
 check-sta-clock-tree-case: $(STA_INPUTS) $(STA_SCRIPTS) tests/cases/sta_late_branch_tree.tcl
 	$(call sta_run,func,slow,$(STA_CASES)/clock_tree,clock_tree,tests/cases/sta_late_branch_tree.tcl)

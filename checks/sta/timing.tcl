@@ -106,30 +106,61 @@ if {$width_violations} {
 
 # Unconstrained endpoints. Paths also end where the library gives a pin no check (an SRAM's
 # BIST enable) and where case analysis stops them (a clock mux's unselected input); such ends
-# are listed apart.
+# are listed apart. So are an SRAM's pins whose every check is switched off by constants on that
+# SRAM's own pins, among them an enable: in test mode the enables are held low, and the other
+# inputs are then free.
 set unconstrained {}
 set unchecked {}
+set held_off {}
 foreach pin [sta::endpoints] {
   set name [get_full_name $pin]
   if {[dict exists $ends max $name]} continue
   set checked [$pin is_top_level_port]
+  set checks 0
+  set checks_held_off 0
+  set holding {}
   set edges [[lindex [$pin vertices] 0] in_edge_iterator]
   while {[$edges has_next]} {
-    if {[[$edges next] role] in {setup hold recovery removal}} {
+    set edge [$edges next]
+    if {[$edge role] in {setup hold recovery removal}} {
       set checked 1
+      incr checks
+      set constants [$edge disabled_constant_pins]
+      set own [lmap constant $constants {
+        if {[$constant instance] ne [$pin instance]} continue
+        set constant
+      }]
+      set enables [lmap constant $own {
+        if {![string match *MEN [get_name $constant]]} continue
+        set constant
+      }]
+      if {[$pin is_top_level_port] || [get_property [$pin instance] ref_name] ne $::env(STA_SRAM)} {
+        set enables {}
+      }
+      if {[$edge is_disabled_constant] && [llength $enables] && [llength $own] == [llength $constants]} {
+        incr checks_held_off
+        foreach constant $constants {
+          dict set holding [get_full_name $constant] 1
+        }
+      }
     }
   }
   $edges finish
-  if {$checked} {
+  if {$checks && $checks_held_off == $checks} {
+    lappend held_off "$name (off by [join [dict keys $holding] {, }])"
+  } elseif {$checked} {
     lappend unconstrained $name
   } else {
     lappend unchecked $name
   }
 }
 report_line timing "endpoints: [sta::endpoint_count], unconstrained [llength $unconstrained],\
-  ends without a check [llength $unchecked]"
+  ends without a check [llength $unchecked], checks held off by case analysis [llength $held_off]"
 foreach name [lrange $unchecked 0 99] {
   report_line timing "  without a check: $name"
+}
+foreach name [lrange $held_off 0 9] {
+  report_line timing "  checks held off: $name"
 }
 if {[llength $unconstrained]} {
   lappend misses "[llength $unconstrained] unconstrained endpoints, first [lrange $unconstrained 0 4]"
