@@ -6,7 +6,8 @@ through it: ordinary traffic, limits, errors and mode changes, and the
 budgets across boundaries and corners. Each finding below has a failing case
 that breaks the plan as it stood, and the fix that the specification now
 carries. No requirement was eased. A second reading of the plan against the
-requirements added R13 to R17.
+requirements added R13 to R17. R18 is the change of release 1.1, which
+changes the architecture of scan test and so has a row of the same form.
 
 The last column names the bench run (``+test=NAME``) or layout run that
 covers the finding. Its state is kept in the README's results table and in
@@ -40,7 +41,7 @@ covers the finding. Its state is kept in the README's results table and in
      - The TAP starts BIST while ``dm_valid`` is 1. ``A_MEN`` is 1 one cycle before ``A_BIST_EN`` rises, which the macro forbids, and for 10,240 cycles the framer receives March patterns with ``fr_valid`` at 1; afterwards the pointers describe overwritten data.
      - high
      - BIST is a slice mode. The slice is held (words dropped, ``fr_valid`` 0, functional enables 0), ``BIST_EN`` changes only next to idle cycles, and the slice restarts as after a core reset.
-     - bench ``bist`` with the enable assertions in ``hsw_sram_512x16``; gate-level BIST on the final netlist (not run yet)
+     - bench ``bist`` with the enable assertions in ``hsw_sram_512x16``; gate-level BIST from the TAP on the routed netlists, zero-delay and with SDF at slow and fast (``make check-gate``, ``make check-gate-timed``, r20: done within 10,384 ``clk`` cycles, no failure bit, ``STATUS`` ``00000201``); gate-level BIST on the 1.1 netlists, done within 10,384 cycles with ``STATUS`` ``00000201`` (r24)
    * - R5
      - Diversity sends nothing for 700 cycles in mid-codeword. Waiting for its status stops ``fr_valid`` and overflows main's buffer; not waiting leaves its pointer 188 words off, outside the window, and the selector may jump to it.
      - high
@@ -106,3 +107,8 @@ covers the finding. Its state is kept in the README's results table and in
      - medium
      - ``scan_en`` stays low for at least 150 ns, with the test clocks low throughout, and the bench asserts it.
      - protocol assertions in ``hsw_occ``, bench ``scan``
+   * - R18
+     - In release 1.0 the SRAM enables follow the scan state in shift and capture. Every shift edge can read and write the buffers at random, ``BIST_EN`` can change while a port is enabled, against the macro's datasheet rule that the wrapper asserts, the buffers' content is lost, and shift power carries memory accesses. On the 1.0 netlists the gate-level shift run sees all 32 enable pins rise while ``test_mode`` is 1, ``u_slice0.u_sram_main.u_ram.A_MEN`` 31 times (r24).
+     - medium
+     - The SRAM wrapper gives each enable pin its enable and not ``test_mode``, so every enable is low from the rise of ``test_mode`` to its fall. Release 1.1 makes it as an ECO on the routed 1.0 slice, with ten cells per slice.
+     - the bench's SRAM watch, bound into every macro, which fails a run at an enable seen at a clock edge or a word changed while ``test_mode`` is 1, in all twelve bench runs, and bench ``scan``'s second capture, which must show the last word read before ``test_mode`` rose (``make bench-sram-idle``, whose bad input is the 1.0 RTL); the SRAM enable check of the gate-level runs shift, capture, bist, reset and atspeed, 0 rises on the 1.1 netlists (r24); ``check-gate-sram-idle-case``, which names all 32 pins on the 1.0 netlists (r24); at-speed capture with SDF at slow and fast, 0 of 12,810 unload bits differing from the zero-delay unload (r24)

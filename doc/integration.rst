@@ -17,6 +17,14 @@ byte to the working build (r21). Behaviour at the ports and the registers is
 in the interface document, and the reasons behind the figures are in the
 specification.
 
+These notes are for release 1.1, which is release 1.0 with the SRAM idle
+ECO. Ten cells in each slice hold every SRAM enable low while ``test_mode``
+is 1 (specification, section SRAMs in scan test). They were added to the
+routed 1.0 slice with every 1.0 cell locked (run r23), and the top keeps its
+1.0 layout, netlist and parasitics. The outlines, pins, clock tree and supply
+grid of r20 are therefore those of 1.1 too. Section Changes in release 1.1 lists
+what is new for the chip, with the figures of the 1.1 runs r23 and r24.
+
 Outline and layers
 ------------------
 
@@ -321,8 +329,9 @@ the order of each chain.
 The longest chain has 209 flops, so one load or unload takes 209 test clock
 cycles (10.45 us at 20 MHz). A test runs in these steps:
 
-1. Hold ``test_mode`` at 1 for the whole test, with ``clk`` and ``pclk``
-   running.
+1. With ``clk``, ``pclk`` and all five test clocks stopped low, raise
+   ``test_mode``. Start ``clk`` and ``pclk`` again and hold ``test_mode`` at
+   1 for the whole test.
 2. Shift with ``scan_en`` at 1. Each group's ``scan_in`` is sampled and its
    ``scan_out`` launched by the group's test clock, with 25 ns budgets.
 3. Stop all five test clocks low, wait 50 ns, lower ``scan_en``, and keep
@@ -331,6 +340,17 @@ cycles (10.45 us at 20 MHz). A test runs in these steps:
    pulses.
 4. Raise ``scan_en`` with the test clocks still low, wait 50 ns, and shift
    the response out while the next pattern goes in.
+5. After the last unload, stop every clock low, lower ``test_mode``, and
+   assert ``rst_n`` and ``presetn`` before ``clk`` and ``pclk`` start again.
+
+No clock may have an edge from 50 ns before a change of ``test_mode`` to
+50 ns after it. That rule was already in 1.0, and in 1.1 it also protects the
+buffers. While ``test_mode`` is 1 every SRAM enable is low, so the buffers
+keep their words through the test, and no macro clock edge meets an enable
+while ``test_mode`` changes. The reset of step 5 comes before the clocks
+start, because the registers hold shifted data, which would otherwise drive
+the enables at the first functional edges (interface, section SRAMs in scan
+test).
 
 The specification (section At-speed capture) lists what capture leaves
 untested. ATPG must use two pulses per channel at the functional periods and
@@ -461,7 +481,7 @@ bare driver.
    * - ``clk``, ``rst_n``, ``test_mode``, ``scan_en``
      - the bare driver
    * - ``st_*``, ``ev_*``, ``bist_fail``, ``scan_out``
-     - 0.42 pF
+     - 0.55 pF (0.42 pF in 1.0)
    * - ``fr_*``
      - 20 fF
 
@@ -473,8 +493,11 @@ Each slice input except ``clk`` meets a port buffer with an
 In the r20 top the slice inputs receive at most 1.126 ns of slew at the slow
 corner (``cfg_addr[3]`` of ``u_slice0`` and ``u_slice1``, flat timing check).
 The top's extracted wire on a slice output reaches 0.491 pF
-(``u_slice3/st_peak[5]``), and nine outputs carry more than the 0.42 pF
-assumed (see Known limitations).
+(``u_slice3/st_peak[5]``). Release 1.0 assumed 0.42 pF, which nine outputs
+exceeded. Release 1.1 assumes 0.55 pF, the 0.491 pF with 12% added, in the
+slice's flow constraints and in its sign-off. The 1.0 port buffers meet it,
+so none was resized. The flow's slew, capacitance and fanout check after the
+ECO is clean (r23), and sign-off's electrical check passes (r24).
 
 Supply
 ------
@@ -631,6 +654,7 @@ TopMetal1 fill would lie under the top's wires. The parasitics contain no
 fill, so the coupling that the chip's fill adds has not been timed. The
 setup margins it must fit in at the slow corner are +2.114 ns for the top
 alone and +0.408 ns flat over the block, on a path inside the slice (r20).
+In release 1.1 the flat margin is the same, +0.408 ns (r24).
 
 Antennas
 --------
@@ -662,7 +686,41 @@ and in r20's routed slice each of these pins has its own ``sg13g2_tiehi``.
 The array supply pin ``VDDARRAY!`` is joined to ``VDD`` with the macro's
 ``VDD!``, so the chip has no separate array supply to provide. The macros
 take ``BIST_EN`` only next to cycles without an access, which the BIST collar
-ensures in functional use.
+ensures in functional use and the enable gates ensure in scan test.
+
+In release 1.1 each of the four enable pins of a macro is driven by a
+``sg13g2_nor2b_1`` (``eco_idle_<macro>_<pin>``, for example
+``eco_idle_u_sram_main_u_ram_A_MEN``). Its inverted input takes the enable,
+and its other input takes ``test_mode`` through one ``sg13g2_dlygate4sd3_1``
+per macro (``eco_test_mode_u_sram_main_u_ram`` and
+``eco_test_mode_u_sram_div_u_ram``), which hangs on the output of the slice's
+``test_mode`` port buffer. The cells stand in free sites 26 to 37 um south of
+the macros' pin edge, below the pins that they drive (r23). The flow times
+``test_mode`` at the core clock, as in 1.0, and a plain ``sg13g2_buf_2`` in
+place of the delay cell left the new paths 0.155 ns short of hold at fast
+(r23).
+
+The slice's timing views of 1.1 carry these paths, so the setup and hold
+constraints of its ``test_mode`` pin against ``clk`` now include the paths to
+the macros' enables. Sign-off and the top's mode constraints hold
+``test_mode`` constant by case analysis, so the chip needs only to keep it
+static and change it while every clock is stopped.
+
+A simulator that reads the slice's SDF at slow reports two infeasible
+negative timing-check pairs per slice, one per macro, none at fast and none
+in the top, in 1.0 and 1.1 alike. They are the address checks
+``$setuphold(posedge X_CLK &&& X_RW_ACCESS, X_ADDR)`` on ``A_ADDR``,
+``B_ADDR``, ``A_BIST_ADDR`` and ``B_BIST_ADDR``, 36 bits per macro. Their
+negative setup and positive hold limits for rising and falling data cannot
+all be met with one delayed clock, and miss by 0.004 to 0.047 ns. On
+``A_ADDR[5]`` at slow, for example, setup is -0.6337 ns rising and -0.5097 ns
+falling, and hold 0.7441 ns and 0.6129 ns. The simulator then takes the
+negative setup limits as 0 and keeps the hold limits, so an address change
+in the first 0.5 to 0.7 ns after the macro clock is flagged and goes to X,
+where the Liberty would let it pass. This is stricter than the Liberty and
+never looser, and the data pins keep their negative limits. No timed run
+reached that window (no timing-check violation in any timed run of r20 or
+r24), so these pairs hide no miss.
 
 Views
 -----
@@ -706,30 +764,83 @@ delivered files afresh in every mode and corner, agreed with the committed
 constraints in all nine sessions. With the delivered parasitics the slice's
 worst setup at slow is +0.344 ns and its worst hold at fast +0.041 ns.
 
+The hand-off of release 1.1 is written by ``make handoff-eco LEVEL=hsw_top``
+into ``build/eco/handoff/``, with the same views. It holds the ECO'd slice
+with its abstract and timing views, the top's 1.0 layout on that slice with
+timing views of its own written afresh, parasitics extracted from each
+level's DEF, and the constraints of 1.1. Its ``SOURCE`` files name release
+1.1, and the hand-off stops if the delivered slice netlist lacks any of the
+ECO's ten cells. The scan chains are those of 1.0. With the delivered
+parasitics of 1.1 the slice's worst setup at slow is +0.322 ns (func) and its
+worst hold at fast +0.041 ns (shift), by ``make handoff-check-eco`` (r24).
+
+Changes in release 1.1
+----------------------
+
+Release 1.1 changes the slice and nothing else of the layout. The ECO ran on
+the routed 1.0 slice with every 1.0 cell locked, and routed again only the
+nets that it touched. Sign-off's frozen check compares each level with its
+1.0 DEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 64 12
+
+   * - item
+     - release 1.1
+     - run
+   * - SRAM enables in scan test
+     - held low while ``test_mode`` is 1, where 1.0 let them follow the scan state; no enable pin rose while ``test_mode`` was 1 in the zero-delay gate-level runs
+     - r24
+   * - slice cells
+     - 10 added per slice, one ``sg13g2_dlygate4sd3_1`` and four ``sg13g2_nor2b_1`` for each macro; none removed, resized or moved
+     - r24
+   * - slice routing
+     - the 17 nets that the ECO touched, 19 in all with the neighbours that the router took along; no router or antenna violation
+     - r23, r24
+   * - slice outline, pins, pin order, ports, clock tree and placement
+     - unchanged, so the abstract's pins are those of 1.0
+     - r24
+   * - slice timing views
+     - new paths from ``test_mode`` to the macros' enables (section SRAM macros)
+     - r23
+   * - slice output load
+     - 0.55 pF on the south-edge and scan outputs, 0.42 pF in 1.0, met by the 1.0 port buffers
+     - r23, r24
+   * - slice timing in the flow
+     - setup at slow +0.386 ns, +0.408 ns before the ECO; hold at fast +0.056 ns before and after. The worst setup path is now ``bist_en`` to ``u_sram_div.u_ram/B_BIST_MEN``, which had +0.530 ns before.
+     - r23
+   * - slice sign-off, setup at slow and hold at fast
+     - +0.407 ns and +0.079 ns (+0.585 ns and +0.079 ns in r20)
+     - r24
+   * - top layout, netlist and parasitics
+     - those of 1.0. The DEF is read on the new slice abstract and written again, and differs from 1.0's text only in the supply pins' attributes.
+     - r23, r24
+   * - top GDS
+     - the 1.0 top with the ECO'd slice's GDS merged in
+     - r23
+   * - top sign-off, setup at slow and hold at fast
+     - +2.140 ns and +0.044 ns, as in r20
+     - r24
+   * - test protocol
+     - that of 1.0, with the reset after a scan test asserted before the clocks start again (section Scan, capture and TAP)
+     -
+
+The rule that ``test_mode`` changes only while every clock is stopped is not
+new, but in 1.1 it also keeps the buffers' content through a scan test. If a
+clock runs while ``test_mode`` changes, a macro clock edge can still meet an
+enable in the middle of its change.
+
 Known limitations
 -----------------
 
-- Both levels passed their whole sign-off runs on r20: the slice with 28
-  checks passed and the top with 29, the rest not applicable. Sign-off's
-  antenna check reads each level's own routing, so the top's wires into the
-  slice pins are judged by the project's strict antenna check of the merged
-  GDS instead.
-- Nine slice outputs, eight of ``u_slice3`` and ``st_peak[7]`` of
-  ``u_slice2``, carry more of the top's wire than the 0.42 pF that the slice
-  was built for, up to 0.491 pF on ``u_slice3/st_peak[5]``. The flat timing
-  check times them at their real loads and passes, and the worst of them
-  stands at 41.3% of its capacitance limit, but the slice's own sign-off
-  timed them at 0.42 pF.
+- Sign-off's antenna check reads each level's own routing, so the top's wires
+  into the slice pins are judged by the project's strict antenna check of the
+  merged GDS instead (worst ratio 178.66 of 200 in r24, as in r20).
 - The GDS holds no density fill, the top's densities are not measured, and
   the fill's capacitance is not in the timing.
 - No pattern generation has been run, so there is no fault coverage figure,
   and capture leaves some faults untested by design (specification, section
   At-speed capture).
-- The SRAMs' functional and BIST enables are not blocked in shift, so scan
-  shift writes the buffers at random and does not keep the macros' rule on
-  ``BIST_EN``. The buffers' content is undefined after a scan test. Memory
-  BIST and the ingress both write before they read, so a core reset after
-  scan is enough, but the rule is broken during shift. This follows from the
-  RTL and has not been simulated.
 - ``tdo`` changes on the rising edge of ``tck`` and is not three-state, and the
   IDCODE manufacturer field is 0.

@@ -146,7 +146,7 @@ registers.
      - in
      - 1
      - static
-     - 0 in functional use, 1 for scan shift and capture
+     - 0 in functional use, 1 for scan shift and capture; 1 also holds every SRAM enable low (section SRAMs in scan test)
    * - ``scan_en``
      - in
      - 1
@@ -174,6 +174,44 @@ Scan chains
 Every chain holds at most 250 flops. The chains are stitched during layout;
 the delivered scan definition file lists their order. Before stitching, the
 RTL ties every ``scan_out`` bit low.
+
+SRAMs in scan test
+~~~~~~~~~~~~~~~~~~
+
+While ``test_mode`` is 1, the SRAM wrappers hold every enable pin of the
+eight macros low, whatever the chains hold. ``test_mode`` reaches each slice
+at its own ``test_mode`` port, and there it gates both of the slice's macros:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 18 48
+
+   * - macro
+     - buffer of
+     - pins held low while ``test_mode`` is 1
+   * - ``u_slice<c>.u_sram_main.u_ram``
+     - branch ``2*c``
+     - ``A_MEN``, ``B_MEN``, ``A_BIST_MEN``, ``B_BIST_MEN``
+   * - ``u_slice<c>.u_sram_div.u_ram``
+     - branch ``2*c + 1``
+     - ``A_MEN``, ``B_MEN``, ``A_BIST_MEN``, ``B_BIST_MEN``
+
+Each pin gets its enable and not ``test_mode``, from the rise of
+``test_mode`` to its fall: through shift, both capture pulses and every
+change of ``scan_en`` between them. ``test_mode`` changes only while ``clk``,
+``pclk`` and all five test clocks are low, so no macro clock edge meets an
+enable while it changes. The macros' other inputs still follow the chains,
+and the macros ignore them.
+
+After a scan test each buffer holds the words that it held when
+``test_mode`` rose, and its read data hold the last word read before then,
+so a capture that observes them sees that word. The registers hold shifted
+data. Before functional use the tester lowers ``test_mode`` with every clock
+stopped, asserts ``rst_n`` and ``presetn`` before ``clk`` and ``pclk`` start
+again, and releases them as at power-up. The block then starts as after any
+reset: the configuration is replayed, ``core_ready`` rises, and each ingress
+waits for a frame start before it writes. Memory BIST may also run after
+that reset, and it writes every word before reading it.
 
 Demodulator input rules
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -361,6 +399,8 @@ Where requests meet
      - only the later value is sent; the order of transfers between registers is free
    * - configuration write while the carrier runs
      - the slice takes it at the next frame start on its output; a slice that is not running takes it at once
+   * - scan test while the buffers hold words
+     - the buffers keep them, since every SRAM enable is low while ``test_mode`` is 1; the registers do not, so the core is reset before functional use and the words are not read again
    * - memory BIST start during traffic
      - the slices are held for the run: words are dropped, ``fr_valid`` is 0; afterwards each slice starts again as after a core reset, with its configuration kept. Counters keep counting what they see.
    * - second BIST start while one runs
@@ -395,7 +435,7 @@ The south-edge ports are registered on both sides of the boundary.
    * - ``test_mode``, ``scan_en``
      - in
      - 1, 1
-     - test controls
+     - test controls; ``test_mode`` = 1 holds the four enables of both macros low
    * - ``scan_in``, ``scan_out``
      - in, out
      - 13, 13

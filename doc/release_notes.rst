@@ -1,5 +1,143 @@
-Starogard-HSW release 1.0
-=========================
+Starogard-HSW release notes
+===========================
+
+Release 1.1
+-----------
+
+Release 1.1 holds every SRAM enable low in scan test. While ``test_mode`` is
+1, the SRAM wrapper gives ``A_MEN``, ``B_MEN``, ``A_BIST_MEN`` and
+``B_BIST_MEN`` of both macros of each slice their enable and not
+``test_mode`` (specification, section SRAMs in scan test). In release 1.0 the
+enables followed the shifted data in shift and capture, so every shift edge
+read and wrote the buffers at random, ``BIST_EN`` could change while a port
+was enabled, against the datasheet rule that the wrapper asserts, the
+buffers' content was lost, and shift power carried memory accesses. Release
+1.0 listed this as a limitation found by reasoning. In 1.1 the buffers keep
+their words through a scan test, and the core is reset after it as before,
+with the reset asserted before the clocks start again.
+
+The slice's south-edge and scan outputs are now built for 0.55 pF, the
+0.491 pF that the routed top hangs on the heaviest of them (r20) with 12%
+added, in place of 0.42 pF. The 1.0 port buffers meet it, so none was
+resized.
+
+How it is built
+~~~~~~~~~~~~~~~
+
+Release 1.1 is an ECO on the routed 1.0 layout. ``rtl/``, ``tb/``,
+``model/``, ``constraints/`` and ``flow/`` stay as in 1.0, and ``make base``
+rebuilds the 1.0 databases from them and checks the final DEF and netlists of
+both levels against ``runs/release_1.0.sha256``, the checksums of the r21
+build of ``f55c295``. The changes of 1.1 to the RTL, the bench, the
+gate-level bench and the constraints are patches in ``eco/``
+(``rtl.patch``, ``bench.patch``, ``gate_bench.patch``,
+``constraints.patch``), which ``make eco-sources`` applies to a copy in
+``build/eco/src``.
+
+``make eco`` runs ``make base`` and then the layout ECO ``eco/sram_idle.tcl``
+on the routed 1.0 slice. For each macro it adds one ``sg13g2_dlygate4sd3_1``,
+which buffers ``test_mode`` from the output of the port buffer, and in front
+of each of the four enable pins a ``sg13g2_nor2b_1`` (A the buffered
+``test_mode``, B_N the old enable, Y the pin), which gives the enable and not
+``test_mode``. That is ten cells per slice. They are placed in free sites
+beside the pins with every 1.0 cell locked, and only the 17 nets that the
+ECO touched are routed again, although the router may move a few neighbours
+too. A plain ``sg13g2_buf_2`` in place of the delay cell left the new
+``test_mode`` paths 0.155 ns short of hold at fast (r23), since the flow
+constraints time ``test_mode`` at the core clock, as in 1.0. The slice's
+views and GDS are then written from the ECO'd slice. The top keeps its 1.0
+DEF, netlist and parasitics. Its DEF is read on the new slice abstract and
+written again, which changes only the supply pins' attributes in the text,
+and its GDS takes the ECO'd slice's.
+
+The sign-off configurations of 1.1 are ``signoff/hsw_slice_eco.toml`` and
+``signoff/hsw_top_eco.toml``. Each has a ``[frozen]`` table, with which
+sign-off compares the level against its 1.0 DEF. ``make handoff-eco
+LEVEL=hsw_top`` gathers the hand-off of 1.1 in ``build/eco/handoff/``.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - run
+     - what it gave
+   * - r23
+     - ``make base`` and ``make eco``. The 1.0 databases were rebuilt and matched their checksums, the slice ECO ran, and the top was written again on it. In the flow constraints the slice's setup at slow went from +0.408 ns to +0.386 ns, with the worst path now ``bist_en`` to ``u_sram_div.u_ram/B_BIST_MEN`` (+0.530 ns before), and its hold at fast stayed at +0.056 ns. The slew, capacitance and fanout check after the ECO is clean at 0.55 pF.
+   * - r24
+     - Sign-off of 1.1 and the own checks. Sign-off's frozen check on the slice counts 10 cells added, 0 removed, 0 resized, 0 moved and 19 nets routed again, with ports, clock tree, placement, pins, pin order and outline unchanged. Sign-off gave SIGNOFF PASS on the slice (30 checks) and on the top (31), each whole and recorded in ``runs/signoff.csv``. Every zero-delay gate-level run (shift, capture, bist, reset and the new atspeed) passes with no SRAM enable rise while ``test_mode`` is 1, and the same check on the 1.0 netlists names all 32 enable pins. The at-speed run with SDF at slow and at fast loads every chain, takes two pulses from the clock controller and unloads every chain. 0 of its 12,810 unload bits differ from the zero-delay unload, and 456 are unknown in both, from SRAM outputs that the run never reads. An SDF with one flop-to-flop wire in ``u_slice2`` made 10 ns longer gives exactly one differing bit. Gate-level BIST is done within 10,384 ``clk`` cycles with ``STATUS`` ``00000201``.
+   * - r26
+     - ``make signoff`` on a clean checkout of the release commit, TBD-R26
+
+Main figures
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure (r24)
+     - hsw_slice
+     - hsw_top
+   * - sign-off
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 31 checks
+   * - setup slack at slow (func)
+     - +0.407 ns (+0.585 ns in r20)
+     - +2.140 ns, as in r20
+   * - hold slack at fast
+     - +0.079 ns, as in r20
+     - +0.044 ns (shift), as in r20
+   * - power at the workload
+     - 32.57 mW
+     - 140.75 mW
+   * - static IR (sign-off)
+     - 0.066%
+     - 0.402%
+
+The outlines, pins and clock tree are those of 1.0.
+
+The simulator's infeasible timing-check pairs, two per slice at slow in 1.0
+and 1.1 alike, are now explained. They are the macros' address setup and hold
+checks, which the simulator makes stricter than the Liberty and never looser
+(``doc/integration.rst``, section SRAM macros), and no timed run reached the
+window that they affect.
+
+Known limitations and open items
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 closes two items of 1.0, the SRAM enables in scan shift and the
+nine slice outputs over the 0.42 pF budget. Capture, which 1.0 simulated
+without delays only, now also runs with SDF at slow and fast (r24). These
+items remain:
+
+- Four mutants of the top survived the bench in r20 (26 of 30 caught, the
+  bar 26): the descriptor FIFO's frame-start slot reuse, the unread-buffer
+  mask, the BIST port A enable and bit 21 of a counter snapshot. The record
+  of r20 gives, for each, why no legal stimulus through the ports shows it
+  within the bench's time. The draw on 1.1 (r24) is again 26 of 30 with the
+  same four survivors. It holds one new mutant, ``~test_mode`` stuck at 0 in
+  the gate on ``B_MEN`` of ``u_slice0``'s main buffer, which the scan run's
+  second capture catches.
+- The GDS holds no density fill. ``make fill`` draws it for a copy of the
+  slice's GDS (r09), and the chip's fill must cover the block.
+- No test pattern generation has been run, so there is no fault coverage
+  figure.
+- The flat timing check times slow and fast, not the typical corner.
+- ``tdo`` changes on the rising edge of ``tck``, a departure from IEEE 1149.1
+  that ``doc/interface.rst`` records.
+
+Rebuilding 1.0
+~~~~~~~~~~~~~~
+
+Commit ``f55c295`` builds release 1.0. From any commit of release 1.1,
+``make base`` rebuilds the same 1.0 databases and checks them against the
+checksums of r21.
+
+Release 1.0
+-----------
 
 Release 1.0 is the first signed-off implementation of the hitless
 space-diversity branch switch: the top ``hsw_top`` with its four hardened
@@ -11,7 +149,7 @@ release add checks, documents and records only; the design, constraints and
 flow are those of ``f55c295``.
 
 Contents
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +173,7 @@ Contents
      - ``make handoff LEVEL=hsw_top``, in ``build/handoff/``
 
 Main figures (r20)
-------------------
+~~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -69,7 +207,7 @@ fast, with 0.173 ns of clock skew at slow and shift edges 9.469 ns apart.
 ``runs/r20_closure_signoff.rst`` the slack of every mode and corner.
 
 Known limitations and open items
---------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Four mutants of the top survive the bench (26 of 30 caught, the bar 26):
   the descriptor FIFO's frame-start slot reuse, the unread-buffer mask, the

@@ -345,8 +345,9 @@ asserts the protocol, and it is the reason that the shift mode may treat
 
 ``test_mode`` changes only while every clock is stopped: ``clk``, ``pclk``
 and all five test clocks are low, with no edge from 50 ns before the change to
-50 ns after it. The flow constraints' false paths from ``test_mode`` rest on
-this, and the testbench asserts it as it does the ``scan_en`` protocol.
+50 ns after it. The flow constraints' false paths from ``test_mode`` and the
+SRAM rule of scan test rest on this, and the testbench asserts it as it does
+the ``scan_en`` protocol.
 
 The TAP and the clock controller's own registers are not scanned.
 
@@ -431,28 +432,33 @@ against ``test_clk[c+1]``, top ports against ``test_clk0``.
 SRAMs in scan test
 ~~~~~~~~~~~~~~~~~~
 
-``test_mode`` holds every SRAM enable low. In each slice the SRAM wrapper
-puts a gate in front of the four enable pins of both macros, ``A_MEN`` and
-``B_MEN`` of the functional ports and ``A_BIST_MEN`` and ``B_BIST_MEN`` of
-the BIST ports, and each pin gets its enable and not ``test_mode``. The rule
-holds from the rise of ``test_mode`` to its fall: through shift, through both
-capture pulses, and across every change of ``scan_en`` in between, whatever
-the chains shift into the registers that drive the enables. Since
-``test_mode`` changes only while every clock is stopped, no macro clock edge
-sees an enable in the middle of a change.
+``test_mode`` holds every SRAM enable low. Each of the slice's two SRAM
+wrappers (``u_sram_main`` and ``u_sram_div``) gates the four enable pins of
+its macro, ``A_MEN`` and ``B_MEN`` of the functional ports and ``A_BIST_MEN``
+and ``B_BIST_MEN`` of the BIST ports, so that each pin gets its enable and
+not ``test_mode``. The rule holds from the rise of ``test_mode`` to its fall:
+through shift, through both capture pulses, and across every change of
+``scan_en`` in between, whatever the chains shift into the registers that
+drive the enables. Since ``test_mode`` changes only while every clock is
+stopped, no macro clock edge sees an enable in the middle of a change.
 
-The other macro inputs (``BIST_EN``, write and read enables, addresses, data
-and masks) still follow the shifted state, and the macro ignores them while
-its enables are low. ``BIST_EN`` may therefore change at any test clock edge
-without breaking the datasheet rule of the wrapper's assertions, which asks
-for no enabled port at the edges around such a change.
+The other macro inputs that the logic drives (``BIST_EN``, the write and read
+enables, the addresses and the data) still follow the shifted state, and the
+macro ignores them while its enables are low. The bit masks are tied high.
+``BIST_EN`` may therefore change at any test clock edge. The macro's
+datasheet allows no enabled port at the last clock edge with the old
+``BIST_EN`` and the first edge with the new one, and the wrapper's
+assertions check that rule in scan test as in functional use.
 
-After a scan test, each macro holds exactly the words that it held when
-``test_mode`` rose. The registers hold shifted data, so the slice must be
-reset (``rst_n`` low with ``test_mode`` low) before functional use. The
-reset then does what it does at any other time (section Resets). Memory BIST
-may also run after a scan test, and its March test writes every word before
-reading it.
+After a scan test, each macro holds the words that it held when
+``test_mode`` rose, and its read data hold the last word read before then.
+The registers hold shifted data, so the core must be reset (``rst_n`` low
+with ``test_mode`` low) before functional use. ``rst_n`` is asserted before
+``clk`` starts again, because at the first functional edges the shifted
+state would drive the enables. The reset then does what it does at any other
+time (section Resets), and the ingress starts each buffer again at a frame
+start. Memory BIST may also run after a scan test, and its March test writes
+every word before reading it.
 
 At-speed capture
 ~~~~~~~~~~~~~~~~
@@ -533,10 +539,10 @@ Capture therefore leaves these faults untested:
   and ``scan_en`` are static through capture.
 - The paths into the SRAMs' pins, functional and BIST, and from their read
   data to the capture registers. The macros are not in the chains, and with
-  their enables held low they capture nothing and their read data stay at
-  the last word read before ``test_mode`` rose. A pattern generator must
-  take that word as unknown, as for any black box (*From Scan Test to
-  At-Speed Test*, section 6.2). These paths are not captured at a wrong
+  their enables held low they neither read nor write in capture, so their
+  read data stay at the last word read before ``test_mode`` rose. A pattern
+  generator must take that word as unknown, as for any black box (*From Scan
+  Test to At-Speed Test*, section 6.2). These paths are not captured at a wrong
   period, so they are not over- or under-tested in the reference's sense.
   They are not tested by scan at all. Sign-off times them, and memory BIST
   exercises the BIST pins and the read data at the core period.
@@ -656,12 +662,33 @@ Timing budgets
 Hold into the macros is about 0.8 ns on data and mask pins and 0.4 ns on
 enables at slow. Hold buffers stay under 8% of cell area.
 
-The slice is built for the loads and slews that the top puts on its pins. Its
-south-edge and scan outputs carry 0.42 pF and its south-edge and scan inputs
-are driven into a load that gives 1.35 ns of slew, the worst of the four
-instances in the routed top (338 fF and 1.08 ns in run r18) with a quarter
-added, since the top's wires to slices 1 to 3 pass over the slices below. The
-demodulator inputs get 0.26 ns and the framer outputs 20 fF, since the top's
-side-column buffers stand beside those pins. Every input but the clock has an
-antenna diode beside its port buffer, because a long top wire reaches the
-slice's gates only through the pin.
+The slice is built for the loads and slews that the top puts on its pins,
+since the top's wires to slices 1 to 3 pass over the slices below. Its
+south-edge and scan inputs are driven into a load that gives 1.35 ns of
+slew, the worst of the four instances in the routed top (1.08 ns in run r18)
+with a quarter added. Its south-edge and scan outputs carry 0.55 pF, the
+heaviest wire and pins that the routed top hangs on a slice output
+(0.491 pF on ``u_slice3/st_peak[5]`` in run r20) with 12% added. Release 1.0
+built them for 0.42 pF, the worst of r18 (338 fF) with a quarter added,
+which nine outputs of the r20 top exceeded. The demodulator inputs get
+0.26 ns and the framer outputs 20 fF, since the top's side-column buffers
+stand beside those pins. Every input but the clock has an antenna diode
+beside its port buffer, because a long top wire reaches the slice's gates
+only through the pin.
+
+History
+-------
+
+Release 1.0 (commit ``f55c295``, signed off in run r20) is the first
+implementation. In it the SRAM enables follow the scan state through shift
+and capture, so a scan test reads and writes the buffers at random and can
+change ``BIST_EN`` while a port is enabled. The buffers' content is lost, and
+a core reset after the test restores operation.
+
+Release 1.1 holds every SRAM enable low while ``test_mode`` is 1 (section
+SRAMs in scan test), so the buffers keep their words through a scan test and
+the macro's rule on ``BIST_EN`` holds in every mode. It is an ECO on the
+routed 1.0 layout with ten cells per slice, and the slice's outputs are built
+for 0.55 pF in place of 0.42 pF (section Timing budgets). Ports, registers
+and pins are those of 1.0. So is the test protocol, except that the core
+reset that follows a scan test is asserted before ``clk`` starts again.

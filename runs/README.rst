@@ -282,12 +282,35 @@ Each run that decided something has a record beside this file.
      - --
      - 0 (deck)
      - SIGNOFF PASS on both, ``lock`` and ``record`` included
+   * - r23
+     - ``71d9ad0`` to ``b0c0f75``
+     - both
+     - ``make base``, ``make eco``: release 1.0 rebuilt and equal to its checksums; the slice ECO of 1.1 (10 cells), the top on it
+     - +0.402
+     - 0
+     - +0.056
+     - --
+     - 0 (router)
+     - slice 53.97% utilization
+   * - r24
+     - ``b0c0f75`` to ``267b6f9``
+     - both
+     - whole sign-off of 1.1, ``--record``, and the own checks of 1.1
+     - +0.407, +2.140
+     - 0
+     - +0.079, +0.044
+     - --
+     - 0 (deck)
+     - SIGNOFF PASS on both; frozen: 10 cells added, 0 moved, 19 nets rerouted
 
 Records: ``r01_first_synthesis.rst`` (r01, r02), ``r03_placement.rst`` (r03),
 ``r04_bench_and_mutants.rst`` (r04, r05, r05b), ``r06_slice_routed.rst``
 (r06 to r09), ``r10_top_routed.rst`` (r10 to r17), ``r18_boundary_and_grid.rst`` (r18, r19),
-``r20_closure_signoff.rst`` (r20, r22) and ``r21_repeat.rst`` (r21). ``signoff.csv`` holds the
-figures of r20 for both levels, written by ``signoff run ... --record``, against which later runs
+``r20_closure_signoff.rst`` (r20, r22), ``r21_repeat.rst`` (r21), ``r23_eco.rst`` (r23) and
+``r24_eco_signoff.rst`` (r24). ``signoff.csv`` holds the
+figures of r20 for both levels of 1.0 and of r24 for both levels of 1.1, written by ``signoff run ... --record``, against which later runs
 are compared. ``hsw_slice_placed.png`` and ``hsw_top_placed.png`` come from ``make
 run-pictures``; ``hsw_top_routed.png`` and ``r20_routed.png`` are ``make routed-picture`` of
-r20's build, shrunk with ImageMagick.
+r20's build, shrunk with ImageMagick; ``r23_eco_region.png`` is ``make eco-picture
+LEVEL=hsw_slice``, shrunk the same way. ``release_1.0.sha256`` holds the checksums of r21's
+clean build of ``f55c295``, against which ``make base`` compares.
