@@ -337,9 +337,11 @@ signoff-1.0:
 # over the whole RTL at the top, for release 1.1 and for 1.0; the slice's flow through placement,
 # whose stages stop on an unconstrained endpoint, a constraint that matches nothing, an illegal
 # macro or an open supply, with equivalence and the floorplan and scan check; and the early
-# constraint and tap checks, on the placed slice and on the top's netlist, and on 1.1's slice
-# netlist. CI does not route the slice, so the ECO of 1.1 is not run there, and the top is
-# synthesized with the slices as black boxes of their RTL ports, in a folder of its own.
+# constraint and tap checks, on the placed slice and on the top's netlist, with the constraints of
+# 1.0 and of 1.1. CI does not route the slice, so the ECO of 1.1 is not run there: 1.1's slice
+# constraints are checked on the placed 1.0 slice, which the ECO changes only by ten gates after
+# routing. The top is synthesized with the slices as black boxes of their RTL ports, in a folder
+# of its own.
 CI := $(BUILD)/ci
 ci:
 	$(MAKE) --no-print-directory eco-sources
@@ -349,8 +351,7 @@ ci:
 	$(SIGNOFF) run signoff/hsw_slice.toml --only lock,design,bench --out $(CI)/hsw_slice
 	$(MAKE) --no-print-directory ci-flow
 	$(SIGNOFF) run signoff/hsw_slice.toml --early $(BUILD)/hsw_slice/placed.def --out $(CI)/hsw_slice-early
-	$(MAKE) --no-print-directory eco-synth
-	$(SIGNOFF) run signoff/hsw_slice_eco.toml --early $(BUILD)/eco/synth/hsw_slice/synth.v --out $(CI)/hsw_slice_eco-early
+	$(SIGNOFF) run signoff/hsw_slice_eco.toml --early $(BUILD)/hsw_slice/placed.def --out $(CI)/hsw_slice_eco-early
 	$(MAKE) --no-print-directory LEVEL=hsw_top BUILD=$(CI)/unrouted SYNTH_LIBERTY="$(SC_LIB_SLOW)" MACRO_LEFS= synth
 	$(SIGNOFF) run signoff/hsw_top.toml --early $(CI)/unrouted/hsw_top/synth.v --out $(CI)/hsw_top-early
 	$(SIGNOFF) run signoff/hsw_top_eco.toml --early $(CI)/unrouted/hsw_top/synth.v --out $(CI)/hsw_top_eco-early

@@ -69,9 +69,9 @@ It runs sign-off's lock, design, bench, coverage and mutant checks on release
 1.1 and on 1.0, the slice's flow through placement (whose stages stop on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro
 or an open supply) with its equivalence proof and the floorplan and scan
-check, and sign-off's early constraint and tap checks on the placed slice, on
-1.1's synthesized slice and on the top's netlist. CI does not route, so it
-does not run the ECO.
+check, and sign-off's early constraint and tap checks on the placed slice and
+on the top's netlist, with the constraints of 1.0 and of 1.1. CI does not
+route, so it does not run the ECO.
 
 `make signoff` is the rest, and runs outside CI. It rebuilds release 1.0 from
 RTL to GDS and compares it with its checksums (`make base`), runs the ECO of
