@@ -716,7 +716,8 @@ all be met with one delayed clock, and miss by 0.004 to 0.047 ns. On
 ``A_ADDR[5]`` at slow, for example, setup is -0.6337 ns rising and -0.5097 ns
 falling, and hold 0.7441 ns and 0.6129 ns. The simulator then takes the
 negative setup limits as 0 and keeps the hold limits, so an address change
-in the first 0.5 to 0.7 ns after the macro clock is flagged and goes to X,
+within the negative setup limit after the macro clock (0.35 ns to 0.70 ns,
+by pin and edge) is flagged and goes to X,
 where the Liberty would let it pass. This is stricter than the Liberty and
 never looser, and the data pins keep their negative limits. No timed run
 reached that window (no timing-check violation in any timed run of r20 or
@@ -808,7 +809,7 @@ nets that it touched. Sign-off's frozen check compares each level with its
      - 0.55 pF on the south-edge and scan outputs, 0.42 pF in 1.0, met by the 1.0 port buffers
      - r23, r24
    * - slice timing in the flow
-     - setup at slow +0.386 ns, +0.408 ns before the ECO; hold at fast +0.056 ns before and after. The worst setup path is now ``bist_en`` to ``u_sram_div.u_ram/B_BIST_MEN``, which had +0.530 ns before.
+     - setup at slow +0.402 ns in func, +0.408 ns before the ECO (+0.386 ns on the flow constraints, where ``test_mode`` is free); hold at fast +0.056 ns before and after. The worst setup path is now ``bist_en`` to ``u_sram_div.u_ram/B_BIST_MEN``, which had +0.530 ns before.
      - r23
    * - slice sign-off, setup at slow and hold at fast
      - +0.407 ns and +0.079 ns (+0.585 ns and +0.079 ns in r20)

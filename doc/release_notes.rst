@@ -65,7 +65,7 @@ Runs
    * - run
      - what it gave
    * - r23
-     - ``make base`` and ``make eco``. The 1.0 databases were rebuilt and matched their checksums, the slice ECO ran, and the top was written again on it. In the flow constraints the slice's setup at slow went from +0.408 ns to +0.386 ns, with the worst path now ``bist_en`` to ``u_sram_div.u_ram/B_BIST_MEN`` (+0.530 ns before), and its hold at fast stayed at +0.056 ns. The slew, capacitance and fanout check after the ECO is clean at 0.55 pF.
+     - ``make base`` and ``make eco``. The 1.0 databases were rebuilt and matched their checksums, the slice ECO ran, and the top was written again on it. On the flow's parasitics the slice's setup at slow in func went from +0.408 ns to +0.402 ns (+0.386 ns on the flow constraints, where ``test_mode`` is free), with the worst path now ``bist_en`` to ``u_sram_div.u_ram/B_BIST_MEN`` (+0.538 ns before), and its hold at fast stayed at +0.056 ns. The slew, capacitance and fanout check after the ECO is clean at 0.55 pF.
    * - r24
      - Sign-off of 1.1 and the own checks. Sign-off's frozen check on the slice counts 10 cells added, 0 removed, 0 resized, 0 moved and 19 nets routed again, with ports, clock tree, placement, pins, pin order and outline unchanged. Sign-off gave SIGNOFF PASS on the slice (30 checks) and on the top (31), each whole and recorded in ``runs/signoff.csv``. Every zero-delay gate-level run (shift, capture, bist, reset and the new atspeed) passes with no SRAM enable rise while ``test_mode`` is 1, and the same check on the 1.0 netlists names all 32 enable pins. The at-speed run with SDF at slow and at fast loads every chain, takes two pulses from the clock controller and unloads every chain. 0 of its 12,810 unload bits differ from the zero-delay unload, and 456 are unknown in both, from SRAM outputs that the run never reads. An SDF with one flop-to-flop wire in ``u_slice2`` made 10 ns longer gives exactly one differing bit. Gate-level BIST is done within 10,384 ``clk`` cycles with ``STATUS`` ``00000201``.
    * - r26

@@ -1,19 +1,26 @@
 Starogard-HSW results
 =====================
 
-This document gives the measured results of the routed block in functional
-and shift mode, for chip integration and for the record. Every figure here
-comes from run r20, which is the build of commit ``f55c295`` (routed files
-dated 2026-12-20, slice 20:33 UTC and top 20:35 UTC). The figures come from
-the project's own checks and from sign-off's partial power runs
-(``--only power``) on the same build. Sign-off's whole runs of r20, which
-pass on both levels, and their slack in every mode and corner are in the run
-record ``runs/r20_closure_signoff.rst``.
+This document gives the measured results of the routed block of release 1.1
+in functional and shift mode, for chip integration and for the record.
+Release 1.1 is an ECO on the routed layout of release 1.0. It adds ten cells
+to each slice so that every SRAM enable is held low while ``test_mode`` is 1
+(specification, section SRAMs in scan test), and keeps the top's netlist and
+parasitics of 1.0 byte for byte.
 
-Both levels were extracted once, with the kit flow's rules, and the same
-parasitics serve the slow and the fast corner. The two corners therefore
-differ in their libraries only. Slow is 1.08 V and 125 C, fast is 1.32 V and
--40 C (the SRAM's fast library is at -55 C).
+The figures of 1.1 come from two runs on the working build of the ECO. Run
+r23 rebuilt 1.0, made the ECO and timed the slice before and after it on the
+flow's parasitics. Run r24 signed off both levels of 1.1 whole (SIGNOFF PASS
+on ``hsw_slice_eco`` and ``hsw_top_eco``) and ran the project's own checks
+(``make own-checks-eco``, reports in ``build/eco/checks``). Where a comparison
+helps, the figure of release 1.0 is given beside it, from run r20 (commit
+``f55c295``). The records are ``runs/r23_eco.rst``,
+``runs/r24_eco_signoff.rst`` and ``runs/r20_closure_signoff.rst``.
+
+Each level was extracted with the kit flow's rules, and the same parasitics
+serve the slow and the fast corner, so the two corners differ in their
+libraries only. Slow is 1.08 V and 125 C, fast is 1.32 V and -40 C (the
+SRAM's fast library is at -55 C).
 
 Timing
 ------
@@ -21,91 +28,131 @@ Timing
 Per level
 ~~~~~~~~~
 
-We timed each level alone in its own session per mode and corner (``sta``,
-one thread). A session reads the corner's Liberty, the level's ``final.v``
-and ``final.spef``, and the mode's SDC with every clock propagated, as the
-flat check does. The slice runs under ``constraints/hsw_slice/``. The top
-runs under ``constraints/hsw_top/`` and reads the slices as their timing
-views of the same corner. Every driver of the slice has parasitics. The top
-has four drivers without them, the slices' ``st_ready`` pins, which drive no
-net of the top.
+Sign-off times each level alone in each mode at all three corners, on its
+own extraction. The top reads the slices as their timing views. Slacks are
+setup / hold in ns.
 
-Slacks are in ns. Register names drop the synthesis suffix (``$_DFF_PP0_``)
-and name the pin only where it is not ``D``. Func and capture gave the same
-figures at each level, so they share a row.
-
-.. list-table:: Worst slack of each level alone, r20
+.. list-table:: Worst slack of each level, sign-off, r24 (1.1) and r20 (1.0)
    :header-rows: 1
-   :widths: 8 12 7 22 9 42
+   :widths: 10 14 10 22 22 22
 
    * - level
      - mode
-     - corner
-     - setup, worst endpoint
-     - hold
-     - worst hold endpoints
-   * - slice
-     - func, capture
+     - release
      - slow
-     - +0.408, ``u_align.above[1]``
-     - +0.224
-     - ``u_regs.bus_sel`` +0.224, ``u_bist_collar.macro_addr[7]`` +0.227, ``u_bist_collar.data_q`` +0.232
-   * - slice
-     - func, capture
+     - typical
      - fast
-     - +2.606, ``u_sram_div.u_ram/B_BIST_MEN``
-     - +0.056
-     - ``u_bist_collar.macro_addr[7]`` +0.056, ``u_bist_collar.data_q`` +0.059, ``u_ingress_div.port_frame`` +0.059
    * - slice
-     - shift
-     - slow
-     - +19.946, ``u_sram_main.u_ram/B_BIST_MEN``
-     - +0.224
-     - as in func at slow
+     - func
+     - 1.0
+     - +0.585 / +0.283
+     - +1.902 / +0.156
+     - +2.671 / +0.079
+   * - slice
+     - func
+     - 1.1
+     - +0.407 / +0.283
+     - +1.806 / +0.156
+     - +2.612 / +0.079
    * - slice
      - shift
-     - fast
-     - +22.022, ``u_sram_div.u_ram/B_BIST_MEN``
-     - +0.056
-     - ``u_bist_collar.macro_addr[7]`` +0.056, ``u_bist_collar.data_q`` +0.059, ``u_regs.bus_data[6]/SCD`` +0.059
+     - 1.0
+     - +20.001 / +0.283
+     - +21.318 / +0.156
+     - +22.087 / +0.079
+   * - slice
+     - shift
+     - 1.1
+     - +20.980 / +0.283
+     - +21.957 / +0.156
+     - +22.527 / +0.079
+   * - slice
+     - capture
+     - 1.0
+     - +0.585 / +0.283
+     - +1.902 / +0.156
+     - +2.671 / +0.079
+   * - slice
+     - capture
+     - 1.1
+     - +0.665 / +0.283
+     - +2.541 / +0.156
+     - +3.111 / +0.079
    * - top
      - func, capture
-     - slow
-     - +2.114, ``u_slice3/dm_cw_mse[3]``
-     - +0.199
-     - ``u_tap.u_status_sync.stage2[0]`` +0.199, ``stage2[4]`` +0.227, ``stage2[2]`` +0.240, ``u_occ.core_scan_en_last`` +0.241
-   * - top
-     - func, capture
-     - fast
-     - +3.549, ``u_slice3/dm_cw_mse[3]``
-     - +0.053
-     - ``u_tap.u_status_sync.stage2[0]`` +0.053, ``stage2[4]`` +0.066, ``stage2[2]`` +0.071, ``u_occ.core_scan_en_last`` +0.072
+     - 1.0 and 1.1
+     - +2.140 / +0.209
+     - +3.082 / +0.115
+     - +3.594 / +0.058
    * - top
      - shift
-     - slow
-     - +5.093, ``slice_status[75]``
-     - +0.199
-     - as in func at slow
-   * - top
-     - shift
-     - fast
-     - +7.020, ``slice_status[75]``
-     - +0.053
-     - as in func at fast
+     - 1.0 and 1.1
+     - +4.897 / +0.209
+     - +6.284 / +0.115
+     - +7.067 / +0.044
 
-No endpoint of either level violates in any mode or corner. The slice's
-figures match its flow report ``final_timing.rpt`` (setup +0.408 and hold
-+0.224 at slow, +2.606 and +0.056 at fast).
+Sign-off names these worst endpoints on 1.1. Register names drop the
+synthesis suffix (``$_DFF_PP0_`` and the like).
+
+.. list-table:: Worst endpoints of 1.1, sign-off, r24
+   :header-rows: 1
+   :widths: 8 12 40 40
+
+   * - level
+     - mode
+     - setup
+     - hold
+   * - slice
+     - func
+     - ``bist_en`` to ``u_sram_div.u_ram/B_BIST_MEN``, every corner
+     - ``bist_addr[7]`` to ``u_bist_collar.macro_addr[7]`` (slow, typical), ``dm_cw_mse[16]`` to ``u_ingress_div.port_mse[0]`` (fast)
+   * - slice
+     - shift
+     - ``bist_we`` to ``u_bist_collar.a_men_q``, every corner
+     - as in func
+   * - slice
+     - capture
+     - ``u_ingress_main.head_index[0]`` to ``u_align.above[1]`` (slow), ``bist_we`` to ``u_bist_collar.a_men_q`` (typical, fast)
+     - as in func
+   * - top
+     - func, capture
+     - ``dm_cw_mse[99]`` to ``u_slice3/dm_cw_mse[3]`` (slow, typical), ``dm_valid[4]`` to ``u_slice2/dm_valid[0]`` (fast)
+     - ``u_tap.u_status_sync.stage2[0]``, every corner
+   * - top
+     - shift
+     - ``u_slice3/st_lag[4]`` to ``slice_status[75]``, every corner
+     - ``u_tap.u_status_sync.stage2[0]`` (slow, typical), ``dm_data[119]`` to ``u_slice3/dm_data[23]`` (fast)
+
+In func the new gate stands between the BIST enable's delay cell and the macro
+pin, so the paths from ``bist_en`` to the BIST enables lose 0.15 to 0.18 ns at
+slow. They were already the slice's worst in 1.0 (+0.59 ns at ``B_BIST_MEN``
+of both macros) and now read +0.407 ns at ``u_sram_div.u_ram`` and +0.441 ns
+at ``u_sram_main.u_ram``. In shift and capture ``test_mode`` is 1, the gates'
+outputs are constant and those paths drop out, so the slice gains there.
+Capture at slow is now limited by the fill compare after the read-pointer
+update. Hold does not move at any corner.
+
+The top's figures equal 1.0's to the picosecond. The slice's timing views
+change only at ``test_mode`` and ``bist_en`` (up to +0.433 ns of hold and
++0.207 ns of setup at slow, which the top's paths to those pins absorb) and
+by at most 1.1 ps elsewhere (r24).
+
+On the flow's own parasitics and the kit's Liberty (``make eco-timing
+LEVEL=hsw_slice``, r23), the slice's setup in func at slow went from +0.408
+to +0.402 ns, and its hold at fast stayed at +0.056 ns. The r23 record has
+every mode and corner and the ten worst endpoints. The two sets of figures
+differ because sign-off reads the open flow's copy of the Liberty and its own
+extraction.
 
 Flat over the block
 ~~~~~~~~~~~~~~~~~~~
 
-``make -j2 check-sta`` times the whole block with the slices as netlists
-and their own parasitics. Every session passed, with no unconstrained
-endpoint, no driver without parasitics and no pulse-width violation. Its
-report gives the worst endpoint of each kind of check.
+``make check-sta`` times the whole block with the slices as netlists and
+their own parasitics, in each mode at slow and at fast. The typical corner
+is not timed flat. Every session passed, with no unconstrained endpoint, no
+driver without parasitics and no pulse-width violation.
 
-.. list-table:: Flat timing, ``check-sta``, r20
+.. list-table:: Flat timing, ``check-sta``, r24
    :header-rows: 1
    :widths: 10 8 30 30 22
 
@@ -145,17 +192,26 @@ report gives the worst endpoint of each kind of check.
      - +0.053, same
      - +0.116
 
-Removal is worst at ``u_tap.state[0]/RESET_B`` in every mode. Output hold
-is +0.393 ns at slow and +0.132 ns at fast, at ``tdo``. The worst hold of
-the block sits in the top's TAP status synchronizer, so the flat check and
-the top alone agree on it. At fast the slice alone reads +2.606 ns of setup
-and the flat block +3.548 ns. The slice's worst path starts at ``bist_en``
-with the full south-edge budget of 4.35 ns, which in the block is a real
-register of the top.
+Every figure equals r20's. Removal is worst at ``u_tap.state[0]/RESET_B`` in
+every mode. Output hold is +0.393 ns at slow and +0.132 ns at fast, at
+``tdo``. In the block ``bist_en`` comes from a real register of the top, not
+from the slice's full south-edge budget of 4.35 ns, so the slice's new worst
+path does not show here.
+
+In shift and capture, 720 SRAM pins of the block (address, data, write and
+read enables) have no active check, because the macros' checks on them hold
+only while an enable is high and case analysis now holds every enable low. The
+check lists such a pin apart, as held off by case analysis, only when every
+check on it is switched off by constants on the same macro's own pins, an
+enable among them. Any other pin without a check still counts as unconstrained
+and fails the session. The check was changed for this in r24, after its first
+run on 1.1 failed in shift and capture with these 720 pins as unconstrained
+endpoints. Sign-off's own ``constrained`` check passed these pins in both
+modes.
 
 The same sessions check the clock tree, the shift edges and the slice pins.
 
-.. list-table:: Clock tree, shift separation and slice boundary, ``check-sta``, r20
+.. list-table:: Clock tree, shift separation and slice boundary, ``check-sta``, r24
    :header-rows: 1
    :widths: 45 20 20 15
 
@@ -180,13 +236,15 @@ The same sessions check the clock tree, the shift edges and the slice pins.
      - 59.5%
      - 80%
 
+These too are the figures of r20.
+
 Hold buffers
 ~~~~~~~~~~~~
 
-From the flow's ``final_hold_buffers.rpt`` of each level, and the same again
-from ``check-hold-buffers`` in ``make check-physical``.
+From ``check-hold-buffers`` in ``make check-physical``. The ECO added no hold
+buffer.
 
-.. list-table:: Hold buffers, r20
+.. list-table:: Hold buffers, r24
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -206,6 +264,15 @@ from ``check-hold-buffers`` in ``make check-physical``.
      - 3.40%
      - 8%
 
+The check counts the cells that hold repair names ``hold*``, so the ECO's
+two ``eco_test_mode_*`` delay cells per slice are not counted, although they
+are there for hold. The flow's constraints time ``test_mode`` at the core
+clock, and there the delay cells keep the new paths from ``test_mode`` to the
+enables +0.062 ns over hold at fast, where a plain buffer left them 0.155 ns
+short (r23). With them the slice's share would be 0.68% (two cells of 4.32 x
+3.78 um, 32.7 um2 more). That figure is worked out from the cell size, not
+measured by the check.
+
 Power and static IR
 -------------------
 
@@ -213,41 +280,59 @@ Loads
 ~~~~~
 
 Functional load is sign-off's power of each level at its workload, typical
-corner, from ``signoff run ... --only power`` on r20. The slice draws
-32.564 mW and the top's own logic 10.465 mW. Sign-off notes that the
-activity comes from a run without cell delays, so glitch power is left out.
+corner (r24). The slice draws 32.57 mW (32.56 mW in r20) and the top's own
+logic 10.465 mW, as in r20. Sign-off notes that the activity comes from a run
+without cell delays, so glitch power is left out.
+
 Shift load comes from ``make gate-activity``, 200 shift periods of 50 ns
-after 220 that loaded all 61 chains, on the routed netlists. It covers every
-signal net of the top and of each slice. In shift the slices draw 7.179 to
-7.319 mW each and the top's logic 4.520 mW.
+after 220 that loaded all 61 chains, on the routed netlists of 1.1. It covers
+every signal net of the top and of each slice.
 
-.. list-table:: Supply current of each slice, ``check-physical``, r20
+.. list-table:: Shift power and supply current, ``check-physical``, r24 (1.1) and r20 (1.0)
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 46 27 27
 
-   * - load
-     - per slice
-     - source
-   * - functional
-     - 27.137 mA
-     - sign-off power of the slice
-   * - shift
+   * - figure
+     - 1.0 (r20)
+     - 1.1 (r24)
+   * - shift power of a slice
+     - 7.179 to 7.319 mW
+     - 6.817 to 6.883 mW
+   * - of it the two SRAMs
+     - 0.46 to 0.61 mW
+     - 0.085 to 0.092 mW
+   * - shift power of the top's logic
+     - 4.520 mW
+     - 4.520 mW
+   * - shift power of the block
+     - 33.54 mW
+     - 31.93 mW
+   * - supply current of a slice, shift
      - 5.983 to 6.099 mA
-     - shift dump of each instance
+     - 5.681 to 5.736 mA
+   * - supply current of a slice, functional
+     - 27.137 mA
+     - 27.142 mA
+
+Shift power fell because the SRAMs are no longer accessed in shift. In 1.0 the
+32 enable pins followed the shifted data and made 0.28 to 0.67 transitions per
+shift cycle, so the macros read and wrote at random. In 1.1 they stay low, and
+what is left of the macros' power comes from their clocks. Most of the slice's
+fall is in the macros' own power.
 
 How the 2% is shared
 ~~~~~~~~~~~~~~~~~~~~
 
 The specification allows 2% of static drop on the 1.2 V supply at 1.25 times
-the load. The
-solver's grid is linear, so the drop at 1.25 times the load is exactly 1.25
-times the drop at the load, and the limit at the load itself is 1.6%. The
-slice takes 0.6% of that (``ir_drop_pct`` in ``signoff/hsw_slice.limits.toml``)
-and the top 1.0% from the taps to the slice pins
-(``signoff/hsw_top.limits.toml``). ``check-physical`` reports every drop at
-1.25 times the load, so it compares against 0.75% inside a slice, 1.25% in
-the top, and 2.0% for the whole path from a tap to a slice's cells, which is
-the top's drop at the slice pins plus the slice's own worst drop.
+the load. The solver's grid is linear, so the drop at 1.25 times the load is
+exactly 1.25 times the drop at the load, and the limit at the load itself is
+1.6%. The slice takes 0.6% of that (``ir_drop_pct`` in
+``signoff/hsw_slice.limits.toml``) and the top 1.0% from the taps to the
+slice pins (``signoff/hsw_top.limits.toml``). Release 1.1 signs off against
+the same limits. ``check-physical`` reports every drop at 1.25 times the
+load, so it compares against 0.75% inside a slice, 1.25% in the top, and
+2.0% for the whole path from a tap to a slice's cells, which is the top's
+drop at the slice pins plus the slice's own worst drop.
 
 Drops
 ~~~~~
@@ -257,19 +342,21 @@ coordinates are the slice's own, top coordinates the die's, in um. A top
 load named ``phys_load_u_sliceK_...`` is a point where slice ``K`` draws its
 current from the top's straps.
 
-.. list-table:: Static IR at 1.25 times the load, ``check-physical``, r20
+.. list-table:: Static IR at 1.25 times the load, ``check-physical``, r24 (1.1) and r20 (1.0)
    :header-rows: 1
-   :widths: 10 10 8 12 10 50
+   :widths: 9 9 7 11 11 9 44
 
    * - load
      - level
      - net
-     - worst drop
+     - 1.0
+     - 1.1
      - limit
-     - where
+     - where, 1.1
    * - func
      - slice
      - VDD
+     - 0.0354%
      - 0.0354%
      - 0.75%
      - ``FILLER_55_2323`` at 1125.36, 219.24
@@ -277,29 +364,34 @@ current from the top's straps.
      - slice
      - VSS
      - 0.0826%
+     - 0.0827%
      - 0.75%
-     - ``FILLER_85_1706`` at 829.20, 336.42
+     - ``FILLER_85_1711`` at 831.60, 336.42
    * - func
      - top
      - VDD
      - 0.5399%
+     - 0.5400%
      - 1.25%
      - pins of ``u_slice2`` (``phys_load_u_slice2_VDD_6410`` at 1205.40, 1629.82)
    * - func
      - top
      - VSS
      - 0.5853%
+     - 0.5854%
      - 1.25%
      - pins of ``u_slice1`` (``phys_load_u_slice1_VSS_5041`` at 1175.40, 1329.31)
    * - shift
      - slice
      - VDD
      - 0.0095%
+     - 0.0116%
      - 0.75%
-     - ``u_slice1``, ``FILLER_0_2002`` at 972.00, 15.12
+     - ``u_slice1``, ``FILLER_0_2072`` at 1005.12, 15.12
    * - shift
      - slice
      - VSS
+     - 0.0174%
      - 0.0174%
      - 0.75%
      - ``u_slice0``, ``FILLER_85_1711`` at 831.60, 336.42
@@ -307,49 +399,63 @@ current from the top's straps.
      - top
      - VDD
      - 0.1280%
+     - 0.1264%
      - 1.25%
-     - pins of ``u_slice2`` (``phys_load_u_slice2_VDD_5960`` at 665.40, 1589.82)
+     - pins of ``u_slice1`` and ``u_slice2`` (``phys_load_u_slice2_VDD_5961`` at 665.40, 1599.82)
    * - shift
      - top
      - VSS
      - 0.1316%
+     - 0.1300%
      - 1.25%
-     - pins of ``u_slice1`` (``phys_load_u_slice1_VSS_4614`` at 635.40, 1299.31)
+     - pins of ``u_slice1`` (``phys_load_u_slice1_VSS_4612`` at 635.40, 1279.31)
 
-The top's own cells see at most 0.4979% in func (VSS, ``column_fill_11681``)
-and 0.1175% in shift.
+The top's own cells see at most 0.4980% in func (VSS, ``column_fill_11681``)
+and 0.1141% in shift (VSS, ``column_fill_11649``), against 0.4979% and
+0.1175% in r20.
 
-.. list-table:: Whole drop from a tap to a slice's cells, r20
+.. list-table:: Whole drop from a tap to a slice's cells, r24 (1.1) and r20 (1.0)
    :header-rows: 1
-   :widths: 15 45 20 20
+   :widths: 12 48 14 14 12
 
    * - load
-     - worst
-     - drop
+     - worst, 1.1
+     - 1.0
+     - 1.1
      - limit
    * - func
-     - VSS, slice 0.0826% plus top 0.5853% at ``u_slice1``
+     - VSS, slice 0.0827% plus top 0.5854% at ``u_slice1``
      - 0.6679%
+     - 0.6681%
      - 2.0%
    * - shift
      - VSS, ``u_slice1``
      - 0.1489%
+     - 0.1473%
      - 2.0%
 
 The shift row is the check's own figure. The func row is the sum of the two
 worst drops above, which the check does not print for functional load. It is
-an upper bound, since the two worst points need not lie on one path. At functional
-load ``check-physical`` only reports the drop, since sign-off's ``ir`` check
-judges it, and every slice draws the power of the one slice run.
+an upper bound, since the two worst points need not lie on one path. At
+functional load ``check-physical`` only reports the drop, since sign-off's
+``ir`` check judges it, and every slice draws the power of the one slice run.
+Sign-off's own figure at the workload is 0.066% for the slice and 0.402% for
+the top, in 1.0 and 1.1 alike.
+
+In shift the drops from the taps fall with the load. The slice's own VDD
+drop rises a little, at the south edge, because the slice's south and scan
+outputs now drive 0.55 pF in the constraints that the analysis reads. With
+1.0's constraints the 1.1 slice gives 0.0095% (r24).
 
 Current density
 ~~~~~~~~~~~~~~~
 
 Current density is taken at the load itself against 70% of each layer's DC
 limit in the technology LEF. The table gives the worst of VDD and VSS on each
-layer, and for the shift slice the worst of the four instances.
+layer, and for the shift slice the worst of the four instances. A figure of
+r20 is given in brackets where it differs.
 
-.. list-table:: Current density, share of the DC limit, ``check-physical``, r20
+.. list-table:: Current density, share of the DC limit, ``check-physical``, r24 (r20)
    :header-rows: 1
    :widths: 20 20 20 20 20
 
@@ -360,24 +466,24 @@ layer, and for the shift slice the worst of the four instances.
      - shift, top
    * - Metal1
      - 10.56%
-     - 40.50%
+     - 40.52% (40.50%)
      - 2.06%
-     - 12.58%
+     - 12.53% (12.58%)
    * - Via1 to Via4
      - 11.47%
      - 16.83%
-     - 1.45%
-     - 4.69%
+     - 1.77% (1.45%)
+     - 4.52% (4.69%)
    * - Metal2 to Metal5
      - 1.50%
      - 4.69%
      - 0.20%
-     - 1.14%
+     - 1.13% (1.14%)
    * - TopVia1
      - 4.04%
      - 5.25%
-     - 0.47%
-     - 1.46%
+     - 0.58% (0.47%)
+     - 1.41% (1.46%)
    * - TopMetal1
      - 0.00%
      - 5.55%
@@ -385,14 +491,14 @@ layer, and for the shift slice the worst of the four instances.
      - 1.24%
    * - TopVia2
      - --
-     - 56.29%
+     - 56.30% (56.29%)
      - --
-     - 12.83%
+     - 12.19% (12.83%)
    * - TopMetal2
      - --
      - 14.37%
      - --
-     - 3.59%
+     - 3.46% (3.59%)
 
 The highest share is the TopVia2 array where the north tap's TopMetal2
 strap meets the margin's TopMetal1 joins (VSS, 871.48, 2645.15). The top's
@@ -402,23 +508,29 @@ TopMetal1. Every layer stays under the limit, and ``check-current-density``
 passed. Metal1 inside cell and macro pins is reported but not judged, at most
 0.5981 mA/um (VDD, top, func).
 
+The shift slice's worst vias lie at its south edge (y = 15.12 um in
+``u_slice1``, VDD), as does its worst VDD drop. We take their rise to have
+the same cause, the 0.55 pF output load, but that was not checked
+separately.
+
 Gate-level simulation
 ---------------------
 
-All runs use the routed netlists of both levels with the kit's cell and SRAM
-models. ``make check-gate`` runs them in zero delay. ``make check-gate-timed``
-runs them with SDF written from the routed parasitics at slow (the latest
-values) and at fast (the earliest), with every timing check of the models on,
-so that a violation makes its flop unknown.
+All runs use the routed netlists of both levels of 1.1 with the kit's cell
+and SRAM models. ``make check-gate`` runs them in zero delay.
+``make check-gate-timed`` runs them with SDF written from the routed
+parasitics at slow (the latest values) and at fast (the earliest), with every
+timing check of the models on, so that a violation makes its flop unknown.
+Every run of r24 passed.
 
 Scan chains
 ~~~~~~~~~~~
 
-Every chain was shifted and its length measured against the stitching
-report. The lengths below are the measured ones, and they equal the report's
-for all 61 chains.
+The ECO changed no chain, and the slice's stitching report is 1.0's. Every
+chain was shifted and its length measured against the report, and all 61
+measured lengths equal the report's.
 
-.. list-table:: Shift of all 61 chains, r20
+.. list-table:: Shift of all 61 chains, r24
    :header-rows: 1
    :widths: 10 14 14 10 22 10 20
 
@@ -468,13 +580,106 @@ for all 61 chains.
 The block holds 12,492 scan flops, and the longest chain is 209 flops
 against the limit of 250.
 
+SRAM enables in scan test
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every gate-level run watches the 32 enable pins of the eight macros while
+``test_mode`` is 1. It counts each rise of a pin, and each macro clock edge
+at which an enable is high or unknown. On 1.1 both counts are 0 in every run.
+
+.. list-table:: SRAM enables while ``test_mode`` is 1, 1.1, r24
+   :header-rows: 1
+   :widths: 30 22 26 22
+
+   * - run
+     - ``test_mode`` high
+     - macro clock edges, every enable low
+     - enable rises
+   * - shift (zero delay, slow, fast)
+     - 15,245 ns
+     - 2,408
+     - 0
+   * - capture (zero delay)
+     - 12,925 ns
+     - 1,960
+     - 0
+   * - at-speed capture (zero delay, slow, fast)
+     - 21,510 ns
+     - 3,368
+     - 0
+   * - shift dump of ``gate-activity``
+     - 21,290 ns
+     - 3,368
+     - 0
+
+The BIST and reset runs keep ``test_mode`` at 0. The same bench on the 1.0
+netlists (``check-gate-sram-idle-case``, r24) fails in its shift run and names
+all 32 pins. ``A_MEN`` and ``B_MEN`` rose 21 to 38 times each, the BIST
+enables 49 to 59 times, and each macro saw 120 to 141 clock edges with an
+enable high or unknown, for example:
+
+::
+
+   GATE FAIL shift: SRAM enable u_slice0.u_sram_main.u_ram.A_MEN rose 31 times while test_mode was 1, first at 7668.700 ns
+   GATE FAIL shift: SRAM u_slice0.u_sram_main.u_ram had an enable high or unknown at 123 clock edges while test_mode was 1, first at 518.700 ns
+
+At-speed capture
+~~~~~~~~~~~~~~~~
+
+The ``atspeed`` run, new in 1.1, loads every chain with a random pattern,
+lets the clock controller give its two capture pulses and unloads every
+chain. The zero-delay run writes the unload, and each timed run compares its
+own unload with it bit by bit.
+
+.. list-table:: At-speed capture, ``check-gate`` and ``check-gate-timed``, r24
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - zero delay
+     - slow
+     - fast
+   * - ``clk_occ[0]`` to ``[4]``, second pulse after the first
+     - 8.696 ns
+     - 8.696 ns
+     - 8.696 ns
+   * - ``clk_occ[0]`` to ``[4]``, high time
+     - 4.348 ns
+     - 4.319 to 4.367 ns
+     - 4.335 to 4.353 ns
+   * - ``pclk_occ``, second pulse after the first
+     - 20.000 ns
+     - 20.000 ns
+     - 20.000 ns
+   * - unload bits
+     - 12,810
+     - 12,810
+     - 12,810
+   * - unknown in the unload
+     - 456
+     - 456
+     - 456
+   * - changed by the capture
+     - 3,585
+     - 3,585
+     - 3,585
+   * - differing from the zero-delay unload
+     - reference
+     - 0
+     - 0
+
+The 456 unknown bits come from SRAM outputs that the run never reads, and
+they are unknown in every run. The bench's half period of 4.3475 ns rounds to
+4.348 ns at its 1 ps precision, hence the 8.696 ns. The comparison rests on
+one random pattern.
+
 Timing checks
 ~~~~~~~~~~~~~
 
 Each timed run annotates five SDF files, the top's and one per slice
 instance. Every entry was applied in every run, and no timing check fired.
 
-.. list-table:: SDF annotation and timing checks per run, ``check-gate-timed``, r20
+.. list-table:: SDF annotation and timing checks per run, ``check-gate-timed``, r24
    :header-rows: 1
    :widths: 22 13 13 13 13 13 13
 
@@ -493,71 +698,70 @@ instance. Every entry was applied in every run, and no timing check fired.
      - 0
      - 0
    * - each slice
-     - 70,422
-     - 44,880
+     - 70,440
+     - 44,898
      - 46,968
      - 46,970
      - 0
      - 0
    * - block
-     - 319,590
-     - 206,278
+     - 319,662
+     - 206,350
      - 216,554
      - 216,562
      - 0
      - 0
 
-The violation counts hold for each of the six runs (shift, BIST and reset at
-slow and at fast).
+The violation counts hold for each of the eight runs (shift, BIST, reset and
+at-speed capture, at slow and at fast). Each slice has 18 cell delays and 18
+wires more than in r20, those of the ECO's ten cells and their nets, and the
+same number of checks.
+
+Infeasible timing-check pairs
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The simulator reports two infeasible negative timing-check pairs in each
+slice at slow, one per SRAM, none at fast and none in the top, in 1.0 and 1.1
+alike. They are the address checks ``$setuphold(posedge X_CLK &&& X_RW_ACCESS,
+X_ADDR)`` on ``A_ADDR``, ``B_ADDR``, ``A_BIST_ADDR`` and ``B_BIST_ADDR``, 36
+bits per macro. Both data edges have a negative setup limit and a positive
+hold limit (on ``A_ADDR[5]`` at slow, setup -0.6337 ns rising and -0.5097 ns
+falling, hold 0.7441 ns and 0.6129 ns), and no single delay of the clock
+meets both windows, by 0.004 to 0.047 ns. We found them by keeping one bus of
+the two SRAM models at a time in a small harness. One address bus gives the
+two pairs, and the data, enables and write and read enables give none.
+
+The simulator then takes the negative setup limits as 0 and keeps the hold
+limits. A sweep of address changes after the clock on ``u_slice0``'s SDF
+flags changes from 0.05 to 0.60 ns after the edge as setup misses, where the
+Liberty would let them pass. So these checks are stricter than the Liberty,
+never looser, at the address pins at slow only. No timed run came near that
+window (no violation in any timed run of r20 or r24), so the pairs hide no
+miss (r24).
 
 Memory BIST, capture and reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The BIST run starts March C- from the TAP (``MBIST_CTRL``) with ``clk`` at
 8.695 ns and polls ``MBIST_STATUS`` until busy falls. In zero delay and in
-both timed runs BIST was done within 10,384 ``clk`` cycles of the start (the
-figure includes the TAP polling after the end), with no failure bit set over
-the eight buffers, and APB ``STATUS`` read ``00000201``.
+both timed runs of r24 BIST was done within 10,384 ``clk`` cycles of the start
+(the figure includes the TAP polling after the end), with no failure bit set
+over the eight buffers, and APB ``STATUS`` read ``00000201``, as in r20.
 
-The capture run (zero delay only) gave two pulses on each of ``clk_occ[0]``
-to ``clk_occ[4]`` in both captures, 8.696 ns apart (the bench's half period
-of 4.3475 ns rounds to 4.348 ns at its 1 ps precision), and two on
-``pclk_occ``, 20.000 ns apart. The reset run checked the
-control outputs in reset and at 8 points after it, with no unknown bit, in
-zero delay and at both timed corners.
-
-.. list-table:: Run times, r20
-   :header-rows: 1
-   :widths: 50 50
-
-   * - target
-     - wall time
-   * - ``make check-gate``, four runs and five bad inputs
-     - 24 s
-   * - ``make check-gate-timed``, SDF, six runs and four bad inputs
-     - 5 min 11 s
-   * - timed shift run, slow and fast
-     - 14 s and 12 s
-   * - timed BIST run, slow and fast
-     - 39 s and 32 s
-   * - timed reset run, slow and fast
-     - 2 s each
-   * - ``make -j2 check-sta``, six sessions and four bad inputs
-     - 8 min 11 s
-   * - one session of a level alone
-     - 8 to 20 s
-   * - sign-off power, slice and top (``-j 3``)
-     - 3 min 32 s and 2 min 7 s
-   * - ``make gate-activity``
-     - 11 s
-   * - ``make check-physical``, with its seven bad inputs
-     - 16 min 38 s
+The capture run (zero delay only) takes two captures. Each gave two pulses on
+each of ``clk_occ[0]`` to ``clk_occ[4]``, 8.696 ns apart, and two on
+``pclk_occ``, 20.000 ns apart. The reset run checked the control outputs in
+reset and at 8 points after it, with no unknown bit, in zero delay and at
+both timed corners.
 
 What the timed runs do not time
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The SDF is fitted to the simulation netlists and to the kit's models before
-the runs (``tb/gate/sdf_prepare.py``), and some of it cannot be timed there:
+the runs (``tb/gate/sdf_prepare.py``), and some of it cannot be timed there.
+The counts below are those of r20. The preparation does not print them, and
+r24 did not count them again, but the per-slice totals of timing checks are
+r20's.
 
 - The D setup and hold checks of the synchronizers' first stages are removed
   (124 checks on 31 stages in the top, 4 on 1 stage in each slice), because
@@ -575,16 +779,33 @@ the runs (``tb/gate/sdf_prepare.py``), and some of it cannot be timed there:
   0.0001 ns, and 63 per slice, at most 0.0010 ns). The top's 516 wires into
   the slice pins are moved into each instance's SDF.
 - Fill, decap and antenna cells have no function and are not simulated.
-- Capture is run in zero delay only. The timed target has no capture run.
-- The simulator reports 2 infeasible negative timing-check pairs in each
-  slice at slow (none at fast, none in the top). Which checks these are, and
-  how the simulator places them, was not looked into.
+- The capture run with two captures is run in zero delay only. The timed
+  at-speed run covers one capture.
 
 Checks seen failing on bad inputs
 ---------------------------------
 
-Every target above also ran its bad-input cases on r20's files, and each case
-failed with its expected message, so the targets passed.
+Every target above also ran its bad-input cases on the 1.1 files in r24, and
+each case failed with its expected message, so the targets passed. The cases
+new in 1.1:
+
+- ``check-gate-sram-idle-case`` runs the gate-level bench on the 1.0
+  netlists, and every one of the 32 enable pins is named (section SRAM
+  enables in scan test).
+- ``check-gate-timed`` takes an SDF in which one flop-to-flop wire of
+  ``u_slice2`` (``u_align.lag_error[1]`` to ``u_regs.st_lag[1]``) is 10 ns
+  longer. Exactly one unload bit differs:
+
+  ::
+
+     GATE FAIL atspeed: scan_out[40] unload bit 4 is 1, the reference has 0 (flop 205 of 209 from scan_in)
+
+- ``check-sta-sram-case`` switches off an SRAM pin's check by other means
+  than the macro's own pins, and the session fails
+  (``MISS: 1 unconstrained endpoints, first
+  {u_slice0/u_sram_main.u_ram/A_ADDR[0]}``).
+
+The cases of r20 failed again on 1.1:
 
 - ``check-gate`` rejected broken scan wiring (``scan_out[22]`` and ``[23]``
   never give back their patterns, and the chains at ``scan_in[14]``, ``[27]``,
@@ -604,20 +825,26 @@ failed with its expected message, so the targets passed.
   ``u_slice3`` (insertion 12.008 ns, skew 10.368 ns), a late shift group
   (groups 2 and 3 4.772 ns apart), and a heavy load on ``u_slice2/dm_data[5]``
   (334.7% of its capacitance limit).
-- ``check-physical`` rejected more hold buffers (20.89%), a short core (59.86%
+- ``check-physical`` rejected more hold buffers (20.88%), a short core (59.87%
   utilization), a wide channel (45.66 um), a slice fed over one supply pin
-  (VDD 1.4042%, over 0.75%), slices at ten times their current (VDD 2.1387% to
-  2.3740% at the slice pins, over 1.25%), a top with two VDD taps on the north
-  edge, and scaled-up currents (VDD Metal1 at 113.73% of its DC limit).
+  (VDD 1.4111%, over 0.75%), slices at ten times their current (VDD 2.1510% to
+  2.3870% at the slice pins, over 1.25%), a top with two VDD taps on each
+  edge, and scaled-up currents (VDD Metal1 at 127.00% of its DC limit).
 
 Not run here
 ------------
 
-- The whole sign-off of r20, and with it sign-off's own ``ir``, ``drc``,
-  ``lvs`` and ``antenna`` checks.
-- ``make check-antenna``, ``make coverage``, ``make bench-4state``, the
-  hand-off check and density fill.
-- Timing at the typical corner, and timing with coupling.
+- No test pattern generation has been run, so no fault coverage figure
+  exists.
+- The flat timing check times slow and fast, not the typical corner. Timing
+  with coupling was not run.
+- The at-speed comparison rests on one random pattern.
+- The capture run with two captures runs in zero delay only.
+- The RTL bench checks the enable rule only at the ports' clock edges in test
+  mode, since the RTL has no chains. The gate-level runs cover shift.
 - Gate-level simulation of functional traffic. The gate-level bench covers
-  shift, capture, BIST and reset.
-- No fault coverage figure exists, since no pattern generation has been run.
+  shift, capture, at-speed capture, BIST and reset.
+- ``make bench-4state``, the RTL bench in the four-state simulator with the
+  kit's models, was not run on 1.1. The target reads the sources of 1.0.
+- The hold-buffer check does not count the ECO's delay cells (section Hold
+  buffers).

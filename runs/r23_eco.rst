@@ -156,7 +156,9 @@ worst endpoints in func at slow, after:
        0.953  u_ingress_main.head_index[0]$_DFFE_PP0P_/Q -> u_align.read_ptr[8]$_DFF_PP0_/D
 
 and before, the same endpoints from ``u_align.above[1]`` at +0.408 and the
-four BIST enables at +0.531 to +0.553. Sign-off's own figures of both
+four BIST enables at +0.531 to +0.553. The ECO stage's own report, on the
+flow constraints, where ``test_mode`` is free and all modes are timed at once,
+gives +0.386 ns at slow on the same path and +0.056 ns of hold at fast. Sign-off's own figures of both
 releases, on its own extraction, are in the r24 record.
 
 The top

@@ -202,7 +202,8 @@ Power and drop in shift
 -----------------------
 
 The shift load comes from the gate-level shift dump. 1.0's figures were
-rebuilt on the release 1.0 build in this run and equal r20's. Drops at 1.25
+made again on the release 1.0 build in this run, and equal those that
+``doc/results.rst`` gave for release 1.0. Drops at 1.25
 times the load:
 
 .. list-table::
