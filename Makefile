@@ -244,15 +244,16 @@ check-sdc-case: $(B)/synth.v tests/cases/unmatched_name.sdc
 
 # Every bench run once more in the four-state simulator, with the kit's models of the SRAM and
 # of the cells that the RTL instantiates.
-SIM_DIR := $(BUILD)/bench_4state
+SIM_DIR ?= $(BUILD)/bench_4state
+SIM_DESIGN ?= design.json
 KIT_MODELS = $(SRAM_MODEL_FILES) $(SC_MODEL_FILES)
-BENCH_RUNS := $(shell $(PYTHON) -c 'import json; [print(" ".join(p.split()).replace(" ", "@")) for p in json.load(open("design.json"))["bench"]["plusargs"]]')
+BENCH_RUNS := $(shell $(PYTHON) -c 'import json, sys; [print(" ".join(p.split()).replace(" ", "@")) for p in json.load(open(sys.argv[1]))["bench"]["plusargs"]]' $(SIM_DESIGN))
 
-$(SIM_DIR)/files.f: design.json
+$(SIM_DIR)/files.f: $(SIM_DESIGN)
 	@mkdir -p $(@D)
 	{ echo "+define+FUNCTIONAL"; echo "--timescale 1ns/1ps"; \
 	  for file in $(KIT_MODELS); do echo $$file; done; \
-	  $(PYTHON) -c 'import json, os; d = json.load(open("design.json")); [print(os.path.abspath(f)) for f in d["files"] + d["bench"]["files"]]'; } > $@
+	  $(PYTHON) -c 'import json, os, sys; d = json.load(open(sys.argv[1])); [print(os.path.abspath(f)) for f in d["files"] + d["bench"]["files"]]' $(SIM_DESIGN); } > $@
 
 bench-4state: $(SIM_DIR)/files.f
 	for run in $(BENCH_RUNS); do \

@@ -11,7 +11,8 @@ PATCHES_ECO := $(sort $(wildcard eco/*.patch))
 COPIED_ECO := rtl tb model constraints
 $(shell mkdir -p $(SOURCES_ECO) $(SLICE_ECO)/reports $(SLICE_ECO)/logs $(SLICE_ECO)/views $(TOP_ECO)/reports $(TOP_ECO)/logs)
 
-.PHONY: base base-check base-check-case eco eco-sources eco-synth eco-slice eco-slice-views eco-top eco-picture eco-timing
+.PHONY: base base-check base-check-case eco eco-sources eco-synth eco-slice eco-slice-views eco-top eco-picture eco-timing \
+  bench-4state-eco
 
 # patched copy of the sources
 eco-sources: $(SOURCES_ECO)/applied
@@ -59,6 +60,11 @@ $(NETLIST_ECO): $(SOURCES_ECO)/applied FORCE
 eco: base
 	$(MAKE) --no-print-directory LEVEL=hsw_slice eco-synth eco-slice
 	$(MAKE) --no-print-directory LEVEL=hsw_top eco-top
+
+# every bench run of 1.1 in the four-state simulator
+bench-4state-eco: $(SOURCES_ECO)/applied
+	$(MAKE) --no-print-directory bench-4state SIM_DIR=$(BUILD_ECO)/bench_4state SIM_DESIGN=designs/hsw_top_eco.json
+
 include eco/eco_$(LEVEL).mk
 include eco/own_checks.mk
 include eco/handoff.mk
