@@ -726,9 +726,12 @@ r24), so these pairs hide no miss.
 Views
 -----
 
-``make handoff LEVEL=hsw_top`` gathers the top's views in
-``build/handoff/hsw_top`` and the slice's in ``build/handoff/hsw_slice``
-(``make handoff LEVEL=hsw_slice`` makes the slice's alone). Each folder also
+``make handoff-1.0 LEVEL=hsw_top`` gathers release 1.0's views of the top in
+``build/handoff/hsw_top`` and of the slice in ``build/handoff/hsw_slice``
+(``make handoff-1.0 LEVEL=hsw_slice`` makes the slice's alone); ``make
+handoff`` delivers release 1.1 (below). Up to commit ``74cba32`` the 1.0
+hand-off was ``make handoff`` and 1.1's was ``make handoff-eco``, which
+remains as the rule behind ``make handoff``. Each folder also
 holds a README with the corners, the scan chains and the test protocol, the
 commit it was built from (``SOURCE``), and ``MANIFEST.sha256`` with the
 checksum of every other file.
@@ -760,13 +763,15 @@ checksum of every other file.
    * - view check
      - ``views_check.rpt``, the abstract and the timing views held against the netlist and the flow's settings
 
-On r20 the slice's view check passed, and ``handoff-check``, which times the
+On r20 the slice's view check passed, and ``handoff-check`` (now
+``handoff-check-1.0``), which times the
 delivered files afresh in every mode and corner, agreed with the committed
 constraints in all nine sessions. With the delivered parasitics the slice's
 worst setup at slow is +0.344 ns and its worst hold at fast +0.041 ns.
 
-The hand-off of release 1.1 is written by ``make handoff-eco LEVEL=hsw_top``
-into ``build/eco/handoff/``, with the same views. It holds the ECO'd slice
+The hand-off of release 1.1 is written by ``make handoff LEVEL=hsw_top``
+into ``build/eco/handoff/``, with the same views, and ``make handoff-check
+LEVEL=...`` times it afresh. It holds the ECO'd slice
 with its abstract and timing views, the top's 1.0 layout on that slice with
 timing views of its own written afresh, parasitics extracted from each
 level's DEF, and the constraints of 1.1. Its ``SOURCE`` files name release

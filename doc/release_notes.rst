@@ -52,8 +52,9 @@ and its GDS takes the ECO'd slice's.
 
 The sign-off configurations of 1.1 are ``signoff/hsw_slice_eco.toml`` and
 ``signoff/hsw_top_eco.toml``. Each has a ``[frozen]`` table, with which
-sign-off compares the level against its 1.0 DEF. ``make handoff-eco
-LEVEL=hsw_top`` gathers the hand-off of 1.1 in ``build/eco/handoff/``.
+sign-off compares the level against its 1.0 DEF. ``make handoff
+LEVEL=hsw_top`` gathers the hand-off of 1.1 in ``build/eco/handoff/``, and
+``make handoff-1.0`` that of 1.0.
 
 Runs
 ~~~~
@@ -170,7 +171,7 @@ Contents
    * - run table and records, figures of the signed-off runs
      - ``runs/``, ``runs/signoff.csv``
    * - hand-off views of both levels
-     - ``make handoff LEVEL=hsw_top``, in ``build/handoff/``
+     - ``make handoff-1.0 LEVEL=hsw_top`` (``make handoff`` up to ``74cba32``), in ``build/handoff/``
 
 Main figures (r20)
 ~~~~~~~~~~~~~~~~~~

@@ -10,7 +10,7 @@ HANDOFF_ECO_FROM := $(abspath $(BUILD_ECO))
 HANDOFF_ECO_VIEWS := $(HANDOFF_ECO)/work/hsw_top/views
 HANDOFF_ECO_NOTE = release 1.0 with the SRAM idle ECO, ten cells per slice that hold every SRAM enable \
   low in scan test (eco/sram_idle.tcl on the routed slice, eco/top.tcl, eco/constraints.patch), \
-  written by make handoff-eco
+  written by make handoff (its rule handoff-eco)
 HANDOFF_ECO_SETTINGS = HANDOFF_ROOT=$(HANDOFF_ECO) HANDOFF_RUNS=$(HANDOFF_ECO)/work HANDOFF_FROM=$(HANDOFF_ECO_FROM) \
   HANDOFF_REPORTS_hsw_top=$(abspath $(BUILD))/hsw_top/reports HANDOFF_VIEWS_hsw_top=$(HANDOFF_ECO_VIEWS) \
   HANDOFF_CONSTRAINTS=$(abspath $(SOURCES_ECO))/constraints HANDOFF_RELEASE=1.1 'HANDOFF_RELEASE_NOTE=$(strip $(HANDOFF_ECO_NOTE))'

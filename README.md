@@ -99,13 +99,15 @@ in `build/eco/src`; `rtl/`, `tb/`, `model/` and `constraints/` hold 1.0. The
 `signoff/hsw_slice_eco.toml` and `signoff/hsw_top_eco.toml`, whose
 `[frozen]` tables compare each level with its 1.0 DEF.
 
-`make handoff-eco LEVEL=hsw_top` gathers the hand-off of 1.1 in
+`make handoff LEVEL=hsw_top` gathers the hand-off of 1.1 in
 `build/eco/handoff/` (GDS, routed netlist and one with supply pins, LEF
 abstract with antenna areas, Liberty at slow, typical and fast, SPEF of each
 RC corner, self-contained SDC of every mode and corner, scan chains and test
 protocol, and a manifest with checksums and the commit), and `make
-handoff-check-eco LEVEL=...` times the delivered files afresh against the
-committed constraints. `make handoff LEVEL=hsw_top` does the same for 1.0.
+handoff-check LEVEL=...` times the delivered files afresh against the
+committed constraints; `make handoff-cases` runs each hand-off check once on a
+bad input. `make handoff-1.0`, `handoff-check-1.0` and `handoff-cases-1.0` do
+the same for 1.0 in `build/handoff/`.
 `doc/integration.rst` is the integrator's guide and `doc/results.rst` gives
 the results of both modes. `make fill` adds density fill to a copy of the
 slice's GDS, `make equiv` and `make check-floorplan` check a placed level,
