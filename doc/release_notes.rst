@@ -4,6 +4,13 @@ Starogard-HSW release notes
 Release 1.1
 -----------
 
+Release 1.1's figures come from commit ``74cba32`` (run r26), which ``make
+signoff`` took from a clean checkout through the rebuild of 1.0, the ECO and
+whole sign-off of both levels, each ending in SIGNOFF PASS, with the own
+checks passing on the same build. Later commits of the release change the
+names of the hand-off targets, documents and records only; sign-off with
+``--release`` and the hand-off ran at ``1f441a2`` on that build (r27).
+
 Release 1.1 holds every SRAM enable low in scan test. While ``test_mode`` is
 1, the SRAM wrapper gives ``A_MEN``, ``B_MEN``, ``A_BIST_MEN`` and
 ``B_BIST_MEN`` of both macros of each slice their enable and not
@@ -69,8 +76,12 @@ Runs
      - ``make base`` and ``make eco``. The 1.0 databases were rebuilt and matched their checksums, the slice ECO ran, and the top was written again on it. On the flow's parasitics the slice's setup at slow in func went from +0.408 ns to +0.402 ns (+0.386 ns on the flow constraints, where ``test_mode`` is free), with the worst path now ``bist_en`` to ``u_sram_div.u_ram/B_BIST_MEN`` (+0.538 ns before), and its hold at fast stayed at +0.056 ns. The slew, capacitance and fanout check after the ECO is clean at 0.55 pF.
    * - r24
      - Sign-off of 1.1 and the own checks. Sign-off's frozen check on the slice counts 10 cells added, 0 removed, 0 resized, 0 moved and 19 nets routed again, with ports, clock tree, placement, pins, pin order and outline unchanged. Sign-off gave SIGNOFF PASS on the slice (30 checks) and on the top (31), each whole and recorded in ``runs/signoff.csv``. Every zero-delay gate-level run (shift, capture, bist, reset and the new atspeed) passes with no SRAM enable rise while ``test_mode`` is 1, and the same check on the 1.0 netlists names all 32 enable pins. The at-speed run with SDF at slow and at fast loads every chain, takes two pulses from the clock controller and unloads every chain. 0 of its 12,810 unload bits differ from the zero-delay unload, and 456 are unknown in both, from SRAM outputs that the run never reads. An SDF with one flop-to-flop wire in ``u_slice2`` made 10 ns longer gives exactly one differing bit. Gate-level BIST is done within 10,384 ``clk`` cycles with ``STATUS`` ``00000201``.
+   * - r25
+     - CI (``.ci/run``, ``make ci``) on a clean clone of ``74cba32`` with an empty ``HOME``: passed in 779 s.
    * - r26
-     - ``make signoff`` on a clean checkout of the release commit, TBD-R26
+     - ``make signoff`` on a clean clone of ``74cba32`` with an empty build folder, once from start to end in 63 minutes: ``make base`` matched the 1.0 checksums, the ECO ran, both levels of 1.1 gave SIGNOFF PASS with ``--record``, and the own checks passed on the same build. ``runs/signoff.csv`` came out byte for byte as committed, and every figure that the record compares with the README repeated (``runs/r26_clean_signoff.rst``).
+   * - r27
+     - On r26's build at ``1f441a2``: ``signoff run --release`` on both levels, and ``make handoff``, ``handoff-check`` and ``handoff-cases`` of 1.1.
 
 Main figures
 ~~~~~~~~~~~~
@@ -127,6 +138,17 @@ items remain:
 - No test pattern generation has been run, so there is no fault coverage
   figure.
 - The flat timing check times slow and fast, not the typical corner.
+- The at-speed capture run with delays compares one random pattern with its
+  zero-delay unload; it is no pattern set.
+- The RTL bench checks the enable rule at the macros' clock edges in test
+  mode, and in RTL no chain exists, so the BIST enables never rise there;
+  gate level covers them. The checker bound into the macros is the project's
+  own (``make bench-sram-idle``); sign-off's mutant draw runs sign-off's
+  bench, which does not see it.
+- The own hold-buffer figure counts the flow's hold buffers only. With the
+  ECO's two delay cells in each slice the share would be 0.68% in place of
+  0.67% (limit 8%), worked out from the cells' size and not measured by the
+  check (``doc/results.rst``).
 - ``tdo`` changes on the rising edge of ``tck``, a departure from IEEE 1149.1
   that ``doc/interface.rst`` records.
 

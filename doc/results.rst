@@ -15,7 +15,10 @@ on ``hsw_slice_eco`` and ``hsw_top_eco``) and ran the project's own checks
 (``make own-checks-eco``, reports in ``build/eco/checks``). Where a comparison
 helps, the figure of release 1.0 is given beside it, from run r20 (commit
 ``f55c295``). The records are ``runs/r23_eco.rst``,
-``runs/r24_eco_signoff.rst`` and ``runs/r20_closure_signoff.rst``.
+``runs/r24_eco_signoff.rst`` and ``runs/r20_closure_signoff.rst``. Run r26
+made all of it again with ``make signoff`` from a clean checkout of commit
+``74cba32``; every figure that its record compares came out the same,
+``runs/signoff.csv`` among them (``runs/r26_clean_signoff.rst``).
 
 Each level was extracted with the kit flow's rules, and the same parasitics
 serve the slow and the fast corner, so the two corners differ in their

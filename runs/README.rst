@@ -302,12 +302,42 @@ Each run that decided something has a record beside this file.
      - --
      - 0 (deck)
      - SIGNOFF PASS on both; frozen: 10 cells added, 0 moved, 19 nets rerouted
+   * - r25
+     - ``74cba32``
+     - both
+     - CI (``.ci/run``) on a clean clone, empty ``HOME``
+     - --
+     - --
+     - --
+     - --
+     - --
+     - passed, 779 s
+   * - r26
+     - ``74cba32``
+     - both
+     - ``make signoff`` from a clean clone, once from start to end
+     - +0.407, +2.140
+     - 0
+     - +0.079, +0.044
+     - --
+     - 0 (deck)
+     - SIGNOFF PASS on both, own checks pass; ``signoff.csv`` and the compared figures repeated
+   * - r27
+     - ``1f441a2``, r26's build
+     - both
+     - ``signoff run --release``; ``make handoff``, ``handoff-check``, ``handoff-cases``
+     - +0.407, +2.140
+     - 0
+     - +0.079, +0.044
+     - --
+     - 0 (deck)
+     - SIGNOFF PASS on both, ``record`` 19 of 19 on each; hand-off of 1.1, ``handoff-check`` PASS on both levels
 
 Records: ``r01_first_synthesis.rst`` (r01, r02), ``r03_placement.rst`` (r03),
 ``r04_bench_and_mutants.rst`` (r04, r05, r05b), ``r06_slice_routed.rst``
 (r06 to r09), ``r10_top_routed.rst`` (r10 to r17), ``r18_boundary_and_grid.rst`` (r18, r19),
 ``r20_closure_signoff.rst`` (r20, r22), ``r21_repeat.rst`` (r21), ``r23_eco.rst`` (r23) and
-``r24_eco_signoff.rst`` (r24). ``signoff.csv`` holds the
+``r24_eco_signoff.rst`` (r24) and ``r26_clean_signoff.rst`` (r25 to r27). ``signoff.csv`` holds the
 figures of r20 for both levels of 1.0 and of r24 for both levels of 1.1, written by ``signoff run ... --record``, against which later runs
 are compared. ``hsw_slice_placed.png`` and ``hsw_top_placed.png`` come from ``make
 run-pictures``; ``hsw_top_routed.png`` and ``r20_routed.png`` are ``make routed-picture`` of

@@ -19,7 +19,11 @@ top hangs on them. It was made as an ECO on the routed layout of release 1.0:
 ten cells added in each slice, nothing moved, and the top's layout kept as it
 was. Both levels of 1.1 are signed off: `signoff run` ends in SIGNOFF PASS on
 `hsw_slice_eco` and on `hsw_top_eco` (r24), the own checks pass on the same
-build, and `signoff/pending` is empty. Release 1.0 is commit `f55c295`
+build, and `signoff/pending` is empty. `make signoff` then ran once from a
+clean checkout of commit `74cba32` to the same end; every row of
+`runs/signoff.csv` and every figure of the table below that its record
+compares repeated (r26), and `signoff run --release` passed on both levels of
+that build (r27). Release 1.0 is commit `f55c295`
 (r20), and `make base` rebuilds it from any later commit, since `rtl/`,
 `constraints/` and `flow/` still hold 1.0; its DEF and netlists are checked
 against `runs/release_1.0.sha256`. Figures name the runs in `runs/README.rst`.
