@@ -8,7 +8,8 @@ r25: CI
 and only ``PATH`` kept from the environment, passed in 779 s (``make ci``:
 lock, design, bench, coverage and mutants of 1.1 and 1.0, the slice's flow
 through placement with equivalence, and the early checks). It ran beside
-r26, on the same machine.
+r26, on the same machine. The same run on a clean clone of ``a7c1920``, the
+commit that adds this record, passed in 563 s.
 
 r26: ``make signoff`` in one go
 -------------------------------
