@@ -321,6 +321,7 @@ module hsw_slice
 
   hsw_sram_512x16 u_sram_main (
     .clk       (clk),
+    .test_mode (test_mode),
     .a_men     (a_men[0]),
     .a_wen     (a_wen[0]),
     .a_addr    (a_addr[0]),
@@ -343,6 +344,7 @@ module hsw_slice
 
   hsw_sram_512x16 u_sram_div (
     .clk       (clk),
+    .test_mode (test_mode),
     .a_men     (a_men[1]),
     .a_wen     (a_wen[1]),
     .a_addr    (a_addr[1]),
