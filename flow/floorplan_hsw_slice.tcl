@@ -47,6 +47,13 @@ set placed_area [expr {$cell_area + $flops * $scan_growth + $macro_area}]
 set core_area [expr {$placed_area / $utilization}]
 set core_width [expr {ceil(sqrt($core_area * $::env(FLOOR_ASPECT)) / $site_width) * $site_width}]
 set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+
+# The outline is frozen once chip integration holds the abstract: a fixed core size then replaces
+# the one derived above, which stays in the report for comparison.
+set derived_core [format "%.2f x %.2f" $core_width $core_height]
+if {$::env(FLOOR_CORE_SIZE) ne ""} {
+  lassign $::env(FLOOR_CORE_SIZE) core_width core_height
+}
 set margin_x $::env(FLOOR_CORE_MARGIN_X)
 set margin_y $::env(FLOOR_CORE_MARGIN_Y)
 set die_width [expr {$core_width + 2 * $margin_x}]
@@ -63,7 +70,8 @@ puts $report "flip-flops                 $flops, each [format %.3f $scan_growth]
 puts $report "macro area                 [format %.0f $macro_area] um2"
 puts $report "placed area                [format %.0f $placed_area] um2 (cells + flops x growth + macros)"
 puts $report "core area                  [format %.0f $core_area] um2 (placed area / $utilization)"
-puts $report "core                       [format %.2f $core_width] x [format %.2f $core_height] um (width = sqrt(core area x $::env(FLOOR_ASPECT)))"
+puts $report "core from the cells         $derived_core um (width = sqrt(core area x $::env(FLOOR_ASPECT)))"
+puts $report "core                       [format %.2f $core_width] x [format %.2f $core_height] um[expr {$::env(FLOOR_CORE_SIZE) ne {} ? { (frozen outline)} : {}}]"
 puts $report "die                        [format %.2f $die_width] x [format %.2f $die_height] um"
 puts $report "utilization at this core   [format %.2f [expr {100.0 * $placed_area / ($core_width * $core_height)}]] %"
 

@@ -50,6 +50,12 @@ set slices_width [expr {ceil($slice_width / $site_width) * $site_width}]
 set core_width [expr {$slices_width + 2 * ($margin_x - $edge_x)}]
 set placed_area [expr {$cell_area + $flops * $scan_growth}]
 set region_height [expr {ceil($placed_area / ($::env(FLOOR_TOP_UTILIZATION) / 100.0) / $core_width / $row_height) * $row_height}]
+
+# frozen outline: a fixed region height replaces the derived one, which stays in the report
+set derived_region $region_height
+if {$::env(FLOOR_REGION_HEIGHT) ne ""} {
+  set region_height $::env(FLOOR_REGION_HEIGHT)
+}
 set channel [expr {ceil($::env(FLOOR_CHANNEL) / $track_y) * $track_y}]
 set slice_pitch [expr {ceil(($slice_height + $channel) / $track_y) * $track_y}]
 set first_slice_y [expr {$margin_y + ceil(($region_height + $channel) / $track_y) * $track_y}]
@@ -69,8 +75,10 @@ source [file join [file dirname [info script]] tracks.tcl]
 
 set report [open $::env(REPORTS)/floorplan.rpt w]
 puts $report "top cell area              [format %.0f $cell_area] um2, $flops flip-flops to scan, each [format %.3f $scan_growth] um2 larger"
-puts $report "top region                 [format %.2f $core_width] x [format %.2f $region_height] um\
+puts $report "top region from the cells  [format %.2f $core_width] x [format %.2f $derived_region] um\
   (placed area [format %.0f $placed_area] um2 / $::env(FLOOR_TOP_UTILIZATION) % / core width, in whole rows)"
+puts $report "top region                 [format %.2f $core_width] x [format %.2f $region_height] um,\
+  [format %.1f [expr {100.0 * $placed_area / ($core_width * $region_height)}]] % used[expr {$::env(FLOOR_REGION_HEIGHT) ne {} ? { (frozen outline)} : {}}]"
 puts $report "slice                      [format %.2f $slice_width] x [format %.2f $slice_height] um, channels [format %.2f $channel] um"
 puts $report "die                        [format %.2f $die_width] x [format %.2f $die_height] um, [format %.2f [expr {$die_height / $die_width}]]:1\
   (margins [format %.2f $margin_x] / [format %.2f $margin_y], region + 4 slices + 4 channels)"

@@ -21,6 +21,8 @@ export SYNTH_LIBERTY = $(SC_LIB_SLOW) $(SRAM_LIB_SLOW)
 # A core 3.1 times as wide as it is tall stacks four slices and the top region into a die of about 1.5:1.
 export FLOOR_UTILIZATION = 52
 export FLOOR_ASPECT = 3.1
+# Chip integration holds the abstract of release 1.1, so the core keeps that outline.
+export FLOOR_CORE_SIZE = 1657.44 536.76
 export FLOOR_CORE_MARGIN_X = 10.08
 export FLOOR_CORE_MARGIN_Y = 11.34
 export FLOOR_MACRO_HALO = 10
