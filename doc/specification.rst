@@ -460,6 +460,119 @@ time (section Resets), and the ingress starts each buffer again at a frame
 start. Memory BIST may also run after a scan test, and its March test writes
 every word before reading it.
 
+Clock gating
+~~~~~~~~~~~~
+
+Release 1.2 puts the register groups that hold on most cycles behind clock
+gates. In release 1.1 every register took a clock edge on every cycle, and
+the registers' clock pins drew half of the slice's power at the workload
+(16.16 mW of 32.57 mW, run r28). A group gets a gate when the workload
+measurement of run r28 shows it loading new data on few cycles, and not when
+it loads on most: the main delay line, the start line, the port, pointer and
+read-side registers load on nearly every cycle and stay on the free clock.
+
+Every gate is an ``hsw_clock_gate`` (``sg13g2_slgcp_1``) whose functional
+enable is the group's own load term, or a narrower term that is shown to
+give the same outcome. A gated register takes no other enable, so the gate
+replaces the enable multiplexer that synthesis would otherwise build. Gates
+that must open on a command take their enable from the command itself, and
+synchronizers, handshakes and the registers that feed an enable stay on the
+free clock. Every enable is formed from register outputs and inputs of the
+current cycle, not registered again, so a gated register loads on the same
+edges as in release 1.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 24 36
+
+   * - unit
+     - registers (bits)
+     - enable
+     - why the outcome is unchanged
+   * - ``u_corr``, per group of eight taps (5 gates)
+     - tap sums ``total`` (340)
+     - ``group_add[g]``
+     - A sum changes only on an add cycle. ``group_first`` is set only with ``group_add``, so with the gate shut the 1.1 register would have kept its value.
+   * - ``u_corr``, search stages 1 and 2 (2 gates)
+     - ``count_q``, ``low_q`` (150)
+     - ``search_valid[s-1]``
+     - A stage is read only in the cycle after it loads a whole window's result, marked by ``search_valid[s]``. It loads on exactly that edge, as in 1.1, and the result register reads nothing else.
+   * - ``u_corr``
+     - diversity line ``div_line`` (272)
+     - ``shift`` and (``frame_start`` or any ``start_line`` bit or ``running``)
+     - A window pair at shift n reads the diversity word of shift n - 17. The line has to shift only from the frame start's own shift to the last pair of its window, and the start line and ``running`` cover exactly those shifts. Outside them nothing reads the line.
+   * - ``u_corr``
+     - diversity copies ``div_copy`` (80)
+     - ``shift`` and ``in_window``
+     - The sums read the copies only when ``group_add`` is 1, which is registered from the same term on the same edge.
+   * - ``u_ingress_main``, ``u_ingress_div``
+     - descriptor FIFO entries (296 each)
+     - push, completion or status update
+     - The three terms are the entries' own load terms. The per-slot selects stay.
+   * - ``u_bist_collar``
+     - command stage, read and expect pipes, ``bist_fail`` (27)
+     - ``bist_hold``, ``bist_clear``, their registered copies, or any bit of the three pipes
+     - Outside a BIST run the command bus is constant, so with the gate shut every register already holds its next value. The gate opens on the incoming command, so the clear cycle before ``bist_hold`` rises is taken.
+   * - ``u_bist_collar``, port A and port B (2 gates)
+     - read capture registers (32 each)
+     - ``read_a_pipe[0]``, ``read_b_pipe[0]``
+     - A capture is compared only in the cycle after a read's data arrive, marked by ``read_a_pipe[1]`` or ``read_b_pipe[1]``.
+   * - ``u_regs``
+     - pending configuration (47)
+     - ``bus_sel`` and ``bus_wr``
+     - the existing write term
+   * - ``u_regs``
+     - active configuration (46)
+     - ``apply``
+     - the existing apply term, not registered again, so a new fill target reaches the pace decision on the same cycle as in the model
+   * - ``u_counters``, per counter (16 gates)
+     - ``count``, ``count_full`` (33 each)
+     - the counter's clear, or its event while not full
+     - the existing load term
+   * - ``u_counters``, per slice (4 gates)
+     - snapshot counts and status (150 each)
+     - ``take[c]``
+     - the existing load term
+   * - ``u_mbist``
+     - sequencer and command bus (39)
+     - ``start`` or ``busy``
+     - ``busy`` is 1 exactly while the sequencer is out of ``IDLE``, and in ``IDLE`` it waits for ``start``. The command bus holds idle values from the drain phase on. The start synchronizer and its acknowledge stay on the free clock.
+
+The slice has 16 gates and the top 21. Each gate sits in the module of the
+registers that it clocks, and the tree builder places it near them and
+balances the gated branches with the free ones under the same insertion and
+skew limits.
+
+The slice register file's configuration port registers and its status and
+event registers load every cycle, and take no gate: a one-cycle ``switched``
+must reach ``ev_switch``, and a one-cycle ``cfg_wr`` must be taken. The main
+delay line, the start line and the correlator's pair flags take none either,
+since they load on every shift.
+
+In shift, ``scan_en`` opens every gate through the cell's test enable, so
+each chain shifts through gated and free flops alike. In capture ``scan_en``
+is 0 and every gate follows its functional enable, which the chains load
+like any other register. Both capture pulses thus clock exactly the registers
+that the enables allow, at the functional period, and capture tests the
+enable logic and the gates' enable paths at speed. Forcing the gates open in
+capture as well would leave the enable logic untested and launch transitions
+that the functional design never makes, which is the over- and under-testing
+that *Minimizing Yield Impact by Avoiding Over-Testing and Under-Testing*
+(in Chinese), section "At-speed testing", warns of. The gates' enables come
+from scanned registers and inputs only, so no enable is unknown in capture
+(*From Scan Test to At-Speed Test: OCC, Clock Gating and Reset in Practice*,
+in Chinese, section 3.2). The clock controller's own gates are unchanged.
+
+After a core reset every gated register is at its reset value, as in 1.1,
+because the reset is asynchronous and needs no clock. The first enables after
+a reset are those of 1.1's first loads: the configuration replay opens the
+pending gate with its first ``cfg_wr``, ``apply`` is 1 while ``run`` is 0,
+and the correlator's gates stay shut until the first frame start. A BIST start
+opens the controller's gate through ``start``, and its first command opens
+the collar's. An APB or TAP reset alone leaves the core's gates as they are.
+
+No port's behaviour changes, and ``doc/interface.rst`` is unchanged.
+
 At-speed capture
 ~~~~~~~~~~~~~~~~
 
