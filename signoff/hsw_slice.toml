@@ -1,6 +1,11 @@
 include = "signoff/hsw_slice.limits.toml"
 design = "designs/hsw_slice.json"
 
+# Release 1.2 cuts functional power by 15% from release 1.1's 32.57 mW per slice.
+[[goal]]
+figure = "power_mw"
+max = 27.7
+
 [files]
 synth = "build/hsw_slice/synth.v"
 def = "build/hsw_slice/final.def"
@@ -62,10 +67,10 @@ name = ["*"]
 driver = "sg13g2_buf_4"
 load_ff = 20
 
-# the top's wires at the south edge and the scan outputs, as in the flow constraints
+# the top's wires and pins at the south edge and the scan outputs, as in the flow constraints
 [[timing.port]]
 name = ["st_*", "ev_*", "bist_fail*", "scan_out*"]
-load_ff = 420
+load_ff = 550
 
 # Macros
 

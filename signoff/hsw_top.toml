@@ -1,6 +1,11 @@
 include = "signoff/hsw_top.limits.toml"
 design = "design.json"
 
+# Release 1.2 cuts functional power by 15% from release 1.1's 140.75 mW for the block.
+[[goal]]
+figure = "power_mw"
+max = 119.6
+
 [files]
 synth = "build/hsw_top/synth.v"
 def = "build/hsw_top/final.def"
