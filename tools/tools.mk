@@ -37,23 +37,22 @@ PNR_ROUTE_CHECKS = $(if $(filter 1,$(ROUTE_VIOLATIONS_CARRIED)),,route_violation
 # Antennas that detailed routing leaves are repaired on the routed database (eco), whose checks
 # include them.
 PNR_CHECKS_route = placement routed $(filter-out antennas,$(PNR_ROUTE_CHECKS))
+# A change on the routed database comes before that repair, so its checks leave antennas to it too.
+PNR_CHECKS_eco_change = placement routed $(filter-out antennas,$(PNR_ROUTE_CHECKS))
 PNR_CHECKS_eco_shift = placement routed
 PNR_CHECKS_eco = placement routed $(PNR_ROUTE_CHECKS)
 PNR_CHECKS_finish = placement power_grid routed $(PNR_ROUTE_CHECKS)
-# release 1.1: the slice's ECO on its routed database, and the top written again on its abstract
-PNR_CHECKS_eco_sram_idle = placement power_grid routed route_violations antennas
-PNR_CHECKS_eco_top = routed
 
 # Messages that a stage lets pass. The router names the LEF rules that it does not check (cut
 # enclosure preference, metal density, current density). The kit's DRC deck judges enclosure and
 # density; no check of the flow or of sign-off judges current density yet.
 PNR_ALLOW_route = DRT-9890
+PNR_ALLOW_eco_change = DRT-9890
 # Under the shift mode's case analysis, scan_en and test_mode are tied at the slices' pins, whose
 # timing views were written with both free, as sign-off also reads them.
 PNR_ALLOW_eco_shift = DRT-9890 STA-3793
 PNR_ALLOW_eco = DRT-9890
 PNR_ALLOW_finish = DRT-9890
-PNR_ALLOW_eco_sram_idle = DRT-9890
 # The top's timing view leaves out its exceptions with -through or -to (LPN-0006), so it times
 # those paths as ordinary ones and is tighter than the top, never looser.
 PNR_ALLOW_views = LPN-0006
