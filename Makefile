@@ -43,8 +43,8 @@ $(SLICE)/final.gds: FORCE
 endif
 
 .PHONY: all synth floorplan scan_swap pdn place_global scan_stitch place views picture \
-  cts route_global route eco_shift eco finish final gds fill routed-picture \
-  equiv check-floorplan check-floorplan-case check-stage-case check-sdc-case ci-flow handoff own-checks signoff signoff-1.0 ci bench-4state \
+  cts route_global route eco_change eco_shift eco finish final gds fill routed-picture \
+  equiv check-floorplan check-floorplan-case check-stage-case check-sdc-case eco-change-case eco-change-moved-case ci-flow handoff own-checks signoff signoff-1.0 ci bench-4state \
   run-pictures script clean FORCE
 
 all: place
@@ -106,7 +106,9 @@ CORNER_STAGE_FILES = flow/open_corners.tcl flow/stage_reports.tcl flow/checks.tc
 $(eval $(call layout_stage,cts,$(B)/placed.odb,cts,CTS_% PORT_BUFFER PORT_DIODE HOLD_ROOM_% $(CORNER_STAGE_SETTINGS),$(CORNER_STAGE_FILES) flow/clock_checks.tcl))
 $(eval $(call layout_stage,route_global,$(B)/cts.odb,route_global,GROUTE_% ANTENNA_% $(CORNER_STAGE_SETTINGS),$(CORNER_STAGE_FILES)))
 $(eval $(call layout_stage,route,$(B)/route_global.odb,routed,DROUTE_% ANTENNA_% $(CORNER_STAGE_SETTINGS),$(CORNER_STAGE_FILES)))
-$(eval $(call layout_stage,eco_shift,$(B)/routed.odb,eco_shift,ECO_% DROUTE_% $(CORNER_STAGE_SETTINGS),$(CORNER_STAGE_FILES) $(ECO_SHIFT_SDC)))
+$(eval $(call layout_stage,eco_change,$(B)/routed.odb,eco_change,ECO_CHANGE_% DROUTE_% ROUTE_VIOLATIONS_CARRIED \
+  $(CORNER_STAGE_SETTINGS),$(CORNER_STAGE_FILES) flow/clock_checks.tcl $(ECO_CHANGE_SCRIPT)))
+$(eval $(call layout_stage,eco_shift,$(B)/eco_change.odb,eco_shift,ECO_% DROUTE_% $(CORNER_STAGE_SETTINGS),$(CORNER_STAGE_FILES) $(ECO_SHIFT_SDC)))
 $(eval $(call layout_stage,eco,$(B)/eco_shift.odb,eco,ECO_% DROUTE_% ANTENNA_% $(CORNER_STAGE_SETTINGS),$(CORNER_STAGE_FILES)))
 $(eval $(call layout_stage,finish,$(B)/eco.odb,final,FINISH_% ANTENNA_% $(CORNER_STAGE_SETTINGS),$(CORNER_STAGE_FILES) flow/clock_checks.tcl))
 
@@ -241,6 +243,47 @@ check-sdc-case: $(B)/synth.v tests/cases/unmatched_name.sdc
 	    $(PNR_RUN) > $(B)/logs/check_sdc_case.log 2>&1; then \
 	  echo "a stage passed constraints that name a missing port"; exit 1; fi
 	grep "no_such_port" $(B)/logs/check_sdc_case.log
+
+# The ECO stage on a copy of a routed slice, in a folder of its own: once with the example change,
+# a buffer in front of one SRAM enable pin, and once with a change that unlocks and moves a cell, which
+# it must refuse. The routed slice is not made here: make eco-change-case ECO_CASE_INPUT=...odb
+ECO_CASE := $(BUILD)/cases/eco_change
+ECO_CASE_INPUT ?= $(SLICE)/routed.odb
+ECO_CASE_GOOD := tests/cases/eco_change_buffer.tcl
+ECO_CASE_BAD := tests/cases/eco_change_moves_cell.tcl
+
+eco-change-case: private B := $(ECO_CASE)
+eco-change-case: private STAGE = eco_change
+eco-change-case: private RUN = eco_change
+eco-change-case: private STAGE_SCRIPT = flow/eco_change.tcl
+eco-change-case: flow/eco_change.tcl $(ECO_CASE_GOOD)
+	test "$(LEVEL)" = hsw_slice || { echo "the case changes an SRAM pin of hsw_slice"; exit 1; }
+	test -s $(ECO_CASE_INPUT) || { echo "no routed database $(ECO_CASE_INPUT)"; exit 1; }
+	rm -rf $(ECO_CASE)
+	mkdir -p $(ECO_CASE)/logs $(ECO_CASE)/reports
+	cp $(ECO_CASE_INPUT) $(ECO_CASE)/routed.odb
+	ECO_CHANGE_SCRIPT=$(ECO_CASE_GOOD) REPORTS=$(ECO_CASE)/reports STAGE_INPUT=$(ECO_CASE)/routed.odb \
+	  STAGE_OUTPUT=$(ECO_CASE)/eco_change.odb $(PNR_RUN) > $(ECO_CASE)/logs/eco_change.log 2>&1 \
+	  || { tail -n 30 $(ECO_CASE)/logs/eco_change.log; exit 1; }
+	grep "^ECO CHANGE" $(ECO_CASE)/logs/eco_change.log
+	grep -q "^cells added: 1$$" $(ECO_CASE)/reports/eco_change.rpt
+	grep -q "^  eco_case_buffer  *sg13g2_buf_1 " $(ECO_CASE)/reports/eco_change.rpt
+	grep -q "^nets touched: 2$$" $(ECO_CASE)/reports/eco_change.rpt
+	cat $(ECO_CASE)/reports/eco_change.rpt
+	$(MAKE) --no-print-directory eco-change-moved-case
+
+eco-change-moved-case: private B := $(ECO_CASE)
+eco-change-moved-case: private STAGE = eco_change
+eco-change-moved-case: private RUN = eco_change_moved
+eco-change-moved-case: private STAGE_SCRIPT = flow/eco_change.tcl
+eco-change-moved-case: flow/eco_change.tcl $(ECO_CASE_BAD)
+	test -s $(ECO_CASE)/routed.odb
+	rm -rf $(ECO_CASE)/moved
+	mkdir -p $(ECO_CASE)/moved/reports
+	if ECO_CHANGE_SCRIPT=$(ECO_CASE_BAD) REPORTS=$(ECO_CASE)/moved/reports STAGE_INPUT=$(ECO_CASE)/routed.odb \
+	    STAGE_OUTPUT=$(ECO_CASE)/moved/eco_change.odb $(PNR_RUN) > $(ECO_CASE)/logs/eco_change_moved.log 2>&1; then \
+	  echo "the ECO stage passed a change that moves a cell"; exit 1; fi
+	grep "ECO CHANGE FAULT: 1 cells of the routed layout moved or went" $(ECO_CASE)/logs/eco_change_moved.log
 
 # Every bench run once more in the four-state simulator, with the kit's models of the SRAM and
 # of the cells that the RTL instantiates.

@@ -101,6 +101,8 @@ export ANTENNA_DIODE = sg13g2_antennanp
 export ANTENNA_MARGIN = 10
 export GROUTE_SETUP_MARGIN = 0.0
 export DROUTE_END_ITERATION = 64
+# a functional change on the routed database, by a script of OpenROAD commands (flow/eco_change.tcl)
+export ECO_CHANGE_SCRIPT =
 # hold repair on the routed database, in ns beyond the constraints' uncertainty
 export ECO_HOLD_MARGIN = 0.02
 export ECO_SHIFT_SDC =
