@@ -1,7 +1,7 @@
 # Gate-level simulation of the routed block with the kit's cell and SRAM models
 
-# Every input and the work folder can be given on the command line, as release 1.1 does. Such names
-# must match none of the layout stages' setting patterns, whose stamps would take them in.
+# Every input and the work folder can be given on the command line. Such names must match none
+# of the layout stages' setting patterns, whose stamps would take them in.
 GATE ?= $(BUILD)/checks/gate
 GATE_TOP_NETLIST ?= $(BUILD)/hsw_top/final.v
 GATE_SLICE_NETLIST ?= $(BUILD)/hsw_slice/final.v
@@ -10,10 +10,9 @@ GATE_SLICE_CHAINS ?= $(BUILD)/hsw_slice/reports/scan_chains.txt
 GATE_MODELS = $(SRAM_MODEL_FILES) $(SC_MODEL_FILES)
 GATE_BENCH ?= tb/gate/hsw_gate_tb.sv
 
-# runs of the bench, then the bad inputs; the at-speed run and the SRAM enable check need the bench
-# of release 1.1
-GATE_RUNS ?= shift capture bist reset
-GATE_BAD ?= inputs shift capture bist reset
+# runs of the bench, then the bad inputs
+GATE_RUNS ?= shift capture bist reset atspeed
+GATE_BAD ?= inputs shift capture bist reset atspeed sram-idle
 
 .PHONY: check-gate gate-activity check-gate-atspeed \
   $(foreach run,shift capture bist reset,check-gate-$(run)) \
@@ -79,7 +78,7 @@ $(GATE)/atspeed_unload.txt: $(GATE)/files.f
 
 # Broken copies, one per check: a chain cut short and two swapped at the top, the core pulse gate
 # of the clock controller held open and two of its test clocks swapped, one SRAM data bit stuck,
-# and one fr_valid flop without reset.
+# one fr_valid flop without reset, and the slice's SRAM enables freed of test_mode.
 # $(1) case
 define gate_case
 $(GATE)/cases/$(1)/files.f: $(GATE_INPUTS) tests/cases/gate_bad_netlist.py
@@ -89,7 +88,7 @@ $(GATE)/cases/$(1)/files.f: $(GATE_INPUTS) tests/cases/gate_bad_netlist.py
 	for file in $(GATE_MODELS) $$(abspath $$(@D))/hsw_slice.v $$(abspath $$(@D))/hsw_slice_case.v \
 	  $$(abspath $$(@D))/hsw_top.v $(abspath $(GATE_BENCH)); do echo $$$$file; done > $$@
 endef
-$(foreach case,broken_chain broken_occ stuck_bit open_reset,$(eval $(call gate_case,$(case))))
+$(foreach case,broken_chain broken_occ stuck_bit open_reset free_enables,$(eval $(call gate_case,$(case))))
 
 # $(1) run, $(2) case; the run must fail, and its log then decides
 gate_case_run = if (cd $(GATE)/cases/$(2) && $(call GATE_SIM_RUN,files.f,+test=$(1) +chains=../../in/chains.txt)) \
@@ -125,42 +124,16 @@ check-gate-atspeed-case: $(GATE)/cases/broken_occ/files.f $(GATE_BENCH)
 	grep -q "GATE FAIL atspeed: capture 1: clk_occ.4. gave [0-9]* pulses, expected 2" $(GATE)/cases/broken_occ/atspeed.log
 	grep "^GATE FAIL" $(GATE)/cases/broken_occ/atspeed.log
 
-# The SRAM enable check of the bench of release 1.1, once on the netlists of release 1.0, whose
-# enables follow the shifted state. Every one of the 32 enable pins must be named.
-GATE_SRAM_IDLE_CASE ?= $(BUILD)/checks/gate_sram_idle_case
-GATE_SRAM_IDLE_CASE_TOP ?= $(BUILD)/hsw_top/final.v
-GATE_SRAM_IDLE_CASE_SLICE ?= $(BUILD)/hsw_slice/final.v
-GATE_SRAM_IDLE_CASE_TOP_CHAINS ?= $(BUILD)/hsw_top/reports/scan_chains.txt
-GATE_SRAM_IDLE_CASE_SLICE_CHAINS ?= $(BUILD)/hsw_slice/reports/scan_chains.txt
-GATE_SRAM_IDLE_CASE_BENCH ?= $(BUILD)/eco/src/tb/gate/hsw_gate_tb.sv
+# The SRAM enable check, once on netlists whose SRAM enables follow the shifted state: each input
+# from test_mode's buffer tree to the gates in front of the enable pins tied to its value outside
+# test mode (tests/cases/gate_bad_netlist.py, case free_enables). Every one of the 32 enable pins
+# must be named.
 GATE_SRAM_IDLE_PIN = GATE FAIL shift: SRAM enable u_slice[0-3]\.u_sram_(main|div)\.u_ram\.[AB]_(BIST_)?MEN rose
 
-# the patched copy of the sources, up to date with its patches
-$(BUILD)/eco/src/tb/gate/hsw_gate_tb.sv: $(BUILD)/eco/src/applied
-
-$(GATE_SRAM_IDLE_CASE)/files.f: $(GATE_SRAM_IDLE_CASE_TOP) $(GATE_SRAM_IDLE_CASE_SLICE) $(GATE_SRAM_IDLE_CASE_TOP_CHAINS) \
-    $(GATE_SRAM_IDLE_CASE_SLICE_CHAINS) $(GATE_SRAM_IDLE_CASE_BENCH) tb/gate/netlist.py tb/gate/chains.py rtl/hsw_pkg.sv
-	rm -rf $(@D)
-	mkdir -p $(@D)/layout
-	cp -p $(GATE_SRAM_IDLE_CASE_TOP) $(@D)/layout/hsw_top.v
-	cp -p $(GATE_SRAM_IDLE_CASE_SLICE) $(@D)/layout/hsw_slice.v
-	$(PYTHON) tb/gate/netlist.py --netlist $(@D)/layout/hsw_slice.v --out $(@D)/hsw_slice.v --models $(GATE_MODELS)
-	$(PYTHON) tb/gate/netlist.py --netlist $(@D)/layout/hsw_top.v --out $(@D)/hsw_top.v --models $(GATE_MODELS) \
-	  --known hsw_slice
-	$(PYTHON) tb/gate/chains.py --top-chains $(GATE_SRAM_IDLE_CASE_TOP_CHAINS) \
-	  --slice-chains $(GATE_SRAM_IDLE_CASE_SLICE_CHAINS) --top-netlist $(@D)/layout/hsw_top.v \
-	  --slice-netlist $(@D)/layout/hsw_slice.v --top-count $(GATE_TOP_CHAIN_COUNT) \
-	  --slice-count $(GATE_SLICE_CHAIN_COUNT) --groups $(call setting_of,hsw_top,CHECK_GROUP_PORTS) \
-	  --max-length $(SCAN_MAX_LENGTH) --out $(@D)/chains.txt
-	for file in $(GATE_MODELS) $(abspath $(@D)/hsw_slice.v $(@D)/hsw_top.v $(GATE_SRAM_IDLE_CASE_BENCH)); do \
-	  echo $$file; done > $@
-
-check-gate-sram-idle-case: $(GATE_SRAM_IDLE_CASE)/files.f
-	if (cd $(GATE_SRAM_IDLE_CASE) && $(call GATE_SIM_RUN,files.f,+test=shift +chains=chains.txt)) \
-	    > $(GATE_SRAM_IDLE_CASE)/shift.log 2>&1; then \
-	  echo "check-gate-shift passed the netlists of release 1.0, whose SRAM enables follow the scan data"; exit 1; fi
-	grep -E "^GATE FAIL|^SRAM" $(GATE_SRAM_IDLE_CASE)/shift.log
-	test "$$(grep -E "$(GATE_SRAM_IDLE_PIN)" $(GATE_SRAM_IDLE_CASE)/shift.log | cut -d' ' -f6 | sort -u | wc -l)" = 32
+check-gate-sram-idle-case: $(GATE)/cases/free_enables/files.f $(GATE_BENCH)
+	$(call gate_case_run,shift,free_enables)
+	grep -E "^GATE FAIL|^SRAM" $(GATE)/cases/free_enables/shift.log
+	test "$$(grep -E "$(GATE_SRAM_IDLE_PIN)" $(GATE)/cases/free_enables/shift.log | cut -d' ' -f6 | sort -u | wc -l)" = 32
 
 # The copy step, once on a slice netlist with a cell that has no model and a chain report that
 # misses one of its flops

@@ -13,9 +13,9 @@ GATE_TIMED_SLICES = u_slice0 u_slice1 u_slice2 u_slice3
 GATE_TIMED_MODELS = $(SRAM_MODEL_FILES) $(SC_MODEL_FILES)
 GATE_TIMED_BENCH ?= $(GATE_BENCH)
 
-# runs at both corners, then the bad inputs; the at-speed run needs the bench of release 1.1
-GATE_TIMED_RUNS ?= shift bist reset
-GATE_TIMED_BAD ?= shift bist reset inputs
+# runs at both corners, then the bad inputs
+GATE_TIMED_RUNS ?= shift bist reset atspeed
+GATE_TIMED_BAD ?= shift bist reset inputs atspeed
 
 # The at-speed run must unload what the zero-delay run unloaded. Its pulses may be up to 0.1 ns
 # narrower than half a period, since the clock network's rise and fall delays differ: clk_occ[0]

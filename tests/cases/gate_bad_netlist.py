@@ -151,6 +151,79 @@ def broken_occ(top, part):
     return top, part, None
 
 
+ENABLE_PINS = ("A_MEN", "B_MEN", "A_BIST_MEN", "B_BIST_MEN")
+OUTPUT_PINS = ("X", "Y")
+
+
+def cells(text):
+    """Master, name, pin connections and span of every instance statement."""
+    found = []
+    for match in re.finditer(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", text, re.M | re.S):
+        pins = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", match.group(3))}
+        found.append((match.group(1), match.group(2), pins, match.span()))
+    return found
+
+
+def free_enables(top, part):
+    """Every SRAM enable pin of the slice freed of test_mode: in the few gates in front of each pin,
+    each input on test_mode's buffer tree tied to the value that it has outside test mode."""
+    instances = cells(part)
+    drivers = {}
+    for master, name, pins, span in instances:
+        for pin in OUTPUT_PINS:
+            if pin in pins:
+                drivers[pins[pin]] = (master, name, pins, span)
+
+    # test_mode and the nets behind its buffers and inverters, with their sense
+    sense = {"test_mode": 1}
+    grown = True
+    while grown:
+        grown = False
+        for master, name, pins, span in instances:
+            inverts = re.fullmatch(r"sg13g2_inv_\d+", master)
+            if not (inverts or re.fullmatch(r"sg13g2_(buf_\d+|dlygate\w+)", master)):
+                continue
+            source, out = pins.get("A"), pins.get("Y" if inverts else "X")
+            if source in sense and out and out not in sense:
+                sense[out] = 1 - sense[source] if inverts else sense[source]
+                grown = True
+
+    ties = {}
+    for master, name, pins, span in instances:
+        if master != "RM_IHPSG13_2P_512x16_c2_bm_bist":
+            continue
+        for enable in ENABLE_PINS:
+            found = 0
+            front = [pins[enable]]
+            for _ in range(4):
+                behind = []
+                for net in front:
+                    if net not in drivers or net in sense:
+                        continue
+                    cell = drivers[net]
+                    for pin, source in cell[2].items():
+                        if pin in OUTPUT_PINS:
+                            continue
+                        if source in sense:
+                            ties.setdefault(cell[1], {})[pin] = "1'b1" if sense[source] == 0 else "1'b0"
+                            found += 1
+                        else:
+                            behind.append(source)
+                front = behind
+            if not found:
+                fail(f"no input from test_mode in front of {name.strip()}/{enable}")
+
+    edits = sorted(((span, name, ties[name]) for master, name, pins, span in instances if name in ties), reverse=True)
+    for (start, end), name, tied in edits:
+        statement = part[start:end]
+        for pin, value in tied.items():
+            statement = re.sub(r"\." + pin + r"\([^()]*\)", f".{pin}({value})", statement)
+        part = part[:start] + statement + part[end:]
+    print(f"free_enables: {sum(len(t) for t in ties.values())} inputs from test_mode tied inactive in "
+          f"{len(ties)} cells in front of the SRAM enable pins")
+    return top, part, None
+
+
 def unknown_cell(top, part, report):
     """One inverter of the slice under a master that no model file has, and the slice's chain
     report short of one flop."""
@@ -168,7 +241,7 @@ def unknown_cell(top, part, report):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--case", required=True, choices=["broken_chain", "stuck_bit", "open_reset", "broken_occ", "unknown_cell"])
+    parser.add_argument("--case", required=True, choices=["broken_chain", "stuck_bit", "open_reset", "broken_occ", "free_enables", "unknown_cell"])
     parser.add_argument("--top", required=True)
     parser.add_argument("--slice", required=True)
     parser.add_argument("--slice-chains", required=True)
@@ -185,6 +258,8 @@ def main():
         top, part, case = open_reset(top, part)
     elif args.case == "broken_occ":
         top, part, case = broken_occ(top, part)
+    elif args.case == "free_enables":
+        top, part, case = free_enables(top, part)
     else:
         top, part, report = unknown_cell(top, part, args.slice_chains)
 
