@@ -44,8 +44,8 @@ endif
 
 .PHONY: all synth floorplan scan_swap pdn place_global scan_stitch place views picture \
   cts route_global route eco_change eco_shift eco finish final gds fill routed-picture \
-  equiv check-floorplan check-floorplan-case check-stage-case check-sdc-case eco-change-case eco-change-moved-case ci-flow handoff own-checks signoff signoff-1.0 ci bench-4state \
-  run-pictures script clean FORCE
+  equiv check-floorplan check-floorplan-case check-stage-case check-sdc-case eco-change-case eco-change-moved-case ci-flow handoff own-checks \
+  signoff ci bench-4state run-pictures script clean FORCE
 
 all: place
 
@@ -338,15 +338,16 @@ ci-flow:
 	$(MAKE) --no-print-directory LEVEL=hsw_slice check-floorplan
 
 # The project's own checks of the routed block: coverage, the bench's test_mode rule on a bench
-# that breaks it, gate-level simulation with and without the routed delays, flat timing with the
-# clock tree, shift separation and the nets across the slice boundary, the physical checks, whose
-# functional load is sign-off's power of each level (POWER_RUNS: folder of each level's sign-off
-# power run), and the antennas across the slice boundary in the top's GDS. Every check runs, and
-# the target fails at the end if any did.
+# that breaks it, the SRAM rule of scan test on the RTL, gate-level simulation with and without the
+# routed delays, at-speed capture among them, flat timing with the clock tree, shift separation and
+# the nets across the slice boundary, the physical checks, whose functional load is sign-off's
+# power of each level (POWER_RUNS: folder of each level's sign-off power run), and the antennas
+# across the slice boundary in the top's GDS. Every check runs, and the target fails at the end
+# if any did.
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 POWER_RUNS ?= $(BUILD)/signoff
-OWN_CHECKS = coverage bench-test-mode-case check-gate check-gate-timed check-sta gate-activity \
+OWN_CHECKS = coverage bench-test-mode-case bench-sram-idle check-gate check-gate-timed check-sta gate-activity \
   "check-physical PHYS_SLICE_POWER=$(POWER_RUNS)/hsw_slice/power/instances.tsv PHYS_TOP_POWER=$(POWER_RUNS)/hsw_top/power/instances.tsv" \
   "check-antenna check-antenna-case"
 own-checks:
@@ -356,49 +357,32 @@ own-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
 
-# Sign-off of release 1.1 from a clean checkout: release 1.0 rebuilt and compared with its
-# checksums, the ECO on it, each level of 1.1 signed off whole and recorded (the slice first,
-# since the top's run reads the slice's), then the project's own checks on the 1.1 build.
+# Sign-off of the tree's build: both levels laid out (the slice first), each signed off whole and
+# recorded (the slice first, since the top's run reads the slice's), then the own checks. Every
+# step runs, and the target fails at the end if any did.
 signoff:
-	$(MAKE) --no-print-directory eco
-	$(MAKE) --no-print-directory -j3 LEVEL=hsw_slice eco-timing eco-picture
 	@failed=""; \
-	$(SIGNOFF) run signoff/hsw_slice_eco.toml --record -j $(SIGNOFF_CORES) || failed="$$failed hsw_slice_eco"; \
-	$(SIGNOFF) run signoff/hsw_top_eco.toml --record -j $(SIGNOFF_CORES) || failed="$$failed hsw_top_eco"; \
-	$(MAKE) --no-print-directory own-checks-eco || failed="$$failed own-checks-eco"; \
-	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi
-
-# Release 1.0's sign-off, as it was made
-signoff-1.0:
-	$(MAKE) --no-print-directory LEVEL=hsw_top final gds
-	@failed=""; \
+	$(MAKE) --no-print-directory LEVEL=hsw_top final gds || failed="$$failed layout"; \
 	$(SIGNOFF) run signoff/hsw_slice.toml --record -j $(SIGNOFF_CORES) || failed="$$failed hsw_slice"; \
 	$(SIGNOFF) run signoff/hsw_top.toml --record -j $(SIGNOFF_CORES) || failed="$$failed hsw_top"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
-	if [ -n "$$failed" ]; then echo "make signoff-1.0 failed:$$failed"; exit 1; fi
+	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; echo "make signoff passed"
 
 # The README's test command: sign-off's lock, design and bench checks, with mutants and coverage
-# over the whole RTL at the top, for release 1.1 and for 1.0; the slice's flow through placement,
-# whose stages stop on an unconstrained endpoint, a constraint that matches nothing, an illegal
-# macro or an open supply, with equivalence and the floorplan and scan check; and the early
-# constraint and tap checks, on the placed slice and on the top's netlist, with the constraints of
-# 1.0 and of 1.1. CI does not route the slice, so the ECO of 1.1 is not run there: 1.1's slice
-# constraints are checked on the placed 1.0 slice, which the ECO changes only by ten gates after
-# routing. The top is synthesized with the slices as black boxes of their RTL ports, in a folder
-# of its own.
+# over the whole RTL at the top; the slice's flow through placement, whose stages stop on an
+# unconstrained endpoint, a constraint that matches nothing, an illegal macro or an open supply,
+# with equivalence and the floorplan and scan check; and the early constraint and tap checks, on
+# the placed slice (the synthesized netlist has no scan ports for its exceptions to match) and on
+# the top's netlist. The top is synthesized with the slices as black boxes of their RTL ports, in
+# a folder of its own.
 CI := $(BUILD)/ci
 ci:
-	$(MAKE) --no-print-directory eco-sources
-	$(SIGNOFF) run signoff/hsw_top_eco.toml --only lock,design,bench,coverage,mutants --out $(CI)/hsw_top_eco
-	$(SIGNOFF) run signoff/hsw_slice_eco.toml --only lock,design,bench --out $(CI)/hsw_slice_eco
 	$(SIGNOFF) run signoff/hsw_top.toml --only lock,design,bench,coverage,mutants --out $(CI)/hsw_top
 	$(SIGNOFF) run signoff/hsw_slice.toml --only lock,design,bench --out $(CI)/hsw_slice
 	$(MAKE) --no-print-directory ci-flow
 	$(SIGNOFF) run signoff/hsw_slice.toml --early $(BUILD)/hsw_slice/placed.def --out $(CI)/hsw_slice-early
-	$(SIGNOFF) run signoff/hsw_slice_eco.toml --early $(BUILD)/hsw_slice/placed.def --out $(CI)/hsw_slice_eco-early
 	$(MAKE) --no-print-directory LEVEL=hsw_top BUILD=$(CI)/unrouted SYNTH_LIBERTY="$(SC_LIB_SLOW)" MACRO_LEFS= synth
 	$(SIGNOFF) run signoff/hsw_top.toml --early $(CI)/unrouted/hsw_top/synth.v --out $(CI)/hsw_top-early
-	$(SIGNOFF) run signoff/hsw_top_eco.toml --early $(CI)/unrouted/hsw_top/synth.v --out $(CI)/hsw_top_eco-early
 
 # A script of one's own on a stage's database, with the level's settings, for looking into a result:
 # make script LEVEL=hsw_top SCRIPT=look.tcl INPUT=build/hsw_top/cts.odb
@@ -416,4 +400,3 @@ clean:
 
 # the project's own checks, one fragment each
 include $(sort $(wildcard checks/*.mk))
-include eco/eco.mk

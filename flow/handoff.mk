@@ -4,8 +4,8 @@ HANDOFF_ROOT ?= $(BUILD)/handoff
 HANDOFF := $(HANDOFF_ROOT)/$(LEVEL)
 
 # The routed levels, their views and stitching reports come from this build, and the hand-off's
-# own sessions work and log in it. Another release's hand-off names its own build, constraints
-# and folders here.
+# own sessions work and log in it. HANDOFF_RELEASE, when given, names the release in the hand-off's
+# SOURCE and constraint headers, with HANDOFF_RELEASE_NOTE beside it.
 HANDOFF_FROM ?= $(BUILD)
 HANDOFF_RUNS ?= $(BUILD)
 HANDOFF_CONSTRAINTS ?= constraints
@@ -78,19 +78,6 @@ HANDOFF_OPENROAD = $(OPENROAD) -no_init -no_splash -threads $(HANDOFF_THREADS) -
 .PHONY: handoff handoff-check handoff-check-case handoff-views-case handoff-scan-case handoff-sdc-case \
   handoff-protocol-case handoff-cases
 
-# make handoff, handoff-check and handoff-cases deliver and check the current release, 1.1, whose
-# rules (eco/handoff.mk) call this file's again with HANDOFF_RELEASE set. handoff-1.0,
-# handoff-check-1.0 and handoff-cases-1.0 do the same for release 1.0 from the 1.0 build.
-HANDOFF_USER_TARGETS := handoff handoff-check handoff-cases
-.PHONY: $(addsuffix -1.0,$(HANDOFF_USER_TARGETS))
-$(addsuffix -1.0,$(HANDOFF_USER_TARGETS)):
-	$(MAKE) --no-print-directory HANDOFF_RELEASE=1.0 \
-	  'HANDOFF_RELEASE_NOTE=the routed levels of the release 1.0 flow, written by make handoff-1.0' $(@:-1.0=)
-
-ifeq ($(HANDOFF_RELEASE),)
-$(HANDOFF_USER_TARGETS):
-	$(MAKE) --no-print-directory $@-eco
-else
 # Everything is made anew when the routed level changes; the folder then holds these files alone.
 handoff: THREADS = $(HANDOFF_THREADS)
 handoff: $(HANDOFF_FILES) flow/handoff/readme.py flow/handoff/protocol_$(LEVEL).json
@@ -106,7 +93,6 @@ handoff: $(HANDOFF_FILES) flow/handoff/readme.py flow/handoff/protocol_$(LEVEL).
 	cd $(HANDOFF) && find . -type f ! -name MANIFEST.sha256 | sed 's|^\./||' | sort | xargs sha256sum > MANIFEST.sha256
 	cat $(HANDOFF)/SOURCE
 	wc -l $(HANDOFF)/MANIFEST.sha256
-endif
 
 # layout, netlist and views as the flow left them
 $(HANDOFF_LAYOUT)/final.v: $(HANDOFF_LAYOUT)/final.odb
@@ -213,18 +199,14 @@ $(HANDOFF_CHECK)/handoff/$(1)_$(2).txt: $(HANDOFF)/$(DESIGN).v $(HANDOFF)/spef/$
 endef
 $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_session,$(mode),$(corner)))))
 
-ifneq ($(HANDOFF_RELEASE),)
 handoff-check: $(foreach session,$(HANDOFF_SESSIONS),$(HANDOFF_CHECK)/reference/$(session).txt $(HANDOFF_CHECK)/handoff/$(session).txt) \
   flow/handoff/compare_timing.py
 	$(PYTHON) flow/handoff/compare_timing.py --reference $(HANDOFF_CHECK)/reference --handoff $(HANDOFF_CHECK)/handoff \
 	  --sessions $(HANDOFF_SESSIONS) --report $(HANDOFF_CHECK)/compare.rpt
-endif
 
 # The checks, each once on a bad input that it must reject
 HANDOFF_CASES := $(HANDOFF_WORK)/cases
-ifneq ($(HANDOFF_RELEASE),)
 handoff-cases: handoff-check-case handoff-views-case handoff-scan-case handoff-sdc-case handoff-protocol-case
-endif
 
 handoff-check-case: $(HANDOFF_CHECK)/reference/$(HANDOFF_CASE_MODE)_slow.txt $(HANDOFF)/sdc/$(DESIGN)_$(HANDOFF_CASE_MODE)_slow.sdc \
   tests/cases/handoff_drop_clock.py flow/handoff/timing.tcl flow/handoff/compare_timing.py

@@ -1,110 +1,0 @@
-include = "signoff/hsw_slice.limits.toml"
-design = "designs/hsw_slice_eco.json"
-
-# Release 1.1: the ECO'd slice, compared with the new RTL and its synthesis
-
-[files]
-synth = "build/eco/synth/hsw_slice/synth.v"
-def = "build/eco/hsw_slice/final.def"
-gds = "build/eco/hsw_slice/final.gds"
-
-# The ECO adds gates in front of the SRAM enables and touches nothing else of the 1.0 layout.
-[frozen]
-start = "build/hsw_slice/final.def"
-keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-
-# Cell views
-# The flow lays out with the kit's own LEF, whose via rules and TopMetal1 pitch differ from the
-# copy in the open flow's platform folder, so sign-off reads the same views.
-
-[platform]
-lef = [
-  "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
-  "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef",
-]
-gds = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds"]
-netlist = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl"]
-
-# Modes
-
-[[mode]]
-name = "func"
-sdc = ["build/eco/src/constraints/hsw_slice/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["build/eco/src/constraints/hsw_slice/shift.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["build/eco/src/constraints/hsw_slice/capture.sdc"]
-
-# Port budgets
-# The top registers every south-edge port on its side, so each level has half the core period.
-
-[[timing.port]]
-name = ["dm_*"]
-modes = ["func", "capture"]
-input_ns = [0.0, 4.2]
-
-[[timing.port]]
-name = ["fr_*"]
-modes = ["func", "capture"]
-output_ns = [0.0, 4.6]
-
-[[timing.port]]
-name = ["cfg_*", "st_*", "ev_*", "bist_*"]
-modes = ["func", "capture"]
-input_ns = [0.0, 4.35]
-output_ns = [0.0, 4.35]
-
-[[timing.port]]
-name = ["*"]
-modes = ["shift"]
-input_ns = [0.0, 25.0]
-output_ns = [0.0, 25.0]
-
-[[timing.port]]
-name = ["*"]
-driver = "sg13g2_buf_4"
-load_ff = 20
-
-# the top's wires and pins at the south edge and the scan outputs, as in the flow constraints
-[[timing.port]]
-name = ["st_*", "ev_*", "bist_fail*", "scan_out*"]
-load_ff = 550
-
-# Macros
-
-[[macro]]
-name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
-
-# Resets and test controls
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-modes = ["func"]
-reason = "asserted asynchronously and released through the slice's reset synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift", "capture"]
-reason = "test_mode bypasses the reset synchronizer, and the tester changes rst_n only while the clocks are stopped"
-
-[[crossing]]
-scheme = "static"
-from = ["test_mode", "scan_en"]
-reason = "test controls, held by case analysis in every mode, and scan_en changes only while all test clocks are low"
-
-# Scan
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "flops are swapped after the floorplan and the chains stitched after global placement, and until then the RTL ties scan_out low"
-
-# Supply
-# No power.sources: the slice is fed over its TopMetal1 supply pins, where the top's TopMetal2 straps join it.
