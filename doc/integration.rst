@@ -726,12 +726,11 @@ r24), so these pairs hide no miss.
 Views
 -----
 
-``make handoff-1.0 LEVEL=hsw_top`` gathers release 1.0's views of the top in
+``make handoff LEVEL=hsw_top`` gathers the views of the top in
 ``build/handoff/hsw_top`` and of the slice in ``build/handoff/hsw_slice``
-(``make handoff-1.0 LEVEL=hsw_slice`` makes the slice's alone); ``make
-handoff`` delivers release 1.1 (below). Up to commit ``74cba32`` the 1.0
-hand-off was ``make handoff`` and 1.1's was ``make handoff-eco``, which
-remains as the rule behind ``make handoff``. Each folder also
+(``make handoff LEVEL=hsw_slice`` makes the slice's alone). Release 1.0's
+hand-off is made so from commit ``f55c295``, and release 1.1's (below) from
+commit ``74cba32``, where its rule was ``make handoff-eco``. Each folder also
 holds a README with the corners, the scan chains and the test protocol, the
 commit it was built from (``SOURCE``), and ``MANIFEST.sha256`` with the
 checksum of every other file.
@@ -763,8 +762,7 @@ checksum of every other file.
    * - view check
      - ``views_check.rpt``, the abstract and the timing views held against the netlist and the flow's settings
 
-On r20 the slice's view check passed, and ``handoff-check`` (now
-``handoff-check-1.0``), which times the
+On r20 the slice's view check passed, and ``handoff-check``, which times the
 delivered files afresh in every mode and corner, agreed with the committed
 constraints in all nine sessions. With the delivered parasitics the slice's
 worst setup at slow is +0.344 ns and its worst hold at fast +0.041 ns.

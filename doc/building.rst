@@ -1,0 +1,124 @@
+Building Starogard-HSW
+======================
+
+The flow lays out one level at a time from the RTL in ``rtl/``: the slice
+(``LEVEL=hsw_slice``, the default) and then the top (``LEVEL=hsw_top``), which
+reads the routed slice's abstract, timing views and GDS. Each stage starts from
+the database of the stage before and writes its own into ``build/LEVEL/``, with
+its log in ``logs/`` and its reports in ``reports/``. A stage runs again only
+when the content of its inputs or the values of its settings change.
+
+Layout
+------
+
+``make final gds LEVEL=hsw_top`` builds the whole block. It lays out the slice
+first, writes the slice's views, and then lays out the top on them. The
+stages, in order, are listed below, and each can be made on its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - target
+     - what it makes
+   * - ``synth``
+     - the synthesized netlist, ``synth.v``
+   * - ``floorplan``, ``scan_swap``, ``pdn``
+     - the floorplan, the scan flops swapped in, the power grid
+   * - ``place_global``, ``scan_stitch``, ``place``
+     - global placement, the scan chains stitched, detailed placement and repair (``placed.odb``)
+   * - ``cts``, ``route_global``, ``route``
+     - the clock tree, global routing, detailed routing (``routed.odb``)
+   * - ``eco_change``
+     - a functional change on the routed database, when ``ECO_CHANGE_SCRIPT`` names one
+   * - ``eco_shift``, ``eco``
+     - hold repair in shift and in the flow constraints, antenna repair
+   * - ``finish``, ``final``, ``gds``
+     - fill cells, the routed DEF, netlist and parasitics, and the merged GDS
+   * - ``views``
+     - the abstract and the Liberty views of the routed level at slow, typical and fast
+
+The ``eco_change`` stage takes a script of OpenROAD commands for a late change
+to the routed level, for example
+``make final LEVEL=hsw_slice ECO_CHANGE_SCRIPT=change.tcl``. The stage locks
+every existing cell, sources the script, which may add cells and reconnect
+pins, places only the new cells and routes only the nets whose pins changed.
+It stops if any existing cell moved. The cells added and the nets touched are
+listed in ``reports/eco_change.rpt``. Without a script the stage passes the
+routed database through unchanged and says so in its log.
+``make eco-change-case ECO_CASE_INPUT=build/hsw_slice/routed.odb`` runs the
+stage on a copy of a routed slice in ``build/cases/eco_change/``, once with
+``tests/cases/eco_change_buffer.tcl`` (one buffer in front of an SRAM enable
+pin) and once with a change that moves a cell, which the stage must refuse.
+
+Other targets on a level are ``make fill`` (density fill on a copy of the
+GDS), ``make picture`` and ``make routed-picture``, and ``make script
+SCRIPT=look.tcl INPUT=build/hsw_top/cts.odb``, which runs a script of one's
+own on a stage's database with the level's settings.
+
+Tests and checks
+----------------
+
+``make ci`` is the test command, and CI runs it on a clean clone
+(``.ci/run``). It runs sign-off's lock, design, bench, coverage and mutant
+checks on the top and the lock, design and bench checks on the slice. It then
+takes the slice through placement, whose stages stop on an unconstrained
+endpoint, a constraint that matches nothing, an illegal macro or an open
+supply, and runs its equivalence proof and the floorplan and scan check. Last
+come sign-off's early constraint and tap checks on the placed slice and on the
+top's synthesized netlist. CI does not route.
+
+``make signoff`` runs outside CI. It lays out both levels
+(``make final gds LEVEL=hsw_top``), signs off the slice and then the top with
+``signoff run --record``, and runs the own checks. Every step runs even after
+one fails, and the target fails at the end if any did. Only sign-off's
+SIGNOFF PASS signs a level off.
+
+``make own-checks`` runs the project's own checks of the routed block, each
+also once on a bad input that it must reject:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - target
+     - checks
+   * - ``coverage``
+     - line and branch coverage of the RTL by the bench, at least 90%
+   * - ``bench-test-mode-case``
+     - the bench's ``test_mode`` rule, on a bench that breaks it
+   * - ``bench-sram-idle``
+     - the SRAM enables held idle in scan test, on the RTL and on a copy whose SRAM wrapper does not gate them
+   * - ``check-gate``, ``check-gate-timed``
+     - gate-level shift, capture, at-speed capture, BIST and reset runs of the routed block, in zero delay and with routed delays at slow and fast
+   * - ``gate-activity``
+     - the shift activity that the IR check reads
+   * - ``check-sta``
+     - flat timing of the block with the clock tree, shift edge separation and the nets across the slice boundary
+   * - ``check-physical``
+     - hold buffers, utilization, channels, IR drop at shift load and current density, with sign-off's power of each level as the functional load
+   * - ``check-antenna``, ``check-antenna-case``
+     - antennas across the slice boundary in the top's merged GDS, under a strict copy of the kit's deck
+
+Sign-off's antenna check reads each level's own routing and does not reach
+inside the slice from the top, so ``make check-antenna`` stands in for it.
+``make equiv`` and ``make check-floorplan`` check a placed level, and
+``make bench-4state`` runs every bench run in the four-state simulator.
+
+Hand-off
+--------
+
+``make handoff LEVEL=hsw_top`` gathers the hand-off of both levels in
+``build/handoff/``: GDS, the routed netlist and one with supply pins, the LEF
+abstract with antenna areas, Liberty at slow, typical and fast, SPEF of each
+RC corner, self-contained SDC of every mode and corner, the scan chains and
+test protocol, and a manifest with checksums and the commit.
+``make handoff-check LEVEL=...`` times the delivered files afresh against the
+committed constraints, and ``make handoff-cases`` runs each hand-off check
+once on a bad input. ``doc/integration.rst`` describes the views.
+
+Earlier releases
+----------------
+
+Releases 1.0 and 1.1 are rebuilt from their own commits, ``f55c295`` and
+``74cba32``, with the targets that those commits hold.

@@ -69,65 +69,13 @@ The test command, which CI runs on a clean clone:
 
     make ci
 
-It runs sign-off's lock, design, bench, coverage and mutant checks on release
-1.1 and on 1.0, the slice's flow through placement (whose stages stop on an
-unconstrained endpoint, a constraint that matches nothing, an illegal macro
-or an open supply) with its equivalence proof and the floorplan and scan
-check, and sign-off's early constraint and tap checks on the placed slice and
-on the top's netlist, with the constraints of 1.0 and of 1.1. CI does not
-route, so it does not run the ECO.
-
-`make signoff` is the rest, and runs outside CI. It rebuilds release 1.0 from
-RTL to GDS and compares it with its checksums (`make base`), runs the ECO of
-1.1 on it (`make eco`: `eco/sram_idle.tcl` on the routed slice, the slice's
-views and GDS, then the top on the new slice), writes the slice's slack
-before and after the ECO in every mode and corner (`make eco-timing
-LEVEL=hsw_slice`) and a picture of the ECO's cells, signs off the slice and
-then the top of 1.1, whole and recorded in `runs/signoff.csv`, and runs the
-own checks on the 1.1 build (`make own-checks-eco`): the base checksums on an
-edited netlist, coverage, the bench's `test_mode` rule and the SRAM enable
-checker on the RTL (`make bench-sram-idle`, with the 1.0 RTL as its bad
-input), gate-level runs without and with routed delays, at-speed capture
-among them (`make check-gate`, `make check-gate-timed`), flat timing with
-the clock tree, shift separation and the nets across the slice boundary
-(`make check-sta`), hold buffers, utilization, channels, IR at shift load and
-current density (`make check-physical`), and antennas across the slice
-boundary in the top's GDS (`make check-antenna`). Each own check also runs
-once on a bad input that it must reject. `make signoff-1.0` is release 1.0's
-sign-off as it was made (r20).
-
-The changes of 1.1 to the RTL, the bench, the gate-level bench and the slice's
-constraints are patches in `eco/`, which `make eco-sources` applies to a copy
-in `build/eco/src`; `rtl/`, `tb/`, `model/` and `constraints/` hold 1.0. The
-1.1 build lies in `build/eco/`, and its sign-off configurations are
-`signoff/hsw_slice_eco.toml` and `signoff/hsw_top_eco.toml`, whose
-`[frozen]` tables compare each level with its 1.0 DEF.
-
-`make handoff LEVEL=hsw_top` gathers the hand-off of 1.1 in
-`build/eco/handoff/` (GDS, routed netlist and one with supply pins, LEF
-abstract with antenna areas, Liberty at slow, typical and fast, SPEF of each
-RC corner, self-contained SDC of every mode and corner, scan chains and test
-protocol, and a manifest with checksums and the commit), and `make
-handoff-check LEVEL=...` times the delivered files afresh against the
-committed constraints; `make handoff-cases` runs each hand-off check once on a
-bad input. `make handoff-1.0`, `handoff-check-1.0` and `handoff-cases-1.0` do
-the same for 1.0 in `build/handoff/`.
-`doc/integration.rst` is the integrator's guide and `doc/results.rst` gives
-the results of both modes. `make fill` adds density fill to a copy of the
-slice's GDS, `make equiv` and `make check-floorplan` check a placed level,
-`make bench-4state` runs the bench in the four-state simulator, and `make
-script SCRIPT=... INPUT=...` runs a Tcl script of one's own on a stage's
-database.
+`doc/building.rst` describes the make targets of the flow, the checks and the hand-off.
 
 Required tools: the installed `signoff` command, which is the project's
 sign-off (only its SIGNOFF PASS signs a level off), the synthesis, layout,
 simulation and equivalence tools named in `tools/` (see `tools/README.rst`),
 OpenROAD, Verilator, KLayout, GNU make and Python 3, and ImageMagick for the
 pictures in `runs/`, and `patch`. The IHP SG13G2 kit is read from `$PDK_ROOT`.
-
-Sign-off's antenna check reads each level's own routing and does not reach
-inside the slice from the top. `make check-antenna` stands in for that: it
-runs a strict copy of the kit's antenna deck on the top's merged GDS.
 
 ## Layout of the repository
 
