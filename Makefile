@@ -44,8 +44,8 @@ endif
 
 .PHONY: all synth floorplan scan_swap pdn place_global scan_stitch place views picture \
   cts route_global route eco_change eco_shift eco finish final gds fill routed-picture \
-  equiv check-floorplan check-floorplan-case check-stage-case check-sdc-case eco-change-case eco-change-moved-case ci-flow handoff own-checks \
-  signoff ci bench-4state run-pictures script clean FORCE
+  equiv check-floorplan check-floorplan-case check-stage-case check-sdc-case eco-change-case eco-change-moved-case \
+  ci-flow handoff own-checks signoff ci bench-4state run-pictures script clean FORCE
 
 all: place
 
