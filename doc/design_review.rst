@@ -8,6 +8,9 @@ that breaks the plan as it stood, and the fix that the specification now
 carries. No requirement was eased. A second reading of the plan against the
 requirements added R13 to R17. R18 is the change of release 1.1, which
 changes the architecture of scan test and so has a row of the same form.
+Release 1.2's clock gating plan (specification, section Clock gating) had a
+review of its own on the same terms: P1 to P5 were found while the plan was
+drawn up, and C1 to C3 by a reading of the requirements and the plan alone.
 
 The last column names the bench run (``+test=NAME``) or layout run that
 covers the finding. Its state is kept in the README's results table and in
@@ -112,3 +115,43 @@ covers the finding. Its state is kept in the README's results table and in
      - medium
      - The SRAM wrapper gives each enable pin its enable and not ``test_mode``, so every enable is low from the rise of ``test_mode`` to its fall. Release 1.1 makes it as an ECO on the routed 1.0 slice, with ten cells per slice.
      - the bench's SRAM watch, bound into every macro, which fails a run at an enable seen at a clock edge or a word changed while ``test_mode`` is 1, in all twelve bench runs, and bench ``scan``'s second capture, which must show the last word read before ``test_mode`` rose (``make bench-sram-idle``, whose bad input is the 1.0 RTL); the SRAM enable check of the gate-level runs shift, capture, bist, reset and atspeed, 0 rises on the 1.1 netlists (r24); ``check-gate-sram-idle-case``, which names all 32 pins on the 1.0 netlists (r24); at-speed capture with SDF at slow and fast, 0 of 12,810 unload bits differing from the zero-delay unload (r24)
+   * - P1
+     - Of the slice register file's 142 flops, 49 (the configuration port registers and the status and event registers) load every cycle. Behind a gate on the write strobe, a one-cycle ``switched`` never reaches ``ev_switch``, so the switch counter does not step, and a one-cycle ``cfg_wr`` is never taken, so the replay after a core reset never lands.
+     - high
+     - A gate's enable is the register's own load term, or one shown to give the same outcome, and registers that load every cycle get no gate. The port, status and event registers stay on the free clock.
+     - bench ``switch``, ``resets`` and ``apb`` on the gated RTL, and ``make check-gating-lockstep``, which compares every output of ``u_regs`` with release 1.1's on every cycle of all twelve bench runs (r29)
+   * - P2
+     - With the BIST controller gated on ``busy | start``, the start synchronizer and handshake get no clock after reset, so BIST never starts. With the collar gated on a registered hold, the clear cycle before hold rises is lost, and a retest reports the previous run's failure bits.
+     - high
+     - Synchronizers, handshakes and the registers that open a gate stay on the free clock, and a gate that must open on a command takes its enable from the command itself (``bist_hold``, ``bist_clear``).
+     - bench ``bist``; ``make check-gating-bist-retest``, which runs BIST twice, the first time with a stuck bit in one macro's read data, and needs the second run to report all eight macros passed; its case, with the collar's gate on the registered hold, fails: no collar takes the clear or holds, and the stuck bit is reported as passed (r29)
+   * - P3
+     - ``div_copy`` loads on every read advance, which at the workload is every cycle, so a gate on its load term never closes and only costs a gate.
+     - medium
+     - No group is named in advance. Each gate cites the load duty measured at the workload, and a load term narrowed to the cycles whose value is used needs a proof or an assertion that the outcome is unchanged. ``div_copy`` and the diversity line load only in and ahead of a header window (5.3% and 8.1% of cycles).
+     - ``make load-duty`` on the release 1.1 RTL (r28); ``make check-gating-lockstep``, which compares each narrowed group with release 1.1's on every cycle on which it is read (r29)
+   * - P4
+     - With the active configuration's enable registered, a new fill target reaches the pace decision one cycle later than in release 1.1 and the model, so ``fr_valid`` differs.
+     - medium
+     - Every gated register loads on the edges on which it loaded in release 1.1: enables are not registered again, and a registered enable would be computed one cycle ahead.
+     - ``make check-gating-lockstep`` (all twelve runs, no mismatch); its case, ``apply`` taken from a flop, gives mismatches in the active copies of ``u_regs`` in four runs, while the sign-off bench passes all twelve on that fault (r29)
+   * - P5
+     - A goal listed as a miss leaves both levels SIGNOFF OPEN, and ``--release`` then fails, so a missed power goal cannot be released as signed off.
+     - medium
+     - If the goal is missed after three attempts, 1.2 stays open with its best figure, the README says it is not signed off, and 1.1 stays the signed-off release.
+     - sign-off of both levels with the power goals (r30)
+   * - C1
+     - The plan put the pending configuration's five registers behind one gate and said that a gated register takes no other enable. The replay after a core reset writes ``CTRL``, then ``FILL_TARGET`` = 328 and so on; each write pulses all 47 flops, and without their own selects four of the five registers take bits of the wrong word.
+     - medium
+     - The specification states that groups with several registers or slots keep their selects inside the gate (pending configuration, FIFO entries).
+     - bench ``resets`` and ``apb``; ``make check-gating-lockstep`` compares the pending copy with release 1.1's on every cycle (r29)
+   * - C2
+     - The plan said that enables come from scanned registers and inputs, so none is unknown in capture. A scanned register that captures across ``clk`` and ``pclk`` is unknown after the first pulse, so an enable fed from a ``pclk`` register through logic alone (the counters' clear, if it were read straight from the APB side) would make 528 counter flops capture an unknown value.
+     - low
+     - No enable depends through logic alone on a register of another clock domain or on a synchronizer's first stage. Every enable comes from ``clk`` registers behind the synchronizers; the counters' clear is taken into a ``clk`` register with the request.
+     - the specification's table of enables, each formed from ``clk`` registers; sign-off's crossing check on both levels (r30)
+   * - C3
+     - The plan said that the registers feeding an enable stay on the free clock, yet ``count_full``, the BIST sequencer behind ``busy`` and the collar's copies of its commands feed their own gate's enable from behind it.
+     - low
+     - The rule now says that a register may sit behind the gate it feeds when a 1 on it opens that gate, so no gate can shut itself for good. Synchronizers and handshakes stay on the free clock.
+     - bench ``bist`` and ``make check-gating-bist-retest`` (the collar and the controller open and close), ``make check-gating-lockstep`` on the counters (r29)

@@ -473,13 +473,21 @@ read-side registers load on nearly every cycle and stay on the free clock.
 
 Every gate is an ``hsw_clock_gate`` (``sg13g2_slgcp_1``) whose functional
 enable is the group's own load term, or a narrower term that is shown to
-give the same outcome. A gated register takes no other enable, so the gate
-replaces the enable multiplexer that synthesis would otherwise build. Gates
-that must open on a command take their enable from the command itself, and
-synchronizers, handshakes and the registers that feed an enable stay on the
-free clock. Every enable is formed from register outputs and inputs of the
-current cycle, not registered again, so a gated register loads on the same
-edges as in release 1.1.
+give the same outcome. Where the load term is the group's only enable, the
+gate replaces the enable multiplexer that synthesis would otherwise build.
+Where a group holds several registers or slots with selects of their own
+(the FIFO entries, the pending configuration's five registers), the gate
+opens on any of them and the selects stay inside. Gates that must open on a
+command take their enable from the command itself. Synchronizers and
+handshakes stay on the free clock. A register may sit behind the gate that
+it feeds when a 1 on it opens that gate, as ``busy``, ``count_full`` and the
+collar's copies of its commands do, so no gate can lock itself shut. Every
+enable is formed from register outputs and inputs of the current cycle, not
+registered again, so a gated register loads on the same edges as in release
+1.1. No enable depends, through logic alone, on a register of another clock
+domain or on the first stage of a synchronizer: every enable comes from
+``clk`` registers behind the synchronizers (the counters' clear, for one, is
+taken into a ``clk`` register with the request).
 
 .. list-table::
    :header-rows: 1
@@ -542,6 +550,15 @@ The slice has 16 gates and the top 21. Each gate sits in the module of the
 registers that it clocks, and the tree builder places it near them and
 balances the gated branches with the free ones under the same insertion and
 skew limits.
+
+A gate's clock pin sits above its registers in the tree, so its enable has
+less of the period than a register's data. At the slow corner the slice's
+gates meet the registers' leaf insertion of about 1.0 ns some 0.8 ns earlier,
+and the enable then has about 8.695 - 0.26 - 0.8 - 0.1 = 7.5 ns from its
+launching edge (uncertainty, the gate's lead and its setup). The longest
+enable, ``apply``, is one level of logic behind the read side's registered
+decisions. Sign-off times each gate's enable as a clock gating check in every
+mode and corner.
 
 The slice register file's configuration port registers and its status and
 event registers load every cycle, and take no gate: a one-cycle ``switched``
