@@ -2,9 +2,14 @@
 // The broadcast command is registered once and drives the BIST pins of both buffers from flops.
 // Read data is captured at the macro pins in the cycle after the access and compared with the data
 // background bit in the cycle after that; a mismatch sets the sticky failure bit of that buffer.
+// Outside a BIST run the collar holds, so its registers sit behind clock gates. The command gate
+// opens on the incoming hold and clear commands themselves, and stays open while any register of
+// the group still has a command or a read in flight; the capture registers open only in the cycle
+// that a read's data arrive.
 module hsw_bist_collar (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        bist_hold,
   input  logic        bist_en,
   input  logic        bist_port,
@@ -46,7 +51,26 @@ module hsw_bist_collar (
   assign access = bist_we | bist_re;
   assign en_changing = bist_en ^ en_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // read tracking, declared here for the command gate
+  logic [1:0] read_a_pipe;
+  logic [1:0] read_b_pipe;
+  logic [1:0] expect_pipe;
+
+  // command gate
+  logic command_enable;
+  logic command_clk;
+
+  assign command_enable = bist_hold | hold | bist_clear | clear_q
+                          | (|read_a_pipe) | (|read_b_pipe) | (|expect_pipe);
+
+  hsw_clock_gate u_gate_command (
+    .clk        (clk),
+    .enable     (command_enable),
+    .test_enable(scan_en),
+    .gated_clk  (command_clk)
+  );
+
+  always_ff @(posedge command_clk or negedge rst_n) begin
     if (!rst_n) begin
       hold <= 1'b0;
       en_q <= 1'b0;
@@ -82,14 +106,11 @@ module hsw_bist_collar (
   // read tracking: data out next cycle, captured, then compared
   logic read_a;
   logic read_b;
-  logic [1:0] read_a_pipe;
-  logic [1:0] read_b_pipe;
-  logic [1:0] expect_pipe;
 
   assign read_a = en_q & macro_a_men & macro_a_ren;
   assign read_b = en_q & macro_b_men & macro_b_ren;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge command_clk or negedge rst_n) begin
     if (!rst_n) begin
       read_a_pipe <= '0;
       read_b_pipe <= '0;
@@ -106,17 +127,40 @@ module hsw_bist_collar (
   logic [15:0] main_b_capture;
   logic [15:0] div_a_capture;
   logic [15:0] div_b_capture;
+  logic        capture_a_clk;
+  logic        capture_b_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // A capture is compared only in the cycle after a read's data arrive, so it loads only then.
+  hsw_clock_gate u_gate_capture_a (
+    .clk        (clk),
+    .enable     (read_a_pipe[0]),
+    .test_enable(scan_en),
+    .gated_clk  (capture_a_clk)
+  );
+
+  hsw_clock_gate u_gate_capture_b (
+    .clk        (clk),
+    .enable     (read_b_pipe[0]),
+    .test_enable(scan_en),
+    .gated_clk  (capture_b_clk)
+  );
+
+  always_ff @(posedge capture_a_clk or negedge rst_n) begin
     if (!rst_n) begin
       main_a_capture <= '0;
-      main_b_capture <= '0;
       div_a_capture <= '0;
-      div_b_capture <= '0;
     end else begin
       main_a_capture <= main_a_dout;
-      main_b_capture <= main_b_dout;
       div_a_capture <= div_a_dout;
+    end
+  end
+
+  always_ff @(posedge capture_b_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      main_b_capture <= '0;
+      div_b_capture <= '0;
+    end else begin
+      main_b_capture <= main_b_dout;
       div_b_capture <= div_b_dout;
     end
   end
@@ -132,7 +176,7 @@ module hsw_bist_collar (
   assign div_mismatch = (read_a_pipe[1] & (div_a_capture != expected))
                         | (read_b_pipe[1] & (div_b_capture != expected));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge command_clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_fail <= '0;
     end else if (clear_q) begin

@@ -3,11 +3,14 @@
 // tap counts the bits that agree between its main word and the delayed diversity word over the 32
 // pairs that start when a frame start reaches the centre of the line. A pipelined compare tree then
 // picks the tap with the highest count, the lower tap on a tie, and reports its lag and count.
+// The diversity line, its copies, the tap sums and the search stages hold between header windows,
+// so each sits behind a clock gate that opens only on the cycles whose value is used.
 module hsw_corr #(
   parameter int LAGS = hsw_pkg::LAGS
 ) (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              scan_en,
   input  logic                              clear,
   input  logic                              word_valid,
   input  logic [hsw_pkg::WORD_W-1:0]        main_word,
@@ -97,30 +100,6 @@ module hsw_corr #(
     end
   end
 
-  // The diversity line needs no clear: a window opens only on a frame start shifted in after the
-  // clear, so every diversity word it compares arrived after the clear as well.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      div_line <= '0;
-    end else if (shift) begin
-      div_line <= {div_line[HALF-2:0], div_word};
-    end
-  end
-
-  // Diversity word broadcast to the taps: one equal copy per group of GROUP_TAPS taps to cut the
-  // fan-out. Synthesis must keep these registers apart.
-  logic [GROUPS-1:0][WORD_W-1:0] div_copy;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      div_copy <= '0;
-    end else if (shift) begin
-      for (int g = 0; g < GROUPS; g++) begin
-        div_copy[g] <= div_line[HALF-1];
-      end
-    end
-  end
-
   // Window control on the pair being shifted in. Its frame-start flag reaches the end of the
   // start line with this shift, so we decide here and register the flags beside the taps.
   logic running;
@@ -148,6 +127,57 @@ module hsw_corr #(
     end
   end
 
+  // The diversity line needs no clear: a window opens only on a frame start shifted in after the
+  // clear, so every diversity word it compares arrived after the clear as well.
+  // A window pair reads the word that entered the line HALF shifts before it, so the line only has
+  // to shift from the frame start's own shift to the end of its window. The start line and the
+  // running flag cover exactly that span.
+  logic div_line_enable;
+  logic div_line_clk;
+
+  assign div_line_enable = shift & (frame_start | (|start_line) | running);
+
+  hsw_clock_gate u_gate_div_line (
+    .clk        (clk),
+    .enable     (div_line_enable),
+    .test_enable(scan_en),
+    .gated_clk  (div_line_clk)
+  );
+
+  always_ff @(posedge div_line_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      div_line <= '0;
+    end else begin
+      div_line <= {div_line[HALF-2:0], div_word};
+    end
+  end
+
+  // Diversity word broadcast to the taps: one equal copy per group of GROUP_TAPS taps to cut the
+  // fan-out. Synthesis must keep these registers apart.
+  // The sums read the copies only in the cycle after a window pair is shifted, so they load only then.
+  logic [GROUPS-1:0][WORD_W-1:0] div_copy;
+  logic div_copy_enable;
+  logic div_copy_clk;
+
+  assign div_copy_enable = shift & in_window;
+
+  hsw_clock_gate u_gate_div_copy (
+    .clk        (clk),
+    .enable     (div_copy_enable),
+    .test_enable(scan_en),
+    .gated_clk  (div_copy_clk)
+  );
+
+  always_ff @(posedge div_copy_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      div_copy <= '0;
+    end else begin
+      for (int g = 0; g < GROUPS; g++) begin
+        div_copy[g] <= div_line[HALF-1];
+      end
+    end
+  end
+
   // Pair flags at the taps, one equal copy per group like the diversity word
   logic [GROUPS-1:0] group_add;
   logic [GROUPS-1:0] group_first;
@@ -170,20 +200,39 @@ module hsw_corr #(
   end
 
   // Accumulators are not cleared: the first pair of each window loads them, and the search reads
-  // them only after a whole window.
+  // them only after a whole window. A group's sums change only on its add cycles, so its clock gate
+  // opens on group_add, which also covers group_first.
   logic [LAGS-1:0][PEAK_W-1:0] total;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      total <= '0;
-    end else begin
-      for (int j = 0; j < LAGS; j++) begin
-        total[j] <= (total[j] & {PEAK_W{~group_first[j / GROUP_TAPS]}})
-                    + PEAK_W'(agree_count(main_line[j], div_copy[j / GROUP_TAPS])
-                              & {COUNT_W{group_add[j / GROUP_TAPS]}});
+  for (genvar g = 0; g < GROUPS; g++) begin : g_sum
+    localparam int FIRST = g * GROUP_TAPS;
+    localparam int TAPS = (FIRST + GROUP_TAPS < LAGS) ? GROUP_TAPS : LAGS - FIRST;
+    logic [TAPS-1:0][PEAK_W-1:0] sum;
+    logic sum_clk;
+
+    hsw_clock_gate u_gate_sum (
+      .clk        (clk),
+      .enable     (group_add[g]),
+      .test_enable(scan_en),
+      .gated_clk  (sum_clk)
+    );
+
+    always_ff @(posedge sum_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        sum <= '0;
+      end else begin
+        for (int t = 0; t < TAPS; t++) begin
+          sum[t] <= (sum[t] & {PEAK_W{~group_first[g]}})
+                    + PEAK_W'(agree_count(main_line[FIRST+t], div_copy[g]));
+        end
       end
     end
+
+    assign total[FIRST +: TAPS] = sum;
   end
+
+  // bit 0: totals complete; bit s: search stage s loaded
+  logic [STAGES:0] search_valid;
 
   // search tree, two levels a stage
   for (genvar l = 0; l <= LEVELS; l++) begin : g_level
@@ -218,7 +267,17 @@ module hsw_corr #(
         logic [NODES-1:0][PEAK_W-1:0] count_q;
         logic [NODES-1:0][l-1:0] low_q;
 
-        always_ff @(posedge clk or negedge rst_n) begin
+        logic stage_clk;
+
+        // The stage is read only in the cycle after the one before it holds a whole window's result.
+        hsw_clock_gate u_gate_stage (
+          .clk        (clk),
+          .enable     (search_valid[l/2-1]),
+          .test_enable(scan_en),
+          .gated_clk  (stage_clk)
+        );
+
+        always_ff @(posedge stage_clk or negedge rst_n) begin
           if (!rst_n) begin
             count_q <= '0;
             low_q <= '0;
@@ -240,9 +299,6 @@ module hsw_corr #(
       end
     end
   end
-
-  // bit 0: totals complete; bit s: search stage s loaded
-  logic [STAGES:0] search_valid;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -3,9 +3,12 @@
 // 32-bit compare out of the increment path. A snapshot request from pclk arrives as a four-phase
 // handshake, and in one cycle right after it is seen we copy the counters and the slice status
 // and, if asked, clear the counters; an increment in that cycle lands after the copy.
+// Counters and snapshot registers hold on nearly every cycle, so each counter and each slice's
+// snapshot has a clock gate on its own load term.
 module hsw_counters (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic [15:0]       events,
   input  logic [3:0][21:0]  slice_status,
   input  logic              snapshot_request,
@@ -49,36 +52,63 @@ module hsw_counters (
   logic [15:0][31:0] count;
   logic [15:0]       count_full;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      count <= '0;
-      count_full <= '0;
-    end else begin
-      for (int n = 0; n < 16; n++) begin
-        if (clear[n / 4]) begin
-          count[n] <= 32'(events[n]);
-          count_full[n] <= 1'b0;
-        end else if (events[n] && !count_full[n]) begin
-          count[n] <= count[n] + 32'd1;
-          count_full[n] <= count[n] == 32'hFFFF_FFFE;
-        end
+  for (genvar n = 0; n < 16; n++) begin : g_count
+    logic [31:0] value;
+    logic        full;
+    logic        count_enable;
+    logic        count_clk;
+
+    assign count_enable = clear[n / 4] | (events[n] & ~full);
+
+    hsw_clock_gate u_gate_count (
+      .clk        (clk),
+      .enable     (count_enable),
+      .test_enable(scan_en),
+      .gated_clk  (count_clk)
+    );
+
+    always_ff @(posedge count_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        value <= '0;
+        full <= 1'b0;
+      end else if (clear[n / 4]) begin
+        value <= 32'(events[n]);
+        full <= 1'b0;
+      end else begin
+        value <= value + 32'd1;
+        full <= value == 32'hFFFF_FFFE;
       end
     end
+
+    assign count[n] = value;
+    assign count_full[n] = full;
   end
 
   // snapshot registers
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      snapshot_counts <= '0;
-      snapshot_status <= '0;
-    end else begin
-      for (int c = 0; c < 4; c++) begin
-        if (take[c]) begin
-          snapshot_counts[4 * c +: 4] <= count[4 * c +: 4];
-          snapshot_status[c] <= slice_status[c];
-        end
+  for (genvar c = 0; c < 4; c++) begin : g_snapshot
+    logic [3:0][31:0] counts;
+    logic [21:0]      status;
+    logic             snapshot_clk;
+
+    hsw_clock_gate u_gate_snapshot (
+      .clk        (clk),
+      .enable     (take[c]),
+      .test_enable(scan_en),
+      .gated_clk  (snapshot_clk)
+    );
+
+    always_ff @(posedge snapshot_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        counts <= '0;
+        status <= '0;
+      end else begin
+        counts <= count[4 * c +: 4];
+        status <= slice_status[c];
       end
     end
+
+    assign snapshot_counts[4 * c +: 4] = counts;
+    assign snapshot_status[c] = status;
   end
 
   for (genvar n = 0; n < 16; n++) begin : g_count_full

@@ -4,11 +4,14 @@
 // register stage next to port A. Each codeword start pushes a descriptor into an 8-entry FIFO that the read side pops,
 // and the codeword end completes the newest entry. We also track the latest frame start (address,
 // age, FIFO slot and a current flag) and whether the branch is running.
+// The FIFO entries change only on a push, a completion or a status update, a few cycles per
+// codeword, so they sit behind a clock gate that opens on those three.
 module hsw_ingress
   import hsw_pkg::*;
 (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic              clear,
   input  logic              hold,
   input  logic [9:0]        silence,
@@ -191,7 +194,19 @@ module hsw_ingress
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic entry_enable;
+  logic entry_clk;
+
+  assign entry_enable = push | status_due | complete;
+
+  hsw_clock_gate u_gate_entry (
+    .clk        (clk),
+    .enable     (entry_enable),
+    .test_enable(scan_en),
+    .gated_clk  (entry_clk)
+  );
+
+  always_ff @(posedge entry_clk or negedge rst_n) begin
     if (!rst_n) begin
       entry_start <= '0;
       entry_frame <= '0;

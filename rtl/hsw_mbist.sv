@@ -3,9 +3,13 @@
 // A run clears the collars' failure bits, holds the slices, raises bist_en and runs March C- over
 // all macros at once, port A first and then port B, and releases the slices in the reverse order.
 // The command bus comes from registers that follow the sequencer by one cycle.
+// Sequencer and command bus hold while no run is under way, so both sit behind one clock gate that
+// opens on the start itself and stays open while busy. The start synchronizer and its acknowledge
+// stay on the free clock, or a start could never open the gate.
 module hsw_mbist (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
   input  logic       start_request,
   output logic       start_ack,
   output logic       busy,
@@ -81,7 +85,19 @@ module hsw_mbist (
   assign last_address = element_down ? address == 9'd0 : address == 9'd511;
   assign next_element_down = element == 3'd2 || element == 3'd3;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic run_enable;
+  logic run_clk;
+
+  assign run_enable = start | busy;
+
+  hsw_clock_gate u_gate_run (
+    .clk        (clk),
+    .enable     (run_enable),
+    .test_enable(scan_en),
+    .gated_clk  (run_clk)
+  );
+
+  always_ff @(posedge run_clk or negedge rst_n) begin
     if (!rst_n) begin
       phase <= IDLE;
       wait_count <= '0;
@@ -175,7 +191,7 @@ module hsw_mbist (
   assign operation_data = !element_single && (operation ? element[0] : !element[0]);
 
   // command bus
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge run_clk or negedge rst_n) begin
     if (!rst_n) begin
       bist_clear <= 1'b0;
       bist_hold <= 1'b0;

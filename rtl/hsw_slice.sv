@@ -6,9 +6,9 @@ module hsw_slice
   input  logic                      clk,
   input  logic                      rst_n,
   input  logic                      test_mode,
-  // Scan is stitched in layout, so the RTL leaves scan_in and scan_en unread.
-  /* verilator lint_off UNUSEDSIGNAL */
+  // Scan is stitched in layout, so the RTL leaves scan_in unread. scan_en opens the clock gates.
   input  logic                      scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [SLICE_CHAINS-1:0]   scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [SLICE_CHAINS-1:0]   scan_out,
@@ -107,6 +107,7 @@ module hsw_slice
   hsw_ingress u_ingress_main (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .clear          (clear),
     .hold           (hold),
     .silence        (silence),
@@ -143,6 +144,7 @@ module hsw_slice
   hsw_ingress u_ingress_div (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .clear          (clear),
     .hold           (hold),
     .silence        (silence),
@@ -294,6 +296,7 @@ module hsw_slice
   hsw_bist_collar u_bist_collar (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .bist_hold    (bist_hold),
     .bist_en      (bist_en),
     .bist_port    (bist_port),
@@ -376,6 +379,7 @@ module hsw_slice
   ) u_corr (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .clear      (corr_clear),
     .word_valid (corr_valid),
     .main_word  (corr_main),
@@ -420,6 +424,7 @@ module hsw_slice
   hsw_slice_regs u_regs (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .cfg_sel      (cfg_sel),
     .cfg_wr       (cfg_wr),
     .cfg_addr     (cfg_addr),

@@ -1,9 +1,12 @@
 // Slice configuration, pending and active, with the status and event port registers.
+// Both configuration copies hold between writes and applies, so each has a clock gate on its own
+// load term. The port, status and event registers load every cycle and stay on the free clock.
 module hsw_slice_regs
   import hsw_pkg::*;
 (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,
 
   input  logic                     cfg_sel,
   input  logic                     cfg_wr,
@@ -72,7 +75,19 @@ module hsw_slice_regs
   logic [MSE_W-1:0]  pending_hysteresis;
   logic [9:0]        pending_silence;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic pending_enable;
+  logic pending_clk;
+
+  assign pending_enable = bus_sel & bus_wr;
+
+  hsw_clock_gate u_gate_pending (
+    .clk        (clk),
+    .enable     (pending_enable),
+    .test_enable(scan_en),
+    .gated_clk  (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk or negedge rst_n) begin
     if (!rst_n) begin
       pending_coarse <= DEF_CTRL[0];
       pending_fill <= DEF_FILL_TARGET[ADDR_W-1:0];
@@ -80,7 +95,7 @@ module hsw_slice_regs
       pending_hysteresis <= DEF_HYSTERESIS[MSE_W-1:0];
       pending_silence <= DEF_SILENCE[9:0];
       run <= 1'b0;
-    end else if (bus_sel && bus_wr) begin
+    end else begin
       case (bus_addr)
         CFG_CTRL: pending_coarse <= bus_data[0];
         CFG_FILL_TARGET: pending_fill <= bus_data[ADDR_W-1:0];
@@ -96,17 +111,25 @@ module hsw_slice_regs
   // The active copy follows the pending one at once until the first codeword after a restart
   // is read, and afterwards only at frame starts of the selected branch.
   logic apply;
+  logic active_clk;
 
   assign apply = frame_read | ~run | ~codeword_read;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  hsw_clock_gate u_gate_active (
+    .clk        (clk),
+    .enable     (apply),
+    .test_enable(scan_en),
+    .gated_clk  (active_clk)
+  );
+
+  always_ff @(posedge active_clk or negedge rst_n) begin
     if (!rst_n) begin
       coarse_en <= DEF_CTRL[0];
       fill_target <= DEF_FILL_TARGET[ADDR_W-1:0];
       peak_min <= DEF_PEAK_MIN[PEAK_W-1:0];
       hysteresis <= DEF_HYSTERESIS[MSE_W-1:0];
       silence <= DEF_SILENCE[9:0];
-    end else if (apply) begin
+    end else begin
       coarse_en <= pending_coarse;
       fill_target <= pending_fill;
       peak_min <= pending_peak;

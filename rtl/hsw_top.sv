@@ -150,6 +150,7 @@ module hsw_top (
   hsw_counters u_counters (
     .clk             (clk_occ[0]),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .events          (slice_events),
     .slice_status    (slice_status),
     .snapshot_request(snapshot_request),
@@ -176,6 +177,7 @@ module hsw_top (
   hsw_mbist u_mbist (
     .clk          (clk_occ[0]),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .start_request(bist_start_request),
     .start_ack    (bist_start_ack),
     .busy         (bist_busy),
