@@ -6,7 +6,6 @@ LOAD_DUTY_TIMEOUT ?= 300
 LOAD_DUTY_DESIGN := design.json
 LOAD_DUTY_FILES := $(shell $(PYTHON) -c 'import json; d = json.load(open("$(LOAD_DUTY_DESIGN)")); print(" ".join(d["files"] + d["bench"]["files"]))')
 LOAD_DUTY_PERIOD := $(shell $(PYTHON) -c 'import json; print(json.load(open("$(LOAD_DUTY_DESIGN)"))["clocks"][0]["period_ns"])')
-LOAD_DUTY_CASE := tests/cases/load_duty_missing_group.log
 
 .PHONY: load-duty load-duty-case
 
@@ -21,9 +20,13 @@ load-duty: $(LOAD_DUTY)/hsw_tb checks/load_duty.py
 	cat $(LOAD_DUTY)/load_duty.txt
 	$(MAKE) --no-print-directory load-duty-case
 
-load-duty-case: $(LOAD_DUTY_CASE) checks/load_duty.py
+# the workload run's own log with the line of one group taken out
+load-duty-case: checks/load_duty.py
 	@mkdir -p $(LOAD_DUTY)/case
-	if $(PYTHON) checks/load_duty.py $(LOAD_DUTY_CASE) > $(LOAD_DUTY)/case/load_duty.txt 2> $(LOAD_DUTY)/case/errors.txt; then \
+	test -s $(LOAD_DUTY)/run.log || { echo "no workload run to make the case from; run make load-duty"; exit 1; }
+	grep -q "^LOAD DUTY u_slice2 u_corr.total " $(LOAD_DUTY)/run.log
+	grep -v "^LOAD DUTY u_slice2 u_corr.total " $(LOAD_DUTY)/run.log > $(LOAD_DUTY)/case/run.log
+	if $(PYTHON) checks/load_duty.py $(LOAD_DUTY)/case/run.log > $(LOAD_DUTY)/case/load_duty.txt 2> $(LOAD_DUTY)/case/errors.txt; then \
 	  echo "the table was made from a log that lacks a group"; exit 1; fi
 	grep "^LOAD DUTY FAIL: no line for u_slice2 u_corr.total$$" $(LOAD_DUTY)/case/errors.txt
 
