@@ -191,16 +191,37 @@ set slots [expr {$slots + 1 - $slots % 2}]
 set track_x 0.48
 set step [expr {floor($core_width / $slots / $track_x) * $track_x}]
 set first [expr {$die_width / 2 - ($slots - 1) / 2 * $step}]
-set index 0
+set south_order {}
 foreach pin [lsort -real -index 0 $south_pins] {
+  lappend south_order [lindex $pin 1]
+}
+
+# Once chip integration holds the abstract, the south pins keep its order from a file.
+if {$::env(FLOOR_SOUTH_PIN_ORDER) ne ""} {
+  set order_file [open $::env(FLOOR_SOUTH_PIN_ORDER)]
+  set frozen_order {}
+  foreach line [split [read $order_file] "\n"] {
+    if {$line ne "" && ![string match "#*" $line]} {
+      lappend frozen_order $line
+    }
+  }
+  close $order_file
+  if {[lsort $frozen_order] ne [lsort $south_order]} {
+    error "the south pins differ from those in $::env(FLOOR_SOUTH_PIN_ORDER)"
+  }
+  set south_order $frozen_order
+}
+
+set index 0
+foreach name $south_order {
   if {$index == ($slots - 1) / 2} {
     incr index
   }
-  place_pin -pin_name [lindex $pin 1] -layer $::env(FLOOR_PIN_LAYER_V) \
+  place_pin -pin_name $name -layer $::env(FLOOR_PIN_LAYER_V) \
     -location [list [expr {$first + $index * $step}] 0] -force_to_die_boundary
   incr index
 }
-puts $report "south pins                 [llength $south_pins] and clk, [format %.2f $step] um apart"
+puts $report "south pins                 [llength $south_pins] and clk, [format %.2f $step] um apart[expr {$::env(FLOOR_SOUTH_PIN_ORDER) ne {} ? { (frozen order)} : {}}]"
 
 puts $report "pins                       [llength $west] west, [llength $east] east, [expr {[llength $south] + [llength $scan] + 1}] south with clk at x = [format %.2f [expr {$die_width / 2}]]"
 close $report

@@ -56,9 +56,10 @@ set derived_region $region_height
 if {$::env(FLOOR_REGION_HEIGHT) ne ""} {
   set region_height $::env(FLOOR_REGION_HEIGHT)
 }
-set channel [expr {ceil($::env(FLOOR_CHANNEL) / $track_y) * $track_y}]
-set slice_pitch [expr {ceil(($slice_height + $channel) / $track_y) * $track_y}]
-set first_slice_y [expr {$margin_y + ceil(($region_height + $channel) / $track_y) * $track_y}]
+# whole tracks, rounded up, with a margin for the sums' last digit
+set channel [expr {ceil($::env(FLOOR_CHANNEL) / $track_y - 1e-6) * $track_y}]
+set slice_pitch [expr {ceil(($slice_height + $channel) / $track_y - 1e-6) * $track_y}]
+set first_slice_y [expr {$margin_y + ceil(($region_height + $channel) / $track_y - 1e-6) * $track_y}]
 set core_height [expr {$first_slice_y + 3 * $slice_pitch + $slice_height - $margin_y}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 set die_width [expr {$slices_width + 2 * $margin_x}]
