@@ -92,7 +92,7 @@ $(B)/$(3).odb: $(B)/$(3).stamp
 	STAGE_INPUT=$(2) STAGE_OUTPUT=$$@ $$(PNR_RUN) 2>&1 | tee $(B)/logs/$(1).log
 endef
 
-$(eval $(call layout_stage,floorplan,$(B)/synth.v,floorplan,FLOOR_% SCAN_%,flow/tracks.tcl flow/floorplan_$(LEVEL).tcl $(FLOOR_SOUTH_PIN_ORDER) $(SLICE_VIEW_FILES)))
+$(eval $(call layout_stage,floorplan,$(B)/synth.v,floorplan,FLOOR_% SCAN_%,flow/tracks.tcl flow/floorplan_$(LEVEL).tcl flow/pin_places.tcl $(FLOOR_PIN_PLACES) $(SLICE_VIEW_FILES)))
 $(eval $(call layout_stage,scan_swap,$(B)/floorplan.odb,scan_swap,SCAN_%))
 $(eval $(call layout_stage,pdn,$(B)/scan_swap.odb,pdn,PDN_% SUPPLY_% FLOOR_CHANNEL FLOOR_CHANNEL_KEEP,flow/pdn_$(LEVEL).tcl))
 $(eval $(call layout_stage,place_global,$(B)/pdn.odb,place_global,PLACE_% ROUTE_% FLOOR_ROUTING_LAYERS))

@@ -18,7 +18,7 @@ check-abstract: checks/abstract.py checks/release_1.1_slice.abstract checks/rele
 
 check-abstract-case: checks/abstract.py checks/release_1.1_slice.abstract
 	@mkdir -p $(ABSTRACT)/case
-	pin=$$(grep -v '^#' flow/hsw_slice_south_pins.txt | head -n 1); \
+	pin=$$(awk '!/^#/ && $$4 < 1 { print $$1; exit }' flow/hsw_slice_pins.txt); \
 	awk -v pin="$$pin" '$$1 == "-" && $$2 == pin { moving = 1 } \
 	  moving && /FIXED \(/ { match($$0, /FIXED \( [0-9]+/); x = substr($$0, RSTART + 8, RLENGTH - 8); \
 	    sub("FIXED \\( " x, "FIXED ( " (x + 480)); moving = 0 } { print }' $(ABSTRACT_SLICE_DEF) > $(ABSTRACT)/case/final.def

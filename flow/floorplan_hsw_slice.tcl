@@ -160,68 +160,53 @@ foreach bterm [$block getBTerms] {
   lappend south $name
 }
 
-set east_top [expr {$macro_y - $channel}]
-set_io_pin_constraint -pin_names $west -region left:* -group -order
-set_io_pin_constraint -pin_names $east -region [format right:%.2f-%.2f $core_y0 $east_top] -group -order
-set_io_pin_constraint -pin_names $south -region bottom:*
+# Once chip integration holds the abstract, every signal pin keeps its layer and place from a file.
+if {$::env(FLOOR_PIN_PLACES) eq ""} {
+  set east_top [expr {$macro_y - $channel}]
+  set_io_pin_constraint -pin_names $west -region left:* -group -order
+  set_io_pin_constraint -pin_names $east -region [format right:%.2f-%.2f $core_y0 $east_top] -group -order
+  set_io_pin_constraint -pin_names $south -region bottom:*
 
-# Scan ports go in pairs from west to east, one slot per chain, so that chain i can take
-# the i-th strip of flops when the chains are stitched by location.
-set slot [expr {$core_width / $::env(SCAN_CHAINS)}]
-for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
-  set x0 [expr {$core_x0 + $chain * $slot}]
-  set_io_pin_constraint -pin_names [lrange $scan [expr {2 * $chain}] [expr {2 * $chain + 1}]] \
-    -region [format bottom:%.2f-%.2f $x0 [expr {$x0 + $slot}]]
-}
-place_pin -pin_name clk -layer $::env(FLOOR_PIN_LAYER_V) -location [list [expr {$die_width / 2}] 0] -force_to_die_boundary
-place_pins -hor_layers $::env(FLOOR_PIN_LAYER_H) -ver_layers $::env(FLOOR_PIN_LAYER_V)
-
-# South pins spread evenly along the edge, in the order found above, with clk kept in the middle
-# slot. The top's wires to slices 1 to 3 cross the slices below on TopMetal1, which has about two
-# tracks in 7 um, and crowded pins overflowed it.
-set south_pins {}
-foreach bterm [$block getBTerms] {
-  set box [$bterm getBBox]
-  if {[$bterm getName] ne "clk" && [$bterm getSigType] ni {POWER GROUND} && [$box yMin] == 0} {
-    lappend south_pins [list [$box xCenter] [$bterm getName]]
+  # Scan ports go in pairs from west to east, one slot per chain, so that chain i can take
+  # the i-th strip of flops when the chains are stitched by location.
+  set slot [expr {$core_width / $::env(SCAN_CHAINS)}]
+  for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
+    set x0 [expr {$core_x0 + $chain * $slot}]
+    set_io_pin_constraint -pin_names [lrange $scan [expr {2 * $chain}] [expr {2 * $chain + 1}]] \
+      -region [format bottom:%.2f-%.2f $x0 [expr {$x0 + $slot}]]
   }
-}
-set slots [expr {[llength $south_pins] + 1}]
-set slots [expr {$slots + 1 - $slots % 2}]
-set track_x 0.48
-set step [expr {floor($core_width / $slots / $track_x) * $track_x}]
-set first [expr {$die_width / 2 - ($slots - 1) / 2 * $step}]
-set south_order {}
-foreach pin [lsort -real -index 0 $south_pins] {
-  lappend south_order [lindex $pin 1]
-}
+  place_pin -pin_name clk -layer $::env(FLOOR_PIN_LAYER_V) -location [list [expr {$die_width / 2}] 0] -force_to_die_boundary
+  place_pins -hor_layers $::env(FLOOR_PIN_LAYER_H) -ver_layers $::env(FLOOR_PIN_LAYER_V)
 
-# Once chip integration holds the abstract, the south pins keep its order from a file.
-if {$::env(FLOOR_SOUTH_PIN_ORDER) ne ""} {
-  set order_file [open $::env(FLOOR_SOUTH_PIN_ORDER)]
-  set frozen_order {}
-  foreach line [split [read $order_file] "\n"] {
-    if {$line ne "" && ![string match "#*" $line]} {
-      lappend frozen_order $line
+  # South pins spread evenly along the edge, in the order found above, with clk kept in the middle
+  # slot. The top's wires to slices 1 to 3 cross the slices below on TopMetal1, which has about two
+  # tracks in 7 um, and crowded pins overflowed it.
+  set south_pins {}
+  foreach bterm [$block getBTerms] {
+    set box [$bterm getBBox]
+    if {[$bterm getName] ne "clk" && [$bterm getSigType] ni {POWER GROUND} && [$box yMin] == 0} {
+      lappend south_pins [list [$box xCenter] [$bterm getName]]
     }
   }
-  close $order_file
-  if {[lsort $frozen_order] ne [lsort $south_order]} {
-    error "the south pins differ from those in $::env(FLOOR_SOUTH_PIN_ORDER)"
-  }
-  set south_order $frozen_order
-}
-
-set index 0
-foreach name $south_order {
-  if {$index == ($slots - 1) / 2} {
+  set slots [expr {[llength $south_pins] + 1}]
+  set slots [expr {$slots + 1 - $slots % 2}]
+  set track_x 0.48
+  set step [expr {floor($core_width / $slots / $track_x) * $track_x}]
+  set first [expr {$die_width / 2 - ($slots - 1) / 2 * $step}]
+  set index 0
+  foreach pin [lsort -real -index 0 $south_pins] {
+    if {$index == ($slots - 1) / 2} {
+      incr index
+    }
+    place_pin -pin_name [lindex $pin 1] -layer $::env(FLOOR_PIN_LAYER_V) \
+      -location [list [expr {$first + $index * $step}] 0] -force_to_die_boundary
     incr index
   }
-  place_pin -pin_name $name -layer $::env(FLOOR_PIN_LAYER_V) \
-    -location [list [expr {$first + $index * $step}] 0] -force_to_die_boundary
-  incr index
+  puts $report "south pins                 [llength $south_pins] and clk, [format %.2f $step] um apart"
+} else {
+  source [file join [file dirname [info script]] pin_places.tcl]
+  puts $report "pins kept                  [llength $placed], each on its layer and place in $::env(FLOOR_PIN_PLACES)"
 }
-puts $report "south pins                 [llength $south_pins] and clk, [format %.2f $step] um apart[expr {$::env(FLOOR_SOUTH_PIN_ORDER) ne {} ? { (frozen order)} : {}}]"
 
 puts $report "pins                       [llength $west] west, [llength $east] east, [expr {[llength $south] + [llength $scan] + 1}] south with clk at x = [format %.2f [expr {$die_width / 2}]]"
 close $report

@@ -51,15 +51,14 @@ set core_width [expr {$slices_width + 2 * ($margin_x - $edge_x)}]
 set placed_area [expr {$cell_area + $flops * $scan_growth}]
 set region_height [expr {ceil($placed_area / ($::env(FLOOR_TOP_UTILIZATION) / 100.0) / $core_width / $row_height) * $row_height}]
 
-# frozen outline: a fixed region height replaces the derived one, which stays in the report
+# frozen outline: a fixed number of rows replaces the derived height, which stays in the report
 set derived_region $region_height
-if {$::env(FLOOR_REGION_HEIGHT) ne ""} {
-  set region_height $::env(FLOOR_REGION_HEIGHT)
+if {$::env(FLOOR_REGION_ROWS) ne ""} {
+  set region_height [expr {$::env(FLOOR_REGION_ROWS) * $row_height}]
 }
-# whole tracks, rounded up, with a margin for the sums' last digit
-set channel [expr {ceil($::env(FLOOR_CHANNEL) / $track_y - 1e-6) * $track_y}]
-set slice_pitch [expr {ceil(($slice_height + $channel) / $track_y - 1e-6) * $track_y}]
-set first_slice_y [expr {$margin_y + ceil(($region_height + $channel) / $track_y - 1e-6) * $track_y}]
+set channel [expr {ceil($::env(FLOOR_CHANNEL) / $track_y) * $track_y}]
+set slice_pitch [expr {ceil(($slice_height + $channel) / $track_y) * $track_y}]
+set first_slice_y [expr {$margin_y + ceil(($region_height + $channel) / $track_y) * $track_y}]
 set core_height [expr {$first_slice_y + 3 * $slice_pitch + $slice_height - $margin_y}]
 set core_height [expr {ceil($core_height / $row_height) * $row_height}]
 set die_width [expr {$slices_width + 2 * $margin_x}]
@@ -79,7 +78,7 @@ puts $report "top cell area              [format %.0f $cell_area] um2, $flops fl
 puts $report "top region from the cells  [format %.2f $core_width] x [format %.2f $derived_region] um\
   (placed area [format %.0f $placed_area] um2 / $::env(FLOOR_TOP_UTILIZATION) % / core width, in whole rows)"
 puts $report "top region                 [format %.2f $core_width] x [format %.2f $region_height] um,\
-  [format %.1f [expr {100.0 * $placed_area / ($core_width * $region_height)}]] % used[expr {$::env(FLOOR_REGION_HEIGHT) ne {} ? { (frozen outline)} : {}}]"
+  [format %.1f [expr {100.0 * $placed_area / ($core_width * $region_height)}]] % used[expr {$::env(FLOOR_REGION_ROWS) ne {} ? { (frozen outline)} : {}}]"
 puts $report "slice                      [format %.2f $slice_width] x [format %.2f $slice_height] um, channels [format %.2f $channel] um"
 puts $report "die                        [format %.2f $die_width] x [format %.2f $die_height] um, [format %.2f [expr {$die_height / $die_width}]]:1\
   (margins [format %.2f $margin_x] / [format %.2f $margin_y], region + 4 slices + 4 channels)"
@@ -364,6 +363,12 @@ set_io_pin_constraint -pin_names $test_clocks -region [format bottom:%.2f-%.2f [
 set_io_pin_constraint -pin_names $south -region [format bottom:%.2f-%.2f $margin_x [expr {$margin_x + $slices_width}]]
 place_pin -pin_name clk -layer $::env(FLOOR_PIN_LAYER_V) -location [list [expr {$die_width / 2}] 0] -force_to_die_boundary
 place_pins -hor_layers $::env(FLOOR_PIN_LAYER_H) -ver_layers $::env(FLOOR_PIN_LAYER_V)
+
+# Once chip integration holds the abstract, every signal pin keeps its layer and place from a file.
+if {$::env(FLOOR_PIN_PLACES) ne ""} {
+  source [file join [file dirname [info script]] pin_places.tcl]
+  puts $report "pins kept                  [llength $placed], each on its layer and place in $::env(FLOOR_PIN_PLACES)"
+}
 
 puts $report "pins                       $edge_pins west and east beside the slice pins, [expr {[llength $south] + 2 * $::env(SCAN_CHAINS) + 1}] south"
 puts $report "row segments in the columns $column_rows, each port buffer fixed in the one nearest its slice pin, $fills fill cells in the rest"

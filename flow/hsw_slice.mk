@@ -23,7 +23,7 @@ export FLOOR_UTILIZATION = 52
 export FLOOR_ASPECT = 3.1
 # Chip integration holds the abstract of release 1.1, so the core keeps that outline.
 export FLOOR_CORE_SIZE = 1657.44 536.76
-export FLOOR_SOUTH_PIN_ORDER = flow/hsw_slice_south_pins.txt
+export FLOOR_PIN_PLACES = flow/hsw_slice_pins.txt
 export FLOOR_CORE_MARGIN_X = 10.08
 export FLOOR_CORE_MARGIN_Y = 11.34
 export FLOOR_MACRO_HALO = 10

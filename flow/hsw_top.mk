@@ -45,8 +45,9 @@ export FLOOR_CHANNEL = 30
 # The top's own logic is held to its region, which also takes the tree, hold and port buffers:
 # at 60 % of the synthesized cells it filled to 95 %, and new buffers went far up the columns.
 export FLOOR_TOP_UTILIZATION = 45
-# the region of release 1.1's outline, which chip integration holds
-export FLOOR_REGION_HEIGHT = 211.68
+# the region of release 1.1's outline, which chip integration holds: 56 rows, 211.68 um
+export FLOOR_REGION_ROWS = 56
+export FLOOR_PIN_PLACES = flow/hsw_top_pins.txt
 export FLOOR_SLICE_HALO = 2
 export FLOOR_PIN_LAYER_H = Metal3
 export FLOOR_PIN_LAYER_V = Metal2
