@@ -341,15 +341,20 @@ ci-flow:
 # that breaks it, the SRAM rule of scan test on the RTL, gate-level simulation with and without the
 # routed delays, at-speed capture among them, flat timing with the clock tree, shift separation and
 # the nets across the slice boundary, the physical checks, whose functional load is sign-off's
-# power of each level (POWER_RUNS: folder of each level's sign-off power run), and the antennas
-# across the slice boundary in the top's GDS. Every check runs, and the target fails at the end
-# if any did.
+# power of each level (POWER_RUNS: folder of each level's sign-off power run), the antennas
+# across the slice boundary in the top's GDS, the abstract against release 1.1's, and the clock
+# gates: their registers against release 1.1's in lockstep, a BIST retest, the load duty at the
+# workload, each gate's place and clock arrival, and each level's power by class. Every check
+# runs, and the target fails at the end if any did.
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 POWER_RUNS ?= $(BUILD)/signoff
 OWN_CHECKS = coverage bench-test-mode-case bench-sram-idle check-gate check-gate-timed check-sta gate-activity \
   "check-physical PHYS_SLICE_POWER=$(POWER_RUNS)/hsw_slice/power/instances.tsv PHYS_TOP_POWER=$(POWER_RUNS)/hsw_top/power/instances.tsv" \
-  "check-antenna check-antenna-case"
+  "check-antenna check-antenna-case" check-abstract "check-gating-lockstep check-gating-lockstep-case" \
+  "check-gating-bist-retest check-gating-bist-retest-case" load-duty "clock-gates LEVEL=hsw_slice" \
+  "clock-gates LEVEL=hsw_top" "power-split POWER_SPLIT_RUN=$(POWER_RUNS)/hsw_slice" \
+  "power-split POWER_SPLIT_RUN=$(POWER_RUNS)/hsw_top"
 own-checks:
 	$(MAKE) --no-print-directory LEVEL=hsw_top final gds
 	@failed=""; for check in $(OWN_CHECKS); do \
