@@ -31,6 +31,7 @@ resized.
 How it is built
 ~~~~~~~~~~~~~~~
 
+This section describes the tree at commit ``74cba32``, which rebuilds 1.1.
 Release 1.1 is an ECO on the routed 1.0 layout. ``rtl/``, ``tb/``,
 ``model/``, ``constraints/`` and ``flow/`` stay as in 1.0, and ``make base``
 rebuilds the 1.0 databases from them and checks the final DEF and netlists of
@@ -157,7 +158,8 @@ Rebuilding 1.0
 
 Commit ``f55c295`` builds release 1.0. From any commit of release 1.1,
 ``make base`` rebuilds the same 1.0 databases and checks them against the
-checksums of r21.
+checksums of r21. Release 1.2 removed ``make base`` and the ECO targets from
+the tree, so 1.0 and 1.1 are rebuilt from their own commits.
 
 Release 1.0
 -----------

@@ -822,3 +822,9 @@ routed 1.0 layout with ten cells per slice, and the slice's outputs are built
 for 0.55 pF in place of 0.42 pF (section Timing budgets). Ports, registers
 and pins are those of 1.0. So is the test protocol, except that the core
 reset that follows a scan test is asserted before ``clk`` starts again.
+
+Release 1.2 puts the register groups that hold at the workload behind clock
+gates (section Clock gating): 16 gates in each slice and 21 in the top. The
+function, the ports, the registers seen from the APB and the test protocol
+are those of 1.1. Both levels were laid out anew from the new RTL inside
+1.1's outline, pins, macro places, power grid and channels.
