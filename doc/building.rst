@@ -99,6 +99,18 @@ also once on a bad input that it must reject:
      - hold buffers, utilization, channels, IR drop at shift load and current density, with sign-off's power of each level as the functional load
    * - ``check-antenna``, ``check-antenna-case``
      - antennas across the slice boundary in the top's merged GDS, under a strict copy of the kit's deck
+   * - ``check-abstract``
+     - both routed levels against release 1.1's abstract: outline, every pin with its order, layer and shape, the places of the macros, slices and fixed clock buffers, and the supply wiring
+   * - ``check-gating-lockstep``, ``check-gating-lockstep-case``
+     - every gated unit beside release 1.1's copy in all twelve bench runs, outputs and gated registers compared
+   * - ``check-gating-bist-retest``, ``check-gating-bist-retest-case``
+     - memory BIST twice, the first run with a stuck read bit, the second clean
+   * - ``load-duty``
+     - how often each register group loads new data in the workload run
+   * - ``clock-gates LEVEL=...``
+     - each clock gate's place, fanout and clock arrival beside the free registers (a report; it fails only on a gate without registers or a level without gates)
+   * - ``power-split POWER_SPLIT_RUN=...``
+     - a sign-off power run by class, unit and register group (a report; its case is a table with a short row)
 
 Sign-off's antenna check reads each level's own routing and does not reach
 inside the slice from the top, so ``make check-antenna`` stands in for it.

@@ -152,7 +152,7 @@ reason = "held for the whole request and sampled only in the cycle in which the 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_counters.snapshot_counts", "u_counters.snapshot_status"]
+from = ["u_counters.g_snapshot[*].counts", "u_counters.g_snapshot[*].status"]
 reason = "written only when a request is taken, and read by the APB side only after the acknowledge has returned"
 
 # BIST, tck to clk and back
