@@ -165,7 +165,7 @@ def cells(text):
 
 
 def free_enables(top, part):
-    """Every SRAM enable pin of the slice freed of test_mode: in the few gates in front of each pin,
+    """Every SRAM enable pin of the slice freed of test_mode: in the gates up to eight deep in front of each pin,
     each input on test_mode's buffer tree tied to the value that it has outside test mode."""
     instances = cells(part)
     drivers = {}
@@ -195,7 +195,7 @@ def free_enables(top, part):
         for enable in ENABLE_PINS:
             found = 0
             front = [pins[enable]]
-            for _ in range(4):
+            for _ in range(8):
                 behind = []
                 for net in front:
                     if net not in drivers or net in sense:
