@@ -332,15 +332,49 @@ Each run that decided something has a record beside this file.
      - --
      - 0 (deck)
      - SIGNOFF PASS on both, ``record`` 19 of 19 on each; hand-off of 1.1, ``handoff-check`` PASS on both levels
+   * - r28
+     - ``74cba32``, r26's build; RTL of ``84747c9``
+     - both
+     - sign-off's power check alone; ``make power-split``; ``make load-duty`` on the 1.1 RTL
+     - --
+     - --
+     - --
+     - --
+     - --
+     - slice 32.57 mW, block 140.75 mW; register clock pins 12.40 mW of the slice's
+   * - r29
+     - ``71a1740`` to ``15f317e``
+     - both
+     - gated RTL, its bench and own tests; layouts to 1.1's abstract; clock gate report
+     - +0.457, +1.707 (flow)
+     - 0
+     - +0.055, +0.056 (flow)
+     - 0
+     - 0 (router)
+     - slice core 1,657.44 x 536.76 um, 50.97% at the floorplan; ``check-abstract`` passes on both
+   * - r30
+     - ``15f317e``'s build, configuration of ``b51fe26``
+     - both
+     - whole sign-off with ``--record``, own checks
+     - +0.580, +1.734
+     - 0
+     - +0.082, +0.058
+     - --
+     - 0 (deck)
+     - SIGNOFF PASS on both (top after the crossing entry's new names); 23.23 mW and 96.59 mW
 
 Records: ``r01_first_synthesis.rst`` (r01, r02), ``r03_placement.rst`` (r03),
 ``r04_bench_and_mutants.rst`` (r04, r05, r05b), ``r06_slice_routed.rst``
 (r06 to r09), ``r10_top_routed.rst`` (r10 to r17), ``r18_boundary_and_grid.rst`` (r18, r19),
 ``r20_closure_signoff.rst`` (r20, r22), ``r21_repeat.rst`` (r21), ``r23_eco.rst`` (r23) and
-``r24_eco_signoff.rst`` (r24) and ``r26_clean_signoff.rst`` (r25 to r27). ``signoff.csv`` holds the
-figures of r20 for both levels of 1.0 and of r24 for both levels of 1.1, written by ``signoff run ... --record``, against which later runs
-are compared. ``hsw_slice_placed.png`` and ``hsw_top_placed.png`` come from ``make
-run-pictures``; ``hsw_top_routed.png`` and ``r20_routed.png`` are ``make routed-picture`` of
-r20's build, shrunk with ImageMagick; ``r23_eco_region.png`` is ``make eco-picture
-LEVEL=hsw_slice``, shrunk the same way. ``release_1.0.sha256`` holds the checksums of r21's
-clean build of ``f55c295``, against which ``make base`` compares.
+``r24_eco_signoff.rst`` (r24), ``r26_clean_signoff.rst`` (r25 to r27), ``r28_power_1p1.rst`` (r28),
+``r29_clock_gating.rst`` (r29) and ``r30_signoff_1p2.rst`` (r30). ``signoff.csv`` holds the figures
+of r30 for both levels of 1.2 (rows ``hsw_slice`` and ``hsw_top``) and of r24 for both levels of 1.1
+(rows ``hsw_slice_eco`` and ``hsw_top_eco``), written by ``signoff run ... --record``, against which
+later runs are compared. ``hsw_slice_placed.png`` and ``hsw_top_placed.png`` come from ``make
+run-pictures`` of release 1.0's build; ``r20_routed.png`` is ``make routed-picture`` of r20's
+build, and ``hsw_top_routed.png``, ``r30_routed.png`` and ``r30_slice_routed.png`` are ``make
+routed-picture`` of r30's build, each shrunk with ImageMagick; ``r23_eco_region.png`` was made by
+the ECO picture target of release 1.1, shrunk the same way. ``release_1.0.sha256`` holds the
+checksums of r21's clean build of ``f55c295``, against which ``make base`` of release 1.1's
+commits compares.
