@@ -17,13 +17,20 @@ byte to the working build (r21). Behaviour at the ports and the registers is
 in the interface document, and the reasons behind the figures are in the
 specification.
 
-These notes are for release 1.1, which is release 1.0 with the SRAM idle
-ECO. Ten cells in each slice hold every SRAM enable low while ``test_mode``
-is 1 (specification, section SRAMs in scan test). They were added to the
-routed 1.0 slice with every 1.0 cell locked (run r23), and the top keeps its
-1.0 layout, netlist and parasitics. The outlines, pins, clock tree and supply
-grid of r20 are therefore those of 1.1 too. Section Changes in release 1.1 lists
-what is new for the chip, with the figures of the 1.1 runs r23 and r24.
+These notes are for release 1.2. It puts the register groups that hold at
+the workload behind clock gates (specification, section Clock gating), which
+lowers the block's functional power from 140.75 mW to 96.59 mW at the
+workload, and changes nothing at the ports. Both levels were laid out anew
+inside release 1.1's abstract: the die, every pin with its order, layer and
+shape, the slices' and macros' places, the fixed clock buffers and the supply
+wiring are those of 1.1, which ``make check-abstract`` confirms against
+1.1's routed DEFs (r30). The netlists, GDS, parasitics and timing views are
+new. Section Changes in release 1.2 lists what is new for the chip, with the
+figures of run r30. Figures elsewhere in these notes that name r20 or r24
+describe 1.0 and 1.1; the outline, pins and grid among them hold for 1.2
+too, and the timing, power and IR figures are superseded by that section.
+Release 1.1 (ten cells per slice that hold every SRAM enable low while
+``test_mode`` is 1) is described in section Changes in release 1.1.
 
 Outline and layers
 ------------------
@@ -777,6 +784,58 @@ level's DEF, and the constraints of 1.1. Its ``SOURCE`` files name release
 ECO's ten cells. The scan chains are those of 1.0. With the delivered
 parasitics of 1.1 the slice's worst setup at slow is +0.322 ns (func) and its
 worst hold at fast +0.041 ns (shift), by ``make handoff-check-eco`` (r24).
+
+Changes in release 1.2
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 62 12
+
+   * - item
+     - release 1.2
+     - run
+   * - ports, pins and their behaviour
+     - unchanged; every signal pin of both levels on 1.1's layer and place, in 1.1's order
+     - r30
+   * - outline, macro and slice places, supply grid, channels
+     - unchanged from 1.1
+     - r30
+   * - power at the workload (sign-off, typical corner)
+     - slice 23.23 mW (1.1: 32.57), block 96.59 mW (1.1: 140.75); the slices' share is 92.92 mW
+     - r30
+   * - power in shift (own, from the gate-level shift dump)
+     - block 32.18 mW (1.1: 31.93); every clock gate is open in shift
+     - r30
+   * - static IR at the workload (sign-off)
+     - slice 0.039%, top 0.322% (1.1: 0.066% and 0.402%)
+     - r30
+   * - clock gates
+     - 16 ``sg13g2_slgcp_1`` in each slice and 21 in the top, besides the clock controller's two; test enable on ``scan_en``, so every gate is open in shift and follows its enable in capture
+     - r29
+   * - clock tree, flat over the block
+     - insertion 1.876 to 2.100 ns at slow (skew 0.224 ns), 0.808 to 0.899 ns at fast (0.091 ns)
+     - r30
+   * - slice timing views
+     - new; inside the slice the clock reaches its registers 1.0 to 1.12 ns after the clock pin at slow (``make clock-gates``)
+     - r30
+   * - slice sign-off, setup at slow and hold at fast
+     - +0.580 ns and +0.082 ns
+     - r30
+   * - top sign-off, setup at slow and hold at fast
+     - +1.734 ns and +0.058 ns (shift)
+     - r30
+   * - scan chains
+     - 13 per slice (at most 209 flops) and 9 in the top (at most 190), stitched by location again, so their flop order differs from 1.1's; the scan ports are the same
+     - r30
+   * - test protocol
+     - unchanged; capture now also tests the gates' enable logic at speed
+     - specification
+
+A chip-level power analysis needs an activity that follows the gates: a
+gated register's clock pin toggles only on the cycles in which its gate
+opens (specification, section Clock gating; run r28 gives the load duty at
+the workload).
 
 Changes in release 1.1
 ----------------------

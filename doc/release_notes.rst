@@ -1,6 +1,119 @@
 Starogard-HSW release notes
 ===========================
 
+Release 1.2
+-----------
+
+Release 1.2 lowers the block's functional power at the workload by 31%, from
+140.75 mW to 96.59 mW (each slice from 32.57 mW to 23.23 mW), at the same
+115 MHz and with release 1.1's outline, pins, macro places, power grid and
+channels. It puts the register groups that hold on most cycles behind clock
+gates: 16 in each slice (the correlator's tap sums, search stages, diversity
+line and its copies, both ingress FIFOs, the BIST collar and both
+configuration copies) and 21 in the top (each counter, each slice's
+snapshot, the BIST controller). Each gate's enable is its group's own load
+term or a narrower one shown to give the same outcome (specification,
+section Clock gating), and each cites the load duty that run r28 measured at
+the workload. The function, the ports and the test protocol are those of
+1.1; in shift ``scan_en`` opens every gate, and in capture each gate follows
+its enable.
+
+The RTL is frozen from commit ``71a1740``. Its figures come from run r30 on
+the build of ``15f317e`` with the sign-off configuration of ``b51fe26``, and
+from ``make signoff`` on a clean checkout of ``0d8e2ae`` (run r31).
+
+How it is built
+~~~~~~~~~~~~~~~
+
+``rtl/``, ``tb/``, ``model/`` and ``constraints/`` hold release 1.2, and
+``make signoff`` lays out both levels from the RTL, signs off the slice and
+then the top with ``--record`` and runs the own checks. The floorplan keeps
+1.1's abstract by settings: the slice's core size, the top region as 56 rows,
+and every signal pin's layer and place from ``flow/hsw_slice_pins.txt`` and
+``flow/hsw_top_pins.txt``, written from 1.1's routed DEFs. ``make
+check-abstract`` compares both routed levels with 1.1's. The routed database
+keeps a scripted ECO stage, ``eco_change`` (``doc/building.rst``), for the
+next functional change. The 1.0 and 1.1 targets (``make base``, the ECO of
+1.1 and their hand-offs) left the tree; those releases are rebuilt from
+their own commits.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - run
+     - what it gave
+   * - r28
+     - Release 1.1's power by class, unit and register group from sign-off's power check, and each group's load duty at the workload (``runs/r28_power_1p1.rst``).
+   * - r29
+     - The gated RTL: all twelve bench runs pass, ``make check-gating-lockstep`` finds no mismatch with 1.1's units, ``make check-gating-bist-retest`` passes, and both fail on their cases. Layouts until both levels matched 1.1's abstract; each gate's place and clock arrival (``runs/r29_clock_gating.rst``).
+   * - r30
+     - SIGNOFF PASS on ``hsw_slice`` (29 checks) and ``hsw_top`` (30, after the crossing entry was given the snapshot registers' new names), recorded in ``runs/signoff.csv``; own checks pass on the same build (``runs/r30_signoff_1p2.rst``).
+   * - r31
+     - ``make signoff`` on a clean checkout of ``0d8e2ae`` (``runs/r31_clean_signoff.rst``).
+
+Main figures
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure (r30)
+     - hsw_slice
+     - hsw_top
+   * - sign-off
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 30 checks
+   * - power at the workload (goal)
+     - 23.23 mW (at most 27.7; 1.1: 32.57)
+     - 96.59 mW (at most 119.6; 1.1: 140.75)
+   * - setup slack at slow (func)
+     - +0.580 ns (1.1: +0.407)
+     - +1.734 ns (1.1: +2.140)
+   * - hold slack at fast
+     - +0.082 ns (1.1: +0.079)
+     - +0.058 ns, shift (1.1: +0.044)
+   * - static IR (sign-off)
+     - 0.039%
+     - 0.322%
+   * - hold buffers (own)
+     - 0.85%
+     - 5.93%
+
+Known limitations and open items
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Mutant survivors: in the slice, ``bist_fail[0]`` of the collar stuck at 0,
+  which the locked bench cannot show, since it injects no memory fault; the
+  own retest catches it (r30). In the top, the ingress's frame-start
+  overwrite compare stuck at 0 and the egress's ``read_seen[1]`` stuck at 1,
+  of the kinds that survived in r20, for the reasons that the r20 record
+  gives.
+- In a two-state simulation whose reset is low from time 0, a gated register
+  keeps its initial zeros until its gate first opens, because no reset edge
+  occurs and no gated clock edge comes. In hardware the asynchronous reset
+  needs no clock. The sign-off bench passes all twelve runs on 1.2 in that
+  simulator; the lockstep check starts its variables at ones so that the
+  reset is an edge (``checks/gating_lockstep.mk``).
+- The lockstep check compares the narrowed groups only on the cycles in
+  which they are read, and a unit's free registers only through its outputs.
+- The APB register file's configuration copy (184 bits on ``pclk``, 0.39 mW)
+  and a few small groups hold but take no gate (r28).
+- The GDS holds no density fill; ``make fill`` draws it for a copy of the
+  slice's GDS, and the chip's fill must cover the block.
+- No test pattern generation has been run, so there is no fault coverage
+  figure. The at-speed capture run with delays compares one random pattern
+  with its zero-delay unload.
+- The flat timing check times slow and fast, not the typical corner.
+- The RTL bench cannot see the BIST enables in test mode, since the RTL has
+  no chains; gate level covers them.
+- ``tdo`` changes on the rising edge of ``tck``, a departure from IEEE 1149.1
+  that ``doc/interface.rst`` records.
+
 Release 1.1
 -----------
 

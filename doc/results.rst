@@ -1,8 +1,167 @@
 Starogard-HSW results
 =====================
 
-This document gives the measured results of the routed block of release 1.1
+This document gives the measured results of the routed block of release 1.2
 in functional and shift mode, for chip integration and for the record.
+Release 1.2 puts the register groups that hold at the workload behind clock
+gates (specification, section Clock gating), and both levels were laid out
+anew inside release 1.1's outline, pins, macro places, grid and channels.
+The figures of 1.2 come from run r30, which signed off both levels whole and
+ran the own checks on one build (``runs/r30_signoff_1p2.rst``), with the
+layout runs of r29 and the power record of 1.1 in r28. The sections after
+Release 1.2 keep the figures of release 1.1 (runs r23, r24 and r26) for
+comparison.
+
+Release 1.2
+-----------
+
+.. list-table:: Worst slack of each level, sign-off, r30 (setup / hold in ns)
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - level
+     - mode
+     - slow / typical / fast
+   * - slice
+     - func
+     - +0.580 / +0.285, +1.910 / +0.154, +2.689 / +0.082
+   * - slice
+     - shift
+     - +20.602 / +0.285, +21.738 / +0.154, +22.402 / +0.082
+   * - slice
+     - capture
+     - +0.707 / +0.285, +2.322 / +0.154, +2.987 / +0.082
+   * - top
+     - func
+     - +1.734 / +0.219, +2.827 / +0.121, +3.430 / +0.062
+   * - top
+     - shift
+     - +4.541 / +0.219, +6.110 / +0.121, +7.002 / +0.058
+   * - top
+     - capture
+     - +1.734 / +0.219, +2.827 / +0.121, +3.430 / +0.062
+
+The block timed flat with the clock tree (own check, ``make check-sta``):
+setup +0.457 ns and hold +0.206 ns at slow in func and capture, +5.200 ns
+setup in shift; hold +0.056 ns at fast in every mode. Clock insertion is
+1.876 to 2.100 ns at slow (skew 0.224 ns) and 0.808 to 0.899 ns at fast
+(0.091 ns) over 12,205 clock pins. The five shift groups' edges are at least
+9.475 ns apart at slow and 9.765 ns at fast.
+
+The clock gating checks are timed in every mode and corner with the other
+checks. The worst are setup +1.186 ns at slow on the collar's command gate,
+whose enable comes straight from the ``bist_hold`` port, and hold +0.233 ns
+at fast on the correlator's last tap-sum gate; the top's are +5.191 ns and
++0.374 ns (counter gates).
+
+.. list-table:: Power at the workload, sign-off, typical corner (mW)
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - class
+     - slice 1.1
+     - slice 1.2
+     - top own 1.1
+     - top own 1.2
+   * - register clock pins
+     - 12.40
+     - 5.65
+     - 7.32
+     - 1.61
+   * - register data
+     - 3.76
+     - 3.05
+     - 0.01
+     - 0.00
+   * - clock tree
+     - 4.01
+     - 2.30
+     - 2.37
+     - 1.13
+   * - logic
+     - 2.82
+     - 2.66
+     - 0.77
+     - 0.93
+   * - macros
+     - 9.58
+     - 9.57
+     - --
+     - --
+   * - total
+     - 32.57
+     - 23.23
+     - 10.47
+     - 3.67
+
+The block draws 96.59 mW (1.1: 140.75 mW), against the goal of at most
+119.6 mW, and each slice 23.23 mW against at most 27.7 mW. In shift the block
+draws 32.18 mW (31.93 mW in 1.1), since every gate is open there.
+
+.. list-table:: Physical figures of release 1.2, r30
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure
+     - slice
+     - top
+   * - static drop at the workload (sign-off)
+     - 0.039%
+     - 0.322%
+   * - whole path's drop at 1.25 times shift load (own)
+     - 0.1433% on the worst path
+     -
+   * - current density, functional / shift (own)
+     - 42.53% / 12.62% of the DC limit, both in the top's grid
+     -
+   * - hold buffers (own)
+     - 0.85% of cell area
+     - 5.93%
+   * - utilization, floorplan / routed
+     - 50.97% / 53.44%
+     -
+   * - channels between placed slice edges
+     -
+     - 30.66 um
+   * - nets across the slice boundary, worst share of a limit
+     -
+     - 57.3% (capacitance, ``u_slice3/cfg_sel``)
+   * - antennas across the slice boundary, worst ratio
+     -
+     - 177.49 of 200
+
+Gate-level runs on the final netlists: the 61 chains shift through in zero
+delay and with SDF at slow and fast, capture and reset pass, BIST finishes
+within 10,384 ``clk`` cycles with ``STATUS`` ``00000201`` and no failure, and
+the at-speed capture with SDF at slow and fast gives 0 of 12,810 unload bits
+different from the zero-delay unload (256 unknown in both). No SRAM enable
+pin rises while ``test_mode`` is 1, and on a copy with the enables freed of
+``test_mode`` all 32 do.
+
+Bench: all twelve runs pass on both levels, in sign-off's simulator and in
+the four-state one. Coverage: 99.89% of lines and 99.73% of branches at the
+top. Mutants: top 28 of 30 and 20 of 20, slice 29 of 30 and 20 of 20; the
+survivors and their reasons are in the r30 record. The own checks of the
+gates: ``make check-gating-lockstep`` passes all twelve runs with no
+mismatch against release 1.1's units, and ``make check-gating-bist-retest``
+passes (r29, again in r30).
+
+Each new own check was seen failing on its bad input in r30:
+``check-abstract`` on a slice with one pin moved by a track,
+``check-gating-lockstep`` on RTL whose active configuration loads a cycle
+late (28 problems in four runs, while the sign-off bench passes all twelve
+on it), ``check-gating-bist-retest`` on a collar whose command gate opens on
+the registered hold alone, ``load-duty`` on its workload log with one group
+cut out, and ``power-split`` on a power table with one short row.
+
+Not run for 1.2: test pattern generation, so there is no fault coverage;
+density fill in the delivered GDS; flat timing at the typical corner; an
+at-speed capture set beyond one random pattern; the register file on
+``pclk`` and the configuration transfer take no gate (r28 gives why).
+
+Release 1.1
+-----------
+
 Release 1.1 is an ECO on the routed layout of release 1.0. It adds ten cells
 to each slice so that every SRAM enable is held low while ``test_mode`` is 1
 (specification, section SRAMs in scan test), and keeps the top's netlist and
@@ -12,21 +171,22 @@ The figures of 1.1 come from two runs on the working build of the ECO. Run
 r23 rebuilt 1.0, made the ECO and timed the slice before and after it on the
 flow's parasitics. Run r24 signed off both levels of 1.1 whole (SIGNOFF PASS
 on ``hsw_slice_eco`` and ``hsw_top_eco``) and ran the project's own checks
-(``make own-checks-eco``, reports in ``build/eco/checks``). Where a comparison
-helps, the figure of release 1.0 is given beside it, from run r20 (commit
-``f55c295``). The records are ``runs/r23_eco.rst``,
+(the own-checks target of release 1.1, reports in ``build/eco/checks``).
+Where a comparison helps, the figure of release 1.0 is given beside it, from
+run r20 (commit ``f55c295``). The records are ``runs/r23_eco.rst``,
 ``runs/r24_eco_signoff.rst`` and ``runs/r20_closure_signoff.rst``. Run r26
-made all of it again with ``make signoff`` from a clean checkout of commit
-``74cba32``; every figure that its record compares came out the same,
-``runs/signoff.csv`` among them (``runs/r26_clean_signoff.rst``).
+made all of it again from a clean checkout of commit ``74cba32``; every
+figure that its record compares came out the same, ``runs/signoff.csv`` among
+them (``runs/r26_clean_signoff.rst``). The subsections below are those of
+release 1.1.
 
 Each level was extracted with the kit flow's rules, and the same parasitics
 serve the slow and the fast corner, so the two corners differ in their
 libraries only. Slow is 1.08 V and 125 C, fast is 1.32 V and -40 C (the
 SRAM's fast library is at -55 C).
 
-Timing
-------
+Timing, release 1.1
+-------------------
 
 Per level
 ~~~~~~~~~
@@ -276,8 +436,8 @@ short (r23). With them the slice's share would be 0.68% (two cells of 4.32 x
 3.78 um, 32.7 um2 more). That figure is worked out from the cell size, not
 measured by the check.
 
-Power and static IR
--------------------
+Power and static IR, release 1.1
+--------------------------------
 
 Loads
 ~~~~~
@@ -516,8 +676,8 @@ The shift slice's worst vias lie at its south edge (y = 15.12 um in
 the same cause, the 0.55 pF output load, but that was not checked
 separately.
 
-Gate-level simulation
----------------------
+Gate-level simulation, release 1.1
+----------------------------------
 
 All runs use the routed netlists of both levels of 1.1 with the kit's cell
 and SRAM models. ``make check-gate`` runs them in zero delay.
@@ -785,8 +945,8 @@ r20's.
 - The capture run with two captures is run in zero delay only. The timed
   at-speed run covers one capture.
 
-Checks seen failing on bad inputs
----------------------------------
+Checks seen failing on bad inputs, release 1.1
+----------------------------------------------
 
 Every target above also ran its bad-input cases on the 1.1 files in r24, and
 each case failed with its expected message, so the targets passed. The cases
@@ -834,8 +994,8 @@ The cases of r20 failed again on 1.1:
   2.3870% at the slice pins, over 1.25%), a top with two VDD taps on each
   edge, and scaled-up currents (VDD Metal1 at 127.00% of its DC limit).
 
-Not run here
-------------
+Not run here, release 1.1
+-------------------------
 
 - No test pattern generation has been run, so no fault coverage figure
   exists.

@@ -276,7 +276,9 @@ zero-delay unload. No SRAM enable rises while ``test_mode`` is 1.
 Bench, coverage and mutants
 ---------------------------
 
-The locked bench passes on both levels. Coverage: 99.83% of lines and 99.45%
+The locked bench passes on both levels, and ``make bench-4state`` runs all
+twelve runs in the four-state simulator on the same RTL, every one passing.
+Coverage: 99.83% of lines and 99.45%
 of branches on the slice, 99.89% and 99.73% on the top. Mutants: the slice
 29 of 30 and 20 of 20 in control, the top 28 of 30 and 20 of 20. The
 survivors:
