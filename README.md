@@ -59,7 +59,8 @@ RTL freeze: the RTL in `rtl/` is frozen from commit `71a1740`, release
 only by the clock gates, for the reason that the power record r28 gives: in
 1.1 every register took a clock edge on every cycle, and the registers'
 clock pins drew 12.40 of the slice's 32.57 mW and most of the top's own
-10.47 mW, while the groups now gated load new data on 0 to 8% of cycles. The
+10.47 mW, while the groups now gated load new data, or are read, on 0 to 8% of
+cycles. The
 clock-gating section of `doc/specification.rst` says which registers, which
 enable and why the outcome is unchanged.
 
@@ -69,7 +70,11 @@ The test command, which CI runs on a clean clone:
 
     make ci
 
-`doc/building.rst` describes the make targets of the flow, the checks and the hand-off.
+`make signoff` runs outside CI: it lays out both levels from the RTL, signs
+off the slice and then the top, and runs the project's own checks.
+`make handoff LEVEL=hsw_top` gathers the views for chip integration.
+`doc/building.rst` describes every target of the flow, the checks and the
+hand-off.
 
 Required tools: the installed `signoff` command, which is the project's
 sign-off (only its SIGNOFF PASS signs a level off), the synthesis, layout,
