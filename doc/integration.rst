@@ -774,9 +774,9 @@ delivered files afresh in every mode and corner, agreed with the committed
 constraints in all nine sessions. With the delivered parasitics the slice's
 worst setup at slow is +0.344 ns and its worst hold at fast +0.041 ns.
 
-The hand-off of release 1.1 is written by ``make handoff LEVEL=hsw_top``
-into ``build/eco/handoff/``, with the same views, and ``make handoff-check
-LEVEL=...`` times it afresh. It holds the ECO'd slice
+At commit ``74cba32`` the hand-off of release 1.1 is written by ``make
+handoff LEVEL=hsw_top`` into ``build/eco/handoff/``, with the same views, and
+``make handoff-check LEVEL=...`` times it afresh. It holds the ECO'd slice
 with its abstract and timing views, the top's 1.0 layout on that slice with
 timing views of its own written afresh, parasitics extracted from each
 level's DEF, and the constraints of 1.1. Its ``SOURCE`` files name release
