@@ -785,6 +785,13 @@ ECO's ten cells. The scan chains are those of 1.0. With the delivered
 parasitics of 1.1 the slice's worst setup at slow is +0.322 ns (func) and its
 worst hold at fast +0.041 ns (shift), by ``make handoff-check-eco`` (r24).
 
+The hand-off of release 1.2 is written by ``make handoff LEVEL=hsw_top`` into
+``build/handoff/`` from the tree's build, with the same views. On r31's build
+(run r32) both levels' view checks passed, and ``make handoff-check`` agreed
+with the committed constraints in all nine sessions of each level. With the
+delivered parasitics the slice's worst setup at slow is +0.420 ns and its
+worst hold at fast +0.053 ns, and the top's +1.705 ns and +0.054 ns.
+
 Changes in release 1.2
 ----------------------
 

@@ -20,7 +20,8 @@ its enable.
 
 The RTL is frozen from commit ``71a1740``. Its figures come from run r30 on
 the build of ``15f317e`` with the sign-off configuration of ``b51fe26``, and
-from ``make signoff`` on a clean checkout of ``0d8e2ae`` (run r31).
+from ``make signoff`` on a clean checkout of ``0d8e2ae`` (run r31), with
+the release run and the hand-off on that build at ``e289205`` (run r32).
 
 How it is built
 ~~~~~~~~~~~~~~~
@@ -53,7 +54,11 @@ Runs
    * - r30
      - SIGNOFF PASS on ``hsw_slice`` (29 checks) and ``hsw_top`` (30, after the crossing entry was given the snapshot registers' new names), recorded in ``runs/signoff.csv``; own checks pass on the same build (``runs/r30_signoff_1p2.rst``).
    * - r31
-     - ``make signoff`` on a clean checkout of ``0d8e2ae`` (``runs/r31_clean_signoff.rst``).
+     - ``make signoff`` on a clean checkout of ``0d8e2ae``, once from start to end in 63 minutes: SIGNOFF PASS on both levels with ``--record``, own checks passed; ``runs/signoff.csv`` came out byte for byte as committed, the routed DEF, netlists and parasitics equal r30's, and every compared figure repeated (``runs/r31_clean_signoff.rst``).
+   * - r32
+     - On r31's build at ``e289205``: ``signoff run --release`` on both levels; ``make handoff LEVEL=hsw_top``, ``handoff-check`` PASS on both levels, ``handoff-cases`` rejected every bad input.
+   * - r33
+     - CI (``.ci/run``) on a clean clone of ``5b33b0a`` with an empty ``HOME``: passed in 322 s.
 
 Main figures
 ~~~~~~~~~~~~

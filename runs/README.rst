@@ -362,13 +362,44 @@ Each run that decided something has a record beside this file.
      - --
      - 0 (deck)
      - SIGNOFF PASS on both (top after the crossing entry's new names); 23.23 mW and 96.59 mW
+   * - r31
+     - ``0d8e2ae``
+     - both
+     - ``make signoff`` from a clean clone, once from start to end
+     - +0.580, +1.734
+     - 0
+     - +0.082, +0.058
+     - --
+     - 0 (deck)
+     - SIGNOFF PASS on both, own checks pass; ``signoff.csv``, DEF, netlists and SPEF as in r30
+   * - r32
+     - ``e289205``, r31's build
+     - both
+     - ``signoff run --release``; ``make handoff``, ``handoff-check``, ``handoff-cases``
+     - +0.580, +1.734
+     - 0
+     - +0.082, +0.058
+     - --
+     - 0 (deck)
+     - SIGNOFF PASS on both with ``--release``, ``record`` 19 of 19 on each; hand-off of 1.2, ``handoff-check`` PASS on both levels
+   * - r33
+     - ``5b33b0a``
+     - both
+     - CI (``.ci/run``) on a clean clone, empty ``HOME``
+     - --
+     - --
+     - --
+     - --
+     - --
+     - passed, 322 s
 
 Records: ``r01_first_synthesis.rst`` (r01, r02), ``r03_placement.rst`` (r03),
 ``r04_bench_and_mutants.rst`` (r04, r05, r05b), ``r06_slice_routed.rst``
 (r06 to r09), ``r10_top_routed.rst`` (r10 to r17), ``r18_boundary_and_grid.rst`` (r18, r19),
 ``r20_closure_signoff.rst`` (r20, r22), ``r21_repeat.rst`` (r21), ``r23_eco.rst`` (r23) and
 ``r24_eco_signoff.rst`` (r24), ``r26_clean_signoff.rst`` (r25 to r27), ``r28_power_1p1.rst`` (r28),
-``r29_clock_gating.rst`` (r29) and ``r30_signoff_1p2.rst`` (r30). ``signoff.csv`` holds the figures
+``r29_clock_gating.rst`` (r29), ``r30_signoff_1p2.rst`` (r30) and ``r31_clean_signoff.rst`` (r31 to
+r33). ``signoff.csv`` holds the figures
 of r30 for both levels of 1.2 (rows ``hsw_slice`` and ``hsw_top``) and of r24 for both levels of 1.1
 (rows ``hsw_slice_eco`` and ``hsw_top_eco``), written by ``signoff run ... --record``, against which
 later runs are compared. ``hsw_slice_placed.png`` and ``hsw_top_placed.png`` come from ``make

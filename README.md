@@ -20,9 +20,12 @@ channels of release 1.1, which chip integration holds. Ports, registers and
 the test protocol are those of 1.1. Both levels of 1.2 are signed off:
 `signoff run` ends in SIGNOFF PASS on `hsw_slice` and `hsw_top` with
 `--record` (r30), the own checks pass on the same build, and
-`signoff/pending` is empty. Release 1.1 is commit `74cba32` and release 1.0
-commit `f55c295`; each rebuilds from its own commit. Figures name the runs in
-`runs/README.rst`.
+`signoff/pending` is empty. `make signoff` then ran once from a clean
+checkout of commit `0d8e2ae` to the same end, with `runs/signoff.csv` and
+every figure of the table below repeated (r31), and `signoff run --release`
+and the hand-off with its checks passed on that build (r32). Release 1.1 is
+commit `74cba32` and release 1.0 commit `f55c295`; each rebuilds from its own
+commit. Figures name the runs in `runs/README.rst`.
 
 Open, and listed in the release notes: two mutants of the top and one of the
 slice that the fixed bench cannot reach (the top's two are survivors of 1.0,
