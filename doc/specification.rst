@@ -553,12 +553,13 @@ skew limits.
 
 A gate's clock pin sits above its registers in the tree, so its enable has
 less of the period than a register's data. At the slow corner the slice's
-gates meet the registers' leaf insertion of about 1.0 ns some 0.8 ns earlier,
-and the enable then has about 8.695 - 0.26 - 0.8 - 0.1 = 7.5 ns from its
-launching edge (uncertainty, the gate's lead and its setup). The longest
-enable, ``apply``, is one level of logic behind the read side's registered
-decisions. Sign-off times each gate's enable as a clock gating check in every
-mode and corner.
+gates see the clock 0.4 to 0.7 ns before their registers, which it reaches
+at 1.0 to 1.1 ns (run r29). An enable launched at a leaf register then has
+about 8.695 - 0.26 - 0.7 - 0.1 = 7.6 ns (uncertainty, the gate's lead and
+its setup), less the logic in front of it. The longest enable, ``apply``, is
+one level of logic behind the read side's registered decisions, and the one
+from the ``bist_hold`` port carries the port's input budget. Sign-off times
+each gate's enable as a clock gating check in every mode and corner.
 
 The slice register file's configuration port registers and its status and
 event registers load every cycle, and take no gate: a one-cycle ``switched``
