@@ -465,8 +465,8 @@ Clock gating
 
 Release 1.2 puts the register groups that hold on most cycles behind clock
 gates. In release 1.1 every register took a clock edge on every cycle, and
-the registers' clock pins drew half of the slice's power at the workload
-(16.16 mW of 32.57 mW, run r28). A group gets a gate when the workload
+the registers drew half of the slice's power at the workload (16.16 mW of
+32.57 mW, 12.40 mW of it in their clock pins, run r28). A group gets a gate when the workload
 measurement of run r28 shows it loading new data on few cycles, and not when
 it loads on most: the main delay line, the start line, the port, pointer and
 read-side registers load on nearly every cycle and stay on the free clock.
@@ -483,8 +483,8 @@ handshakes stay on the free clock. A register may sit behind the gate that
 it feeds when a 1 on it opens that gate, as ``busy``, ``count_full`` and the
 collar's copies of its commands do, so no gate can lock itself shut. Every
 enable is formed from register outputs and inputs of the current cycle, not
-registered again, so a gated register loads on the same edges as in release
-1.1. No enable depends, through logic alone, on a register of another clock
+registered again, so a gated register holds release 1.1's value on every
+cycle on which that value is used. No enable depends, through logic alone, on a register of another clock
 domain or on the first stage of a synchronizer: every enable comes from
 ``clk`` registers behind the synchronizers (the counters' clear, for one, is
 taken into a ``clk`` register with the request).
