@@ -295,5 +295,14 @@ survivors:
   r20 record gives: no legal stimulus through the ports reaches them within
   the bench's time.
 
+The clock tree's gates, with the registers each one clocks and the clock's
+arrival at the gate and at its registers, are in r29's table; ``make
+clock-gates`` gave the same figures on this build. The routed top is
+``runs/r30_routed.png`` and the routed slice ``runs/r30_slice_routed.png``
+(``make routed-picture``, shrunk).
+
+.. image:: r30_slice_routed.png
+   :width: 600
+
 Not run here: ``signoff run --release`` and the hand-off, which follow the
 clean build of r31.
