@@ -391,7 +391,7 @@ Each run that decided something has a record beside this file.
      - --
      - --
      - --
-     - passed, 322 s
+     - passed, 322 s; again on ``5769715`` (documents only), 325 s
 
 Records: ``r01_first_synthesis.rst`` (r01, r02), ``r03_placement.rst`` (r03),
 ``r04_bench_and_mutants.rst`` (r04, r05, r05b), ``r06_slice_routed.rst``

@@ -103,4 +103,9 @@ r33: CI
 -------
 
 ``.ci/run`` on a clean clone of ``5b33b0a`` with an empty ``HOME`` passed in
-322 s.
+322 s, and again on ``5769715``, after documents only, in 325 s.
+
+``make eco-change-case`` ran the flow's ECO change stage on a copy of the
+routed 1.2 slice: the one-buffer change added 1 cell and touched 2 nets, and
+the change that moves a routed cell was refused (``ECO CHANGE FAULT: 1 cells
+of the routed layout moved or went``).
