@@ -100,7 +100,7 @@ $(eval $(call layout_stage,scan_stitch,$(B)/place_global.odb,scan_stitch,SCAN_%)
 $(eval $(call layout_stage,place,$(B)/scan_stitch.odb,placed,PLACE_% ROUTE_% FLOOR_ROUTING_LAYERS,flow/checks.tcl))
 
 # Stages behind placement, timed at the slow and the fast corner in one session
-CORNER_STAGE_SETTINGS = LIB_FAST ROUTE_% FLOOR_ROUTING_LAYERS HOLD_% CLOCK_PORT MAX_FANOUT BUFFERED_PORTS TIMING_% \
+CORNER_STAGE_SETTINGS = LIB_FAST ROUTE_% FLOOR_ROUTING_LAYERS HOLD_% DELAY_CELLS CLOCK_PORT MAX_FANOUT BUFFERED_PORTS TIMING_% \
   EXTRACTION_RULES
 CORNER_STAGE_FILES = flow/open_corners.tcl flow/stage_reports.tcl flow/checks.tcl
 $(eval $(call layout_stage,cts,$(B)/placed.odb,cts,CTS_% PORT_BUFFER PORT_DIODE HOLD_ROOM_% $(CORNER_STAGE_SETTINGS),$(CORNER_STAGE_FILES) flow/clock_checks.tcl))
@@ -116,7 +116,7 @@ $(eval $(call layout_stage,finish,$(B)/eco.odb,final,FINISH_% ANTENNA_% $(CORNER
 final: $(B)/final.def $(B)/final.gds
 gds: $(B)/final.gds
 
-$(B)/final.def: $(B)/final.odb
+$(B)/final.def $(B)/final_hold_cells.txt: $(B)/final.odb
 	test -s $@
 
 GDS_PYTHON ?= $(or $(PYTHON_EXE),python3)

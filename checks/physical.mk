@@ -57,22 +57,31 @@ check-hold-buffers: $(PHYS)/hsw_slice/hold_buffers.passed $(PHYS)/hsw_top/hold_b
 check-utilization: $(PHYS)/hsw_slice/utilization.passed
 check-channels: $(PHYS)/hsw_top/channels.passed
 
+# Hold cells by function: the library's delay cells, and the cells that the flow's hold repairs
+# recorded beside each final DEF. A port-column cell is also judged above the buffer that any port
+# gets.
+PHYS_DELAY_CELLS := $(DELAY_CELLS)
+PHYS_PORT_BUFFER := $(call setting_of,hsw_top,FLOOR_PORT_BUFFER)
+PHYS_HOLD_RECORD_hsw_slice = $(PHYS_SLICE)/final_hold_cells.txt
+PHYS_HOLD_RECORD_hsw_top = $(PHYS_TOP)/final_hold_cells.txt
+
 PHYS_AREA_SETTINGS = PHYS_HOLD_SHARE_MAX=$(PHYS_HOLD_SHARE_MAX) PHYS_UTILIZATION=$(PHYS_UTILIZATION) \
   PHYS_UTILIZATION_TOLERANCE=$(PHYS_UTILIZATION_TOLERANCE) PHYS_SLICE_MASTER=$(PHYS_SLICE_MASTER) \
-  PHYS_SLICE_COUNT=$(PHYS_SLICE_COUNT) PHYS_CHANNEL_MAX=$(PHYS_CHANNEL_MAX)
+  PHYS_SLICE_COUNT=$(PHYS_SLICE_COUNT) PHYS_CHANNEL_MAX=$(PHYS_CHANNEL_MAX) \
+  PHYS_DELAY_CELLS='$(PHYS_DELAY_CELLS)' PHYS_PORT_BUFFER=$(PHYS_PORT_BUFFER)
 
-# $(1) level, $(2) check, $(3) DEF, $(4) LEF views
+# $(1) level, $(2) check, $(3) DEF, $(4) LEF views, $(5) further inputs
 define phys_area_check
-$(PHYS)/$(1)/$(2).passed: $(3) checks/physical/$(2).tcl checks/physical/open_def.tcl
+$(PHYS)/$(1)/$(2).passed: $(3) checks/physical/$(2).tcl checks/physical/open_def.tcl $(5)
 	@mkdir -p $$(@D)
 	rm -f $$@
-	PHYS_LEFS="$(4)" PHYS_DEF=$(3) PHYS_REPORT=$(PHYS)/$(1)/$(2).rpt $(PHYS_AREA_SETTINGS) \
+	PHYS_LEFS="$(4)" PHYS_DEF=$(3) PHYS_REPORT=$(PHYS)/$(1)/$(2).rpt $(PHYS_AREA_SETTINGS) PHYS_HOLD_RECORD=$(5) \
 	  $(PHYS_RUN) checks/physical/$(2).tcl > $(PHYS)/$(1)/$(2).log 2>&1 || { tail -n 5 $(PHYS)/$(1)/$(2).log; exit 1; }
 	cat $(PHYS)/$(1)/$(2).rpt
 	touch $$@
 endef
-$(eval $(call phys_area_check,hsw_slice,hold_buffers,$(PHYS_SLICE)/final.def,$(PHYS_SLICE_LEFS)))
-$(eval $(call phys_area_check,hsw_top,hold_buffers,$(PHYS_TOP)/final.def,$(PHYS_TOP_LEFS)))
+$(eval $(call phys_area_check,hsw_slice,hold_buffers,$(PHYS_SLICE)/final.def,$(PHYS_SLICE_LEFS),$(PHYS_HOLD_RECORD_hsw_slice)))
+$(eval $(call phys_area_check,hsw_top,hold_buffers,$(PHYS_TOP)/final.def,$(PHYS_TOP_LEFS),$(PHYS_HOLD_RECORD_hsw_top)))
 $(eval $(call phys_area_check,hsw_slice,utilization,$(PHYS_SLICE)/final.def,$(PHYS_SLICE_LEFS)))
 $(eval $(call phys_area_check,hsw_top,channels,$(PHYS_TOP)/final.def,$(PHYS_TOP_LEFS)))
 
@@ -154,17 +163,19 @@ $(PHYS)/%/density.passed: $(PHYS)/%/drop.txt checks/physical/current_density.py 
 # Each check runs once on a broken copy of a level or on a scaled load, and passes here only if
 # it fails with the expected message.
 PHYS_CASES := $(PHYS)/cases
-check-physical-cases: $(addprefix $(PHYS_CASES)/,hold_buffers.caught utilization.caught channels.caught \
+check-physical-cases: $(addprefix $(PHYS_CASES)/,hold_renamed.caught hold_delay_cells.caught utilization.caught channels.caught \
   slice_ir.caught top_ir.caught taps.caught density.caught)
 
 # $(1) case script, $(2) LEF views, $(3) level's DEF, $(4) broken DEF
 define phys_case_edit
-$(4): $(3) tests/cases/$(1)
+$(4): $(3) tests/cases/$(1) $(PHYS_HOLD_RECORD_hsw_slice)
 	@mkdir -p $$(@D)
 	PHYS_LEFS="$(2)" PHYS_DEF=$(3) PHYS_CASE_DEF=$$@ PHYS_SLICE_MASTER=$(PHYS_SLICE_MASTER) \
+	  PHYS_HOLD_RECORD=$(PHYS_HOLD_RECORD_hsw_slice) \
 	  $(PHYS_RUN) tests/cases/$(1) > $$@.log 2>&1 || { tail -n 5 $$@.log; exit 1; }
 endef
-$(eval $(call phys_case_edit,physical_hold_buffers.tcl,$(PHYS_SLICE_LEFS),$(PHYS_SLICE)/final.def,$(PHYS_CASES)/hold_buffers.def))
+$(eval $(call phys_case_edit,physical_hold_renamed.tcl,$(PHYS_SLICE_LEFS),$(PHYS_SLICE)/final.def,$(PHYS_CASES)/hold_renamed.def))
+$(eval $(call phys_case_edit,physical_hold_delay_cells.tcl,$(PHYS_SLICE_LEFS),$(PHYS_SLICE)/final.def,$(PHYS_CASES)/hold_delay_cells.def))
 $(eval $(call phys_case_edit,physical_short_core.tcl,$(PHYS_SLICE_LEFS),$(PHYS_SLICE)/final.def,$(PHYS_CASES)/short_core.def))
 $(eval $(call phys_case_edit,physical_wide_channel.tcl,$(PHYS_TOP_LEFS),$(PHYS_TOP)/final.def,$(PHYS_CASES)/wide_channel.def))
 $(eval $(call phys_case_edit,physical_one_supply_pin.tcl,$(PHYS_SLICE_LEFS),$(PHYS_SLICE)/final.def,$(PHYS_CASES)/one_supply_pin.def))
@@ -175,12 +186,14 @@ define phys_area_case
 $(PHYS_CASES)/$(1).caught: $(4) checks/physical/$(2).tcl
 	rm -f $$@
 	if PHYS_LEFS="$(3)" PHYS_DEF=$(4) PHYS_REPORT=$(PHYS_CASES)/$(1).rpt $(PHYS_AREA_SETTINGS) \
+	    PHYS_HOLD_RECORD=$(PHYS_HOLD_RECORD_hsw_slice) \
 	    $(PHYS_RUN) checks/physical/$(2).tcl > $(PHYS_CASES)/$(1).log 2>&1; then \
 	  echo "$(2) passed $(4)"; exit 1; fi
 	grep "$(5)" $(PHYS_CASES)/$(1).log
 	touch $$@
 endef
-$(eval $(call phys_area_case,hold_buffers,hold_buffers,$(PHYS_SLICE_LEFS),$(PHYS_CASES)/hold_buffers.def,^MISS: hold buffers take))
+$(eval $(call phys_area_case,hold_renamed,hold_buffers,$(PHYS_SLICE_LEFS),$(PHYS_CASES)/hold_renamed.def,recorded hold cells are not in))
+$(eval $(call phys_area_case,hold_delay_cells,hold_buffers,$(PHYS_SLICE_LEFS),$(PHYS_CASES)/hold_delay_cells.def,^MISS: hold buffers take))
 $(eval $(call phys_area_case,utilization,utilization,$(PHYS_SLICE_LEFS),$(PHYS_CASES)/short_core.def,^MISS: utilization))
 $(eval $(call phys_area_case,channels,channels,$(PHYS_TOP_LEFS),$(PHYS_CASES)/wide_channel.def,^MISS: channel between u_slice1 and u_slice2))
 

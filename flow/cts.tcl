@@ -81,10 +81,10 @@ if {$::env(HOLD_ROOM_WIDTH) ne ""} {
 # setup, then hold at both corners
 repair_design
 repair_timing -setup -setup_margin $::env(CTS_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN)
+repair_hold $::env(CTS_HOLD_MARGIN)
 if {$::env(CTS_RECOVER_PERCENT) ne ""} {
   repair_timing -recover_power $::env(CTS_RECOVER_PERCENT) -setup_margin $::env(CTS_SETUP_MARGIN)
-  repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN)
+  repair_hold $::env(CTS_HOLD_MARGIN)
 }
 buffer_shared_inputs
 

@@ -8,7 +8,7 @@ read_extracted_parasitics [file rootname $::env(STAGE_OUTPUT)]_routed.spef
 # Hold repair on the routed database. The repaired nets are routed again; laypnr drops their old
 # wires at the end of the incremental session.
 global_route -start_incremental
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+repair_hold $::env(ECO_HOLD_MARGIN)
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

@@ -10,7 +10,7 @@ if {$::env(ECO_SHIFT_SDC) ne ""} {
   read_extracted_parasitics [file rootname $::env(STAGE_OUTPUT)]_routed.spef
 
   global_route -start_incremental
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  repair_hold $::env(ECO_HOLD_MARGIN)
   detailed_placement
   check_placement -verbose
   global_route -end_incremental

@@ -25,6 +25,14 @@ write_db $::env(STAGE_OUTPUT)
 write_def [file rootname $::env(STAGE_OUTPUT)].def
 write_verilog [file rootname $::env(STAGE_OUTPUT)].v
 
+# the hold repairs' cells, for the hold-buffer count on the DEF
+set record [open [file rootname $::env(STAGE_OUTPUT)]_hold_cells.txt w]
+puts $record "# cells inserted by the hold repairs of every stage, one name a line"
+foreach name [hold_cells] {
+  puts $record [list $name]
+}
+close $record
+
 # timing on extracted wires
 read_extracted_parasitics [file rootname $::env(STAGE_OUTPUT)].spef
 report_stage_timing final

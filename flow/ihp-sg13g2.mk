@@ -37,6 +37,9 @@ export DONT_USE_CELLS = sg13g2_dfrbp_1 sg13g2_dfrbp_2 sg13g2_dfrbpq_2 sg13g2_sdf
   sg13g2_dlhq_1 sg13g2_dlhr_1 sg13g2_dlhrq_1 sg13g2_dllr_1 sg13g2_dllrq_1 \
   sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_ebufn_* sg13g2_einvn_* sg13g2_antennanp
 
+# The library's delay cells. The hold-buffer count takes every one of them, whatever placed it.
+export DELAY_CELLS = sg13g2_dlygate*
+
 # cells that synthesis keeps as instantiated
 export SYNTH_KEEP_CELLS = sg13g2_slgcp_1 sg13g2_mux2_2
 

@@ -11,7 +11,7 @@ read_constraints
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(GROUTE_SETUP_MARGIN)
-repair_timing -hold -hold_margin $::env(CTS_HOLD_MARGIN)
+repair_hold $::env(CTS_HOLD_MARGIN)
 detailed_placement
 global_route -end_incremental
 

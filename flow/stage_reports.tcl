@@ -67,11 +67,52 @@ proc report_stage_timing {stage} {
   close $summary
 }
 
-# Hold buffers as a share of the standard-cell area, against the specification's limit. The
-# repair names its hold cells hold*, also those that setup repair adds.
+# Hold repair. The cells that it inserts are kept on the block as a property, so that every
+# later stage and the final count find them whatever their names.
+proc repair_hold {margin} {
+  set block [ord::get_db_block]
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] 1
+  }
+  repair_timing -hold -hold_margin $margin
+  set added {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+      lappend added [$inst getName]
+    }
+  }
+  set record [odb::dbStringProperty_find $block hold_cells]
+  if {$record eq "NULL"} {
+    set record [odb::dbStringProperty_create $block hold_cells ""]
+  }
+  $record setValue [concat [$record getValue] $added]
+  puts "hold repair: [llength $added] cells"
+}
+
+# the recorded hold cells that are still in the block
+proc hold_cells {} {
+  set block [ord::get_db_block]
+  set record [odb::dbStringProperty_find $block hold_cells]
+  if {$record eq "NULL"} {
+    return {}
+  }
+  lmap name [$record getValue] {
+    if {[$block findInst $name] eq "NULL"} continue
+    set name
+  }
+}
+
+# Hold buffers as a share of the standard-cell area, against the specification's limit. They
+# are counted by function: every cell that hold repair inserted and every delay cell, wherever
+# it stands. Macros and fill cells are left out of the area.
 proc report_hold_buffers {stage} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
+  set recorded [dict create]
+  foreach name [hold_cells] {
+    dict set recorded $name 1
+  }
   set cell_area 0
   set hold_area 0
   set hold_count 0
@@ -80,14 +121,14 @@ proc report_hold_buffers {stage} {
     if {[$master isBlock] || [string match *fill* [$master getName]]} continue
     set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
     set cell_area [expr {$cell_area + $area}]
-    if {[string match hold* [$inst getName]] && [regexp {buf|dly} [$master getName]]} {
+    if {[dict exists $recorded [$inst getName]] || [string match $::env(DELAY_CELLS) [$master getName]]} {
       set hold_area [expr {$hold_area + $area}]
       incr hold_count
     }
   }
   set share [expr {100.0 * $hold_area / $cell_area}]
   set report [open $::env(REPORTS)/${stage}_hold_buffers.rpt w]
-  puts $report [format "hold buffers %d, %.1f um2, %.2f %% of %.1f um2 of standard cells (limit %s %%)" \
+  puts $report [format "hold and delay cells %d, %.1f um2, %.2f %% of %.1f um2 of standard cells (limit %s %%)" \
     $hold_count $hold_area $share $cell_area $::env(HOLD_BUFFER_SHARE_MAX)]
   close $report
   if {$share >= $::env(HOLD_BUFFER_SHARE_MAX)} {
