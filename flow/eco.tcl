@@ -5,8 +5,8 @@ source [file join [file dirname [info script]] stage_reports.tcl]
 # timing on the routed wires
 read_extracted_parasitics [file rootname $::env(STAGE_OUTPUT)]_routed.spef
 
-# Hold repair on the routed database. The repaired nets are routed again; laypnr drops their old
-# wires at the end of the incremental session.
+# Hold repair on the routed database. The repaired nets are routed again; the router drops their
+# old wires at the end of the incremental session.
 global_route -start_incremental
 repair_hold $::env(ECO_HOLD_MARGIN)
 detailed_placement
