@@ -45,6 +45,149 @@ foreach port $::env(CLOCK_PORT) {
   puts "$port: [llength $loads] loads under $groups new root buffers"
 }
 
+# Early branch for the input registers of CTS_EARLY_PORTS. In shift the top counts these ports
+# from the clock controller's output, before the slice's whole tree, so every such input needed
+# hold delay at the top. These registers come off their leaves and hang on a branch of two levels
+# from the net CTS_EARLY_LEVELS + 2 buffers above their leaves: trunk buffers, each driving up to
+# a cluster's worth of leaf buffers, each driving up to a cluster's worth of registers. They are
+# clocked that many levels before the rest, which sign-off's rule for port registers bounds.
+if {$::env(CTS_EARLY_PORTS) ne ""} {
+  proc is_buffer {inst} {
+    expr {[[$inst getMaster] getType] eq "CORE" && [regexp {^sg13g2_buf_} [[$inst getMaster] getName]]}
+  }
+  proc loads_of {net} {
+    lmap iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set iterm
+    }
+  }
+  proc driver_input {inst} {
+    foreach pin {CLK A} {
+      set iterm [$inst findITerm $pin]
+      if {$iterm ne "NULL"} {
+        return $iterm
+      }
+    }
+    error "no clock input on [$inst getName]"
+  }
+
+  # registers whose data comes from the ports through buffers only
+  set early {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getNet] eq "NULL"} continue
+    if {![llength [lmap pattern $::env(CTS_EARLY_PORTS) {
+      if {![string match $pattern [$bterm getName]]} continue
+      set pattern
+    }]]} continue
+    set nets [list [$bterm getNet]]
+    while {[llength $nets]} {
+      set nets [lassign $nets net]
+      foreach iterm [loads_of $net] {
+        set inst [$iterm getInst]
+        if {[$inst findITerm CLK] ne "NULL"} {
+          if {[lsearch -exact $early $inst] < 0} {
+            lappend early $inst
+          }
+        } elseif {[is_buffer $inst]} {
+          lappend nets [[$inst findITerm X] getNet]
+        }
+      }
+    }
+  }
+
+  # The tree net that each register's trunk hangs on. A register with a clock gate or fewer
+  # buffers than that between it and the port stays where it is, since the branch would bypass
+  # the gate.
+  set levels [expr {$::env(CTS_EARLY_LEVELS) + 2}]
+  set by_ancestor {}
+  set kept {}
+  foreach inst $early {
+    set net [[$inst findITerm CLK] getNet]
+    for {set level 0} {$level < $levels} {incr level} {
+      set driver [$net getFirstOutput]
+      if {[llength [$net getBTerms]] || $driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+        set net ""
+        break
+      }
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {$net eq ""} {
+      lappend kept [$inst getName]
+      continue
+    }
+    dict lappend by_ancestor [$net getName] $inst
+  }
+  set early [concat {*}[dict values $by_ancestor]]
+  if {[llength $kept]} {
+    puts "early branch: [llength $kept] registers kept on the tree, gated or near the port: $kept"
+  }
+
+  # off the leaves, and leaf buffers left without loads taken out
+  foreach inst $early {
+    set iterm [$inst findITerm CLK]
+    set net [$iterm getNet]
+    $iterm disconnect
+    while {[llength [loads_of $net]] == 0 && [llength [$net getBTerms]] == 0} {
+      set buffer [[$net getFirstOutput] getInst]
+      set input [driver_input $buffer]
+      set above [$input getNet]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+      set net $above
+    }
+  }
+
+  # clusters by position, west to east, and a buffer at the centre of each
+  proc by_x {a b} {
+    expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}
+  }
+  proc place_at_centre {buffer loads} {
+    set x 0
+    set y 0
+    foreach load $loads {
+      lassign [$load getLocation] load_x load_y
+      incr x $load_x
+      incr y $load_y
+    }
+    set site [[lindex [[ord::get_db_block] getRows] 0] getSite]
+    set x [expr {$x / [llength $loads] / [$site getWidth] * [$site getWidth]}]
+    set y [expr {$y / [llength $loads] / [$site getHeight] * [$site getHeight]}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+  proc early_buffer {master name loads pin} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+    foreach load $loads {
+      [$load findITerm $pin] connect $net
+    }
+    place_at_centre $buffer $loads
+    return $buffer
+  }
+  set size $::env(CTS_CLUSTER_SIZE)
+  set leaves 0
+  set trunks 0
+  dict for {trunk_net_name members} $by_ancestor {
+    set registers [lsort -command by_x $members]
+    set branch_leaves {}
+    for {set first 0} {$first < [llength $registers]} {incr first $size} {
+      lappend branch_leaves [early_buffer $::env(CTS_EARLY_LEAF_BUFFER) clkbuf_early_leaf_$leaves \
+        [lrange $registers $first [expr {$first + $size - 1}]] CLK]
+      incr leaves
+    }
+    for {set first 0} {$first < [llength $branch_leaves]} {incr first $size} {
+      set trunk [early_buffer $::env(CTS_EARLY_TRUNK_BUFFER) clkbuf_early_trunk_$trunks \
+        [lrange $branch_leaves $first [expr {$first + $size - 1}]] A]
+      [$trunk findITerm A] connect [$block findNet $trunk_net_name]
+      incr trunks
+    }
+  }
+  puts "early branch: [llength $early] registers under $leaves leaves and $trunks trunks on [dict keys $by_ancestor]"
+}
+
 # constraints again, so the port budgets count from the mean arrival at the registers
 set ::clock_tree_built 1
 estimate_parasitics -placement

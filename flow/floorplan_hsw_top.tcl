@@ -168,12 +168,10 @@ proc slice_pin_of {net slices} {
 }
 # Each demodulator and framer port gets a buffer in the side column beside its pin, fixed there,
 # and fill closes the rest of the columns. Without that, the repeaters of the slices' long
-# south-edge nets gathered in the columns and their wires overflowed the margins. The
-# demodulator inputs get a short delay cell, since their hold into the slices at the fast corner
-# otherwise took some 400 hold buffers. The longest delay cell missed setup at the slow corner.
+# south-edge nets gathered in the columns and their wires overflowed the margins. Hold repair
+# adds what delay each demodulator input needs in shift.
 set buffer_master [$db findMaster $::env(FLOOR_PORT_BUFFER)]
-set delay_master [$db findMaster $::env(FLOOR_PORT_DELAY)]
-set buffer_width [expr {max([$buffer_master getWidth], [$delay_master getWidth])}]
+set buffer_width [$buffer_master getWidth]
 set column_row_list {}
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -183,7 +181,7 @@ foreach row [$block getRows] {
 }
 array set buffers_in_row {}
 proc buffer_port {bterm slice_pin side} {
-  global block buffer_master delay_master buffer_width column_row_list buffers_in_row
+  global block buffer_master buffer_width column_row_list buffers_in_row
   set target [[$slice_pin getBBox] yCenter]
   set nearest [lsort -integer -index 0 [lmap entry $column_row_list {
     if {[lindex $entry 0] ne $side} continue
@@ -208,7 +206,7 @@ proc buffer_port {bterm slice_pin side} {
 
   set name [string map {[ _ ] {}} [$bterm getName]]
   set input [expr {[$bterm getIoType] eq "INPUT"}]
-  set inst [odb::dbInst_create $block [expr {$input ? $delay_master : $buffer_master}] port_buffer_$name]
+  set inst [odb::dbInst_create $block $buffer_master port_buffer_$name]
   set net [$bterm getNet]
   set inner [odb::dbNet_create $block port_net_$name]
   foreach iterm [$net getITerms] {
@@ -246,13 +244,17 @@ foreach bterm [$block getBTerms] {
 }
 
 
-# Clock buffer of each slice in the island below it, fixed, and a driver for the trunk up to it,
-# in the top region. The trunk then reaches no clock pin, so the router keeps it to the clock
-# layers, and the tree builder leaves it as it is: its strong driver and TopMetal1 make it short
-# in time, and its length barely counts. The four drivers stand side by side in the region's
-# top row under the islands' buffers, fixed too. Left to the placer, which follows neither of
-# their clock nets, three of them went to the region's far ends, and the slices' clocks spread
-# over 0.7 ns.
+# Each slice's output of the clock controller, its mux, stands in the island below the slice
+# beside a clock buffer for the slice's pin, both fixed. In shift the top counts the slice's ports
+# from the mux's output, so a mux in the region left the trunk, its driver and the buffer
+# between that reference and the slice's registers (0.18 ns at fast), and every such input took
+# that much more hold delay. Each of the mux's two clocks, the gated core clock and the slice's
+# test clock, comes up on a trunk of its own from a driver in the region's top row. The trunks
+# then reach no clock pin, so the router keeps them to the clock layers, and the tree builder
+# leaves them as they are: their strong drivers and TopMetal1 make them short in time, and their
+# length barely counts. The drivers stand side by side under the islands' buffers, fixed too.
+# Left to the placer, which follows none of their clock nets, three of them went to the region's
+# far ends, and the slices' clocks spread over 0.7 ns.
 set clock_master [$db findMaster $::env(FLOOR_CLOCK_BUFFER)]
 set driver_row ""
 foreach row [$block getRows] {
@@ -266,7 +268,7 @@ if {$driver_row eq ""} {
 }
 set driver_box [$driver_row getBBox]
 set driver_site [[$driver_row getSite] getWidth]
-set driver_x [expr {$clock_pin_x - 2 * [$clock_master getWidth]}]
+set driver_x [expr {$clock_pin_x - 4 * [$clock_master getWidth]}]
 set driver_x [expr {[$driver_box xMin] + ($driver_x - [$driver_box xMin]) / $driver_site * $driver_site}]
 foreach slice $slices island $islands {
   lassign $island bottom top
@@ -283,6 +285,10 @@ foreach slice $slices island $islands {
   set inst [odb::dbInst_create $block $clock_master [$slice getName]_clock_buffer]
   set pin [$slice findITerm $::env(FLOOR_SLICE_CLOCK_PIN)]
   set trunk [$pin getNet]
+  set mux [[$trunk getFirstOutput] getInst]
+  if {[[$mux getMaster] getName] ne $::env(FLOOR_CLOCK_MUX)} {
+    error "[$slice getName]'s clock pin is driven by [$mux getName], not by a $::env(FLOOR_CLOCK_MUX)"
+  }
   set leaf [odb::dbNet_create $block [$slice getName]_clock]
   $pin disconnect
   $pin connect $leaf
@@ -291,21 +297,33 @@ foreach slice $slices island $islands {
   $inst setOrient [$row getOrient]
   $inst setLocation $x [$box yMin]
   $inst setPlacementStatus "FIRM"
-
-  set driver [odb::dbInst_create $block $clock_master [$slice getName]_clock_driver]
-  set trunk_net [odb::dbNet_create $block [$slice getName]_clock_trunk]
-  [$inst findITerm A] disconnect
-  [$inst findITerm A] connect $trunk_net
-  [$driver findITerm A] connect $trunk
-  [$driver findITerm X] connect $trunk_net
-  $driver setOrient [$driver_row getOrient]
-  $driver setLocation $driver_x [$driver_box yMin]
-  $driver setPlacementStatus "FIRM"
-  set driver_x [expr {$driver_x + [$clock_master getWidth]}]
   $inst setDoNotTouch 1
-  $driver setDoNotTouch 1
-  $trunk_net setDoNotTouch 1
-  puts $report "clock buffer [$inst getName] at [format %.2f [expr {double($x) / $dbu}]] [format %.2f [expr {double([$box yMin]) / $dbu}]]"
+
+  set mux_x [expr {$x - ([[$mux getMaster] getWidth] + $site_width - 1) / $site_width * $site_width}]
+  $mux setOrient [$row getOrient]
+  $mux setLocation $mux_x [$box yMin]
+  $mux setPlacementStatus "FIRM"
+  puts $report "clock mux [$mux getName] and buffer [$inst getName] at [format %.2f [expr {double($mux_x) / $dbu}]] [format %.2f [expr {double([$box yMin]) / $dbu}]]"
+
+  # the kept mux is held untouched again once its inputs are on their trunks
+  $mux setDoNotTouch 0
+  foreach input {A0 A1} kind {clock test_clock} {
+    set iterm [$mux findITerm $input]
+    set source [$iterm getNet]
+    set driver [odb::dbInst_create $block $clock_master [$slice getName]_${kind}_driver]
+    set trunk_net [odb::dbNet_create $block [$slice getName]_${kind}_trunk]
+    $iterm disconnect
+    $iterm connect $trunk_net
+    [$driver findITerm A] connect $source
+    [$driver findITerm X] connect $trunk_net
+    $driver setOrient [$driver_row getOrient]
+    $driver setLocation $driver_x [$driver_box yMin]
+    $driver setPlacementStatus "FIRM"
+    $driver setDoNotTouch 1
+    $trunk_net setDoNotTouch 1
+    set driver_x [expr {$driver_x + [$clock_master getWidth]}]
+  }
+  $mux setDoNotTouch 1
 }
 
 # The rest of the columns and the islands is filled at once, so no other cell is placed there.

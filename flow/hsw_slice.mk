@@ -82,6 +82,14 @@ export CTS_ROOT_BUFFER = sg13g2_buf_8
 export CTS_MAX_SKEW = 0.15
 export CTS_SETUP_MARGIN = 0.1
 export CTS_HOLD_MARGIN = 0.05
+# The demodulator inputs' registers are clocked two buffer levels before the rest of the tree,
+# 0.36 ns before the mean at slow, within the 0.5 ns that sign-off allows a port register. In
+# shift the top counts these inputs from the clock controller's output, ahead of the slice's
+# tree, so the later these registers are clocked, the more hold delay each input takes there.
+export CTS_EARLY_PORTS = dm_*
+export CTS_EARLY_LEVELS = 2
+export CTS_EARLY_LEAF_BUFFER = sg13g2_buf_8
+export CTS_EARLY_TRUNK_BUFFER = sg13g2_buf_16
 # After the repairs, cells on paths with slack are sized down again, over all such paths. The
 # slice's cells take 54.08% of its core without it (the floorplan's 52% and 2 points for the tree,
 # repair, hold buffers and port diodes), 53.96% with it, for 0.3 ns of setup slack at slow.

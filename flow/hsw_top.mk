@@ -33,13 +33,13 @@ export FLOOR_COLUMN_EDGE = 4.8
 # below the region, which keeps each rail on the net that the channels' joins expect beside it.
 export FLOOR_CORE_EDGE_Y = 3
 export FLOOR_PORT_BUFFER = sg13g2_buf_2
-export FLOOR_PORT_DELAY = sg13g2_dlygate4sd3_1
 export FLOOR_COLUMN_FILL = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
-# Islands of rows at the middle of each channel, between its two supply joins, hold a clock
-# buffer in front of each slice's clock pin.
+# Islands of rows at the middle of each channel, between its two supply joins, hold the clock
+# controller's mux for the slice and a clock buffer in front of its clock pin.
 export FLOOR_ISLAND_WIDTH = 150
 export FLOOR_CHANNEL_KEEP = 13.2
 export FLOOR_CLOCK_BUFFER = sg13g2_buf_16
+export FLOOR_CLOCK_MUX = sg13g2_mux2_2
 export FLOOR_SLICE_CLOCK_PIN = clk
 export FLOOR_CHANNEL = 30
 # The top's own logic is held to its region, which also takes the tree, hold and port buffers:
@@ -123,6 +123,7 @@ export CTS_ROOT_BUFFER = sg13g2_buf_8
 export CTS_MAX_SKEW = 0.3
 export CTS_SETUP_MARGIN = 0.1
 export CTS_HOLD_MARGIN = 0.05
+export CTS_EARLY_PORTS =
 # no sizing down after the repairs
 export CTS_RECOVER_PERCENT =
 # Before hold repair, the fill in the side columns is taken out within this far of the slices,
