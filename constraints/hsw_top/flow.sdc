@@ -34,6 +34,10 @@ set_output_delay {*}$outside -max 25.0 $tap_outputs
 set_output_delay {*}$outside -min 0.0 $tap_outputs
 
 # Scan, by shift group
+# A slice's group clock reaches no register of the top, so the shift mode counts the slice's
+# scan ports from the clock controller's output for that slice. We count from the same pin here.
+# Counted from the test clock's port, 0.16 ns earlier at fast, the repairs delayed every scan
+# input into the slices by that much more than shift asks.
 set outside [at_mean_arrival test_clk0]
 set_input_delay {*}$outside -max 25.0 $top_scan_inputs
 set_input_delay {*}$outside -min 0.0 $top_scan_inputs
@@ -41,7 +45,7 @@ set_output_delay {*}$outside -max 25.0 $top_scan_outputs
 set_output_delay {*}$outside -min 0.0 $top_scan_outputs
 foreach slice {0 1 2 3} {
   set group [expr {$slice + 1}]
-  set outside [at_mean_arrival test_clk$group]
+  set outside [list -clock test_clk$group -reference_pin [get_pins u_occ.u_mux_core$group.u_mux/X]]
   set_input_delay {*}$outside -max 25.0 $slice_scan_inputs($slice)
   set_input_delay {*}$outside -min 0.0 $slice_scan_inputs($slice)
   set_output_delay {*}$outside -max 25.0 $slice_scan_outputs($slice)
