@@ -67,19 +67,23 @@ proc report_stage_timing {stage} {
   close $summary
 }
 
-# Hold repair. The cells that it inserts are kept on the block as a property, so that every
-# later stage and the final count find them whatever their names.
+# Hold repair. The cells that it inserts, and the buffers of other steps that it turns into delay
+# cells, are kept on the block as a property, so that every later stage and the final count find
+# them whatever their names.
 proc repair_hold {margin} {
   set block [ord::get_db_block]
   set before [dict create]
   foreach inst [$block getInsts] {
-    dict set before [$inst getName] 1
+    dict set before [$inst getName] [[$inst getMaster] getName]
   }
   repair_timing -hold -hold_margin $margin
   set added {}
   foreach inst [$block getInsts] {
-    if {![dict exists $before [$inst getName]]} {
-      lappend added [$inst getName]
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![dict exists $before $name]
+        || ([string match $::env(DELAY_CELLS) $master] && ![string match $::env(DELAY_CELLS) [dict get $before $name]])} {
+      lappend added $name
     }
   }
   set record [odb::dbStringProperty_find $block hold_cells]

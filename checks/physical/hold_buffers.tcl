@@ -21,9 +21,9 @@ if {$port_master eq "NULL"} {
 set port_area [expr {double([$port_master getWidth]) * [$port_master getHeight] / ($dbu * $dbu)}]
 
 # Every delay cell counts, and every recorded cell. Each is listed by the place in the flow
-# that put it there: the floorplan's port column, hold repair, or the repairs and resizing of
-# the other stages, known by the prefix of the name that they give. Macros and fill cells are
-# left out of the area.
+# that put it there: the floorplan's port column, hold repair (which also turns other steps'
+# buffers into delay cells), or the repairs and resizing of the other stages, known by the prefix
+# of the name that they give. Macros and fill cells are left out of the area.
 set cell_area 0.0
 set places {}
 foreach inst [$block getInsts] {
