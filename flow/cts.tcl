@@ -157,8 +157,8 @@ if {$::env(CTS_EARLY_PORTS) ne ""} {
   }
   proc early_buffer {master name loads pin} {
     set block [ord::get_db_block]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    set net [odb::dbNet_create $block $name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkbuf_$name]
+    set net [odb::dbNet_create $block clknet_$name]
     $net setSigType CLOCK
     [$buffer findITerm X] connect $net
     foreach load $loads {
@@ -174,12 +174,12 @@ if {$::env(CTS_EARLY_PORTS) ne ""} {
     set registers [lsort -command by_x $members]
     set branch_leaves {}
     for {set first 0} {$first < [llength $registers]} {incr first $size} {
-      lappend branch_leaves [early_buffer $::env(CTS_EARLY_LEAF_BUFFER) clkbuf_early_leaf_$leaves \
+      lappend branch_leaves [early_buffer $::env(CTS_EARLY_LEAF_BUFFER) early_leaf_$leaves \
         [lrange $registers $first [expr {$first + $size - 1}]] CLK]
       incr leaves
     }
     for {set first 0} {$first < [llength $branch_leaves]} {incr first $size} {
-      set trunk [early_buffer $::env(CTS_EARLY_TRUNK_BUFFER) clkbuf_early_trunk_$trunks \
+      set trunk [early_buffer $::env(CTS_EARLY_TRUNK_BUFFER) early_trunk_$trunks \
         [lrange $branch_leaves $first [expr {$first + $size - 1}]] A]
       [$trunk findITerm A] connect [$block findNet $trunk_net_name]
       incr trunks
