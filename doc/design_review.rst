@@ -11,6 +11,9 @@ changes the architecture of scan test and so has a row of the same form.
 Release 1.2's clock gating plan (specification, section Clock gating) had a
 review of its own on the same terms: P1 to P5 were found while the plan was
 drawn up, and C1 to C3 by a reading of the requirements and the plan alone.
+Release 1.2.1 changes the clock structure in front of the slices and inside
+them (specification, sections Clock tree and Scan); Q1 to Q6 come from a
+reading of the requirements and that plan alone.
 
 The last column names the bench run (``+test=NAME``) or layout run that
 covers the finding. Its state is kept in the README's results table and in
@@ -155,3 +158,34 @@ covers the finding. Its state is kept in the README's results table and in
      - low
      - The rule now says that a register may sit behind the gate it feeds when a 1 on it opens that gate, so no gate can shut itself for good. Synchronizers and handshakes stay on the free clock.
      - bench ``bist`` and ``make check-gating-bist-retest`` (the collar and the controller open and close), ``make check-gating-lockstep`` on the counters (r29)
+   * - Q1
+     - With the mux moved into the island, shift counts a slice's inputs from a point 0.17 ns further from ``test_clk[g]``'s pin at fast, though the path from the pin is no shorter. A tester that launches a slice-3 scan input against the pin, with the block's hold met at zero slack, would see 0.05 - 0.17 = -0.12 ns.
+     - high
+     - No design change. Every budget of the block counts from the clock's mean arrival at the registers that the port meets (specification, section Scan), and the chip balances its launch against that arrival; for a slice's ports those registers lie in the slice, after the mux, so counting from the mux asks no less than the rule. The specification now says so in section Scan, and the integration notes give where the shift reference lies for each slice and by how much it moved.
+     - r35 (the reference at the mux, 0.155 to 0.236 ns after the pin at fast, against 0.103 to 0.109 ns in 1.2); integration notes, section Changes in release 1.2.1
+   * - Q2
+     - The scan flop's D hold check has no ``when`` on ``SCE`` in the library, so shift times the demodulator inputs into D pins that no shift edge samples. That check is what needs the top's hold cells and the slice's early branch.
+     - medium
+     - Kept as it is: shift's constraints stay as strict as they were, with the demodulator inputs' minimum input delay at 0.0 ns and no exception on their hold. The early branch and the mux move lower what the check asks; the check itself stands.
+     - sign-off of both levels in shift (r36); the hold-cell count by function (r35, r36)
+   * - Q3
+     - The plan said that the view's hold check of the early registers' inputs shrinks by the 0.36 ns of the branch's lead, a slow-corner figure; hold into the slice binds at fast, where two buffer levels are worth about half as much.
+     - low
+     - The specification gives the lead at both corners, 0.36 ns at slow and 0.13 ns at fast, as sign-off's clock check measures it, and says that hold into the slice binds at fast.
+     - sign-off's port-register clock check of the slice at slow and fast (r36); ``runs/r34_port_hold.tcl`` at fast (r35)
+   * - Q4
+     - The plan put each slice's mux in the island below it but spoke of islands in the channels between slices, of which there are three for four slices.
+     - low
+     - The text now names the four channels below the slices, the first between the top region and ``u_slice0``; the floorplan script places one mux and one buffer in each of the four islands and stops if a slice's clock pin is driven by anything but the controller's mux.
+     - r35 (floorplan report of the four islands); ``make check-abstract`` (the fixed clock buffers' places, r36)
+   * - Q5
+     - The mux select (``scan_en & test_mode``) now runs as a signal net up the die to each island. A glitch coupled onto it in func could pass a runt of the low test clock into a slice's clock.
+     - low
+     - None yet. The select is static in each mode and buffered by repair to the slew limits, but no crosstalk analysis exists in the flow or in sign-off; listed as open in the release notes.
+     - not covered; open
+   * - Q6
+     - The plan gave the top's hold-cell share only, while the early branch adds hold repair inside the slice.
+     - low
+     - The slice's share by function is measured and recorded with the top's.
+     - slice 0.95% and top 5.23% by function (r35, r36)
+

@@ -426,8 +426,13 @@ slice instance. Flops are ``sg13g2_sdfrbpq_1`` after the scan swap, and clock
 gates are ``sg13g2_slgcp_1`` with the test enable on ``scan_en``. A slice has
 13 chains and the top 9. No chain ends on the first stage of a synchronizer.
 Shift-mode port budgets are 25 ns, counted against the test clock of the
-group whose registers the port meets: a slice's ``dm_*`` and ``fr_*`` bits
-against ``test_clk[c+1]``, top ports against ``test_clk0``.
+group whose registers the port meets: a slice's ``dm_*``, ``fr_*`` and scan
+bits against ``test_clk[c+1]``, top ports against ``test_clk0``. Like every
+budget they count from the clock's mean arrival at those registers. A
+slice's registers are hidden in its timing view, so the top counts a slice's
+ports from the group clock's own source, the controller's mux in front of the
+slice, which lies before the slice's registers and so asks no less than the
+rule does.
 
 SRAMs in scan test
 ~~~~~~~~~~~~~~~~~~
@@ -713,29 +718,47 @@ margins carry the rest. With pins in clusters and 20 um margins, the top's
 global route overflowed by up to 2,400 tracks.
 
 The side margins of the top hold a column of rows each. Every demodulator
-and framer port has a buffer there, fixed beside its slice pin (a short delay
-cell on the inputs, for hold into the slice), and fill closes the rest of the
-column during placement, so that no repeater or register of the top drifts
-up the die. Before hold repair a strip of 20 um along the slices is opened
-again for the hold buffers of these ports. Each channel has a one-row island
-of rows at its middle, which holds the clock buffer in front of the slice
-above it.
+and framer port has a buffer there, fixed beside its slice pin, and fill
+closes the rest of the column during placement, so that no repeater or
+register of the top drifts up the die. Before hold repair a strip of 20 um
+along the slices is opened again for the hold cells of these ports, where
+hold repair adds what delay each demodulator input needs in shift. Each of
+the four channels below a slice (the first between the top region and
+``u_slice0``) has a one-row island at its middle, which holds the clock
+controller's output mux for the slice above it and the clock buffer in front
+of that slice's clock pin.
 
 Clock tree
 ----------
 
 ``clk`` enters at the middle of the south edge and passes the clock
-controller in the top region. Each of the controller's four slice outputs
-drives a strong buffer at the north edge of the top region, whose trunk
-climbs the die centreline on TopMetal1 to the clock buffer in the island
-below its slice, which drives the slice's clock pin. Trunks, drivers and
-island buffers are fixed before the tree is built, and the tree builder
-leaves them as they are. At the slow corner the budget is 2.5 ns from the
-port to a slice pin, 1.8 ns inside the slice and 0.3 ns margin, against the
-limit of 4.6 ns to every flop and SRAM. Skew is held to 0.7 ns over all flops
-and SRAM clock pins of the block together. The top balances its own flops
-against the slices' insertion, taken from the slice's timing view, which is
-written from the routed slice.
+controller's gate in the top region. The controller's output for each slice,
+the mux between the gated core clock and that slice's test clock, stands in
+the island below the slice. Each of its two clocks climbs the die centreline
+to it on a TopMetal1 trunk of its own from a strong driver at the north edge
+of the top region, and the mux drives the island's clock buffer, which drives
+the slice's clock pin. Trunks, drivers, muxes and island buffers are fixed
+before the tree is built, and the tree builder leaves them as they are. At the
+slow corner the budget is 2.5 ns from the port to a slice pin, 1.8 ns inside
+the slice and 0.3 ns margin, against the limit of 4.6 ns to every flop and
+SRAM. Skew is held to 0.7 ns over all flops and SRAM clock pins of the block
+together. The top balances its own flops against the slices' insertion, taken
+from the slice's timing view, which is written from the routed slice.
+
+In shift a slice's group clock reaches no register of the top, so the top
+counts the slice's ports from that clock's own source, the mux's output. We
+keep the mux beside its slice for that reason: with the mux in the top region
+(releases 1.0 to 1.2) the trunk and its driver stood between that reference
+and the slice's pin, 0.17 ns at fast, and every demodulator and scan input
+took that much more hold delay (run r34). For the same reason the slice
+clocks the registers of its demodulator inputs two buffer levels before the
+rest of its tree, on a branch of their own: each of them is 0.36 ns before
+the slice's mean arrival at slow and 0.13 ns at fast, within the 0.5 ns that
+sign-off allows a port register, and the view's hold check of those inputs
+shrinks by about as much at each corner. Hold into the slice binds at fast.
+A register behind a clock gate is never moved onto the branch, which would
+bypass the gate. The registers that the early ones feed lose the same time
+for hold inside the slice and gain it for setup.
 
 Power
 -----
@@ -791,7 +814,9 @@ Timing budgets
      - clock to ``B_DOUT`` is about 6.5 ns at slow, so the capture registers sit within 40 um of the pins
 
 Hold into the macros is about 0.8 ns on data and mask pins and 0.4 ns on
-enables at slow. Hold buffers stay under 8% of cell area.
+enables at slow. Hold buffers stay under 8% of cell area, counted by
+function: every delay cell wherever it stands, and every cell that a hold
+repair inserted or turned into a delay cell.
 
 The slice is built for the loads and slews that the top puts on its pins,
 since the top's wires to slices 1 to 3 pass over the slices below. Its
@@ -829,3 +854,12 @@ gates (section Clock gating): 16 gates in each slice and 21 in the top. The
 function, the ports, the registers seen from the APB and the test protocol
 are those of 1.1. Both levels were laid out anew from the new RTL inside
 1.1's outline, pins, macro places, power grid and channels.
+
+Release 1.2.1 changes the layout only, on 1.2's RTL, outline, pins, macro
+and slice places, power grid and channels. Releases 1.0 to 1.2 counted as
+hold buffers only the cells named ``hold*``; counted by function, the top of
+1.2 held 8.64% of its cell area in hold and delay cells, over the limit of
+8% (run r34). The controller's slice muxes now stand in the islands and the
+slices' demodulator input registers on an early branch (section Clock
+tree), the port column of the demodulator inputs takes plain buffers, and
+the top holds 5.23% (run r35).
