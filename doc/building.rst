@@ -96,7 +96,7 @@ also once on a bad input that it must reject:
    * - ``check-sta``
      - flat timing of the block with the clock tree, shift edge separation and the nets across the slice boundary
    * - ``check-physical``
-     - hold buffers, utilization, channels, IR drop at shift load and current density, with sign-off's power of each level as the functional load
+     - hold buffers by function (every delay cell, and every cell that the flow's hold repairs recorded beside the final DEF), utilization, channels, IR drop at shift load and current density, with sign-off's power of each level as the functional load
    * - ``check-antenna``, ``check-antenna-case``
      - antennas across the slice boundary in the top's merged GDS, under a strict copy of the kit's deck
    * - ``check-abstract``

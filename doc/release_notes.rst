@@ -85,9 +85,16 @@ Main figures
    * - static IR (sign-off)
      - 0.039%
      - 0.322%
-   * - hold buffers (own)
+   * - hold buffers (own, counted by name)
      - 0.85%
      - 5.93%
+
+The hold-buffer figures above counted only the cells named ``hold*``.
+Counted by function, every delay cell and every cell of a hold repair, the
+same 1.2 layout holds 0.97% in the slice and 8.64% in the top, over the
+specification's limit of 8%, mostly the port column's delay cells and the
+hold cells of the demodulator inputs in shift (r34). Release 1.2 missed the
+hold-buffer target; release 1.2.1 meets it.
 
 Known limitations and open items
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -264,10 +271,12 @@ items remain:
   gate level covers them. The checker bound into the macros is the project's
   own (``make bench-sram-idle``); sign-off's mutant draw runs sign-off's
   bench, which does not see it.
-- The own hold-buffer figure counts the flow's hold buffers only. With the
+- The own hold-buffer figure counts the cells named ``hold*`` only. With the
   ECO's two delay cells in each slice the share would be 0.68% in place of
-  0.67% (limit 8%), worked out from the cells' size and not measured by the
-  check (``doc/results.rst``).
+  0.67% (limit 8%), and with the top's 296 port-column delay cells the top's
+  about 5.9% in place of 3.40%, both worked out from the cells' size and not
+  measured by the check (``doc/results.rst``). Counted by function on 1.2,
+  the top held 8.64% (r34).
 - ``tdo`` changes on the rising edge of ``tck``, a departure from IEEE 1149.1
   that ``doc/interface.rst`` records.
 
@@ -369,5 +378,9 @@ Known limitations and open items
 - The timed gate-level runs cover shift, BIST and reset; capture is simulated
   without delays only. The flat timing check times slow and fast, not the
   typical corner.
+- The own hold-buffer figure (r20) counts the cells named ``hold*`` only,
+  not the top's 296 port-column delay cells on the demodulator inputs; with
+  them the top's share is about 5.9%, worked out from the cells' size and
+  not measured. Release 1.2.1 counts by function (r34).
 - ``tdo`` changes on the rising edge of ``tck``, a departure from IEEE 1149.1
   that ``doc/interface.rst`` records.

@@ -114,9 +114,9 @@ draws 32.18 mW (31.93 mW in 1.1), since every gate is open there.
    * - current density, functional / shift (own)
      - 42.53% / 12.62% of the DC limit, both in the top's grid
      -
-   * - hold buffers (own)
-     - 0.85% of cell area
-     - 5.93%
+   * - hold buffers (own, counted by name)
+     - 0.85% of cell area; 0.97% by function (r34)
+     - 5.93%; 8.64% by function, over the limit of 8% (r34)
    * - utilization, floorplan / routed
      - 50.97% / 53.44%
      -
@@ -427,9 +427,14 @@ buffer.
      - 3.40%
      - 8%
 
-The check counts the cells that hold repair names ``hold*``, so the ECO's
-two ``eco_test_mode_*`` delay cells per slice are not counted, although they
-are there for hold. The flow's constraints time ``test_mode`` at the core
+The check of 1.0 and 1.1 counted the cells that hold repair names ``hold*``
+only. It did not count the top's 296 port-column delay cells
+(``sg13g2_dlygate4sd3_1``, 4,833.6 um2), which stand on the demodulator
+inputs for hold into the slices, nor the ECO's two ``eco_test_mode_*`` delay
+cells per slice, although both are there for hold. Counted by function, as
+the check has done since release 1.2.1, the top of 1.1 comes to about 5.9%
+(worked out from the cells' area, not measured); the same count measured on
+1.2 gave 8.64%, over the limit (r34). The flow's constraints time ``test_mode`` at the core
 clock, and there the delay cells keep the new paths from ``test_mode`` to the
 enables +0.062 ns over hold at fast, where a plain buffer left them 0.155 ns
 short (r23). With them the slice's share would be 0.68% (two cells of 4.32 x
