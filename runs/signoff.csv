@@ -3,19 +3,19 @@ hsw_slice,bench_cycles,24997
 hsw_slice,bench_steady_from_ns,6831
 hsw_slice,bench_steady_to_ns,215535
 hsw_slice,bench_words_per_kcycle,1000
-hsw_slice,cell_area_um2,298503
+hsw_slice,cell_area_um2,299307
 hsw_slice,core_area_um2,889647
 hsw_slice,die_area_um2,938517
 hsw_slice,excepted_endpoints,11008
 hsw_slice,exceptions,20
-hsw_slice,hold_slack_ns,0.082239
+hsw_slice,hold_slack_ns,0.04719
 hsw_slice,max_delays_ns,33.695
 hsw_slice,period_ns,8.695
-hsw_slice,power_mw,23.23
-hsw_slice,setup_slack_ns,0.579625
+hsw_slice,power_mw,23.3897
+hsw_slice,setup_slack_ns,0.612276
 hsw_slice,synth_cells,14063
 hsw_slice,timed_endpoints,24833
-hsw_slice,wire_length_um,722762
+hsw_slice,wire_length_um,724494
 hsw_slice_eco,bench_cycles,24997
 hsw_slice_eco,bench_steady_from_ns,6831
 hsw_slice_eco,bench_steady_to_ns,215535
@@ -37,19 +37,19 @@ hsw_top,bench_cycles,24997
 hsw_top,bench_steady_from_ns,6831
 hsw_top,bench_steady_to_ns,215535
 hsw_top,bench_words_per_kcycle,1000
-hsw_top,cell_area_um2,180936
+hsw_top,cell_area_um2,176019
 hsw_top,core_area_um2,4.50131e+06
 hsw_top,die_area_um2,4.67224e+06
-hsw_top,excepted_endpoints,6214
+hsw_top,excepted_endpoints,6210
 hsw_top,exceptions,40
-hsw_top,hold_slack_ns,0.058256
+hsw_top,hold_slack_ns,0.036199
 hsw_top,max_delays_ns,33.695
 hsw_top,period_ns,8.695
-hsw_top,power_mw,96.5852
-hsw_top,setup_slack_ns,1.73416
-hsw_top,synth_cells,6043
-hsw_top,timed_endpoints,17418
-hsw_top,wire_length_um,1.04244e+06
+hsw_top,power_mw,96.9747
+hsw_top,setup_slack_ns,2.12329
+hsw_top,synth_cells,6020
+hsw_top,timed_endpoints,17416
+hsw_top,wire_length_um,1.05577e+06
 hsw_top_eco,bench_cycles,24997
 hsw_top_eco,bench_steady_from_ns,6831
 hsw_top_eco,bench_steady_to_ns,215535
