@@ -17,7 +17,10 @@ byte to the working build (r21). Behaviour at the ports and the registers is
 in the interface document, and the reasons behind the figures are in the
 specification.
 
-These notes are for release 1.2. It puts the register groups that hold at
+These notes are for release 1.2.1, which changes the layout of release 1.2
+and nothing at the pins: section Changes in release 1.2.1 lists what is new
+for the chip, with the figures of run r36. Release 1.2 puts the register
+groups that hold at
 the workload behind clock gates (specification, section Clock gating), which
 lowers the block's functional power from 140.75 mW to 96.59 mW at the
 workload, and changes nothing at the ports. Both levels were laid out anew
@@ -791,6 +794,50 @@ The hand-off of release 1.2 is written by ``make handoff LEVEL=hsw_top`` into
 with the committed constraints in all nine sessions of each level. With the
 delivered parasitics the slice's worst setup at slow is +0.420 ns and its
 worst hold at fast +0.053 ns, and the top's +1.705 ns and +0.054 ns.
+
+Changes in release 1.2.1
+------------------------
+
+Release 1.2.1 keeps 1.2's RTL, ports, outline, pins, macro and slice places,
+grid and channels (``make check-abstract`` against 1.1's routed DEFs, r36),
+and lays both levels out anew to bring the hold cells under the
+specification's 8% of cell area counted by function (runs r34 and r35). For
+the chip:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 62 12
+
+   * - item
+     - release 1.2.1
+     - run
+   * - ports, pins and their behaviour
+     - unchanged
+     - r36
+   * - cells that meet the demodulator pins
+     - each ``dm_*`` pin meets a ``sg13g2_buf_2`` fixed in the side column beside it (1.2: ``sg13g2_dlygate4sd3_1``), as each framer pin does; on 19 inputs hold repair put a delay cell (``sg13g2_dlygate4sd3_1``) between the pin and that buffer. Behind the buffer, hold repair adds one to three cells before the slice pin, most often one ``sg13g2_dlygate4sd3_1`` and one or two ``sg13g2_buf_1``
+     - r36
+   * - clock controller
+     - each slice's output mux stands, fixed, in the island below its slice, beside the slice's clock buffer; the gated core clock and the slice's test clock reach it on two trunks from fixed drivers at the north edge of the top region (1.2: one trunk behind the mux)
+     - r35
+   * - reference of the slices' ports in shift
+     - the group clock at that mux, 0.155 to 0.236 ns after ``test_clk[g]`` at its pin at fast over the four slices (1.2: 0.103 to 0.109 ns, with the mux in the top region); budgets count from there, and the chip's launch of the slices' ``dm_*`` and scan inputs in shift must come no earlier
+     - r35
+   * - slice timing views
+     - new; the 74 registers behind each slice's demodulator inputs are clocked 0.357 ns before the slice's mean arrival at slow and 0.131 ns at fast, so the views' hold checks on ``dm_*`` are smaller and their setup checks larger than in 1.2
+     - r36
+   * - hold and delay cells by function
+     - slice 0.95%, top 5.23% of cell area (1.2, counted the same way: 0.97% and 8.64%)
+     - r36
+   * - power at the workload (sign-off)
+     - slice 23.39 mW, block 96.97 mW (1.2: 23.23 and 96.59)
+     - r36
+   * - slice sign-off, setup at slow and hold at fast
+     - +0.612 ns and +0.047 ns (1.2: +0.580 and +0.082)
+     - r36
+   * - top sign-off, setup at slow and hold at fast
+     - +2.123 ns (the demodulator inputs, 1.2: +1.734) and +0.036 ns in shift (1.2: +0.058)
+     - r36
 
 Changes in release 1.2
 ----------------------

@@ -1,6 +1,103 @@
 Starogard-HSW release notes
 ===========================
 
+Release 1.2.1
+-------------
+
+Release 1.2.1 corrects the count of hold buffers and meets the
+specification's limit of 8% of cell area by that count, at 115 MHz, on
+release 1.2's RTL, ports, outline, pins, macro and slice places, power grid
+and channels. Releases 1.0 to 1.2 counted only the cells named ``hold*``; the
+check now counts by cell function, every delay cell wherever it stands and
+every cell that a hold repair of the flow inserted or turned into a delay
+cell, from a record that the flow writes beside each final DEF. Counted so,
+the top of 1.2 held 8.64% (r34). Most of it lay on the demodulator inputs,
+which in shift count from the clock controller's output for each slice,
+0.17 ns before the slice's pin and the slice's whole tree before its input
+registers. Release 1.2.1 moves each slice's controller mux into the island in
+front of its slice, clocks the slices' demodulator input registers on an
+early branch of the slice's tree, within sign-off's rule for port registers,
+gives the demodulator inputs plain port buffers, and counts the slices' scan
+ports in the flow from the same point as shift does (r35). The top now holds
+5.23% and each slice 0.95%.
+
+Figures come from run r36, SIGNOFF PASS on both levels with ``--record`` and
+the own checks on the build of ``4cc488f``, and from ``make signoff`` on a
+clean checkout of ``f082c55`` (run r37), with the release run and the
+hand-off on that build (run r38). The RTL is that of 1.2 (frozen from
+``71a1740``).
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - run
+     - what it gave
+   * - r34
+     - The hold-cell count by function on release 1.2's build: top 8.64%, over the limit, slice 0.97%; the hold paths into the slices split into the clock's, the view's and the budget's share (``runs/r34_hold_cells_1p2.rst``).
+   * - r35
+     - Layouts of 1.2.1, step by step from 6.70% to 5.23% in the top (``runs/r35_hold_cells_fix.rst``).
+   * - r36
+     - SIGNOFF PASS on ``hsw_slice`` (29 checks) and ``hsw_top`` (30), recorded in ``runs/signoff.csv``; own checks pass on the same build (``runs/r36_signoff_1p2p1.rst``).
+
+Main figures
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure (r36)
+     - hsw_slice
+     - hsw_top
+   * - sign-off
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 30 checks
+   * - hold and delay cells by function (limit 8%)
+     - 0.95% (1.2: 0.97%)
+     - 5.23% (1.2: 8.64%)
+   * - setup slack at slow (func)
+     - +0.612 ns (1.2: +0.580)
+     - +2.123 ns (1.2: +1.734), the demodulator inputs
+   * - hold slack at fast
+     - +0.047 ns (1.2: +0.082)
+     - +0.036 ns, shift (1.2: +0.058)
+   * - power at the workload (goal)
+     - 23.39 mW (at most 27.7)
+     - 96.97 mW (at most 119.6)
+   * - static IR (sign-off)
+     - 0.039%
+     - 0.306%
+
+The demodulator inputs gain 0.39 ns of setup slack at the top against the
+slices' views (+1.734 to +2.123 ns at slow), since their port cell is a plain
+buffer and their hold cells are fewer. Inside the slice the early registers
+launch 0.36 ns sooner at slow, which the paths that they start gain for setup
+(``port_frame`` to ``u_align.above[1]`` +0.818 to +1.310 ns on the flow's
+parasitics) and lose for hold, and the demodulator inputs' own setup inside
+the slice goes from +2.637 to +2.401 ns against its 4.2 ns budget. The
+block's clock skew, flat over all 12,205 sinks, is 0.597 ns at slow against
+the limit of 0.7 ns (1.2: 0.224 ns), since the early registers now set its
+early end.
+
+Known limitations and open items
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Those of 1.2 below stand, except the hold-buffer target, which 1.2 missed by
+the count by function. New in 1.2.1:
+
+- The mux select of the clock controller (``scan_en & test_mode``) runs as a
+  buffered signal net up the die to each island. It is static in each mode,
+  but no crosstalk analysis covers a glitch on it (design review, Q5).
+- Shift times the demodulator inputs into the scan flops' D pins, which no
+  shift edge samples; the check stands as it is, and the early branch and
+  the hold cells serve it (design review, Q2).
+- 7 of each slice's 13 scan chains begin on a flop behind a clock gate, so
+  the scan inputs keep their hold cells (r35, step c).
+
 Release 1.2
 -----------
 

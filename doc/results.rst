@@ -1,16 +1,119 @@
 Starogard-HSW results
 =====================
 
-This document gives the measured results of the routed block of release 1.2
-in functional and shift mode, for chip integration and for the record.
-Release 1.2 puts the register groups that hold at the workload behind clock
-gates (specification, section Clock gating), and both levels were laid out
-anew inside release 1.1's outline, pins, macro places, grid and channels.
-The figures of 1.2 come from run r30, which signed off both levels whole and
-ran the own checks on one build (``runs/r30_signoff_1p2.rst``), with the
-layout runs of r29 and the power record of 1.1 in r28. The sections after
-Release 1.2 keep the figures of release 1.1 (runs r23, r24 and r26) for
-comparison.
+This document gives the measured results of the routed block of release
+1.2.1 in functional and shift mode, for chip integration and for the record.
+Release 1.2.1 keeps release 1.2's RTL, outline, pins, macro places, grid and
+channels and lays both levels out anew, so that the hold buffers, counted by
+cell function, stay under the specification's 8% of cell area (runs r34 and
+r35). Its figures come from run r36, which signed off both levels whole and
+ran the own checks on one build (``runs/r36_signoff_1p2p1.rst``). The
+sections after it keep the figures of release 1.2 (runs r29 to r31) and of
+release 1.1 (runs r23, r24 and r26) for comparison.
+
+Release 1.2.1
+-------------
+
+.. list-table:: Worst slack of each level, sign-off, r36 (setup / hold in ns)
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - level
+     - mode
+     - slow / typical / fast
+   * - slice
+     - func
+     - +0.612 / +0.249, +1.923 / +0.124, +2.692 / +0.047
+   * - slice
+     - shift
+     - +20.518 / +0.249, +21.685 / +0.124, +22.369 / +0.047
+   * - slice
+     - capture
+     - +0.755 / +0.249, +2.269 / +0.124, +2.953 / +0.047
+   * - top
+     - func
+     - +2.123 / +0.207, +3.080 / +0.113, +3.608 / +0.059
+   * - top
+     - shift
+     - +4.472 / +0.207, +6.051 / +0.111, +6.934 / +0.036
+   * - top
+     - capture
+     - +2.123 / +0.207, +3.080 / +0.113, +3.608 / +0.059
+
+The block timed flat with the clock tree (own check, ``make check-sta``):
+setup +0.515 ns and hold +0.202 ns at slow in func and capture, +4.647 ns
+setup in shift; hold +0.055 ns at fast in every mode. Clock insertion is
+1.573 to 2.170 ns at slow (skew 0.597 ns) and 0.681 to 0.921 ns at fast
+(0.240 ns) over 12,205 clock pins; the earliest are the slices' demodulator
+input registers on their early branch. The five shift groups' edges are at
+least 9.197 ns apart at slow.
+
+.. list-table:: Hold and delay cells by function, ``make check-hold-buffers``
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - level
+     - 1.2 (r34)
+     - 1.2.1 (r36)
+   * - slice
+     - 277 cells, 2,892.2 um2, 0.97%
+     - 251 cells, 2,835.9 um2, 0.95%
+   * - top
+     - 1,273 cells, 15,623.8 um2, 8.64%
+     - 826 cells, 9,197.2 um2, 5.23%
+
+Of the top's 826, 824 are hold repair's (inserted, or buffers of other steps
+that it turned into delay cells) and two are delay cells of other repairs.
+613 stand on the paths into the slices' demodulator inputs, 127 on the
+framer outputs and 71 on the scan inputs (``runs/r35_hold_cells_fix.rst``).
+
+.. list-table:: Physical figures of release 1.2.1, r36
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure
+     - slice
+     - top
+   * - power at the workload (sign-off, typical corner)
+     - 23.39 mW (goal at most 27.7)
+     - 96.97 mW for the block (goal at most 119.6)
+   * - static drop at the workload (sign-off)
+     - 0.039%
+     - 0.306%
+   * - whole path's drop at 1.25 times shift load (own)
+     - 0.1445% on the worst path
+     -
+   * - current density, functional / shift (own)
+     - 42.78% / 12.44% of the DC limit, both in the top's grid
+     -
+   * - shift power (own, gate-level shift dump)
+     - 6.91 to 7.00 mW
+     - 32.22 mW for the block
+   * - utilization, routed
+     - 53.53%
+     -
+   * - channels between placed slice edges
+     -
+     - 30.66 um
+   * - nets across the slice boundary, worst share of a limit
+     -
+     - 64.1% (capacitance, ``u_slice1/scan_in[4]``)
+   * - antennas across the slice boundary, worst ratio
+     -
+     - 179.14 of 200
+
+Gate-level runs on the final netlists, the bench, coverage and mutants gave
+the results of 1.2 again (r36). Each new own check was seen failing on its
+bad input: the hold-buffer count on a slice whose recorded hold cells carry
+other names, and on one whose other buffers are swapped for delay cells
+under plain names (10.54%); on release 1.2's top it reports 8.64% and fails
+(r34).
+
+Not run for 1.2.1: the gating hold checks of the slice, which are not among
+the paths of sign-off's hold reports; crosstalk on the clock controller's
+mux select, which now runs up the die; and, as in 1.2, test pattern
+generation, density fill in the delivered GDS and flat timing at the typical
+corner.
 
 Release 1.2
 -----------

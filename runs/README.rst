@@ -392,20 +392,52 @@ Each run that decided something has a record beside this file.
      - --
      - --
      - passed, 322 s; again on ``5769715`` (documents only), 325 s
+   * - r34
+     - r31's build of ``0d8e2ae`` (1.2), check of ``6a2d662``
+     - both
+     - hold cells by function; hold paths into the slices
+     - +0.580, +1.734
+     - 0
+     - +0.082, +0.058
+     - --
+     - --
+     - top 8.64% by function, over the limit (5.93% by name); slice 0.97%
+   * - r35
+     - ``c574a18`` to ``4cc488f``
+     - both
+     - five layouts to GDS, flow reports
+     - +0.513, +2.120 (flow)
+     - 0
+     - +0.062, +0.055 (flow)
+     - 0
+     - --
+     - top 6.70%, 5.62%, 5.62%, 5.19%, 5.23% by function; slice 0.95%
+   * - r36
+     - ``4cc488f``'s build
+     - both
+     - whole sign-off with ``--record``, own checks
+     - +0.612, +2.123
+     - 0
+     - +0.047, +0.036
+     - --
+     - 0 (deck)
+     - SIGNOFF PASS on both (29 and 30 checks); hold cells 0.95% and 5.23%; 23.39 mW and 96.97 mW
 
 Records: ``r01_first_synthesis.rst`` (r01, r02), ``r03_placement.rst`` (r03),
 ``r04_bench_and_mutants.rst`` (r04, r05, r05b), ``r06_slice_routed.rst``
 (r06 to r09), ``r10_top_routed.rst`` (r10 to r17), ``r18_boundary_and_grid.rst`` (r18, r19),
 ``r20_closure_signoff.rst`` (r20, r22), ``r21_repeat.rst`` (r21), ``r23_eco.rst`` (r23) and
 ``r24_eco_signoff.rst`` (r24), ``r26_clean_signoff.rst`` (r25 to r27), ``r28_power_1p1.rst`` (r28),
-``r29_clock_gating.rst`` (r29), ``r30_signoff_1p2.rst`` (r30) and ``r31_clean_signoff.rst`` (r31 to
-r33). ``signoff.csv`` holds the figures
-of r30 for both levels of 1.2 (rows ``hsw_slice`` and ``hsw_top``) and of r24 for both levels of 1.1
+``r29_clock_gating.rst`` (r29), ``r30_signoff_1p2.rst`` (r30), ``r31_clean_signoff.rst`` (r31 to
+r33), ``r34_hold_cells_1p2.rst`` (r34, with ``r34_port_hold.tcl``, which writes its table of hold
+paths), ``r35_hold_cells_fix.rst`` (r35) and ``r36_signoff_1p2p1.rst`` (r36). ``signoff.csv`` holds
+the figures of r36 for both levels of 1.2.1 (rows ``hsw_slice`` and ``hsw_top``) and of r24 for both levels of 1.1
 (rows ``hsw_slice_eco`` and ``hsw_top_eco``), written by ``signoff run ... --record``, against which
 later runs are compared. ``hsw_slice_placed.png`` and ``hsw_top_placed.png`` come from ``make
 run-pictures`` of release 1.0's build; ``r20_routed.png`` is ``make routed-picture`` of r20's
-build, and ``hsw_top_routed.png``, ``r30_routed.png`` and ``r30_slice_routed.png`` are ``make
-routed-picture`` of r30's build, each shrunk with ImageMagick; ``r23_eco_region.png`` was made by
+build, ``r30_routed.png`` and ``r30_slice_routed.png`` are ``make routed-picture`` of r30's
+build, and ``hsw_top_routed.png``, ``r36_routed.png`` and ``r36_slice_routed.png`` of r36's,
+each shrunk with ImageMagick; ``r23_eco_region.png`` was made by
 the ECO picture target of release 1.1, shrunk the same way. ``release_1.0.sha256`` holds the
 checksums of r21's clean build of ``f55c295``, against which ``make base`` of release 1.1's
 commits compares.
