@@ -29,7 +29,9 @@ foreach box $::env(SYNTH_BLACKBOXES) {
   lappend read_options -blackbox $box
 }
 read_rtl {*}$read_options {*}$::env(SYNTH_SOURCES)
-read_sdc -read_dir /opt/signoff $::env(SDC_FILE)
+# The constraints source the speed grade from the folder above their own, which an SDC file may
+# read only where -read_dir names it.
+read_sdc -read_dir /opt/signoff -read_dir [file dirname [file dirname $::env(SDC_FILE)]] $::env(SDC_FILE)
 
 # Instantiated clock gates and clock muxes stay as written, also where their enable is constant.
 foreach master $::env(SYNTH_KEEP_CELLS) {
