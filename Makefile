@@ -30,7 +30,9 @@ export LEF_FILES = $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
 export LIB_SLOW = $(SC_LIB_SLOW) $(MACRO_LIBS_SLOW)
 export LIBERTY = $(LIB_SLOW)
 export LIB_FAST = $(SC_LIB_FAST) $(MACRO_LIBS_FAST)
-SDC_INPUTS := $(SDC_FILE) $(wildcard $(dir $(SDC_FILE))*.tcl)
+# Speed grade, which the constraints of both levels source
+SPEED_GRADE := constraints/speed_grade.tcl
+SDC_INPUTS := $(SDC_FILE) $(wildcard $(dir $(SDC_FILE))*.tcl) $(SPEED_GRADE)
 $(shell mkdir -p $(B)/logs $(REPORTS))
 
 # The top reads the routed slice's views, which the slice's own flow keeps up to date.
@@ -142,24 +144,27 @@ $(B)/filled.gds: $(B)/fill.stamp
 	  2>&1 | tee $(B)/logs/fill.log
 
 # Timing views and abstract of the routed level, each corner in a session of its own and from
-# constraints without the driving cells, which the timing model would count into every arc.
+# constraints without the driving cells, which the timing model would count into every arc. The
+# copies keep the folders of constraints/, so that they find the speed grade one folder up.
 VIEWS := $(B)/views
+VIEW_SDC := $(VIEWS)/sdc/$(notdir $(patsubst %/,%,$(dir $(SDC_FILE))))/$(notdir $(SDC_FILE))
 views: $(VIEWS)/$(DESIGN).lef $(foreach corner,slow typ fast,$(VIEWS)/$(DESIGN)_$(corner).lib)
 
-$(VIEWS)/sdc/$(notdir $(SDC_FILE)): $(SDC_INPUTS)
+$(VIEW_SDC): $(SDC_INPUTS)
 	@mkdir -p $(@D)
-	for file in $^; do sed '/set_driving_cell/d' $$file > $(@D)/$$(basename $$file); done
+	for file in $(filter-out $(SPEED_GRADE),$^); do sed '/set_driving_cell/d' $$file > $(@D)/$$(basename $$file); done
+	cp $(SPEED_GRADE) $(VIEWS)/sdc/
 
 # $(1) corner, $(2) its libraries, $(3) the abstract written in the same session
 define view_corner
-$(VIEWS)/$(1).stamp: flow/views.tcl flow/open.tcl tools/pnr_stage.tcl $(B)/final.odb $(VIEWS)/sdc/$(notdir $(SDC_FILE)) $(2) FORCE
+$(VIEWS)/$(1).stamp: flow/views.tcl flow/open.tcl tools/pnr_stage.tcl $(B)/final.odb $(VIEW_SDC) $(2) FORCE
 	$$(call stamp,VIEW_% $(KIT_SETTINGS))
 
 $(VIEWS)/$(DESIGN)_$(1).lib $(3) &: STAGE = views
 $(VIEWS)/$(DESIGN)_$(1).lib $(3) &: RUN = views_$(1)
 $(VIEWS)/$(DESIGN)_$(1).lib $(3) &: STAGE_SCRIPT = flow/views.tcl
 $(VIEWS)/$(DESIGN)_$(1).lib $(3) &: $(VIEWS)/$(1).stamp
-	STAGE_INPUT=$(B)/final.odb VIEW_SPEF=$(B)/final.spef SDC_FILE=$(VIEWS)/sdc/$(notdir $(SDC_FILE)) LIBERTY="$(2)" \
+	STAGE_INPUT=$(B)/final.odb VIEW_SPEF=$(B)/final.spef SDC_FILE=$(VIEW_SDC) LIBERTY="$(2)" \
 	VIEW_CORNER=$(1) VIEW_LIB=$(VIEWS)/$(DESIGN)_$(1).lib VIEW_LEF=$(3) \
 	$$(PNR_RUN) 2>&1 | tee $(B)/logs/views_$(1).log
 endef

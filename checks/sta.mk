@@ -11,7 +11,7 @@ STA_SLICE_SPEF = $(BUILD)/hsw_slice/final.spef
 STA_INPUTS = $(STA_TOP_NETLIST) $(STA_TOP_SPEF) $(STA_SLICE_NETLIST) $(STA_SLICE_SPEF)
 STA_SCRIPTS := $(wildcard checks/sta/*.tcl)
 STA_CONSTRAINT_DIR ?= constraints/hsw_top
-STA_CONSTRAINTS := $(wildcard $(STA_CONSTRAINT_DIR)/*.sdc $(STA_CONSTRAINT_DIR)/*.tcl)
+STA_CONSTRAINTS := $(wildcard $(STA_CONSTRAINT_DIR)/*.sdc $(STA_CONSTRAINT_DIR)/*.tcl $(dir $(STA_CONSTRAINT_DIR))*.tcl)
 
 # Each corner is timed in a session of its own with only its libraries, since generated clocks
 # of several corners in one session share their latencies and hide hold misses.

@@ -137,7 +137,7 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_corner,$(corner))))
 
 define handoff_sdc
 $(HANDOFF_WORK)/sdc/$(1)_$(2).sdc: $(HANDOFF_LAYOUT)/final.def $(HANDOFF)/spef/$(DESIGN)_$(2).spef flow/handoff/write_sdc.tcl \
-  $(HANDOFF_SDC_DIR)/$(1).sdc $(wildcard $(HANDOFF_SDC_DIR)/*.tcl) $(HANDOFF_LIBERTY_$(2))
+  $(HANDOFF_SDC_DIR)/$(1).sdc $(wildcard $(HANDOFF_SDC_DIR)/*.tcl $(HANDOFF_CONSTRAINTS)/*.tcl) $(HANDOFF_LIBERTY_$(2))
 	@mkdir -p $$(@D)
 	HANDOFF_LEFS="$(HANDOFF_LEF_FILES)" HANDOFF_LIBERTY="$(HANDOFF_LIBERTY_$(2))" HANDOFF_DEF=$(HANDOFF_LAYOUT)/final.def \
 	HANDOFF_SPEF=$(HANDOFF)/spef/$(DESIGN)_$(2).spef HANDOFF_SDC=$(HANDOFF_SDC_DIR)/$(1).sdc HANDOFF_OUT=$$@ \
@@ -190,7 +190,7 @@ endef
 
 define handoff_session
 $(HANDOFF_CHECK)/reference/$(1)_$(2).txt: $(HANDOFF)/$(DESIGN).v $(HANDOFF)/spef/$(DESIGN)_$(2).spef flow/handoff/timing.tcl \
-  $(HANDOFF_SDC_DIR)/$(1).sdc $(wildcard $(HANDOFF_SDC_DIR)/*.tcl) $(HANDOFF_LIBERTY_$(2))
+  $(HANDOFF_SDC_DIR)/$(1).sdc $(wildcard $(HANDOFF_SDC_DIR)/*.tcl $(HANDOFF_CONSTRAINTS)/*.tcl) $(HANDOFF_LIBERTY_$(2))
 	$$(call handoff_timing,$(1),$(2),$$@,$(HANDOFF_SDC_DIR)/$(1).sdc,$(HANDOFF_LEF_FILES))
 
 $(HANDOFF_CHECK)/handoff/$(1)_$(2).txt: $(HANDOFF)/$(DESIGN).v $(HANDOFF)/spef/$(DESIGN)_$(2).spef flow/handoff/timing.tcl \

@@ -1,6 +1,8 @@
+source [file join [file dirname [info script]] .. speed_grade.tcl]
+
 # Core clock
 # The top's clock controller sends two core pulses, launch and capture, at the functional period.
-create_clock -name clk -period 8.695 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 0.261 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
@@ -30,13 +32,13 @@ set_output_delay {*}$outside -min 0.0 $south_outputs
 # Scan ports
 # With scan_en low the chains carry no data between the two pulses, and the tester shifts scan_out
 # only after scan_en is back high. We bound the scan ports by one core period and drop their hold check.
-set_max_delay 8.695 -ignore_clock_latency -from $scan_inputs
-set_max_delay 8.695 -ignore_clock_latency -to $scan_outputs
+set_max_delay $core_period -ignore_clock_latency -from $scan_inputs
+set_max_delay $core_period -ignore_clock_latency -to $scan_outputs
 set_false_path -hold -from $scan_inputs
 set_false_path -hold -to $scan_outputs
 
 # Core reset
 # In test mode rst_n reaches every flop's reset pin straight from the port, and the tester changes it
 # only while the clocks are stopped. We bound it by one core period and drop the hold check.
-set_max_delay 8.695 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

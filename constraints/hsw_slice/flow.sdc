@@ -1,6 +1,8 @@
+source [file join [file dirname [info script]] .. speed_grade.tcl]
+
 # Core clock
 # Synthesis and layout time the slice at the core period in every mode, which covers the 50 ns shift clock.
-create_clock -name clk -period 8.695 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 0.261 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
@@ -34,5 +36,5 @@ set_input_delay {*}$outside -min 0.0 $test_controls
 # Core reset
 # rst_n is asserted asynchronously and released through the reset synchronizer, or in test mode
 # reaches the flops straight from the port. We bound it by one core period without a hold check.
-set_max_delay 8.695 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

@@ -1,5 +1,7 @@
+source [file join [file dirname [info script]] .. speed_grade.tcl]
+
 # Core clock
-create_clock -name clk -period 8.695 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 0.261 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
@@ -28,13 +30,13 @@ set_output_delay {*}$outside -min 0.0 $south_outputs
 # Scan ports
 # With scan_en low the chains carry no data, so the scan ports are static here. We bound them by one
 # core period instead of giving them a budget, and drop their hold check.
-set_max_delay 8.695 -ignore_clock_latency -from $scan_inputs
-set_max_delay 8.695 -ignore_clock_latency -to $scan_outputs
+set_max_delay $core_period -ignore_clock_latency -from $scan_inputs
+set_max_delay $core_period -ignore_clock_latency -to $scan_outputs
 set_false_path -hold -from $scan_inputs
 set_false_path -hold -to $scan_outputs
 
 # Core reset
 # rst_n is asserted asynchronously and released through the reset synchronizer, so it has no clock.
 # We bound it by one core period and drop the hold check, which the synchronizer makes moot.
-set_max_delay 8.695 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

@@ -1,5 +1,7 @@
+source [file join [file dirname [info script]] .. speed_grade.tcl]
+
 # Core clock
-create_clock -name clk -period 8.695 [get_ports clk]
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 0.261 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 

@@ -75,10 +75,10 @@ set_false_path -hold -from [get_ports {test_mode scan_en}]
 # Configuration, snapshot and BIST handshakes cross through two-flop synchronizers, and the data
 # that they qualify is held until the request has been seen. We bound every path between these
 # unrelated clocks by one period of the faster one and drop the hold check.
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
 set_max_delay 25.0 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks test_clk0]
 set_max_delay 25.0 -ignore_clock_latency -from [get_clocks test_clk0] -to [get_clocks tck]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

@@ -50,30 +50,30 @@ set_output_delay {*}$outside -min 0.0 $tap_outputs
 # Scan ports
 # With scan_en low the chains carry no data, so the scan ports are static here. We bound them by
 # one core period instead of giving them a budget, and drop their hold check.
-set_max_delay 8.695 -ignore_clock_latency -from $scan_inputs
-set_max_delay 8.695 -ignore_clock_latency -to $scan_outputs
+set_max_delay $core_period -ignore_clock_latency -from $scan_inputs
+set_max_delay $core_period -ignore_clock_latency -to $scan_outputs
 set_false_path -hold -from $scan_inputs
 set_false_path -hold -to $scan_outputs
 
 # Core reset
 # rst_n is asserted asynchronously and released through the reset synchronizers of the top and of
 # each slice, so it has no clock. We bound it by one core period and drop the hold check.
-set_max_delay 8.695 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # APB and core
 # The configuration and snapshot handshakes cross through two-flop synchronizers, and the data
 # that they qualify is held until the request has been seen. We bound the paths between these
 # unrelated clocks by one core period and drop the hold check.
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks pclk_occ] -to [get_clocks clk_occ_s0]
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks clk_occ_s0] -to [get_clocks pclk_occ]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk_occ] -to [get_clocks clk_occ_s0]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_occ_s0] -to [get_clocks pclk_occ]
 set_false_path -hold -from [get_clocks pclk_occ] -to [get_clocks clk_occ_s0]
 set_false_path -hold -from [get_clocks clk_occ_s0] -to [get_clocks pclk_occ]
 
 # TAP and core
 # The BIST start handshake and the BIST status cross through two-flop synchronizers. We bound the
 # paths between these unrelated clocks by one core period and drop the hold check.
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk_occ_s0]
-set_max_delay 8.695 -ignore_clock_latency -from [get_clocks clk_occ_s0] -to [get_clocks tck]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk_occ_s0]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_occ_s0] -to [get_clocks tck]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk_occ_s0]
 set_false_path -hold -from [get_clocks clk_occ_s0] -to [get_clocks tck]

@@ -1,0 +1,2 @@
+# Speed grade: core clock period in ns
+set core_period 8.695
