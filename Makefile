@@ -30,8 +30,14 @@ export LEF_FILES = $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
 export LIB_SLOW = $(SC_LIB_SLOW) $(MACRO_LIBS_SLOW)
 export LIBERTY = $(LIB_SLOW)
 export LIB_FAST = $(SC_LIB_FAST) $(MACRO_LIBS_FAST)
-# Speed grade, which the constraints of both levels source
+# Speed grade. The constraints of both levels source this file, and the benches take the same
+# period from here.
 SPEED_GRADE := constraints/speed_grade.tcl
+CORE_PERIOD := $(shell sed -n 's/^set core_period  *\([0-9.]*[0-9]\) *$$/\1/p' $(SPEED_GRADE))
+ifneq ($(words $(CORE_PERIOD)),1)
+$(error $(SPEED_GRADE) must set core_period once, to a number)
+endif
+
 SDC_INPUTS := $(SDC_FILE) $(wildcard $(dir $(SDC_FILE))*.tcl) $(SPEED_GRADE)
 $(shell mkdir -p $(B)/logs $(REPORTS))
 
@@ -306,7 +312,7 @@ $(SIM_DIR)/files.f: $(SIM_DESIGN)
 bench-4state: $(SIM_DIR)/files.f
 	for run in $(BENCH_RUNS); do \
 	  args="$${run//@/ }"; log=$(SIM_DIR)/$$(echo $$run | tr -c 'a-z0-9\n' '_').log; \
-	  (cd $(SIM_DIR) && $(call SIM_RUN,files.f,$$args +period_ns=8.695)) > $$log 2>&1 || true; \
+	  (cd $(SIM_DIR) && $(call SIM_RUN,files.f,$$args +period_ns=$(CORE_PERIOD))) > $$log 2>&1 || true; \
 	  if tail -n 5 $$log | grep -q '^BENCH PASS'; then echo "pass  $$args"; else echo "FAIL  $$args ($$log)"; touch $(SIM_DIR)/failed; fi; \
 	done
 	! test -e $(SIM_DIR)/failed || { rm -f $(SIM_DIR)/failed; exit 1; }

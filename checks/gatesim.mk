@@ -47,9 +47,12 @@ $(GATE_INPUTS) &: $(GATE_TOP_NETLIST) $(GATE_SLICE_NETLIST) $(GATE_TOP_CHAINS) $
 	  --slice-count $(GATE_SLICE_CHAIN_COUNT) --groups $(call setting_of,hsw_top,CHECK_GROUP_PORTS) \
 	  --max-length $(SCAN_MAX_LENGTH) --out $(GATE_IN)/chains.txt
 
-$(GATE)/files.f: $(GATE_INPUTS) $(GATE_BENCH)
-	for file in $(GATE_MODELS) $(abspath $(GATE_IN)/hsw_slice.v $(GATE_IN)/hsw_top.v $(GATE_BENCH)); do \
-	  echo $$file; done > $@
+# The bench takes the core clock's period from the speed grade.
+GATE_DEFINES = +define+CORE_PERIOD_NS=$(CORE_PERIOD)
+
+$(GATE)/files.f: $(GATE_INPUTS) $(GATE_BENCH) $(SPEED_GRADE)
+	{ echo $(GATE_DEFINES); for file in $(GATE_MODELS) $(abspath $(GATE_IN)/hsw_slice.v $(GATE_IN)/hsw_top.v $(GATE_BENCH)); do \
+	  echo $$file; done; } > $@
 
 # The bench ends each run with GATE PASS or GATE FAIL and exits with an error on a fault.
 # $(1) run, $(2) further plusargs
@@ -81,12 +84,12 @@ $(GATE)/atspeed_unload.txt: $(GATE)/files.f
 # one fr_valid flop without reset, and the slice's SRAM enables freed of test_mode.
 # $(1) case
 define gate_case
-$(GATE)/cases/$(1)/files.f: $(GATE_INPUTS) tests/cases/gate_bad_netlist.py
+$(GATE)/cases/$(1)/files.f: $(GATE_INPUTS) tests/cases/gate_bad_netlist.py $(SPEED_GRADE)
 	rm -rf $$(@D)
 	$(PYTHON) tests/cases/gate_bad_netlist.py --case $(1) --top $(GATE_IN)/hsw_top.v --slice $(GATE_IN)/hsw_slice.v \
 	  --slice-chains $(GATE_IN)/layout/slice_chains.txt --out $$(@D)
-	for file in $(GATE_MODELS) $$(abspath $$(@D))/hsw_slice.v $$(abspath $$(@D))/hsw_slice_case.v \
-	  $$(abspath $$(@D))/hsw_top.v $(abspath $(GATE_BENCH)); do echo $$$$file; done > $$@
+	{ echo $(GATE_DEFINES); for file in $(GATE_MODELS) $$(abspath $$(@D))/hsw_slice.v $$(abspath $$(@D))/hsw_slice_case.v \
+	  $$(abspath $$(@D))/hsw_top.v $(abspath $(GATE_BENCH)); do echo $$$$file; done; } > $$@
 endef
 $(foreach case,broken_chain broken_occ stuck_bit open_reset free_enables,$(eval $(call gate_case,$(case))))
 

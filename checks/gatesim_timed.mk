@@ -93,7 +93,7 @@ gate_timed_boundaries = $(foreach slice,$(GATE_TIMED_SLICES),$(GATE_TIMED)/sdf/b
 # $(1) corner
 define gate_timed_sdf
 $(GATE_TIMED)/sdf/hsw_top_$(1).sdf $(call gate_timed_boundaries,$(1)) &: $(GATE_TIMED_INPUTS) tb/gate/sdf.tcl \
-    $(GATE_TIMED_CLOCKS_hsw_top) $(call gate_timed_kit_files,hsw_top,$(1))
+    $(GATE_TIMED_CLOCKS_hsw_top) $(SPEED_GRADE) $(call gate_timed_kit_files,hsw_top,$(1))
 	@mkdir -p $$(@D)
 	$$(call gate_timed_sdf_run,hsw_top,$(1),$(GATE_TIMED_LAYOUT)/hsw_top.spef,$(GATE_TIMED)/sdf/hsw_top_$(1).sdf,\
 	  SDF_BOUNDARY_INSTANCES="$(GATE_TIMED_SLICES)" SDF_BOUNDARY_PREFIX=$(GATE_TIMED)/sdf/boundary_$(1)) \
@@ -105,7 +105,7 @@ $(foreach corner,$(GATE_TIMED_CORNERS),$(eval $(call gate_timed_sdf,$(corner))))
 # $(1) corner, $(2) slice instance
 define gate_timed_slice_sdf
 $(GATE_TIMED)/sdf/hsw_slice_$(1).$(2).sdf: $(GATE_TIMED)/sdf/boundary_$(1).$(2).tcl $(GATE_TIMED_INPUTS) tb/gate/sdf.tcl \
-    $(GATE_TIMED_CLOCKS_hsw_slice) $(call gate_timed_kit_files,hsw_slice,$(1))
+    $(GATE_TIMED_CLOCKS_hsw_slice) $(SPEED_GRADE) $(call gate_timed_kit_files,hsw_slice,$(1))
 	$$(call gate_timed_sdf_run,hsw_slice,$(1),$(GATE_TIMED_LAYOUT)/hsw_slice.spef,$$@,SDF_BOUNDARY=$$<) \
 	  > $$(@:.sdf=.log) 2>&1 || { tail -n 20 $$(@:.sdf=.log); exit 1; }
 	grep "unannotated drivers" $$(@:.sdf=.log)
@@ -148,9 +148,9 @@ $(foreach corner,$(GATE_TIMED_CORNERS),$(eval $(call gate_timed_prepare,$(corner
 gate_timed_sdf_files = $(GATE_TIMED)/sim/hsw_top_$(1).sdf \
   $(foreach slice,$(GATE_TIMED_SLICES),$(GATE_TIMED)/sim/hsw_slice_$(1).$(slice).sdf)
 
-$(GATE_TIMED)/files.f: $(GATE_TIMED_INPUTS) $(GATE_TIMED_BENCH)
-	for file in $(GATE_TIMED_MODELS) $(abspath $(GATE_TIMED_IN)/hsw_slice.v $(GATE_TIMED_IN)/hsw_top.v \
-	  $(GATE_TIMED_BENCH)); do echo $$file; done > $@
+$(GATE_TIMED)/files.f: $(GATE_TIMED_INPUTS) $(GATE_TIMED_BENCH) $(SPEED_GRADE)
+	{ echo $(GATE_DEFINES); for file in $(GATE_TIMED_MODELS) $(abspath $(GATE_TIMED_IN)/hsw_slice.v $(GATE_TIMED_IN)/hsw_top.v \
+	  $(GATE_TIMED_BENCH)); do echo $$file; done; } > $@
 
 # One timed run, judged on the bench's verdict and on the SDF annotation and timing checks.
 # $(1) folder, $(2) file list, $(3) run, $(4) corner, $(5) top SDF, $(6) slice SDF stem,

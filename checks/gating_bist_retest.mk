@@ -13,7 +13,7 @@ GATING_RETEST := $(BUILD)/checks/gating_bist_retest
 GATING_RETEST_JOBS ?= 6
 GATING_RETEST_TIMEOUT ?= 120
 GATING_RETEST_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-GATING_RETEST_PERIOD := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+GATING_RETEST_PERIOD = $(CORE_PERIOD)
 GATING_RETEST_BENCH := checks/gating_bist_retest.sv
 GATING_RETEST_CASE := tests/cases/gating_collar_hold_only.patch
 GATING_RETEST_RESULT := ^BIST RETEST run [12]: MBIST_STATUS [0-9a-f]\{3\} after [0-9]* cycles$$
@@ -53,13 +53,13 @@ $(GATING_RETEST)/case/sim: $(GATING_RETEST_RTL) $(GATING_RETEST_CASE)
 	$(call gating_retest_build,$(addprefix $(@D)/src/,$(GATING_RETEST_RTL)))
 
 $(GATING_RETEST)/rtl/sim $(GATING_RETEST)/case/sim: $(GATING_RETEST_BENCH) $(SRAM_MODEL_FILES) $(SC_MODEL_FILES) \
-  checks/gating_bist_retest.mk
+  checks/gating_bist_retest.mk $(SPEED_GRADE)
 
 # $(1) RTL files
 define gating_retest_build
 	rm -rf $(@D)/obj $@
 	mkdir -p $(@D)
-	verilator --binary --timing --timescale 1ns/1ps -DFUNCTIONAL \
+	verilator --binary --timing --timescale 1ns/1ps -DFUNCTIONAL -DCORE_PERIOD_NS=$(GATING_RETEST_PERIOD) \
 	  -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-UNOPTFLAT \
 	  -j $(GATING_RETEST_JOBS) --build-jobs $(GATING_RETEST_JOBS) -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O1" \
 	  --top-module gating_bist_retest -Mdir $(@D)/obj -o ../sim \

@@ -32,7 +32,7 @@ module gating_bist_retest;
   logic [3:0]             fr_branch;
   logic [SCAN_CHAINS-1:0] scan_out;
 
-  real clk_period = 8.695;
+  real clk_period = `CORE_PERIOD_NS;
 
   initial begin
     void'($value$plusargs("period_ns=%f", clk_period));

@@ -5,7 +5,7 @@ module hsw_gate_tb;
   localparam int CHAINS = 61;
   localparam int GROUPS = 5;
   localparam int MAX_PERIODS = 1024;
-  localparam real CLK_PERIOD = 8.695;
+  localparam real CLK_PERIOD = `CORE_PERIOD_NS;
   localparam real PCLK_PERIOD = 20.0;
   localparam real TCK_PERIOD = 50.0;
   localparam bit [31:0] IDCODE = 32'h1485_3001;

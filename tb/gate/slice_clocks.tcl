@@ -1,2 +1,3 @@
 # The slice's clock, for its SDF
-create_clock -name clk -period 8.695 [get_ports clk]
+source [file join [file dirname [info script]] .. .. constraints speed_grade.tcl]
+create_clock -name clk -period $core_period [get_ports clk]
