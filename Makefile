@@ -348,19 +348,20 @@ ci-flow:
 	$(MAKE) --no-print-directory LEVEL=hsw_slice equiv
 	$(MAKE) --no-print-directory LEVEL=hsw_slice check-floorplan
 
-# The project's own checks of the routed block: coverage, the bench's test_mode rule on a bench
-# that breaks it, the SRAM rule of scan test on the RTL, gate-level simulation with and without the
+# The project's own checks of the routed block: coverage, the bench's test_mode rule on a bench that
+# breaks it, the SRAM rule of scan test on the RTL, gate-level simulation with and without the
 # routed delays, at-speed capture among them, flat timing with the clock tree, shift separation and
-# the nets across the slice boundary, the physical checks, whose functional load is sign-off's
-# power of each level (POWER_RUNS: folder of each level's sign-off power run), the antennas
-# across the slice boundary in the top's GDS, the abstract against release 1.1's, and the clock
-# gates: their registers against release 1.1's in lockstep, a BIST retest, the load duty at the
-# workload, each gate's place and clock arrival, and each level's power by class. Every check
-# runs, and the target fails at the end if any did.
+# the nets across the slice boundary, the core period of every mode against the speed grade, the
+# physical checks, whose functional load is sign-off's power of each level (POWER_RUNS: folder of
+# each level's sign-off power run), the antennas across the slice boundary in the top's GDS, the
+# abstract against release 1.1's, and the clock gates: their registers against release 1.1's in
+# lockstep, a BIST retest, the load duty at the workload, each gate's place and clock arrival, and
+# each level's power by class. Every check runs, and the target fails at the end if any did.
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 POWER_RUNS ?= $(BUILD)/signoff
 OWN_CHECKS = coverage bench-test-mode-case bench-sram-idle check-gate check-gate-timed check-sta gate-activity \
+  "check-period check-period-case" \
   "check-physical PHYS_SLICE_POWER=$(POWER_RUNS)/hsw_slice/power/instances.tsv PHYS_TOP_POWER=$(POWER_RUNS)/hsw_top/power/instances.tsv" \
   "check-antenna check-antenna-case" check-abstract "check-gating-lockstep check-gating-lockstep-case" \
   "check-gating-bist-retest check-gating-bist-retest-case" load-duty "clock-gates LEVEL=hsw_slice" \

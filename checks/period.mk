@@ -1,0 +1,70 @@
+# Core clock period of every mode against the speed grade, as the timer holds it
+
+PERIOD := $(BUILD)/checks/period
+PERIOD_NETLIST_hsw_slice = $(BUILD)/hsw_slice/synth.v
+PERIOD_NETLIST_hsw_top = $(CI)/unrouted/hsw_top/synth.v
+PERIOD_LIBERTY_hsw_slice = $(SC_LIB_SLOW) $(SRAM_LIB_SLOW)
+PERIOD_LIBERTY_hsw_top = $(SC_LIB_SLOW)
+# Sessions by level and mode, sdf being the slice's clocks for its SDF. The slice's shift mode is
+# left out, since its clk carries the test clock.
+PERIOD_SESSIONS = hsw_slice/func hsw_slice/capture hsw_slice/flow hsw_slice/sdf \
+  hsw_top/func hsw_top/capture hsw_top/flow hsw_top/shift
+
+# what else must say the grade's period
+PERIOD_DESIGNS = design.json designs/hsw_slice.json
+PERIOD_PROTOCOLS = flow/handoff/protocol_hsw_slice.json flow/handoff/protocol_hsw_top.json
+PERIOD_BENCH_VALUES = "bench-4state +period_ns=$(CORE_PERIOD)" "check-gate and check-gate-timed $(GATE_DEFINES)" \
+  "check-gating-bist-retest CORE_PERIOD_NS and +period_ns=$(GATING_RETEST_PERIOD)" "bench-test-mode-case +period_ns=$(BENCH_PERIOD)" \
+  "coverage +period_ns=$(COV_PERIOD)" "bench-sram-idle +period_ns=$(BENCH_SRAM_PERIOD)" \
+  "check-gating-lockstep +period_ns=$(GATING_PERIOD)" "load-duty +period_ns=$(LOAD_DUTY_PERIOD)"
+
+.PHONY: check-period check-period-case period-netlists
+
+# The slice as the flow synthesizes it, and the top with the slices as black boxes, as in CI
+period-netlists:
+	$(MAKE) --no-print-directory LEVEL=hsw_slice synth
+	$(MAKE) --no-print-directory LEVEL=hsw_top BUILD=$(CI)/unrouted SYNTH_LIBERTY="$(SC_LIB_SLOW)" MACRO_LEFS= synth
+
+# the file that a session reads: $(1) level, $(2) mode
+period_file = $(if $(filter sdf,$(2)),tb/gate/slice_clocks.tcl,constraints/$(1)/$(2).sdc)
+
+# One session, whose exit status the judge reads: $(1) work folder, $(2) prefix of the tree read,
+# $(3) level, $(4) mode
+period_session = mkdir -p $(1)/$(3)_$(4); \
+  PERIOD_LIBERTY="$(PERIOD_LIBERTY_$(3))" PERIOD_NETLIST=$(PERIOD_NETLIST_$(3)) PERIOD_DESIGN=$(3) \
+  PERIOD_SDC=$(2)$(call period_file,$(3),$(4)) PERIOD_OUT=$(1)/$(3)_$(4) \
+  $(STA) -no_init -no_splash -threads 1 -exit checks/period.tcl > $(1)/$(3)_$(4)/session.log 2>&1 \
+  && echo 0 > $(1)/$(3)_$(4)/status || echo $$? > $(1)/$(3)_$(4)/status;
+
+# Every session, then the judge: $(1) work folder, $(2) prefix of the tree read
+period_run = rm -rf $(1) && mkdir -p $(1); \
+  $(foreach session,$(PERIOD_SESSIONS),$(call period_session,$(1),$(2),$(word 1,$(subst /, ,$(session))),$(word 2,$(subst /, ,$(session))))) \
+  $(PYTHON) checks/period.py --grade $(2)constraints/speed_grade.tcl \
+    $(foreach session,$(PERIOD_SESSIONS),--session $(subst /, ,$(session)) \
+      $(2)$(call period_file,$(word 1,$(subst /, ,$(session))),$(word 2,$(subst /, ,$(session)))) \
+      $(1)/$(subst /,_,$(session))) \
+    --design $(PERIOD_DESIGNS) --protocol $(PERIOD_PROTOCOLS) --bench $(PERIOD_BENCH_VALUES) --report $(1)/period.rpt
+
+check-period: period-netlists
+	@echo "timing $(words $(PERIOD_SESSIONS)) sessions in $(PERIOD)/committed"
+	@$(call period_run,$(PERIOD)/committed,)
+
+# A copy of the constraints with the grade at 7.692 ns and one bound of the top's func mode left at
+# 8.695 ns (tests/cases/period_stale_bound.py). The check must fail on that bound and pass every
+# other bound and clock of the copy, and the design and protocol files and the benches' periods,
+# which still say 8.695 ns, must fail as well.
+PERIOD_CASE := $(PERIOD)/case
+PERIOD_CASE_BOUND := FAIL: hsw_top func (.*constraints/hsw_top/func.sdc): set_max_delay 8.695 -from clocks tck -to clocks clk_occ_s0, not the core period 7.692 ns
+
+check-period-case: period-netlists tests/cases/period_stale_bound.py
+	$(PYTHON) tests/cases/period_stale_bound.py --out $(PERIOD_CASE)/tree
+	@echo "timing $(words $(PERIOD_SESSIONS)) sessions in $(PERIOD_CASE)/run"
+	@if $(call period_run,$(PERIOD_CASE)/run,$(PERIOD_CASE)/tree/) > $(PERIOD_CASE)/judge.log 2>&1; then \
+	  cat $(PERIOD_CASE)/judge.log; echo "check-period passed a bound left at the old period"; exit 1; fi
+	grep -x "period: FAIL" $(PERIOD_CASE)/run/period.rpt
+	grep -x "$(PERIOD_CASE_BOUND)" $(PERIOD_CASE)/run/period.rpt
+	test "$$(grep '^FAIL: hsw_' $(PERIOD_CASE)/run/period.rpt | wc -l)" = 1
+	test "$$(grep -c '^PASS: hsw_top func .*set_max_delay 7.692 ' $(PERIOD_CASE)/run/period.rpt)" = 5
+	test "$$(grep -c '^FAIL: .*json: ' $(PERIOD_CASE)/run/period.rpt)" = 6
+	test "$$(grep -c '^FAIL: the Makefile gives ' $(PERIOD_CASE)/run/period.rpt)" = 8
+	grep "^FAIL" $(PERIOD_CASE)/run/period.rpt
