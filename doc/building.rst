@@ -95,6 +95,8 @@ also once on a bad input that it must reject:
      - the shift activity that the IR check reads
    * - ``check-sta``
      - flat timing of the block with the clock tree, shift edge separation and the nets across the slice boundary
+   * - ``check-period``, ``check-period-case``
+     - the core clock period of every mode of both levels against the speed grade, on a copy whose grade is 7.692 ns with one bound left at 8.695 ns
    * - ``check-physical``
      - hold buffers by function (every delay cell, and every cell that the flow's hold repairs recorded beside the final DEF), utilization, channels, IR drop at shift load and current density, with sign-off's power of each level as the functional load
    * - ``check-antenna``, ``check-antenna-case``
@@ -116,6 +118,16 @@ Sign-off's antenna check reads each level's own routing and does not reach
 inside the slice from the top, so ``make check-antenna`` stands in for it.
 ``make equiv`` and ``make check-floorplan`` check a placed level, and
 ``make bench-4state`` runs every bench run in the four-state simulator.
+
+The core clock period is set once, in ``constraints/speed_grade.tcl``, which
+every mode's constraints of both levels source and from which the Makefile
+takes the benches' period. ``make check-period`` reads each mode's constraints
+in the timer and judges what the timer writes back out: every clock on ``clk``
+and every clock generated from it must have the grade's period, and every
+``set_max_delay`` must be one core period unless the check's table lists it as
+another bound with its reason. The design files, the test protocols and the
+benches' periods must match the grade too. The slice's shift mode is left out,
+since its ``clk`` carries the test clock.
 
 Hand-off
 --------

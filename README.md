@@ -94,7 +94,7 @@ pictures in `runs/`, and `patch` for the own checks' bad inputs. The IHP SG13G2 
 | `doc/` | specification, interface, design review, integration notes, results, release notes |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/`, `tb/` | reference model, self-checking testbench and gate-level benches |
-| `constraints/` | SDC by level and mode |
+| `constraints/` | SDC by level and mode, and the speed grade's core period |
 | `flow/`, `Makefile` | layout flow, one script per stage, and the hand-off |
 | `tools/` | everything that names the tools |
 | `signoff/` | sign-off configurations, locked limits, open items |
