@@ -66,3 +66,9 @@ SIM = poppy
 
 # four-state simulation of one bench run: $(1) file list, $(2) plusargs
 SIM_RUN = $(SIM) sim -f $(1) --top hsw_tb --seed 1 $(2)
+
+# One run of an own check's bench: $(1) file list, $(2) top module, $(3) plusargs. The run itself
+# takes one thread; the build may take SIM_CHECK_BUILD_THREADS.
+SIM_CHECK_BUILD_THREADS ?= 2
+SIM_CHECK_RUN = $(SIM) sim +define+FUNCTIONAL --timescale 1ns/1ps --threads 1 \
+  --build-threads $(SIM_CHECK_BUILD_THREADS) -f $(1) --top $(2) --seed 1 $(3)
