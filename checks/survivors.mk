@@ -1,0 +1,59 @@
+# Own benches for the mutants of the top that sign-off's bench leaves alive, on the RTL and on a
+# copy of rtl/ with each mutant patched in.
+
+SURVIVORS := $(BUILD)/checks/survivors
+SURVIVORS_TIMEOUT ?= 120
+SURVIVORS_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+SURVIVORS_PERIOD := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+SURVIVORS_INGRESS_RTL := rtl/hsw_pkg.sv rtl/hsw_clock_gate.sv rtl/hsw_ingress.sv
+SURVIVORS_INPUTS := checks/survivor_ingress.sv checks/survivors.mk $(SURVIVORS_RTL) $(SC_MODEL_FILES)
+
+.PHONY: check-survivors check-survivors-case
+
+check-survivors: $(SURVIVORS_INPUTS)
+	rm -rf $(SURVIVORS)/rtl
+	$(call survivors_files,$(SURVIVORS)/rtl,.)
+	$(call survivors_run,$(SURVIVORS)/rtl,ingress,survivor_ingress)
+	! grep "SURVIVOR .* FAIL" $(SURVIVORS)/rtl/ingress.log
+	grep -q "^SURVIVOR INGRESS rules: .*, each with the frame start already forgotten$$" $(SURVIVORS)/rtl/ingress.log
+	grep -q "^SURVIVOR INGRESS short codewords: the frame start forgotten at the 9th codeword start (offset 128) in 3 frames$$" \
+	  $(SURVIVORS)/rtl/ingress.log
+	grep -q "^SURVIVOR INGRESS PASS$$" $(SURVIVORS)/rtl/ingress.log
+	grep -h "^SURVIVOR" $(SURVIVORS)/rtl/ingress.log
+
+# The bench on the copy with the mutant: it must stay clean under the input rules and fail only
+# with the short codewords.
+check-survivors-case: $(SURVIVORS_INPUTS) tests/cases/survivor_frame_overwrite.patch
+	$(call survivors_copy,$(SURVIVORS)/frame_overwrite,tests/cases/survivor_frame_overwrite.patch)
+	$(call survivors_run,$(SURVIVORS)/frame_overwrite,ingress,survivor_ingress)
+	if grep -q "^SURVIVOR INGRESS PASS$$" $(SURVIVORS)/frame_overwrite/ingress.log; then \
+	  echo "the ingress bench passed an overwrite compare stuck at 0"; exit 1; fi
+	! grep "^SURVIVOR INGRESS FAIL rules" $(SURVIVORS)/frame_overwrite/ingress.log
+	test $$(grep -c "^SURVIVOR INGRESS FAIL short codewords: frame_seen 1 frame_valid 1 at the codeword start that reuses the frame start's descriptor slot (frame offset 128) " \
+	  $(SURVIVORS)/frame_overwrite/ingress.log) -eq 3
+	grep "^SURVIVOR INGRESS FAIL" $(SURVIVORS)/frame_overwrite/ingress.log
+
+# $(1) folder, $(2) folder that holds rtl/
+define survivors_files
+	mkdir -p $(1)
+	for file in $(SC_MODEL_FILES) $(addprefix $(2)/,$(SURVIVORS_INGRESS_RTL)) checks/survivor_ingress.sv; do \
+	  realpath $$file; done > $(1)/ingress.f
+endef
+
+# $(1) folder, $(2) patch
+define survivors_copy
+	rm -rf $(1)
+	mkdir -p $(1)/src
+	cp -r rtl $(1)/src/
+	patch -s -d $(1)/src -p1 < $(2)
+	$(call survivors_files,$(1),$(1)/src)
+endef
+
+# A time-out or crash fails here, before the log is read.
+# $(1) folder, $(2) bench, $(3) top module, $(4) plusargs
+define survivors_run
+	cd $(1) && timeout $(SURVIVORS_TIMEOUT) $(call SIM_CHECK_RUN,$(2).f,$(3),+period_ns=$(SURVIVORS_PERIOD) $(4)) \
+	  > $(2).log 2>&1 || { tail -n 5 $(2).log; echo "the $(2) bench did not finish cleanly ($(1)/$(2).log)"; exit 1; }
+	grep -q "^SURVIVOR [A-Z]* \(PASS\|FAIL: [0-9]* problems\)$$" $(1)/$(2).log \
+	  || { tail -n 5 $(1)/$(2).log; echo "the $(2) bench ended without its verdict ($(1)/$(2).log)"; exit 1; }
+endef
