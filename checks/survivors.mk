@@ -1,12 +1,16 @@
-# Own benches for the mutants of the top that sign-off's bench leaves alive, on the RTL and on a
-# copy of rtl/ with each mutant patched in.
+# Own benches for the two mutants of the top that sign-off's bench leaves alive, on the RTL and on
+# a copy of rtl/ with each mutant patched in.
 
 SURVIVORS := $(BUILD)/checks/survivors
 SURVIVORS_TIMEOUT ?= 120
 SURVIVORS_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SURVIVORS_PERIOD := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 SURVIVORS_INGRESS_RTL := rtl/hsw_pkg.sv rtl/hsw_clock_gate.sv rtl/hsw_ingress.sv
-SURVIVORS_INPUTS := checks/survivor_ingress.sv checks/survivors.mk $(SURVIVORS_RTL) $(SC_MODEL_FILES)
+# +inverted gives the egress bench words under which the RTL's own zeros lock diversity, and the
+# check then fails on the RTL as well (an open item of the release notes).
+SURVIVORS_EGRESS_ARGS ?=
+SURVIVORS_INPUTS := checks/survivor_ingress.sv checks/survivor_egress.sv checks/survivors.mk \
+  $(SURVIVORS_RTL) $(SRAM_MODEL_FILES) $(SC_MODEL_FILES)
 
 .PHONY: check-survivors check-survivors-case
 
@@ -14,16 +18,22 @@ check-survivors: $(SURVIVORS_INPUTS)
 	rm -rf $(SURVIVORS)/rtl
 	$(call survivors_files,$(SURVIVORS)/rtl,.)
 	$(call survivors_run,$(SURVIVORS)/rtl,ingress,survivor_ingress)
-	! grep "SURVIVOR .* FAIL" $(SURVIVORS)/rtl/ingress.log
+	$(call survivors_run,$(SURVIVORS)/rtl,egress,survivor_egress,$(SURVIVORS_EGRESS_ARGS))
+	! grep "SURVIVOR .* FAIL" $(SURVIVORS)/rtl/ingress.log $(SURVIVORS)/rtl/egress.log
 	grep -q "^SURVIVOR INGRESS rules: .*, each with the frame start already forgotten$$" $(SURVIVORS)/rtl/ingress.log
 	grep -q "^SURVIVOR INGRESS short codewords: the frame start forgotten at the 9th codeword start (offset 128) in 3 frames$$" \
 	  $(SURVIVORS)/rtl/ingress.log
 	grep -q "^SURVIVOR INGRESS PASS$$" $(SURVIVORS)/rtl/ingress.log
-	grep -h "^SURVIVOR" $(SURVIVORS)/rtl/ingress.log
+	test $$(grep -c "^SURVIVOR EGRESS .*: SLICE_STATUS " $(SURVIVORS)/rtl/egress.log) -eq 3
+	grep -q "^SURVIVOR EGRESS switch: every carrier sent diversity's copy of main's failing codeword$$" $(SURVIVORS)/rtl/egress.log
+	grep -q "^SURVIVOR EGRESS PASS$$" $(SURVIVORS)/rtl/egress.log
+	grep -h "^SURVIVOR" $(SURVIVORS)/rtl/ingress.log $(SURVIVORS)/rtl/egress.log
 
-# The bench on the copy with the mutant: it must stay clean under the input rules and fail only
-# with the short codewords.
-check-survivors-case: $(SURVIVORS_INPUTS) tests/cases/survivor_frame_overwrite.patch
+# Each bench on the copy with the mutant that it aims at. The ingress bench must stay clean under
+# the input rules and fail only with the short codewords; the egress bench must fail on the peak of
+# the window in which diversity was lost, on the lock taken when it comes back, and on the codeword
+# that the framer gets.
+check-survivors-case: $(SURVIVORS_INPUTS) tests/cases/survivor_frame_overwrite.patch tests/cases/survivor_read_seen.patch
 	$(call survivors_copy,$(SURVIVORS)/frame_overwrite,tests/cases/survivor_frame_overwrite.patch)
 	$(call survivors_run,$(SURVIVORS)/frame_overwrite,ingress,survivor_ingress)
 	if grep -q "^SURVIVOR INGRESS PASS$$" $(SURVIVORS)/frame_overwrite/ingress.log; then \
@@ -32,12 +42,23 @@ check-survivors-case: $(SURVIVORS_INPUTS) tests/cases/survivor_frame_overwrite.p
 	test $$(grep -c "^SURVIVOR INGRESS FAIL short codewords: frame_seen 1 frame_valid 1 at the codeword start that reuses the frame start's descriptor slot (frame offset 128) " \
 	  $(SURVIVORS)/frame_overwrite/ingress.log) -eq 3
 	grep "^SURVIVOR INGRESS FAIL" $(SURVIVORS)/frame_overwrite/ingress.log
+	$(call survivors_copy,$(SURVIVORS)/read_seen,tests/cases/survivor_read_seen.patch)
+	$(call survivors_run,$(SURVIVORS)/read_seen,egress,survivor_egress)
+	if grep -q "^SURVIVOR EGRESS PASS$$" $(SURVIVORS)/read_seen/egress.log; then \
+	  echo "the egress bench passed a read mask stuck open on diversity"; exit 1; fi
+	! grep "^SURVIVOR EGRESS FAIL .*stimulus" $(SURVIVORS)/read_seen/egress.log
+	test $$(grep -c "^SURVIVOR EGRESS FAIL diversity lost: slice [0-3] peak 448, expected 64 " $(SURVIVORS)/read_seen/egress.log) -eq 4
+	test $$(grep -c "^SURVIVOR EGRESS FAIL diversity back: slice [0-3] locked 1, expected 0 " $(SURVIVORS)/read_seen/egress.log) -eq 4
+	test $$(grep -c "^SURVIVOR EGRESS FAIL switch: carrier [0-3] sent main's failing codeword " $(SURVIVORS)/read_seen/egress.log) -eq 4
+	grep "^SURVIVOR EGRESS FAIL\( diversity lost\| diversity back: slice [0-3] locked\| switch\|: \)" $(SURVIVORS)/read_seen/egress.log
 
 # $(1) folder, $(2) folder that holds rtl/
 define survivors_files
 	mkdir -p $(1)
 	for file in $(SC_MODEL_FILES) $(addprefix $(2)/,$(SURVIVORS_INGRESS_RTL)) checks/survivor_ingress.sv; do \
 	  realpath $$file; done > $(1)/ingress.f
+	for file in $(SRAM_MODEL_FILES) $(SC_MODEL_FILES) $(addprefix $(2)/,$(SURVIVORS_RTL)) checks/survivor_egress.sv; do \
+	  realpath $$file; done > $(1)/egress.f
 endef
 
 # $(1) folder, $(2) patch
