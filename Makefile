@@ -356,7 +356,8 @@ ci-flow:
 # each level's sign-off power run), the antennas across the slice boundary in the top's GDS, the
 # abstract against release 1.1's, and the clock gates: their registers against release 1.1's in
 # lockstep, a BIST retest, the load duty at the workload, each gate's place and clock arrival, and
-# each level's power by class. Every check runs, and the target fails at the end if any did.
+# each level's power by class; and own benches for the two mutants of the top that sign-off's bench
+# leaves alive. Every check runs, and the target fails at the end if any did.
 SIGNOFF ?= signoff
 SIGNOFF_CORES ?= 8
 POWER_RUNS ?= $(BUILD)/signoff
@@ -366,7 +367,7 @@ OWN_CHECKS = coverage bench-test-mode-case bench-sram-idle check-gate check-gate
   "check-antenna check-antenna-case" check-abstract "check-gating-lockstep check-gating-lockstep-case" \
   "check-gating-bist-retest check-gating-bist-retest-case" load-duty "clock-gates LEVEL=hsw_slice" \
   "clock-gates LEVEL=hsw_top" "power-split POWER_SPLIT_RUN=$(POWER_RUNS)/hsw_slice" \
-  "power-split POWER_SPLIT_RUN=$(POWER_RUNS)/hsw_top"
+  "power-split POWER_SPLIT_RUN=$(POWER_RUNS)/hsw_top" "check-survivors check-survivors-case"
 own-checks:
 	$(MAKE) --no-print-directory LEVEL=hsw_top final gds
 	@failed=""; for check in $(OWN_CHECKS); do \

@@ -113,6 +113,20 @@ also once on a bad input that it must reject:
      - each clock gate's place, fanout and clock arrival beside the free registers (a report; it fails only on a gate without registers or a level without gates)
    * - ``power-split POWER_SPLIT_RUN=...``
      - a sign-off power run by class, unit and register group (a report; its case is a table with a short row)
+   * - ``check-survivors``, ``check-survivors-case``
+     - own benches for the two mutants of the top that sign-off's bench leaves alive, on the RTL and on a copy with each mutant
+
+``make check-survivors`` runs two benches in the four-state simulator. One
+drives a single ingress unit, first under the demodulator input rules and
+then with codewords of 16 words, which the rules exclude but which the
+frame-start overwrite compare needs to show. The other drives ``hsw_top`` through its ports within the rules: a core reset, then
+diversity lost for two frames and back at a frame start, a snapshot of every
+slice's status after each of three frame starts, and main's failing codeword
+in the next frame, which the framer must get from diversity.
+``make check-survivors-case`` runs each bench on a copy of ``rtl/`` with its
+mutant patched in from ``tests/cases/`` and requires the failures that the
+mutant gives. With ``SURVIVORS_EGRESS_ARGS=+inverted`` the second bench fails
+on the RTL as well (release notes, open items of 1.2.1).
 
 Sign-off's antenna check reads each level's own routing and does not reach
 inside the slice from the top, so ``make check-antenna`` stands in for it.
