@@ -273,7 +273,7 @@ module survivor_ingress;
     end
     if (reuses == 0)
       problem("no codeword start reused a frame start's slot");
-    $display("SURVIVOR INGRESS rules: %0d frames, the 9th codeword start after a frame start came %0d times, the earliest at frame offset %0d, each with the frame start already forgotten",
+    $display("SURVIVOR INGRESS rules: %0d frames, the 9th codeword start of a frame came %0d times, the earliest at frame offset %0d, each with the frame start already forgotten",
              frames_made, reuses, first_reuse_offset);
 
     // Codewords of 16 words, which the rules exclude: the 9th codeword start of a frame comes
