@@ -430,7 +430,8 @@ Records: ``r01_first_synthesis.rst`` (r01, r02), ``r03_placement.rst`` (r03),
 ``r24_eco_signoff.rst`` (r24), ``r26_clean_signoff.rst`` (r25 to r27), ``r28_power_1p1.rst`` (r28),
 ``r29_clock_gating.rst`` (r29), ``r30_signoff_1p2.rst`` (r30), ``r31_clean_signoff.rst`` (r31 to
 r33), ``r34_hold_cells_1p2.rst`` (r34, with ``r34_port_hold.tcl``, which writes its table of hold
-paths), ``r35_hold_cells_fix.rst`` (r35) and ``r36_signoff_1p2p1.rst`` (r36). ``signoff.csv`` holds
+paths), ``r35_hold_cells_fix.rst`` (r35), ``r36_signoff_1p2p1.rst`` (r36), ``r37_clean_signoff.rst`` (r37 to
+r39) and ``r40_survivor_benches.rst`` (r40). ``signoff.csv`` holds
 the figures of r36 for both levels of 1.2.1 (rows ``hsw_slice`` and ``hsw_top``) and of r24 for both levels of 1.1
 (rows ``hsw_slice_eco`` and ``hsw_top_eco``), written by ``signoff run ... --record``, against which
 later runs are compared. ``hsw_slice_placed.png`` and ``hsw_top_placed.png`` come from ``make
