@@ -115,6 +115,45 @@ mux select, which now runs up the die; and, as in 1.2, test pattern
 generation, density fill in the delivered GDS and flat timing at the typical
 corner.
 
+Surviving mutants of the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's draw on the top leaves two mutants alive (28 of 30). ``make
+check-survivors`` gives each an own bench, and each bench fails on its mutant
+(run r40).
+
+The ingress's frame-start overwrite compare stuck at 0 cannot show at the
+ports. The compare fires on the push that takes the slot of the latest frame
+start's descriptor, at the 9th codeword start of the frame. After a reset, a
+clear or a stop the ingress accepts nothing before a frame start, so the words
+that it accepts after one are that frame's words in order, and under the input
+rules eight whole codewords of at least 64 words come before that push. The
+accept at frame offset 511 has already cleared ``frame_known`` and
+``frame_current``, and only the next frame start sets them again, so
+``frame_seen`` and ``frame_valid`` are the same with the compare or without
+it. The bench drives the unit alone and shows the mutant only with codewords
+of 16 words, which the rules exclude. Under the rules the 9th codeword start
+came 115 times, the earliest at offset 512, each time with the frame start
+already forgotten.
+
+The egress's ``read_seen[1]`` stuck at 1 does show at the ports within the
+rules, which corrects the r20 record. A diversity buffer not read since the
+last clear then gives the correlator the word that the macro last read before
+the clear, where the RTL gives zeros. The measurement of a frame in which
+diversity was lost is applied at the next frame start, and if diversity runs
+again by then, that measurement can lock it. In the bench every word agrees
+with the stale word in 14 bits: the mutant locks diversity at a measured lag
+of -17, skips the coarse step and sends main's failing codeword, where the RTL
+aligns diversity and sends diversity's copy. Sign-off's bench checks no peak
+of such a window, since its model takes the window as not clean, and its
+headers, eight alignment words and two count words ahead of hashed words, come
+nowhere near ``PEAK_MIN`` against a fixed word.
+
+With every word inverted (``SURVIVORS_EGRESS_ARGS=+inverted``) each word
+agrees with 0 in 14 bits, and the RTL itself locks diversity on the window of
+its loss and sends main's failing codeword (r40). The release notes list this
+as open.
+
 Release 1.2
 -----------
 

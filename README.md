@@ -29,10 +29,11 @@ is commit `e7d4a39`, with figures from r30 and r31, release 1.1 is commit
 commit. Figures name the runs in `runs/README.rst`.
 
 Open, and listed in the release notes: two mutants of the top and one of the
-slice that the fixed bench cannot reach (the top's two are survivors of 1.0,
-and an own test catches the slice's), no crosstalk analysis of the clock
-controller's mux select, no density fill in the delivered GDS, and no test
-pattern generation.
+slice that the fixed bench does not catch (own tests catch all three, r40 for
+the top's), a lock that a correlation window over a diversity buffer not yet
+read can give when diversity comes back (r40), no crosstalk analysis of the
+clock controller's mux select, no density fill in the delivered GDS, and no
+test pattern generation.
 
 | target (specification) | measured | run |
 |---|---|---|
