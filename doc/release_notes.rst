@@ -1,6 +1,29 @@
 Starogard-HSW release notes
 ===========================
 
+Found after release 1.2.1
+-------------------------
+
+These apply to release 1.2.1 and the releases before it. They were found on
+the RTL that 1.2.1 freezes, by own benches added after it (run r40), and the
+reason that the r20 record gave for the egress's surviving mutant no longer
+stands.
+
+- The top's two surviving mutants of sign-off's draw have own benches
+  (``make check-survivors``, r40), and sign-off's bench still does not catch
+  them. The ingress's overwrite compare shows only with codewords shorter
+  than the rules allow. The egress's ``read_seen[1]`` shows at the ports
+  within the rules (``doc/results.rst``).
+- A correlation window over a diversity buffer that was not read since the
+  last clear is measured against zeros. If diversity runs again by the next
+  frame start, that measurement can lock it at a wrong lag in place of the
+  coarse step. Diversity is then not aligned in the frame after, and a
+  failing main codeword there goes out where diversity's copy passed. It
+  needs a header whose words agree with 0 in ``PEAK_MIN`` bits, which
+  random-like headers do not give and the interface's rules do not exclude.
+  ``make check-survivors SURVIVORS_EGRESS_ARGS=+inverted`` shows it and fails
+  (r40). The RTL of 1.2.1 keeps it.
+
 Release 1.2.1
 -------------
 
@@ -87,8 +110,7 @@ Known limitations and open items
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Those of 1.2 below stand, except the hold-buffer target, which 1.2 missed by
-the count by function, and the reason given for the egress's surviving
-mutant, which run r40 corrects. New in 1.2.1:
+the count by function. New in 1.2.1:
 
 - The mux select of the clock controller (``scan_en & test_mode``) runs as a
   buffered signal net up the die to each island. It is static in each mode,
@@ -98,21 +120,6 @@ mutant, which run r40 corrects. New in 1.2.1:
   the hold cells serve it (design review, Q2).
 - 7 of each slice's 13 scan chains begin on a flop behind a clock gate, so
   the scan inputs keep their hold cells (r35, step c).
-- The top's two surviving mutants of sign-off's draw have own benches
-  (``make check-survivors``, r40), and sign-off's bench still does not catch
-  them. The ingress's overwrite compare shows only with codewords shorter
-  than the rules allow. The egress's ``read_seen[1]`` shows at the ports
-  within the rules (``doc/results.rst``).
-- A correlation window over a diversity buffer that was not read since the
-  last clear is measured against zeros. If diversity runs again by the next
-  frame start, that measurement can lock it at a wrong lag in place of the
-  coarse step. Diversity is then not aligned in the frame after, and a
-  failing main codeword there goes out where diversity's copy passed. It
-  needs a header whose words agree with 0 in ``PEAK_MIN`` bits, which
-  random-like headers do not give and the interface's rules do not exclude.
-  ``make check-survivors SURVIVORS_EGRESS_ARGS=+inverted`` shows it and fails
-  (r40). The RTL is frozen and keeps it.
-
 Release 1.2
 -----------
 
