@@ -17,7 +17,7 @@ STA_CONSTRAINTS := $(wildcard $(STA_CONSTRAINT_DIR)/*.sdc $(STA_CONSTRAINT_DIR)/
 # of several corners in one session share their latencies and hide hold misses.
 STA_LIBERTY_slow = $(SC_LIB_SLOW) $(SRAM_LIB_SLOW)
 STA_LIBERTY_fast = $(SC_LIB_FAST) $(SRAM_LIB_FAST)
-STA_CHECKS_func = timing clock_tree boundary
+STA_CHECKS_func = timing clock_tree boundary share
 STA_CHECKS_shift = timing clock_tree separation
 STA_CHECKS_capture = timing
 STA_SESSIONS := func_slow func_fast shift_slow shift_fast capture_slow capture_fast
@@ -30,6 +30,18 @@ STA_SEPARATION_MIN = 6.0
 STA_GROUP_OWNERS = top u_slice0 u_slice1 u_slice2 u_slice3
 # no net through a slice pin may reach this share of its capacitance or transition limit
 STA_BOUNDARY_MAX_PCT = 80
+# Of each core period the top may take this much outside a slice on the slice's south-edge inputs
+# and outputs, counted from the mean clock arrival at the slice's registers. The period must be the
+# core clock's in the constraints, since a path captured at any other distance is a miss. The port
+# groups are those of constraints/hsw_slice/common.tcl.
+STA_SHARE_INPUT_NS = 4.35
+STA_SHARE_OUTPUT_NS = 4.35
+STA_SHARE_PERIOD_NS = 8.695
+STA_SHARE_INPUTS = cfg_* bist_hold bist_en bist_port bist_we bist_re bist_addr* bist_data bist_clear
+STA_SHARE_OUTPUTS = st_* ev_* bist_fail*
+# The top leaves st_ready open (rtl/hsw_top.sv), so it takes no share there. The check fails if
+# such a pin gains a load outside its slice.
+STA_SHARE_OPEN_OUTPUTS = st_ready
 
 # one session: $(1) mode, $(2) corner, $(3) folder, $(4) checks, $(5) case file
 define sta_run
@@ -42,6 +54,9 @@ define sta_run
 	STA_INSERTION_MAX=$(STA_INSERTION_MAX) STA_SKEW_MAX=$(STA_SKEW_MAX) \
 	STA_SEPARATION_MIN=$(STA_SEPARATION_MIN) STA_GROUP_OWNERS="$(STA_GROUP_OWNERS)" \
 	STA_BOUNDARY_MAX_PCT=$(STA_BOUNDARY_MAX_PCT) \
+	STA_SHARE_INPUT_NS=$(STA_SHARE_INPUT_NS) STA_SHARE_OUTPUT_NS=$(STA_SHARE_OUTPUT_NS) \
+	STA_SHARE_PERIOD_NS=$(STA_SHARE_PERIOD_NS) STA_SHARE_INPUTS="$(STA_SHARE_INPUTS)" \
+	STA_SHARE_OUTPUTS="$(STA_SHARE_OUTPUTS)" STA_SHARE_OPEN_OUTPUTS="$(STA_SHARE_OPEN_OUTPUTS)" \
 	$(STA) -no_init -no_splash -threads $(STA_THREADS) -exit checks/sta/session.tcl > $(3)/session.log 2>&1 \
 	  || { tail -n 20 $(3)/session.log; exit 1; }
 	test -e $(3)/session.done
@@ -63,11 +78,12 @@ $(STA_DIR)/$(1)_$(2)/session.done: $(STA_INPUTS) $(STA_SCRIPTS) $(STA_CONSTRAINT
 endef
 $(foreach mode,func shift capture,$(foreach corner,slow fast,$(eval $(call sta_session,$(mode),$(corner)))))
 
-.PHONY: check-sta check-sta-timing check-sta-clock-tree check-sta-separation check-sta-boundary \
+.PHONY: check-sta check-sta-timing check-sta-clock-tree check-sta-separation check-sta-boundary check-sta-share \
   check-sta-cases check-sta-timing-case check-sta-sram-case check-sta-clock-tree-case check-sta-separation-case \
   check-sta-boundary-case
 
-check-sta: check-sta-timing check-sta-clock-tree check-sta-separation check-sta-boundary check-sta-cases
+check-sta: check-sta-timing check-sta-clock-tree check-sta-separation check-sta-boundary check-sta-share \
+  check-sta-cases
 
 # setup, hold, recovery and removal in every mode at slow and fast
 check-sta-timing: $(foreach session,$(STA_SESSIONS),$(STA_DIR)/$(session)/session.done)
@@ -84,6 +100,10 @@ check-sta-separation: $(STA_DIR)/shift_slow/session.done $(STA_DIR)/shift_fast/s
 # capacitance and slew of the nets through the slice pins, in func at slow and fast
 check-sta-boundary: $(STA_DIR)/func_slow/session.done $(STA_DIR)/func_fast/session.done
 	$(call sta_judge,boundary,func_slow func_fast)
+
+# the top's share of the period on each south-edge pin of each slice, in func at slow
+check-sta-share: $(STA_DIR)/func_slow/session.done
+	$(call sta_judge,share,func_slow)
 
 # Each check once on a bad input, passing only where the check fails with the expected message
 STA_CASES := $(STA_DIR)/cases
