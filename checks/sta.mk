@@ -80,7 +80,7 @@ $(foreach mode,func shift capture,$(foreach corner,slow fast,$(eval $(call sta_s
 
 .PHONY: check-sta check-sta-timing check-sta-clock-tree check-sta-separation check-sta-boundary check-sta-share \
   check-sta-cases check-sta-timing-case check-sta-sram-case check-sta-clock-tree-case check-sta-separation-case \
-  check-sta-boundary-case
+  check-sta-boundary-case check-sta-share-case
 
 check-sta: check-sta-timing check-sta-clock-tree check-sta-separation check-sta-boundary check-sta-share \
   check-sta-cases
@@ -108,7 +108,7 @@ check-sta-share: $(STA_DIR)/func_slow/session.done
 # Each check once on a bad input, passing only where the check fails with the expected message
 STA_CASES := $(STA_DIR)/cases
 check-sta-cases: check-sta-timing-case check-sta-sram-case check-sta-clock-tree-case check-sta-separation-case \
-  check-sta-boundary-case
+  check-sta-boundary-case check-sta-share-case
 
 check-sta-timing-case: $(STA_INPUTS) $(STA_SCRIPTS) tests/cases/sta_late_branch_hold.tcl
 	$(call sta_run,func,fast,$(STA_CASES)/timing,timing,tests/cases/sta_late_branch_hold.tcl)
@@ -141,3 +141,13 @@ check-sta-boundary-case: $(STA_INPUTS) $(STA_SCRIPTS) tests/cases/sta_boundary_h
 	! grep -qx 'boundary: PASS' $(STA_CASES)/boundary/boundary.rpt
 	grep -q '^MISS: capacitance: [0-9]* nets at or over $(STA_BOUNDARY_MAX_PCT)%, worst u_slice2/dm_data\[5\] at [0-9.]*%' $(STA_CASES)/boundary/boundary.rpt
 	grep '^MISS\|^boundary: FAIL' $(STA_CASES)/boundary/boundary.rpt
+
+check-sta-share-case: $(STA_INPUTS) $(STA_SCRIPTS) tests/cases/sta_share_late_wires.tcl
+	$(call sta_run,func,slow,$(STA_CASES)/share,share,tests/cases/sta_share_late_wires.tcl)
+	! grep -qx 'share: PASS' $(STA_CASES)/share/share.rpt
+	grep -q '^MISS: input u_slice1/bist_en: share [0-9.]* ns at u_slice1/[^ ]*, over the budget of $(STA_SHARE_INPUT_NS) ns$$' \
+	  $(STA_CASES)/share/share.rpt
+	grep -q '^MISS: output u_slice2/ev_switch: share [0-9.]* ns at u_slice2/[^ ]*, over the budget of $(STA_SHARE_OUTPUT_NS) ns$$' \
+	  $(STA_CASES)/share/share.rpt
+	grep -qx 'share: FAIL, 2 misses' $(STA_CASES)/share/share.rpt
+	grep '^MISS\|^share: FAIL' $(STA_CASES)/share/share.rpt
