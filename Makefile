@@ -350,8 +350,9 @@ ci-flow:
 
 # The project's own checks of the routed block: coverage, the bench's test_mode rule on a bench that
 # breaks it, the SRAM rule of scan test on the RTL, gate-level simulation with and without the
-# routed delays, at-speed capture among them, flat timing with the clock tree, shift separation and
-# the nets across the slice boundary, the core period of every mode against the speed grade, the
+# routed delays, at-speed capture among them, flat timing with the clock tree, shift separation, the
+# nets across the slice boundary and the top's share of the slices' south-edge budgets, the core
+# period of every mode against the speed grade, the
 # physical checks, whose functional load is sign-off's power of each level (POWER_RUNS: folder of
 # each level's sign-off power run), the antennas across the slice boundary in the top's GDS, the
 # abstract against release 1.1's, and the clock gates: their registers against release 1.1's in

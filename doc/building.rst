@@ -94,7 +94,7 @@ also once on a bad input that it must reject:
    * - ``gate-activity``
      - the shift activity that the IR check reads
    * - ``check-sta``
-     - flat timing of the block with the clock tree, shift edge separation and the nets across the slice boundary
+     - flat timing of the block with the clock tree, shift edge separation, the nets across the slice boundary and the top's share of the slices' south-edge budgets
    * - ``check-period``, ``check-period-case``
      - the core clock period of every mode of both levels against the speed grade, on a copy whose grade is 7.692 ns with one bound left at 8.695 ns
    * - ``check-physical``
@@ -126,7 +126,20 @@ in the next frame, which the framer must get from diversity.
 ``make check-survivors-case`` runs each bench on a copy of ``rtl/`` with its
 mutant patched in from ``tests/cases/`` and requires the failures that the
 mutant gives. With ``SURVIVORS_EGRESS_ARGS=+inverted`` the second bench fails
-on the RTL as well (release notes, open items of 1.2.1).
+on the RTL as well (release notes, found after release 1.2.1).
+
+``make check-sta`` times the routed block flat, each slice read as its own
+netlist and parasitics, in one session per mode and corner. Since the slice
+is signed off alone against its port budgets, the top's side of the south
+edge is measured here (``check-sta-share``, func mode at slow). For every
+south-edge pin of each slice we take the worst setup path through the pin and
+count from the slice's reference, the mean clock arrival at its registers,
+midway between early and late. An input's share is the late arrival at the
+slice's first cell less the reference, and an output's share is the reference
+plus one core period less the required time at the slice's last cell. Each
+share must stay within the slice's budget for that edge, and a pin without a
+timed path fails the check, except the outputs that the top leaves open
+(``st_ready``), which must have no load.
 
 Sign-off's antenna check reads each level's own routing and does not reach
 inside the slice from the top, so ``make check-antenna`` stands in for it.
