@@ -49,22 +49,24 @@ check-period: period-netlists
 	@echo "timing $(words $(PERIOD_SESSIONS)) sessions in $(PERIOD)/committed"
 	@$(call period_run,$(PERIOD)/committed,)
 
-# A copy of the constraints with the grade at 7.692 ns and one bound of the top's func mode left at
-# 8.695 ns (tests/cases/period_stale_bound.py). The check must fail on that bound and pass every
-# other bound and clock of the copy, and the design and protocol files and the benches' periods,
-# which still say 8.695 ns, must fail as well.
+# A copy of the constraints graded at another period, 7.692 ns or, where that is the committed
+# grade, 6.667 ns, with one bound of the top's func mode left at the committed period
+# (tests/cases/period_stale_bound.py). The check must fail on that bound and pass every other bound
+# and clock of the copy, and the design and protocol files and the benches' periods, which still
+# say the committed period, must fail as well.
 PERIOD_CASE := $(PERIOD)/case
-PERIOD_CASE_BOUND := FAIL: hsw_top func (.*constraints/hsw_top/func.sdc): set_max_delay 8.695 -from clocks tck -to clocks clk_occ_s0, not the core period 7.692 ns
+PERIOD_CASE_GRADE := $(if $(filter 7.692,$(CORE_PERIOD)),6.667,7.692)
+PERIOD_CASE_BOUND := FAIL: hsw_top func (.*constraints/hsw_top/func.sdc): set_max_delay $(CORE_PERIOD) -from clocks tck -to clocks clk_occ_s0, not the core period $(PERIOD_CASE_GRADE) ns
 
 check-period-case: period-netlists tests/cases/period_stale_bound.py
-	$(PYTHON) tests/cases/period_stale_bound.py --out $(PERIOD_CASE)/tree
+	$(PYTHON) tests/cases/period_stale_bound.py --out $(PERIOD_CASE)/tree --grade $(PERIOD_CASE_GRADE) --stale $(CORE_PERIOD)
 	@echo "timing $(words $(PERIOD_SESSIONS)) sessions in $(PERIOD_CASE)/run"
 	@if $(call period_run,$(PERIOD_CASE)/run,$(PERIOD_CASE)/tree/) > $(PERIOD_CASE)/judge.log 2>&1; then \
 	  cat $(PERIOD_CASE)/judge.log; echo "check-period passed a bound left at the old period"; exit 1; fi
 	grep -x "period: FAIL" $(PERIOD_CASE)/run/period.rpt
 	grep -x "$(PERIOD_CASE_BOUND)" $(PERIOD_CASE)/run/period.rpt
 	test "$$(grep '^FAIL: hsw_' $(PERIOD_CASE)/run/period.rpt | wc -l)" = 1
-	test "$$(grep -c '^PASS: hsw_top func .*set_max_delay 7.692 ' $(PERIOD_CASE)/run/period.rpt)" = 5
+	test "$$(grep -c '^PASS: hsw_top func .*set_max_delay $(PERIOD_CASE_GRADE) ' $(PERIOD_CASE)/run/period.rpt)" = 5
 	test "$$(grep -c '^FAIL: .*json: ' $(PERIOD_CASE)/run/period.rpt)" = 6
 	test "$$(grep -c '^FAIL: the Makefile gives ' $(PERIOD_CASE)/run/period.rpt)" = 8
 	grep "^FAIL" $(PERIOD_CASE)/run/period.rpt

@@ -96,7 +96,7 @@ also once on a bad input that it must reject:
    * - ``check-sta``
      - flat timing of the block with the clock tree, shift edge separation, the nets across the slice boundary and the top's share of the slices' south-edge budgets
    * - ``check-period``, ``check-period-case``
-     - the core clock period of every mode of both levels against the speed grade, on a copy whose grade is 7.692 ns with one bound left at 8.695 ns
+     - the core clock period of every mode of both levels against the speed grade, on a copy graded at another period with one bound left at the committed one
    * - ``check-physical``
      - hold buffers by function (every delay cell, and every cell that the flow's hold repairs recorded beside the final DEF), utilization, channels, IR drop at shift load and current density, with sign-off's power of each level as the functional load
    * - ``check-antenna``, ``check-antenna-case``

@@ -1,22 +1,26 @@
 #!/usr/bin/env python3
-"""A copy of the constraints for a faster speed grade in which one core-period bound was missed: the
-grade file says 7.692 ns, and the top's func mode still bounds the TAP-to-core crossing by the
-literal 8.695 ns. The slice's clocks for its SDF are copied beside them, so that they read the
-copied grade."""
+"""A copy of the constraints for another speed grade in which one core-period bound was missed: the
+grade file says the new period, and the top's func mode still bounds the TAP-to-core crossing by
+the committed period as a literal. The slice's clocks for its SDF are copied beside them, so that
+they read the copied grade."""
 
 import argparse
 import shutil
 import sys
 from pathlib import Path
 
-GRADE = "7.692"
-STALE = "8.695"
 BOUND = "set_max_delay $core_period -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk_occ_s0]\n"
 HEADER = "# Bad input of make check-period-case, written by tests/cases/period_stale_bound.py: {}\n"
 
 parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("--out", required=True, type=Path, help="folder of the copied tree")
+parser.add_argument("--grade", required=True, help="period of the copy's grade, ns")
+parser.add_argument("--stale", required=True, help="period left in the one bound, ns")
 args = parser.parse_args()
+GRADE = args.grade
+STALE = args.stale
+if float(GRADE) == float(STALE):
+    sys.exit("period_stale_bound.py: the copy's grade equals the stale period")
 
 shutil.rmtree(args.out, ignore_errors=True)
 shutil.copytree("constraints", args.out / "constraints")
