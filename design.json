@@ -25,7 +25,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.695, "target_ns": 8.695},
+    {"port": "clk", "period_ns": 7.692, "target_ns": 7.692},
     {"port": "pclk", "period_ns": 20, "target_ns": 20},
     {"port": "tck", "period_ns": 50, "target_ns": 50},
     {"port": "test_clk[0]", "period_ns": 50, "target_ns": 50},

@@ -33,10 +33,10 @@ STA_BOUNDARY_MAX_PCT = 80
 # Of each core period the top may take this much outside a slice on the slice's south-edge inputs
 # and outputs, counted from the mean clock arrival at the slice's registers. The period must be the
 # core clock's in the constraints, since a path captured at any other distance is a miss. The port
-# groups are those of constraints/hsw_slice/common.tcl.
-STA_SHARE_INPUT_NS = 4.35
-STA_SHARE_OUTPUT_NS = 4.35
-STA_SHARE_PERIOD_NS = 8.695
+# groups are those of constraints/hsw_slice/common.tcl, and the shares those of the speed grade.
+STA_SHARE_INPUT_NS := $(shell sed -n 's/^set south_input_share  *\([0-9.]*[0-9]\) *$$/\1/p' $(SPEED_GRADE))
+STA_SHARE_OUTPUT_NS := $(shell sed -n 's/^set south_output_share  *\([0-9.]*[0-9]\) *$$/\1/p' $(SPEED_GRADE))
+STA_SHARE_PERIOD_NS = $(CORE_PERIOD)
 STA_SHARE_INPUTS = cfg_* bist_hold bist_en bist_port bist_we bist_re bist_addr* bist_data bist_clear
 STA_SHARE_OUTPUTS = st_* ev_* bist_fail*
 # The top leaves st_ready open (rtl/hsw_top.sv), so it takes no share there. The check fails if

@@ -18,7 +18,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.695, "target_ns": 8.695}
+    {"port": "clk", "period_ns": 7.692, "target_ns": 7.692}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "bench": {

@@ -1,7 +1,13 @@
 include = "signoff/hsw_slice.limits.toml"
 design = "designs/hsw_slice.json"
 
-# Release 1.2 cuts functional power by 15% from release 1.1's 32.57 mW per slice.
+# Release 1.3: the core clock at 130 MHz at the slow corner, in every mode that runs it.
+[[goal]]
+figure = "period_ns"
+max = 7.692
+
+# Release 1.2 cut functional power by 15% from release 1.1's 32.57 mW per slice, and release 1.3 keeps that
+# budget at 130 MHz.
 [[goal]]
 figure = "power_mw"
 max = 27.7
@@ -38,7 +44,8 @@ name = "capture"
 sdc = ["constraints/hsw_slice/capture.sdc"]
 
 # Port budgets
-# The top registers every south-edge port on its side, so each level has half the core period.
+# The top registers every south-edge port on its side. Its share of the core period there is its
+# worst measured share with 0.35 ns added (constraints/speed_grade.tcl).
 
 [[timing.port]]
 name = ["dm_*"]
@@ -53,8 +60,8 @@ output_ns = [0.0, 4.6]
 [[timing.port]]
 name = ["cfg_*", "st_*", "ev_*", "bist_*"]
 modes = ["func", "capture"]
-input_ns = [0.0, 4.35]
-output_ns = [0.0, 4.35]
+input_ns = [0.0, 3.65]
+output_ns = [0.0, 2.75]
 
 [[timing.port]]
 name = ["*"]

@@ -1,7 +1,13 @@
 include = "signoff/hsw_top.limits.toml"
 design = "design.json"
 
-# Release 1.2 cuts functional power by 15% from release 1.1's 140.75 mW for the block.
+# Release 1.3: the core clock at 130 MHz at the slow corner, in every mode that runs it.
+[[goal]]
+figure = "period_ns"
+max = 7.692
+
+# Release 1.2 cut functional power by 15% from release 1.1's 140.75 mW for the block, and release 1.3 keeps that
+# budget at 130 MHz.
 [[goal]]
 figure = "power_mw"
 max = 119.6

@@ -24,9 +24,9 @@ set_output_delay {*}$outside -max 4.6 $east_outputs
 set_output_delay {*}$outside -min 0.0 $east_outputs
 
 # Configuration, status, events and BIST, south edge
-set_input_delay {*}$outside -max 4.35 $south_inputs
+set_input_delay {*}$outside -max $south_input_share $south_inputs
 set_input_delay {*}$outside -min 0.0 $south_inputs
-set_output_delay {*}$outside -max 4.35 $south_outputs
+set_output_delay {*}$outside -max $south_output_share $south_outputs
 set_output_delay {*}$outside -min 0.0 $south_outputs
 
 # Scan ports

@@ -20,9 +20,9 @@ set_output_delay {*}$outside -min 0.0 $east_outputs
 # Configuration, status, events, BIST and scan, south edge
 # The scan ports take the south-edge budget here, tighter than their 25 ns in shift, so that
 # the chain ends get the same setup and hold repair as the functional ports.
-set_input_delay {*}$outside -max 4.35 [concat $south_inputs $scan_inputs]
+set_input_delay {*}$outside -max $south_input_share [concat $south_inputs $scan_inputs]
 set_input_delay {*}$outside -min 0.0 [concat $south_inputs $scan_inputs]
-set_output_delay {*}$outside -max 4.35 [concat $south_outputs $scan_outputs]
+set_output_delay {*}$outside -max $south_output_share [concat $south_outputs $scan_outputs]
 set_output_delay {*}$outside -min 0.0 [concat $south_outputs $scan_outputs]
 
 # Test controls
@@ -30,7 +30,7 @@ set_output_delay {*}$outside -min 0.0 [concat $south_outputs $scan_outputs]
 # They change only while the clocks are stopped, but the scan enable pins need a clocked arrival,
 # so we time them like the other south-edge inputs. That also gives scan_en its buffer tree.
 set test_controls [get_ports {test_mode scan_en}]
-set_input_delay {*}$outside -max 4.35 $test_controls
+set_input_delay {*}$outside -max $south_input_share $test_controls
 set_input_delay {*}$outside -min 0.0 $test_controls
 
 # Core reset

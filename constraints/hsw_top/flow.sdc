@@ -54,9 +54,9 @@ foreach slice {0 1 2 3} {
 
 # Core reset
 # Test mode passes rst_n around the reset synchronizers, so the slices' reset pins need a clocked
-# arrival. rst_n passes the top unregistered into the slices, which take it 4.35 ns after the core
-# clock edge, so we give it 2 ns outside and leave the rest to the trunk. It has no hold check,
-# as in every mode's constraints.
+# arrival. rst_n passes the top unregistered into the slices, which take it within the south
+# edge's input share after the core clock edge, so we give it 2 ns outside and leave the rest to
+# the trunk. It has no hold check, as in every mode's constraints.
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 2.0 [get_ports rst_n]
 set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
