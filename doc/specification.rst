@@ -10,7 +10,8 @@ between codewords, so the framer sees one stream per carrier with no word lost
 or repeated.
 
 The block is built in IHP SG13G2 and signed off at the slow corner (1.08 V,
-125 C) at 115 MHz, with hold also at the fast corner (1.32 V, -40 C). It has
+125 C) at 130 MHz from release 1.3 (115 MHz up to release 1.2.1), with hold
+also at the fast corner (1.32 V, -40 C). It has
 two levels: the slice ``hsw_slice``, a hardened partition placed four times,
 and the top ``hsw_top``, which holds the four slices and the shared logic.
 Ports and registers are in the interface document.
@@ -300,7 +301,7 @@ Clocks and modes
      - period
      - clocks
    * - ``clk``
-     - 8.695 ns
+     - 7.692 ns (8.695 ns up to 1.2.1)
      - slices, counters, BIST, configuration and status side of the top
    * - ``pclk``
      - 20 ns
@@ -560,7 +561,7 @@ A gate's clock pin sits above its registers in the tree, so its enable has
 less of the period than a register's data. At the slow corner the slice's
 gates see the clock 0.4 to 0.7 ns before their registers, which it reaches
 at 1.0 to 1.1 ns (run r29). An enable launched at a leaf register then has
-about 8.695 - 0.26 - 0.7 - 0.1 = 7.6 ns (uncertainty, the gate's lead and
+about 7.692 - 0.26 - 0.7 - 0.1 = 6.6 ns (uncertainty, the gate's lead and
 its setup), less the logic in front of it. The longest enable, ``apply``, is
 one level of logic behind the read side's registered decisions, and the one
 from the ``bist_hold`` port carries the port's input budget. Sign-off times
@@ -621,8 +622,8 @@ neither over-tests nor under-tests any of them.
      - capture
    * - ``clk``
      - slices, counters, BIST and the core side of the configuration transfer (shift groups 0 to 4)
-     - 8.695 ns
-     - two pulses 8.695 ns apart from the core channel, on the same edges at all five outputs
+     - 7.692 ns
+     - two pulses one core period apart from the core channel, on the same edges at all five outputs
    * - ``pclk``
      - APB register file and the APB side of the configuration transfer
      - 20 ns
@@ -633,13 +634,13 @@ neither over-tests nor under-tests any of them.
      - not scanned
    * - ``clk``, ``pclk``
      - the clock controller's own pulse and synchronizer flops
-     - 8.695 ns, 20 ns
+     - 7.692 ns, 20 ns
      - not scanned
 
 Paths between shift groups stay inside ``clk``. The five core outputs are
 generated clocks of ``clk`` behind one gate, and the capture constraints of
 both levels time a path between the top and a slice as a single-cycle path
-at 8.695 ns with its setup and hold, as in functional mode. These paths are
+at the core period with its setup and hold, as in functional mode. These paths are
 tested at speed, and the 10 ns stagger of the shift clocks plays no part in
 capture. This is the arrangement that *At-Speed Test OCC: Launch and Capture
 Clock Switching and Timing Constraints* (in Chinese), section 3, asks for,
@@ -804,8 +805,8 @@ Timing budgets
      - output 4.6 ns
      - the top's 4.3 ns plus 0.3 ns for the wire to the east pins
    * - slice south-edge ports
-     - input and output 4.35 ns
-     - registered on both sides, so each level has half the period
+     - input 3.65 ns, output 2.75 ns
+     - the top's measured share with 0.35 ns added (section Speed grade 130 MHz); half the period, 4.35 ns, up to 1.2.1
    * - all slice ports in shift
      - 25 ns
      - against the slice's own test clock
@@ -831,6 +832,112 @@ which nine outputs of the r20 top exceeded. The demodulator inputs get
 stand beside those pins. Every input but the clock has an antenna diode
 beside its port buffer, because a long top wire reaches the slice's gates
 only through the pin.
+
+Speed grade 130 MHz
+-------------------
+
+Release 1.3 runs the core clock at 130 MHz (7.692 ns) at the slow corner, with
+every other target unchanged and on release 1.2's outline, pins, macro and
+slice places, power grid and channels. The setup uncertainty stays at 0.261
+ns, now 3.4% of the period, and hold at 0.05 ns. The period is set once, in
+``constraints/speed_grade.tcl``, which every mode's constraints of both levels
+read, together with every bound of one core period (the reset, the scan ports
+in func and capture, and the crossings to ``pclk`` and ``tck``). The benches
+and the design files take it from there, and ``make check-period`` compares
+each of them with it.
+
+The trial of release 1.2.1 at 7.692 ns (run r41) decides what changes. On
+1.2.1's own layout the slice missed at ``bist_en`` (-0.39 ns) and on the
+pointer update (-0.49 ns flat). Laid out anew with only the period changed,
+every group met in sign-off, in the flow and flat, so release 1.3 keeps
+1.2.1's RTL and flow settings. Each group's margin is taken as the worst of
+the three timers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 56
+
+   * - group
+     - worst (r41)
+     - budget at 7.692 ns
+   * - demodulator inputs
+     - +1.37 ns (top)
+     - the top's 3.9 ns outside, 3.5 ns left for the port buffer, the wire to the slice pin and the slice's early register; the slice takes them at 4.2 ns
+   * - framer outputs
+     - over +1.2 ns
+     - the top's 4.3 ns outside; the slice gives 4.6 ns
+   * - slice south edge
+     - +0.08 ns (slice)
+     - the top's share measured, with 0.35 ns added (below)
+   * - one-cycle pointer update
+     - +0.31 ns or more
+     - 7.43 ns for 31 cells from ``head_index`` to ``u_align``
+   * - macro read
+     - +0.25 ns
+     - clock to ``B_DOUT`` about 6.5 ns at slow; the capture registers stand at the pins, with no cell between
+   * - clock-gating enables
+     - +0.57 ns
+     - a leaf register's enable has 7.692 - 0.26 - 0.7 - 0.1 = 6.6 ns; ``bist_hold`` carries the south-edge input budget
+   * - crossings to ``pclk`` and ``tck``
+     - over +4 ns
+     - one core period, 7.692 ns, as before one period of the faster clock
+
+At-speed capture needs no change of its own. The controller passes two
+pulses of the functional clock, so launch and capture lie one core period
+apart at whatever period the tester drives ``clk``, and the capture
+constraints time them at 7.692 ns. Shift stays at 20 MHz with the groups'
+edges 10 ns apart, and the APB side at 50 MHz.
+
+Slice south edge
+~~~~~~~~~~~~~~~~
+
+Up to release 1.2.1 the slice gave each south-edge port half the period,
+4.35 ns, to the top. Kept at 7.692 ns, the whole cut of 1.003 ns would land
+on the slice, whose ``bist_en`` path to the macros' ``B_BIST_MEN`` then has
++0.08 ns at best (r41), while the top uses far less than half. Moving the
+macros' clock later is no way out: it takes the macro read path below zero.
+
+The split is therefore taken from the top as laid out. The flat check
+measures the top's share of each south-edge pin of each slice
+(``check-sta-share``): for an input, the late arrival at the slice's first
+cell counted from the slice's mean clock arrival, and for an output, that
+reference plus one period less the required time at the slice's last cell.
+On release 1.2.1's layout (the build of run r38) the worst input share was 3.26 ns
+(``cfg_wdata`` into slices 2 and 3, which reach farthest up the die) and the
+worst output share 2.38 ns (``st_peak`` of slice 3). Each budget is that
+figure with 0.35 ns added for a layout that changes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - ports
+     - top's share (budget)
+     - slice keeps
+     - measured top share
+   * - south-edge inputs
+     - 3.65 ns
+     - 4.04 ns
+     - 3.26 ns on 1.2.1's layout, 3.15 ns on r41's fresh layout
+   * - south-edge outputs
+     - 2.75 ns
+     - 4.94 ns
+     - 2.38 ns on 1.2.1's layout, 2.16 ns on r41's fresh layout
+
+The budgets stand in ``constraints/speed_grade.tcl`` beside the period, the
+slice's constraints take them as the south edge's external delays, and the
+flat check judges the top against them on every build. The slice's scan
+inputs and test controls take the input budget in the flow constraints, as
+they took the south edge's before.
+
+Power
+~~~~~
+
+Dynamic power grows with the clock, so the block's power at the workload
+rises by up to 13% from 1.2.1 (23.39 mW per slice and 96.97 mW for the block,
+r36), to about 26.4 and 109.6 mW against release 1.2's budget of 27.7 and
+119.6 mW. The IR limit of 2% at 1.25 times the load applies to the load at
+130 MHz.
 
 History
 -------
