@@ -14,6 +14,10 @@ drawn up, and C1 to C3 by a reading of the requirements and the plan alone.
 Release 1.2.1 changes the clock structure in front of the slices and inside
 them (specification, sections Clock tree and Scan); Q1 to Q6 come from a
 reading of the requirements and that plan alone.
+Release 1.3's speed grade (specification, section Speed grade 130 MHz) was
+reviewed on the same terms: S1 to S3 were found while the plan was drawn up,
+and S4 to S10 by a reading of the requirements, the plan, the constraints and
+the trial record alone.
 
 The last column names the bench run (``+test=NAME``) or layout run that
 covers the finding. Its state is kept in the README's results table and in
@@ -188,4 +192,53 @@ covers the finding. Its state is kept in the README's results table and in
      - low
      - The slice's share by function is measured and recorded with the top's.
      - slice 0.95% and top 5.23% by function (r35, r36)
-
+   * - S1
+     - The slice's south-edge budget of 4.35 ns is its own, half of 8.695 ns, not a limit. Kept at 7.692 ns, the whole cut lands on the slice: ``bist_en`` to ``u_sram_div.u_ram/B_BIST_MEN`` goes from +0.580 to about -0.42 ns (-0.391 ns in r41 on 1.2.1's layout), while the top has about 1.7 ns to spare on the same boundary. Delaying the macros' clock takes ``B_DOUT`` into ``u_egress.capture_div`` below zero, and dropping the collar's guard on the macro's enable rule is no fix.
+     - high
+     - The split follows the top as laid out: the flat check measures the top's share of every south-edge pin (``check-sta-share``), and each budget is the worst share on 1.2.1's layout with 0.35 ns added, 3.65 ns in and 2.75 ns out, in ``constraints/speed_grade.tcl``. The flat check judges the top against them on every build.
+     - r41 (shares 3.15 and 2.16 ns on the fresh layout at 7.692 ns); ``make check-sta-share`` and its case; sign-off of the slice at 7.692 ns (r42)
+   * - S2
+     - Sign-off, the flow and the flat check disagreed by about 0.25 ns on the same path: ``u_align.above[1]`` had +0.707 ns at sign-off and +0.457 ns in the flow and flat (r29, r30). A fix sized to sign-off's figure would leave the flat target missed at 7.692 ns.
+     - high
+     - Each group's margin is the worst of the three timers, and no fix is sized to one of them. The trial found every group met in all three with 1.2.1's RTL and flow, the pointer update with at least 0.3 ns in each, so no fix was needed.
+     - r41 (groups with each timer's slack); r42 (the same groups on the release layout)
+   * - S3
+     - The goal's ``period_ns`` is the first clock's in the first mode. Capture's clock, the core-period bounds of the crossings (8.695 written out in many places) and the gate-level bench's period could stay at 8.695 ns while the goal passed, and the at-speed evidence would then run at 115 MHz.
+     - low
+     - The period is set once in ``constraints/speed_grade.tcl``; every mode's constraints, the benches and the Makefile take it from there, and ``make check-period`` compares every core clock and core-period bound as the timer holds them, the design files, the test protocols and the benches' periods with it.
+     - ``make check-period`` and ``make check-period-case`` (a copy with one bound left at the old period fails)
+   * - S4
+     - The trial carried a timing miss through the stages (46 ps of hold at fast after global routing), a setting the release does not use, and it kept the old south-edge budgets. A clean build of the release's settings and constraints had never run, and could have stopped at global routing.
+     - medium
+     - The release layout runs with the flow's settings as committed, which stop at a timing miss, and with the new budgets.
+     - r42: both levels from synthesis to the routed database with no miss carried
+   * - S5
+     - The trial gave hold at fast in func and capture only, while the hardest hold cases are elsewhere: the macros' data and address pins at slow, and the demodulator inputs in shift. Resizing for 7.692 ns speeds the drivers in front of them.
+     - medium
+     - Hold is judged in every mode at slow and fast, at each level and flat; the specification says so.
+     - sign-off of both levels in func, shift and capture at slow and fast, and ``make check-sta-timing`` in all six sessions (r42)
+   * - S6
+     - The power at 130 MHz was an estimate scaled from 1.2.1 (26.4 mW per slice against 27.7 mW). A layout sized for the faster clock switching 5% more capacitance would miss the budget.
+     - medium
+     - The estimate is named as one; the budget is judged on the measured power of the release layout with the workload at 7.692 ns, and IR at 1.25 times that load.
+     - sign-off's power and IR checks with the ``power_mw`` goal on both levels, ``make check-physical`` (r42)
+   * - S7
+     - The input share is measured at the slice's first cell, with the top's last driver and wire in it, and the slice's constraints count a driving cell again behind the budget; the output share holds the setup uncertainty, which the slice takes too. A slice miss on the south edge could be an artifact of the budget.
+     - low
+     - Kept: both errors lie on the safe side, and the specification says so. The slice met its south edge with the budgets as they are.
+     - sign-off of the slice (r42)
+   * - S8
+     - The trial recorded no area, utilization, chain length, insertion, skew or shift separation for a layout resized inside a fixed outline and pin-out.
+     - low
+     - The release run records each of them against 1.2.1.
+     - r42 (``make check-physical``, ``check-floorplan``, ``check-sta``)
+   * - S9
+     - The south-edge shares stand in the sign-off configuration as literals beside the grade file, and a change of the grade file would leave sign-off judging the slice against the old split without a report.
+     - low
+     - ``make check-period`` also compares the shares of the slice's constraints and of the sign-off configuration with the grade file.
+     - ``make check-period`` and its case (a configuration 0.01 ns off fails)
+   * - S10
+     - The specification still said that setup uncertainty is 3% of each period (0.231 ns at 7.692 ns, not the 0.261 ns in every constraint) and that 1.4 ns was left on the SRAM read, a 115 MHz figure.
+     - low
+     - Both statements corrected: ``clk`` keeps 0.261 ns, and the read path has about 0.3 ns at 7.692 ns.
+     - the specification's sections Clocks and modes and Timing budgets against r41

@@ -314,8 +314,9 @@ Clocks and modes
      - shift group 0 (top) and groups 1 to 4 (slices 0 to 3); edges at 0, 10, 20, 30 and 40 ns
 
 The three clocks of the functional mode are asynchronous to each other.
-Setup uncertainty is 3% of each period and hold uncertainty 0.05 ns; cells
-and nets get 5% OCV. Clocks made inside the design carry their master's name
+Setup uncertainty is 3% of each period, except that ``clk`` keeps the
+0.261 ns of 8.695 ns at 7.692 ns (3.4%), and hold uncertainty is 0.05 ns;
+cells and nets get 5% OCV. Clocks made inside the design carry their master's name
 as a prefix (``clk_occ_s0`` to ``clk_occ_s4``, ``pclk_occ``).
 
 The on-chip clock controller ``hsw_occ`` has a core channel with five
@@ -811,7 +812,7 @@ Timing budgets
      - 25 ns
      - against the slice's own test clock
    * - SRAM read
-     - 1.4 ns left
+     - about 0.3 ns left at 7.692 ns (+0.25 ns in r41), 1.3 ns at 8.695 ns
      - clock to ``B_DOUT`` is about 6.5 ns at slow, so the capture registers sit within 40 um of the pins
 
 Hold into the macros is about 0.8 ns on data and mask pins and 0.4 ns on
@@ -882,6 +883,13 @@ the three timers:
      - over +4 ns
      - one core period, 7.692 ns, as before one period of the faster clock
 
+Hold does not move with the period, but the repairs for the faster clock
+resize the drivers in front of it. It is judged in every mode at slow and
+fast, by sign-off at each level and by the flat check: r41 gave +0.078 ns in
+the slice, +0.040 ns in the top and +0.057 ns flat, each at fast. The macros'
+data and address pins, which need about 0.8 ns of hold at slow, keep the
+flow's extra 0.1 ns of hold uncertainty at their clock pins.
+
 At-speed capture needs no change of its own. The controller passes two
 pulses of the functional clock, so launch and capture lie one core period
 apart at whatever period the tester drives ``clk``, and the capture
@@ -926,18 +934,24 @@ figure with 0.35 ns added for a layout that changes:
 
 The budgets stand in ``constraints/speed_grade.tcl`` beside the period, the
 slice's constraints take them as the south edge's external delays, and the
-flat check judges the top against them on every build. The slice's scan
+flat check judges the top against them on every build. Both sides of the
+split err on the safe side: the measured input share already holds the top's
+last driver and wire, which the slice's constraints count again behind their
+driving cell, and the measured output share holds the setup uncertainty that
+the slice also takes. The slice's scan
 inputs and test controls take the input budget in the flow constraints, as
 they took the south edge's before.
 
 Power
 ~~~~~
 
-Dynamic power grows with the clock, so the block's power at the workload
-rises by up to 13% from 1.2.1 (23.39 mW per slice and 96.97 mW for the block,
-r36), to about 26.4 and 109.6 mW against release 1.2's budget of 27.7 and
-119.6 mW. The IR limit of 2% at 1.25 times the load applies to the load at
-130 MHz.
+Dynamic power grows with the clock. Scaled from release 1.2.1 (23.39 mW per
+slice and 96.97 mW for the block, r36) by 8.695 / 7.692, the estimate is
+26.4 and 109.6 mW against release 1.2's budget of 27.7 and 119.6 mW. The
+slice has less than 5% to spare on that estimate, and a layout sized for the
+faster clock switches more capacitance, so the figure that counts is the one
+that sign-off measures on the layout with the workload at 7.692 ns. The IR
+limit of 2% at 1.25 times the load applies to that load.
 
 History
 -------
