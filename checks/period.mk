@@ -1,4 +1,4 @@
-# Core clock period of every mode against the speed grade, as the timer holds it
+# Core clock period of every mode and the slice's south-edge shares against the speed grade, as the timer holds them
 
 PERIOD := $(BUILD)/checks/period
 PERIOD_NETLIST_hsw_slice = $(BUILD)/hsw_slice/synth.v
@@ -13,6 +13,8 @@ PERIOD_SESSIONS = hsw_slice/func hsw_slice/capture hsw_slice/flow hsw_slice/sdf 
 # what else must say the grade's period
 PERIOD_DESIGNS = design.json designs/hsw_slice.json
 PERIOD_PROTOCOLS = flow/handoff/protocol_hsw_slice.json flow/handoff/protocol_hsw_top.json
+# the slice's sign-off configuration, whose south-edge port budget must say the grade's shares
+PERIOD_SIGNOFF = signoff/hsw_slice.toml
 PERIOD_BENCH_VALUES = "bench-4state +period_ns=$(CORE_PERIOD)" "check-gate and check-gate-timed $(GATE_DEFINES)" \
   "check-gating-bist-retest CORE_PERIOD_NS and +period_ns=$(GATING_RETEST_PERIOD)" "bench-test-mode-case +period_ns=$(BENCH_PERIOD)" \
   "coverage +period_ns=$(COV_PERIOD)" "bench-sram-idle +period_ns=$(BENCH_SRAM_PERIOD)" \
@@ -43,7 +45,8 @@ period_run = rm -rf $(1) && mkdir -p $(1); \
     $(foreach session,$(PERIOD_SESSIONS),--session $(subst /, ,$(session)) \
       $(2)$(call period_file,$(word 1,$(subst /, ,$(session))),$(word 2,$(subst /, ,$(session)))) \
       $(1)/$(subst /,_,$(session))) \
-    --design $(PERIOD_DESIGNS) --protocol $(PERIOD_PROTOCOLS) --bench $(PERIOD_BENCH_VALUES) --report $(1)/period.rpt
+    --design $(PERIOD_DESIGNS) --protocol $(PERIOD_PROTOCOLS) --bench $(PERIOD_BENCH_VALUES) \
+    --signoff $(2)$(PERIOD_SIGNOFF) --report $(1)/period.rpt
 
 check-period: period-netlists
 	@echo "timing $(words $(PERIOD_SESSIONS)) sessions in $(PERIOD)/committed"

@@ -1,11 +1,14 @@
 #!/usr/bin/env python3
 """Core clock period of the constraints as the timer wrote them, and of the design, protocol and bench
-settings, against the speed grade."""
+settings, against the speed grade, and the slice's south-edge shares of the constraints and the sign-off
+configuration."""
 
 import argparse
+import fnmatch
 import json
 import re
 import sys
+import tomllib
 from pathlib import Path
 
 # Bounds that are not one core period, by level, mode, -from and -to as this script describes them
@@ -33,11 +36,23 @@ NOT_JUDGED = [
 # Modes that must hold at least one bound of one core period
 CORE_BOUND_MODES = ("func", "capture", "flow")
 
-# write_sdc's commands that hold no period and no maximum delay
+# Ports that take the grade's south-edge shares as their maximum delays, by slice mode, each pattern
+# matched against the ports of its direction. In flow the scan ports and the test controls take the
+# same shares.
+SOUTH_EDGE = {
+    ("hsw_slice", "func"): {"input": ["cfg_*", "bist_*"], "output": ["st_*", "ev_*", "bist_*"]},
+    ("hsw_slice", "capture"): {"input": ["cfg_*", "bist_*"], "output": ["st_*", "ev_*", "bist_*"]},
+    ("hsw_slice", "flow"): {"input": ["cfg_*", "bist_*", "scan_in*", "test_mode", "scan_en"],
+                            "output": ["st_*", "ev_*", "bist_*", "scan_out*"]},
+}
+
+# the sign-off configuration's port budget for the south edge
+SIGNOFF_SOUTH_NAMES = ("cfg_*", "st_*", "ev_*", "bist_*")
+
+# write_sdc's commands that hold no period, no maximum delay and no port delay
 OTHER_COMMANDS = {
     "current_design", "set_case_analysis", "set_clock_groups", "set_clock_uncertainty", "set_driving_cell",
-    "set_false_path", "set_input_delay", "set_load", "set_output_delay", "set_propagated_clock",
-    "set_timing_derate",
+    "set_false_path", "set_load", "set_propagated_clock", "set_timing_derate",
 }
 
 CLOCK_OPTIONS = {"-name", "-period", "-waveform", "-comment"}
@@ -48,6 +63,9 @@ GENERATED_FLAGS = {"-combinational", "-invert", "-add"}
 DELAY_OPTIONS = {"-from", "-to", "-through", "-rise_from", "-fall_from", "-rise_to", "-fall_to", "-rise_through",
                  "-fall_through", "-comment"}
 DELAY_FLAGS = {"-ignore_clock_latency", "-rise", "-fall", "-reset_path"}
+PORT_DELAY_OPTIONS = {"-clock", "-reference_pin"}
+PORT_DELAY_FLAGS = {"-clock_fall", "-level_sensitive", "-rise", "-fall", "-max", "-min", "-add_delay",
+                    "-network_latency_included", "-source_latency_included"}
 
 TOLERANCE_NS = 1e-6
 GET_OBJECTS = re.compile(r"\[get_(ports|clocks|pins|cells|nets)\s+(\{[^{}]*\}|[^\s\[\]]+)\]")
@@ -62,9 +80,9 @@ def same(value, grade):
     return value is not None and grade is not None and abs(value - grade) <= TOLERANCE_NS
 
 
-def versus(value, grade):
+def versus(value, grade, what="the core period"):
     """Nothing where a value equals the grade, else the grade beside it."""
-    return "" if same(number(value), grade) else f", not the core period {grade} ns"
+    return "" if same(number(value), grade) else f", not {what} {grade} ns"
 
 
 def number(text):
@@ -192,6 +210,17 @@ def read_clocks(path):
     return clocks, unit, variable
 
 
+def read_ports(path):
+    """The design's ports: name -> direction."""
+    ports = {}
+    for line in path.read_text().splitlines():
+        fields = line.split()
+        if len(fields) != 3 or fields[0] != "port":
+            raise Unparsed(f"{path}: line not understood: {line}")
+        ports[fields[1]] = fields[2]
+    return ports
+
+
 class Report:
     def __init__(self):
         self.lines, self.failed, self.judged = [], False, 0
@@ -205,13 +234,15 @@ class Report:
         self.lines.append(text)
 
 
-def judge_session(report, grade, level, mode, source, folder):
+def judge_session(report, grade, shares, level, mode, source, folder):
     where = f"{level} {mode} ({source})"
     done = folder / "session.done"
     written = folder / "written.sdc"
     clocks_file = folder / "clocks.txt"
+    ports_file = folder / "ports.txt"
     status = (folder / "status").read_text().strip() if (folder / "status").exists() else "none"
-    if status != "0" or not done.exists() or not written.exists() or not clocks_file.exists():
+    if status != "0" or not done.exists() or not written.exists() or not clocks_file.exists() \
+            or not ports_file.exists():
         report.item(False, f"{where}: the timer's session did not finish (exit {status}, {folder}/session.log)")
         return
 
@@ -248,6 +279,20 @@ def judge_session(report, grade, level, mode, source, folder):
                     raise Unparsed("set_max_delay without one value")
                 ends = {option: describe(objects(value)) for option, value in given.items() if option != "-comment"}
                 parsed.append(("delay", ends, number(positional[0]), None, line))
+            elif name in ("set_input_delay", "set_output_delay"):
+                given, flags, positional = options(rest, PORT_DELAY_OPTIONS, PORT_DELAY_FLAGS)
+                if len(positional) != 2 or number(positional[0]) is None:
+                    raise Unparsed(f"{name} without one value and one object list")
+                clock = objects(given["-clock"]) if "-clock" in given else []
+                setting = {
+                    "clock": clock[0][1] if len(clock) == 1 and clock[0][0] == "clocks" else None,
+                    "max": "-min" not in flags or "-max" in flags,
+                    "edges": [edge for edge in ("rise", "fall") if f"-{edge}" in flags] or ["rise", "fall"],
+                    "other": " ".join(sorted(flags - {"-rise", "-fall", "-max", "-min", "-add_delay"})
+                                      + [f"{option} {value}" for option, value in sorted(given.items())
+                                         if option != "-clock"]),
+                }
+                parsed.append(("port_delay", name, number(positional[0]), (setting, objects(positional[1])), line))
             else:
                 raise Unparsed(f"command {name} not understood")
         except Unparsed as fault:
@@ -307,6 +352,81 @@ def judge_session(report, grade, level, mode, source, folder):
     if mode in CORE_BOUND_MODES and not core_bounds:
         report.item(False, f"{where}: no set_max_delay of one core period")
 
+    if (level, mode) in SOUTH_EDGE:
+        try:
+            ports = read_ports(ports_file)
+        except Unparsed as fault:
+            report.item(False, f"{where}: {fault}")
+            return
+        for direction in ("input", "output"):
+            south_edge(report, where, direction, SOUTH_EDGE[(level, mode)][direction], shares[direction],
+                       core_clocks, ports, parsed)
+
+
+def south_edge(report, where, direction, patterns, share, core_clocks, ports, parsed):
+    """Every matching port of one direction must have one maximum delay from a core clock, the grade's
+    share."""
+    command = f"set_{direction}_delay"
+    names = sorted(name for name, way in ports.items()
+                   if way == direction and any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns))
+    if not names:
+        report.item(False, f"{where}: no {direction} port matches {' '.join(patterns)}")
+        return
+
+    settings = {name: {"rise": [], "fall": []} for name in names}
+    for kind, name, value, targets, line in parsed:
+        if kind != "port_delay" or name != command or not targets[0]["max"]:
+            continue
+        setting, found = targets
+        for target in found:
+            if target[0] == "ports" and target[1] in settings:
+                for edge in setting["edges"]:
+                    settings[target[1]][edge].append((setting["clock"], value, setting["other"]))
+
+    # ports grouped by what the timer holds
+    groups = {}
+    for name, edges in settings.items():
+        key = tuple(tuple(sorted(edges[edge], key=str)) for edge in ("rise", "fall"))
+        groups.setdefault(key, []).append(name)
+    for (rise, fall), group in sorted(groups.items(), key=lambda item: item[1][0]):
+        held = [(" -rise", rise), (" -fall", fall)] if rise != fall else [("", rise)]
+        text = ", ".join(f"{command}{edge} -max " + " and ".join(
+            f"{value:g} -clock {clock}" + (f" {other}" if other else "") for clock, value, other in entries)
+            if entries else f"no {command}{edge} -max" for edge, entries in held)
+        passed = rise == fall and len(rise) == 1 and rise[0][0] in core_clocks and same(rise[0][1], share) \
+            and not rise[0][2]
+        ports_text = describe([("ports", name) for name in group])
+        count = f"{len(group)} south-edge {direction}" + ("s" if len(group) > 1 else "")
+        report.item(passed, f"{where}: {text} on {count}, {ports_text}, "
+                    + (f"the south {direction} share" if passed else f"not the south {direction} share {share} ns"))
+
+
+def signoff_ports(report, path, shares):
+    """The sign-off configuration's budget for the south-edge ports against the grade's shares."""
+    try:
+        data = tomllib.loads(path.read_text())
+    except (OSError, UnicodeDecodeError, tomllib.TOMLDecodeError) as fault:
+        report.item(False, f"{path}: not read, {fault}")
+        return
+    timing = data.get("timing")
+    entries = timing.get("port") if isinstance(timing, dict) else None
+    names = " ".join(SIGNOFF_SOUTH_NAMES)
+    found = [entry for entry in entries if isinstance(entry, dict) and isinstance(entry.get("name"), list)
+             and set(SIGNOFF_SOUTH_NAMES) <= set(entry["name"])] if isinstance(entries, list) else []
+    if len(found) != 1:
+        report.item(False, f"{path}: {len(found)} [[timing.port]] entries name {names}, not one")
+        return
+    for key, direction in (("input_ns", "input"), ("output_ns", "output")):
+        value = found[0].get(key)
+        pair = isinstance(value, list) and len(value) == 2 \
+            and all(isinstance(bound, (int, float)) and not isinstance(bound, bool) for bound in value)
+        if not pair:
+            report.item(False, f"{path}: [[timing.port]] {names}: {key} "
+                        + ("not given" if value is None else f"{value!r} is not a pair of numbers"))
+            continue
+        report.item(same(value[1], shares[direction]), f"{path}: [[timing.port]] {names}: {key}[1] {value[1]:g}"
+                    + versus(value[1], shares[direction], f"the south {direction} share"))
+
 
 def clock_entries(report, path, key, field_names, grade):
     try:
@@ -331,23 +451,36 @@ def main():
     parser.add_argument("--design", nargs="*", type=Path, default=[])
     parser.add_argument("--protocol", nargs="*", type=Path, default=[])
     parser.add_argument("--bench", nargs="*", default=[], metavar="WHAT=VALUE")
+    parser.add_argument("--signoff", required=True, type=Path, help="the slice's sign-off configuration")
     parser.add_argument("--report", required=True, type=Path)
     args = parser.parse_args()
 
     report = Report()
-    grade = None
+    variables = ("core_period", "south_input_share", "south_output_share")
     try:
-        found = re.findall(r"^set core_period +([0-9.]*[0-9]) *$", args.grade.read_text(), re.MULTILINE)
-        grade = number(found[0]) if len(found) == 1 else None
+        text = args.grade.read_text()
+        found = {variable: re.findall(rf"^set {variable} +([0-9.]*[0-9]) *$", text, re.MULTILINE)
+                 for variable in variables}
     except OSError as fault:
-        found = [str(fault)]
-    report.note(f"Speed grade {args.grade}: core period {grade} ns")
-    report.item(grade is not None, f"{args.grade}: sets core_period once, to a number ({', '.join(found) or 'none'})")
+        found = {variable: [str(fault)] for variable in variables}
+    values = {variable: number(found[variable][0]) if len(found[variable]) == 1 else None for variable in variables}
+    grade = values["core_period"]
+    shares = {"input": values["south_input_share"], "output": values["south_output_share"]}
+    report.note(f"Speed grade {args.grade}: core period {grade} ns, "
+                f"south-edge shares {shares['input']} ns in and {shares['output']} ns out")
+    for variable in variables:
+        report.item(values[variable] is not None,
+                    f"{args.grade}: sets {variable} once, to a number ({', '.join(found[variable]) or 'none'})")
 
     if not args.session:
         report.item(False, "no timer session given")
     for level, mode, source, folder in args.session:
-        judge_session(report, grade, level, mode, source, Path(folder))
+        judge_session(report, grade, shares, level, mode, source, Path(folder))
+    judged = {(level, mode) for level, mode, _, _ in args.session}
+    for level, mode in SOUTH_EDGE:
+        if (level, mode) not in judged:
+            report.item(False, f"{level} {mode}: no timer session for its south-edge shares")
+    signoff_ports(report, args.signoff, shares)
     for level, mode, reason in NOT_JUDGED:
         report.note(f"not judged: {level} {mode}, since {reason}")
 

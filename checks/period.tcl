@@ -27,4 +27,11 @@ foreach clock [all_clocks] {
 }
 close $file
 
+# Ports and their directions
+set file [open $::env(PERIOD_OUT)/ports.txt w]
+foreach port [get_ports *] {
+  puts $file "port [get_full_name $port] [get_property $port direction]"
+}
+close $file
+
 close [open $::env(PERIOD_OUT)/session.done w]
