@@ -2,20 +2,27 @@
 """A copy of the constraints for another speed grade in which one core-period bound was missed: the
 grade file says the new period, and the top's func mode still bounds the TAP-to-core crossing by
 the committed period as a literal. The slice's clocks for its SDF are copied beside them, so that
-they read the copied grade."""
+they read the copied grade. The copied sign-off configuration of the slice gives the south-edge
+inputs a budget other than the grade's share."""
 
 import argparse
+import json
+import re
 import shutil
 import sys
+import tomllib
 from pathlib import Path
 
 BOUND = "set_max_delay $core_period -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk_occ_s0]\n"
 HEADER = "# Bad input of make check-period-case, written by tests/cases/period_stale_bound.py: {}\n"
+SOUTH_NAMES = ["cfg_*", "st_*", "ev_*", "bist_*"]
 
 parser = argparse.ArgumentParser(description=__doc__)
 parser.add_argument("--out", required=True, type=Path, help="folder of the copied tree")
 parser.add_argument("--grade", required=True, help="period of the copy's grade, ns")
 parser.add_argument("--stale", required=True, help="period left in the one bound, ns")
+parser.add_argument("--input-share", required=True, type=float,
+                    help="the sign-off configuration's budget for the south-edge inputs, ns")
 args = parser.parse_args()
 GRADE = args.grade
 STALE = args.stale
@@ -40,4 +47,25 @@ if text.count(BOUND) != 1:
     sys.exit("period_stale_bound.py: constraints/hsw_top/func.sdc has no single bound from tck to clk_occ_s0")
 func.write_text(HEADER.format(f"the bound from tck to clk_occ_s0 left at {STALE} ns")
                 + text.replace(BOUND, BOUND.replace("$core_period", STALE)))
-print(f"grade {GRADE} ns, hsw_top func: set_max_delay {STALE} -from tck -to clk_occ_s0")
+
+# sign-off budget of the south-edge inputs
+shares = re.findall(r"^set south_input_share +([0-9.]*[0-9]) *$", grade.read_text(), re.MULTILINE)
+if len(shares) != 1 or float(shares[0]) == args.input_share:
+    sys.exit(f"period_stale_bound.py: the grade's south input share {shares} is not one value other than "
+             f"{args.input_share:g}")
+text = Path("signoff/hsw_slice.toml").read_text()
+entries = [entry for entry in text.split("[[") if f"name = {json.dumps(SOUTH_NAMES)}\n" in entry]
+budgets = re.findall(r"^input_ns = \[.*\]$", entries[0], re.MULTILINE) if len(entries) == 1 else []
+if len(budgets) != 1:
+    sys.exit("period_stale_bound.py: signoff/hsw_slice.toml has no single south-edge entry with input_ns")
+budget = re.sub(r", *[0-9.]+\]$", f", {args.input_share:g}]", budgets[0])
+(args.out / "signoff").mkdir()
+signoff = args.out / "signoff" / "hsw_slice.toml"
+signoff.write_text(HEADER.format(f"the south-edge inputs' budget set to {args.input_share:g} ns")
+                   + text.replace(entries[0], entries[0].replace(budgets[0], budget)))
+copied = [port for port in tomllib.loads(signoff.read_text())["timing"]["port"] if port.get("name") == SOUTH_NAMES]
+if len(copied) != 1 or copied[0].get("input_ns", [])[1:] != [args.input_share]:
+    sys.exit("period_stale_bound.py: the copied sign-off configuration does not hold the new budget")
+
+print(f"grade {GRADE} ns, hsw_top func: set_max_delay {STALE} -from tck -to clk_occ_s0, "
+      f"sign-off south-edge inputs {args.input_share:g} ns")
