@@ -57,30 +57,34 @@ check-period: period-netlists
 # (tests/cases/period_stale_bound.py). The check must fail on that bound and pass every other bound
 # and clock of the copy, and the design and protocol files and the benches' periods, which still
 # say the committed period, must fail as well. The copy's sign-off configuration also gives the
-# slice's south-edge inputs 0.01 ns less than the grade's share. That budget must fail, while the
-# slice's port delays keep the share and pass.
+# slice's south-edge inputs 0.01 ns less than the grade's share, and the slice's capture mode gives
+# its south-edge outputs 0.01 ns more. Both must fail, while the slice's other port delays keep the
+# share and pass.
 PERIOD_CASE := $(PERIOD)/case
 PERIOD_CASE_GRADE := $(if $(filter 7.692,$(CORE_PERIOD)),6.667,7.692)
 PERIOD_CASE_BOUND := FAIL: hsw_top func (.*constraints/hsw_top/func.sdc): set_max_delay $(CORE_PERIOD) -from clocks tck -to clocks clk_occ_s0, not the core period $(PERIOD_CASE_GRADE) ns
 # deferred, since checks/sta.mk reads the share from the grade after this file
 PERIOD_CASE_INPUT_SHARE = $(shell $(PYTHON) -c 'print(round($(STA_SHARE_INPUT_NS) - 0.01, 6))')
 PERIOD_CASE_SHARE = FAIL: $(PERIOD_CASE)/tree/$(PERIOD_SIGNOFF): [[timing.port]] cfg_* st_* ev_* bist_*: input_ns[1] $(PERIOD_CASE_INPUT_SHARE), not the south input share $(STA_SHARE_INPUT_NS) ns
+PERIOD_CASE_OUTPUT_DELAY = $(shell $(PYTHON) -c 'print(round($(STA_SHARE_OUTPUT_NS) + 0.01, 6))')
+PERIOD_CASE_OUTPUTS = FAIL: hsw_slice capture (.*constraints/hsw_slice/capture.sdc): set_output_delay -max $(PERIOD_CASE_OUTPUT_DELAY) -clock clk on [0-9]* south-edge outputs, ports .*, not the south output share $(STA_SHARE_OUTPUT_NS) ns
 
 check-period-case: period-netlists tests/cases/period_stale_bound.py
 	$(PYTHON) tests/cases/period_stale_bound.py --out $(PERIOD_CASE)/tree --grade $(PERIOD_CASE_GRADE) --stale $(CORE_PERIOD) \
-	  --input-share $(PERIOD_CASE_INPUT_SHARE)
+	  --input-share $(PERIOD_CASE_INPUT_SHARE) --output-delay $(PERIOD_CASE_OUTPUT_DELAY)
 	@echo "timing $(words $(PERIOD_SESSIONS)) sessions in $(PERIOD_CASE)/run"
 	@if $(call period_run,$(PERIOD_CASE)/run,$(PERIOD_CASE)/tree/) > $(PERIOD_CASE)/judge.log 2>&1; then \
-	  cat $(PERIOD_CASE)/judge.log; echo "check-period passed a bound left at the old period and a sign-off budget off the share"; \
+	  cat $(PERIOD_CASE)/judge.log; echo "check-period passed a bound left at the old period and port budgets off the shares"; \
 	  exit 1; fi
 	grep -x "period: FAIL" $(PERIOD_CASE)/run/period.rpt
 	grep -x "$(PERIOD_CASE_BOUND)" $(PERIOD_CASE)/run/period.rpt
-	test "$$(grep '^FAIL: hsw_' $(PERIOD_CASE)/run/period.rpt | wc -l)" = 1
+	grep -x "$(PERIOD_CASE_OUTPUTS)" $(PERIOD_CASE)/run/period.rpt
+	test "$$(grep '^FAIL: hsw_' $(PERIOD_CASE)/run/period.rpt | wc -l)" = 2
 	test "$$(grep -c '^PASS: hsw_top func .*set_max_delay $(PERIOD_CASE_GRADE) ' $(PERIOD_CASE)/run/period.rpt)" = 5
 	test "$$(grep -c '^FAIL: .*json: ' $(PERIOD_CASE)/run/period.rpt)" = 6
 	test "$$(grep -c '^FAIL: the Makefile gives ' $(PERIOD_CASE)/run/period.rpt)" = 8
 	grep -Fx "$(PERIOD_CASE_SHARE)" $(PERIOD_CASE)/run/period.rpt
 	test "$$(grep -c '^FAIL: .*toml: ' $(PERIOD_CASE)/run/period.rpt)" = 1
-	test "$$(grep -c '^PASS: hsw_slice .*, the south \(in\|out\)put share$$' $(PERIOD_CASE)/run/period.rpt)" = 6
-	test "$$(grep -c '^FAIL' $(PERIOD_CASE)/run/period.rpt)" = 16
+	test "$$(grep -c '^PASS: hsw_slice .*, the south \(in\|out\)put share$$' $(PERIOD_CASE)/run/period.rpt)" = 5
+	test "$$(grep -c '^FAIL' $(PERIOD_CASE)/run/period.rpt)" = 17
 	grep "^FAIL" $(PERIOD_CASE)/run/period.rpt

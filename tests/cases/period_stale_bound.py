@@ -3,7 +3,8 @@
 grade file says the new period, and the top's func mode still bounds the TAP-to-core crossing by
 the committed period as a literal. The slice's clocks for its SDF are copied beside them, so that
 they read the copied grade. The copied sign-off configuration of the slice gives the south-edge
-inputs a budget other than the grade's share."""
+inputs a budget other than the grade's share, and the slice's capture mode gives its south-edge
+outputs a literal delay other than the share."""
 
 import argparse
 import json
@@ -14,6 +15,7 @@ import tomllib
 from pathlib import Path
 
 BOUND = "set_max_delay $core_period -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk_occ_s0]\n"
+CAPTURE_OUTPUTS = "set_output_delay {*}$outside -max $south_output_share $south_outputs\n"
 HEADER = "# Bad input of make check-period-case, written by tests/cases/period_stale_bound.py: {}\n"
 SOUTH_NAMES = ["cfg_*", "st_*", "ev_*", "bist_*"]
 
@@ -23,6 +25,8 @@ parser.add_argument("--grade", required=True, help="period of the copy's grade, 
 parser.add_argument("--stale", required=True, help="period left in the one bound, ns")
 parser.add_argument("--input-share", required=True, type=float,
                     help="the sign-off configuration's budget for the south-edge inputs, ns")
+parser.add_argument("--output-delay", required=True, type=float,
+                    help="the slice's capture delay of the south-edge outputs, ns")
 args = parser.parse_args()
 GRADE = args.grade
 STALE = args.stale
@@ -67,5 +71,19 @@ copied = [port for port in tomllib.loads(signoff.read_text())["timing"]["port"] 
 if len(copied) != 1 or copied[0].get("input_ns", [])[1:] != [args.input_share]:
     sys.exit("period_stale_bound.py: the copied sign-off configuration does not hold the new budget")
 
+# capture delay of the slice's south-edge outputs
+shares = re.findall(r"^set south_output_share +([0-9.]*[0-9]) *$", grade.read_text(), re.MULTILINE)
+if len(shares) != 1 or float(shares[0]) == args.output_delay:
+    sys.exit(f"period_stale_bound.py: the grade's south output share {shares} is not one value other than "
+             f"{args.output_delay:g}")
+capture = args.out / "constraints" / "hsw_slice" / "capture.sdc"
+text = capture.read_text()
+if text.count(CAPTURE_OUTPUTS) != 1:
+    sys.exit("period_stale_bound.py: constraints/hsw_slice/capture.sdc has no single south-edge output delay")
+capture.write_text(HEADER.format(f"the south-edge outputs' delay set to {args.output_delay:g} ns")
+                   + text.replace(CAPTURE_OUTPUTS, CAPTURE_OUTPUTS.replace("$south_output_share",
+                                                                           f"{args.output_delay:g}")))
+
 print(f"grade {GRADE} ns, hsw_top func: set_max_delay {STALE} -from tck -to clk_occ_s0, "
-      f"sign-off south-edge inputs {args.input_share:g} ns")
+      f"sign-off south-edge inputs {args.input_share:g} ns, hsw_slice capture south-edge outputs "
+      f"{args.output_delay:g} ns")
