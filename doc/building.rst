@@ -96,7 +96,7 @@ also once on a bad input that it must reject:
    * - ``check-sta``
      - flat timing of the block with the clock tree, shift edge separation, the nets across the slice boundary and the top's share of the slices' south-edge budgets
    * - ``check-period``, ``check-period-case``
-     - the core clock period of every mode of both levels against the speed grade, on a copy graded at another period with one bound left at the committed one
+     - the core clock period of every mode of both levels and the slice's south-edge shares against the speed grade, on a copy graded at another period with one bound left at the committed one and the slice's sign-off input budget and capture output delay 0.01 ns off the shares
    * - ``check-physical``
      - hold buffers by function (every delay cell, and every cell that the flow's hold repairs recorded beside the final DEF), utilization, channels, IR drop at shift load and current density, with sign-off's power of each level as the functional load
    * - ``check-antenna``, ``check-antenna-case``
@@ -153,8 +153,12 @@ in the timer and judges what the timer writes back out: every clock on ``clk``
 and every clock generated from it must have the grade's period, and every
 ``set_max_delay`` must be one core period unless the check's table lists it as
 another bound with its reason. The design files, the test protocols and the
-benches' periods must match the grade too. The slice's shift mode is left out,
-since its ``clk`` carries the test clock.
+benches' periods must match the grade too. The grade's south-edge shares must
+be the maximum delay of every south-edge port in the slice's func, capture
+and flow modes (in flow also of the scan ports and test controls), and the
+south-edge entry of ``signoff/hsw_slice.toml``, which cannot read the grade,
+must repeat them. The slice's shift mode is left out, since its ``clk``
+carries the test clock.
 
 Hand-off
 --------
