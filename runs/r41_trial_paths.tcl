@@ -50,8 +50,8 @@ proc path_group {start end} {
   return "core logic"
 }
 
-set out [open $::env(TRIAL_OUT) w]
-puts $out [format "%-18s %8s %8s %5s %8s %8s %6s  %s" group slack start_ns cells cell_ns wire_ns wire% "start -> end"]
+set paths_file [open $::env(TRIAL_OUT) w]
+puts $paths_file [format "%-18s %8s %8s %5s %8s %8s %6s  %s" group slack start_ns cells cell_ns wire_ns wire% "start -> end"]
 foreach path_end [find_timing_paths -path_delay max {*}$scene_args -group_path_count 100000 \
     -endpoint_path_count 1 -slack_max $slack_max -sort_by_slack] {
   set start [get_property $path_end startpoint]
@@ -80,8 +80,8 @@ foreach path_end [find_timing_paths -path_delay max {*}$scene_args -group_path_c
   }
   set total [expr {$cell_delay + $wire_delay}]
   set wire_share [expr {$total > 0 ? 100.0 * $wire_delay / $total : 0.0}]
-  puts $out [format "%-18s %8.3f %8.3f %5d %8.3f %8.3f %6.1f  %s -> %s" [path_group $start $end] \
+  puts $paths_file [format "%-18s %8.3f %8.3f %5d %8.3f %8.3f %6.1f  %s -> %s" [path_group $start $end] \
     [get_property $path_end slack] $launch $cells $cell_delay $wire_delay $wire_share \
     [get_full_name $start] [get_full_name $end]]
 }
-close $out
+close $paths_file
