@@ -53,6 +53,16 @@ def with_added(line, extra):
     return head.group(1) + " ".join(f"({low:.4f}::{high:.4f})" for low, high in total) + ")\n"
 
 
+def iopath_with_added(line, extra):
+    """An IOPATH line with extra rise and fall delays added to its own."""
+    head = re.match(r"^(\s*\(IOPATH \S+ \S+ )(.*)\)\s*$", line)
+    if not head:
+        fail(f"unparsed arc '{line.strip()}'")
+    own = triples(head.group(2))
+    total = [(a + c, b + d) for (a, b), (c, d) in zip(own, extra)]
+    return head.group(1) + " ".join(f"({low:.4f}::{high:.4f})" for low, high in total) + ")\n"
+
+
 def cells(lines):
     """Start and end line of every CELL block."""
     start = None
@@ -87,8 +97,6 @@ def main():
     parser.add_argument("--moved-wires", help="top: file that takes the wires into the dropped cells' pins")
     parser.add_argument("--port-wires", help="hardened level: the top's wires into its pins, from --moved-wires")
     parser.add_argument("--instance", help="hardened level: its instance in the top")
-    parser.add_argument("--port-wire-limit", type=float, default=0.01,
-                        help="ns, the longest wire to a port of the level that may go unapplied")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -123,8 +131,15 @@ def main():
     sync_stages = set()
     used = set()
     moved_wires = []
-    port_wires = 0
-    port_wire_max = 0.0
+
+    # The simulator applies no wire to a port of the level itself, so each such wire is added to
+    # the arcs of the cell that drives it.
+    port_wires = {}
+    for line in lines:
+        wire = INTERCONNECT.match(line)
+        if wire and owner(wire.group(2)) is None:
+            port_wires[wire.group(1)] = triples(line.split(None, 3)[3])
+    folded = set()
 
     out = []
     dropped_cells = 0
@@ -160,15 +175,7 @@ def main():
                 if ends[1] in drop_instances:
                     moved_wires.append((ends[1], sink[len(ends[1]) + 1:], line.split(None, 3)[3].rstrip()[:-1]))
                     continue
-                # The simulator applies no wire to a port of the level itself either. These wires
-                # are a few ps at most, against bench samples that keep ns from every edge, so
-                # they go, and one over --port-wire-limit stops the run.
                 if ends[1] is None:
-                    delay = max(value for pair in triples(line.split(None, 3)[3]) for value in pair)
-                    if delay > args.port_wire_limit:
-                        fail(f"wire to the port {sink} is {delay} ns, over {args.port_wire_limit} ns")
-                    port_wires += 1
-                    port_wire_max = max(port_wire_max, delay)
                     continue
                 if ends[0] is None and incoming:
                     if source not in incoming:
@@ -198,6 +205,10 @@ def main():
             if check:
                 line = check.group(1) + check.group(3) + check.group(4)
                 reconditioned += 1
+            arc = re.match(r"^\s*\(IOPATH \S+ (\S+) ", line)
+            if arc and f"{instance}.{arc.group(1)}" in port_wires:
+                line = iopath_with_added(line, port_wires[f"{instance}.{arc.group(1)}"])
+                folded.add(f"{instance}.{arc.group(1)}")
             result.append(line)
             for clock, target in copies.get(celltype, []):
                 arc = re.match(r"^(\s*\(IOPATH )" + re.escape(clock) + r"( .*)$", line, re.S)
@@ -207,6 +218,9 @@ def main():
         out += result
     out += lines[position:]
 
+    if set(port_wires) != folded:
+        fail(f"{len(set(port_wires) - folded)} wires to the level's ports meet no arc of their driver, "
+             f"first {sorted(set(port_wires) - folded)[:3]}")
     if unknown:
         fail(f"{len(unknown)} names of {args.sdf} are not in {args.netlist}, first {unknown[:3]}")
     if dropped_cells != args.expect_dropped:
@@ -230,7 +244,8 @@ def main():
     print(f"{args.out}: {dropped_cells} view cells and {dropped_wires} wires to inert cells dropped, "
           f"{copied} read arcs copied to the BIST clocks, {reconditioned} check conditions kept on the clock "
           f"alone, {len(moved_wires)} wires into hardened instances moved out, {len(used)} pins given the top's "
-          f"wire, {port_wires} wires to the level's ports dropped (at most {port_wire_max:.4f} ns), "
+          f"wire, {len(folded)} wires to the level's ports added to their drivers' arcs (at most "
+          f"{max([value for values in port_wires.values() for pair in values for value in pair], default=0.0):.4f} ns), "
           f"{dropped_checks} bit-mask checks dropped, {sync_checks} D checks of {len(sync_stages)} synchronizer "
           f"first stages dropped")
 
