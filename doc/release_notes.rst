@@ -46,9 +46,9 @@ ports in the flow from the same point as shift does (r35). The top now holds
 
 Figures come from run r36, SIGNOFF PASS on both levels with ``--record`` and
 the own checks on the build of ``4cc488f``, and from ``make signoff`` on a
-clean checkout of ``f082c55`` (run r37), with the release run and the
-hand-off on that build (run r38). The RTL is that of 1.2 (frozen from
-``71a1740``).
+clean checkout of ``f082c55`` (run r37). The release run and the hand-off
+ran on a second clean build, of ``b3fd1b7`` (run r38), which is release
+1.2.1's commit. The RTL is that of 1.2 (frozen from ``71a1740``).
 
 Runs
 ~~~~
@@ -65,6 +65,12 @@ Runs
      - Layouts of 1.2.1, step by step from 6.70% to 5.23% in the top (``runs/r35_hold_cells_fix.rst``).
    * - r36
      - SIGNOFF PASS on ``hsw_slice`` (29 checks) and ``hsw_top`` (30), recorded in ``runs/signoff.csv``; own checks pass on the same build (``runs/r36_signoff_1p2p1.rst``).
+   * - r37
+     - ``make signoff`` once from a clean checkout of ``f082c55``: both levels SIGNOFF PASS, own checks passed, ``runs/signoff.csv`` and the routed files as in r36 (``runs/r37_clean_signoff.rst``).
+   * - r38
+     - ``make signoff`` again from a clean checkout of ``b3fd1b7``, then ``signoff run --release`` on both levels (SIGNOFF PASS, 30 and 31 checks), ``make handoff`` and ``handoff-check`` PASS.
+   * - r39
+     - CI on a clean clone of ``b3fd1b7``, passed.
 
 Main figures
 ~~~~~~~~~~~~

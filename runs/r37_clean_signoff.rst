@@ -57,3 +57,40 @@ give repeated:
      - 64.1% of a capacitance limit
    * - ``checks/clock_gates/hsw_slice.rpt``, ``hsw_top.rpt``
      - the gates' places and arrivals
+
+r38: release run and hand-off
+-----------------------------
+
+The machine was restarted after r37, and its build folders were lost, so the
+release run could not use r37's build. ``make signoff`` ran once more on a
+fresh clone of ``b3fd1b7`` (the same design files as ``f082c55``) with an
+empty build folder and an empty ``HOME``, and passed as r37 did::
+
+    SIGNOFF PASS hsw_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS hsw_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+    own checks passed
+    make signoff passed
+
+It took 6,970 s, since other runs shared the machine. ``runs/signoff.csv``
+came out byte for byte as committed. On that build::
+
+    signoff run signoff/hsw_slice.toml --release -j 8
+    SIGNOFF PASS hsw_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    signoff run signoff/hsw_top.toml --release -j 8
+    SIGNOFF PASS hsw_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+``record`` passed 19 of 19 items on each level. ``make handoff LEVEL=hsw_top``
+wrote both levels' hand-off (24 files in each manifest, ``SOURCE`` naming
+``b3fd1b7`` with no local change), and ``make handoff-check`` timed the
+handed-off views and constraints against the routed levels in every mode and
+corner with the same figures (``handoff-check: PASS``; func at slow +2.093
+ns setup, shift at fast +0.035 ns hold). ``make handoff-cases`` saw each of
+the hand-off's checks fail on its bad input. The hand-off's own steps ran
+synthesis and the slice's views again under their thread count; the
+netlist came out the same, so the routed levels were not rebuilt.
+
+r39: CI
+-------
+
+``.ci/run`` on a clean clone of ``b3fd1b7`` with an empty ``HOME`` passed in
+585 s.
