@@ -49,9 +49,10 @@ $(STRICT_ANTENNA_DIR)/top/antenna.passed: $(STRICT_ANTENNA_GDS) $(STRICT_ANTENNA
 	touch $@
 
 # Bad input: the same GDS with every antenna diode taken out, the slices' and the top's, and one
-# west input of u_slice0 cut from the top's route and joined to a long TopMetal2 wire in the
-# margin. The check must find the slice's gate behind that pin over the limit.
-STRICT_ANTENNA_CASE_SLICE = u_slice0
+# west input of a slice cut from the top's route and joined to a long TopMetal2 wire in the
+# margin. The check must find the slice's gate behind that pin over the limit. The slices are
+# tried in order, since the top's routing may leave no room for the wire beside one of them.
+STRICT_ANTENNA_CASE_SLICES = u_slice0 u_slice1 u_slice2 u_slice3
 STRICT_ANTENNA_CASE := $(STRICT_ANTENNA_DIR)/case
 
 check-antenna-case: $(STRICT_ANTENNA_CASE)/no_diodes.gds $(STRICT_ANTENNA_DECK) $(STRICT_ANTENNA_SCRIPTS)
@@ -60,11 +61,16 @@ check-antenna-case: $(STRICT_ANTENNA_CASE)/no_diodes.gds $(STRICT_ANTENNA_DECK) 
 	  echo "check-antenna passed a GDS without antenna diodes and with a long wire on a slice input"; exit 1; fi
 	! grep "^ERROR" $(STRICT_ANTENNA_CASE)/check/antenna.rpt
 	tail -n 1 $(STRICT_ANTENNA_CASE)/check/antenna.rpt | grep -Ex "antenna: FAIL \([0-9]+ violations\)"
-	grep -E "^  Ant\.b_TopMetal2 +at .* $(STRICT_ANTENNA_CASE_SLICE)/" $(STRICT_ANTENNA_CASE)/check/antenna.rpt
+	grep -E "^  Ant\.b_TopMetal2 +at .* $$(cat $(STRICT_ANTENNA_CASE)/slice.txt)/" $(STRICT_ANTENNA_CASE)/check/antenna.rpt
 
 $(STRICT_ANTENNA_CASE)/no_diodes.gds: $(STRICT_ANTENNA_GDS) $(STRICT_ANTENNA_SLICE_GDS) $(STRICT_ANTENNA_SLICE_LEF) tests/cases/antenna_no_diodes.py
 	@mkdir -p $(@D)
-	$(GDS_PYTHON) tests/cases/antenna_no_diodes.py --gds $(STRICT_ANTENNA_GDS) --top $(STRICT_ANTENNA_TOP) \
-	  --diode $(ANTENNA_DIODE) --slice-instance $(STRICT_ANTENNA_CASE_SLICE) --slice-lef $(STRICT_ANTENNA_SLICE_LEF) \
-	  --out $@ > $(@D)/no_diodes.log 2>&1 || { cat $(@D)/no_diodes.log; exit 1; }
-	cat $(@D)/no_diodes.log
+	rm -f $(@D)/slice.txt
+	for slice in $(STRICT_ANTENNA_CASE_SLICES); do \
+	  if $(GDS_PYTHON) tests/cases/antenna_no_diodes.py --gds $(STRICT_ANTENNA_GDS) --top $(STRICT_ANTENNA_TOP) \
+	      --diode $(ANTENNA_DIODE) --slice-instance $$slice --slice-lef $(STRICT_ANTENNA_SLICE_LEF) \
+	      --out $@ > $(@D)/no_diodes_$$slice.log 2>&1; then echo $$slice > $(@D)/slice.txt; break; fi; \
+	  tail -n 1 $(@D)/no_diodes_$$slice.log; \
+	done
+	test -s $(@D)/slice.txt || { echo "no slice had room for the case's wire"; rm -f $@; exit 1; }
+	cat $(@D)/no_diodes_$$(cat $(@D)/slice.txt).log
