@@ -17,9 +17,12 @@ byte to the working build (r21). Behaviour at the ports and the registers is
 in the interface document, and the reasons behind the figures are in the
 specification.
 
-These notes are for release 1.2.1, which changes the layout of release 1.2
-and nothing at the pins: section Changes in release 1.2.1 lists what is new
-for the chip, with the figures of run r36. Release 1.2 puts the register
+These notes are for release 1.3, the 130 MHz speed grade: the core clock at
+7.692 ns, with new layouts, timing views, constraints and power figures, and
+nothing changed at the pins. Section Changes in release 1.3 lists what is new
+for the chip, with the figures of run r42. Release 1.2.1 changed the layout
+of release 1.2 and nothing at the pins: section Changes in release 1.2.1
+lists what it changed, with the figures of run r36. Release 1.2 puts the register
 groups that hold at
 the workload behind clock gates (specification, section Clock gating), which
 lowers the block's functional power from 140.75 mW to 96.59 mW at the
@@ -226,7 +229,7 @@ Clocks
      - source
      - relation
    * - ``clk``
-     - 8.695 ns (115 MHz)
+     - 7.692 ns (130 MHz) from release 1.3; 8.695 ns (115 MHz) up to 1.2.1
      - the chip's core clock
      - asynchronous to ``pclk`` and ``tck``
    * - ``pclk``
@@ -242,8 +245,9 @@ Clocks
      - the tester
      - used only with ``test_mode`` = 1, and never together with ``clk`` and ``pclk`` at a register
 
-The constraints allow 3% of each period for setup uncertainty and 0.05 ns for
-hold, and the chip's clock jitter must fit inside that. The clocks that cross
+The constraints allow 0.261 ns of setup uncertainty on ``clk`` (3.4% of
+7.692 ns), 3% of the other clocks' periods, and 0.05 ns for hold, and the
+chip's clock jitter must fit inside that. The clocks that cross
 between ``clk``, ``pclk`` and ``tck`` do so only through two-flop
 synchronizers, so the chip may derive them from any sources.
 
@@ -794,6 +798,53 @@ The hand-off of release 1.2 is written by ``make handoff LEVEL=hsw_top`` into
 with the committed constraints in all nine sessions of each level. With the
 delivered parasitics the slice's worst setup at slow is +0.420 ns and its
 worst hold at fast +0.053 ns, and the top's +1.705 ns and +0.054 ns.
+
+Changes in release 1.3
+----------------------
+
+Release 1.3 runs the core clock at 130 MHz (7.692 ns) on release 1.2.1's RTL,
+ports, outline, pins, macro and slice places, grid and channels (``make
+check-abstract`` against 1.1's routed DEFs, r42). Both levels were laid out
+anew for the new period. For the chip:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 62 12
+
+   * - item
+     - release 1.3
+     - run
+   * - ports, pins and their behaviour
+     - unchanged; the RTL is 1.2's
+     - r42
+   * - core clock
+     - ``clk`` at 7.692 ns at the slow corner, with 0.261 ns of setup uncertainty; in capture the controller's two pulses come one such period apart. ``pclk``, ``tck`` and the test clocks are unchanged
+     - r42
+   * - port budgets at the block's pins
+     - unchanged in ns: demodulators 3.9 ns, framer 4.3 ns, APB 8 ns, scan and TAP 25 ns, each counted from the clock's arrival at the registers that the port meets
+     - r42
+   * - constraints
+     - every mode's core clock and core-period bound at 7.692 ns, from ``constraints/speed_grade.tcl``; the hand-off's SDC files are written from them
+     - r42
+   * - timing views
+     - new for both levels, from the 1.3 layouts; the top with the slices' views has +1.248 ns of setup at slow (the demodulator inputs) and +0.041 ns of hold at fast (shift)
+     - r42
+   * - power at the workload (sign-off, typical corner)
+     - slice 26.44 mW, block 109.51 mW at 130 MHz (1.2.1 at 115 MHz: 23.39 and 96.97; budget 27.7 and 119.6)
+     - r42
+   * - static IR and current density at the new load
+     - 0.039% in a slice and 0.338% in the top at the workload; current density 48.06% of the DC limit at a north tap's TopVia2
+     - r42
+   * - clock insertion and skew, flat
+     - 1.609 to 2.165 ns at slow, skew 0.557 ns; 0.691 to 0.935 ns at fast
+     - r42
+   * - hold and delay cells by function
+     - slice 0.98%, top 5.11% of cell area
+     - r42
+
+Inside the block the slice's south edge is now split from the top's measured
+use of it, 3.65 ns for the top on the inputs and 2.75 ns on the outputs, in
+place of half the period; this changes nothing at the block's pins.
 
 Changes in release 1.2.1
 ------------------------

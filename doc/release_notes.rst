@@ -1,6 +1,102 @@
 Starogard-HSW release notes
 ===========================
 
+Release 1.3
+-----------
+
+Release 1.3 is the 130 MHz speed grade: the core clock at 7.692 ns at the
+slow corner, with every other target of the specification kept, on release
+1.2.1's RTL, ports, outline, pins, macro and slice places, power grid and
+channels, and within release 1.2's power budget. Nothing changes at the
+pins. A trial of 1.2.1 at the new period (r41) found that its own layout
+missed on the slices' south edge and on the pointer update, and that a layout
+made for 7.692 ns with 1.2.1's RTL and flow met every path group in
+sign-off, in the flow and flat, so release 1.3 changes no RTL.
+
+What changed:
+
+- The core period is set once, in ``constraints/speed_grade.tcl``, which
+  every mode's constraints of both levels read, and from which the benches
+  take it. ``make check-period`` compares every core clock and core-period
+  bound as the timer holds them, the design files, the test protocols, the
+  benches' periods and the slice's south-edge shares with it.
+- The slice's south edge is split from the top's measured use of it: 3.65 ns
+  for the top on the inputs and 2.75 ns on the outputs, the top's worst flat
+  share on 1.2.1's layout with 0.35 ns added, in place of half the period.
+  ``make check-sta-share`` measures the top's share on every build (3.254 and
+  2.394 ns in r42).
+- Both levels were laid out anew at 7.692 ns with the flow's settings
+  unchanged.
+- Timed gate-level runs add the wire to each of a level's ports to its
+  driver's arcs (the 1.3 top's load made one such wire 10.1 ps, over what
+  the preparation dropped before).
+
+Figures come from run r42, SIGNOFF PASS on both levels with ``--record`` and
+the goals ``period_ns`` at most 7.692 and ``power_mw`` within the budget,
+and the own checks on the same build, and from ``make signoff`` on a clean
+checkout (r43).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure (r42)
+     - hsw_slice
+     - hsw_top
+   * - sign-off
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 30 checks
+   * - setup slack at slow, 7.692 ns
+     - +0.317 ns (the macro read)
+     - +1.248 ns (the demodulator inputs)
+   * - hold slack at fast
+     - +0.075 ns
+     - +0.041 ns (shift)
+   * - power at the workload at 130 MHz (goal)
+     - 26.44 mW (at most 27.7)
+     - 109.51 mW (at most 119.6)
+   * - hold and delay cells by function (limit 8%)
+     - 0.98%
+     - 5.11%
+   * - cell area (1.2.1)
+     - 298,688 um2 (299,307)
+     - 176,628 um2 (176,019)
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - run
+     - what it gave
+   * - r40
+     - Own benches for the top's two surviving mutants (``runs/r40_survivor_benches.rst``).
+   * - r41
+     - The trial at 7.692 ns: 1.2.1's layout misses, a fresh layout with only the period changed meets every path group (``runs/r41_trial_130.rst``).
+   * - r42
+     - Layout, SIGNOFF PASS with ``--record`` on both levels, own checks on the same build (``runs/r42_signoff_1p3.rst``).
+   * - r43
+     - ``make signoff`` from a clean checkout, once from start to end (``runs/r42_signoff_1p3.rst``).
+
+Known limitations and open items
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Those of 1.2.1 and those found after it (next section) stand. New in 1.3:
+
+- The slice has a new surviving mutant in sign-off's draw, the
+  ``!in_codeword`` term of ``u_select.restart_wait`` inverted, which the
+  locked bench caught at 8.695 ns and misses at 7.692 ns. The draw stays at
+  28 of 30, over its bar.
+- The south-edge split errs on the safe side on both sides: the measured
+  input share holds the top's last driver and wire, which the slice's
+  constraints count again, and the output share holds the setup uncertainty
+  that the slice also takes (design review, S7).
+- The slice's clock-gating checks are not among the five worst paths of any
+  of sign-off's path groups, so their slack is taken from the flow's
+  parasitics (+1.069 ns at ``bist_hold``).
+
 Found after release 1.2.1
 -------------------------
 

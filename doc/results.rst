@@ -2,14 +2,95 @@ Starogard-HSW results
 =====================
 
 This document gives the measured results of the routed block of release
-1.2.1 in functional and shift mode, for chip integration and for the record.
-Release 1.2.1 keeps release 1.2's RTL, outline, pins, macro places, grid and
-channels and lays both levels out anew, so that the hold buffers, counted by
-cell function, stay under the specification's 8% of cell area (runs r34 and
-r35). Its figures come from run r36, which signed off both levels whole and
-ran the own checks on one build (``runs/r36_signoff_1p2p1.rst``). The
-sections after it keep the figures of release 1.2 (runs r29 to r31) and of
-release 1.1 (runs r23, r24 and r26) for comparison.
+1.3 in functional and shift mode, for chip integration and for the record.
+Release 1.3 runs the core clock at 130 MHz (7.692 ns) on release 1.2.1's RTL,
+outline, pins, macro places, grid and channels, with both levels laid out
+anew. Its figures come from run r42, which signed off both levels whole and
+ran the own checks on one build (``runs/r42_signoff_1p3.rst``). The sections
+after it keep the figures of release 1.2.1 (run r36), 1.2 (runs r29 to r31)
+and 1.1 (runs r23, r24 and r26) for comparison.
+
+Release 1.3
+-----------
+
+.. list-table:: Worst slack of each level, sign-off, r42 (setup / hold in ns)
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - level
+     - mode
+     - slow / typical / fast
+   * - slice
+     - func
+     - +0.317 / +0.250, +1.703 / +0.145, +2.455 / +0.075
+   * - slice
+     - shift
+     - +20.481 / +0.250, +21.632 / +0.145, +22.305 / +0.075
+   * - slice
+     - capture
+     - +0.317 / +0.250, +1.913 / +0.145, +2.524 / +0.075
+   * - top
+     - func
+     - +1.248 / +0.213, +2.149 / +0.118, +2.640 / +0.061
+   * - top
+     - shift
+     - +4.369 / +0.213, +5.582 / +0.113, +6.241 / +0.041
+   * - top
+     - capture
+     - +1.248 / +0.213, +2.149 / +0.118, +2.640 / +0.061
+
+The block timed flat (``make check-sta``): setup +0.313 ns and hold +0.202 ns
+at slow in func and capture, +4.418 ns setup in shift, hold +0.055 ns at fast
+in every mode. Insertion is 1.609 to 2.165 ns at slow (skew 0.557 ns) and
+0.691 to 0.935 ns at fast (0.244 ns) over 12,205 clock pins, and the shift
+groups' edges are at least 9.337 ns apart at slow. The top takes at most
+3.254 ns of the slices' south-edge inputs (budget 3.65 ns) and 2.394 ns of
+their outputs (budget 2.75 ns).
+
+.. list-table:: Physical figures of release 1.3, r42
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure
+     - slice
+     - top
+   * - power at the workload at 130 MHz (sign-off, typical corner)
+     - 26.44 mW (goal at most 27.7)
+     - 109.51 mW for the block (goal at most 119.6)
+   * - leakage (sign-off's instance table, typical corner)
+     - 3.99 uW
+     - 2.20 uW in the top's own cells
+   * - cell area (sign-off)
+     - 298,688 um2
+     - 176,628 um2
+   * - hold and delay cells by function
+     - 249 cells, 0.98%
+     - 832 cells, 5.11%
+   * - static drop at the workload (sign-off)
+     - 0.039%
+     - 0.338%
+   * - whole path's drop at 1.25 times shift load (own)
+     - 0.1420% on the worst path
+     -
+   * - current density, functional / shift (own)
+     - 48.06% / 12.77% of the DC limit, both in the top's grid
+     -
+   * - shift power (own, gate-level shift dump)
+     - 6.95 to 7.01 mW
+     - 32.35 mW for the block
+   * - utilization, routed
+     - 53.47%
+     -
+   * - nets across the slice boundary, worst share of a limit
+     -
+     - 62.4% (capacitance, ``u_slice2/cfg_wdata[12]``)
+   * - antennas across the slice boundary, worst ratio
+     -
+     - 178.49 of 200
+
+Not run for 1.3: as in 1.2.1, crosstalk on the clock controller's mux
+select, test pattern generation, density fill in the delivered GDS and flat
+timing at the typical corner.
 
 Release 1.2.1
 -------------

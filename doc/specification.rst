@@ -984,3 +984,10 @@ hold buffers only the cells named ``hold*``; counted by function, the top of
 slices' demodulator input registers on an early branch (section Clock
 tree), the port column of the demodulator inputs takes plain buffers, and
 the top holds 5.23% (run r35).
+
+Release 1.3 is the 130 MHz speed grade (section Speed grade 130 MHz): the
+core clock at 7.692 ns on 1.2.1's RTL, outline, pins, macro and slice places,
+power grid and channels. The RTL, the function and both fixed latencies are
+unchanged; the constraints take the period from one file, the slices' south
+edge is split from the top's measured share, and both levels were laid out
+anew (runs r41 and r42).

@@ -422,6 +422,66 @@ Each run that decided something has a record beside this file.
      - --
      - 0 (deck)
      - SIGNOFF PASS on both (29 and 30 checks); hold cells 0.95% and 5.23%; 23.39 mW and 96.97 mW
+   * - r37
+     - ``f082c55``
+     - both
+     - ``make signoff`` from a clean clone, once from start to end
+     - +0.612, +2.123
+     - 0
+     - +0.047, +0.036
+     - --
+     - 0 (deck)
+     - SIGNOFF PASS on both; ``signoff.csv``, DEF, netlists, parasitics and views as in r36; 2,753 s
+   * - r38
+     - ``b3fd1b7``
+     - both
+     - ``make signoff`` from a clean clone, ``signoff run --release``, ``make handoff`` and ``handoff-check``
+     - +0.612, +2.123
+     - 0
+     - +0.047, +0.036
+     - --
+     - 0 (deck)
+     - SIGNOFF PASS on both, and with ``--release`` (30 and 31 checks, ``record`` 19 of 19); hand-off of 1.2.1, ``handoff-check`` PASS; 6,970 s
+   * - r39
+     - ``b3fd1b7``
+     - both
+     - CI (``.ci/run``) on a clean clone, empty ``HOME``
+     - --
+     - --
+     - --
+     - --
+     - --
+     - passed, 585 s
+   * - r40
+     - ``6a9d7e2`` (branch of ``b3fd1b7``)
+     - top
+     - own benches for the top's two surviving mutants
+     - --
+     - --
+     - --
+     - --
+     - --
+     - both benches pass on the RTL and fail on their mutants; the egress mutant shows at the ports
+   * - r41
+     - ``b3fd1b7`` with the period at 7.692 ns
+     - both
+     - trial at 7.692 ns: 1.2.1's layout timed, and a fresh layout to the routed database
+     - -0.391, min period -0.490 (1.2.1 layout); +0.112, +1.406 (fresh)
+     - --
+     - +0.078, +0.040 (fresh)
+     - 0
+     - --
+     - flat -0.488 ns on 1.2.1's layout, +0.268 ns fresh; every group met fresh
+   * - r42
+     - ``f17fcd6`` (layout, sign-off), ``8762fc9`` (own checks)
+     - both
+     - release 1.3 at 7.692 ns: layout, whole sign-off with ``--record``, own checks
+     - +0.317, +1.248
+     - 0
+     - +0.075, +0.041
+     - 0
+     - 0 (deck)
+     - @R42@
 
 Records: ``r01_first_synthesis.rst`` (r01, r02), ``r03_placement.rst`` (r03),
 ``r04_bench_and_mutants.rst`` (r04, r05, r05b), ``r06_slice_routed.rst``
@@ -431,13 +491,16 @@ Records: ``r01_first_synthesis.rst`` (r01, r02), ``r03_placement.rst`` (r03),
 ``r29_clock_gating.rst`` (r29), ``r30_signoff_1p2.rst`` (r30), ``r31_clean_signoff.rst`` (r31 to
 r33), ``r34_hold_cells_1p2.rst`` (r34, with ``r34_port_hold.tcl``, which writes its table of hold
 paths), ``r35_hold_cells_fix.rst`` (r35), ``r36_signoff_1p2p1.rst`` (r36), ``r37_clean_signoff.rst`` (r37 to
-r39) and ``r40_survivor_benches.rst`` (r40). ``signoff.csv`` holds
-the figures of r36 for both levels of 1.2.1 (rows ``hsw_slice`` and ``hsw_top``) and of r24 for both levels of 1.1
+r39), ``r40_survivor_benches.rst`` (r40), ``r41_trial_130.rst`` (r41, with ``r41_trial_paths.tcl``,
+which lists its path groups) and ``r42_signoff_1p3.rst`` (r42 and r43). ``signoff.csv`` holds
+the figures of r42 for both levels of 1.3 (rows ``hsw_slice`` and ``hsw_top``; those of 1.2.1's r36 are in
+its commit ``b3fd1b7``) and of r24 for both levels of 1.1
 (rows ``hsw_slice_eco`` and ``hsw_top_eco``), written by ``signoff run ... --record``, against which
 later runs are compared. ``hsw_slice_placed.png`` and ``hsw_top_placed.png`` come from ``make
 run-pictures`` of release 1.0's build; ``r20_routed.png`` is ``make routed-picture`` of r20's
 build, ``r30_routed.png`` and ``r30_slice_routed.png`` are ``make routed-picture`` of r30's
-build, and ``hsw_top_routed.png``, ``r36_routed.png`` and ``r36_slice_routed.png`` of r36's,
+build, ``r36_routed.png`` and ``r36_slice_routed.png`` of r36's, and ``hsw_top_routed.png``,
+``r42_routed.png`` and ``r42_slice_routed.png`` of r42's,
 each shrunk with ImageMagick; ``r23_eco_region.png`` was made by
 the ECO picture target of release 1.1, shrunk the same way. ``release_1.0.sha256`` holds the
 checksums of r21's clean build of ``f55c295``, against which ``make base`` of release 1.1's

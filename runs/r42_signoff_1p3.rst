@@ -1,0 +1,205 @@
+r42 and r43: release 1.3 at 7.692 ns
+====================================
+
+r42: layout, sign-off and own checks
+------------------------------------
+
+Both levels were laid out from synthesis to the routed database at 7.692 ns
+with the flow's settings as committed (``make LEVEL=hsw_top final gds``,
+``THREADS=8``, 214 s), on the build of ``f17fcd6``: 1.2.1's RTL and flow, the
+period and the south-edge shares of ``constraints/speed_grade.tcl``. No stage
+carried a timing miss. Both levels were then signed off whole with
+``signoff run --record -j 6``, the slice first::
+
+    SIGNOFF PASS hsw_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS hsw_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The goals of release 1.3 passed on both levels: ``period_ns`` 7.692 (at most
+7.692), ``power_mw`` 26.44 (at most 27.7) and 109.51 (at most 119.6), and
+sign-off's power check confirmed that the workload ran ``clk`` at 7.692 ns.
+``runs/signoff.csv`` holds these figures (commit ``f31599f``).
+
+The settings were not changed for the faster clock. The trial (r41) met
+every path group with them, and the two settings that the trial's groups
+could have asked for, a setup margin on the pointer update and a later clock
+at the macros, are not needed: the pointer update closed with 0.42 ns in the
+slice and flat, and below sign-off's five worst (over +0.337 ns), and a later
+macro clock would take the read path's margin.
+
+Timing by path group
+~~~~~~~~~~~~~~~~~~~~
+
+Slack at slow in ns, before (1.2.1's layout timed at 7.692 ns, r41) and after
+(this layout). The slice's groups are from the slice's own parasitics in the
+timer, with the south-edge budgets of each release; sign-off's reports list
+only the five worst paths of each group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - group
+     - before
+     - after
+     - timer
+   * - south edge into the slice, ``bist_en`` to ``B_BIST_MEN``
+     - -0.407
+     - +0.414
+     - slice, func
+   * - one-cycle pointer update (``head_index`` on)
+     - -0.488
+     - +0.423
+     - slice; flat +0.423
+   * - macro read, ``B_DOUT`` to ``u_egress.capture_div``
+     - +0.271 (flat)
+     - +0.317
+     - sign-off; flat +0.313
+   * - clock-gating enable, ``bist_hold`` to the collar's command gate
+     - +0.174
+     - +1.069
+     - slice
+   * - slice outputs on the south edge
+     - +1.468
+     - +3.122
+     - slice
+   * - top: demodulator inputs into the slices
+     - min period -0.490 at ``u_slice0/clk``
+     - +1.248; min period +0.309
+     - sign-off
+   * - block flat, func and capture
+     - -0.488
+     - +0.313
+     - flat check
+
+Sign-off by mode and corner (setup / hold, ns):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - level
+     - mode
+     - slow / typical / fast
+   * - slice
+     - func
+     - +0.317 / +0.250, +1.703 / +0.145, +2.455 / +0.075
+   * - slice
+     - shift
+     - +20.481 / +0.250, +21.632 / +0.145, +22.305 / +0.075
+   * - slice
+     - capture
+     - +0.317 / +0.250, +1.913 / +0.145, +2.524 / +0.075
+   * - top
+     - func
+     - +1.248 / +0.213, +2.149 / +0.118, +2.640 / +0.061
+   * - top
+     - shift
+     - +4.369 / +0.213, +5.582 / +0.113, +6.241 / +0.041
+   * - top
+     - capture
+     - +1.248 / +0.213, +2.149 / +0.118, +2.640 / +0.061
+
+The flat check (``make check-sta``) gave setup +0.313 ns at slow in func and
+capture and +4.418 ns in shift, and hold +0.202 ns at slow and +0.055 ns at
+fast in every mode.
+
+Ten worst setup paths at slow
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Slice, the flow's final report on extracted wires: ten macro read paths from
+``u_sram_div.u_ram/B_DOUT[15, 2, 5, 3, 4, 12, 14, 10, 11, 13]`` to
+``u_egress.capture_div``, +0.312 to +0.331 ns, no cell between. Top, the same
+report: the demodulator inputs into the slices through their port buffers,
+``dm_data[25]`` to ``u_slice0/dm_data[25]`` +1.224 ns, then ``dm_data[47]``,
+``[111]``, ``[15]``, ``[121]``, ``dm_cw_mse[4]``, ``dm_data[29]``, ``[34]``,
+``dm_cw_mse[0]`` and ``dm_data[125]``, up to +1.285 ns. Block flat
+(``runs/r41_trial_paths.tcl`` in the flat session): the same macro read path
+in each of the four slices, +0.313 to +0.314 ns; the pointer update follows
+at +0.423 ns.
+
+Against 1.2.1 and the limits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - 1.2.1 (r36)
+     - 1.3 (r42)
+   * - power at the workload, slice / block
+     - 23.39 / 96.97 mW
+     - 26.44 / 109.51 mW (goals 27.7 / 119.6)
+   * - cell area, slice / top (sign-off)
+     - 299,307 / 176,019 um2
+     - 298,688 / 176,628 um2
+   * - hold and delay cells by function, slice / top
+     - 0.95% / 5.23%
+     - 0.98% / 5.11% (249 and 832 cells)
+   * - utilization of the slice, routed
+     - 53.53%
+     - 53.47%
+   * - insertion and skew flat at slow
+     - 1.573 to 2.170 ns, 0.597 ns
+     - 1.609 to 2.165 ns, 0.557 ns
+   * - shift edges apart, at slow
+     - 9.197 ns
+     - 9.337 ns
+   * - static drop at the workload, slice / top (sign-off)
+     - 0.039% / 0.306%
+     - 0.039% / 0.338%
+   * - whole path's drop at 1.25 times shift load (own)
+     - 0.1445%
+     - 0.1420%
+   * - current density, functional / shift (own)
+     - 42.78% / 12.44%
+     - 48.06% / 12.77% (TopVia2 at a north tap)
+   * - nets across the slice boundary, worst share of a limit
+     - 64.1%
+     - 62.4% (``u_slice2/cfg_wdata[12]``)
+   * - the top's share of the south edge, in / out (budget 3.65 / 2.75 ns)
+     - 3.26 / 2.38 ns (at 8.695 ns)
+     - 3.254 / 2.394 ns
+   * - antennas across the slice boundary (strict deck)
+     - 179.14 of 200
+     - 178.49 of 200
+
+The slice's cell area fell by 619 um2, since its south edge is no longer
+sized for half the period, and the top's rose by 609 um2. Leakage at
+sign-off's power corner (typical) is 3.99 uW in the slice (4.01 in 1.2.1) and
+2.20 uW in the top's own cells (2.19), summed from sign-off's instance power
+tables; power at the workload is almost all dynamic, and it grew by 13.0% in
+the slice and 12.9% in the block, with the clock (8.695 / 7.692 = 1.130).
+
+Own checks
+~~~~~~~~~~
+
+``make own-checks`` ran on the same build at ``8762fc9`` (68 minutes, beside
+other runs), with ``check-period`` judging the south-edge shares too. Every check passed but two, and both failures were in the
+checks' own preparation, not in the design:
+
+- ``check-gate-timed``: the SDF preparation stopped because the wire from
+  ``u_slice3``'s port buffer to ``st_peak[2]`` is 10.1 ps under the top's
+  load, over the 10 ps that it allowed to drop unapplied. The preparation
+  now adds each such wire to the arcs of the cell that drives it
+  (``5e6ea0d``), and ``make check-gate-timed`` then passed on the same
+  build: per-chain shift, BIST and reset with SDF at slow and fast, and
+  at-speed capture with two pulses at 7.692 ns giving the zero-delay unload.
+- ``check-antenna-case``: the bad input's generator found no room beside
+  ``u_slice0``'s west inputs for its long wire in the new top's routing. It
+  now tries the slices in turn (``9299482``), and on the same build it took
+  ``u_slice2``'s ``dm_cw_start[0]``, and the check failed as it must, with
+  ``Ant.b_TopMetal2`` at ``u_slice2/input3263`` and its neighbours (ratios
+  up to 810). The check itself passed on the real GDS (178.49 of 200).
+
+``check-period`` and its case, ``check-sta-share`` and its case, and
+``check-survivors`` and its case passed. ``make bench-4state`` ran the
+twelve bench runs in the four-state simulator at 7.692 ns, all passing. Mutants: the slice 28 of 30 and the
+top 28 of 30, both over the bar. The slice has a new survivor, the
+``!in_codeword`` term of ``u_select.restart_wait`` inverted, which the locked
+bench caught at 8.695 ns.
+
+r43: ``make signoff`` from a clean checkout
+-------------------------------------------
+
+Not yet run at the time of r42's record.
