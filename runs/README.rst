@@ -473,7 +473,7 @@ Each run that decided something has a record beside this file.
      - --
      - flat -0.488 ns on 1.2.1's layout, +0.268 ns fresh; every group met fresh
    * - r42
-     - ``f17fcd6`` (layout, sign-off), ``8762fc9`` (own checks)
+     - ``f17fcd6`` (layout, sign-off), ``8762fc9`` to ``9299482`` (own checks)
      - both
      - release 1.3 at 7.692 ns: layout, whole sign-off with ``--record``, own checks
      - +0.317, +1.248
@@ -481,7 +481,7 @@ Each run that decided something has a record beside this file.
      - +0.075, +0.041
      - 0
      - 0 (deck)
-     - @R42@
+     - SIGNOFF PASS on both (29 and 30 checks) with the goals of 1.3; 26.44 mW and 109.51 mW; hold cells 0.98% and 5.11%; own checks pass, two after fixes to their own preparation
 
 Records: ``r01_first_synthesis.rst`` (r01, r02), ``r03_placement.rst`` (r03),
 ``r04_bench_and_mutants.rst`` (r04, r05, r05b), ``r06_slice_routed.rst``
