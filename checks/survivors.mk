@@ -4,7 +4,7 @@
 SURVIVORS := $(BUILD)/checks/survivors
 SURVIVORS_TIMEOUT ?= 120
 SURVIVORS_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-SURVIVORS_PERIOD := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+SURVIVORS_PERIOD = $(CORE_PERIOD)
 SURVIVORS_INGRESS_RTL := rtl/hsw_pkg.sv rtl/hsw_clock_gate.sv rtl/hsw_ingress.sv
 # +inverted gives the egress bench words under which the RTL's own zeros lock diversity, and the
 # check then fails on the RTL as well (an open item of the release notes).
