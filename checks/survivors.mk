@@ -1,5 +1,5 @@
-# Own benches for the two mutants of the top that sign-off's bench leaves alive, on the RTL and on
-# a copy of rtl/ with each mutant patched in.
+# Own benches for the mutants that sign-off's bench leaves alive, two of the top and one of the
+# slice, on the RTL and on a copy of rtl/ with each mutant patched in.
 
 SURVIVORS := $(BUILD)/checks/survivors
 SURVIVORS_TIMEOUT ?= 120
@@ -9,7 +9,7 @@ SURVIVORS_INGRESS_RTL := rtl/hsw_pkg.sv rtl/hsw_clock_gate.sv rtl/hsw_ingress.sv
 # +inverted gives the egress bench words under which the RTL's own zeros lock diversity, and the
 # check then fails on the RTL as well (an open item of the release notes).
 SURVIVORS_EGRESS_ARGS ?=
-SURVIVORS_INPUTS := checks/survivor_ingress.sv checks/survivor_egress.sv checks/survivors.mk \
+SURVIVORS_INPUTS := checks/survivor_ingress.sv checks/survivor_egress.sv checks/survivor_select.sv checks/survivors.mk \
   $(SURVIVORS_RTL) $(SRAM_MODEL_FILES) $(SC_MODEL_FILES)
 
 .PHONY: check-survivors check-survivors-case
@@ -19,7 +19,8 @@ check-survivors: $(SURVIVORS_INPUTS)
 	$(call survivors_files,$(SURVIVORS)/rtl,.)
 	$(call survivors_run,$(SURVIVORS)/rtl,ingress,survivor_ingress)
 	$(call survivors_run,$(SURVIVORS)/rtl,egress,survivor_egress,$(SURVIVORS_EGRESS_ARGS))
-	! grep "SURVIVOR .* FAIL" $(SURVIVORS)/rtl/ingress.log $(SURVIVORS)/rtl/egress.log
+	$(call survivors_run,$(SURVIVORS)/rtl,select,survivor_select)
+	! grep "SURVIVOR .* FAIL" $(SURVIVORS)/rtl/ingress.log $(SURVIVORS)/rtl/egress.log $(SURVIVORS)/rtl/select.log
 	grep -q "^SURVIVOR INGRESS rules: .*, each with the frame start already forgotten$$" $(SURVIVORS)/rtl/ingress.log
 	grep -q "^SURVIVOR INGRESS short codewords: the frame start forgotten at the 9th codeword start (offset 128) in 3 frames$$" \
 	  $(SURVIVORS)/rtl/ingress.log
@@ -27,7 +28,13 @@ check-survivors: $(SURVIVORS_INPUTS)
 	test $$(grep -c "^SURVIVOR EGRESS .*: SLICE_STATUS " $(SURVIVORS)/rtl/egress.log) -eq 3
 	grep -q "^SURVIVOR EGRESS switch: every carrier sent diversity's copy of main's failing codeword$$" $(SURVIVORS)/rtl/egress.log
 	grep -q "^SURVIVOR EGRESS PASS$$" $(SURVIVORS)/rtl/egress.log
-	grep -h "^SURVIVOR" $(SURVIVORS)/rtl/ingress.log $(SURVIVORS)/rtl/egress.log
+	test $$(grep -c "^SURVIVOR SELECT .*: SLICE_STATUS " $(SURVIVORS)/rtl/select.log) -eq 3
+	test $$(grep -c "^SURVIVOR SELECT carrier [02]: main stopped between codewords, no pause inside one, " $(SURVIVORS)/rtl/select.log) -eq 2
+	test $$(grep -c "^SURVIVOR SELECT carrier [13]: main stopped 72 words into frame 5 offset 256, which paused " $(SURVIVORS)/rtl/select.log) -eq 2
+	test $$(grep -c "^SURVIVOR SELECT carrier [01]: .*, main restarted at frame 8's start " $(SURVIVORS)/rtl/select.log) -eq 2
+	test $$(grep -c "^SURVIVOR SELECT carrier [23]: .*, diversity restarted at frame 8's start " $(SURVIVORS)/rtl/select.log) -eq 2
+	grep -q "^SURVIVOR SELECT PASS$$" $(SURVIVORS)/rtl/select.log
+	grep -h "^SURVIVOR" $(SURVIVORS)/rtl/ingress.log $(SURVIVORS)/rtl/egress.log $(SURVIVORS)/rtl/select.log
 
 # Each bench on the copy with the mutant that it aims at. The ingress bench must stay clean under
 # the input rules and fail only with the short codewords; the egress bench must fail on the peak of
@@ -59,6 +66,8 @@ define survivors_files
 	  realpath $$file; done > $(1)/ingress.f
 	for file in $(SRAM_MODEL_FILES) $(SC_MODEL_FILES) $(addprefix $(2)/,$(SURVIVORS_RTL)) checks/survivor_egress.sv; do \
 	  realpath $$file; done > $(1)/egress.f
+	for file in $(SRAM_MODEL_FILES) $(SC_MODEL_FILES) $(addprefix $(2)/,$(SURVIVORS_RTL)) checks/survivor_select.sv; do \
+	  realpath $$file; done > $(1)/select.f
 endef
 
 # $(1) folder, $(2) patch
