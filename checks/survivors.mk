@@ -39,8 +39,11 @@ check-survivors: $(SURVIVORS_INPUTS)
 # Each bench on the copy with the mutant that it aims at. The ingress bench must stay clean under
 # the input rules and fail only with the short codewords; the egress bench must fail on the peak of
 # the window in which diversity was lost, on the lock taken when it comes back, and on the codeword
-# that the framer gets.
-check-survivors-case: $(SURVIVORS_INPUTS) tests/cases/survivor_frame_overwrite.patch tests/cases/survivor_read_seen.patch
+# that the framer gets. The select bench must pass both status checks before main stops and then
+# fail on every carrier: main's old codewords sent where main comes back, no restart onto diversity
+# where diversity does, so that slice's selection and switch count.
+check-survivors-case: $(SURVIVORS_INPUTS) tests/cases/survivor_frame_overwrite.patch tests/cases/survivor_read_seen.patch \
+  tests/cases/survivor_restart_wait.patch
 	$(call survivors_copy,$(SURVIVORS)/frame_overwrite,tests/cases/survivor_frame_overwrite.patch)
 	$(call survivors_run,$(SURVIVORS)/frame_overwrite,ingress,survivor_ingress)
 	if grep -q "^SURVIVOR INGRESS PASS$$" $(SURVIVORS)/frame_overwrite/ingress.log; then \
@@ -58,6 +61,21 @@ check-survivors-case: $(SURVIVORS_INPUTS) tests/cases/survivor_frame_overwrite.p
 	test $$(grep -c "^SURVIVOR EGRESS FAIL diversity back: slice [0-3] locked 1, expected 0 " $(SURVIVORS)/read_seen/egress.log) -eq 4
 	test $$(grep -c "^SURVIVOR EGRESS FAIL switch: carrier [0-3] sent main's failing codeword " $(SURVIVORS)/read_seen/egress.log) -eq 4
 	grep "^SURVIVOR EGRESS FAIL\( diversity lost\| diversity back: slice [0-3] locked\| switch\|: \)" $(SURVIVORS)/read_seen/egress.log
+	$(call survivors_copy,$(SURVIVORS)/restart_wait,tests/cases/survivor_restart_wait.patch)
+	$(call survivors_run,$(SURVIVORS)/restart_wait,select,survivor_select)
+	if grep -q "^SURVIVOR SELECT PASS$$" $(SURVIVORS)/restart_wait/select.log; then \
+	  echo "the select bench passed a restart wait that is never set again"; exit 1; fi
+	! grep "^SURVIVOR SELECT FAIL \(start\|in step\|diversity lost\)" $(SURVIVORS)/restart_wait/select.log
+	grep -q "^SURVIVOR SELECT FAIL restart: carrier 0 sent frame 5 offset 328 from main, expected frame 8's start from main " \
+	  $(SURVIVORS)/restart_wait/select.log
+	grep -q "^SURVIVOR SELECT FAIL restart: carrier 1 sent frame 5 offset 456 from main, expected frame 8's start from main " \
+	  $(SURVIVORS)/restart_wait/select.log
+	test $$(grep -c "^SURVIVOR SELECT FAIL restart: carrier [23] sent 0 of the 8 codewords of frames 8 and 9 " \
+	  $(SURVIVORS)/restart_wait/select.log) -eq 2
+	test $$(grep -c "^SURVIVOR SELECT FAIL restart: slice [23] selected 0, expected 1 " $(SURVIVORS)/restart_wait/select.log) -eq 2
+	test $$(grep -c "^SURVIVOR SELECT FAIL restart: slice [23] SWITCHES 0, expected 1 " $(SURVIVORS)/restart_wait/select.log) -eq 2
+	grep -qx "SURVIVOR SELECT FAIL: 8 problems" $(SURVIVORS)/restart_wait/select.log
+	grep "^SURVIVOR SELECT FAIL" $(SURVIVORS)/restart_wait/select.log
 
 # $(1) folder, $(2) folder that holds rtl/
 define survivors_files
