@@ -114,9 +114,9 @@ also once on a bad input that it must reject:
    * - ``power-split POWER_SPLIT_RUN=...``
      - a sign-off power run by class, unit and register group (a report; its case is a table with a short row)
    * - ``check-survivors``, ``check-survivors-case``
-     - own benches for the two mutants of the top that sign-off's bench leaves alive, on the RTL and on a copy with each mutant
+     - own benches for the mutants that sign-off's bench leaves alive (two of the top, one of the slice), on the RTL and on a copy with each mutant
 
-``make check-survivors`` runs two benches in the four-state simulator. One
+``make check-survivors`` runs three benches in the four-state simulator. One
 drives a single ingress unit, first under the demodulator input rules and
 then with codewords of 16 words, which the rules exclude but which the
 frame-start overwrite compare needs to show. The other drives ``hsw_top`` through its ports within the rules: a core reset, then
@@ -127,6 +127,17 @@ in the next frame, which the framer must get from diversity.
 mutant patched in from ``tests/cases/`` and requires the failures that the
 mutant gives. With ``SURVIVORS_EGRESS_ARGS=+inverted`` the second bench fails
 on the RTL as well (release notes, found after release 1.2.1).
+
+The third bench, ``checks/survivor_select.sv``, also drives ``hsw_top``
+through its ports within the rules. It loses diversity at a frame start and
+main two frames later, so the slice must wait for a restart. On carriers 0
+and 2 main's output rests between codewords when it stops, and on 1 and 3 it
+rests 72 words into a codeword, which must then go out whole. Two frames
+later main comes back on carriers 0 and 1 and diversity on 2 and 3. Every
+framer word is checked, and the first codeword after the stop must be the
+returning branch's frame start, with the switch to diversity counted. Its
+mutant, the wait for a restart that is never set again, sends main's old
+codewords on carriers 0 and 1 and nothing on 2 and 3.
 
 ``make check-sta`` times the routed block flat, each slice read as its own
 netlist and parasitics, in one session per mode and corner. Since the slice
