@@ -371,8 +371,10 @@ module survivor_select;
       if (value[4:3] != running[c])
         problem($sformatf("slice %0d running %b, expected %b (SLICE_STATUS %08h)", c, value[4:3], running[c], value));
       apb_access(0, 12'(12'h130 + 12'h40 * c), '0, value, err);
-      if (err || int'(value) != switches[c])
-        problem($sformatf("slice %0d SWITCHES %0d, expected %0d%s", c, value, switches[c], err ? " (pslverr)" : ""));
+      if (err)
+        problem($sformatf("slice %0d: SWITCHES read answered with pslverr", c));
+      else if (int'(value) != switches[c])
+        problem($sformatf("slice %0d SWITCHES %0d, expected %0d", c, value, switches[c]));
     end
     $display("SURVIVOR SELECT %s: SLICE_STATUS %08h %08h %08h %08h at clk cycle %0d", step,
              values[0], values[1], values[2], values[3], cycle);
