@@ -87,8 +87,12 @@ Those of 1.2.1 and those found after it (next section) stand. New in 1.3:
 
 - The slice has a new surviving mutant in sign-off's draw, the
   ``!in_codeword`` term of ``u_select.restart_wait`` inverted, which the
-  locked bench caught at 8.695 ns and misses at 7.692 ns. The draw stays at
-  28 of 30, over its bar.
+  locked bench caught at 8.695 ns and misses at 7.692 ns: its one catching
+  run is timed partly in ns, so its events land on other cycles at the new
+  period. The draw stays at 28 of 30, over its bar, and an own bench through
+  the top's ports (``make check-survivors``, r40) catches the mutant on all
+  four carriers. The locked bench's ``mixed`` run also takes a different
+  course in the two simulators on the RTL.
 - The south-edge split errs on the safe side on both sides: the measured
   input share holds the top's last driver and wire, which the slice's
   constraints count again, and the output share holds the setup uncertainty

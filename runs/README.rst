@@ -455,7 +455,7 @@ Each run that decided something has a record beside this file.
    * - r40
      - ``6a9d7e2`` (branch of ``b3fd1b7``)
      - top
-     - own benches for the top's two surviving mutants
+     - own benches for the top's two surviving mutants, and later the slice's restart-wait survivor at 7.692 ns
      - --
      - --
      - --

@@ -1,5 +1,5 @@
-r40: own benches for the top's two surviving mutants
-====================================================
+r40: own benches for surviving mutants
+======================================
 
 Sign-off's mutant draw on the top has left two mutants alive since r20, and
 again in r30 and r36 (28 of 30): the ingress's frame-start overwrite compare

@@ -26,9 +26,9 @@ by function) is commit `b3fd1b7` (runs r36 to r39), release 1.2 commit
 each rebuilds from its own commit. Figures name the runs in
 `runs/README.rst`.
 
-Open, and listed in the release notes: three mutants of the top and slices
-that the fixed bench does not catch and own tests do (r40), and a slice
-mutant that the bench caught at 115 MHz and misses at 130 MHz; a lock that a
+Open, and listed in the release notes: four mutants of the top and the slice
+that the fixed bench does not catch and own tests do (r40), one of them a
+slice mutant that the bench caught at 115 MHz and misses at 130 MHz; a lock that a
 correlation window over a diversity buffer not yet read can give when
 diversity comes back (r40); no crosstalk analysis of the clock controller's
 mux select; no density fill in the delivered GDS; and no test pattern
