@@ -171,6 +171,53 @@ sign-off's power corner (typical) is 3.99 uW in the slice (4.01 in 1.2.1) and
 tables; power at the workload is almost all dynamic, and it grew by 13.0% in
 the slice and 12.9% in the block, with the clock (8.695 / 7.692 = 1.130).
 
+Power by class at the workload (``make power-split``, sign-off's power runs;
+the top's level is its own cells, the slices apart), 1.2.1 from r38's build:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - class (mW)
+     - slice 1.2.1
+     - slice 1.3
+     - top 1.2.1
+     - top 1.3
+   * - clock tree
+     - 2.450
+     - 2.811
+     - 1.022
+     - 1.210
+   * - register clock pins
+     - 5.651
+     - 6.390
+     - 1.604
+     - 1.708
+   * - register data
+     - 3.055
+     - 3.453
+     - 0.001
+     - 0.001
+   * - logic
+     - 2.661
+     - 3.009
+     - 0.789
+     - 0.830
+   * - macros
+     - 9.573
+     - 10.777
+     - 0.000
+     - 0.000
+   * - level
+     - 23.390
+     - 26.439
+     - 3.416
+     - 3.749
+
+The slice's classes grow by 13 to 15%, with the clock. In the top's own
+cells the register clock pins and logic grow by 5 to 7%, since part of them
+run on ``pclk`` and ``tck``, and the clock tree by 18%.
+
 Own checks
 ~~~~~~~~~~
 
