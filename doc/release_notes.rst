@@ -34,7 +34,9 @@ What changed:
 Figures come from run r42, SIGNOFF PASS on both levels with ``--record`` and
 the goals ``period_ns`` at most 7.692 and ``power_mw`` within the budget,
 and the own checks on the same build, and from ``make signoff`` on a clean
-checkout (r43).
+checkout of ``9299482`` (r43), with the release run and the hand-off on that
+build (r44). Release 1.3 is commit ``9299482``; the commits after it change
+documents, records and own checks of the RTL only.
 
 .. list-table::
    :header-rows: 1
@@ -78,7 +80,11 @@ Runs
    * - r42
      - Layout, SIGNOFF PASS with ``--record`` on both levels, own checks on the same build (``runs/r42_signoff_1p3.rst``).
    * - r43
-     - ``make signoff`` from a clean checkout, once from start to end (``runs/r42_signoff_1p3.rst``).
+     - ``make signoff`` from a clean checkout of ``9299482``, once from start to end: both levels SIGNOFF PASS, own checks passed, ``runs/signoff.csv`` and the routed files as in r42 (``runs/r42_signoff_1p3.rst``).
+   * - r44
+     - ``signoff run --release`` on r43's build (SIGNOFF PASS, 30 and 31 checks), ``make handoff`` with the views and constraints at 130 MHz, ``handoff-check`` PASS.
+   * - r45
+     - CI on a clean clone of ``d7a92e7``, passed.
 
 Known limitations and open items
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -482,6 +482,36 @@ Each run that decided something has a record beside this file.
      - 0
      - 0 (deck)
      - SIGNOFF PASS on both (29 and 30 checks) with the goals of 1.3; 26.44 mW and 109.51 mW; hold cells 0.98% and 5.11%; own checks pass, two after fixes to their own preparation
+   * - r43
+     - ``9299482``
+     - both
+     - ``make signoff`` from a clean clone, once from start to end
+     - +0.317, +1.248
+     - 0
+     - +0.075, +0.041
+     - 0
+     - 0 (deck)
+     - SIGNOFF PASS on both; own checks passed; ``signoff.csv``, DEF, netlists, parasitics and views as in r42; 6,589 s
+   * - r44
+     - ``9299482``
+     - both
+     - ``signoff run --release``, ``make handoff`` and ``handoff-check`` on r43's build
+     - +0.317, +1.248
+     - 0
+     - +0.075, +0.041
+     - --
+     - 0 (deck)
+     - SIGNOFF PASS on both (30 and 31 checks, ``record`` 19 of 19); hand-off of 1.3 at 130 MHz, ``handoff-check`` PASS
+   * - r45
+     - ``d7a92e7``
+     - both
+     - CI (``.ci/run``) on a clean clone, empty ``HOME``
+     - --
+     - --
+     - --
+     - --
+     - --
+     - passed, 445 s
 
 Records: ``r01_first_synthesis.rst`` (r01, r02), ``r03_placement.rst`` (r03),
 ``r04_bench_and_mutants.rst`` (r04, r05, r05b), ``r06_slice_routed.rst``
@@ -492,7 +522,7 @@ Records: ``r01_first_synthesis.rst`` (r01, r02), ``r03_placement.rst`` (r03),
 r33), ``r34_hold_cells_1p2.rst`` (r34, with ``r34_port_hold.tcl``, which writes its table of hold
 paths), ``r35_hold_cells_fix.rst`` (r35), ``r36_signoff_1p2p1.rst`` (r36), ``r37_clean_signoff.rst`` (r37 to
 r39), ``r40_survivor_benches.rst`` (r40), ``r41_trial_130.rst`` (r41, with ``r41_trial_paths.tcl``,
-which lists its path groups) and ``r42_signoff_1p3.rst`` (r42 and r43). ``signoff.csv`` holds
+which lists its path groups) and ``r42_signoff_1p3.rst`` (r42 to r45). ``signoff.csv`` holds
 the figures of r42 for both levels of 1.3 (rows ``hsw_slice`` and ``hsw_top``; those of 1.2.1's r36 are in
 its commit ``b3fd1b7``) and of r24 for both levels of 1.1
 (rows ``hsw_slice_eco`` and ``hsw_top_eco``), written by ``signoff run ... --record``, against which

@@ -1,5 +1,5 @@
-r42 and r43: release 1.3 at 7.692 ns
-====================================
+r42 to r45: release 1.3 at 7.692 ns
+=====================================
 
 r42: layout, sign-off and own checks
 ------------------------------------
@@ -249,4 +249,49 @@ bench caught at 8.695 ns.
 r43: ``make signoff`` from a clean checkout
 -------------------------------------------
 
-Not yet run at the time of r42's record.
+``make signoff`` ran once on a fresh clone of ``9299482`` with an empty
+build folder and an empty ``HOME``, from start to end in 6,589 s (the release runs of r44 shared the
+machine for its last half hour), and
+ended with::
+
+    SIGNOFF PASS hsw_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS hsw_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+    own checks passed
+    make signoff passed
+
+``runs/signoff.csv`` came out byte for byte as committed from r42, so every
+sign-off figure of the README and the release notes repeated. The routed
+DEF, netlist and parasitics of both levels and the slice's abstract and slow
+and fast views have the same SHA-256 as r42's build. Two earlier starts of
+this run, of ``f31599f`` and ``5e6ea0d``, were stopped before their own
+checks as each of r42's two own-check failures was found, so that the run
+would be of the commit that fixes both. The own bench of the slice's restart-wait survivor
+(``e3a9f3b`` and after) came later than ``9299482``; it checks the RTL
+alone, and ``make check-survivors`` and its case pass on ``d7a92e7``.
+
+r44: release run and hand-off
+-----------------------------
+
+On r43's build, each with a folder of its own::
+
+    signoff run signoff/hsw_slice.toml --release -j 6
+    SIGNOFF PASS hsw_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    signoff run signoff/hsw_top.toml --release -j 6
+    SIGNOFF PASS hsw_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+``record`` passed 19 of 19 items on each level, and the goals of 1.3 passed
+on each. ``make handoff LEVEL=hsw_top`` then wrote both levels' hand-off
+(24 files in each manifest, ``SOURCE`` naming ``9299482`` with no local
+change), with the clock at 7.692 ns in every mode's SDC (``create_clock
+-name clk -period 7.692000``) and timing views from the 1.3 layouts.
+``make handoff-check`` timed the handed-off views and constraints against the
+routed levels in every mode and corner with the same figures
+(``handoff-check: PASS``; func at slow +1.222 ns setup, shift at fast
++0.039 ns hold), and ``make handoff-cases`` saw each hand-off check fail on
+its bad input.
+
+r45: CI
+-------
+
+``.ci/run`` on a clean clone of ``d7a92e7`` with an empty ``HOME`` passed
+in 445 s.

@@ -20,7 +20,10 @@ south edge are set once, in `constraints/speed_grade.tcl`. Both levels of 1.3
 are signed off: `signoff run` ends in SIGNOFF PASS on `hsw_slice` and
 `hsw_top` with `--record`, with the goals `period_ns` at most 7.692 and
 `power_mw` within the budget (r42), the own checks pass on the same build,
-and `signoff/pending` is empty. Release 1.2.1 (115 MHz, hold buffers counted
+`make signoff` from a clean checkout repeated every figure (r43), `signoff
+run --release` passes on both levels and the hand-off passes its check
+(r44), and `signoff/pending` is empty. Release 1.3 is commit `9299482`.
+Release 1.2.1 (115 MHz, hold buffers counted
 by function) is commit `b3fd1b7` (runs r36 to r39), release 1.2 commit
 `e7d4a39`, release 1.1 commit `74cba32` and release 1.0 commit `f55c295`;
 each rebuilds from its own commit. Figures name the runs in
