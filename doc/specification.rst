@@ -950,8 +950,9 @@ slice and 96.97 mW for the block, r36) by 8.695 / 7.692, the estimate is
 26.4 and 109.6 mW against release 1.2's budget of 27.7 and 119.6 mW. The
 slice has less than 5% to spare on that estimate, and a layout sized for the
 faster clock switches more capacitance, so the figure that counts is the one
-that sign-off measures on the layout with the workload at 7.692 ns. The IR
-limit of 2% at 1.25 times the load applies to that load.
+that sign-off measures on the layout with the workload at 7.692 ns: 26.44
+and 109.51 mW (run r42). The IR limit of 2% at 1.25 times the load applies
+to that load.
 
 History
 -------
