@@ -26,6 +26,12 @@ at the macros, are not needed: the pointer update closed with 0.42 ns in the
 slice and flat, and below sign-off's five worst (over +0.337 ns), and a later
 macro clock would take the read path's margin.
 
+The routed top is ``runs/r42_routed.png`` and the routed slice
+``runs/r42_slice_routed.png`` (``make routed-picture``, shrunk).
+
+.. image:: r42_slice_routed.png
+   :width: 600
+
 Timing by path group
 ~~~~~~~~~~~~~~~~~~~~
 
