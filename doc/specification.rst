@@ -190,8 +190,9 @@ The measurement of a frame is applied at the next frame start that the
 selected branch reads, in this order:
 
 1. The other branch is locked if a measurement was completed since the last
-   frame start, its peak reaches ``PEAK_MIN``, and the other branch is
-   running. The lag error is the measured lag.
+   frame start, it may lock (section Clean measurements), its peak reaches
+   ``PEAK_MIN``, and the other branch is running. The lag error is the
+   measured lag.
 2. If the other branch is not locked and ``coarse_en`` is 1, its read pointer
    is set to the latest frame start in its buffer (if that one is current),
    which aligns the two frame starts.
@@ -205,6 +206,63 @@ Only the branch that is not selected is ever slipped or moved, and only at a
 frame start. The selected branch's pointer moves only by reading, so the
 output never skips or repeats a word. A slip pending in a frame shows as a
 lag error other than 0, so a branch with one is never switched to.
+
+Clean measurements
+~~~~~~~~~~~~~~~~~~
+
+From release 1.4 a measurement locks only on words that both branches
+delivered. A word is delivered when its branch read it from its buffer in
+that advance. A branch whose buffer is empty in an advance, or that has not
+been read since the last clear, delivers nothing, and the correlator then
+sees its last word again or zeros.
+
+A window's span is the 49 advances from the frame start that opens it to its
+last pair. Tap ``j`` compares main's words from ``j - LAGS/2`` words before
+the frame start onwards, so a tap above the centre also reaches back into the
+previous frame. A measurement may lock when all of these hold:
+
+- both branches delivered every word of the span;
+- main delivered at least as many consecutive words just before the frame
+  start as the measured lag, when the lag is positive (tap ``j`` reaches
+  ``j - LAGS/2`` words back);
+- neither branch was stopped, and the branch that is not selected did not
+  overflow, in any cycle from the frame start that opens the window up to the
+  cycle before the frame start that applies the measurement. In the cycle
+  that applies it, the other branch must be running and must not overflow,
+  as before.
+
+The search itself is unchanged: it picks the highest count over all 34 taps.
+If the winning tap compared a word that was not delivered, or an outage fell
+in the span, the measurement does not lock. Step 2 then applies as for a
+branch without a measurement: with ``coarse_en`` 1 the other branch takes a
+coarse step, with ``coarse_en`` 0 it stays unlocked until a later window may
+lock. Such a measurement still sets ``st_peak``, which shows the last
+completed peak whether or not it may lock; ``STATUS`` shows the branch as not
+locked.
+
+After a restart or a clear, main's words before the first frame start were
+never read, so a positive lag cannot lock on that frame's window. A branch
+that trails by ``d`` > 0 words then locks one frame later than in releases
+1.0 to 1.3, and a branch at a lag of 0 or less at the same frame as before.
+Keeping the earlier lock would mean trusting cleared words: a diversity
+header that agrees with 0 in its first words gives the taps above the
+centre up to 16 agreeing bits per cleared word. Each of these cases is
+settled as follows:
+
+- A window that completes in a frame-start cycle waits for the next frame
+  start, and its outage check runs to that frame start.
+- A restart or a clear in mid-window clears the correlator and drops the
+  window, and the counts of delivered words start again from zero.
+- A core reset in mid-window clears the slice; the next window opens after
+  the restart. An APB or TAP reset alone leaves the window and the lock
+  state as they are (section Resets).
+- A branch that stops or overflows in mid-window voids that window's
+  measurement, and the one pending from the frame before if it is not yet
+  applied.
+- The rule is the same with either branch selected. The frame start is the
+  one that the selected branch reads, and the words before it that a
+  positive lag needs are always main's, because the correlator always runs
+  main's words through its line.
 
 Cycle rules
 ~~~~~~~~~~~
@@ -251,11 +309,21 @@ again at its next word. The other branch loses lock at once when it stops or
 overflows. A lost branch is never switched to except by the restart rule.
 
 Example (start-up with a lag error, coarse alignment off): diversity's stream
-starts six words later in the frame than main's. Frame 0's measurement gives
-lag 6. At frame 1's start the branch is locked with lag error 6 and slips to
-5; frame 2 starts at 4. A main codeword that fails in frame 2 is still sent
-from main, because diversity is not aligned. From frame 6's start on,
-diversity is aligned and can be switched to.
+starts six words later in the frame than main's. Frame 0's window gives lag
+6, but main's six words before frame 0's start were never read, so it may not
+lock. Frame 1's measurement gives lag 6 again. At frame 2's start the branch
+is locked with lag error 6 and slips to 5; frame 3 starts at 4. A main
+codeword that fails in frame 3 is still sent from main, because diversity is
+not aligned. From frame 7's start on, diversity is aligned and can be
+switched to. Releases 1.0 to 1.3 locked at frame 1 and aligned at frame 6.
+
+Example (a branch returns, release 1.4): main is selected and diversity is
+aligned at lag 0. Diversity stops after word 383 of frame k and returns with
+frame k+1's start. Its buffer then holds frame k's words 0 to 383 followed by
+frame k+1. Frame k's measurement is void, since diversity stopped after its
+window opened, so at frame k+1's start diversity is not locked and, with
+``coarse_en`` 1, takes a coarse step to its own frame start. Releases 1.0 to
+1.3 locked it on frame k's measurement and left it 128 words ahead.
 
 Configuration
 ~~~~~~~~~~~~~
