@@ -216,8 +216,8 @@ that advance. A branch whose buffer is empty in an advance, or that has not
 been read since the last clear, delivers nothing, and the correlator then
 sees its last word again or zeros.
 
-A window's span is the 49 advances from the frame start that opens it to its
-last pair. Tap ``j`` compares main's words from ``j - LAGS/2`` words before
+A window's span is the ``LAGS/2 + 32`` advances (49) from the frame start
+that opens it to its last pair. Tap ``j`` compares main's words from ``j - LAGS/2`` words before
 the frame start onwards, so a tap above the centre also reaches back into the
 previous frame. A measurement may lock when all of these hold:
 
@@ -225,15 +225,24 @@ previous frame. A measurement may lock when all of these hold:
 - main delivered at least as many consecutive words just before the frame
   start as the measured lag, when the lag is positive (tap ``j`` reaches
   ``j - LAGS/2`` words back);
-- neither branch was stopped, and the branch that is not selected did not
-  overflow, in any cycle from the frame start that opens the window up to the
-  cycle before the frame start that applies the measurement. In the cycle
-  that applies it, the other branch must be running and must not overflow,
-  as before.
+- there was no outage in any cycle from the frame start that opens the
+  window up to the cycle before the frame start that applies the
+  measurement. An outage is a cycle in which the branch that is not selected
+  is stopped or overflows, or in which the selected branch runs again after
+  it had stopped. In the cycle that applies the measurement, the other branch
+  must be running and must not overflow, as before.
 
-The search itself is unchanged: it picks the highest count over all 34 taps.
-If the winning tap compared a word that was not delivered, or an outage fell
-in the span, the measurement does not lock. Step 2 then applies as for a
+A selected branch that stops is no outage as long as it stays stopped: the
+words that it wrote before it stopped are read in order, and the other
+branch keeps its lock so that the selector can switch to it at the next
+codeword (section Selection). Once the stopped branch runs again, its buffer
+holds a gap followed by the frame start at which it resumed, so the frame
+start that would apply the measurement may no longer follow the measured
+window.
+
+The search itself is unchanged: it picks the highest count over all
+``LAGS`` taps. If the winning tap compared a word that was not delivered, or
+an outage fell between the two frame starts, the measurement does not lock. Step 2 then applies as for a
 branch without a measurement: with ``coarse_en`` 1 the other branch takes a
 coarse step, with ``coarse_en`` 0 it stays unlocked until a later window may
 lock. Such a measurement still sets ``st_peak``, which shows the last
@@ -256,9 +265,9 @@ settled as follows:
 - A core reset in mid-window clears the slice; the next window opens after
   the restart. An APB or TAP reset alone leaves the window and the lock
   state as they are (section Resets).
-- A branch that stops or overflows in mid-window voids that window's
-  measurement, and the one pending from the frame before if it is not yet
-  applied.
+- A branch that stops in mid-window, or runs dry, leaves undelivered words
+  in the span, so that window may not lock. The branch that is not selected
+  also voids, by stopping or overflowing, any measurement not yet applied.
 - The rule is the same with either branch selected. The frame start is the
   one that the selected branch reads, and the words before it that a
   positive lag needs are always main's, because the correlator always runs
@@ -303,8 +312,8 @@ follows them.
 Lock state
 ~~~~~~~~~~
 
-A branch is running while it has delivered a word within the last
-``SILENCE`` cycles. It stops after that many cycles without one, and runs
+A branch is running while it has received a word at its port within the
+last ``SILENCE`` cycles. It stops after that many cycles without one, and runs
 again at its next word. The other branch loses lock at once when it stops or
 overflows. A lost branch is never switched to except by the restart rule.
 

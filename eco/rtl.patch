@@ -1,42 +1,55 @@
 diff --git a/rtl/hsw_align.sv b/rtl/hsw_align.sv
-index c95615b..34c7982 100644
+index c95615b..539f07d 100644
 --- a/rtl/hsw_align.sv
 +++ b/rtl/hsw_align.sv
-@@ -34,6 +34,7 @@ module hsw_align
+@@ -34,6 +34,8 @@ module hsw_align
    input  logic                         meas_valid,
    input  logic signed [LAG_W-1:0]      meas_lag,
    input  logic [PEAK_W-1:0]            meas_peak,
-+  input  logic                         meas_clean,
++  input  logic                         span_kept,
++  input  logic [$clog2(LAGS/2)-1:0]     main_before,
  
    output logic                         advance,
    output logic [1:0]                   at_start,
-@@ -249,6 +250,25 @@ module hsw_align
+@@ -249,6 +251,37 @@ module hsw_align
    // measurement
    assign meas_block = clear | restart | corr_clear;
  
-+  // Outage (lock rule). A measurement is void if either branch stopped, or the other one
-+  // overflowed, in any cycle from the frame start that opens its window to the one that applies it.
++  // Clean window (lock rule). Both branches delivered the whole span, and a positive lag reaches
++  // no further back than main's delivered words before the frame start.
++  logic meas_clean;
++
++  assign meas_clean = span_kept & (meas_lag <= $signed({2'b00, main_before}));
++
++  // Outage (lock rule). A measurement is void if, from the frame start that opens its window to
++  // the cycle before the one that applies it, the other branch stops or overflows, or the selected
++  // branch runs again after a stop, which leaves a gap in its stream.
 +  logic outage;
++  logic selected_stopped;
 +  logic outage_now;
 +
-+  assign outage_now = ~running[0] | ~running[1] | overflow[other_next];
++  assign outage_now = lose | (selected_stopped & running[selected_next]);
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      outage <= 1'b0;
++      selected_stopped <= 1'b0;
 +    end else if (clear || restart) begin
 +      outage <= 1'b0;
++      selected_stopped <= 1'b0;
 +    end else if (frame_read) begin
 +      outage <= outage_now;
++      selected_stopped <= ~running[selected_next];
 +    end else begin
 +      outage <= outage | outage_now;
++      selected_stopped <= selected_stopped | ~running[selected_next];
 +    end
 +  end
 +
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        meas_pending <= 1'b0;
-@@ -259,7 +279,8 @@ module hsw_align
+@@ -259,7 +292,8 @@ module hsw_align
        meas_step <= '0;
      end else if (meas_valid && !meas_block) begin
        meas_pending <= 1'b1;
@@ -46,7 +59,7 @@ index c95615b..34c7982 100644
        meas_zero <= meas_lag == LAG_ZERO;
        meas_small <= (meas_lag >= LAG_MINUS_ONE) && (meas_lag <= LAG_ONE);
        meas_positive <= meas_lag > LAG_ZERO;
-@@ -270,8 +291,14 @@ module hsw_align
+@@ -270,8 +304,14 @@ module hsw_align
        end else begin
          meas_step <= LAG_ZERO;
        end
@@ -64,10 +77,10 @@ index c95615b..34c7982 100644
    end
  
 diff --git a/rtl/hsw_corr.sv b/rtl/hsw_corr.sv
-index 1e1e810..174300c 100644
+index 1e1e810..e3f7b23 100644
 --- a/rtl/hsw_corr.sv
 +++ b/rtl/hsw_corr.sv
-@@ -15,10 +15,12 @@ module hsw_corr #(
+@@ -15,10 +15,13 @@ module hsw_corr #(
    input  logic                              word_valid,
    input  logic [hsw_pkg::WORD_W-1:0]        main_word,
    input  logic [hsw_pkg::WORD_W-1:0]        div_word,
@@ -77,11 +90,12 @@ index 1e1e810..174300c 100644
    output logic signed [hsw_pkg::LAG_W-1:0]  meas_lag,
 -  output logic [hsw_pkg::PEAK_W-1:0]        meas_peak
 +  output logic [hsw_pkg::PEAK_W-1:0]        meas_peak,
-+  output logic                              meas_clean
++  output logic                              span_kept,
++  output logic [$clog2(LAGS/2)-1:0]         main_before
  );
  
    localparam int WORD_W = hsw_pkg::WORD_W;
-@@ -32,6 +34,7 @@ module hsw_corr #(
+@@ -32,6 +35,7 @@ module hsw_corr #(
    localparam int INDEX_W = $clog2(LAGS);
    localparam int LEVELS = $clog2(LAGS);
    localparam int STAGES = (LEVELS - 1) / 2;
@@ -89,7 +103,7 @@ index 1e1e810..174300c 100644
  
    function automatic int level_nodes(int level);
      return (LAGS + (1 << level) - 1) >> level;
-@@ -152,6 +155,43 @@ module hsw_corr #(
+@@ -152,6 +156,44 @@ module hsw_corr #(
      end
    end
  
@@ -98,7 +112,6 @@ index 1e1e810..174300c 100644
 +  // the centre also compares main words from before the frame start, so main's run of delivered
 +  // words at the frame start bounds the lags that may lock.
 +  logic [BEFORE_W-1:0] main_run;
-+  logic [BEFORE_W-1:0] main_before;
 +  logic main_kept;
 +  logic div_kept;
 +
@@ -130,25 +143,11 @@ index 1e1e810..174300c 100644
 +    end
 +  end
 +
++  assign span_kept = main_kept & div_kept;
++
    // Diversity word broadcast to the taps: one equal copy per group of GROUP_TAPS taps to cut the
    // fan-out. Synthesis must keep these registers apart.
    // The sums read the copies only in the cycle after a window pair is shifted, so they load only then.
-@@ -316,11 +356,15 @@ module hsw_corr #(
-       meas_valid <= 1'b0;
-       meas_lag <= '0;
-       meas_peak <= '0;
-+      meas_clean <= 1'b0;
-     end else begin
-       meas_valid <= search_valid[STAGES] & ~clear;
-       if (search_valid[STAGES] && !clear) begin
-         meas_lag <= LAG_W'(g_level[LEVELS].index[0]) - LAG_W'(HALF);
-         meas_peak <= g_level[LEVELS].count[0];
-+        // clean window and a lag within main's delivered words (lock rule)
-+        meas_clean <= main_kept & div_kept
-+                      & ({1'b0, g_level[LEVELS].index[0]} <= (INDEX_W+1)'(HALF) + (INDEX_W+1)'(main_before));
-       end
-     end
-   end
 diff --git a/rtl/hsw_egress.sv b/rtl/hsw_egress.sv
 index 39cc087..45c19e5 100644
 --- a/rtl/hsw_egress.sv
@@ -172,26 +171,28 @@ index 39cc087..45c19e5 100644
    logic [WORD_W-1:0] pick_data;
    logic              pick_send;
 diff --git a/rtl/hsw_slice.sv b/rtl/hsw_slice.sv
-index 808eca7..ba28766 100644
+index 808eca7..f23c7fb 100644
 --- a/rtl/hsw_slice.sv
 +++ b/rtl/hsw_slice.sv
-@@ -192,6 +192,7 @@ module hsw_slice
+@@ -192,6 +192,8 @@ module hsw_slice
    logic                   meas_valid;
    logic signed [LAG_W-1:0] meas_lag;
    logic [PEAK_W-1:0]      meas_peak;
-+  logic                   meas_clean;
++  logic                   span_kept;
++  logic [4:0]             main_before;
  
    logic selected;
    logic selected_next;
-@@ -231,6 +232,7 @@ module hsw_slice
+@@ -231,6 +233,8 @@ module hsw_slice
      .meas_valid    (meas_valid),
      .meas_lag      (meas_lag),
      .meas_peak     (meas_peak),
-+    .meas_clean    (meas_clean),
++    .span_kept     (span_kept),
++    .main_before   (main_before),
      .advance       (advance),
      .at_start      (at_start),
      .frame_read    (frame_read),
-@@ -373,6 +375,7 @@ module hsw_slice
+@@ -373,6 +377,7 @@ module hsw_slice
    logic              corr_frame;
    logic [WORD_W-1:0] corr_main;
    logic [WORD_W-1:0] corr_div;
@@ -199,7 +200,7 @@ index 808eca7..ba28766 100644
  
    hsw_corr #(
      .LAGS(LAGS)
-@@ -384,10 +387,12 @@ module hsw_slice
+@@ -384,10 +389,13 @@ module hsw_slice
      .word_valid (corr_valid),
      .main_word  (corr_main),
      .div_word   (corr_div),
@@ -209,11 +210,12 @@ index 808eca7..ba28766 100644
      .meas_lag   (meas_lag),
 -    .meas_peak  (meas_peak)
 +    .meas_peak  (meas_peak),
-+    .meas_clean (meas_clean)
++    .span_kept  (span_kept),
++    .main_before(main_before)
    );
  
    // egress
-@@ -411,6 +416,7 @@ module hsw_slice
+@@ -411,6 +419,7 @@ module hsw_slice
      .corr_frame     (corr_frame),
      .corr_main      (corr_main),
      .corr_div       (corr_div),
