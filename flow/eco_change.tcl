@@ -14,6 +14,19 @@ if {![file readable $change_script]} {
   error "no change script $change_script"
 }
 
+# Fill cells leave the rows of a finished database, so that the new cells find free sites. The
+# finishing stage fills the rows again.
+set fillers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isFiller]} {
+    incr fillers
+  }
+}
+if {$fillers} {
+  remove_fillers
+  puts "ECO CHANGE: $fillers fill cells removed"
+}
+
 # every cell, its place and the net on each of its pins, as routing left them
 set before {}
 set pins_before {}
@@ -26,11 +39,15 @@ foreach inst [$block getInsts] {
   }
 }
 
-# every cell still where it was, turned as it was
+# Every cell still where it was, turned as it was. A change script may remove dead gates, which
+# it lists in ::eco_removed.
+set ::eco_removed {}
+set ::eco_removed_nets {}
 proc require_unmoved {before} {
   set block [ord::get_db_block]
   set moved {}
   dict for {name place} $before {
+    if {$name in $::eco_removed} continue
     set inst [$block findInst $name]
     if {$inst eq "NULL" || [$inst getLocation] ne [lindex $place 0] || [$inst getOrient] ne [lindex $place 1]} {
       lappend moved $name
@@ -76,6 +93,11 @@ foreach inst [$block getInsts] {
         }
       }
     }
+  }
+}
+foreach name $::eco_removed_nets {
+  if {$name ni $touched} {
+    lappend touched $name
   }
 }
 if {![llength $added] && ![llength $touched]} {
@@ -141,6 +163,10 @@ foreach inst $added {
   lassign [$inst getLocation] x y
   puts $report [format "  %-40s %-20s %9.3f %9.3f" [$inst getName] [[$inst getMaster] getName] \
     [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+puts $report "cells removed: [llength $::eco_removed]"
+foreach name $::eco_removed {
+  puts $report "  $name"
 }
 puts $report "nets touched: [llength $touched]"
 foreach name $touched {
