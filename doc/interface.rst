@@ -245,6 +245,25 @@ and aligned. ``fr_cw_pass`` and ``fr_branch`` are valid with
 ``fr_cw_start``. A word leaves on ``fr_data`` four cycles after its read
 pointer advances.
 
+From release 1.4 a branch is locked only on a measurement whose header
+window both branches delivered in full, with no outage between the frame
+start that opened the window and the one that applies it (specification,
+section Clean measurements). Two things change for software and the framer:
+
+- A branch that stops and comes back is locked again only on a window
+  measured after its return. With ``coarse_en`` 1 it takes a coarse step at
+  the next frame start of the selected branch, so it can be switched to from
+  the frame after; with ``coarse_en`` 0 it stays unlocked until a later
+  window may lock. Releases 1.0 to 1.3 could lock it on the window from before
+  its outage and switch to words of another frame.
+- After a restart, a branch that trails by ``d`` > 0 words is locked one
+  frame later than before, because main's words before the first frame start
+  were never read. ``SLICE_STATUS`` then shows the branch unlocked with a
+  peak that may reach ``PEAK_MIN``.
+
+A selected branch that stops does not take the other branch's lock away, so
+the switch at the next codeword is as hitless as before.
+
 TAP
 ~~~
 
@@ -328,7 +347,7 @@ written. Fields not listed read 0 and ignore writes.
      - ``PEAK_MIN``
      - RW
      - 448
-     - [9:0] least correlation peak for lock, in agreeing bits out of 512
+     - [9:0] least correlation peak for lock, in agreeing bits out of 512; from release 1.4 only a clean measurement locks (section Framer output)
    * - ``0x100 + 0x40*c + 0x0C``
      - ``HYSTERESIS``
      - RW
@@ -343,7 +362,7 @@ written. Fields not listed read 0 and ignore writes.
      - ``SLICE_STATUS``
      - RO
      - 0
-     - snapshot: [0] selected branch; [1] locked; [2] aligned; [4:3] running, bit ``k`` for branch ``k``; [14:8] lag, two's complement; [25:16] peak
+     - snapshot: [0] selected branch; [1] locked; [2] aligned; [4:3] running, bit ``k`` for branch ``k``; [14:8] lag, two's complement; [25:16] peak of the last completed measurement, whether or not it may lock
    * - ``0x100 + 0x40*c + 0x24``
      - ``ERR_MAIN``
      - RO
