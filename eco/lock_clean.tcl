@@ -1,7 +1,7 @@
 # Release 1.4 on the routed 1.3 slice: the lock rule's gates and registers, from the list that
-# eco/derive_change.py wrote (ECO_LOCK_GATES), placed beside the cells that they join.
+# eco/derive_change.py wrote (LOCK_GATES), placed beside the cells that they join.
 
-source $::env(ECO_LOCK_GATES)
+source $::env(LOCK_GATES)
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -193,7 +193,7 @@ proc net_with_room {inst pin candidates {reach_um 0}} {
       return ""
     }
     set net [[[lindex $entry 1] findITerm $pin] getNet]
-    if {[loads_of $net] < $::env(ECO_FANOUT_LIMIT)} {
+    if {[loads_of $net] < $::env(LOCK_FANOUT_LIMIT)} {
       return $net
     }
   }
@@ -205,7 +205,7 @@ proc net_with_room {inst pin candidates {reach_um 0}} {
 
 # scan chains as stitched, from the routed flow's record
 set chains {}
-set chain_file [open $::env(ECO_SCAN_CHAINS) r]
+set chain_file [open $::env(LOCK_SCAN_CHAINS) r]
 set chain ""
 foreach line [split [read $chain_file] "\n"] {
   if {[regexp {^chain (\d+) (\S+) (\S+)} $line -> index scan_in scan_out]} {
@@ -229,7 +229,7 @@ foreach entry $new_flops {
   }
   set candidates [dict get $flops_by_root $root]
   set neighbour [nearest $inst $candidates]
-  set clock [net_with_room $inst CLK $candidates $::env(ECO_CLOCK_REACH)]
+  set clock [net_with_room $inst CLK $candidates $::env(LOCK_CLOCK_REACH)]
   if {$clock eq ""} {
     dict lappend unclocked $root $inst
   } else {
@@ -255,7 +255,7 @@ foreach entry $new_flops {
   lassign $found index position
   set chain_entry [dict get $chains $index]
   set members [lindex $chain_entry 2]
-  if {[llength $members] >= $::env(ECO_CHAIN_LIMIT)} {
+  if {[llength $members] >= $::env(LOCK_CHAIN_LIMIT)} {
     error "ECO: chain $index is full"
   }
 
@@ -288,7 +288,7 @@ dict for {root flops} $unclocked {
     error "ECO: the leaf of [$neighbour getName] has no buffer to copy"
   }
   set branch [[$leaf_driver findITerm A] getNet]
-  if {[loads_of $branch] >= $::env(ECO_FANOUT_LIMIT)} {
+  if {[loads_of $branch] >= $::env(LOCK_FANOUT_LIMIT)} {
     error "ECO: no room on [$branch getName] for a leaf buffer"
   }
   set name eco_lock_clock_[llength $clock_buffers]
