@@ -21,6 +21,8 @@ PNR_CHECKS_place_global =
 PNR_CHECKS_scan_stitch =
 PNR_CHECKS_place = placement power_grid clocked timed
 PNR_CHECKS_views =
+# The 1.4 top is the 1.3 layout read on the ECO'd slice's abstract and written again (make eco-top).
+PNR_CHECKS_eco_top =
 PNR_CHECKS_eq_netlist =
 PNR_CHECKS_check_floorplan =
 PNR_CHECKS_case_edit =
