@@ -419,3 +419,6 @@ clean:
 
 # the project's own checks, one fragment each
 include $(sort $(wildcard checks/*.mk))
+
+# release 1.4 on the 1.3 layout
+include eco/eco.mk
