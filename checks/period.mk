@@ -18,7 +18,8 @@ PERIOD_SIGNOFF = signoff/hsw_slice.toml
 PERIOD_BENCH_VALUES = "bench-4state +period_ns=$(CORE_PERIOD)" "check-gate and check-gate-timed $(GATE_DEFINES)" \
   "check-gating-bist-retest CORE_PERIOD_NS and +period_ns=$(GATING_RETEST_PERIOD)" "bench-test-mode-case +period_ns=$(BENCH_PERIOD)" \
   "coverage +period_ns=$(COV_PERIOD)" "bench-sram-idle +period_ns=$(BENCH_SRAM_PERIOD)" \
-  "check-gating-lockstep +period_ns=$(GATING_PERIOD)" "load-duty +period_ns=$(LOAD_DUTY_PERIOD)"
+  "check-gating-lockstep +period_ns=$(GATING_PERIOD)" "load-duty +period_ns=$(LOAD_DUTY_PERIOD)" \
+  "check-survivors +period_ns=$(SURVIVORS_PERIOD)"
 
 .PHONY: check-period check-period-case period-netlists
 
@@ -82,9 +83,9 @@ check-period-case: period-netlists tests/cases/period_stale_bound.py
 	test "$$(grep '^FAIL: hsw_' $(PERIOD_CASE)/run/period.rpt | wc -l)" = 2
 	test "$$(grep -c '^PASS: hsw_top func .*set_max_delay $(PERIOD_CASE_GRADE) ' $(PERIOD_CASE)/run/period.rpt)" = 5
 	test "$$(grep -c '^FAIL: .*json: ' $(PERIOD_CASE)/run/period.rpt)" = 6
-	test "$$(grep -c '^FAIL: the Makefile gives ' $(PERIOD_CASE)/run/period.rpt)" = 8
+	test "$$(grep -c '^FAIL: the Makefile gives ' $(PERIOD_CASE)/run/period.rpt)" = 9
 	grep -Fx "$(PERIOD_CASE_SHARE)" $(PERIOD_CASE)/run/period.rpt
 	test "$$(grep -c '^FAIL: .*toml: ' $(PERIOD_CASE)/run/period.rpt)" = 1
 	test "$$(grep -c '^PASS: hsw_slice .*, the south \(in\|out\)put share$$' $(PERIOD_CASE)/run/period.rpt)" = 5
-	test "$$(grep -c '^FAIL' $(PERIOD_CASE)/run/period.rpt)" = 17
+	test "$$(grep -c '^FAIL' $(PERIOD_CASE)/run/period.rpt)" = 18
 	grep "^FAIL" $(PERIOD_CASE)/run/period.rpt
