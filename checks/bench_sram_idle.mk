@@ -6,9 +6,12 @@ BENCH_SRAM := $(BUILD)/checks/bench_sram_idle
 BENCH_SRAM_JOBS ?= 3
 BENCH_SRAM_TIMEOUT ?= 120
 BENCH_SRAM_DESIGN := design.json
+# the folder that holds the rtl/, tb/ and model/ that the bench reads and the case patches; another
+# release names its patched copy here
+BENCH_SRAM_ROOT ?= .
 BENCH_SRAM_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(BENCH_SRAM_DESIGN)"))["files"]))')
-BENCH_SRAM_TB := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(BENCH_SRAM_DESIGN)"))["bench"]["files"]))') \
-  tb/hsw_sram_watch.sv
+BENCH_SRAM_TB := $(addprefix $(BENCH_SRAM_ROOT)/,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(BENCH_SRAM_DESIGN)"))["bench"]["files"]))') \
+  tb/hsw_sram_watch.sv)
 BENCH_SRAM_PERIOD := $(shell $(PYTHON) -c 'import json; print(json.load(open("$(BENCH_SRAM_DESIGN)"))["clocks"][0]["period_ns"])')
 BENCH_SRAM_RUNS := $(shell $(PYTHON) -c 'import json; [print(" ".join(p.split()).replace(" ", "@")) for p in json.load(open("$(BENCH_SRAM_DESIGN)"))["bench"]["plusargs"]]')
 BENCH_SRAM_WATCH_LINE := ^SRAM WATCH slice [0-3] u_sram_\(main\|div\): [1-9][0-9]* clock edges in test mode, [1-9][0-9]* test_mode windows compared$$
@@ -47,15 +50,15 @@ bench-sram-idle-case: $(BENCH_SRAM)/case/hsw_tb
 	grep "^BENCH FAIL scan: slice [0-3]: the second capture shows [0-9a-f]*, expected [0-9a-f]*, the last word read before test_mode rose" $(BENCH_SRAM)/case/run.log
 
 # The patch must apply to the RTL as it stands, or the case cannot be built and the check fails.
-$(BENCH_SRAM_CASE_RTL) &: $(BENCH_SRAM_RTL) $(BENCH_SRAM_CASE_PATCH)
+$(BENCH_SRAM_CASE_RTL) &: $(addprefix $(BENCH_SRAM_ROOT)/,$(BENCH_SRAM_RTL)) $(BENCH_SRAM_CASE_PATCH)
 	rm -rf $(BENCH_SRAM_CASE_SOURCES)
 	mkdir -p $(BENCH_SRAM_CASE_SOURCES)
-	cp -r rtl $(BENCH_SRAM_CASE_SOURCES)/
+	cp -r $(BENCH_SRAM_ROOT)/rtl $(BENCH_SRAM_CASE_SOURCES)/
 	patch -d $(BENCH_SRAM_CASE_SOURCES) -p1 --no-backup-if-mismatch -s < $(BENCH_SRAM_CASE_PATCH)
-	! cmp -s rtl/hsw_sram_512x16.sv $(BENCH_SRAM_CASE_SOURCES)/rtl/hsw_sram_512x16.sv
+	! cmp -s $(BENCH_SRAM_ROOT)/rtl/hsw_sram_512x16.sv $(BENCH_SRAM_CASE_SOURCES)/rtl/hsw_sram_512x16.sv
 
-$(BENCH_SRAM)/rtl/hsw_tb: $(BENCH_SRAM_RTL) $(BENCH_SRAM_TB)
-	$(call bench_sram_build,$(BENCH_SRAM_RTL))
+$(BENCH_SRAM)/rtl/hsw_tb: $(addprefix $(BENCH_SRAM_ROOT)/,$(BENCH_SRAM_RTL)) $(BENCH_SRAM_TB)
+	$(call bench_sram_build,$(addprefix $(BENCH_SRAM_ROOT)/,$(BENCH_SRAM_RTL)))
 
 $(BENCH_SRAM)/case/hsw_tb: $(BENCH_SRAM_CASE_RTL) $(BENCH_SRAM_TB)
 	$(call bench_sram_build,$(BENCH_SRAM_CASE_RTL))

@@ -13,6 +13,9 @@ GATING_RETEST := $(BUILD)/checks/gating_bist_retest
 GATING_RETEST_JOBS ?= 6
 GATING_RETEST_TIMEOUT ?= 120
 GATING_RETEST_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# the folder that holds the rtl/ that the bench reads and the case patches; another release names its
+# patched copy here
+GATING_RETEST_ROOT ?= .
 GATING_RETEST_PERIOD = $(CORE_PERIOD)
 GATING_RETEST_BENCH := checks/gating_bist_retest.sv
 GATING_RETEST_CASE := tests/cases/gating_collar_hold_only.patch
@@ -42,13 +45,13 @@ check-gating-bist-retest-case: $(GATING_RETEST)/case/sim
 	grep "^BIST RETEST FAIL run 1: slice 2 u_sram_main reported passed, expected failed " $(GATING_RETEST)/case/run.log
 	grep "^BIST RETEST FAIL: [0-9]* problems$$" $(GATING_RETEST)/case/run.log
 
-$(GATING_RETEST)/rtl/sim: $(GATING_RETEST_RTL)
-	$(call gating_retest_build,$(GATING_RETEST_RTL))
+$(GATING_RETEST)/rtl/sim: $(addprefix $(GATING_RETEST_ROOT)/,$(GATING_RETEST_RTL))
+	$(call gating_retest_build,$(addprefix $(GATING_RETEST_ROOT)/,$(GATING_RETEST_RTL)))
 
-$(GATING_RETEST)/case/sim: $(GATING_RETEST_RTL) $(GATING_RETEST_CASE)
+$(GATING_RETEST)/case/sim: $(addprefix $(GATING_RETEST_ROOT)/,$(GATING_RETEST_RTL)) $(GATING_RETEST_CASE)
 	rm -rf $(@D)/src
 	mkdir -p $(@D)/src
-	cp -r rtl $(@D)/src/
+	cp -r $(GATING_RETEST_ROOT)/rtl $(@D)/src/
 	patch -s -d $(@D)/src -p1 < $(GATING_RETEST_CASE)
 	$(call gating_retest_build,$(addprefix $(@D)/src/,$(GATING_RETEST_RTL)))
 

@@ -23,6 +23,9 @@ GATING_RELEASE := 84747c9
 GATING_UNITS := corr ingress slice_regs bist_collar counters mbist
 GATING_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 GATING_BENCH := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+# the folder that holds the rtl/, tb/ and model/ that the check reads and the case patches; another
+# release names its patched copy here
+GATING_ROOT ?= .
 GATING_PERIOD := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 GATING_RUNS := $(shell $(PYTHON) -c 'import json; [print(" ".join(p.split()).replace(" ", "@")) for p in json.load(open("design.json"))["bench"]["plusargs"]]')
 GATING_REFERENCE := $(foreach unit,$(GATING_UNITS),$(GATING)/r11/hsw_$(unit)_r11.sv)
@@ -52,17 +55,17 @@ $(GATING)/r11/%_r11.sv: checks/gating_lockstep.mk
 	test $$(grep -c "^module $*_r11\b" $@.new) -eq 1 || { echo "no module $* in $(GATING_RELEASE):rtl/$*.sv"; exit 1; }
 	mv $@.new $@
 
-$(GATING)/lockstep/hsw_tb: $(GATING_RTL)
-	$(call gating_build,$(GATING_RTL))
+$(GATING)/lockstep/hsw_tb: $(addprefix $(GATING_ROOT)/,$(GATING_RTL))
+	$(call gating_build,$(addprefix $(GATING_ROOT)/,$(GATING_RTL)))
 
-$(GATING)/case/hsw_tb: $(GATING_RTL) $(GATING_CASE)
+$(GATING)/case/hsw_tb: $(addprefix $(GATING_ROOT)/,$(GATING_RTL)) $(GATING_CASE)
 	rm -rf $(GATING)/case/src
 	mkdir -p $(GATING)/case/src
-	cp -r rtl $(GATING)/case/src/
+	cp -r $(GATING_ROOT)/rtl $(GATING)/case/src/
 	patch -s -d $(GATING)/case/src -p1 < $(GATING_CASE)
 	$(call gating_build,$(addprefix $(GATING)/case/src/,$(GATING_RTL)))
 
-$(GATING)/lockstep/hsw_tb $(GATING)/case/hsw_tb: $(GATING_BENCH) $(GATING_REFERENCE) checks/gating_lockstep.sv \
+$(GATING)/lockstep/hsw_tb $(GATING)/case/hsw_tb: $(addprefix $(GATING_ROOT)/,$(GATING_BENCH)) $(GATING_REFERENCE) checks/gating_lockstep.sv \
   $(SRAM_MODEL_FILES) $(SC_MODEL_FILES) checks/gating_lockstep.mk
 
 # $(1) RTL files
@@ -73,7 +76,7 @@ define gating_build
 	  -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-UNOPTFLAT \
 	  -j $(GATING_JOBS) --build-jobs $(GATING_JOBS) -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O1 OPT_GLOBAL=-O1" \
 	  --top-module hsw_tb -Mdir $(@D)/obj -o ../hsw_tb \
-	  $(SRAM_MODEL_FILES) $(SC_MODEL_FILES) $(1) $(GATING_BENCH) $(GATING_REFERENCE) checks/gating_lockstep.sv \
+	  $(SRAM_MODEL_FILES) $(SC_MODEL_FILES) $(1) $(addprefix $(GATING_ROOT)/,$(GATING_BENCH)) $(GATING_REFERENCE) checks/gating_lockstep.sv \
 	  > $(@D)/build.log 2>&1 \
 	  || { grep -E "%Error|error:" $(@D)/build.log | head -n 20; echo "bench build failed ($(@D)/build.log)"; exit 1; }
 	test -x $@

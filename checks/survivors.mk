@@ -4,19 +4,22 @@
 SURVIVORS := $(BUILD)/checks/survivors
 SURVIVORS_TIMEOUT ?= 120
 SURVIVORS_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# the folder that holds the rtl/ that the benches read and the mutants patch; another release names
+# its patched copy here
+SURVIVORS_ROOT ?= .
 SURVIVORS_PERIOD = $(CORE_PERIOD)
 SURVIVORS_INGRESS_RTL := rtl/hsw_pkg.sv rtl/hsw_clock_gate.sv rtl/hsw_ingress.sv
 # +inverted gives the egress bench words under which the RTL's own zeros lock diversity, and the
 # check then fails on the RTL as well (an open item of the release notes).
 SURVIVORS_EGRESS_ARGS ?=
 SURVIVORS_INPUTS := checks/survivor_ingress.sv checks/survivor_egress.sv checks/survivor_select.sv checks/survivors.mk \
-  $(SURVIVORS_RTL) $(SRAM_MODEL_FILES) $(SC_MODEL_FILES)
+  $(addprefix $(SURVIVORS_ROOT)/,$(SURVIVORS_RTL)) $(SRAM_MODEL_FILES) $(SC_MODEL_FILES)
 
 .PHONY: check-survivors check-survivors-case
 
 check-survivors: $(SURVIVORS_INPUTS)
 	rm -rf $(SURVIVORS)/rtl
-	$(call survivors_files,$(SURVIVORS)/rtl,.)
+	$(call survivors_files,$(SURVIVORS)/rtl,$(SURVIVORS_ROOT))
 	$(call survivors_run,$(SURVIVORS)/rtl,ingress,survivor_ingress)
 	$(call survivors_run,$(SURVIVORS)/rtl,egress,survivor_egress,$(SURVIVORS_EGRESS_ARGS))
 	$(call survivors_run,$(SURVIVORS)/rtl,select,survivor_select)
@@ -92,7 +95,7 @@ endef
 define survivors_copy
 	rm -rf $(1)
 	mkdir -p $(1)/src
-	cp -r rtl $(1)/src/
+	cp -r $(SURVIVORS_ROOT)/rtl $(1)/src/
 	patch -s -d $(1)/src -p1 < $(2)
 	$(call survivors_files,$(1),$(1)/src)
 endef
