@@ -53,7 +53,7 @@ endif
 .PHONY: all synth floorplan scan_swap pdn place_global scan_stitch place views picture \
   cts route_global route eco_change eco_shift eco finish final gds fill routed-picture \
   equiv check-floorplan check-floorplan-case check-stage-case check-sdc-case eco-change-case eco-change-moved-case \
-  ci-flow handoff own-checks signoff ci bench-4state run-pictures script clean FORCE
+  ci-flow handoff own-checks signoff signoff-1.3 ci bench-4state run-pictures script clean FORCE
 
 all: place
 
@@ -376,16 +376,28 @@ own-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
 
-# Sign-off of the tree's build: both levels laid out (the slice first), each signed off whole and
-# recorded (the slice first, since the top's run reads the slice's), then the own checks. Every
-# step runs, and the target fails at the end if any did.
+# Sign-off of release 1.4: both levels of 1.3 laid out and compared with their checksums, the ECO
+# on them (eco/eco.mk), each level of 1.4 signed off whole and recorded (the slice first, since the
+# top's run reads the slice's), then the own checks on the 1.4 build. Every step runs, and the
+# target fails at the end if any did.
 signoff:
+	@failed=""; \
+	$(MAKE) --no-print-directory base || failed="$$failed base"; \
+	$(MAKE) --no-print-directory eco || failed="$$failed eco"; \
+	$(SIGNOFF) run signoff/hsw_slice_eco.toml --record -j $(SIGNOFF_CORES) || failed="$$failed hsw_slice_eco"; \
+	$(SIGNOFF) run signoff/hsw_top_eco.toml --record -j $(SIGNOFF_CORES) || failed="$$failed hsw_top_eco"; \
+	$(MAKE) --no-print-directory own-checks-eco || failed="$$failed own-checks-eco"; \
+	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; echo "make signoff passed"
+
+# Release 1.3's sign-off of the tree's build, as it was made: both levels laid out (the slice
+# first), each signed off whole and recorded, then the own checks.
+signoff-1.3:
 	@failed=""; \
 	$(MAKE) --no-print-directory LEVEL=hsw_top final gds || failed="$$failed layout"; \
 	$(SIGNOFF) run signoff/hsw_slice.toml --record -j $(SIGNOFF_CORES) || failed="$$failed hsw_slice"; \
 	$(SIGNOFF) run signoff/hsw_top.toml --record -j $(SIGNOFF_CORES) || failed="$$failed hsw_top"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
-	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; echo "make signoff passed"
+	if [ -n "$$failed" ]; then echo "make signoff-1.3 failed:$$failed"; exit 1; fi; echo "make signoff-1.3 passed"
 
 # The README's test command: sign-off's lock, design and bench checks, with mutants and coverage
 # over the whole RTL at the top; the slice's flow through placement, whose stages stop on an

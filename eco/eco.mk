@@ -78,3 +78,4 @@ bench-4state-eco: $(SOURCES_ECO)/applied
 	$(MAKE) --no-print-directory bench-4state SIM_DIR=$(BUILD_ECO)/bench_4state SIM_DESIGN=designs/hsw_top_eco.json
 
 include eco/eco_$(LEVEL).mk
+include eco/own_checks.mk
