@@ -53,7 +53,7 @@ endif
 .PHONY: all synth floorplan scan_swap pdn place_global scan_stitch place views picture \
   cts route_global route eco_change eco_shift eco finish final gds fill routed-picture \
   equiv check-floorplan check-floorplan-case check-stage-case check-sdc-case eco-change-case eco-change-moved-case \
-  ci-flow handoff own-checks signoff signoff-1.3 ci bench-4state run-pictures script clean FORCE
+  ci-flow own-checks signoff signoff-1.3 ci bench-4state run-pictures script clean FORCE
 
 all: place
 
@@ -426,8 +426,11 @@ script:
 clean:
 	rm -rf $(B)
 
-# hand-off views
+# Hand-off views. Without HANDOFF_RELEASE, make handoff, handoff-check and handoff-cases deliver
+# release 1.4 (eco/handoff.mk), whose rules run this file's in a make of their own.
+ifneq ($(HANDOFF_RELEASE),)
 -include flow/handoff.mk
+endif
 
 # the project's own checks, one fragment each
 include $(sort $(wildcard checks/*.mk))

@@ -10,6 +10,10 @@ SLICE_ECO := $(BUILD_ECO)/hsw_slice
 TOP_ECO := $(BUILD_ECO)/hsw_top
 PATCHES_ECO := $(sort $(wildcard eco/*.patch))
 COPIED_ECO := rtl tb model constraints
+# The change script runs in the flow's own change stage (flow/eco_change.tcl). Its name goes to the
+# stage in ECO_CHANGE_SCRIPT on the command line of that one run, since 1.3's stamps take in every
+# ECO_CHANGE_% setting of this make.
+CHANGE_SCRIPT_ECO ?= eco/lock_clean.tcl
 $(shell mkdir -p $(SOURCES_ECO) $(SLICE_ECO)/reports $(SLICE_ECO)/logs $(SLICE_ECO)/views $(TOP_ECO)/reports $(TOP_ECO)/logs)
 
 .PHONY: base base-check base-check-case base-sums eco eco-sources eco-synth eco-slice eco-slice-views eco-top \
@@ -79,3 +83,4 @@ bench-4state-eco: $(SOURCES_ECO)/applied
 
 include eco/eco_$(LEVEL).mk
 include eco/own_checks.mk
+include eco/handoff.mk

@@ -1,10 +1,5 @@
 # The slice's ECO, on the signed-off 1.3 slice
 
-# The change script runs in the flow's own change stage (flow/eco_change.tcl). Its name goes to the
-# stage in ECO_CHANGE_SCRIPT on the command line of that one run, since 1.3's stamps take in every
-# ECO_CHANGE_% setting of this make.
-CHANGE_SCRIPT_ECO ?= eco/lock_clean.tcl
-
 eco-slice: $(SLICE_ECO)/final.odb $(SLICE_ECO)/final.gds $(SLICE_ECO)/reports/scan_chains.rpt \
   $(SLICE_ECO)/reports/scan_chains.txt eco-slice-views
 
