@@ -400,14 +400,17 @@ signoff-1.3:
 	if [ -n "$$failed" ]; then echo "make signoff-1.3 failed:$$failed"; exit 1; fi; echo "make signoff-1.3 passed"
 
 # The README's test command: sign-off's lock, design and bench checks, with mutants and coverage
-# over the whole RTL at the top; the slice's flow through placement, whose stages stop on an
-# unconstrained endpoint, a constraint that matches nothing, an illegal macro or an open supply,
-# with equivalence and the floorplan and scan check; and the early constraint and tap checks, on
-# the placed slice (the synthesized netlist has no scan ports for its exceptions to match) and on
-# the top's netlist. The top is synthesized with the slices as black boxes of their RTL ports, in
-# a folder of its own.
+# over the whole RTL at the top, for release 1.4 on the patched sources and for 1.3; the slice's
+# flow through placement, whose stages stop on an unconstrained endpoint, a constraint that matches
+# nothing, an illegal macro or an open supply, with equivalence and the floorplan and scan check;
+# and the early constraint and tap checks of 1.3, on the placed slice (the synthesized netlist has
+# no scan ports for its exceptions to match) and on the top's netlist. The top is synthesized with
+# the slices as black boxes of their RTL ports, in a folder of its own.
 CI := $(BUILD)/ci
 ci:
+	$(MAKE) --no-print-directory eco-sources
+	$(SIGNOFF) run signoff/hsw_top_eco.toml --only lock,design,bench,coverage,mutants --out $(CI)/hsw_top_eco
+	$(SIGNOFF) run signoff/hsw_slice_eco.toml --only lock,design,bench --out $(CI)/hsw_slice_eco
 	$(SIGNOFF) run signoff/hsw_top.toml --only lock,design,bench,coverage,mutants --out $(CI)/hsw_top
 	$(SIGNOFF) run signoff/hsw_slice.toml --only lock,design,bench --out $(CI)/hsw_slice
 	$(MAKE) --no-print-directory ci-flow
