@@ -81,9 +81,12 @@ The test command, which CI runs on a clean clone:
 
     make ci
 
-`make signoff` runs outside CI: it lays out both levels from the RTL, signs
-off the slice and then the top, and runs the project's own checks.
-`make handoff LEVEL=hsw_top` gathers the views for chip integration.
+`make signoff` runs outside CI: it lays out both levels of release 1.3 from
+the RTL and compares them with the release's checksums, makes release 1.4's
+ECO on them, signs off the 1.4 slice and then the 1.4 top, and runs the
+project's own checks on that build (`make signoff-1.3` signs off 1.3).
+`make handoff LEVEL=hsw_top` gathers the views of release 1.4 for chip
+integration.
 `doc/building.rst` describes every target of the flow, the checks and the
 hand-off.
 
