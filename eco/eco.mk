@@ -74,13 +74,14 @@ $(NETLIST_ECO): $(SOURCES_ECO)/applied FORCE
 # Release 1.4 from the 1.3 databases: the slice's ECO and its views, then the top on them
 eco: base
 	$(MAKE) --no-print-directory eco-sources
-	$(MAKE) --no-print-directory LEVEL=hsw_slice eco-synth eco-slice
+	$(MAKE) --no-print-directory LEVEL=hsw_slice eco-synth eco-slice eco-equiv
 	$(MAKE) --no-print-directory LEVEL=hsw_top eco-top
 
 # every bench run of 1.4 in the four-state simulator
 bench-4state-eco: $(SOURCES_ECO)/applied
 	$(MAKE) --no-print-directory bench-4state SIM_DIR=$(BUILD_ECO)/bench_4state SIM_DESIGN=designs/hsw_top_eco.json
 
+include eco/equiv.mk
 include eco/eco_$(LEVEL).mk
 include eco/own_checks.mk
 include eco/handoff.mk

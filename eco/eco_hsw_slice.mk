@@ -13,8 +13,8 @@ CHANGE_OUTPUTS_ECO := $(SLICE_ECO)/reports/eco_change.rpt $(SLICE_ECO)/reports/s
   $(SLICE_ECO)/reports/scan_chains.txt
 
 $(SLICE_ECO)/eco_change.stamp: flow/eco_change.tcl flow/open.tcl tools/pnr_stage.tcl $(SLICE)/final.odb $(SDC_INPUTS_ECO) \
-    $(CORNER_STAGE_FILES) flow/clock_checks.tcl $(CHANGE_SCRIPT_ECO) FORCE
-	$(call stamp,CHANGE_SCRIPT_ECO ECO_CHANGE_% DROUTE_% ROUTE_VIOLATIONS_CARRIED $(CORNER_STAGE_SETTINGS) $(KIT_SETTINGS))
+    $(CORNER_STAGE_FILES) flow/clock_checks.tcl $(CHANGE_SCRIPT_ECO) $(ECO_GATES) FORCE
+	$(call stamp,CHANGE_SCRIPT_ECO LOCK_SETTINGS ECO_CHANGE_% DROUTE_% ROUTE_VIOLATIONS_CARRIED $(CORNER_STAGE_SETTINGS) $(KIT_SETTINGS))
 
 $(SLICE_ECO)/eco_change.odb: private B := $(SLICE_ECO)
 $(SLICE_ECO)/eco_change.odb: private STAGE = eco_change
@@ -23,7 +23,7 @@ $(SLICE_ECO)/eco_change.odb: private STAGE_SCRIPT = flow/eco_change.tcl
 $(SLICE_ECO)/eco_change.odb: $(SLICE_ECO)/eco_change.stamp
 	rm -f $(CHANGE_OUTPUTS_ECO)
 	STAGE_INPUT=$(SLICE)/final.odb STAGE_OUTPUT=$@ REPORTS=$(SLICE_ECO)/reports SDC_FILE=$(SDC_SLICE_ECO) \
-	  ECO_CHANGE_SCRIPT=$(CHANGE_SCRIPT_ECO) $(PNR_RUN) 2>&1 | tee $(SLICE_ECO)/logs/eco_change.log
+	  ECO_CHANGE_SCRIPT=$(CHANGE_SCRIPT_ECO) LOCK_GATES=$(ECO_GATES) $(LOCK_SETTINGS) $(PNR_RUN) 2>&1 | tee $(SLICE_ECO)/logs/eco_change.log
 	for file in $(CHANGE_OUTPUTS_ECO); do test -s $$file || { echo "the change stage wrote no $$file"; exit 1; }; done
 
 $(SLICE_ECO)/eco_change.def $(SLICE_ECO)/eco_change.spef $(CHANGE_OUTPUTS_ECO): $(SLICE_ECO)/eco_change.odb

@@ -51,7 +51,7 @@ OWN_CHECKS_ECO = $(subst $(POWER_RUNS)/hsw_top,$(POWER_RUNS)/hsw_top_eco,$(subst
 
 own-checks-eco:
 	$(MAKE) --no-print-directory eco
-	@failed=""; for check in base-check-case $(OWN_CHECKS_ECO); do \
+	@failed=""; for check in base-check-case "eco-equiv-case LEVEL=hsw_slice" $(OWN_CHECKS_ECO); do \
 	  $(MAKE) --no-print-directory -j2 $$check $(OVERRIDES_ECO) || failed="$$failed $${check%% *}"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks of release 1.4 failed:$$failed"; exit 1; fi; \
