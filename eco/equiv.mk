@@ -47,18 +47,20 @@ $(ECO_EQ)/passed: $(ECO_EQ)/job.yaml $(ECO_EQ)/in/reference.v $(ECO_EQ)/in/netli
 	cd $$(realpath $(ECO_EQ)) && $(EQUIV_RUN) job.yaml
 	touch $@
 
-# The same proof on a slice whose change list has one gate wrong (the first two-input NOR made a
-# NAND), which must fail as not equivalent.
+# The same proof on a slice whose change list has one gate wrong, which must fail as not
+# equivalent: the gate that drives the changed register's data pin gets its first two inputs swapped.
 ECO_EQ_CASE := $(BUILD_ECO)/cases/equiv
 
 $(ECO_EQ_CASE)/eco_change.odb: private STAGE = eco_change
 $(ECO_EQ_CASE)/eco_change.odb: private RUN = eco_change
 $(ECO_EQ_CASE)/eco_change.odb: private STAGE_SCRIPT = flow/eco_change.tcl
 $(ECO_EQ_CASE)/eco_change.odb: private B := $(ECO_EQ_CASE)
-$(ECO_EQ_CASE)/eco_change.odb: $(ECO_GATES) $(SLICE)/final.odb flow/eco_change.tcl eco/lock_clean.tcl
+$(ECO_EQ_CASE)/eco_change.odb: $(ECO_GATES) $(SLICE)/final.odb flow/eco_change.tcl eco/lock_clean.tcl eco/equiv.mk
 	rm -rf $(ECO_EQ_CASE)
 	mkdir -p $(ECO_EQ_CASE)/logs $(ECO_EQ_CASE)/reports
-	sed '0,/ sg13g2_nor2_1 / s// sg13g2_nand2_1 /' $(ECO_GATES) > $(ECO_EQ_CASE)/gates.tcl
+	net=$$(sed -n 's/.* changed {new \([^}]*\)}.*/\1/p' $(ECO_GATES)); test -n "$$net"; \
+	  sed -E "/[XY] \{new $$net\}\}/ s/^(.*\{[A-Z0-9_]+ )(\{[a-z]+ [^}]*\})( [A-Z0-9_]+ )(\{[a-z]+ [^}]*\})/\1\4\3\2/" \
+	  $(ECO_GATES) > $(ECO_EQ_CASE)/gates.tcl
 	! cmp -s $(ECO_GATES) $(ECO_EQ_CASE)/gates.tcl
 	ECO_CHANGE_SCRIPT=eco/lock_clean.tcl $(LOCK_SETTINGS) LOCK_GATES=$(ECO_EQ_CASE)/gates.tcl \
 	  REPORTS=$(ECO_EQ_CASE)/reports \
