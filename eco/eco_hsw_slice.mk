@@ -79,3 +79,12 @@ endef
 $(eval $(call eco_view_corner,slow,$(SC_LIB_SLOW) $(MACRO_LIBS_SLOW),$(VIEWS_ECO)/$(DESIGN).lef))
 $(eval $(call eco_view_corner,typ,$(SC_LIB_TYP) $(MACRO_LIBS_TYP),))
 $(eval $(call eco_view_corner,fast,$(SC_LIB_FAST) $(MACRO_LIBS_FAST),))
+
+# Picture of the ECO's cells and the wires that it routed again
+eco-picture: $(SLICE_ECO)/eco_region.png
+
+$(SLICE_ECO)/eco_region.png: $(SLICE_ECO)/final.def $(SLICE_ECO)/reports/eco_change.rpt eco/picture.tcl
+	PICTURE_DEF=$< PICTURE=$@ PICTURE_CHANGES=$(SLICE_ECO)/reports/eco_change.rpt PICTURE_RESOLUTION=0.4 \
+	  PICTURE_MARGIN=10 QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -threads $(THREADS) \
+	  -exit eco/picture.tcl 2>&1 | tee $(SLICE_ECO)/logs/picture.log
+	test -s $@
