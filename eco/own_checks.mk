@@ -56,3 +56,9 @@ own-checks-eco:
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks of release 1.4 failed:$$failed"; exit 1; fi; \
 	echo "own checks of release 1.4 passed"
+
+# One own check on release 1.4, while working: make own-check-eco CHECK="check-sta"
+.PHONY: own-check-eco
+own-check-eco:
+	test -n "$(CHECK)"
+	$(MAKE) --no-print-directory -j2 $(CHECK) $(OVERRIDES_ECO)
