@@ -12,6 +12,10 @@ SURVIVORS_INGRESS_RTL := rtl/hsw_pkg.sv rtl/hsw_clock_gate.sv rtl/hsw_ingress.sv
 # +inverted gives the egress bench words under which the RTL's own zeros lock diversity, and the
 # check then fails on the RTL as well (an open item of the release notes).
 SURVIVORS_EGRESS_ARGS ?=
+# Under release 1.4's lock rule the read mask's mutant still shows in the peak of the window over
+# the lost branch, but its zeros no longer lock diversity, so the lock and the switch that follow
+# fail on four carriers with release 1.3's RTL and on none with 1.4's.
+SURVIVORS_READ_SEEN_FOLLOWS ?= 4
 SURVIVORS_INPUTS := checks/survivor_ingress.sv checks/survivor_egress.sv checks/survivor_select.sv checks/survivors.mk \
   $(addprefix $(SURVIVORS_ROOT)/,$(SURVIVORS_RTL)) $(SRAM_MODEL_FILES) $(SC_MODEL_FILES)
 
@@ -61,8 +65,10 @@ check-survivors-case: $(SURVIVORS_INPUTS) tests/cases/survivor_frame_overwrite.p
 	  echo "the egress bench passed a read mask stuck open on diversity"; exit 1; fi
 	! grep "^SURVIVOR EGRESS FAIL .*stimulus" $(SURVIVORS)/read_seen/egress.log
 	test $$(grep -c "^SURVIVOR EGRESS FAIL diversity lost: slice [0-3] peak 448, expected 64 " $(SURVIVORS)/read_seen/egress.log) -eq 4
-	test $$(grep -c "^SURVIVOR EGRESS FAIL diversity back: slice [0-3] locked 1, expected 0 " $(SURVIVORS)/read_seen/egress.log) -eq 4
-	test $$(grep -c "^SURVIVOR EGRESS FAIL switch: carrier [0-3] sent main's failing codeword " $(SURVIVORS)/read_seen/egress.log) -eq 4
+	test $$(grep -c "^SURVIVOR EGRESS FAIL diversity back: slice [0-3] locked 1, expected 0 " $(SURVIVORS)/read_seen/egress.log) \
+	  -eq $(SURVIVORS_READ_SEEN_FOLLOWS)
+	test $$(grep -c "^SURVIVOR EGRESS FAIL switch: carrier [0-3] sent main's failing codeword " $(SURVIVORS)/read_seen/egress.log) \
+	  -eq $(SURVIVORS_READ_SEEN_FOLLOWS)
 	grep "^SURVIVOR EGRESS FAIL\( diversity lost\| diversity back: slice [0-3] locked\| switch\|: \)" $(SURVIVORS)/read_seen/egress.log
 	$(call survivors_copy,$(SURVIVORS)/restart_wait,tests/cases/survivor_restart_wait.patch)
 	$(call survivors_run,$(SURVIVORS)/restart_wait,select,survivor_select)

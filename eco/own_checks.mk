@@ -15,7 +15,8 @@ OVERRIDES_BENCH_ECO = COV=$(CHECKS_ECO)/coverage COV_DESIGN=designs/hsw_top_eco.
   BENCH=$(CHECKS_ECO)/bench BENCH_DESIGN=designs/hsw_top_eco.json BENCH_SRAM=$(CHECKS_ECO)/bench_sram_idle \
   BENCH_SRAM_ROOT=$(SOURCES_ECO) LOAD_DUTY=$(CHECKS_ECO)/load_duty LOAD_DUTY_DESIGN=designs/hsw_top_eco.json \
   GATING=$(CHECKS_ECO)/gating GATING_ROOT=$(SOURCES_ECO) GATING_RETEST=$(CHECKS_ECO)/gating_bist_retest \
-  GATING_RETEST_ROOT=$(SOURCES_ECO) SURVIVORS=$(CHECKS_ECO)/survivors SURVIVORS_ROOT=$(SOURCES_ECO)
+  GATING_RETEST_ROOT=$(SOURCES_ECO) SURVIVORS=$(CHECKS_ECO)/survivors SURVIVORS_ROOT=$(SOURCES_ECO) \
+  SURVIVORS_READ_SEEN_FOLLOWS=0
 
 # gate level, the top's chains as 1.3 stitched them
 OVERRIDES_GATE_ECO = GATE=$(CHECKS_ECO)/gate GATE_TOP_NETLIST=$(TOP_ECO)/final.v GATE_SLICE_NETLIST=$(SLICE_ECO)/final.v \
