@@ -44,7 +44,9 @@ OVERRIDES_LAYOUT_ECO = PHYS=$(CHECKS_ECO)/physical PHYS_SLICE=$(SLICE_ECO) PHYS_
 
 OVERRIDES_ECO = $(OVERRIDES_BENCH_ECO) $(OVERRIDES_GATE_ECO) $(OVERRIDES_TIMING_ECO) $(OVERRIDES_LAYOUT_ECO)
 
-# The list of make own-checks, with sign-off's power runs of the 1.4 levels in place of 1.3's
+# The list of make own-checks, with sign-off's power runs of the 1.4 levels in place of 1.3's. Ahead
+# of it: the base checksums' case, the equivalence case, and the egress bench with headers that
+# agree with 0, which locks diversity on the unread buffer's zeros under 1.3 and must pass under 1.4.
 OWN_CHECKS_ECO = $(subst $(POWER_RUNS)/hsw_top,$(POWER_RUNS)/hsw_top_eco,$(subst \
   $(POWER_RUNS)/hsw_slice,$(POWER_RUNS)/hsw_slice_eco,$(OWN_CHECKS)))
 
@@ -52,7 +54,7 @@ OWN_CHECKS_ECO = $(subst $(POWER_RUNS)/hsw_top,$(POWER_RUNS)/hsw_top_eco,$(subst
 
 own-checks-eco:
 	$(MAKE) --no-print-directory eco
-	@failed=""; for check in base-check-case "eco-equiv-case LEVEL=hsw_slice" $(OWN_CHECKS_ECO); do \
+	@failed=""; for check in base-check-case "eco-equiv-case LEVEL=hsw_slice" "check-survivors SURVIVORS_EGRESS_ARGS=+inverted" $(OWN_CHECKS_ECO); do \
 	  $(MAKE) --no-print-directory -j2 $$check $(OVERRIDES_ECO) || failed="$$failed $${check%% *}"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks of release 1.4 failed:$$failed"; exit 1; fi; \
