@@ -1,5 +1,5 @@
 diff --git a/model/hsw_model.sv b/model/hsw_model.sv
-index e64a7ce..f0a383a 100644
+index e64a7ce..9058e42 100644
 --- a/model/hsw_model.sv
 +++ b/model/hsw_model.sv
 @@ -125,6 +125,8 @@ package hsw_model_pkg;
@@ -123,7 +123,7 @@ index e64a7ce..f0a383a 100644
        out_busy = o.out_busy;
        out_branch = o.out_branch;
        out_end = o.out_end;
-@@ -410,11 +464,35 @@ package hsw_model_pkg;
+@@ -410,11 +464,36 @@ package hsw_model_pkg;
      endfunction
  
      function void step_back(int force_outcome);
@@ -135,10 +135,11 @@ index e64a7ce..f0a383a 100644
        record_status();
      endfunction
  
-+    // A stop of either branch, or an overflow of the one not selected, voids the open window and
-+    // the measurement that waits for its frame start.
++    // The branch not selected stopping or overflowing, or the selected one running again after a
++    // stop, voids the open window and the measurement that waits for its frame start. A selected
++    // branch that stops and stays stopped is no outage.
 +    function void note_outage();
-+      bit outage = !running[0] || !running[1] || overflow_time[1 - sel] == now;
++      bit outage = !running[1 - sel] || overflow_time[1 - sel] == now || return_time[sel] == now;
 +      if (corr_active)
 +        win_outage |= outage;
 +      if (meas_done)
@@ -160,7 +161,7 @@ index e64a7ce..f0a383a 100644
      // ingress of one branch
      function void ingest(int k, hsw_word_t w);
        bit start;
-@@ -424,6 +502,7 @@ package hsw_model_pkg;
+@@ -424,6 +503,7 @@ package hsw_model_pkg;
        last_word_time[k] = now;
        if (!running[k]) begin
          running[k] = 1;
@@ -168,7 +169,7 @@ index e64a7ce..f0a383a 100644
          if (k == sel && lost)
            runs_again = 1;
        end
-@@ -476,6 +555,7 @@ package hsw_model_pkg;
+@@ -476,6 +556,7 @@ package hsw_model_pkg;
      endfunction
  
      function void overflow(int k);
@@ -176,7 +177,7 @@ index e64a7ce..f0a383a 100644
        fs_current[k] = 0;
        if (k != sel)
          lose_lock();
-@@ -551,12 +631,58 @@ package hsw_model_pkg;
+@@ -551,12 +632,58 @@ package hsw_model_pkg;
        return 0;
      endfunction
  
@@ -237,7 +238,7 @@ index e64a7ce..f0a383a 100644
        action = ACT_NONE;
        if (!new_locked && cfg_active[C_CTRL][0]) begin
          if (fs_current[o] && wcount[o] - last_fs[o] <= 511)
-@@ -575,12 +701,13 @@ package hsw_model_pkg;
+@@ -575,12 +702,13 @@ package hsw_model_pkg;
        return fill(k) > 0 && mem_fs[k][int'(rp[k] % 512)];
      endfunction
  
@@ -257,7 +258,7 @@ index e64a7ce..f0a383a 100644
      function void decide(int force_outcome, output int outcome);
        int o = 1 - sel;
        bit off_sel = offers(sel);
-@@ -593,15 +720,6 @@ package hsw_model_pkg;
+@@ -593,15 +721,6 @@ package hsw_model_pkg;
        int primary;
        int other_outcome;
        elig_set.push_back(elig_now);
@@ -273,7 +274,7 @@ index e64a7ce..f0a383a 100644
        if (elig_now && running[o] && now - last_word_time[o] >= cfg_active[C_SILENCE] - MARGIN)
          elig_set.push_back(0);
        if (!elig_now && aligned_before_loss && now - lock_loss_time < MARGIN)
-@@ -618,11 +736,15 @@ package hsw_model_pkg;
+@@ -618,11 +737,15 @@ package hsw_model_pkg;
          if (elig_set[i] && status_late(o))
            margin(o, "codeword status arrived just before its start was read");
        primary = rule(off_sel, off_other, elig_now, cfg_active[C_HYST]);
@@ -290,7 +291,7 @@ index e64a7ce..f0a383a 100644
              foreach (outcomes[n])
                if (outcomes[n] == r)
                  seen = 1;
-@@ -692,6 +814,7 @@ package hsw_model_pkg;
+@@ -692,6 +815,7 @@ package hsw_model_pkg;
          step_back(FORCE_NONE);
        end else begin
          advance(f);
@@ -298,7 +299,7 @@ index e64a7ce..f0a383a 100644
          record_status();
        end
        foreach (lt[i]) begin
-@@ -742,14 +865,20 @@ package hsw_model_pkg;
+@@ -742,14 +866,20 @@ package hsw_model_pkg;
  
        // Words read before the jump stay in the correlator's history, and a
        // slice may clear them or not, so the next peak is not exact.
@@ -321,7 +322,7 @@ index e64a7ce..f0a383a 100644
        cfg_running = 0;
        apply_pending();
      endfunction
-@@ -800,6 +929,8 @@ package hsw_model_pkg;
+@@ -800,6 +930,8 @@ package hsw_model_pkg;
        bit [15:0] word_div;
        bit fresh_main;
        bit fresh_div;
@@ -330,7 +331,7 @@ index e64a7ce..f0a383a 100644
        int o;
  
        // decision at a codeword start
-@@ -817,12 +948,22 @@ package hsw_model_pkg;
+@@ -817,12 +949,22 @@ package hsw_model_pkg;
          bit nl;
          int nlag;
          bit na;
@@ -354,7 +355,7 @@ index e64a7ce..f0a383a 100644
          if (coarse_possible && now - last_fs_time[o] < MARGIN)
            margin(o, "frame start written just before the coarse step");
          frame_start_outcome(nl, nlag, action, na);
-@@ -845,6 +986,16 @@ package hsw_model_pkg;
+@@ -845,6 +987,16 @@ package hsw_model_pkg;
        fresh_main = fill(0) > 0 && mem_valid[0][int'(rp[0] % 512)];
        fresh_div = fill(1) > 0 && mem_valid[1][int'(rp[1] % 512)];
  
@@ -371,7 +372,7 @@ index e64a7ce..f0a383a 100644
        // pointers
        if (fill(sel) > 0)
          rp[sel]++;
-@@ -858,7 +1009,7 @@ package hsw_model_pkg;
+@@ -858,7 +1010,7 @@ package hsw_model_pkg;
        pop_passed(0);
        pop_passed(1);
  
@@ -380,7 +381,7 @@ index e64a7ce..f0a383a 100644
      endfunction
  
      // send a whole codeword from branch k
-@@ -888,20 +1039,24 @@ package hsw_model_pkg;
+@@ -888,20 +1040,24 @@ package hsw_model_pkg;
        return $countones(~(a ^ b));
      endfunction
  
@@ -407,7 +408,7 @@ index e64a7ce..f0a383a 100644
        if (fs_read) begin
          corr_active = 1;
          corr_skip = LAGS / 2;
-@@ -909,9 +1064,17 @@ package hsw_model_pkg;
+@@ -909,9 +1065,17 @@ package hsw_model_pkg;
          corr_clean = 1;
          for (int j = 0; j < LAGS; j++)
            corr_count[j] = 0;
@@ -425,7 +426,7 @@ index e64a7ce..f0a383a 100644
        if (corr_skip > 0) begin
          corr_skip--;
          return;
-@@ -920,6 +1083,10 @@ package hsw_model_pkg;
+@@ -920,6 +1084,10 @@ package hsw_model_pkg;
          corr_count[j] += agree(div_hist[LAGS / 2], main_hist[j]);
          if (!main_fresh[j])
            corr_clean = 0;
@@ -436,7 +437,7 @@ index e64a7ce..f0a383a 100644
        end
        if (!div_fresh[LAGS / 2])
          corr_clean = 0;
-@@ -931,8 +1098,18 @@ package hsw_model_pkg;
+@@ -931,8 +1099,18 @@ package hsw_model_pkg;
              best = j;
          meas_lag = best - LAGS / 2;
          meas_peak = corr_count[best];
