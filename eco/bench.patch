@@ -1,14 +1,15 @@
 diff --git a/tb/hsw_tb.sv b/tb/hsw_tb.sv
-index f0f6090..31fc96e 100644
+index f0f6090..10334db 100644
 --- a/tb/hsw_tb.sv
 +++ b/tb/hsw_tb.sv
-@@ -31,6 +31,14 @@ module hsw_tb;
+@@ -31,6 +31,15 @@ module hsw_tb;
    localparam int TEST_SWITCH = 9;
    localparam int TEST_APB = 10;
    localparam int TEST_MIXED = 11;
 +  localparam int TEST_CLEAN = 12;
 +  localparam int TEST_RETURNS = 13;
 +  localparam int TEST_RESTART = 14;
++  localparam int TEST_RULE = 15;
 +
 +  // Traffic starts at this clk cycle after power-on, and this many cycles after a core reset
 +  // ends, whatever the period, so that a run takes the same course in every simulator.
@@ -17,7 +18,16 @@ index f0f6090..31fc96e 100644
  
    localparam bit [15:0] ALIGN_WORD[8] = '{16'hB5C3, 16'h2F1E, 16'h9A47, 16'h63D8,
                                            16'hE10C, 16'h4B92, 16'hD76F, 16'h18A5};
-@@ -181,6 +189,11 @@ module hsw_tb;
+@@ -120,6 +129,8 @@ module hsw_tb;
+   // run control
+   string test_name;
+   int test_id;
++  int phase_id;
++  longint phase_base;
+   int trace_slice;
+   event run_go;
+   bit run_done;
+@@ -181,6 +192,11 @@ module hsw_tb;
    // transmitted word p of frame f on carrier c
    function automatic bit [15:0] tx_word(int c, int f, int p);
      bit [31:0] h;
@@ -29,7 +39,7 @@ index f0f6090..31fc96e 100644
      if (p < 8)
        return ALIGN_WORD[p];
      if (p == 8)
-@@ -265,6 +278,7 @@ module hsw_tb;
+@@ -265,6 +281,7 @@ module hsw_tb;
    int hdr_err_rate[4][2];
    bit hdr_flip_on[4];
    bit hdr_flip_boundary[4];
@@ -37,19 +47,28 @@ index f0f6090..31fc96e 100644
    int hdr_flip_frame[4];
    bit [15:0] hdr_flip_mask[4][HEADER_WORDS];
  
-@@ -475,6 +489,11 @@ module hsw_tb;
+@@ -463,7 +480,7 @@ module hsw_tb;
+ 
+   // failing main codewords that the directed runs place by frame and index
+   function automatic void directed_policy(int c, int f, int i, int slot);
+-    case (test_id)
++    case (phase_id)
+       TEST_STARTUP: begin
+         bit main_fails = 0;
+         case (c)
+@@ -475,6 +492,11 @@ module hsw_tb;
          cw_fail[c][0][slot] = main_fails;
          cw_fail[c][1][slot] = 0;
        end
 +      TEST_CLEAN, TEST_RETURNS: begin
 +        // main's second codeword fails in the frame after diversity comes back
-+        cw_fail[c][0][slot] = i == 1 && f == (test_id == TEST_CLEAN ? 3 : 4);
++        cw_fail[c][0][slot] = i == 1 && f == (phase_id == TEST_CLEAN ? 3 : 4);
 +        cw_fail[c][1][slot] = 0;
 +      end
        TEST_SILENCE: begin
          // carrier 0: hand the output back to main before the diversity silence
          if (c == 0 && f >= 6 && f <= 9) begin
-@@ -1477,10 +1496,12 @@ module hsw_tb;
+@@ -1477,10 +1499,12 @@ module hsw_tb;
    endtask
  
    task automatic core_reset_release();
@@ -63,7 +82,7 @@ index f0f6090..31fc96e 100644
    endtask
  
    // rst_n released while the carriers go on: one frame start reaches every
-@@ -1513,7 +1534,7 @@ module hsw_tb;
+@@ -1513,7 +1537,7 @@ module hsw_tb;
          fail($sformatf("stimulus: branch %0d gave no frame start well inside the replay (%0d to %0d), last at %0d",
                         b, t_release, t_ready, fs_driven[b]));
      $display("replay after rst_n took %0d cycles; frame starts dropped meanwhile", t_ready - t_release);
@@ -72,7 +91,7 @@ index f0f6090..31fc96e 100644
    endtask
  
    task automatic power_on();
-@@ -1582,6 +1603,8 @@ module hsw_tb;
+@@ -1582,6 +1606,8 @@ module hsw_tb;
      for (int c = 0; c < 4; c++)
        src_hold[c] = 1;
      run_cycles(2400);
@@ -81,7 +100,7 @@ index f0f6090..31fc96e 100644
      for (int c = 0; c < 4; c++) begin
        pump(c);
        if (dut_q[c].size() > 0 || cur_cw[c] != null || model[c].expq.size() > 0)
-@@ -1918,7 +1941,7 @@ module hsw_tb;
+@@ -1918,7 +1944,7 @@ module hsw_tb;
      setup_carrier(3, 0, 40);
      start_sources();
      power_on();
@@ -90,7 +109,7 @@ index f0f6090..31fc96e 100644
      while (steady_start() == 0 && !finished)
        run_cycles(100);
      $display("FIGURE steady_from_ns %0d", longint'($realtime));
-@@ -1960,7 +1983,7 @@ module hsw_tb;
+@@ -1960,7 +1986,7 @@ module hsw_tb;
      br_gap_mode[7] = 1;
      start_sources();
      power_on();
@@ -99,7 +118,7 @@ index f0f6090..31fc96e 100644
      run_cycles(13000);
  
      // Carrier 1 at one word every other cycle after a core reset. Its diversity leads by ten
-@@ -2028,7 +2051,7 @@ module hsw_tb;
+@@ -2028,7 +2054,7 @@ module hsw_tb;
      for (int c = 0; c < 4; c++)
        cfg_write_idle(c, C_CTRL, 0);
      wait_cfg_idle(5000);
@@ -108,7 +127,7 @@ index f0f6090..31fc96e 100644
  
      // Per slice: 0 slipping toward 0, 1 offset set and not yet read, 2 aligned
      // after the last offset. With diversity selected and a positive lag, main's
-@@ -2144,14 +2167,14 @@ module hsw_tb;
+@@ -2144,14 +2170,14 @@ module hsw_tb;
      wait_cfg_idle(5000);
      // diversity of carriers 2 and 3 starts inside frame 0
      br_sil_from[5] = 0;
@@ -126,16 +145,22 @@ index f0f6090..31fc96e 100644
      for (int i = 0; i < 4; i++) begin
        run_cycles(1500);
        snapshot_check(0, "lock snapshot");
-@@ -2182,7 +2205,7 @@ module hsw_tb;
+@@ -2182,12 +2208,12 @@ module hsw_tb;
      cfg_write_idle(1, C_CTRL, 0);
      cfg_write_idle(2, C_CTRL, 0);
      wait_cfg_idle(5000);
 -    start_traffic();
-+    start_traffic_at(TRAFFIC_START);
++    start_traffic_at(phase_base + TRAFFIC_START);
      while (model[0].frame_reads.size() < 11 && !finished) begin
        run_cycles(1000);
        snapshot_check(0, "start-up snapshot");
-@@ -2230,7 +2253,7 @@ module hsw_tb;
+     end
+-    if (model[0].count_events(EV_SWITCH, 0, cycle + 1) == 0 || model[1].count_events(EV_SWITCH, 0, cycle + 1) == 0)
++    if (model[0].count_events(EV_SWITCH, phase_base, cycle + 1) == 0 || model[1].count_events(EV_SWITCH, phase_base, cycle + 1) == 0)
+       fail("the start-up carriers never switched once aligned");
+     end_of_run();
+   endtask
+@@ -2230,7 +2256,7 @@ module hsw_tb;
      tap_check_idcode("IDCODE after the paused scans");
      cfg_write_idle(3, C_SILENCE, 300);
      wait_cfg_idle(5000);
@@ -144,7 +169,7 @@ index f0f6090..31fc96e 100644
      run_cycles(3000);
      snapshot_check(0, "snapshot before BIST");
  
-@@ -2351,7 +2374,7 @@ module hsw_tb;
+@@ -2351,7 +2377,7 @@ module hsw_tb;
      // a SILENCE above 255 on carrier 0, whose diversity falls silent for 700 cycles
      cfg_write_idle(0, C_SILENCE, 260);
      wait_cfg_idle(5000);
@@ -153,7 +178,7 @@ index f0f6090..31fc96e 100644
      t0 = cycle + 1;
  
      // carrier 0: diversity silent for 700 cycles inside codeword 1 of frame 8,
-@@ -2412,7 +2435,7 @@ module hsw_tb;
+@@ -2412,7 +2438,7 @@ module hsw_tb;
      for (int c = 0; c < 4; c++)
        cfg_write_idle(c, C_HYST, 6);
      wait_cfg_idle(5000);
@@ -162,7 +187,7 @@ index f0f6090..31fc96e 100644
      run_cycles(3000);
      snapshot_check(0, "snapshot before rst_n");
  
-@@ -2537,7 +2560,7 @@ module hsw_tb;
+@@ -2537,7 +2563,7 @@ module hsw_tb;
        setup_carrier(c, 0, 3 * c);
      start_sources();
      power_on();
@@ -171,7 +196,7 @@ index f0f6090..31fc96e 100644
      run_cycles(2500);
  
      // this read leaves the ID address in the APB request registers for the capture
-@@ -2673,7 +2696,7 @@ module hsw_tb;
+@@ -2673,7 +2699,7 @@ module hsw_tb;
      cfg_write_idle(2, C_HYST, 100);
      cfg_write_idle(3, C_HYST, 65535);
      wait_cfg_idle(5000);
@@ -180,7 +205,7 @@ index f0f6090..31fc96e 100644
      run_cycles(5500);
  
      // every hysteresis bit the other way round, written just after a frame
-@@ -2700,6 +2723,7 @@ module hsw_tb;
+@@ -2700,6 +2726,7 @@ module hsw_tb;
      bit err;
      int errors_seen;
      bit replay_written;
@@ -188,7 +213,7 @@ index f0f6090..31fc96e 100644
      for (int c = 0; c < 4; c++) begin
        setup_carrier(c, 0, 4 * c);
        mse_mode[c] = 3;
-@@ -2775,7 +2799,7 @@ module hsw_tb;
+@@ -2775,7 +2802,7 @@ module hsw_tb;
      apb_expect_write(slice_addr(3, 12), 32'h0000_0004, 4'hF, 0, "HYSTERESIS write");
      regmap.cfg[3][C_HYST] = 4;
      wait_cfg_idle(5000);
@@ -197,7 +222,7 @@ index f0f6090..31fc96e 100644
      run_cycles(1500);
  
      // snapshot pending: a read in the access right after the request must
-@@ -2841,6 +2865,7 @@ module hsw_tb;
+@@ -2841,6 +2868,7 @@ module hsw_tb;
      apb_expect_read(slice_addr(3, 12), 32'h0004, 0, "HYSTERESIS in core reset");
      #(clk_period * 0.61);
      rst_n = 1;
@@ -205,7 +230,7 @@ index f0f6090..31fc96e 100644
      read_status(v);
      replay_written = 0;
      while (v[0] == 0 && !finished) begin
-@@ -2857,11 +2882,61 @@ module hsw_tb;
+@@ -2857,11 +2885,61 @@ module hsw_tb;
        fail("no replay was seen in STATUS.cfg_busy after the core reset");
      wait_core_ready(20000);
      apb_expect_read(slice_addr(2, 12), 32'h9, 0, "HYSTERESIS written during the replay");
@@ -268,7 +293,7 @@ index f0f6090..31fc96e 100644
    // random mix; silences are timed from the frame starts that the model reads
    task automatic run_mixed();
      longint end_cycle;
-@@ -2870,8 +2945,15 @@ module hsw_tb;
+@@ -2870,8 +2948,15 @@ module hsw_tb;
      int silent_branch[4];
      longint silent_since[4];
      bit reset_done;
@@ -285,7 +310,7 @@ index f0f6090..31fc96e 100644
        src_mode[c] = test_range(0, 2);
        src_rate[c] = test_range(850, 880);
        first_min[c] = test_range(90, 130);
-@@ -2904,11 +2986,17 @@ module hsw_tb;
+@@ -2904,11 +2989,17 @@ module hsw_tb;
      cfg_write_idle(3, C_SILENCE, 120);
      cfg_write_idle(0, C_HYST, 5);
      wait_cfg_idle(5000);
@@ -307,7 +332,7 @@ index f0f6090..31fc96e 100644
        for (int c = 0; c < 4; c++) begin
          int reads = model[c].frame_reads.size();
          if (reads == seen_reads[c])
-@@ -2939,21 +3027,27 @@ module hsw_tb;
+@@ -2939,21 +3030,27 @@ module hsw_tb;
            end
            2: begin
              int b = 2 * c + test_range(0, 1);
@@ -340,7 +365,7 @@ index f0f6090..31fc96e 100644
          for (int b = 0; b < 8; b++)
            if (br_sil_pending[b] && br_sil_to[b] > cycle + 1000)
              br_sil_to[b] = cycle;
-@@ -2963,10 +3057,23 @@ module hsw_tb;
+@@ -2963,10 +3060,23 @@ module hsw_tb;
          end
          core_reset_assert();
          run_cycles(40);
@@ -367,7 +392,7 @@ index f0f6090..31fc96e 100644
      end
      for (int b = 0; b < 8; b++)
        if (br_sil_pending[b] && br_sil_to[b] > cycle)
-@@ -2975,6 +3082,208 @@ module hsw_tb;
+@@ -2975,6 +3085,208 @@ module hsw_tb;
      end_of_run();
    endtask
  
@@ -433,8 +458,8 @@ index f0f6090..31fc96e 100644
 +    cfg_write_idle(2, C_SILENCE, 1000);
 +    cfg_write_idle(3, C_SILENCE, 1000);
 +    wait_cfg_idle(5000);
-+    start_traffic_at(TRAFFIC_START);
-+    wait_cycle(TRAFFIC_START + 8);
++    start_traffic_at(phase_base + TRAFFIC_START);
++    wait_cycle(phase_base + TRAFFIC_START + 8);
 +    for (int c = 0; c < 2; c++)
 +      silence_words(2 * c + 1, -1, 0, 2, length);
 +
@@ -460,7 +485,7 @@ index f0f6090..31fc96e 100644
 +    // frame 2: carriers 0 and 1 have no measurement that may lock
 +    wait_frame_reads(0, 3);
 +    for (int c = 0; c < 2; c++)
-+      if (model[c].locked || model[c].count_events(EV_SWITCH, 0, cycle + 1) != 0)
++      if (model[c].locked || model[c].count_events(EV_SWITCH, phase_base, cycle + 1) != 0)
 +        fail($sformatf("stimulus: slice %0d is locked or switched at frame 2's start", c));
 +    wait_cycle(model[0].frame_reads[2] + 100);
 +    if (!apb_idle())
@@ -480,7 +505,7 @@ index f0f6090..31fc96e 100644
 +    snapshot_check(0, "snapshot at frame 6");
 +    if (!model[0].aligned || !model[2].aligned || model[1].locked || model[3].locked)
 +      fail("stimulus: coarse alignment did not bring back carriers 0 and 2 alone");
-+    if (model[0].count_events(EV_ERR_OUT, 0, cycle + 1) != 0)
++    if (model[0].count_events(EV_ERR_OUT, phase_base, cycle + 1) != 0)
 +      fail("stimulus: carrier 0 sent main's failing codeword of frame 3");
 +    end_of_run();
 +  endtask
@@ -503,8 +528,8 @@ index f0f6090..31fc96e 100644
 +    cfg_write_idle(1, C_CTRL, 0);
 +    cfg_write_idle(3, C_CTRL, 0);
 +    wait_cfg_idle(5000);
-+    start_traffic_at(TRAFFIC_START);
-+    wait_cycle(TRAFFIC_START + 8);
++    start_traffic_at(phase_base + TRAFFIC_START);
++    wait_cycle(phase_base + TRAFFIC_START + 8);
 +    for (int c = 0; c < 4; c++)
 +      silence_words(2 * c + 1, 3, c < 2 ? 383 : 127, 4, length);
 +    wait_frame_reads(0, 3);
@@ -522,7 +547,7 @@ index f0f6090..31fc96e 100644
 +    if (!model[0].aligned || !model[2].aligned || model[1].locked || model[3].locked)
 +      fail("stimulus: coarse alignment did not bring back carriers 0 and 2 alone");
 +    for (int c = 0; c < 4; c++)
-+      if (model[c].count_events(EV_ERR_OUT, 0, cycle + 1) != 1)
++      if (model[c].count_events(EV_ERR_OUT, phase_base, cycle + 1) != 1)
 +        fail($sformatf("stimulus: carrier %0d did not send main's failing codeword 4:64", c));
 +    end_of_run();
 +  endtask
@@ -549,8 +574,8 @@ index f0f6090..31fc96e 100644
 +    end
 +    start_sources();
 +    power_on();
-+    start_traffic_at(TRAFFIC_START);
-+    wait_cycle(TRAFFIC_START + 8);
++    start_traffic_at(phase_base + TRAFFIC_START);
++    wait_cycle(phase_base + TRAFFIC_START + 8);
 +    for (int c = 0; c < 4; c++) begin
 +      silence_words(2 * c + 1, 4, -1, c < 2 ? -1 : 8, length);
 +      silence_words(2 * c, 6, -1, c < 2 ? 8 : -1, length);
@@ -576,7 +601,7 @@ index f0f6090..31fc96e 100644
    //--------------------------------------------------------------------------
    // start
  
-@@ -3019,6 +3328,8 @@ module hsw_tb;
+@@ -3019,23 +3331,12 @@ module hsw_tb;
      dm_cw_mse = '0;
      tap_state = TLR;
      regmap = new();
@@ -585,15 +610,100 @@ index f0f6090..31fc96e 100644
      unsure_lo.delete();
      unsure_hi.delete();
      for (int c = 0; c < 4; c++) begin
-@@ -3058,6 +3369,7 @@ module hsw_tb;
+       model[c] = new(c);
+-      src_enable[c] = 0;
+-      src_hold[c] = 1;
+-      src_budget[c] = -1;
+-      src_mode[c] = 0;
+-      src_rate[c] = 1000;
+-      src_n[c] = 0;
+-      src_frame[c] = 0;
+-      src_pos[c] = 0;
+-      src_cw_idx[c] = 0;
+-      src_cw_pos[c] = 0;
+-      src_cw_id[c] = 0;
+-      layout[c].delete();
+-      fixed_layout[c].delete();
+       dut_q[c].delete();
+       cur_cw[c] = null;
+       cur_pos[c] = 0;
+@@ -3056,13 +3357,34 @@ module hsw_tb;
+       whole_peak_lag[c] = LAGS;
+       out_count[c] = 0;
        quiet_check[c] = 0;
-       hdr_flip_on[c] = 0;
-       hdr_flip_boundary[c] = 0;
-+      hdr_low[c] = 0;
-       hdr_flip_frame[c] = -1;
+-      hdr_flip_on[c] = 0;
+-      hdr_flip_boundary[c] = 0;
+-      hdr_flip_frame[c] = -1;
        count_from_lo[c] = 0;
        count_from_hi[c] = 0;
-@@ -3193,6 +3505,30 @@ module hsw_tb;
+       for (int n = 0; n < 4; n++)
+         cleared_sum[c][n] = 0;
++    end
++    reset_stimulus();
++  endtask
++
++  // sources, branches and codeword policy as at time 0
++  task automatic reset_stimulus();
++    for (int c = 0; c < 4; c++) begin
++      src_enable[c] = 0;
++      src_hold[c] = 1;
++      src_budget[c] = -1;
++      src_mode[c] = 0;
++      src_rate[c] = 1000;
++      src_n[c] = 0;
++      src_frame[c] = 0;
++      src_pos[c] = 0;
++      src_cw_idx[c] = 0;
++      src_cw_pos[c] = 0;
++      src_cw_id[c] = 0;
++      layout[c].delete();
++      fixed_layout[c].delete();
++      hdr_flip_on[c] = 0;
++      hdr_flip_boundary[c] = 0;
++      hdr_low[c] = 0;
++      hdr_flip_frame[c] = -1;
+       setup_carrier(c, 0, 0);
+     end
+     for (int c = 0; c < 4; c++)
+@@ -3096,6 +3418,28 @@ module hsw_tb;
+     end
+   endtask
+ 
++  function automatic void seed_rng(string name);
++    rng_traffic = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed) << 17) ^ longint'(name.len()) * 64'h1000_0000_01B3;
++    rng_test = 64'hD1B5_4A32_D192_ED03 ^ (longint'(seed) << 9);
++    for (int i = 0; i < name.len(); i++) begin
++      rng_traffic = rng_traffic * 64'h0000_0100_0000_01B3 ^ longint'(name[i]);
++      rng_test = rng_test * 64'h0000_0100_0000_01B3 ^ longint'(name[i]);
++    end
++  endfunction
++
++  // Phases of one run are separated by a power-on reset of the whole block. The models go through
++  // a core reset, so they keep their buffers as the macros do. The stimulus starts again as at
++  // time 0, with the phase's cycles counted from here and the random numbers of the run of the
++  // phase's name, so that a phase takes the course that it takes as a run of its own.
++  task automatic next_phase(input int id, input string name);
++    core_reset_assert();
++    reset_stimulus();
++    regmap.reset();
++    seed_rng(name);
++    phase_id = id;
++    phase_base = cycle;
++  endtask
++
+   // one process per run keeps each run's code apart
+   initial begin
+     @(run_go);
+@@ -3149,6 +3493,8 @@ module hsw_tb;
+     @(run_go);
+     if (test_id == TEST_SILENCE) begin
+       run_silence();
++      next_phase(TEST_RESTART, "restart");
++      run_restart();
+       run_done = 1;
+     end
+   end
+@@ -3193,6 +3539,44 @@ module hsw_tb;
      end
    end
  
@@ -621,12 +731,29 @@ index f0f6090..31fc96e 100644
 +    end
 +  end
 +
++  initial begin
++    @(run_go);
++    if (test_id == TEST_RULE) begin
++      phase_id = TEST_STARTUP;
++      seed_rng("startup");
++      run_startup();
++      next_phase(TEST_CLEAN, "clean");
++      run_clean();
++      next_phase(TEST_RETURNS, "returns");
++      run_returns();
++      run_done = 1;
++    end
++  end
++
    // watchdog at about one and a half times each run's length
    initial begin
      int limit;
-@@ -3206,9 +3542,12 @@ module hsw_tb;
+@@ -3204,11 +3588,15 @@ module hsw_tb;
+       TEST_NOLOCK: limit = 16000;
+       TEST_STARTUP: limit = 15000;
        TEST_BIST: limit = 32000;
-       TEST_SILENCE: limit = 25000;
+-      TEST_SILENCE: limit = 25000;
++      TEST_SILENCE: limit = 40000;
        TEST_RESETS: limit = 28000;
 -      TEST_SCAN: limit = 15000;
 +      TEST_SCAN: limit = 20000;
@@ -635,16 +762,39 @@ index f0f6090..31fc96e 100644
 +      TEST_CLEAN: limit = 12000;
 +      TEST_RETURNS: limit = 12000;
 +      TEST_RESTART: limit = 15000;
++      TEST_RULE: limit = 39000;
        default: limit = 50000;
      endcase
      repeat (limit) @(posedge clk);
-@@ -3245,6 +3584,9 @@ module hsw_tb;
+@@ -3226,12 +3614,7 @@ module hsw_tb;
+     // +trace=N prints the model's decisions for slice N
+     if ($value$plusargs("trace=%d", trace_slice) && trace_slice >= 0 && trace_slice < 4)
+       model[trace_slice].trace = 1;
+-    rng_traffic = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed) << 17) ^ longint'(test_name.len()) * 64'h1000_0000_01B3;
+-    rng_test = 64'hD1B5_4A32_D192_ED03 ^ (longint'(seed) << 9);
+-    for (int i = 0; i < test_name.len(); i++) begin
+-      rng_traffic = rng_traffic * 64'h0000_0100_0000_01B3 ^ longint'(test_name[i]);
+-      rng_test = rng_test * 64'h0000_0100_0000_01B3 ^ longint'(test_name[i]);
+-    end
++    seed_rng(test_name);
+     case (test_name)
+       "workload": test_id = TEST_WORKLOAD;
+       "gaps": test_id = TEST_GAPS;
+@@ -3245,11 +3628,17 @@ module hsw_tb;
        "switch": test_id = TEST_SWITCH;
        "apb": test_id = TEST_APB;
        "mixed": test_id = TEST_MIXED;
 +      "clean": test_id = TEST_CLEAN;
 +      "returns": test_id = TEST_RETURNS;
 +      "restart": test_id = TEST_RESTART;
++      "rule": test_id = TEST_RULE;
        default: begin
          fail($sformatf("unknown test %s", test_name));
          test_id = -1;
+       end
+     endcase
++    phase_id = test_id;
++    phase_base = 0;
+     clk_stopped = test_id == TEST_BIST;
+     pclk_stopped = test_id == TEST_BIST;
+     #1;
