@@ -1,5 +1,5 @@
 diff --git a/tb/hsw_tb.sv b/tb/hsw_tb.sv
-index f0f6090..10334db 100644
+index f0f6090..1ced049 100644
 --- a/tb/hsw_tb.sv
 +++ b/tb/hsw_tb.sv
 @@ -31,6 +31,15 @@ module hsw_tb;
@@ -68,7 +68,7 @@ index f0f6090..10334db 100644
        TEST_SILENCE: begin
          // carrier 0: hand the output back to main before the diversity silence
          if (c == 0 && f >= 6 && f <= 9) begin
-@@ -1477,10 +1499,12 @@ module hsw_tb;
+@@ -1477,16 +1499,18 @@ module hsw_tb;
    endtask
  
    task automatic core_reset_release();
@@ -82,7 +82,25 @@ index f0f6090..10334db 100644
    endtask
  
    // rst_n released while the carriers go on: one frame start reaches every
-@@ -1513,7 +1537,7 @@ module hsw_tb;
+   // branch during the replay, and the slices must drop it, since they take
+   // words only after RUN. The sources then wait at the next frame boundary.
+-  task automatic core_reset_release_live();
++  task automatic core_reset_release_live(input bit access_first = 0);
+     longint t_release;
+     longint t_ready;
+     bit moving = 1;
+@@ -1502,6 +1526,10 @@ module hsw_tb;
+     t_release = cycle;
+     for (int c = 0; c < 4; c++)
+       src_hold[c] = 0;
++    // a configuration read whose setup phase is the first pclk cycle after the release
++    if (access_first)
++      apb_expect_read(slice_addr(0, cfg_offset(C_HYST)), regmap.cfg[0][C_HYST], 0,
++                      "HYSTERESIS in the first pclk cycle after rst_n");
+     while (!finished && (src_pos[0] == 0 || src_pos[1] == 0 || src_pos[2] == 0 || src_pos[3] == 0))
+       @(posedge clk);
+     for (int c = 0; c < 4; c++)
+@@ -1513,7 +1541,7 @@ module hsw_tb;
          fail($sformatf("stimulus: branch %0d gave no frame start well inside the replay (%0d to %0d), last at %0d",
                         b, t_release, t_ready, fs_driven[b]));
      $display("replay after rst_n took %0d cycles; frame starts dropped meanwhile", t_ready - t_release);
@@ -91,7 +109,7 @@ index f0f6090..10334db 100644
    endtask
  
    task automatic power_on();
-@@ -1582,6 +1606,8 @@ module hsw_tb;
+@@ -1582,6 +1610,8 @@ module hsw_tb;
      for (int c = 0; c < 4; c++)
        src_hold[c] = 1;
      run_cycles(2400);
@@ -100,7 +118,7 @@ index f0f6090..10334db 100644
      for (int c = 0; c < 4; c++) begin
        pump(c);
        if (dut_q[c].size() > 0 || cur_cw[c] != null || model[c].expq.size() > 0)
-@@ -1918,7 +1944,7 @@ module hsw_tb;
+@@ -1918,7 +1948,7 @@ module hsw_tb;
      setup_carrier(3, 0, 40);
      start_sources();
      power_on();
@@ -109,7 +127,7 @@ index f0f6090..10334db 100644
      while (steady_start() == 0 && !finished)
        run_cycles(100);
      $display("FIGURE steady_from_ns %0d", longint'($realtime));
-@@ -1960,7 +1986,7 @@ module hsw_tb;
+@@ -1960,7 +1990,7 @@ module hsw_tb;
      br_gap_mode[7] = 1;
      start_sources();
      power_on();
@@ -118,7 +136,7 @@ index f0f6090..10334db 100644
      run_cycles(13000);
  
      // Carrier 1 at one word every other cycle after a core reset. Its diversity leads by ten
-@@ -2028,7 +2054,7 @@ module hsw_tb;
+@@ -2028,7 +2058,7 @@ module hsw_tb;
      for (int c = 0; c < 4; c++)
        cfg_write_idle(c, C_CTRL, 0);
      wait_cfg_idle(5000);
@@ -127,7 +145,7 @@ index f0f6090..10334db 100644
  
      // Per slice: 0 slipping toward 0, 1 offset set and not yet read, 2 aligned
      // after the last offset. With diversity selected and a positive lag, main's
-@@ -2144,14 +2170,14 @@ module hsw_tb;
+@@ -2144,14 +2174,14 @@ module hsw_tb;
      wait_cfg_idle(5000);
      // diversity of carriers 2 and 3 starts inside frame 0
      br_sil_from[5] = 0;
@@ -145,7 +163,7 @@ index f0f6090..10334db 100644
      for (int i = 0; i < 4; i++) begin
        run_cycles(1500);
        snapshot_check(0, "lock snapshot");
-@@ -2182,12 +2208,12 @@ module hsw_tb;
+@@ -2182,12 +2212,12 @@ module hsw_tb;
      cfg_write_idle(1, C_CTRL, 0);
      cfg_write_idle(2, C_CTRL, 0);
      wait_cfg_idle(5000);
@@ -160,7 +178,7 @@ index f0f6090..10334db 100644
        fail("the start-up carriers never switched once aligned");
      end_of_run();
    endtask
-@@ -2230,7 +2256,7 @@ module hsw_tb;
+@@ -2230,7 +2260,7 @@ module hsw_tb;
      tap_check_idcode("IDCODE after the paused scans");
      cfg_write_idle(3, C_SILENCE, 300);
      wait_cfg_idle(5000);
@@ -169,7 +187,7 @@ index f0f6090..10334db 100644
      run_cycles(3000);
      snapshot_check(0, "snapshot before BIST");
  
-@@ -2351,7 +2377,7 @@ module hsw_tb;
+@@ -2351,7 +2381,7 @@ module hsw_tb;
      // a SILENCE above 255 on carrier 0, whose diversity falls silent for 700 cycles
      cfg_write_idle(0, C_SILENCE, 260);
      wait_cfg_idle(5000);
@@ -178,7 +196,27 @@ index f0f6090..10334db 100644
      t0 = cycle + 1;
  
      // carrier 0: diversity silent for 700 cycles inside codeword 1 of frame 8,
-@@ -2412,7 +2438,7 @@ module hsw_tb;
+@@ -2398,6 +2428,19 @@ module hsw_tb;
+     end_of_run();
+   endtask
+ 
++  // wait for slice 0's next frame start and then the given number of advances into its window
++  task automatic window_at(input int advances, input string what);
++    int reads = model[0].frame_reads.size();
++    wait_frame_reads(0, reads + 1);
++    wait_cycle(model[0].frame_reads[reads] + advances);
++    in_window(what);
++  endtask
++
++  function automatic void in_window(string what);
++    if (!model[0].corr_active)
++      fail($sformatf("stimulus: %s at cycle %0d is not inside slice 0's window", what, cycle));
++  endfunction
++
+   task automatic run_resets();
+     bit [31:0] v;
+     bit err;
+@@ -2412,11 +2455,13 @@ module hsw_tb;
      for (int c = 0; c < 4; c++)
        cfg_write_idle(c, C_HYST, 6);
      wait_cfg_idle(5000);
@@ -187,7 +225,66 @@ index f0f6090..10334db 100644
      run_cycles(3000);
      snapshot_check(0, "snapshot before rst_n");
  
-@@ -2537,7 +2563,7 @@ module hsw_tb;
+-    // rst_n alone: core-side registers answer with pslverr, configuration works
++    // rst_n alone: core-side registers answer with pslverr, configuration works. It falls 20
++    // advances into the window that slice 0's next frame start opens.
++    window_at(20, "rst_n");
+     core_reset_assert();
+     run_cycles(20);
+     read_status(v);
+@@ -2427,13 +2472,15 @@ module hsw_tb;
+     apb_expect_write(12'h008, 1, 4'hF, 1, "SNAPSHOT in core reset");
+     apb_expect_read(slice_addr(1, cfg_offset(C_HYST)), 6, 0, "HYSTERESIS in core reset");
+     apb_expect_write(slice_addr(2, cfg_offset(C_CTRL)), 1, 4'hF, 0, "CTRL write in core reset");
+-    core_reset_release_live();
++    core_reset_release_live(1);
+     for (int c = 0; c < 4; c++)
+       apb_expect_read(slice_addr(c, cfg_offset(C_HYST)), 6, 0, "HYSTERESIS after rst_n");
+     run_cycles(4000);
+     snapshot_check(0, "snapshot after rst_n");
+ 
+-    // presetn alone: the slices keep running, the defaults come back at a frame start
++    // presetn alone: the slices keep running, the defaults come back at a frame start. It falls
++    // and rises inside slice 0's window, which must measure and lock as without it.
++    window_at(6, "presetn");
+     @(posedge pclk);
+     #2;
+     presetn = 0;
+@@ -2455,6 +2502,7 @@ module hsw_tb;
+     paddr = slice_addr(0, cfg_offset(C_HYST));
+     @(negedge pclk);
+     presetn = 1;
++    in_window("presetn's release");
+     for (int c = 0; c < 4; c++)
+       model[c].hyst_in_flight(DEF_HYSTERESIS);
+     // the setup phase is taken at the first rising edge after release
+@@ -2474,16 +2522,24 @@ module hsw_tb;
+     #1;
+     psel = 0;
+     penable = 0;
++    wait_cycle(model[0].frame_reads[model[0].frame_reads.size() - 1] + 120);
++    snapshot_check(0, "snapshot after the window with presetn");
+     cfg_settle();
+     for (int c = 0; c < 4; c++)
+       apb_expect_read(slice_addr(c, cfg_offset(C_HYST)), DEF_HYSTERESIS, 0, "HYSTERESIS after presetn");
+     run_cycles(4000);
+     snapshot_check(0, "snapshot after presetn");
+ 
+-    // trst_n alone: the first tck after release moves the TAP
++    // trst_n alone: the first tck after release moves the TAP. The pulse lies inside slice 0's
++    // window.
+     tap_load_ir(4'b1001);
++    window_at(2, "trst_n");
+     tap_pulse_trst(4);
++    in_window("trst_n's release");
+     tap_check_idcode("IDCODE in the first cycles after trst_n");
++    if (cycle < model[0].frame_reads[model[0].frame_reads.size() - 1] + 120)
++      wait_cycle(model[0].frame_reads[model[0].frame_reads.size() - 1] + 120);
++    snapshot_check(0, "snapshot after the window with trst_n");
+     for (int c = 0; c < 4; c++)
+       apb_expect_read(slice_addr(c, cfg_offset(C_HYST)), DEF_HYSTERESIS, 0, "HYSTERESIS after trst_n");
+     run_cycles(2000);
+@@ -2537,7 +2593,7 @@ module hsw_tb;
        setup_carrier(c, 0, 3 * c);
      start_sources();
      power_on();
@@ -196,7 +293,7 @@ index f0f6090..10334db 100644
      run_cycles(2500);
  
      // this read leaves the ID address in the APB request registers for the capture
-@@ -2673,7 +2699,7 @@ module hsw_tb;
+@@ -2673,7 +2729,7 @@ module hsw_tb;
      cfg_write_idle(2, C_HYST, 100);
      cfg_write_idle(3, C_HYST, 65535);
      wait_cfg_idle(5000);
@@ -205,7 +302,7 @@ index f0f6090..10334db 100644
      run_cycles(5500);
  
      // every hysteresis bit the other way round, written just after a frame
-@@ -2700,6 +2726,7 @@ module hsw_tb;
+@@ -2700,6 +2756,7 @@ module hsw_tb;
      bit err;
      int errors_seen;
      bit replay_written;
@@ -213,7 +310,7 @@ index f0f6090..10334db 100644
      for (int c = 0; c < 4; c++) begin
        setup_carrier(c, 0, 4 * c);
        mse_mode[c] = 3;
-@@ -2775,7 +2802,7 @@ module hsw_tb;
+@@ -2775,7 +2832,7 @@ module hsw_tb;
      apb_expect_write(slice_addr(3, 12), 32'h0000_0004, 4'hF, 0, "HYSTERESIS write");
      regmap.cfg[3][C_HYST] = 4;
      wait_cfg_idle(5000);
@@ -222,7 +319,7 @@ index f0f6090..10334db 100644
      run_cycles(1500);
  
      // snapshot pending: a read in the access right after the request must
-@@ -2841,6 +2868,7 @@ module hsw_tb;
+@@ -2841,6 +2898,7 @@ module hsw_tb;
      apb_expect_read(slice_addr(3, 12), 32'h0004, 0, "HYSTERESIS in core reset");
      #(clk_period * 0.61);
      rst_n = 1;
@@ -230,7 +327,7 @@ index f0f6090..10334db 100644
      read_status(v);
      replay_written = 0;
      while (v[0] == 0 && !finished) begin
-@@ -2857,11 +2885,61 @@ module hsw_tb;
+@@ -2857,11 +2915,61 @@ module hsw_tb;
        fail("no replay was seen in STATUS.cfg_busy after the core reset");
      wait_core_ready(20000);
      apb_expect_read(slice_addr(2, 12), 32'h9, 0, "HYSTERESIS written during the replay");
@@ -293,7 +390,7 @@ index f0f6090..10334db 100644
    // random mix; silences are timed from the frame starts that the model reads
    task automatic run_mixed();
      longint end_cycle;
-@@ -2870,8 +2948,15 @@ module hsw_tb;
+@@ -2870,8 +2978,15 @@ module hsw_tb;
      int silent_branch[4];
      longint silent_since[4];
      bit reset_done;
@@ -310,7 +407,7 @@ index f0f6090..10334db 100644
        src_mode[c] = test_range(0, 2);
        src_rate[c] = test_range(850, 880);
        first_min[c] = test_range(90, 130);
-@@ -2904,11 +2989,17 @@ module hsw_tb;
+@@ -2904,11 +3019,17 @@ module hsw_tb;
      cfg_write_idle(3, C_SILENCE, 120);
      cfg_write_idle(0, C_HYST, 5);
      wait_cfg_idle(5000);
@@ -332,7 +429,7 @@ index f0f6090..10334db 100644
        for (int c = 0; c < 4; c++) begin
          int reads = model[c].frame_reads.size();
          if (reads == seen_reads[c])
-@@ -2939,21 +3030,27 @@ module hsw_tb;
+@@ -2939,21 +3060,27 @@ module hsw_tb;
            end
            2: begin
              int b = 2 * c + test_range(0, 1);
@@ -365,7 +462,7 @@ index f0f6090..10334db 100644
          for (int b = 0; b < 8; b++)
            if (br_sil_pending[b] && br_sil_to[b] > cycle + 1000)
              br_sil_to[b] = cycle;
-@@ -2963,10 +3060,23 @@ module hsw_tb;
+@@ -2963,10 +3090,23 @@ module hsw_tb;
          end
          core_reset_assert();
          run_cycles(40);
@@ -392,7 +489,7 @@ index f0f6090..10334db 100644
      end
      for (int b = 0; b < 8; b++)
        if (br_sil_pending[b] && br_sil_to[b] > cycle)
-@@ -2975,6 +3085,208 @@ module hsw_tb;
+@@ -2975,6 +3115,208 @@ module hsw_tb;
      end_of_run();
    endtask
  
@@ -601,7 +698,7 @@ index f0f6090..10334db 100644
    //--------------------------------------------------------------------------
    // start
  
-@@ -3019,23 +3331,12 @@ module hsw_tb;
+@@ -3019,23 +3361,12 @@ module hsw_tb;
      dm_cw_mse = '0;
      tap_state = TLR;
      regmap = new();
@@ -627,7 +724,7 @@ index f0f6090..10334db 100644
        dut_q[c].delete();
        cur_cw[c] = null;
        cur_pos[c] = 0;
-@@ -3056,13 +3357,34 @@ module hsw_tb;
+@@ -3056,13 +3387,34 @@ module hsw_tb;
        whole_peak_lag[c] = LAGS;
        out_count[c] = 0;
        quiet_check[c] = 0;
@@ -665,7 +762,7 @@ index f0f6090..10334db 100644
        setup_carrier(c, 0, 0);
      end
      for (int c = 0; c < 4; c++)
-@@ -3096,6 +3418,28 @@ module hsw_tb;
+@@ -3096,6 +3448,28 @@ module hsw_tb;
      end
    endtask
  
@@ -694,7 +791,7 @@ index f0f6090..10334db 100644
    // one process per run keeps each run's code apart
    initial begin
      @(run_go);
-@@ -3149,6 +3493,8 @@ module hsw_tb;
+@@ -3149,6 +3523,8 @@ module hsw_tb;
      @(run_go);
      if (test_id == TEST_SILENCE) begin
        run_silence();
@@ -703,7 +800,7 @@ index f0f6090..10334db 100644
        run_done = 1;
      end
    end
-@@ -3193,6 +3539,44 @@ module hsw_tb;
+@@ -3193,6 +3569,44 @@ module hsw_tb;
      end
    end
  
@@ -748,7 +845,7 @@ index f0f6090..10334db 100644
    // watchdog at about one and a half times each run's length
    initial begin
      int limit;
-@@ -3204,11 +3588,15 @@ module hsw_tb;
+@@ -3204,11 +3618,15 @@ module hsw_tb;
        TEST_NOLOCK: limit = 16000;
        TEST_STARTUP: limit = 15000;
        TEST_BIST: limit = 32000;
@@ -766,7 +863,7 @@ index f0f6090..10334db 100644
        default: limit = 50000;
      endcase
      repeat (limit) @(posedge clk);
-@@ -3226,12 +3614,7 @@ module hsw_tb;
+@@ -3226,12 +3644,7 @@ module hsw_tb;
      // +trace=N prints the model's decisions for slice N
      if ($value$plusargs("trace=%d", trace_slice) && trace_slice >= 0 && trace_slice < 4)
        model[trace_slice].trace = 1;
@@ -780,7 +877,7 @@ index f0f6090..10334db 100644
      case (test_name)
        "workload": test_id = TEST_WORKLOAD;
        "gaps": test_id = TEST_GAPS;
-@@ -3245,11 +3628,17 @@ module hsw_tb;
+@@ -3245,11 +3658,17 @@ module hsw_tb;
        "switch": test_id = TEST_SWITCH;
        "apb": test_id = TEST_APB;
        "mixed": test_id = TEST_MIXED;
