@@ -1,5 +1,5 @@
 diff --git a/tb/hsw_tb.sv b/tb/hsw_tb.sv
-index f0f6090..1ced049 100644
+index f0f6090..86e21b4 100644
 --- a/tb/hsw_tb.sv
 +++ b/tb/hsw_tb.sv
 @@ -31,6 +31,15 @@ module hsw_tb;
@@ -800,7 +800,7 @@ index f0f6090..1ced049 100644
        run_done = 1;
      end
    end
-@@ -3193,6 +3569,44 @@ module hsw_tb;
+@@ -3193,6 +3569,47 @@ module hsw_tb;
      end
    end
  
@@ -834,6 +834,9 @@ index f0f6090..1ced049 100644
 +      phase_id = TEST_STARTUP;
 +      seed_rng("startup");
 +      run_startup();
++      // Clean follows a phase that has read every diversity buffer, so the macros still show
++      // their last words while the egress must hand the correlator zeros for a buffer not read
++      // since the reset.
 +      next_phase(TEST_CLEAN, "clean");
 +      run_clean();
 +      next_phase(TEST_RETURNS, "returns");
@@ -845,7 +848,7 @@ index f0f6090..1ced049 100644
    // watchdog at about one and a half times each run's length
    initial begin
      int limit;
-@@ -3204,11 +3618,15 @@ module hsw_tb;
+@@ -3204,11 +3621,15 @@ module hsw_tb;
        TEST_NOLOCK: limit = 16000;
        TEST_STARTUP: limit = 15000;
        TEST_BIST: limit = 32000;
@@ -863,7 +866,7 @@ index f0f6090..1ced049 100644
        default: limit = 50000;
      endcase
      repeat (limit) @(posedge clk);
-@@ -3226,12 +3644,7 @@ module hsw_tb;
+@@ -3226,12 +3647,7 @@ module hsw_tb;
      // +trace=N prints the model's decisions for slice N
      if ($value$plusargs("trace=%d", trace_slice) && trace_slice >= 0 && trace_slice < 4)
        model[trace_slice].trace = 1;
@@ -877,7 +880,7 @@ index f0f6090..1ced049 100644
      case (test_name)
        "workload": test_id = TEST_WORKLOAD;
        "gaps": test_id = TEST_GAPS;
-@@ -3245,11 +3658,17 @@ module hsw_tb;
+@@ -3245,11 +3661,17 @@ module hsw_tb;
        "switch": test_id = TEST_SWITCH;
        "apb": test_id = TEST_APB;
        "mixed": test_id = TEST_MIXED;
