@@ -14,7 +14,7 @@ import random
 import re
 import sys
 
-WIDTH = 4096
+WIDTH = 16384
 MASK = (1 << WIDTH) - 1
 FUNCTIONAL_ZERO = ("scan_en",)
 
@@ -232,12 +232,26 @@ def main():
     arguments = parser.parse_args()
 
     cells = parse_liberty(arguments.liberty)
+    # Random values in segments of different bias. In the segments with a shared bit, every source
+    # mostly takes the same value in a pattern, so that compares of two registers also come out
+    # equal, which independent random values would almost never show.
     generator = random.Random(1)
+    segment = WIDTH // 8
+    shared = [generator.getrandbits(segment) for _ in range(3)]
     drawn = {}
+
+    def biased(probability):
+        value = 0
+        for bit in range(segment):
+            if generator.random() < probability:
+                value |= 1 << bit
+        return value
 
     def values(key):
         if key not in drawn:
-            drawn[key] = generator.getrandbits(WIDTH)
+            parts = [generator.getrandbits(segment), generator.getrandbits(segment), biased(0.1), biased(0.9),
+                     shared[0], shared[1] ^ biased(0.03), shared[2] ^ biased(0.1), biased(0.02)]
+            drawn[key] = sum(part << (index * segment) for index, part in enumerate(parts))
         return drawn[key]
 
     base = Design(arguments.base, cells, values)
