@@ -325,6 +325,9 @@ is locked with lag error 6 and slips to 5; frame 3 starts at 4. A main
 codeword that fails in frame 3 is still sent from main, because diversity is
 not aligned. From frame 7's start on, diversity is aligned and can be
 switched to. Releases 1.0 to 1.3 locked at frame 1 and aligned at frame 6.
+A lag at start-up needs such a shift of one stream's content against its
+frame starts: when both branches start cleanly at a frame start, both read
+pointers start at address 0 and the first window measures lag 0.
 
 Example (a branch returns, release 1.4): main is selected and diversity is
 aligned at lag 0. Diversity stops after word 383 of frame k and returns with

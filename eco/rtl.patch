@@ -1,5 +1,5 @@
 diff --git a/rtl/hsw_align.sv b/rtl/hsw_align.sv
-index c95615b..539f07d 100644
+index c95615b..df8ce5f 100644
 --- a/rtl/hsw_align.sv
 +++ b/rtl/hsw_align.sv
 @@ -34,6 +34,8 @@ module hsw_align
@@ -11,7 +11,7 @@ index c95615b..539f07d 100644
  
    output logic                         advance,
    output logic [1:0]                   at_start,
-@@ -249,6 +251,37 @@ module hsw_align
+@@ -249,6 +251,41 @@ module hsw_align
    // measurement
    assign meas_block = clear | restart | corr_clear;
  
@@ -25,31 +25,35 @@ index c95615b..539f07d 100644
 +  // the cycle before the one that applies it, the other branch stops or overflows, or the selected
 +  // branch runs again after a stop, which leaves a gap in its stream.
 +  logic outage;
-+  logic selected_stopped;
++  logic [1:0] running_before;
 +  logic outage_now;
 +
-+  assign outage_now = lose | (selected_stopped & running[selected_next]);
++  assign outage_now = lose | (running[selected_next] & ~running_before[selected_next]);
++
++  always_ff @(posedge clk or negedge rst_n) begin
++    if (!rst_n) begin
++      running_before <= '0;
++    end else begin
++      running_before <= running;
++    end
++  end
 +
 +  always_ff @(posedge clk or negedge rst_n) begin
 +    if (!rst_n) begin
 +      outage <= 1'b0;
-+      selected_stopped <= 1'b0;
 +    end else if (clear || restart) begin
 +      outage <= 1'b0;
-+      selected_stopped <= 1'b0;
 +    end else if (frame_read) begin
 +      outage <= outage_now;
-+      selected_stopped <= ~running[selected_next];
 +    end else begin
 +      outage <= outage | outage_now;
-+      selected_stopped <= selected_stopped | ~running[selected_next];
 +    end
 +  end
 +
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
        meas_pending <= 1'b0;
-@@ -259,7 +292,8 @@ module hsw_align
+@@ -259,7 +296,8 @@ module hsw_align
        meas_step <= '0;
      end else if (meas_valid && !meas_block) begin
        meas_pending <= 1'b1;
@@ -59,7 +63,7 @@ index c95615b..539f07d 100644
        meas_zero <= meas_lag == LAG_ZERO;
        meas_small <= (meas_lag >= LAG_MINUS_ONE) && (meas_lag <= LAG_ONE);
        meas_positive <= meas_lag > LAG_ZERO;
-@@ -270,8 +304,14 @@ module hsw_align
+@@ -270,8 +308,14 @@ module hsw_align
        end else begin
          meas_step <= LAG_ZERO;
        end

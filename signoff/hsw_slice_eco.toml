@@ -25,9 +25,9 @@ gds = "build/eco/hsw_slice/final.gds"
 [frozen]
 start = "build/hsw_slice/final.def"
 keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-except = ["u_align.outage*", "u_align.selected_stopped*", "u_corr.main_run*", "u_corr.main_before*", "u_corr.main_kept*",
+except = ["u_align.outage*", "u_align.running_before*", "u_corr.main_run*", "u_corr.main_before*", "u_corr.main_kept*",
   "u_corr.div_kept*", "eco_lock_clock_*", "u_align._1727_", "u_align._1728_"]
-reason = "the lock rule's new flops (eco/rtl.patch: u_align.outage and selected_stopped, u_corr.main_run, main_before, main_kept and div_kept) are new sinks of the clock tree, fed by two new leaf buffers (eco_lock_clock_*) where no leaf nearby had room; u_align._1727_ and _1728_ were the old next-state logic of u_align.meas_peak_ok, dead once that register takes the rule's new logic, and the change script removes them (eco/lock_clean.tcl)"
+reason = "the lock rule's new flops (eco/rtl.patch: u_align.outage and running_before, u_corr.main_run, main_before, main_kept and div_kept) are new sinks of the clock tree, fed by two new leaf buffers (eco_lock_clock_*) where no leaf nearby had room; u_align._1727_ and _1728_ were the old next-state logic of u_align.meas_peak_ok, dead once that register takes the rule's new logic, and the change script removes them (eco/lock_clean.tcl)"
 
 # Cell views
 # The flow lays out with the kit's own LEF, whose via rules and TopMetal1 pitch differ from the
