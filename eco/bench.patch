@@ -1,8 +1,8 @@
 diff --git a/tb/hsw_tb.sv b/tb/hsw_tb.sv
-index f0f6090..86e21b4 100644
+index f0f6090..5e6f983 100644
 --- a/tb/hsw_tb.sv
 +++ b/tb/hsw_tb.sv
-@@ -31,6 +31,15 @@ module hsw_tb;
+@@ -31,6 +31,21 @@ module hsw_tb;
    localparam int TEST_SWITCH = 9;
    localparam int TEST_APB = 10;
    localparam int TEST_MIXED = 11;
@@ -10,15 +10,21 @@ index f0f6090..86e21b4 100644
 +  localparam int TEST_RETURNS = 13;
 +  localparam int TEST_RESTART = 14;
 +  localparam int TEST_RULE = 15;
++  localparam int TEST_DRY_DIV = 16;
++  localparam int TEST_DRY_MAIN = 17;
 +
 +  // Traffic starts at this clk cycle after power-on, and this many cycles after a core reset
 +  // ends, whatever the period, so that a run takes the same course in every simulator.
 +  localparam int TRAFFIC_START = 1500;
 +  localparam int TRAFFIC_RESTART = 1200;
++
++  // advances of a window's span in which the dry phases leave a buffer empty
++  localparam int DRY_FIRST = 34;
++  localparam int DRY_LAST = 39;
  
    localparam bit [15:0] ALIGN_WORD[8] = '{16'hB5C3, 16'h2F1E, 16'h9A47, 16'h63D8,
                                            16'hE10C, 16'h4B92, 16'hD76F, 16'h18A5};
-@@ -120,6 +129,8 @@ module hsw_tb;
+@@ -120,6 +135,8 @@ module hsw_tb;
    // run control
    string test_name;
    int test_id;
@@ -27,7 +33,7 @@ index f0f6090..86e21b4 100644
    int trace_slice;
    event run_go;
    bit run_done;
-@@ -181,6 +192,11 @@ module hsw_tb;
+@@ -181,6 +198,11 @@ module hsw_tb;
    // transmitted word p of frame f on carrier c
    function automatic bit [15:0] tx_word(int c, int f, int p);
      bit [31:0] h;
@@ -39,7 +45,7 @@ index f0f6090..86e21b4 100644
      if (p < 8)
        return ALIGN_WORD[p];
      if (p == 8)
-@@ -265,6 +281,7 @@ module hsw_tb;
+@@ -265,6 +287,7 @@ module hsw_tb;
    int hdr_err_rate[4][2];
    bit hdr_flip_on[4];
    bit hdr_flip_boundary[4];
@@ -47,7 +53,7 @@ index f0f6090..86e21b4 100644
    int hdr_flip_frame[4];
    bit [15:0] hdr_flip_mask[4][HEADER_WORDS];
  
-@@ -463,7 +480,7 @@ module hsw_tb;
+@@ -463,7 +486,7 @@ module hsw_tb;
  
    // failing main codewords that the directed runs place by frame and index
    function automatic void directed_policy(int c, int f, int i, int slot);
@@ -56,7 +62,7 @@ index f0f6090..86e21b4 100644
        TEST_STARTUP: begin
          bit main_fails = 0;
          case (c)
-@@ -475,6 +492,11 @@ module hsw_tb;
+@@ -475,6 +498,11 @@ module hsw_tb;
          cw_fail[c][0][slot] = main_fails;
          cw_fail[c][1][slot] = 0;
        end
@@ -68,7 +74,7 @@ index f0f6090..86e21b4 100644
        TEST_SILENCE: begin
          // carrier 0: hand the output back to main before the diversity silence
          if (c == 0 && f >= 6 && f <= 9) begin
-@@ -1477,16 +1499,18 @@ module hsw_tb;
+@@ -1477,16 +1505,18 @@ module hsw_tb;
    endtask
  
    task automatic core_reset_release();
@@ -89,7 +95,7 @@ index f0f6090..86e21b4 100644
      longint t_release;
      longint t_ready;
      bit moving = 1;
-@@ -1502,6 +1526,10 @@ module hsw_tb;
+@@ -1502,6 +1532,10 @@ module hsw_tb;
      t_release = cycle;
      for (int c = 0; c < 4; c++)
        src_hold[c] = 0;
@@ -100,7 +106,7 @@ index f0f6090..86e21b4 100644
      while (!finished && (src_pos[0] == 0 || src_pos[1] == 0 || src_pos[2] == 0 || src_pos[3] == 0))
        @(posedge clk);
      for (int c = 0; c < 4; c++)
-@@ -1513,7 +1541,7 @@ module hsw_tb;
+@@ -1513,7 +1547,7 @@ module hsw_tb;
          fail($sformatf("stimulus: branch %0d gave no frame start well inside the replay (%0d to %0d), last at %0d",
                         b, t_release, t_ready, fs_driven[b]));
      $display("replay after rst_n took %0d cycles; frame starts dropped meanwhile", t_ready - t_release);
@@ -109,7 +115,7 @@ index f0f6090..86e21b4 100644
    endtask
  
    task automatic power_on();
-@@ -1582,6 +1610,8 @@ module hsw_tb;
+@@ -1582,6 +1616,8 @@ module hsw_tb;
      for (int c = 0; c < 4; c++)
        src_hold[c] = 1;
      run_cycles(2400);
@@ -118,7 +124,7 @@ index f0f6090..86e21b4 100644
      for (int c = 0; c < 4; c++) begin
        pump(c);
        if (dut_q[c].size() > 0 || cur_cw[c] != null || model[c].expq.size() > 0)
-@@ -1918,7 +1948,7 @@ module hsw_tb;
+@@ -1918,7 +1954,7 @@ module hsw_tb;
      setup_carrier(3, 0, 40);
      start_sources();
      power_on();
@@ -127,7 +133,7 @@ index f0f6090..86e21b4 100644
      while (steady_start() == 0 && !finished)
        run_cycles(100);
      $display("FIGURE steady_from_ns %0d", longint'($realtime));
-@@ -1960,7 +1990,7 @@ module hsw_tb;
+@@ -1960,7 +1996,7 @@ module hsw_tb;
      br_gap_mode[7] = 1;
      start_sources();
      power_on();
@@ -136,7 +142,7 @@ index f0f6090..86e21b4 100644
      run_cycles(13000);
  
      // Carrier 1 at one word every other cycle after a core reset. Its diversity leads by ten
-@@ -2028,7 +2058,7 @@ module hsw_tb;
+@@ -2028,7 +2064,7 @@ module hsw_tb;
      for (int c = 0; c < 4; c++)
        cfg_write_idle(c, C_CTRL, 0);
      wait_cfg_idle(5000);
@@ -145,7 +151,7 @@ index f0f6090..86e21b4 100644
  
      // Per slice: 0 slipping toward 0, 1 offset set and not yet read, 2 aligned
      // after the last offset. With diversity selected and a positive lag, main's
-@@ -2144,14 +2174,14 @@ module hsw_tb;
+@@ -2144,14 +2180,14 @@ module hsw_tb;
      wait_cfg_idle(5000);
      // diversity of carriers 2 and 3 starts inside frame 0
      br_sil_from[5] = 0;
@@ -163,7 +169,7 @@ index f0f6090..86e21b4 100644
      for (int i = 0; i < 4; i++) begin
        run_cycles(1500);
        snapshot_check(0, "lock snapshot");
-@@ -2182,12 +2212,12 @@ module hsw_tb;
+@@ -2182,12 +2218,12 @@ module hsw_tb;
      cfg_write_idle(1, C_CTRL, 0);
      cfg_write_idle(2, C_CTRL, 0);
      wait_cfg_idle(5000);
@@ -178,7 +184,7 @@ index f0f6090..86e21b4 100644
        fail("the start-up carriers never switched once aligned");
      end_of_run();
    endtask
-@@ -2230,7 +2260,7 @@ module hsw_tb;
+@@ -2230,7 +2266,7 @@ module hsw_tb;
      tap_check_idcode("IDCODE after the paused scans");
      cfg_write_idle(3, C_SILENCE, 300);
      wait_cfg_idle(5000);
@@ -187,7 +193,7 @@ index f0f6090..86e21b4 100644
      run_cycles(3000);
      snapshot_check(0, "snapshot before BIST");
  
-@@ -2351,7 +2381,7 @@ module hsw_tb;
+@@ -2351,7 +2387,7 @@ module hsw_tb;
      // a SILENCE above 255 on carrier 0, whose diversity falls silent for 700 cycles
      cfg_write_idle(0, C_SILENCE, 260);
      wait_cfg_idle(5000);
@@ -196,7 +202,7 @@ index f0f6090..86e21b4 100644
      t0 = cycle + 1;
  
      // carrier 0: diversity silent for 700 cycles inside codeword 1 of frame 8,
-@@ -2398,6 +2428,19 @@ module hsw_tb;
+@@ -2398,6 +2434,19 @@ module hsw_tb;
      end_of_run();
    endtask
  
@@ -216,7 +222,7 @@ index f0f6090..86e21b4 100644
    task automatic run_resets();
      bit [31:0] v;
      bit err;
-@@ -2412,11 +2455,13 @@ module hsw_tb;
+@@ -2412,11 +2461,13 @@ module hsw_tb;
      for (int c = 0; c < 4; c++)
        cfg_write_idle(c, C_HYST, 6);
      wait_cfg_idle(5000);
@@ -232,7 +238,7 @@ index f0f6090..86e21b4 100644
      core_reset_assert();
      run_cycles(20);
      read_status(v);
-@@ -2427,13 +2472,15 @@ module hsw_tb;
+@@ -2427,13 +2478,15 @@ module hsw_tb;
      apb_expect_write(12'h008, 1, 4'hF, 1, "SNAPSHOT in core reset");
      apb_expect_read(slice_addr(1, cfg_offset(C_HYST)), 6, 0, "HYSTERESIS in core reset");
      apb_expect_write(slice_addr(2, cfg_offset(C_CTRL)), 1, 4'hF, 0, "CTRL write in core reset");
@@ -250,7 +256,7 @@ index f0f6090..86e21b4 100644
      @(posedge pclk);
      #2;
      presetn = 0;
-@@ -2455,6 +2502,7 @@ module hsw_tb;
+@@ -2455,6 +2508,7 @@ module hsw_tb;
      paddr = slice_addr(0, cfg_offset(C_HYST));
      @(negedge pclk);
      presetn = 1;
@@ -258,7 +264,7 @@ index f0f6090..86e21b4 100644
      for (int c = 0; c < 4; c++)
        model[c].hyst_in_flight(DEF_HYSTERESIS);
      // the setup phase is taken at the first rising edge after release
-@@ -2474,16 +2522,24 @@ module hsw_tb;
+@@ -2474,16 +2528,24 @@ module hsw_tb;
      #1;
      psel = 0;
      penable = 0;
@@ -284,7 +290,7 @@ index f0f6090..86e21b4 100644
      for (int c = 0; c < 4; c++)
        apb_expect_read(slice_addr(c, cfg_offset(C_HYST)), DEF_HYSTERESIS, 0, "HYSTERESIS after trst_n");
      run_cycles(2000);
-@@ -2537,7 +2593,7 @@ module hsw_tb;
+@@ -2537,7 +2599,7 @@ module hsw_tb;
        setup_carrier(c, 0, 3 * c);
      start_sources();
      power_on();
@@ -293,7 +299,7 @@ index f0f6090..86e21b4 100644
      run_cycles(2500);
  
      // this read leaves the ID address in the APB request registers for the capture
-@@ -2673,7 +2729,7 @@ module hsw_tb;
+@@ -2673,7 +2735,7 @@ module hsw_tb;
      cfg_write_idle(2, C_HYST, 100);
      cfg_write_idle(3, C_HYST, 65535);
      wait_cfg_idle(5000);
@@ -302,7 +308,7 @@ index f0f6090..86e21b4 100644
      run_cycles(5500);
  
      // every hysteresis bit the other way round, written just after a frame
-@@ -2700,6 +2756,7 @@ module hsw_tb;
+@@ -2700,6 +2762,7 @@ module hsw_tb;
      bit err;
      int errors_seen;
      bit replay_written;
@@ -310,7 +316,7 @@ index f0f6090..86e21b4 100644
      for (int c = 0; c < 4; c++) begin
        setup_carrier(c, 0, 4 * c);
        mse_mode[c] = 3;
-@@ -2775,7 +2832,7 @@ module hsw_tb;
+@@ -2775,7 +2838,7 @@ module hsw_tb;
      apb_expect_write(slice_addr(3, 12), 32'h0000_0004, 4'hF, 0, "HYSTERESIS write");
      regmap.cfg[3][C_HYST] = 4;
      wait_cfg_idle(5000);
@@ -319,7 +325,7 @@ index f0f6090..86e21b4 100644
      run_cycles(1500);
  
      // snapshot pending: a read in the access right after the request must
-@@ -2841,6 +2898,7 @@ module hsw_tb;
+@@ -2841,6 +2904,7 @@ module hsw_tb;
      apb_expect_read(slice_addr(3, 12), 32'h0004, 0, "HYSTERESIS in core reset");
      #(clk_period * 0.61);
      rst_n = 1;
@@ -327,7 +333,7 @@ index f0f6090..86e21b4 100644
      read_status(v);
      replay_written = 0;
      while (v[0] == 0 && !finished) begin
-@@ -2857,11 +2915,61 @@ module hsw_tb;
+@@ -2857,11 +2921,61 @@ module hsw_tb;
        fail("no replay was seen in STATUS.cfg_busy after the core reset");
      wait_core_ready(20000);
      apb_expect_read(slice_addr(2, 12), 32'h9, 0, "HYSTERESIS written during the replay");
@@ -390,7 +396,7 @@ index f0f6090..86e21b4 100644
    // random mix; silences are timed from the frame starts that the model reads
    task automatic run_mixed();
      longint end_cycle;
-@@ -2870,8 +2978,15 @@ module hsw_tb;
+@@ -2870,8 +2984,15 @@ module hsw_tb;
      int silent_branch[4];
      longint silent_since[4];
      bit reset_done;
@@ -407,7 +413,7 @@ index f0f6090..86e21b4 100644
        src_mode[c] = test_range(0, 2);
        src_rate[c] = test_range(850, 880);
        first_min[c] = test_range(90, 130);
-@@ -2904,11 +3019,17 @@ module hsw_tb;
+@@ -2904,11 +3025,17 @@ module hsw_tb;
      cfg_write_idle(3, C_SILENCE, 120);
      cfg_write_idle(0, C_HYST, 5);
      wait_cfg_idle(5000);
@@ -429,7 +435,7 @@ index f0f6090..86e21b4 100644
        for (int c = 0; c < 4; c++) begin
          int reads = model[c].frame_reads.size();
          if (reads == seen_reads[c])
-@@ -2939,21 +3060,27 @@ module hsw_tb;
+@@ -2939,21 +3066,27 @@ module hsw_tb;
            end
            2: begin
              int b = 2 * c + test_range(0, 1);
@@ -462,7 +468,7 @@ index f0f6090..86e21b4 100644
          for (int b = 0; b < 8; b++)
            if (br_sil_pending[b] && br_sil_to[b] > cycle + 1000)
              br_sil_to[b] = cycle;
-@@ -2963,10 +3090,23 @@ module hsw_tb;
+@@ -2963,10 +3096,23 @@ module hsw_tb;
          end
          core_reset_assert();
          run_cycles(40);
@@ -489,7 +495,7 @@ index f0f6090..86e21b4 100644
      end
      for (int b = 0; b < 8; b++)
        if (br_sil_pending[b] && br_sil_to[b] > cycle)
-@@ -2975,6 +3115,208 @@ module hsw_tb;
+@@ -2975,6 +3121,303 @@ module hsw_tb;
      end_of_run();
    endtask
  
@@ -649,6 +655,101 @@ index f0f6090..86e21b4 100644
 +    end_of_run();
 +  endtask
 +
++  // A branch runs dry in mid-span. Main is selected and diversity aligned at lag 0, and the
++  // demodulators keep SILENCE at 1000, so neither branch counts as stopped. Branch k loses words
++  // from a cycle chosen so that its buffer is empty in advances 34 to 39 of frame 3's span, and
++  // it delivers words again from advance 40 to the end of the span. When main is the dry branch,
++  // diversity keeps the read side moving. The window would lock at lag 0 with the whole peak, so
++  // only the undelivered words hold it back. Carriers 0 and 2 have coarse alignment on, 1 and 3 off.
++  task automatic run_dry(input int k);
++    int length = 512;
++    int fill_dry;
++    longint next_read;
++    bit seen[4];
++    longint give_up;
++    for (int c = 0; c < 4; c++) begin
++      setup_carrier(c, 0, 0);
++      fixed_layout[c].delete();
++      repeat (8)
++        fixed_layout[c].push_back(64);
++      mse_mode[c] = 0;
++      fail_rate[c][0] = 0;
++      fail_rate[c][1] = 0;
++    end
++    start_sources();
++    power_on();
++    for (int c = 0; c < 4; c++)
++      cfg_write_idle(c, C_SILENCE, 1000);
++    cfg_write_idle(1, C_CTRL, 0);
++    cfg_write_idle(3, C_CTRL, 0);
++    wait_cfg_idle(5000);
++    start_traffic_at(phase_base + TRAFFIC_START);
++    wait_cycle(phase_base + TRAFFIC_START + 8);
++
++    // dry advances, timed from frame 2's start
++    for (int c = 0; c < 4; c++) begin
++      int b = 2 * c + k;
++      wait_frame_reads(c, 3);
++      if (!model[c].aligned || model[c].sel != 0)
++        fail($sformatf("stimulus: slice %0d is not main selected with diversity aligned at frame 2's start", c));
++      next_read = model[c].frame_reads[2] + length;
++      fill_dry = int'(model[c].fill(k));
++      br_sil_from[b] = next_read + DRY_FIRST - fill_dry;
++      br_sil_to[b] = br_sil_from[b] + fill_dry + DRY_LAST - DRY_FIRST + 1;
++      br_sil_delay[b] = br_delay[b];
++      br_sil_pending[b] = 1;
++    end
++
++    // frame 3's window: the dry branch missed words in mid-span and delivered the last ones
++    wait_frame_reads(0, 4);
++    give_up = cycle + length;
++    while (!(seen[0] && seen[1] && seen[2] && seen[3]) && cycle < give_up) begin
++      @(negedge clk);
++      for (int c = 0; c < 4; c++)
++        if (!seen[c] && model[c].frame_reads.size() == 4 && model[c].meas_done) begin
++          seen[c] = 1;
++          check_dry_span(c, k);
++        end
++    end
++    if (!(seen[0] && seen[1] && seen[2] && seen[3]))
++      fail("stimulus: frame 3's windows did not complete");
++
++    // frame 4: no lock on the window, a coarse step on carriers 0 and 2
++    for (int c = 0; c < 4; c++)
++      wait_frame_reads(c, 5);
++    for (int c = 0; c < 4; c++)
++      if (model[c].locked)
++        fail($sformatf("stimulus: slice %0d locked on the window with a dry branch", c));
++    wait_cycle(model[0].frame_reads[4] + 100);
++    snapshot_check(0, "snapshot after the dry window");
++    wait_frame_reads(0, 7);
++    snapshot_check(0, "snapshot at frame 6");
++    if (!model[0].aligned || !model[2].aligned || model[1].locked || model[3].locked)
++      fail("stimulus: coarse alignment did not bring back carriers 0 and 2 alone");
++    end_of_run();
++  endtask
++
++  // The model's delivered-word history at the window's last pair covers the span's last 34 main
++  // words and 18 diversity words.
++  function automatic void check_dry_span(int c, int k);
++    int depth = k == 0 ? LAGS : LAGS / 2 + 1;
++    bit gap = 0;
++    for (int j = 0; j < depth; j++) begin
++      bit dry_word = k == 0 ? model[c].main_fresh[j] : model[c].div_fresh[j];
++      bit other_word = k == 0 ? model[c].div_fresh[j < LAGS / 2 + 1 ? j : 0] : model[c].main_fresh[j];
++      if (!dry_word)
++        gap = 1;
++      if (!other_word)
++        fail($sformatf("stimulus: slice %0d's other branch missed a word %0d pairs before the window's end", c, j));
++    end
++    if (!gap || !(k == 0 ? model[c].main_fresh[0] : model[c].div_fresh[0]))
++      fail($sformatf("stimulus: slice %0d's dry branch did not miss words in mid-span and deliver the last", c));
++    if (model[c].meas_span || model[c].meas_outage || model[c].meas_lag != 0
++        || model[c].meas_peak < int'(model[c].cfg_active[C_PEAK]))
++      fail($sformatf("stimulus: slice %0d's window is not a whole peak at lag 0 held back by the span alone (lag %0d peak %0d)",
++                     c, model[c].meas_lag, model[c].meas_peak));
++  endfunction
++
 +  // Both branches lost, one comes back. Every branch runs at one word a cycle in step, frames of
 +  // 656 words. Diversity is lost at frame 4's start and main at frame 6's, so main's read side
 +  // rests in frame 5 with diversity neither locked nor aligned; the slice must wait for a restart.
@@ -698,7 +799,7 @@ index f0f6090..86e21b4 100644
    //--------------------------------------------------------------------------
    // start
  
-@@ -3019,23 +3361,12 @@ module hsw_tb;
+@@ -3019,23 +3462,12 @@ module hsw_tb;
      dm_cw_mse = '0;
      tap_state = TLR;
      regmap = new();
@@ -724,7 +825,7 @@ index f0f6090..86e21b4 100644
        dut_q[c].delete();
        cur_cw[c] = null;
        cur_pos[c] = 0;
-@@ -3056,13 +3387,34 @@ module hsw_tb;
+@@ -3056,13 +3488,34 @@ module hsw_tb;
        whole_peak_lag[c] = LAGS;
        out_count[c] = 0;
        quiet_check[c] = 0;
@@ -762,7 +863,7 @@ index f0f6090..86e21b4 100644
        setup_carrier(c, 0, 0);
      end
      for (int c = 0; c < 4; c++)
-@@ -3096,6 +3448,28 @@ module hsw_tb;
+@@ -3096,6 +3549,28 @@ module hsw_tb;
      end
    endtask
  
@@ -791,7 +892,7 @@ index f0f6090..86e21b4 100644
    // one process per run keeps each run's code apart
    initial begin
      @(run_go);
-@@ -3149,6 +3523,8 @@ module hsw_tb;
+@@ -3149,6 +3624,8 @@ module hsw_tb;
      @(run_go);
      if (test_id == TEST_SILENCE) begin
        run_silence();
@@ -800,7 +901,7 @@ index f0f6090..86e21b4 100644
        run_done = 1;
      end
    end
-@@ -3193,6 +3569,47 @@ module hsw_tb;
+@@ -3193,6 +3670,59 @@ module hsw_tb;
      end
    end
  
@@ -830,6 +931,14 @@ index f0f6090..86e21b4 100644
 +
 +  initial begin
 +    @(run_go);
++    if (test_id == TEST_DRY_DIV || test_id == TEST_DRY_MAIN) begin
++      run_dry(test_id == TEST_DRY_DIV);
++      run_done = 1;
++    end
++  end
++
++  initial begin
++    @(run_go);
 +    if (test_id == TEST_RULE) begin
 +      phase_id = TEST_STARTUP;
 +      seed_rng("startup");
@@ -841,6 +950,10 @@ index f0f6090..86e21b4 100644
 +      run_clean();
 +      next_phase(TEST_RETURNS, "returns");
 +      run_returns();
++      next_phase(TEST_DRY_DIV, "dry_div");
++      run_dry(1);
++      next_phase(TEST_DRY_MAIN, "dry_main");
++      run_dry(0);
 +      run_done = 1;
 +    end
 +  end
@@ -848,7 +961,7 @@ index f0f6090..86e21b4 100644
    // watchdog at about one and a half times each run's length
    initial begin
      int limit;
-@@ -3204,11 +3621,15 @@ module hsw_tb;
+@@ -3204,11 +3734,16 @@ module hsw_tb;
        TEST_NOLOCK: limit = 16000;
        TEST_STARTUP: limit = 15000;
        TEST_BIST: limit = 32000;
@@ -862,11 +975,12 @@ index f0f6090..86e21b4 100644
 +      TEST_CLEAN: limit = 12000;
 +      TEST_RETURNS: limit = 12000;
 +      TEST_RESTART: limit = 15000;
-+      TEST_RULE: limit = 39000;
++      TEST_DRY_DIV, TEST_DRY_MAIN: limit = 12000;
++      TEST_RULE: limit = 62000;
        default: limit = 50000;
      endcase
      repeat (limit) @(posedge clk);
-@@ -3226,12 +3647,7 @@ module hsw_tb;
+@@ -3226,12 +3761,7 @@ module hsw_tb;
      // +trace=N prints the model's decisions for slice N
      if ($value$plusargs("trace=%d", trace_slice) && trace_slice >= 0 && trace_slice < 4)
        model[trace_slice].trace = 1;
@@ -880,13 +994,15 @@ index f0f6090..86e21b4 100644
      case (test_name)
        "workload": test_id = TEST_WORKLOAD;
        "gaps": test_id = TEST_GAPS;
-@@ -3245,11 +3661,17 @@ module hsw_tb;
+@@ -3245,11 +3775,19 @@ module hsw_tb;
        "switch": test_id = TEST_SWITCH;
        "apb": test_id = TEST_APB;
        "mixed": test_id = TEST_MIXED;
 +      "clean": test_id = TEST_CLEAN;
 +      "returns": test_id = TEST_RETURNS;
 +      "restart": test_id = TEST_RESTART;
++      "dry_div": test_id = TEST_DRY_DIV;
++      "dry_main": test_id = TEST_DRY_MAIN;
 +      "rule": test_id = TEST_RULE;
        default: begin
          fail($sformatf("unknown test %s", test_name));
