@@ -16,23 +16,23 @@ hsw_slice,setup_slack_ns,0.317231
 hsw_slice,synth_cells,14149
 hsw_slice,timed_endpoints,24833
 hsw_slice,wire_length_um,731336
-hsw_slice_eco,bench_cycles,24997
-hsw_slice_eco,bench_steady_from_ns,6831
-hsw_slice_eco,bench_steady_to_ns,215535
+hsw_slice_eco,bench_cycles,26138
+hsw_slice_eco,bench_steady_from_ns,14611
+hsw_slice_eco,bench_steady_to_ns,199219
 hsw_slice_eco,bench_words_per_kcycle,1000
-hsw_slice_eco,cell_area_um2,303181
+hsw_slice_eco,cell_area_um2,300185
 hsw_slice_eco,core_area_um2,889647
 hsw_slice_eco,die_area_um2,938517
-hsw_slice_eco,excepted_endpoints,11008
+hsw_slice_eco,excepted_endpoints,11068
 hsw_slice_eco,exceptions,20
-hsw_slice_eco,hold_slack_ns,0.079226
-hsw_slice_eco,max_delays_ns,33.695
-hsw_slice_eco,period_ns,8.695
-hsw_slice_eco,power_mw,32.5706
-hsw_slice_eco,setup_slack_ns,0.406883
-hsw_slice_eco,synth_cells,15028
-hsw_slice_eco,timed_endpoints,24785
-hsw_slice_eco,wire_length_um,722118
+hsw_slice_eco,hold_slack_ns,0.071974
+hsw_slice_eco,max_delays_ns,32.692
+hsw_slice_eco,period_ns,7.692
+hsw_slice_eco,power_mw,25.359
+hsw_slice_eco,setup_slack_ns,0.314066
+hsw_slice_eco,synth_cells,14188
+hsw_slice_eco,timed_endpoints,24968
+hsw_slice_eco,wire_length_um,750653
 hsw_top,bench_cycles,25075
 hsw_top,bench_steady_from_ns,6427
 hsw_top,bench_steady_to_ns,191035
@@ -50,20 +50,20 @@ hsw_top,setup_slack_ns,1.24805
 hsw_top,synth_cells,6030
 hsw_top,timed_endpoints,17416
 hsw_top,wire_length_um,1.05285e+06
-hsw_top_eco,bench_cycles,24997
-hsw_top_eco,bench_steady_from_ns,6831
-hsw_top_eco,bench_steady_to_ns,215535
+hsw_top_eco,bench_cycles,26138
+hsw_top_eco,bench_steady_from_ns,14611
+hsw_top_eco,bench_steady_to_ns,199219
 hsw_top_eco,bench_words_per_kcycle,1000
-hsw_top_eco,cell_area_um2,192746
+hsw_top_eco,cell_area_um2,176628
 hsw_top_eco,core_area_um2,4.50131e+06
 hsw_top_eco,die_area_um2,4.67224e+06
 hsw_top_eco,excepted_endpoints,6210
 hsw_top_eco,exceptions,40
-hsw_top_eco,hold_slack_ns,0.043578
-hsw_top_eco,max_delays_ns,33.695
-hsw_top_eco,period_ns,8.695
-hsw_top_eco,power_mw,140.747
-hsw_top_eco,setup_slack_ns,2.13976
-hsw_top_eco,synth_cells,8003
-hsw_top_eco,timed_endpoints,17353
-hsw_top_eco,wire_length_um,1.10774e+06
+hsw_top_eco,hold_slack_ns,0.040412
+hsw_top_eco,max_delays_ns,32.692
+hsw_top_eco,period_ns,7.692
+hsw_top_eco,power_mw,105.159
+hsw_top_eco,setup_slack_ns,1.2483
+hsw_top_eco,synth_cells,6030
+hsw_top_eco,timed_endpoints,17416
+hsw_top_eco,wire_length_um,1.05285e+06
