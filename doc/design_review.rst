@@ -19,6 +19,11 @@ reviewed on the same terms: S1 to S3 were found while the plan was drawn up,
 and S4 to S10 by a reading of the requirements, the plan, the constraints and
 the trial record alone.
 
+Release 1.4's lock rule (specification, section Clean measurements) changes
+the function, so its plan had the same review: E1 to E4 were found while the
+plan was drawn up, E5 to E7 by a reading of the requirements and the plan
+alone, and E8 by a reading of the RTL against the specification.
+
 The last column names the bench run (``+test=NAME``) or layout run that
 covers the finding. Its state is kept in the README's results table and in
 ``runs/``; a run that has not been made yet is marked so here.
@@ -242,3 +247,44 @@ covers the finding. Its state is kept in the README's results table and in
      - low
      - Both statements corrected: ``clk`` keeps 0.261 ns, and the read path has about 0.3 ns at 7.692 ns.
      - the specification's sections Clocks and modes and Timing budgets against r41
+   * - E1
+     - A measurement outlived an outage of the branch that it measured. With the defaults, main selected and diversity aligned at lag 0, frame k's window is clean; diversity stops after word 383 of frame k and returns with frame k+1's start. At main's next frame start the old measurement locked diversity at lag 0 with no coarse step while it read 128 words ahead, and a switch at codeword k+1:64 sent k+1:192 after k+1:0.
+     - high
+     - A measurement is void if an outage falls between the frame start that opens its window and the one that applies it: the other branch stops or overflows, or the selected branch runs again after a stop.
+     - bench run ``rule``, phase returns: diversity stops after word 383 of frame 3 and comes back with frame 4's start, and stops after word 127 before the window, each with ``coarse_en`` 1 and 0; fails on 1.3's RTL (diversity's 4:192 sent where main's 4:64 belongs), passes on 1.4's (r47)
+   * - E2
+     - A rule on the whole window delays the first lock after every restart. The restart clears the correlator, so at the first window's first pairs taps 18 to 33 compare cleared words that were never read, and every start-up would lock a frame later.
+     - medium
+     - Cleanliness is judged per tap: the span's words for every tap, and main's words before the frame start only as far back as the found lag reaches. A lag of 0 or less locks at the same frame as before; a positive lag cannot lock on a window that compared cleared words, so it locks one frame later, and the specification's example says so.
+     - bench run ``rule``, phase startup: slice 0 (lag 6) locks at frame 2 and aligns at frame 7 on 1.4, at frames 1 and 6 on 1.3; the carriers at lags 0 and below lock at the same frame on both (r47)
+   * - E3
+     - Cycle timing alone does not bring back the selector's restart-wait event. The mutant shows only when a selected branch stops while the other is not aligned and a branch returns; at 7.692 ns every such stop in the ``mixed`` run found the other aligned.
+     - medium
+     - A directed bench phase with the select bench's scenario: diversity lost at frame 4, main at frame 6, one branch back at frame 8.
+     - bench run ``silence``, its last phase (the select bench's scenario), which fails the restart-wait mutant; sign-off's draw on 1.4 catches it (28 of 30 caught, r47)
+   * - E4
+     - Reset runs cannot fail on 1.3: a TAP, APB or core reset alone in mid-window gives the same port trace on both releases.
+     - low
+     - They are regression runs that pass on both releases; the fail-then-pass criterion is kept for the runs that exercise the rule.
+     - bench run ``resets``: each reset alone 2 to 20 advances into slice 0's window, with an access in the first cycle after it; passes on 1.3's and 1.4's RTL (r47)
+   * - E5
+     - The first rule counted a stop of the selected branch as an outage. Main selected and fading after frame k+1 word 63, diversity aligned: main's running flag falls while the read side is in frame k, the measurement is voided, diversity is unlocked at frame k+1's start, and frame k+1's words 64 to 511 are never sent although diversity delivered them.
+     - high
+     - A stopped selected branch is an outage only once it runs again, when its buffer holds a gap and a frame start that no longer follows the measured window. The other branch's stop or overflow is an outage as before.
+     - bench run ``silence``, carrier 1: main stops while selected and diversity takes over at the next codeword with no word lost, as on 1.3 (r47)
+   * - E6
+     - The specification's start-up example could not be built from legal inputs if both branches start at their first frame start: both pointers then sit at address 0 and the first window measures lag 0.
+     - medium
+     - The example is kept with its construction: the bench's start-up run inserts six words into diversity's stream ahead of frame 0's content, which the first window measures as lag 6 against cleared words. The specification says that a clean start of both branches at a frame start measures lag 0.
+     - bench run ``rule``, phase startup (r47)
+   * - E7
+     - The specification gave the outage two extents (the 49-advance span, and up to the applying frame start), and used "delivered" both for words at the port and for words read from the buffer.
+     - low
+     - One definition of the outage, from the opening frame start to the cycle before the applying one; a branch runs while it receives words at its port, and a word is delivered when its branch reads it from its buffer. The span is given as ``LAGS/2 + 32`` advances.
+     - the specification's sections Clean measurements and Lock state
+   * - E8
+     - The first RTL of E5's fix kept a flag that the selected branch had stopped until the next frame start. After a switch away from a stopped branch, the flag and the new selected branch's running flag together made every cycle up to that frame start an outage, and the frame start itself voided the window that it opened, so the returning branch would lock a frame later than the specification says.
+     - low
+     - The selected branch's return is the rising edge of its own running flag (``u_align.running_before``), as the specification states the outage.
+     - equivalence of the ECO'd slice with that RTL (r46); no bench run places a return between a switch and the next frame start, which is listed as open
+
