@@ -17,10 +17,13 @@ byte to the working build (r21). Behaviour at the ports and the registers is
 in the interface document, and the reasons behind the figures are in the
 specification.
 
-These notes are for release 1.3, the 130 MHz speed grade: the core clock at
-7.692 ns, with new layouts, timing views, constraints and power figures, and
-nothing changed at the pins. Section Changes in release 1.3 lists what is new
-for the chip, with the figures of run r42. Release 1.2.1 changed the layout
+These notes are for release 1.4, which corrects the lock rule (specification,
+section Clean measurements) by an ECO on release 1.3's slice layout. Nothing
+changes at the pins: section Changes in release 1.4 lists what is new for the
+chip, with the figures of run r47. Release 1.3 is the 130 MHz speed grade:
+the core clock at 7.692 ns, with new layouts, timing views, constraints and
+power figures, and nothing changed at the pins. Section Changes in release
+1.3 lists what it changed, with the figures of run r42. Release 1.2.1 changed the layout
 of release 1.2 and nothing at the pins: section Changes in release 1.2.1
 lists what it changed, with the figures of run r36. Release 1.2 puts the register
 groups that hold at
@@ -798,6 +801,48 @@ The hand-off of release 1.2 is written by ``make handoff LEVEL=hsw_top`` into
 with the committed constraints in all nine sessions of each level. With the
 delivered parasitics the slice's worst setup at slow is +0.420 ns and its
 worst hold at fast +0.053 ns, and the top's +1.705 ns and +0.054 ns.
+
+Changes in release 1.4
+----------------------
+
+Release 1.4 changes when a branch locks, and nothing at the pins. A branch is
+locked only on a correlation window whose words both branches delivered, with
+no outage between the window's frame start and the one that applies it
+(interface, section Framer output). For the chip this means:
+
+- A diversity branch that stops and comes back is locked again only on a
+  window measured after its return. With ``coarse_en`` 1 it takes a coarse
+  step at the selected branch's next frame start; with 0 it stays unlocked
+  until a later window may lock. Releases up to 1.3 could lock it on the
+  window from before its outage, 128 words off in the review's case, and
+  switch to words of another frame.
+- A selected branch that fades keeps the other branch's lock, so the switch
+  away from it is as hitless as before.
+- After a restart, a branch that trails by some words locks one frame later
+  than before (the specification's start-up example aligns at frame 7).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 62 12
+
+   * - item
+     - release 1.4
+     - run
+   * - ports, pins, outline, abstract
+     - unchanged; ``make check-abstract`` passes on the 1.4 DEFs, and the top's netlist, placement and wiring are 1.3's (sign-off's frozen check)
+     - r47
+   * - slice layout
+     - 1.3's with 83 cells added (14 of them scan flops in the slice's own chains, at most 217 flops) and 2 removed; every other cell and wire unmoved
+     - r46
+   * - timing views and abstract
+     - new for the slice, each corner written in a session of its own; the top with the slices' views has +1.248 ns of setup at slow and +0.040 ns of hold at fast (shift), and the block timed flat +0.310 ns and +0.055 ns; flat insertion 1.609 to 2.227 ns at slow, skew 0.618 ns
+     - r47
+   * - power at the workload
+     - slice 25.36 mW, block 105.16 mW at 130 MHz (budget 27.7 and 119.6); lower than 1.3's 26.44 and 109.51 mW because the bench's workload is now timed in core cycles, not because of the layout
+     - r47
+   * - scan definitions
+     - the slice's chain list gains the 14 flops (``scan_chains.txt``); chain count, ports and the test protocol are unchanged
+     - r46
 
 Changes in release 1.3
 ----------------------

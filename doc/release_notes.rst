@@ -1,6 +1,156 @@
 Starogard-HSW release notes
 ===========================
 
+Release 1.4
+-----------
+
+Release 1.4 corrects the lock rule. In every release up to 1.3 a
+correlation window taken while the diversity buffer had not been read since
+the last clear was measured against zeros, since the egress shows the
+macro's unwritten word as 0. With a header whose words agree with 0 in
+``PEAK_MIN`` bits, that window locked diversity at a wrong lag when it came
+back, and a failing main codeword went out where diversity's copy passed
+(r40). The plan's review found a second form of the fault (E1): a
+measurement outlived an outage of the branch that it measured, so a branch
+that stopped and came back with the next frame start was locked on the window
+from before its outage, 128 words off in the review's case.
+
+A measurement now locks only if both branches delivered every word of its
+span, if main delivered the words before the frame start that a positive lag
+compares, and if no outage fell between the frame start that opened its
+window and the one that applies it (specification, section Clean
+measurements). Otherwise step 2 applies: a coarse step with ``coarse_en``
+1, no lock with 0. A selected branch that stops keeps the other branch's
+lock, so the switch away from a fading branch stays hitless (review row E5).
+
+Release 1.4 is an ECO on release 1.3's signed-off slice layout, at 130 MHz,
+with release 1.3's outline, pins, abstract, top layout and targets kept.
+``rtl/``, ``tb/``, ``model/``, ``constraints/`` and ``flow/`` still build
+release 1.3, which ``make base-check`` compares with its checksums. The
+RTL, bench and model changes are the patches ``eco/rtl.patch``,
+``eco/bench.patch`` and ``eco/model.patch``, which ``make eco-sources``
+applies to a copy.
+
+What changed:
+
+- RTL (``eco/rtl.patch``): the egress hands the correlator each word's
+  delivered flag (the read that it already registered), the correlator counts
+  main's delivered words before the frame start and keeps whether both
+  branches delivered the whole span, and ``hsw_align`` keeps the outage and
+  takes both terms into the register where the peak compare was already
+  registered (``meas_peak_ok``), off the one-cycle pointer update. The
+  synthesis gains 14 flops (``u_align.outage``, ``selected_stopped``;
+  ``u_corr.main_run[4:0]``, ``main_before[4:0]``, ``main_kept``,
+  ``div_kept``). No port was added or removed.
+- Layout (``eco/derive_change.py``, ``eco/lock_clean.tcl``, run r46): the
+  flow's change stage adds 83 cells to the routed 1.3 slice (65 gates, the 14
+  flops as scan flops in chains 4, 8 and 9, two buffers and two leaf buffers
+  of the clock tree) and removes two gates left dead; every other cell and
+  wire of 1.3 stays. The top is 1.3's layout read on the new slice abstract.
+- Bench and model (``eco/bench.patch``, ``eco/model.patch``): the model
+  follows the rule, new directed runs fail on 1.3's RTL and pass on 1.4's,
+  the stimulus is timed in core cycles, and a directed phase catches the
+  selector's restart-wait mutant. The runs stay twelve: ``rule`` holds the
+  phases startup, clean, returns, ``dry_div`` and ``dry_main``, and
+  ``silence`` ends with the select bench's scenario. The two simulators took
+  different courses in ``mixed`` because it drew main's and diversity's
+  delays in one argument list, whose order of evaluation SystemVerilog leaves
+  open; each draw now has its own statement, and the traces match.
+- Checks: ``make eco-equiv`` proves the ECO'd slice equal to the 1.4 RTL,
+  ``make eco-equiv-case`` shows the proof failing on a gate list with one gate
+  wrong, ``make check-period`` also judges the survivors' benches' period, and
+  ``make check-survivors SURVIVORS_EGRESS_ARGS=+inverted``, which fails on
+  1.3, passes on 1.4.
+- ``runs/signoff.csv`` holds the rows of ``hsw_slice``, ``hsw_top`` (release
+  1.3) and ``hsw_slice_eco``, ``hsw_top_eco`` (release 1.4); the ``_eco``
+  rows of release 1.1 (8.695 ns) are gone.
+
+Figures come from run r47, SIGNOFF PASS on both levels with ``--record`` and
+the goals ``period_ns`` at most 7.692 and ``power_mw`` within the budget,
+and the own checks on the same build (``make own-checks-eco``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure (r47)
+     - hsw_slice_eco
+     - hsw_top_eco
+   * - sign-off
+     - SIGNOFF PASS, 30 checks
+     - SIGNOFF PASS, 31 checks
+   * - setup slack at slow, 7.692 ns (1.3)
+     - +0.314 ns (+0.317)
+     - +1.248 ns (+1.248)
+   * - hold slack at fast (1.3)
+     - +0.072 ns (+0.075)
+     - +0.040 ns, shift (+0.041)
+   * - power at the workload at 130 MHz (goal)
+     - 25.36 mW (at most 27.7)
+     - 105.16 mW (at most 119.6)
+   * - cell area (1.3)
+     - 300,185 um2 (298,688)
+     - 176,628 um2 (176,628)
+
+Bench runs whose outcome changed from 1.3's RTL to 1.4's:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - run
+     - 1.3's RTL, 1.4's RTL, and the reason
+   * - ``rule``, startup
+     - 1.3 locks slice 0 at frame 1 and aligns it at frame 6; 1.4 at frames 2 and 7. The lag is +6 after the restart, and main's words before frame 0's start were never read.
+   * - ``rule``, clean
+     - 1.3 locks diversity on the zeros of a buffer not read since the clear, and on a window over a buffer that ran dry; 1.4 does not lock (coarse step with ``coarse_en`` 1).
+   * - ``rule``, returns
+     - 1.3 locks a diversity branch that stopped and came back on the window from before its outage, and sends diversity's 4:192 where main's 4:64 belongs; 1.4 does not lock it and sends main's codeword.
+   * - ``rule``, dry_div and dry_main
+     - new in 1.4 (a branch that misses words in mid-span and delivers the span's end); pass on 1.4's RTL, fail on either of the two span mutants.
+   * - ``silence``
+     - 1.3 locks main on a window over main's dry buffer after it came back; 1.4 stays unlocked and takes a coarse step. The hitless switch to diversity when main fades is the same on both.
+
+The other runs give the same report lines on both releases. ``resets``
+places each reset alone inside slice 0's window and passes on both.
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - run
+     - what it gave
+   * - r46
+     - The ECO on the routed 1.3 slice: 1.3 rebuilt to its checksums, the gate list derived, 81 cells added and 2 removed, equivalence proved and its case failing (``runs/r46_eco_lock_rule.rst``).
+   * - r47
+     - SIGNOFF PASS with ``--record`` on both 1.4 levels, the own checks of 1.4 on the same build, and the bench's two span phases with sign-off's bench, coverage and mutant checks again (``runs/r47_signoff_1p4.rst``).
+
+Known limitations and open items
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Not yet run for 1.4: ``make signoff`` once from a clean checkout,
+  ``signoff run --release`` on both levels, ``make handoff`` and
+  ``handoff-check``. Until they pass, no commit is named as release 1.4, and
+  release 1.3 (``9299482``) is the released one.
+- Mutant survivors: in the top's draw, the ingress's frame-overwrite compare
+  and the egress's ``read_seen[1]``, both in ``u_slice2``, which the own
+  benches of ``make check-survivors`` catch; in the slice's, the collar's
+  ``bist_fail[0]``, which the own BIST retest catches.
+- No bench run places a return of a stopped branch between a switch away
+  from it and the next frame start (review row E8); the RTL's rule there
+  rests on the specification and the equivalence of the layout with the RTL.
+- The interface's table of clocks still gives the core clock as 115 MHz
+  (8.695 ns), as it did in release 1.3; the specification and every
+  constraint give 7.692 ns.
+- Carried from 1.3: the south-edge split errs on the safe side (review row
+  S7); the slice's gating checks are not among sign-off's five worst paths of
+  a group; no crosstalk analysis of the clock controller's mux select; no
+  density fill in the delivered GDS; no test pattern generation.
+
+
 Release 1.3
 -----------
 

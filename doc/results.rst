@@ -2,13 +2,98 @@ Starogard-HSW results
 =====================
 
 This document gives the measured results of the routed block of release
-1.3 in functional and shift mode, for chip integration and for the record.
-Release 1.3 runs the core clock at 130 MHz (7.692 ns) on release 1.2.1's RTL,
-outline, pins, macro places, grid and channels, with both levels laid out
-anew. Its figures come from run r42, which signed off both levels whole and
-ran the own checks on one build (``runs/r42_signoff_1p3.rst``). The sections
-after it keep the figures of release 1.2.1 (run r36), 1.2 (runs r29 to r31)
-and 1.1 (runs r23, r24 and r26) for comparison.
+1.4 in functional and shift mode, for chip integration and for the record.
+Release 1.4 corrects the lock rule by an ECO on release 1.3's slice layout,
+at 130 MHz (7.692 ns), with 1.3's outline, pins, abstract and top layout.
+Its figures come from runs r46 (the ECO) and r47, which signed off both
+levels whole and ran the own checks on one build
+(``runs/r47_signoff_1p4.rst``). The sections after it keep the figures of
+release 1.3 (run r42), 1.2.1 (run r36), 1.2 (runs r29 to r31) and 1.1 (runs
+r23, r24 and r26) for comparison.
+
+Release 1.4
+-----------
+
+.. list-table:: Worst slack of each level, sign-off, r47 (setup / hold in ns)
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - level
+     - mode
+     - slow / typical / fast
+   * - slice
+     - func
+     - +0.314 / +0.251, +1.700 / +0.144, +2.453 / +0.072
+   * - slice
+     - shift
+     - +20.472 / +0.251, +21.627 / +0.144, +22.302 / +0.072
+   * - slice
+     - capture
+     - +0.314 / +0.251, +1.908 / +0.144, +2.523 / +0.072
+   * - top
+     - func
+     - +1.248 / +0.213, +2.149 / +0.118, +2.641 / +0.061
+   * - top
+     - shift
+     - +4.369 / +0.213, +5.581 / +0.113, +6.241 / +0.040
+   * - top
+     - capture
+     - +1.248 / +0.213, +2.149 / +0.118, +2.641 / +0.061
+
+The block timed flat (``make check-sta`` on the 1.4 build): setup +0.310 ns
+and hold +0.202 ns at slow in func and capture, +4.418 ns setup in shift,
+hold +0.055 ns at fast in every mode. Insertion is 1.609 to 2.227 ns at slow
+(skew 0.618 ns) and 0.692 to 0.952 ns at fast (0.261 ns) over 12,265 clock
+pins. The latest pin is one of the new flops (``u_align.running_before[0]``)
+behind the leaf buffer that the ECO added, so the skew grew by 0.061 ns over
+1.3's and stays under the 0.7 ns limit. The shift groups' edges are at least
+9.337 ns apart at slow. The top takes at most 3.251 ns of the slices'
+south-edge inputs (budget 3.65 ns) and 2.397 ns of their outputs (budget
+2.75 ns).
+
+.. list-table:: Physical figures of release 1.4, r47
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure
+     - slice
+     - top
+   * - power at the workload at 130 MHz (sign-off, typical corner)
+     - 25.36 mW (goal at most 27.7)
+     - 105.16 mW for the block (goal at most 119.6)
+   * - cell area (sign-off)
+     - 300,185 um2 (1.3: 298,688)
+     - 176,628 um2
+   * - cells added and removed by the ECO
+     - 81 and 2
+     - none
+   * - hold and delay cells by function
+     - 249 cells, 0.97%
+     - 832 cells, 5.11%
+   * - static drop at the workload (sign-off)
+     - 0.037%
+     - 0.325%
+   * - utilization, routed
+     - 53.63%
+     -
+   * - whole path's drop at 1.25 times shift load (own)
+     - 0.1442% on the worst path
+     -
+   * - current density, functional / shift (own)
+     - 46.26% / 12.83% of the DC limit, both in the top's grid
+     -
+   * - nets across the slice boundary, worst share of a limit
+     -
+     - 62.4% (capacitance, ``u_slice2/cfg_wdata[12]``)
+   * - antennas across the slice boundary, worst ratio
+     -
+     - 178.49 of 200
+
+The workload's power is lower than 1.3's because the bench's stimulus is now
+timed in core cycles, which moved the workload's steady window; the ECO adds
+1,497 um2 to each slice. Not run for 1.4: as in 1.3, crosstalk on the clock
+controller's mux select, test pattern generation, density fill in the
+delivered GDS and flat timing at the typical corner.
 
 Release 1.3
 -----------

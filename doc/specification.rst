@@ -1072,3 +1072,14 @@ power grid and channels. The RTL, the function and both fixed latencies are
 unchanged; the constraints take the period from one file, the slices' south
 edge is split from the top's measured share, and both levels were laid out
 anew (runs r41 and r42).
+
+Release 1.4 corrects the lock rule (section Clean measurements). In releases
+1.0 to 1.3 a window over a diversity buffer not read since the last clear was
+measured against zeros, and a header that agrees with 0 could lock diversity
+at a wrong lag when it came back; the bench of record r40 showed it
+(``check-survivors`` with ``+inverted``), and the plan's review found that a
+measurement also outlived an outage of the branch that it measured (row E1).
+A measurement now locks only on words that both branches delivered, with no
+outage between its frame start and the one that applies it. Ports, pins,
+latencies, ``LAGS`` and the throughput are unchanged. The change is an ECO on
+release 1.3's routed slice (run r46), signed off in run r47.
