@@ -512,6 +512,26 @@ Each run that decided something has a record beside this file.
      - --
      - --
      - passed, 445 s
+   * - r46
+     - ``c5fb5fc``
+     - slice
+     - ECO on 1.3's routed slice (81 cells added, 2 removed), equivalence proved
+     - +0.309 (flow)
+     - 0.000
+     - +0.229 (flow, slow)
+     - --
+     - 0
+     - 300,185 cells
+   * - r47
+     - ``c5fb5fc``, ``095dd4b``
+     - both
+     - SIGNOFF PASS with ``--record`` on both 1.4 levels; own checks; bench, coverage and mutants again on ``095dd4b``
+     - +0.314 slice, +1.248 top
+     - 0.000
+     - +0.072 slice, +0.040 top
+     - --
+     - 0
+     - 300,185 slice cells, 176,628 top cells
 
 Records: ``r01_first_synthesis.rst`` (r01, r02), ``r03_placement.rst`` (r03),
 ``r04_bench_and_mutants.rst`` (r04, r05, r05b), ``r06_slice_routed.rst``
@@ -522,16 +542,19 @@ Records: ``r01_first_synthesis.rst`` (r01, r02), ``r03_placement.rst`` (r03),
 r33), ``r34_hold_cells_1p2.rst`` (r34, with ``r34_port_hold.tcl``, which writes its table of hold
 paths), ``r35_hold_cells_fix.rst`` (r35), ``r36_signoff_1p2p1.rst`` (r36), ``r37_clean_signoff.rst`` (r37 to
 r39), ``r40_survivor_benches.rst`` (r40), ``r41_trial_130.rst`` (r41, with ``r41_trial_paths.tcl``,
-which lists its path groups) and ``r42_signoff_1p3.rst`` (r42 to r45). ``signoff.csv`` holds
+which lists its path groups), ``r42_signoff_1p3.rst`` (r42 to r45), ``r46_eco_lock_rule.rst`` (r46) and
+``r47_signoff_1p4.rst`` (r47). ``signoff.csv`` holds
 the figures of r42 for both levels of 1.3 (rows ``hsw_slice`` and ``hsw_top``; those of 1.2.1's r36 are in
-its commit ``b3fd1b7``) and of r24 for both levels of 1.1
-(rows ``hsw_slice_eco`` and ``hsw_top_eco``), written by ``signoff run ... --record``, against which
+its commit ``b3fd1b7``) and of r47 for both levels of 1.4
+(rows ``hsw_slice_eco`` and ``hsw_top_eco``, in place of release 1.1's rows of r24), written by ``signoff run ... --record``, against which
 later runs are compared. ``hsw_slice_placed.png`` and ``hsw_top_placed.png`` come from ``make
 run-pictures`` of release 1.0's build; ``r20_routed.png`` is ``make routed-picture`` of r20's
 build, ``r30_routed.png`` and ``r30_slice_routed.png`` are ``make routed-picture`` of r30's
 build, ``r36_routed.png`` and ``r36_slice_routed.png`` of r36's, and ``hsw_top_routed.png``,
 ``r42_routed.png`` and ``r42_slice_routed.png`` of r42's,
 each shrunk with ImageMagick; ``r23_eco_region.png`` was made by
-the ECO picture target of release 1.1, shrunk the same way. ``release_1.0.sha256`` holds the
+the ECO picture target of release 1.1, shrunk the same way, and ``r46_eco_region.png`` by ``make
+eco-picture LEVEL=hsw_slice`` of r46's build. ``release_1.3.sha256`` holds the checksums of r43's
+clean build of ``9299482``, against which ``make base`` of release 1.4's commits compares. ``release_1.0.sha256`` holds the
 checksums of r21's clean build of ``f55c295``, against which ``make base`` of release 1.1's
 commits compares.

@@ -27,15 +27,13 @@ values. The gates behind the other nets are copied, for each register that
 is new or whose next state differs. The first version drew independent
 random values and paired a net of the layout that differed from the new one
 only when two registers held equal values, which random values almost never
-show; the proof then failed on ``u_align.outage`` and
-``selected_stopped``. The values are now drawn in segments, some biased
+show; the proof then failed on ``u_align.outage``. The values are now drawn in segments, some biased
 and some in which every source mostly shares one value, and the proof passes.
 
 ::
 
-   registers added: 14, changed: 1, gates copied: 65, buffers: 2
-     added   u_align.outage
-     added   u_align.selected_stopped
+   registers added: 15, changed: 1, gates copied: 63, buffers: 1
+     added   u_align.outage, running_before[0..1]
      added   u_corr.div_kept, main_kept, main_before[0..4], main_run[0..4]
      changed u_align.meas_peak_ok
 
@@ -56,7 +54,7 @@ net has room under the fanout limit of 8.
 
 Every clock leaf near the new flops already drove 8 sinks, so two leaf
 buffers were added, copies of the nearest leaf's buffer on the same branch.
-``eco_lock_clock_0`` is a ``sg13g2_buf_4`` on the free tree and clocks seven
+``eco_lock_clock_0`` is a ``sg13g2_buf_4`` on the free tree and clocks eight
 flops. ``eco_lock_clock_1`` is a ``sg13g2_inv_4`` on the gated tree of the
 diversity line (``u_gate_div_line``) and clocks the other seven. Two gates of
 the old next-state logic of ``meas_peak_ok`` went dead and were removed. The
@@ -67,21 +65,20 @@ net with room.
 
 ::
 
-   cells added: 83 (65 gates, 14 scan flops, 2 buffers, 2 clock leaf buffers)
+   cells added: 81 (63 gates, 15 scan flops, 1 buffer, 2 clock leaf buffers)
    cells removed: 2 (u_align._1727_, u_align._1728_)
-   nets touched: 140
+   nets touched: 145
    router: 0 violations, 0 antenna violations
 
-The chains grew to 211, 213 and 217 flops (chains 4, 8 and 9), under the
-limit of 250. The region of the ECO, with only the rerouted wires drawn, is
+The chains grew to 211, 210, 213 and 217 flops (chains 3, 4, 8 and 9), under
+the limit of 250. The region of the ECO, with only the rerouted wires drawn, is
 ``r46_eco_region.png``.
 
 Results before and after
 ------------------------
 
-Flow timing on extracted wires (``final_timing.rpt``), and sign-off's
-figures of the ECO'd slice (``signoff run --only logic,timing,layout,decks``
-on the same build):
+Flow timing on extracted wires (``final_timing.rpt``) and sign-off's figures
+of the ECO'd slice (r47, ``signoff run --record`` on the same build):
 
 .. list-table::
    :header-rows: 1
@@ -92,30 +89,37 @@ on the same build):
      - 1.4 ECO
    * - flow setup / hold, slow (ns)
      - +0.312 / +0.228
-     - +0.244 / +0.229
+     - +0.309 / +0.229
    * - sign-off setup, slow (ns)
      - +0.317
-     - +0.313
+     - @SETUP@
    * - sign-off hold, fast (ns)
      - +0.075
-     - +0.074
-   * - clock skew (ns)
+     - @HOLD@
+   * - sign-off clock skew (ns)
      - 0.557
-     - 0.549
+     - @SKEW@
    * - cell area (um2)
      - 298,688
-     - 300,163
+     - 300,185
    * - hold and delay cells, by function
      - 0.98%
      - 0.97%
    * - utilization
      - 53.47%
-     - 53.63%
+     - @UTIL@
 
-The flow's worst setup path moved to the new outage logic behind the
-selector's decision. The flow's own clock report shows the latest flop at
-1.197 ns, one of the new flops on ``eco_lock_clock_0``; sign-off's skew stays
-under the 0.7 ns limit.
+The flow's clock report shows the latest flop at 1.175 ns, one of the new
+flops on ``eco_lock_clock_0``, against 1.114 ns in 1.3, and its skew at 0.594
+ns; sign-off's skew is under the 0.7 ns limit.
+
+The first ECO of this run was made for an RTL that held a stopped flag of
+the selected branch until the next frame start (``selected_stopped``). Read
+against the specification, that flag could void the window after a switch
+away from a stopped branch (review row E8), so the RTL now takes the rising
+edge of the selected branch's running flag (``running_before``), and the ECO
+was made again from the same 1.3 database. That first ECO gave +0.244 ns of
+flow setup, on the path through the flag.
 
 Equivalence
 -----------

@@ -12,68 +12,66 @@ staggered scan shift and at-speed capture.
 
 <img src="runs/hsw_top_routed.png" alt="hsw_top routed: four slices stacked south to north over the top region" width="240">
 
-This is release 1.3 (`doc/release_notes.rst`), the 130 MHz speed grade: the
-core clock at 7.692 ns at the slow corner, on release 1.2.1's RTL, ports,
-outline, pins, macro and slice places, power grid and channels, and within
-release 1.2's power budget. The period and the top's share of the slices'
-south edge are set once, in `constraints/speed_grade.tcl`. Both levels of 1.3
-are signed off: `signoff run` ends in SIGNOFF PASS on `hsw_slice` and
-`hsw_top` with `--record`, with the goals `period_ns` at most 7.692 and
-`power_mw` within the budget (r42), the own checks pass on the same build,
-`make signoff` from a clean checkout repeated every figure (r43), `signoff
-run --release` passes on both levels and the hand-off passes its check
-(r44), and `signoff/pending` is empty. Release 1.3 is commit `9299482`.
-Release 1.2.1 (115 MHz, hold buffers counted
-by function) is commit `b3fd1b7` (runs r36 to r39), release 1.2 commit
-`e7d4a39`, release 1.1 commit `74cba32` and release 1.0 commit `f55c295`;
-each rebuilds from its own commit. Figures name the runs in
-`runs/README.rst`.
+This is release 1.4 (`doc/release_notes.rst`), which corrects the lock rule:
+a branch locks only on a header window of words that both branches
+delivered, with no outage between the window's frame start and the one that
+applies it (`doc/specification.rst`, section Clean measurements). It is a
+functional ECO on release 1.3's signed-off slice layout at 130 MHz, with 1.3's
+outline, pins, abstract, top layout and targets kept. `rtl/`, `tb/`,
+`model/`, `constraints/` and `flow/` still build release 1.3; the 1.4
+changes are the patches and the ECO script in `eco/`. Both levels of 1.4 are signed off on the
+working build: `signoff run` ends in SIGNOFF PASS on `hsw_slice_eco` and
+`hsw_top_eco` with `--record`, with the goals `period_ns` at most 7.692 and
+`power_mw` within the budget, and the own checks pass on the same build
+(r47). `make signoff` from a clean checkout, `signoff run --release` and the
+hand-off have not been run for 1.4 yet, so no commit is named as release 1.4,
+and release 1.3 (commit `9299482`) stays the released one. `signoff/pending`
+is empty.
 
-Open, and listed in the release notes: four mutants of the top and the slice
-that the fixed bench does not catch and own tests do (r40), one of them a
-slice mutant that the bench caught at 115 MHz and misses at 130 MHz; a lock that a
-correlation window over a diversity buffer not yet read can give when
-diversity comes back (r40); no crosstalk analysis of the clock controller's
-mux select; no density fill in the delivered GDS; and no test pattern
-generation.
+Release 1.3 (the 130 MHz speed grade) is commit `9299482` (runs r42 to r45),
+release 1.2.1 commit `b3fd1b7`, release 1.2 commit `e7d4a39`, release 1.1
+commit `74cba32` and release 1.0 commit `f55c295`; each rebuilds from its own
+commit. Figures name the runs in `runs/README.rst`.
+
+Open, and listed in the release notes: the 1.4 release steps above; three
+mutants that sign-off's draws leave alive and own benches catch (the top's
+ingress overwrite compare and egress read mask in `u_slice2`, the slice's
+BIST fail flag); no bench run of a branch that returns between a switch away
+from it and the next frame start; no crosstalk analysis of the clock
+controller's mux select; no density fill in the delivered GDS; and no test
+pattern generation.
 
 | target (specification) | measured | run |
 |---|---|---|
-| core clock 130 MHz (7.692 ns) at slow, 5% OCV, setup uncertainty 0.261 ns | slice: setup +0.317 ns (the macro read); top with the slices' views: +1.248 ns (the demodulator inputs); block flat: +0.313 ns in func and capture, +4.418 ns in shift | r42 |
-| hold 50 ps, at slow and fast in every mode | slice +0.075 ns at fast; top +0.041 ns (shift, fast); block flat +0.055 ns at fast, +0.202 ns at slow | r42 |
-| functional power at the workload within release 1.2's budget, at 130 MHz | slice 26.44 mW (goal at most 27.7; 1.2.1 at 115 MHz: 23.39); block 109.51 mW (goal at most 119.6; 1.2.1: 96.97) | r42 |
-| clock gates timed in every mode and corner | top +4.369 ns at slow (the controller's core gate); slice's gating checks above sign-off's five worst paths of each group (+1.069 ns in the flow's timing of the collar's command gate) | r42 |
-| south-edge split of the period (3.65 ns in, 2.75 ns out to the top) | top's share flat: 3.254 ns in, 2.394 ns out (`make check-sta-share`) | r42 |
-| one word per branch per cycle | `words_per_kcycle` 1000 (goal at least 1000) | r42 |
-| slice about 15,000 cells, `LAGS` 32 to 64 | 14,149 at synthesis (`LAGS` = 34), 13,534 logic cells in sign-off's count | r42 |
-| top of its own (planned 11,000, corrected to 8,017 from the first synthesis, r01); block about 71,000 | top 6,030 at synthesis, 5,737 logic cells; block 59,873 logic cells | r42 |
-| slice utilization 52% | 53.47% routed (flow's bound 52 +/- 2%) | r42 |
-| outline about 1.5:1, taller than wide, within the die-area goals; 1.1's abstract kept | top 1,758.24 x 2,657.34 um, 4,672,241 um2 (goal 4,680,000); slice 938,517 um2 (goal 940,000); die, pins, macro and slice places and supply wiring equal to 1.1's (`make check-abstract`) | r42 |
-| channels under 40 um | 30.66 um between placed slice edges | r42 |
-| chains of at most 250 flops, one group each | 61 chains, at most 209 flops; all shift through at gate level, zero-delay and with SDF at slow and fast, and capture at speed (two pulses at 7.692 ns) with SDF gives the zero-delay unload | r42 |
-| insertion at most 4.6 ns, skew 0.7 ns, flat over the block | 2.165 ns and 0.557 ns at slow, 0.935 ns and 0.244 ns at fast | r42 |
-| shift edges at least 6 ns apart | 9.337 ns at slow | r42 |
-| SRAM enables held low in scan test (1.1) | no enable pin rises while `test_mode` is 1 in any gate-level run | r42 |
-| hold buffers under 8% of cell area, by cell function | slice 0.98%, top 5.11% | r42 |
-| static IR within 2% at 1.25 times load (0.6% in a slice, 1.0% taps to slices) | sign-off at the workload: slice 0.039% at 26.44 mW, top 0.338% at 109.51 mW; own check at 1.25 times shift load: 0.1420% on the worst whole path | r42 |
-| current density under 70% of the DC limit | 48.06% at functional load (TopVia2 at a north tap), 12.77% in shift | r42 |
-| nets across the slice boundary under 80% of their slew and capacitance limits (own aim) | worst 62.4% of a capacitance limit (`u_slice2/cfg_wdata[12]`, own check) | r42 |
-| antennas across the slice boundary (own check, strict deck) | worst 178.49 of 200, no violation | r42 |
-| bench, twelve runs, two simulators; coverage at least 90% | all pass at 7.692 ns; sign-off 99.79% of lines and 99.47% of branches | r42 |
-| mutants: 26 of 30, 14 of 20 in control | top 28 of 30 and 20 of 20; slice 28 of 30 and 20 of 20 | r42 |
+| a branch locks only on a window of words that both branches delivered, with no outage between its frame start and the one that applies it | bench run `rule` (start-up, windows over zeros and over dry buffers, returns) fails on 1.3's RTL and passes on 1.4's; the egress bench with headers that agree with 0 fails on 1.3 and passes on 1.4 | r47 |
+| ECO on 1.3's routed slice, every 1.3 cell and wire kept, top layout kept | 81 cells added (15 scan flops), 2 dead gates removed; sign-off's frozen check passes on both levels; ECO'd slice equal to the 1.4 RTL (eqcheck) | r46, r47 |
+| core clock 130 MHz (7.692 ns) at slow, 5% OCV, setup uncertainty 0.261 ns | slice: setup +0.314 ns (the macro read); top with the slices' views: +1.248 ns; block flat: +0.310 ns in func and capture, +4.418 ns in shift | r47 |
+| hold 50 ps, at slow and fast in every mode | slice +0.072 ns at fast; top +0.040 ns (shift, fast); block flat +0.055 ns at fast, +0.202 ns at slow | r47 |
+| functional power at the workload within release 1.2's budget, at 130 MHz | slice 25.36 mW (goal at most 27.7); block 105.16 mW (goal at most 119.6) | r47 |
+| south-edge split of the period (3.65 ns in, 2.75 ns out to the top) | top's share flat: 3.251 ns in, 2.397 ns out | r47 |
+| one word per branch per cycle, pointer update in one cycle, five cycles to the framer | `words_per_kcycle` 1000; the RTL change is off the pointer update, and the egress keeps its four stages | r47 |
+| slice about 15,000 cells, `LAGS` 32 to 64 | 14,188 at synthesis of the 1.4 RTL (`LAGS` = 34), 13,587 logic cells in sign-off's count | r47 |
+| outline, pins and abstract of 1.3 (about 1.5:1, slice utilization 52%, channels under 40 um) | unchanged (`make check-abstract`); slice 53.63% routed; 30.66 um channels | r47 |
+| chains of at most 250 flops, one group each | 61 chains, at most 217 flops; all shift through at gate level, zero-delay and with SDF at slow and fast, and capture at speed gives the zero-delay unload | r47 |
+| insertion at most 4.6 ns, skew 0.7 ns, flat over the block | 2.227 ns and 0.618 ns at slow, 0.952 ns and 0.261 ns at fast | r47 |
+| shift edges at least 6 ns apart | 9.337 ns at slow | r47 |
+| hold buffers under 8% of cell area, by cell function | slice 0.97%, top 5.11% | r47 |
+| static IR within 2% at 1.25 times load (0.6% in a slice, 1.0% taps to slices) | sign-off at the workload: slice 0.037%, top 0.325%; own check at 1.25 times shift load: 0.1442% on the worst whole path | r47 |
+| current density under 70% of the DC limit | 46.26% at functional load (TopVia2 at a north tap), 12.83% in shift | r47 |
+| antennas across the slice boundary (own check, strict deck) | worst 178.49 of 200, no violation | r47 |
+| bench, twelve runs; coverage at least 90% | all pass at 7.692 ns; top 99.897% of lines, 99.746% of branches | r47 |
+| mutants: 26 of 30, 14 of 20 in control | top 28 of 30 and 20 of 20; slice 29 of 30 and 20 of 20 (bench of `095dd4b`) | r47 |
 
 RTL freeze: the RTL in `rtl/` is frozen from commit `71a1740`, release
-1.2's. Release 1.3 changes no RTL: the trial at 7.692 ns (record r41) met
-every path group in sign-off, in the flow and flat with 1.2.1's RTL once the
-block was laid out for the new period, so the speed grade is a matter of
-constraints and layout. Release 1.2.1 changed only the layout. 1.2 changed
-release 1.1's RTL (commit `84747c9` holds it in the tree) only by the clock
-gates, for the reason that the power record r28 gives: in 1.1 every register
-took a clock edge on every cycle, and the registers' clock pins drew 12.40 of
-the slice's 32.57 mW and most of the top's own 10.47 mW, while the groups now
-gated load new data, or are read, on 0 to 8% of cycles. The clock-gating
-section of `doc/specification.rst` says which registers, which enable and why
-the outcome is unchanged.
+1.2's, and builds release 1.3. Release 1.4 changes it only by
+`eco/rtl.patch` (the lock rule, 15 flops and their logic in the correlator
+and the read side, no port), which `make eco-sources` applies to a copy, and
+the layout follows by the ECO script on 1.3's routed slice (r46). Release
+1.3 changed no RTL: the trial at 7.692 ns (record r41) met every path group
+once the block was laid out for the new period. 1.2 changed release 1.1's
+RTL only by the clock gates (power record r28); the clock-gating section of
+`doc/specification.rst` says which registers, which enable and why the
+outcome is unchanged.
 
 ## Using it
 
