@@ -82,7 +82,13 @@ written under ``build/eco/``.
    * - ``eco-synth``
      - the 1.4 RTL synthesized alone, the netlist that sign-off's equivalence compares the ECO'd slice with
    * - ``eco-slice LEVEL=hsw_slice``
-     - the ``eco_change`` stage with ``eco/lock_clean.tcl`` on ``build/hsw_slice/final.odb``, which also writes the slice's chain reports, then the ``finish`` stage, the GDS and the views at slow, typical and fast
+     - the gate list (``eco/derive_change.py`` on 1.3's slice netlist and the 1.4 synthesis), the ``eco_change`` stage with ``eco/lock_clean.tcl`` on ``build/hsw_slice/final.odb``, which also writes the slice's chain reports, then the ``finish`` stage, the GDS and the views at slow, typical and fast
+   * - ``eco-equiv LEVEL=hsw_slice``, ``eco-equiv-case``
+     - the ECO'd slice proved equal to the 1.4 RTL with ``scan_en`` at 0, and the same proof on a gate list with one gate's inputs swapped, which must fail
+   * - ``eco-picture LEVEL=hsw_slice``
+     - the slice's region of the ECO with only the nets that it routed again
+   * - ``own-check-eco CHECK="..."``
+     - one own check on the 1.4 build, while working
    * - ``eco-top LEVEL=hsw_top``
      - the 1.3 top read on the ECO'd slice's abstract and written again, with its netlist, parasitics and hold record copied and its GDS merged with the ECO'd slice's
    * - ``eco``
