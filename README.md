@@ -44,7 +44,7 @@ pattern generation.
 | target (specification) | measured | run |
 |---|---|---|
 | a branch locks only on a window of words that both branches delivered, with no outage between its frame start and the one that applies it | bench run `rule` (start-up, windows over zeros and over dry buffers, returns) fails on 1.3's RTL and passes on 1.4's; the egress bench with headers that agree with 0 fails on 1.3 and passes on 1.4 | r47 |
-| ECO on 1.3's routed slice, every 1.3 cell and wire kept, top layout kept | 81 cells added (15 scan flops), 2 dead gates removed; sign-off's frozen check passes on both levels; ECO'd slice equal to the 1.4 RTL (eqcheck) | r46, r47 |
+| ECO on 1.3's routed slice with every other 1.3 cell unmoved, top layout kept | 81 cells added (15 scan flops), 2 dead gates removed; sign-off's frozen check passes on both levels; ECO'd slice equal to the 1.4 RTL (eqcheck) | r46, r47 |
 | core clock 130 MHz (7.692 ns) at slow, 5% OCV, setup uncertainty 0.261 ns | slice: setup +0.314 ns (the macro read); top with the slices' views: +1.248 ns; block flat: +0.310 ns in func and capture, +4.418 ns in shift | r47 |
 | hold 50 ps, at slow and fast in every mode | slice +0.072 ns at fast; top +0.040 ns (shift, fast); block flat +0.055 ns at fast, +0.202 ns at slow | r47 |
 | functional power at the workload within release 1.2's budget, at 130 MHz | slice 25.36 mW (goal at most 27.7); block 105.16 mW (goal at most 119.6) | r47 |
