@@ -127,14 +127,16 @@ Runs
      - The ECO on the routed 1.3 slice: 1.3 rebuilt to its checksums, the gate list derived, 81 cells added and 2 removed, equivalence proved and its case failing (``runs/r46_eco_lock_rule.rst``).
    * - r47
      - SIGNOFF PASS with ``--record`` on both 1.4 levels, the own checks of 1.4 on the same build, and the bench's two span phases with sign-off's bench, coverage and mutant checks again (``runs/r47_signoff_1p4.rst``).
+   * - r48
+     - On r47's build: ``make handoff``, ``handoff-check`` and ``handoff-cases`` pass; ``signoff run --release`` passes on both levels (``runs/r47_signoff_1p4.rst``).
 
 Known limitations and open items
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Not yet run for 1.4: ``make signoff`` once from a clean checkout,
-  ``signoff run --release`` on both levels, ``make handoff`` and
-  ``handoff-check``. Until they pass, no commit is named as release 1.4, and
-  release 1.3 (``9299482``) is the released one.
+- Not yet run for 1.4: ``make signoff`` once from a clean checkout. On r47's
+  build ``signoff run --release`` passed on both levels and ``make handoff``
+  and ``handoff-check`` passed (r48). Until the clean run passes, no commit is
+  named as release 1.4, and release 1.3 (``9299482``) is the released one.
 - Mutant survivors: in the top's draw, the ingress's frame-overwrite compare
   and the egress's ``read_seen[1]``, both in ``u_slice2``, which the own
   benches of ``make check-survivors`` catch; in the slice's, the collar's

@@ -532,6 +532,16 @@ Each run that decided something has a record beside this file.
      - --
      - 0
      - 300,185 slice cells, 176,628 top cells
+   * - r48
+     - ``5f8fd42``
+     - both
+     - on r47's build: hand-off and its check pass; ``signoff run --release`` SIGNOFF PASS on both
+     - --
+     - --
+     - --
+     - --
+     - --
+     - --
 
 Records: ``r01_first_synthesis.rst`` (r01, r02), ``r03_placement.rst`` (r03),
 ``r04_bench_and_mutants.rst`` (r04, r05, r05b), ``r06_slice_routed.rst``
@@ -543,7 +553,7 @@ r33), ``r34_hold_cells_1p2.rst`` (r34, with ``r34_port_hold.tcl``, which writes 
 paths), ``r35_hold_cells_fix.rst`` (r35), ``r36_signoff_1p2p1.rst`` (r36), ``r37_clean_signoff.rst`` (r37 to
 r39), ``r40_survivor_benches.rst`` (r40), ``r41_trial_130.rst`` (r41, with ``r41_trial_paths.tcl``,
 which lists its path groups), ``r42_signoff_1p3.rst`` (r42 to r45), ``r46_eco_lock_rule.rst`` (r46) and
-``r47_signoff_1p4.rst`` (r47). ``signoff.csv`` holds
+``r47_signoff_1p4.rst`` (r47, r48). ``signoff.csv`` holds
 the figures of r42 for both levels of 1.3 (rows ``hsw_slice`` and ``hsw_top``; those of 1.2.1's r36 are in
 its commit ``b3fd1b7``) and of r47 for both levels of 1.4
 (rows ``hsw_slice_eco`` and ``hsw_top_eco``, in place of release 1.1's rows of r24), written by ``signoff run ... --record``, against which

@@ -150,3 +150,23 @@ Not run for 1.4 in this record: ``make signoff`` from a clean checkout,
 four-state simulator over every run (``make bench-4state-eco``); the bench's
 ``mixed``, ``startup``, ``silence``, ``clean`` and ``returns`` were run in it
 while the bench was written.
+
+r48: release run and hand-off on r47's build
+--------------------------------------------
+
+On the same build and commit ``5f8fd42`` (``095dd4b``'s sources and bench,
+later commits documents only):
+
+::
+
+   make handoff LEVEL=hsw_top          passed (views, GDS, LEF, Liberty, netlists, SPEF, SDC at 7.692 ns, scan lists)
+   make handoff-check LEVEL=hsw_top    handoff-check: PASS
+   make handoff-cases LEVEL=hsw_top    passed (the release check refuses 1.3's slice: 2710 flip-flops, 15 expected more)
+   SIGNOFF PASS hsw_slice_eco: 31 passed; not applicable: rebuilt, levels, faults   (signoff run --release)
+   SIGNOFF PASS hsw_top_eco: 32 passed; not applicable: rebuilt, faults   (signoff run --release)
+
+The hand-off's constraints give ``clk`` a period of 7.692 ns with 0.261 ns
+of setup uncertainty in every mode, and its release check counts the 15 new
+flops of the ECO'd slice. ``make signoff`` from a clean checkout was not run
+for 1.4: it takes about two hours here, and the session's time did not allow
+it after r47.

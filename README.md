@@ -23,9 +23,10 @@ changes are the patches and the ECO script in `eco/`. Both levels of 1.4 are sig
 working build: `signoff run` ends in SIGNOFF PASS on `hsw_slice_eco` and
 `hsw_top_eco` with `--record`, with the goals `period_ns` at most 7.692 and
 `power_mw` within the budget, and the own checks pass on the same build
-(r47). `make signoff` from a clean checkout, `signoff run --release` and the
-hand-off have not been run for 1.4 yet, so no commit is named as release 1.4,
-and release 1.3 (commit `9299482`) stays the released one. `signoff/pending`
+(r47). On that build `signoff run --release` passes on both levels and the
+hand-off passes its check (r48). `make signoff` from a clean checkout has not
+been run for 1.4 yet, so no commit is named as release 1.4, and release 1.3
+(commit `9299482`) stays the released one. `signoff/pending`
 is empty.
 
 Release 1.3 (the 130 MHz speed grade) is commit `9299482` (runs r42 to r45),
