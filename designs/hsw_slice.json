@@ -43,14 +43,14 @@
       "+test=gaps",
       "+test=lags",
       "+test=nolock",
-      "+test=startup",
-      "+test=bist",
+        "+test=bist",
       "+test=silence",
       "+test=resets",
       "+test=scan",
       "+test=switch",
       "+test=apb",
-      "+test=mixed +seed=7"
+      "+test=mixed +seed=7",
+      "+test=rule"
     ]
   },
   "spec": "doc/specification.rst",

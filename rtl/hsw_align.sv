@@ -34,6 +34,8 @@ module hsw_align
   input  logic                         meas_valid,
   input  logic signed [LAG_W-1:0]      meas_lag,
   input  logic [PEAK_W-1:0]            meas_peak,
+  input  logic                         span_kept,
+  input  logic [$clog2(LAGS/2)-1:0]     main_before,
 
   output logic                         advance,
   output logic [1:0]                   at_start,
@@ -249,6 +251,41 @@ module hsw_align
   // measurement
   assign meas_block = clear | restart | corr_clear;
 
+  // Clean window (lock rule). Both branches delivered the whole span, and a positive lag reaches
+  // no further back than main's delivered words before the frame start.
+  logic meas_clean;
+
+  assign meas_clean = span_kept & (meas_lag <= $signed({2'b00, main_before}));
+
+  // Outage (lock rule). A measurement is void if, from the frame start that opens its window to
+  // the cycle before the one that applies it, the other branch stops or overflows, or the selected
+  // branch runs again after a stop, which leaves a gap in its stream.
+  logic outage;
+  logic [1:0] running_before;
+  logic outage_now;
+
+  assign outage_now = lose | (running[selected_next] & ~running_before[selected_next]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      running_before <= '0;
+    end else begin
+      running_before <= running;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      outage <= 1'b0;
+    end else if (clear || restart) begin
+      outage <= 1'b0;
+    end else if (frame_read) begin
+      outage <= outage_now;
+    end else begin
+      outage <= outage | outage_now;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       meas_pending <= 1'b0;
@@ -259,7 +296,8 @@ module hsw_align
       meas_step <= '0;
     end else if (meas_valid && !meas_block) begin
       meas_pending <= 1'b1;
-      meas_peak_ok <= meas_peak >= peak_min;
+      // peak, clean window and no outage (lock rule)
+      meas_peak_ok <= (meas_peak >= peak_min) & meas_clean & ~outage & ~outage_now;
       meas_zero <= meas_lag == LAG_ZERO;
       meas_small <= (meas_lag >= LAG_MINUS_ONE) && (meas_lag <= LAG_ONE);
       meas_positive <= meas_lag > LAG_ZERO;
@@ -270,8 +308,14 @@ module hsw_align
       end else begin
         meas_step <= LAG_ZERO;
       end
-    end else if (frame_read || clear || restart) begin
-      meas_pending <= 1'b0;
+    end else begin
+      if (frame_read || clear || restart) begin
+        meas_pending <= 1'b0;
+      end
+      // an outage while the measurement waits (lock rule)
+      if (outage_now) begin
+        meas_peak_ok <= 1'b0;
+      end
     end
   end
 

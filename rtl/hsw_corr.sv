@@ -15,10 +15,13 @@ module hsw_corr #(
   input  logic                              word_valid,
   input  logic [hsw_pkg::WORD_W-1:0]        main_word,
   input  logic [hsw_pkg::WORD_W-1:0]        div_word,
+  input  logic [1:0]                        word_fresh,
   input  logic                              frame_start,
   output logic                              meas_valid,
   output logic signed [hsw_pkg::LAG_W-1:0]  meas_lag,
-  output logic [hsw_pkg::PEAK_W-1:0]        meas_peak
+  output logic [hsw_pkg::PEAK_W-1:0]        meas_peak,
+  output logic                              span_kept,
+  output logic [$clog2(LAGS/2)-1:0]         main_before
 );
 
   localparam int WORD_W = hsw_pkg::WORD_W;
@@ -32,6 +35,7 @@ module hsw_corr #(
   localparam int INDEX_W = $clog2(LAGS);
   localparam int LEVELS = $clog2(LAGS);
   localparam int STAGES = (LEVELS - 1) / 2;
+  localparam int BEFORE_W = $clog2(HALF);
 
   function automatic int level_nodes(int level);
     return (LAGS + (1 << level) - 1) >> level;
@@ -151,6 +155,44 @@ module hsw_corr #(
       div_line <= {div_line[HALF-2:0], div_word};
     end
   end
+
+  // Clean window (lock rule). Both branches must deliver every word from the frame start to the
+  // window's last pair, which is exactly the span in which the diversity line shifts. A tap above
+  // the centre also compares main words from before the frame start, so main's run of delivered
+  // words at the frame start bounds the lags that may lock.
+  logic [BEFORE_W-1:0] main_run;
+  logic main_kept;
+  logic div_kept;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      main_run <= '0;
+    end else if (clear) begin
+      main_run <= '0;
+    end else if (shift) begin
+      if (!word_fresh[0]) begin
+        main_run <= '0;
+      end else if (main_run != BEFORE_W'(HALF - 1)) begin
+        main_run <= main_run + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge div_line_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      main_before <= '0;
+      main_kept <= 1'b0;
+      div_kept <= 1'b0;
+    end else begin
+      if (frame_start) begin
+        main_before <= main_run;
+      end
+      main_kept <= (frame_start | main_kept) & word_fresh[0];
+      div_kept <= (frame_start | div_kept) & word_fresh[1];
+    end
+  end
+
+  assign span_kept = main_kept & div_kept;
 
   // Diversity word broadcast to the taps: one equal copy per group of GROUP_TAPS taps to cut the
   // fan-out. Synthesis must keep these registers apart.

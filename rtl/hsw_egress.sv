@@ -22,6 +22,7 @@ module hsw_egress
   output logic              corr_frame,
   output logic [WORD_W-1:0] corr_main,
   output logic [WORD_W-1:0] corr_div,
+  output logic [1:0]        corr_fresh,
 
   output logic              codeword_failed,
 
@@ -119,6 +120,9 @@ module hsw_egress
   assign corr_frame = slot_capture.frame_read;
   assign corr_main = capture_main & {WORD_W{read_known[0]}};
   assign corr_div = capture_div & {WORD_W{read_known[1]}};
+
+  // A word is delivered when its branch read it in this slot. The lock rule counts only these.
+  assign corr_fresh = read_capture;
 
   // selection (3)
   logic [WORD_W-1:0] pick_data;

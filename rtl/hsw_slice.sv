@@ -192,6 +192,8 @@ module hsw_slice
   logic                   meas_valid;
   logic signed [LAG_W-1:0] meas_lag;
   logic [PEAK_W-1:0]      meas_peak;
+  logic                   span_kept;
+  logic [4:0]             main_before;
 
   logic selected;
   logic selected_next;
@@ -231,6 +233,8 @@ module hsw_slice
     .meas_valid    (meas_valid),
     .meas_lag      (meas_lag),
     .meas_peak     (meas_peak),
+    .span_kept     (span_kept),
+    .main_before   (main_before),
     .advance       (advance),
     .at_start      (at_start),
     .frame_read    (frame_read),
@@ -373,6 +377,7 @@ module hsw_slice
   logic              corr_frame;
   logic [WORD_W-1:0] corr_main;
   logic [WORD_W-1:0] corr_div;
+  logic [1:0]        corr_fresh;
 
   hsw_corr #(
     .LAGS(LAGS)
@@ -384,10 +389,13 @@ module hsw_slice
     .word_valid (corr_valid),
     .main_word  (corr_main),
     .div_word   (corr_div),
+    .word_fresh (corr_fresh),
     .frame_start(corr_frame),
     .meas_valid (meas_valid),
     .meas_lag   (meas_lag),
-    .meas_peak  (meas_peak)
+    .meas_peak  (meas_peak),
+    .span_kept  (span_kept),
+    .main_before(main_before)
   );
 
   // egress
@@ -411,6 +419,7 @@ module hsw_slice
     .corr_frame     (corr_frame),
     .corr_main      (corr_main),
     .corr_div       (corr_div),
+    .corr_fresh     (corr_fresh),
     .codeword_failed(codeword_sent_failed),
     .fr_data        (fr_data),
     .fr_valid       (fr_valid),
