@@ -206,14 +206,36 @@ module hsw_align
   assign b_men = read_en & {2{~hold}};
   assign load_head = load_restart | load_coarse;
 
-  // Stale descriptors leave one per cycle once the pointer has passed their start; a coarse step
-  // or a restart drops the older ones at once by loading the head.
+  // A descriptor leaves at the edge at which the pointer moves past its start, so the next one is
+  // the head when the pointer reaches it, even after a one-word fragment. The head's offsets come
+  // from registered values and the pointer's moves select among them, so the pop adds an and-or
+  // behind the select terms and stays off the pointer. A head already behind the pointer (the
+  // frame start after a coarse step) leaves in the cycle after. A load takes priority in the FIFO.
   logic [1:0][ADDR_W-1:0] head_offset;
+  logic [1:0]             head_passed;
+  logic [1:0]             head_next;
+  logic [1:0]             head_after_next;
+  logic [1:0]             move_one;
+  logic [1:0]             move_two;
+  logic [1:0]             move_three;
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
       head_offset[b] = head_start[b] - read_ptr[b];
-      pop[b] = head_valid[b] & (head_offset[b] >= fill[b]) & ~load_head[b];
+      head_passed[b] = head_offset[b] >= fill[b];
+      head_next[b] = head_offset[b] == ADDR_W'(1);
+      head_after_next[b] = head_offset[b] == ADDR_W'(2);
+
+      // A head at the pointer means that the buffer holds a word, so any advance but a repeat moves.
+      move_one[b] = push[b] | (advance & ~repeat_word[b]);
+      move_two[b] = step_two[b] | (step_one[b] & push[b]);
+      move_three[b] = step_two[b] & push[b];
+
+      pop[b] = head_valid[b]
+             & (head_passed[b]
+               | (at_start[b] & move_one[b])
+               | (head_next[b] & move_two[b])
+               | (head_after_next[b] & move_three[b]));
     end
   end
 
