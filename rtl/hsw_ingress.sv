@@ -15,6 +15,7 @@ module hsw_ingress
   input  logic              clear,
   input  logic              hold,
   input  logic [9:0]        silence,
+  input  logic [ADDR_W-1:0] fill_target,
 
   input  logic [WORD_W-1:0] dm_data,
   input  logic              dm_valid,
@@ -46,6 +47,7 @@ module hsw_ingress
   output logic              frame_seen,
   output logic [ADDR_W-1:0] frame_addr,
   output logic [ADDR_W-1:0] frame_age,
+  output logic              frame_ripe,
   output logic              running,
   output logic              codeword_failed
 );
@@ -276,6 +278,24 @@ module hsw_ingress
       if (overflow || !running || frame_overwrite || (accept && (&frame_age))) begin
         frame_current <= 1'b0;
       end
+    end
+  end
+
+  // The latest frame start has just grown to the target age, by the write of the cycle before.
+  // Registered, so that the restart does not wait for the age compare.
+  logic [ADDR_W-1:0] age_before_target;
+  logic              ripe_next;
+
+  assign age_before_target = fill_target - 1'b1;
+  assign ripe_next = frame_accept ? (fill_target == ADDR_W'(1)) : (accept & (frame_age == age_before_target));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_ripe <= 1'b0;
+    end else if (clear) begin
+      frame_ripe <= 1'b0;
+    end else begin
+      frame_ripe <= ripe_next;
     end
   end
 

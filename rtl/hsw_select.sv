@@ -2,8 +2,8 @@
 // When the output is idle and the read side advances onto a codeword start, we take the selected
 // branch's codeword or the other branch's, by clean first and then MSE with hysteresis, and the
 // output stays inside that codeword up to its last word. When the selected branch has stopped and
-// no aligned branch paces the read side, the restart rule takes whichever branch's latest frame
-// start is exactly T words old, loaded at that frame start, as the selected one.
+// no aligned branch paces the read side, the restart rule takes the first branch whose latest
+// frame start grows to exactly T words, loaded at that frame start.
 module hsw_select
   import hsw_pkg::*;
 (
@@ -11,7 +11,6 @@ module hsw_select
   input  logic                   rst_n,
   input  logic                   clear,
 
-  input  logic [ADDR_W-1:0]      fill_target,
   input  logic [MSE_W-1:0]       hysteresis,
 
   input  logic                   advance,
@@ -26,7 +25,7 @@ module hsw_select
   input  logic [1:0][MSE_W-1:0]  head_mse,
   input  logic [1:0][ADDR_W-1:0] head_last,
   input  logic [1:0]             frame_seen,
-  input  logic [1:0][ADDR_W-1:0] frame_age,
+  input  logic [1:0]             frame_ripe,
 
   output logic                   selected,
   output logic                   selected_next,
@@ -74,15 +73,28 @@ module hsw_select
   assign swap = decide & offer_other & (~offer_selected | prefer_other);
 
   // restart
-  logic restart_selected;
-  logic restart_other;
+  logic [1:0] restart_ready;
+  logic       restart_selected;
+  logic       restart_other;
+  logic       lost;
+  logic       waiting;
 
-  assign restart_selected = running[selected] & frame_seen[selected] & (frame_age[selected] == fill_target);
-  assign restart_other = frame_seen[other] & (frame_age[other] == fill_target);
+  // A frame start qualifies only in the cycle in which a write has made it T words old. An age
+  // that stopped at T because its branch stopped writing belongs to a frame that was already read.
+  assign restart_ready = frame_seen & frame_ripe;
+
+  assign restart_selected = restart_ready[selected];
+  assign restart_other = restart_ready[other];
+
+  // The wait starts in the first cycle in which the selected branch has stopped, the output is
+  // idle and the other branch cannot pace the read side. A pacing branch that pauses for a cycle
+  // between codewords does not count, because it stays aligned.
+  assign lost = ~advance & ~in_codeword & ~running[selected] & ~aligned;
+  assign waiting = restart_wait | lost;
 
   // While the slice waits for a restart the output is idle and the read side holds, so the
   // restart never meets a read.
-  assign restart = restart_wait & (restart_selected | restart_other);
+  assign restart = waiting & (restart_selected | restart_other);
 
   // When both qualify in one cycle we keep the selected branch.
   assign restart_branch = restart_selected ? selected : other;
@@ -108,12 +120,9 @@ module hsw_select
     end else begin
       selected <= selected_next;
 
-      // The slice waits for a restart once the selected branch has stopped, the output is idle
-      // and the other branch cannot pace the read side. A pacing branch that pauses for a cycle
-      // between codewords does not count, because it stays aligned.
       if (restart) begin
         restart_wait <= 1'b0;
-      end else if (!advance && !in_codeword && !running[selected] && !aligned) begin
+      end else if (lost) begin
         restart_wait <= 1'b1;
       end
 

@@ -83,6 +83,7 @@ module hsw_slice
 
   // ingress
   logic [1:0]                   write;
+  logic [1:0]                   frame_ripe;
   logic [1:0]                   pop;
   logic [1:0]                   load_head;
   logic [1:0]                   overflow;
@@ -111,6 +112,7 @@ module hsw_slice
     .clear          (clear),
     .hold           (hold),
     .silence        (silence),
+    .fill_target    (fill_target),
     .dm_data        (dm_data[WORD_W-1:0]),
     .dm_valid       (dm_valid[0]),
     .dm_frame_start (dm_frame_start[0]),
@@ -137,6 +139,7 @@ module hsw_slice
     .frame_seen     (frame_seen[0]),
     .frame_addr     (frame_addr[0]),
     .frame_age      (frame_age[0]),
+    .frame_ripe     (frame_ripe[0]),
     .running        (running[0]),
     .codeword_failed(codeword_failed[0])
   );
@@ -148,6 +151,7 @@ module hsw_slice
     .clear          (clear),
     .hold           (hold),
     .silence        (silence),
+    .fill_target    (fill_target),
     .dm_data        (dm_data[2*WORD_W-1:WORD_W]),
     .dm_valid       (dm_valid[1]),
     .dm_frame_start (dm_frame_start[1]),
@@ -174,6 +178,7 @@ module hsw_slice
     .frame_seen     (frame_seen[1]),
     .frame_addr     (frame_addr[1]),
     .frame_age      (frame_age[1]),
+    .frame_ripe     (frame_ripe[1]),
     .running        (running[1]),
     .codeword_failed(codeword_failed[1])
   );
@@ -254,7 +259,6 @@ module hsw_slice
     .clk           (clk),
     .rst_n         (core_rst_n),
     .clear         (clear),
-    .fill_target   (fill_target),
     .hysteresis    (hysteresis),
     .advance       (advance),
     .at_start      (at_start),
@@ -267,7 +271,7 @@ module hsw_slice
     .head_mse      (head_mse),
     .head_last     (head_last),
     .frame_seen    (frame_seen),
-    .frame_age     (frame_age),
+    .frame_ripe    (frame_ripe),
     .selected      (selected),
     .selected_next (selected_next),
     .restart_wait (restart_wait),
