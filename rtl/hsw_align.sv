@@ -19,6 +19,7 @@ module hsw_align
   input  logic [1:0]                   head_valid,
   input  logic [1:0][ADDR_W-1:0]       head_start,
   input  logic [1:0]                   head_frame,
+  input  logic [1:0]                   head_gap,
   input  logic [1:0]                   frame_valid,
   input  logic [1:0][ADDR_W-1:0]       frame_addr,
   input  logic [1:0][ADDR_W-1:0]       frame_age,
@@ -88,6 +89,11 @@ module hsw_align
     end
   end
 
+  // A pointer at a descriptor that follows a gap in its buffer is about to cross the gap.
+  logic [1:0] gap_at;
+
+  assign gap_at = at_start & head_gap;
+
   // frame start steps
   logic other_next;
   logic lock_ok;
@@ -97,7 +103,7 @@ module hsw_align
 
   assign other_next = ~selected_next;
   assign frame_read = advance & at_start[selected_next] & head_frame[selected_next];
-  assign lock_ok = meas_pending & meas_peak_ok & running[other_next];
+  assign lock_ok = meas_pending & meas_peak_ok & running[other_next] & ~(|gap_at);
   assign coarse = frame_read & ~lock_ok & coarse_en & frame_valid[other_next] & ~overflow[other_next];
   assign slip = frame_read & lock_ok & ~meas_zero;
 
@@ -239,10 +245,18 @@ module hsw_align
     end
   end
 
+  // The descriptor that follows a gap leaves when the pointer crosses the gap. A load clears
+  // the mark of the descriptor that it loads, so a coarse step or a restart crosses nothing.
+  logic [1:0] gap_crossed;
+
+  assign gap_crossed = pop & head_gap & ~load_head;
+
   // lock state
   logic lose;
 
-  assign lose = ~running[other_next] | overflow[other_next];
+  // A crossing of either branch takes the lock away: the lock describes the two streams before the
+  // gap, and one of them no longer follows on.
+  assign lose = ~running[other_next] | overflow[other_next] | (|gap_crossed);
 
   // The lag error is kept for the status only: step 1 takes it afresh from each measurement,
   // so between frame starts we only need whether it is 0, which is the aligned flag.
@@ -259,8 +273,8 @@ module hsw_align
       locked <= 1'b0;
       aligned <= 1'b0;
     end else if (frame_read) begin
-      locked <= lock_ok & ~overflow[other_next];
-      aligned <= lock_ok & meas_small & ~overflow[other_next];
+      locked <= lock_ok & ~overflow[other_next] & ~(|gap_crossed);
+      aligned <= lock_ok & meas_small & ~overflow[other_next] & ~(|gap_crossed);
       if (lock_ok) begin
         lag_error <= meas_step;
       end
@@ -280,21 +294,13 @@ module hsw_align
   assign meas_clean = span_kept & (meas_lag <= $signed({2'b00, main_before}));
 
   // Outage (lock rule). A measurement is void if, from the frame start that opens its window to
-  // the cycle before the one that applies it, the other branch stops or overflows, or the selected
-  // branch runs again after a stop, which leaves a gap in its stream.
+  // the cycle before the one that applies it, the other branch stops or overflows, or either
+  // branch crosses a gap in its buffer. A selected branch that stops and returns is no outage
+  // until its gap is crossed, so frame starts read before the gap still apply measurements.
   logic outage;
-  logic [1:0] running_before;
   logic outage_now;
 
-  assign outage_now = lose | (running[selected_next] & ~running_before[selected_next]);
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      running_before <= '0;
-    end else begin
-      running_before <= running;
-    end
-  end
+  assign outage_now = lose;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -3,9 +3,10 @@
 // words until the first frame start, then write every word at the write pointer through a
 // register stage next to port A. Each codeword start pushes a descriptor into an 8-entry FIFO that the read side pops,
 // and the codeword end completes the newest entry. We also track the latest frame start (address,
-// age, FIFO slot and a current flag) and whether the branch is running.
-// The FIFO entries change only on a push, a completion or a status update, a few cycles per
-// codeword, so they sit behind a clock gate that opens on those three.
+// age, FIFO slot and a current flag) and whether the branch is running. The first descriptor
+// written after a stop is marked as following a gap in the buffer.
+// The FIFO entries change only on a push, a completion, a status update or a load of the head,
+// a few cycles per codeword, so they sit behind a clock gate that opens on those four.
 module hsw_ingress
   import hsw_pkg::*;
 (
@@ -38,6 +39,7 @@ module hsw_ingress
   output logic              head_valid,
   output logic [ADDR_W-1:0] head_start,
   output logic              head_frame,
+  output logic              head_gap,
   output logic              head_status,
   output logic              head_pass,
   output logic [MSE_W-1:0]  head_mse,
@@ -133,6 +135,19 @@ module hsw_ingress
   assign a_men = write_en & ~hold;
   assign a_wen = write_en & ~hold;
 
+  // Gap: words were written since the clear, and the branch stopped after the last of them.
+  logic gap_due;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gap_due <= 1'b0;
+    end else if (clear || accept) begin
+      gap_due <= 1'b0;
+    end else if (synced && !running) begin
+      gap_due <= 1'b1;
+    end
+  end
+
   // latest frame start, kept beside its descriptor
   logic [INDEX_W-1:0] frame_index;
   logic               frame_known;
@@ -144,6 +159,7 @@ module hsw_ingress
   // descriptor FIFO
   logic [DESC_DEPTH-1:0][ADDR_W-1:0] entry_start;
   logic [DESC_DEPTH-1:0]             entry_frame;
+  logic [DESC_DEPTH-1:0]             entry_gap;
   logic [DESC_DEPTH-1:0]             entry_status;
   logic [DESC_DEPTH-1:0]             entry_pass;
   logic [DESC_DEPTH-1:0][MSE_W-1:0]  entry_mse;
@@ -199,7 +215,7 @@ module hsw_ingress
   logic entry_enable;
   logic entry_clk;
 
-  assign entry_enable = push | status_due | complete;
+  assign entry_enable = push | status_due | complete | load_head;
 
   hsw_clock_gate u_gate_entry (
     .clk        (clk),
@@ -212,6 +228,7 @@ module hsw_ingress
     if (!rst_n) begin
       entry_start <= '0;
       entry_frame <= '0;
+      entry_gap <= '0;
       entry_status <= '0;
       entry_pass <= '0;
       entry_mse <= '0;
@@ -220,7 +237,12 @@ module hsw_ingress
       if (push) begin
         entry_start[tail_slot] <= write_ptr;
         entry_frame[tail_slot] <= port_frame;
+        entry_gap[tail_slot] <= gap_due;
         entry_status[tail_slot] <= 1'b0;
+      end
+      // The loaded frame start is jumped to, not crossed.
+      if (load_head) begin
+        entry_gap[frame_index[SLOT_W-1:0]] <= 1'b0;
       end
       if (status_due) begin
         entry_status[status_slot] <= 1'b1;
@@ -236,6 +258,7 @@ module hsw_ingress
   assign head_valid = head_index != tail_index;
   assign head_start = entry_start[head_index[SLOT_W-1:0]];
   assign head_frame = entry_frame[head_index[SLOT_W-1:0]];
+  assign head_gap = entry_gap[head_index[SLOT_W-1:0]];
   assign head_status = entry_status[head_index[SLOT_W-1:0]];
   assign head_pass = entry_pass[head_index[SLOT_W-1:0]];
   assign head_mse = entry_mse[head_index[SLOT_W-1:0]];

@@ -1,9 +1,10 @@
 // Codeword selection between the two branches.
 // When the output is idle and the read side advances onto a codeword start, we take the selected
 // branch's codeword or the other branch's, by clean first and then MSE with hysteresis, and the
-// output stays inside that codeword up to its last word. When the selected branch has stopped and
-// no aligned branch paces the read side, the restart rule takes the first branch whose latest
-// frame start grows to exactly T words, loaded at that frame start.
+// output stays inside that codeword up to its last word. A descriptor that follows a gap in its
+// buffer is offered only by the selected branch, and only when the other is not aligned. When the
+// selected branch has stopped and no aligned branch paces the read side, the restart rule takes
+// the first branch whose latest frame start grows to exactly T words, loaded at that frame start.
 module hsw_select
   import hsw_pkg::*;
 (
@@ -22,6 +23,7 @@ module hsw_select
   input  logic [1:0]             head_status,
   input  logic [1:0]             head_pass,
   input  logic [1:0]             head_frame,
+  input  logic [1:0]             head_gap,
   input  logic [1:0][MSE_W-1:0]  head_mse,
   input  logic [1:0][ADDR_W-1:0] head_last,
   input  logic [1:0]             frame_seen,
@@ -64,8 +66,8 @@ module hsw_select
   logic swap;
 
   assign other = ~selected;
-  assign offer_selected = at_start[selected] & head_status[selected];
-  assign offer_other = at_start[other] & head_status[other] & aligned;
+  assign offer_selected = at_start[selected] & head_status[selected] & (~head_gap[selected] | ~aligned);
+  assign offer_other = at_start[other] & head_status[other] & ~head_gap[other] & aligned;
   assign prefer_other = (head_pass[other] & ~head_pass[selected])
                       | ((head_pass[other] == head_pass[selected]) & better[other]);
   assign decide = advance & ~in_codeword;

@@ -90,6 +90,7 @@ module hsw_slice
   logic [1:0]                   head_valid;
   logic [1:0][ADDR_W-1:0]       head_start;
   logic [1:0]                   head_frame;
+  logic [1:0]                   head_gap;
   logic [1:0]                   head_status;
   logic [1:0]                   head_pass;
   logic [1:0][MSE_W-1:0]        head_mse;
@@ -131,6 +132,7 @@ module hsw_slice
     .head_valid     (head_valid[0]),
     .head_start     (head_start[0]),
     .head_frame     (head_frame[0]),
+    .head_gap       (head_gap[0]),
     .head_status    (head_status[0]),
     .head_pass      (head_pass[0]),
     .head_mse       (head_mse[0]),
@@ -170,6 +172,7 @@ module hsw_slice
     .head_valid     (head_valid[1]),
     .head_start     (head_start[1]),
     .head_frame     (head_frame[1]),
+    .head_gap       (head_gap[1]),
     .head_status    (head_status[1]),
     .head_pass      (head_pass[1]),
     .head_mse       (head_mse[1]),
@@ -225,6 +228,7 @@ module hsw_slice
     .head_valid    (head_valid),
     .head_start    (head_start),
     .head_frame    (head_frame),
+    .head_gap      (head_gap),
     .frame_valid   (frame_valid),
     .frame_addr    (frame_addr),
     .frame_age     (frame_age),
@@ -268,6 +272,7 @@ module hsw_slice
     .head_status   (head_status),
     .head_pass     (head_pass),
     .head_frame    (head_frame),
+    .head_gap      (head_gap),
     .head_mse      (head_mse),
     .head_last     (head_last),
     .frame_seen    (frame_seen),
