@@ -17,6 +17,7 @@ module hsw_ingress
   input  logic              hold,
   input  logic [9:0]        silence,
   input  logic [ADDR_W-1:0] fill_target,
+  input  logic              frame_read,
 
   input  logic [WORD_W-1:0] dm_data,
   input  logic              dm_valid,
@@ -50,6 +51,7 @@ module hsw_ingress
   output logic [ADDR_W-1:0] frame_addr,
   output logic [ADDR_W-1:0] frame_age,
   output logic              frame_ripe,
+  output logic              frame_fresh,
   output logic              running,
   output logic              codeword_failed
 );
@@ -319,6 +321,20 @@ module hsw_ingress
       frame_ripe <= 1'b0;
     end else begin
       frame_ripe <= ripe_next;
+    end
+  end
+
+  // A frame start stays fresh until the read side reads one of either branch. The restart takes
+  // only a fresh one, because the selected branch may have sent the frame of an older one.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_fresh <= 1'b0;
+    end else if (clear) begin
+      frame_fresh <= 1'b0;
+    end else if (frame_accept) begin
+      frame_fresh <= 1'b1;
+    end else if (frame_read) begin
+      frame_fresh <= 1'b0;
     end
   end
 

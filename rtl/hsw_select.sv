@@ -28,6 +28,7 @@ module hsw_select
   input  logic [1:0][ADDR_W-1:0] head_last,
   input  logic [1:0]             frame_seen,
   input  logic [1:0]             frame_ripe,
+  input  logic [1:0]             frame_fresh,
 
   output logic                   selected,
   output logic                   selected_next,
@@ -81,9 +82,10 @@ module hsw_select
   logic       lost;
   logic       waiting;
 
-  // A frame start qualifies only in the cycle in which a write has made it T words old. An age
-  // that stopped at T because its branch stopped writing belongs to a frame that was already read.
-  assign restart_ready = frame_seen & frame_ripe;
+  // A frame start qualifies only in the cycle in which a write has made it T words old, and only
+  // if no frame start was read since it was written. An age that stopped at T because its branch
+  // stopped writing, or the start of a frame that the selected branch read, was already sent.
+  assign restart_ready = frame_seen & frame_ripe & frame_fresh;
 
   assign restart_selected = restart_ready[selected];
   assign restart_other = restart_ready[other];

@@ -84,6 +84,8 @@ module hsw_slice
   // ingress
   logic [1:0]                   write;
   logic [1:0]                   frame_ripe;
+  logic [1:0]                   frame_fresh;
+  logic                         frame_read;
   logic [1:0]                   pop;
   logic [1:0]                   load_head;
   logic [1:0]                   overflow;
@@ -114,6 +116,7 @@ module hsw_slice
     .hold           (hold),
     .silence        (silence),
     .fill_target    (fill_target),
+    .frame_read     (frame_read),
     .dm_data        (dm_data[WORD_W-1:0]),
     .dm_valid       (dm_valid[0]),
     .dm_frame_start (dm_frame_start[0]),
@@ -142,6 +145,7 @@ module hsw_slice
     .frame_addr     (frame_addr[0]),
     .frame_age      (frame_age[0]),
     .frame_ripe     (frame_ripe[0]),
+    .frame_fresh    (frame_fresh[0]),
     .running        (running[0]),
     .codeword_failed(codeword_failed[0])
   );
@@ -154,6 +158,7 @@ module hsw_slice
     .hold           (hold),
     .silence        (silence),
     .fill_target    (fill_target),
+    .frame_read     (frame_read),
     .dm_data        (dm_data[2*WORD_W-1:WORD_W]),
     .dm_valid       (dm_valid[1]),
     .dm_frame_start (dm_frame_start[1]),
@@ -182,6 +187,7 @@ module hsw_slice
     .frame_addr     (frame_addr[1]),
     .frame_age      (frame_age[1]),
     .frame_ripe     (frame_ripe[1]),
+    .frame_fresh    (frame_fresh[1]),
     .running        (running[1]),
     .codeword_failed(codeword_failed[1])
   );
@@ -189,7 +195,6 @@ module hsw_slice
   // read side and selection
   logic                   advance;
   logic [1:0]             at_start;
-  logic                   frame_read;
   logic [1:0][ADDR_W-1:0] read_ptr;
   logic [1:0]             b_men;
   logic [1:0][ADDR_W-1:0] b_addr;
@@ -277,6 +282,7 @@ module hsw_slice
     .head_last     (head_last),
     .frame_seen    (frame_seen),
     .frame_ripe    (frame_ripe),
+    .frame_fresh   (frame_fresh),
     .selected      (selected),
     .selected_next (selected_next),
     .restart_wait (restart_wait),
