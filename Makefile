@@ -53,7 +53,7 @@ endif
 .PHONY: all synth floorplan scan_swap pdn place_global scan_stitch place views picture \
   cts route_global route eco_change eco_shift eco finish final gds fill routed-picture \
   equiv check-floorplan check-floorplan-case check-stage-case check-sdc-case eco-change-case eco-change-moved-case \
-  ci-flow own-checks signoff signoff-1.3 ci bench-4state run-pictures script clean FORCE
+  ci-flow own-checks signoff ci bench-4state run-pictures script clean FORCE
 
 all: place
 
@@ -368,7 +368,8 @@ OWN_CHECKS = coverage bench-test-mode-case bench-sram-idle check-gate check-gate
   "check-antenna check-antenna-case" check-abstract "check-gating-lockstep check-gating-lockstep-case" \
   "check-gating-bist-retest check-gating-bist-retest-case" load-duty "clock-gates LEVEL=hsw_slice" \
   "clock-gates LEVEL=hsw_top" "power-split POWER_SPLIT_RUN=$(POWER_RUNS)/hsw_slice" \
-  "power-split POWER_SPLIT_RUN=$(POWER_RUNS)/hsw_top" "check-survivors check-survivors-case"
+  "power-split POWER_SPLIT_RUN=$(POWER_RUNS)/hsw_top" "check-survivors check-survivors-case" \
+  "check-survivors SURVIVORS_EGRESS_ARGS=+inverted"
 own-checks:
 	$(MAKE) --no-print-directory LEVEL=hsw_top final gds
 	@failed=""; for check in $(OWN_CHECKS); do \
@@ -376,41 +377,25 @@ own-checks:
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; echo "own checks passed"
 
-# Sign-off of release 1.4: both levels of 1.3 laid out and compared with their checksums, the ECO
-# on them (eco/eco.mk), each level of 1.4 signed off whole and recorded (the slice first, since the
-# top's run reads the slice's), then the own checks on the 1.4 build. Every step runs, and the
-# target fails at the end if any did.
+# Sign-off: both levels laid out (the slice first), each signed off whole and recorded, then the
+# own checks on the same build. Every step runs, and the target fails at the end if any did.
 signoff:
-	@failed=""; \
-	$(MAKE) --no-print-directory base || failed="$$failed base"; \
-	$(MAKE) --no-print-directory eco || failed="$$failed eco"; \
-	$(SIGNOFF) run signoff/hsw_slice_eco.toml --record -j $(SIGNOFF_CORES) || failed="$$failed hsw_slice_eco"; \
-	$(SIGNOFF) run signoff/hsw_top_eco.toml --record -j $(SIGNOFF_CORES) || failed="$$failed hsw_top_eco"; \
-	$(MAKE) --no-print-directory own-checks-eco || failed="$$failed own-checks-eco"; \
-	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; echo "make signoff passed"
-
-# Release 1.3's sign-off of the tree's build, as it was made: both levels laid out (the slice
-# first), each signed off whole and recorded, then the own checks.
-signoff-1.3:
 	@failed=""; \
 	$(MAKE) --no-print-directory LEVEL=hsw_top final gds || failed="$$failed layout"; \
 	$(SIGNOFF) run signoff/hsw_slice.toml --record -j $(SIGNOFF_CORES) || failed="$$failed hsw_slice"; \
 	$(SIGNOFF) run signoff/hsw_top.toml --record -j $(SIGNOFF_CORES) || failed="$$failed hsw_top"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
-	if [ -n "$$failed" ]; then echo "make signoff-1.3 failed:$$failed"; exit 1; fi; echo "make signoff-1.3 passed"
+	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; echo "make signoff passed"
 
 # The README's test command: sign-off's lock, design and bench checks, with mutants and coverage
-# over the whole RTL at the top, for release 1.4 on the patched sources and for 1.3; the slice's
-# flow through placement, whose stages stop on an unconstrained endpoint, a constraint that matches
-# nothing, an illegal macro or an open supply, with equivalence and the floorplan and scan check;
-# and the early constraint and tap checks of 1.3, on the placed slice (the synthesized netlist has
-# no scan ports for its exceptions to match) and on the top's netlist. The top is synthesized with
+# over the whole RTL at the top; the slice's flow through placement, whose stages stop on an
+# unconstrained endpoint, a constraint that matches nothing, an illegal macro or an open supply,
+# with equivalence and the floorplan and scan check; and the early constraint and tap checks, on
+# the placed slice (the synthesized netlist has no scan ports for its exceptions to match) and on
+# the top's netlist. The top is synthesized with
 # the slices as black boxes of their RTL ports, in a folder of its own.
 CI := $(BUILD)/ci
 ci:
-	$(MAKE) --no-print-directory eco-sources
-	$(SIGNOFF) run signoff/hsw_top_eco.toml --only lock,design,bench,coverage,mutants --out $(CI)/hsw_top_eco
-	$(SIGNOFF) run signoff/hsw_slice_eco.toml --only lock,design,bench --out $(CI)/hsw_slice_eco
 	$(SIGNOFF) run signoff/hsw_top.toml --only lock,design,bench,coverage,mutants --out $(CI)/hsw_top
 	$(SIGNOFF) run signoff/hsw_slice.toml --only lock,design,bench --out $(CI)/hsw_slice
 	$(MAKE) --no-print-directory ci-flow
@@ -429,14 +414,10 @@ script:
 clean:
 	rm -rf $(B)
 
-# Hand-off views. Without HANDOFF_RELEASE, make handoff, handoff-check and handoff-cases deliver
-# release 1.4 (eco/handoff.mk), whose rules run this file's in a make of their own.
-ifneq ($(HANDOFF_RELEASE),)
+# hand-off views
+HANDOFF_RELEASE ?= 1.5
+HANDOFF_RELEASE_NOTE ?= the routed levels of the flow, written by make handoff
 -include flow/handoff.mk
-endif
 
 # the project's own checks, one fragment each
 include $(sort $(wildcard checks/*.mk))
-
-# release 1.4 on the 1.3 layout
-include eco/eco.mk

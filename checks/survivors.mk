@@ -9,13 +9,12 @@ SURVIVORS_RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(ope
 SURVIVORS_ROOT ?= .
 SURVIVORS_PERIOD = $(CORE_PERIOD)
 SURVIVORS_INGRESS_RTL := rtl/hsw_pkg.sv rtl/hsw_clock_gate.sv rtl/hsw_ingress.sv
-# +inverted gives the egress bench words under which the RTL's own zeros lock diversity, and the
-# check then fails on the RTL as well (an open item of the release notes).
+# +inverted gives the egress bench words that agree with the unread buffer's zeros, which must not
+# lock diversity.
 SURVIVORS_EGRESS_ARGS ?=
-# Under release 1.4's lock rule the read mask's mutant still shows in the peak of the window over
-# the lost branch, but its zeros no longer lock diversity, so the lock and the switch that follow
-# fail on four carriers with release 1.3's RTL and on none with 1.4's.
-SURVIVORS_READ_SEEN_FOLLOWS ?= 4
+# The read mask's mutant shows in the peak of the window over the lost branch, but its zeros do not
+# lock diversity, so no carrier locks and switches because of it (4 did under release 1.3's rule).
+SURVIVORS_READ_SEEN_FOLLOWS ?= 0
 SURVIVORS_INPUTS := checks/survivor_ingress.sv checks/survivor_egress.sv checks/survivor_select.sv checks/survivors.mk \
   $(addprefix $(SURVIVORS_ROOT)/,$(SURVIVORS_RTL)) $(SRAM_MODEL_FILES) $(SC_MODEL_FILES)
 
