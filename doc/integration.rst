@@ -832,7 +832,7 @@ no outage between the window's frame start and the one that applies it
      - unchanged; ``make check-abstract`` passes on the 1.4 DEFs, and the top's netlist, placement and wiring are 1.3's (sign-off's frozen check)
      - r47
    * - slice layout
-     - 1.3's with 83 cells added (14 of them scan flops in the slice's own chains, at most 217 flops) and 2 removed; every other cell and wire unmoved
+     - 1.3's with 81 cells added (15 of them scan flops in the slice's own chains, at most 217 flops) and 2 removed; every other cell unmoved, 145 nets touched
      - r46
    * - timing views and abstract
      - new for the slice, each corner written in a session of its own; the top with the slices' views has +1.248 ns of setup at slow and +0.040 ns of hold at fast (shift), and the block timed flat +0.310 ns and +0.055 ns; flat insertion 1.609 to 2.227 ns at slow, skew 0.618 ns
@@ -841,7 +841,7 @@ no outage between the window's frame start and the one that applies it
      - slice 25.36 mW, block 105.16 mW at 130 MHz (budget 27.7 and 119.6); lower than 1.3's 26.44 and 109.51 mW because the bench's workload is now timed in core cycles, not because of the layout
      - r47
    * - scan definitions
-     - the slice's chain list gains the 14 flops (``scan_chains.txt``); chain count, ports and the test protocol are unchanged
+     - the slice's chain list gains the 15 flops (``scan_chains.txt``); chain count, ports and the test protocol are unchanged
      - r46
 
 Changes in release 1.3

@@ -31,7 +31,7 @@ registers.
      - in
      - 1
      -
-     - core clock, 115 MHz (8.695 ns)
+     - core clock, 130 MHz (7.692 ns)
    * - ``rst_n``
      - in
      - 1
@@ -96,12 +96,12 @@ registers.
      - out
      - 4
      - ``clk``, 4.3 ns
-     - with ``fr_cw_start``: the codeword's pass flag, from the branch it comes from
+     - with ``fr_cw_start``: the codeword's pass flag, from the branch it comes from; 0 on the codeword's other words
    * - ``fr_branch``
      - out
      - 4
      - ``clk``, 4.3 ns
-     - with ``fr_cw_start``: 0 for main, 1 for diversity
+     - with ``fr_valid``: the codeword's branch on each of its words, 0 for main, 1 for diversity
    * - ``pclk``
      - in
      - 1
@@ -241,25 +241,24 @@ Framer output
 ``fr_valid`` follow gaps in the input. Words come in whole codewords, each
 from one branch, in the order in which the demodulators delivered them: no
 word is skipped or repeated while the branch that is switched to is locked
-and aligned. ``fr_cw_pass`` and ``fr_branch`` are valid with
-``fr_cw_start``. A word leaves on ``fr_data`` four cycles after its read
-pointer advances.
+and aligned. ``fr_cw_pass`` is valid with ``fr_cw_start``, and
+``fr_branch`` with every word. A word leaves on ``fr_data`` four cycles after
+its read pointer advances.
 
-From release 1.4 a branch is locked only on a measurement whose header
-window both branches delivered in full, with no outage between the frame
-start that opened the window and the one that applies it (specification,
-section Clean measurements). Two things change for software and the framer:
+A branch is locked only on a measurement whose header window both branches
+delivered in full, with no outage between the frame start that opened the
+window and the one that applies it (specification, section Clean
+measurements). Two cases follow for software and the framer:
 
 - A branch that stops and comes back is locked again only on a window
   measured after its return. With ``coarse_en`` 1 it takes a coarse step at
   the next frame start of the selected branch, so it can be switched to from
   the frame after; with ``coarse_en`` 0 it stays unlocked until a later
-  window may lock. Releases 1.0 to 1.3 could lock it on the window from before
-  its outage and switch to words of another frame.
-- After a restart, a branch that trails by ``d`` > 0 words is locked one
-  frame later than before, because main's words before the first frame start
-  were never read. ``SLICE_STATUS`` then shows the branch unlocked with a
-  peak that may reach ``PEAK_MIN``.
+  window may lock.
+- After a restart, a branch that trails by ``d`` > 0 words is first locked on
+  the second frame's window, because main's words before the first frame
+  start were never read. ``SLICE_STATUS`` then shows the branch unlocked with
+  a peak that may reach ``PEAK_MIN``.
 
 A selected branch that stops does not take the other branch's lock away, so
 the switch at the next codeword is as hitless as before.
@@ -332,7 +331,7 @@ written. Fields not listed read 0 and ignore writes.
      - ``SNAPSHOT``
      - RW
      - 0
-     - write [0] = 1: copy the status and counters of all slices into the snapshot registers; with [1] = 1 as well, clear the counters in the same cycle. Reads [0] = snapshot pending.
+     - write [0] = 1: copy the status and counters of all slices into the snapshot registers; with [1] = 1 as well, clear the counters in the same cycle. Reads 0. ``STATUS.snap_busy`` shows a pending snapshot.
    * - ``0x100 + 0x40*c + 0x00``
      - ``CTRL``
      - RW
@@ -342,12 +341,12 @@ written. Fields not listed read 0 and ignore writes.
      - ``FILL_TARGET``
      - RW
      - 328
-     - [8:0] target fill ``T`` in words (64 to 448)
+     - [8:0] target fill ``T`` in words (64 to 445)
    * - ``0x100 + 0x40*c + 0x08``
      - ``PEAK_MIN``
      - RW
      - 448
-     - [9:0] least correlation peak for lock, in agreeing bits out of 512; from release 1.4 only a clean measurement locks (section Framer output)
+     - [9:0] least correlation peak for lock, in agreeing bits out of 512; only a clean measurement locks (section Framer output)
    * - ``0x100 + 0x40*c + 0x0C``
      - ``HYSTERESIS``
      - RW
@@ -362,7 +361,7 @@ written. Fields not listed read 0 and ignore writes.
      - ``SLICE_STATUS``
      - RO
      - 0
-     - snapshot: [0] selected branch; [1] locked; [2] aligned; [4:3] running, bit ``k`` for branch ``k``; [14:8] lag, two's complement; [25:16] peak of the last completed measurement, whether or not it may lock
+     - snapshot: [0] selected branch; [1] locked; [2] aligned; [4:3] running, bit ``k`` for branch ``k``; [14:8] lag, two's complement: the last lag error, kept while the branch is not locked, 0 after a core reset, a BIST run or ``RUN`` = 0; [25:16] peak of the last completed measurement, whether or not it may lock, kept across restarts, ``RUN`` = 0 and BIST runs, 0 after a core reset
    * - ``0x100 + 0x40*c + 0x24``
      - ``ERR_MAIN``
      - RO
@@ -417,7 +416,7 @@ Where requests meet
    * - two writes to one register before the first is sent
      - only the later value is sent; the order of transfers between registers is free
    * - configuration write while the carrier runs
-     - the slice takes it at the next frame start on its output; a slice that is not running takes it at once
+     - the slice takes a written value in each advance that reads the selected branch's frame start, and in every cycle while ``RUN`` is 0 or, after a restart, until its first codeword is taken; the read side and the selector use it from the second cycle after (specification, section Configuration)
    * - scan test while the buffers hold words
      - the buffers keep them, since every SRAM enable is low while ``test_mode`` is 1; the registers do not, so the core is reset before functional use and the words are not read again
    * - memory BIST start during traffic

@@ -39,14 +39,14 @@ What changed:
   branches delivered the whole span, and ``hsw_align`` keeps the outage and
   takes both terms into the register where the peak compare was already
   registered (``meas_peak_ok``), off the one-cycle pointer update. The
-  synthesis gains 14 flops (``u_align.outage``, ``selected_stopped``;
+  synthesis gains 15 flops (``u_align.outage``, ``running_before[1:0]``;
   ``u_corr.main_run[4:0]``, ``main_before[4:0]``, ``main_kept``,
   ``div_kept``). No port was added or removed.
 - Layout (``eco/derive_change.py``, ``eco/lock_clean.tcl``, run r46): the
-  flow's change stage adds 83 cells to the routed 1.3 slice (65 gates, the 14
-  flops as scan flops in chains 4, 8 and 9, two buffers and two leaf buffers
-  of the clock tree) and removes two gates left dead; every other cell and
-  wire of 1.3 stays. The top is 1.3's layout read on the new slice abstract.
+  flow's change stage adds 81 cells to the routed 1.3 slice (63 gates, the 15
+  flops as scan flops in chains 3, 4, 8 and 9, one buffer and two leaf
+  buffers of the clock tree) and removes two gates left dead; every other
+  cell of 1.3 stays where it was. The top is 1.3's layout read on the new slice abstract.
 - Bench and model (``eco/bench.patch``, ``eco/model.patch``): the model
   follows the rule, new directed runs fail on 1.3's RTL and pass on 1.4's,
   the stimulus is timed in core cycles, and a directed phase catches the
@@ -144,9 +144,6 @@ Known limitations and open items
 - No bench run places a return of a stopped branch between a switch away
   from it and the next frame start (review row E8); the RTL's rule there
   rests on the specification and the equivalence of the layout with the RTL.
-- The interface's table of clocks still gives the core clock as 115 MHz
-  (8.695 ns), as it did in release 1.3; the specification and every
-  constraint give 7.692 ns.
 - Carried from 1.3: the south-edge split errs on the safe side (review row
   S7); the slice's gating checks are not among sign-off's five worst paths of
   a group; no crosstalk analysis of the clock controller's mux select; no
@@ -384,6 +381,8 @@ the count by function. New in 1.2.1:
   the hold cells serve it (design review, Q2).
 - 7 of each slice's 13 scan chains begin on a flop behind a clock gate, so
   the scan inputs keep their hold cells (r35, step c).
+
+
 Release 1.2
 -----------
 

@@ -29,7 +29,7 @@ egress sends it to the framer four cycles after the read.
 
 A correlator watches the two read streams at the start of each frame and
 measures how far apart they are. A small residual lag is removed by slipping
-the branch that is not on the output by one word per frame. A branch that is
+the branch that is not on the output by at most one word per frame. A branch that is
 far off, or has just come back, is placed by coarse alignment: its read
 pointer jumps to its own frame start while the selected branch reads the same
 frame start.
@@ -62,11 +62,11 @@ Main sizes
      - 328 words
      - longest codeword (256), so that a codeword is complete in the trailing buffer when its first word is read, plus the coarse range (64) by which the trailing branch can be behind the leading one, plus 8 for the status and the pipeline
    * - highest fill
-     - 392 words
-     - ``T`` plus the coarse range, for the leading branch; below the 511 at which a buffer overflows
+     - 393 words
+     - ``T`` plus 64 words of arrival difference plus the word being written, for the leading branch; at most 510, below the 511 at which a buffer overflows, for ``T`` up to 445
    * - descriptor FIFO
      - 8 entries
-     - 392 words hold at most 6 whole codewords of 64 words and one partial one
+     - 393 words hold at most 6 whole codewords of 64 words and one partial one
    * - frame length
      - at least 512 words
      - more than ``T`` plus the coarse range, so that the latest frame start in the other buffer is always the one that the selected branch reads
@@ -97,8 +97,9 @@ Ingress
 
 The ingress of each branch registers the demodulator's bits at the west edge
 and writes each valid word into the buffer at the write pointer, which then
-advances. After a reset, a BIST run or an ingress restart it drops words until
-the first frame start, so that every buffer begins with a frame. It accepts
+advances. After a reset or a BIST run it drops words until the first frame
+start, so that every buffer begins with a frame. A branch that has stopped
+drops its words until its next frame start. It accepts
 no word while the slice is in reset, held for BIST or not yet configured
 (``RUN`` = 0).
 
@@ -184,7 +185,8 @@ words. For 32 advances, starting when the selected branch's frame-start word
 reaches the centre of the line (the centre tap for main, the end of the
 ``LAGS/2`` delay for diversity), each tap counts the bits that agree. A pipelined search then gives
 the tap with the highest count, which is the lag, and the count, which is the
-peak. The lower tap wins a tie.
+peak. The lower tap wins a tie. A frame start read fewer than 32 advances
+after the one that opened a window opens none; the open window runs on.
 
 The measurement of a frame is applied at the next frame start that the
 selected branch reads, in this order:
@@ -199,7 +201,10 @@ selected branch reads, in this order:
 3. If it is locked with a lag error other than 0, it slips one word toward
    alignment, and the lag error moves one step toward 0. A slip skips a word
    (the pointer advances by two) or repeats one (the pointer holds for one
-   advance), depending on the sign and on which branch is selected.
+   advance), depending on the sign and on which branch is selected. With
+   diversity selected, main's repeat falls inside the window of the same
+   frame start. From a lag error of 4 up that window may miss ``PEAK_MIN``,
+   and each word of lag error may then take two frames.
 4. It is aligned if it is locked and the lag error is 0.
 
 Only the branch that is not selected is ever slipped or moved, and only at a
@@ -210,11 +215,11 @@ lag error other than 0, so a branch with one is never switched to.
 Clean measurements
 ~~~~~~~~~~~~~~~~~~
 
-From release 1.4 a measurement locks only on words that both branches
-delivered. A word is delivered when its branch read it from its buffer in
-that advance. A branch whose buffer is empty in an advance, or that has not
-been read since the last clear, delivers nothing, and the correlator then
-sees its last word again or zeros.
+A measurement locks only on words that both branches delivered. A word is
+delivered when its branch read it from its buffer in that advance. A branch
+whose buffer is empty in an advance, or that has not been read since the
+last clear, delivers nothing, and the correlator then sees its last word
+again or zeros.
 
 A window's span is the ``LAGS/2 + 32`` advances (49) from the frame start
 that opens it to its last pair. Tap ``j`` compares main's words from ``j - LAGS/2`` words before
@@ -251,9 +256,9 @@ locked.
 
 After a restart or a clear, main's words before the first frame start were
 never read, so a positive lag cannot lock on that frame's window. A branch
-that trails by ``d`` > 0 words then locks one frame later than in releases
-1.0 to 1.3, and a branch at a lag of 0 or less at the same frame as before.
-Keeping the earlier lock would mean trusting cleared words: a diversity
+that trails by ``d`` > 0 words first locks on the window of the second frame,
+and a branch at a lag of 0 or less on the first. Locking on the first window
+would mean trusting cleared words: a diversity
 header that agrees with 0 in its first words gives the taps above the
 centre up to 16 agreeing bits per cleared word. Each of these cases is
 settled as follows:
@@ -290,6 +295,9 @@ follows them.
 - A coarse step loads the latest frame start and reads it in the same
   advance. It needs a current frame start and no overflow of that branch in
   the same cycle.
+- A restart or a coarse step makes the loaded frame start's descriptor the
+  head of the FIFO again while its slot still holds it, so that frame goes
+  out from its start.
 - The restart loads the frame start without reading in that cycle, clears
   the lock, any pending measurement and the correlator, and needs only that
   the frame start is still in the buffer. The selected branch wins a tie.
@@ -298,12 +306,16 @@ follows them.
   dropped.
 - A stopped selected branch still offers its complete codewords. Without an
   aligned other branch, the slice then waits for the restart, and the other
-  branch's codewords before its restart frame are not sent.
+  branch's codewords before its restart frame are not sent. Once the read
+  side holds with the selected branch stopped, the output idle and the other
+  branch not aligned, the slice reads nothing until the restart, even if the
+  selected branch runs again.
 - Status becomes valid one cycle after it is stored, so a codeword whose
   status arrives in the cycle its first word is read does not offer.
 - ``fr_frame_start``, ``fr_cw_pass`` and ``fr_branch`` are 0 while
-  ``fr_valid`` is 0, and pass and branch are given only with a codeword
-  start. A hold or a ``RUN`` of 0 cuts a codeword that is being sent.
+  ``fr_valid`` is 0. The pass flag is given with the codeword start and is 0
+  on the codeword's other words, and the branch is given on every word of
+  the codeword. A hold or a ``RUN`` of 0 cuts a codeword that is being sent.
 - ``ev_switch`` follows any change of selection one cycle later, a restart
   onto diversity included, but not the return to main when the datapath is
   cleared. ``st_lag`` is the lag error and ``st_peak`` the last completed
@@ -314,8 +326,11 @@ Lock state
 
 A branch is running while it has received a word at its port within the
 last ``SILENCE`` cycles. It stops after that many cycles without one, and runs
-again at its next word. The other branch loses lock at once when it stops or
-overflows. A lost branch is never switched to except by the restart rule.
+again at its next word. The flag rises two cycles after a word is at the
+port, and falls ``SILENCE`` + 2 cycles after the last one. The other branch
+loses lock in the cycle after its flag falls or it overflows, so a decision
+in that cycle may still take it. A lost branch is never switched to except by
+the restart rule.
 
 Example (start-up with a lag error, coarse alignment off): diversity's stream
 starts six words later in the frame than main's. Frame 0's window gives lag
@@ -324,18 +339,16 @@ lock. Frame 1's measurement gives lag 6 again. At frame 2's start the branch
 is locked with lag error 6 and slips to 5; frame 3 starts at 4. A main
 codeword that fails in frame 3 is still sent from main, because diversity is
 not aligned. From frame 7's start on, diversity is aligned and can be
-switched to. Releases 1.0 to 1.3 locked at frame 1 and aligned at frame 6.
-A lag at start-up needs such a shift of one stream's content against its
+switched to. A lag at start-up needs such a shift of one stream's content against its
 frame starts: when both branches start cleanly at a frame start, both read
 pointers start at address 0 and the first window measures lag 0.
 
-Example (a branch returns, release 1.4): main is selected and diversity is
+Example (a branch returns): main is selected and diversity is
 aligned at lag 0. Diversity stops after word 383 of frame k and returns with
 frame k+1's start. Its buffer then holds frame k's words 0 to 383 followed by
 frame k+1. Frame k's measurement is void, since diversity stopped after its
 window opened, so at frame k+1's start diversity is not locked and, with
-``coarse_en`` 1, takes a coarse step to its own frame start. Releases 1.0 to
-1.3 locked it on frame k's measurement and left it 128 words ahead.
+``coarse_en`` 1, takes a coarse step to its own frame start.
 
 Configuration
 ~~~~~~~~~~~~~
@@ -343,10 +356,13 @@ Configuration
 ``hsw_slice_regs`` holds the slice's copy of ``CTRL``, ``FILL_TARGET``,
 ``PEAK_MIN``, ``HYSTERESIS`` and ``SILENCE`` twice: a pending copy, written
 from the configuration bus, and the active copy that the logic uses. The
-active copy takes the pending one at each frame start that the selected
-branch reads, and at once while the slice is not running (``RUN`` = 0 or
-no codeword read since the last restart). ``RUN`` is written 1 by the top at
-the end of each replay.
+slice takes a written value in each advance that reads the selected
+branch's frame start, and in every cycle while ``RUN`` is 0 or, after a
+restart, until its first codeword is taken. The read side and the selector
+use it from the second cycle after. For example, a ``FILL_TARGET`` raised
+from 328 to 412 while the slice waits for its restart sends the first two
+words of the restart frame at 328, and the read side then pauses until the
+fill passes 412. ``RUN`` is written 1 by the top at the end of each replay.
 
 Egress
 ~~~~~~
@@ -445,13 +461,13 @@ Resets
      - what a reset of this domain alone does
    * - ``rst_n``
      - ``clk``
-     - Asserted asynchronously and released through a synchronizer in each slice and one in the top; bypassed in test mode. Slices, counters, BIST and the core side of the configuration transfer return to reset. Demodulator words are dropped and ``fr_valid`` is 0. APB accesses to core-side registers answer with ``pslverr``; configuration registers keep their values and accept accesses. When the reset ends, the whole master copy is sent to all four slices, followed by ``RUN``; only then do the slices accept words, and ``core_ready`` rises.
+     - Asserted asynchronously and released through a synchronizer in each slice and one in the top; bypassed in test mode. Slices, counters, BIST and the core side of the configuration transfer return to reset. Demodulator words are dropped and ``fr_valid`` is 0. APB accesses to core-side registers answer with ``pslverr``; configuration registers keep their values and accept accesses. When the reset ends, the whole master copy is sent to all four slices, followed by ``RUN``; only then do the slices accept words, and ``core_ready`` rises. The snapshot registers read 0 after ``rst_n`` alone; a snapshot pending when ``rst_n`` falls may hold values from before or after the reset. A BIST start given while ``rst_n`` is low is dropped.
    * - ``presetn``
      - ``pclk``
-     - The register file returns to its defaults and the APB side of the configuration transfer to idle. The slices keep running. When the reset ends, the defaults are sent to all slices, and each applies them at its next output frame start. Counters and BIST are not touched.
+     - The register file returns to its defaults and the APB side of the configuration transfer to idle. The slices keep running. When the reset ends, the defaults are sent to all slices, and each applies them at its next output frame start. Counters, the snapshot registers and BIST are not touched.
    * - ``trst_n``
      - ``tck``
-     - The TAP goes to Test-Logic-Reset with IDCODE selected. A BIST run that is under way completes, and its result can be read afterwards.
+     - The TAP goes to Test-Logic-Reset with IDCODE selected. A BIST run that is under way completes, and its result can be read afterwards. A BIST start may be lost if ``trst_n`` falls within two ``clk`` cycles after the ``tck`` edge that gives it.
 
 No port accepts a transfer while the logic behind it is in reset: the
 demodulator ports while the slice is in reset or unconfigured, the APB port
@@ -485,7 +501,9 @@ Counters and snapshot
 one ``clk`` cycle the counters and the slices' status are copied into the
 snapshot registers, and the counters are cleared if asked. The APB side reads
 the snapshot registers only after the handshake has returned, so they are
-stable while read.
+stable while read. Each counter and the status reach the snapshot through
+their own pipeline, so the fields of one snapshot may differ by up to three
+cycles in the port events that they include.
 
 Memory BIST
 ~~~~~~~~~~~
