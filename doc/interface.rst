@@ -250,8 +250,9 @@ delivered in full, with no outage between the frame start that opened the
 window and the one that applies it (specification, section Clean
 measurements). Two cases follow for software and the framer:
 
-- A branch that stops and comes back is locked again only on a window
-  measured after its return. With ``coarse_en`` 1 it takes a coarse step at
+- A branch that stops and comes back is locked again only on a window that
+  opens after its return and after the read side has crossed the gap that
+  its stop left in its buffer. With ``coarse_en`` 1 it takes a coarse step at
   the next frame start of the selected branch, so it can be switched to from
   the frame after; with ``coarse_en`` 0 it stays unlocked until a later
   window may lock.
@@ -261,7 +262,10 @@ measurements). Two cases follow for software and the framer:
   a peak that may reach ``PEAK_MIN``.
 
 A selected branch that stops does not take the other branch's lock away, so
-the switch at the next codeword is as hitless as before.
+the switch at the first codeword that it lacks is hitless. If it comes back
+in mid-frame, it sends its codewords up to the gap in its buffer, and an
+aligned other branch takes over at the first codeword that it lacks. A
+restart never sends a codeword twice (specification, section Selection).
 
 TAP
 ~~~

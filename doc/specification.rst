@@ -104,9 +104,20 @@ no word while the slice is in reset, held for BIST or not yet configured
 (``RUN`` = 0).
 
 At each codeword start the ingress pushes a descriptor into an 8-entry FIFO:
-start address and frame-start flag. At the codeword's end it completes the
-newest entry with pass, MSE, the address of the last word and a status-valid
-flag. A full FIFO drops its oldest entry when a new codeword starts. The
+start address, frame-start flag and gap mark. At the codeword's end it
+completes the newest entry with pass, MSE, the address of the last word and a
+status-valid flag. The FIFO is an array of eight slots with a head and a tail
+index. An entry stays in its slot until a push reuses it, so a coarse step or
+a restart can make an entry that has left the head again. A full FIFO drops
+its oldest entry when a new codeword starts.
+
+A branch that stops leaves a gap in its buffer, because its words up to the
+next frame start are dropped. The first descriptor pushed after the stop,
+which is always that frame start, carries the gap mark, provided the branch
+had written a word since the last clear. A coarse step or a restart that
+loads a marked descriptor clears its mark, since the pointer then jumps to
+the frame start and crosses nothing. A branch crosses its gap when its marked
+descriptor leaves the head because the pointer moved past its start. The
 ingress also keeps the address of the latest frame start and a flag saying it
 is current; the flag is cleared when the branch stops (see Lock state) or its
 buffer overflows. A codeword whose status arrives fails (``dm_cw_pass`` = 0)
@@ -121,7 +132,7 @@ It advances when any of these holds:
 
 - the selected branch has more than ``T`` words;
 - the other branch is locked and aligned and has more than ``T`` words;
-- the selected branch has stopped and the codeword that it is reading has
+- the selected branch has stopped and the codeword that is being sent has
   words left.
 
 The second rule keeps the pace when the selection swaps to the branch that
@@ -138,17 +149,31 @@ word arrives pushes its read pointer on by one, dropping the oldest word, and
 counts as an overflow. The pointer update, with slip, coarse step and
 overflow push, is done in one cycle.
 
-A descriptor leaves its FIFO once the read pointer has passed its start. The
-descriptor whose start equals the read pointer is the codeword about to be
-read.
+A descriptor leaves the head at the clock edge at which the read pointer
+moves past its start: at the end of the advance that reads its first word, or
+of the cycle in which a skip or an overflow push moves the pointer past it. A
+repeat does not remove it. The next descriptor is therefore at the head in
+the cycle in which the pointer reaches its start, whatever the length of the
+codeword before it, and the descriptor whose start equals the read pointer is
+the codeword about to be read. At most one descriptor leaves per cycle, and
+one whose start is already behind the pointer (the loaded frame start after
+a coarse step) leaves at the end of that cycle.
+
+Example: a one-word fragment at address 100, whose status never comes, is
+followed by frame 6's start at 101. In cycle c the pointer is at 100, nothing
+is offered and the read side advances, and the fragment leaves at the end of
+c. In cycle c+1 frame 6's start is at the head and can be offered.
 
 Selection
 ~~~~~~~~~
 
 The output is either idle or inside a codeword. When it is idle and the read
 side is about to read a codeword start, the selector decides. A branch offers
-a codeword when its descriptor starts at its read pointer and its status is
-valid. The other branch is eligible when it also is locked and aligned. Then:
+a codeword when its descriptor starts at its read pointer, its status is
+valid and it carries no gap mark. The other branch is eligible when it also
+is locked and aligned. The selected branch also offers a marked descriptor
+when the other branch is not aligned, because its frame start after the gap
+is then the output's only clean continuation. Then:
 
 1. If only one branch offers a codeword (the selected one, or an eligible
    other one), that one is taken.
@@ -164,14 +189,37 @@ and branch, and ``fr_frame_start`` when the descriptor says so. A change of
 branch pulses ``ev_switch``, and a codeword sent with its pass flag 0 pulses
 ``ev_err_out``.
 
-Restart. When the selected branch has stopped and the output is idle, the
-other branch is taken as soon as the latest frame start in its buffer is
-exactly ``T`` words old: its read pointer is set to that frame start and the
-selection swaps, without the lag condition. This covers the start after a
-reset (main is selected by default, and may be silent), and the case in which
-both branches were lost and only the one not selected comes back. The same
-rule starts the selected branch itself when it has stopped and comes back
-first.
+Example (a selected branch that returns in mid-frame): main is selected and
+diversity is aligned at lag 0. Main stops at the start of codeword n of frame
+k and returns before frame k+1, so its buffer holds codeword n-1, the gap and
+frame k+1's start. At codeword n main's descriptor at the pointer is frame
+k+1's start with the mark, so main does not offer, and diversity's codeword n
+is taken whatever the MSE. Main, now the branch not selected, crosses its gap
+in that advance and loses the lock (section Lock state), so the rest of frame
+k comes from diversity.
+
+Restart. The slice waits for a restart from the first cycle in which the
+output is idle, the read side holds, the selected branch has stopped and the
+other branch is not aligned, and it waits until the restart. In each cycle of
+the wait, the first included, a branch qualifies when the latest frame start
+in its buffer has just become exactly ``T`` words old by a word that its
+ingress wrote in the cycle before (``T`` as set in that cycle), is still in
+the buffer, and was written after the last frame start that the read side
+read. The restart sets that branch's read pointer to the frame start without
+reading in that cycle and makes it the selected branch, without the lag
+condition. When both branches qualify, the selected one is taken. A frame
+start whose age stopped at ``T`` because its branch stopped writing never
+qualifies, and neither does the latest frame start of a branch that trails
+when the selected branch has read the same frame's start, so a restart never
+sends a codeword twice. The rule covers the start after a reset (main is
+selected by default, and may be silent), the case in which both branches were
+lost and one comes back, and the selected branch that comes back first.
+
+Example: main is selected and leads, diversity is not aligned and trails by
+60 words, and ``SILENCE`` is 24. Main reads frame 5's start and stops 350
+words into frame 5. Once the output is idle, diversity's frame 5 start
+becomes ``T`` words old, but main read frame 5's start after diversity wrote
+it, so the restart waits for diversity's frame 6 start.
 
 Correlator and alignment
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -193,8 +241,8 @@ selected branch reads, in this order:
 
 1. The other branch is locked if a measurement was completed since the last
    frame start, it may lock (section Clean measurements), its peak reaches
-   ``PEAK_MIN``, and the other branch is running. The lag error is the
-   measured lag.
+   ``PEAK_MIN``, the other branch is running, and neither branch's read
+   pointer is at a marked descriptor. The lag error is the measured lag.
 2. If the other branch is not locked and ``coarse_en`` is 1, its read pointer
    is set to the latest frame start in its buffer (if that one is current),
    which aligns the two frame starts.
@@ -233,17 +281,19 @@ previous frame. A measurement may lock when all of these hold:
 - there was no outage in any cycle from the frame start that opens the
   window up to the cycle before the frame start that applies the
   measurement. An outage is a cycle in which the branch that is not selected
-  is stopped or overflows, or in which the selected branch runs again after
-  it had stopped. In the cycle that applies the measurement, the other branch
-  must be running and must not overflow, as before.
+  is stopped or overflows, or in which either branch crosses a gap in its
+  buffer (section Ingress). In the cycle that applies the measurement, the
+  other branch must be running and must not overflow, and neither pointer
+  may be at a marked descriptor.
 
-A selected branch that stops is no outage as long as it stays stopped: the
+A selected branch that stops is no outage, and neither is its return: the
 words that it wrote before it stopped are read in order, and the other
-branch keeps its lock so that the selector can switch to it at the next
-codeword (section Selection). Once the stopped branch runs again, its buffer
-holds a gap followed by the frame start at which it resumed, so the frame
-start that would apply the measurement may no longer follow the measured
-window.
+branch keeps its lock so that the selector can switch to it at the first
+codeword that the selected branch lacks (section Selection). The return
+leaves a gap in its buffer, and the outage falls in the cycle in which the
+pointer crosses that gap, whether the branch is still selected then or not.
+Frame starts read before the gap therefore still apply measurements taken
+before it, and a frame start read after it applies none of them.
 
 The search itself is unchanged: it picks the highest count over all
 ``LAGS`` taps. If the winning tap compared a word that was not delivered, or
@@ -272,7 +322,10 @@ settled as follows:
   state as they are (section Resets).
 - A branch that stops in mid-window, or runs dry, leaves undelivered words
   in the span, so that window may not lock. The branch that is not selected
-  also voids, by stopping or overflowing, any measurement not yet applied.
+  also voids, by stopping or overflowing, and either branch by crossing a
+  gap, any measurement not yet applied. A crossing in a frame-start cycle
+  voids both the measurement that the frame start applies and the window
+  that it opens.
 - The rule is the same with either branch selected. The frame start is the
   one that the selected branch reads, and the words before it that a
   positive lag needs are always main's, because the correlator always runs
@@ -299,8 +352,9 @@ follows them.
   head of the FIFO again while its slot still holds it, so that frame goes
   out from its start.
 - The restart loads the frame start without reading in that cycle, clears
-  the lock, any pending measurement and the correlator, and needs only that
-  the frame start is still in the buffer. The selected branch wins a tie.
+  the lock, any pending measurement and the correlator, and can fire from
+  the first cycle of the wait (section Restart). The selected branch wins a
+  tie.
 - A measurement that completes in a frame-start cycle waits for the next
   frame start; one that completes in a restart cycle or the cycle after is
   dropped.
@@ -328,9 +382,13 @@ A branch is running while it has received a word at its port within the
 last ``SILENCE`` cycles. It stops after that many cycles without one, and runs
 again at its next word. The flag rises two cycles after a word is at the
 port, and falls ``SILENCE`` + 2 cycles after the last one. The other branch
-loses lock in the cycle after its flag falls or it overflows, so a decision
-in that cycle may still take it. A lost branch is never switched to except by
-the restart rule.
+is not locked from the cycle after its flag falls for as long as the flag
+stays low, and from the cycle after it overflows, so a decision in the cycle
+in which the flag falls may still take it. A branch that becomes the other
+branch by a switch while it is stopped is therefore not locked from the next
+cycle. A crossing of a gap by either branch also takes the lock away at once,
+because the lock described the two streams before the gap. A lost branch is
+never switched to except by the restart rule.
 
 Example (start-up with a lag error, coarse alignment off): diversity's stream
 starts six words later in the frame than main's. Frame 0's window gives lag
@@ -619,9 +677,9 @@ taken into a ``clk`` register with the request).
      - ``shift`` and ``in_window``
      - The sums read the copies only when ``group_add`` is 1, which is registered from the same term on the same edge.
    * - ``u_ingress_main``, ``u_ingress_div``
-     - descriptor FIFO entries (296 each)
-     - push, completion or status update
-     - The three terms are the entries' own load terms. The per-slot selects stay.
+     - descriptor FIFO entries (304 each)
+     - push, completion, status update or a load of the head
+     - The four terms are the entries' own load terms. The per-slot selects stay.
    * - ``u_bist_collar``
      - command stage, read and expect pipes, ``bist_fail`` (27)
      - ``bist_hold``, ``bist_clear``, their registered copies, or any bit of the three pipes
