@@ -60,7 +60,7 @@ module hsw_bist_collar (
   logic command_enable;
   logic command_clk;
 
-  assign command_enable = bist_hold | hold | bist_clear | clear_q
+  assign command_enable = bist_hold | hold | bist_clear | clear_q | en_q
                           | (|read_a_pipe) | (|read_b_pipe) | (|expect_pipe);
 
   hsw_clock_gate u_gate_command (
@@ -73,7 +73,6 @@ module hsw_bist_collar (
   always_ff @(posedge command_clk or negedge rst_n) begin
     if (!rst_n) begin
       hold <= 1'b0;
-      en_q <= 1'b0;
       a_men_q <= 1'b0;
       b_men_q <= 1'b0;
       macro_a_wen <= 1'b0;
@@ -85,7 +84,6 @@ module hsw_bist_collar (
       clear_q <= 1'b0;
     end else begin
       hold <= bist_hold;
-      en_q <= bist_en;
       a_men_q <= ~bist_port & access & ~en_changing;
       b_men_q <= bist_port & access & ~en_changing;
       macro_a_wen <= ~bist_port & bist_we;
@@ -96,6 +94,14 @@ module hsw_bist_collar (
       data_q <= bist_data;
       clear_q <= bist_clear;
     end
+  end
+
+  // BIST_EN has no reset. A core reset turns the enables off at once, and BIST_EN then falls at a
+  // clock edge, one cycle after the controller's bist_en, so the macro sees quiet edges on both
+  // sides of the change. While en_q is 1 it holds the command gate open, so the reset cannot shut
+  // the gate before BIST_EN has fallen.
+  always_ff @(posedge command_clk) begin
+    en_q <= bist_en;
   end
 
   assign macro_bist_en = en_q;

@@ -88,7 +88,7 @@ module hsw_mbist (
   logic run_enable;
   logic run_clk;
 
-  assign run_enable = start | busy;
+  assign run_enable = start | busy | bist_en;
 
   hsw_clock_gate u_gate_run (
     .clk        (clk),
@@ -195,7 +195,6 @@ module hsw_mbist (
     if (!rst_n) begin
       bist_clear <= 1'b0;
       bist_hold <= 1'b0;
-      bist_en <= 1'b0;
       bist_port <= 1'b0;
       bist_we <= 1'b0;
       bist_re <= 1'b0;
@@ -204,13 +203,19 @@ module hsw_mbist (
     end else begin
       bist_clear <= phase == CLEAR;
       bist_hold <= phase == HOLD_WAIT || phase == ENABLE_WAIT || phase == MARCH || phase == TAIL_ENABLE || phase == TAIL_HOLD;
-      bist_en <= phase == ENABLE_WAIT || phase == MARCH || phase == TAIL_ENABLE;
       bist_port <= port;
       bist_we <= march_active && operation_write;
       bist_re <= march_active && !operation_write;
       bist_addr <= address;
       bist_data <= march_active && operation_data;
     end
+  end
+
+  // bist_en has no reset. A core reset returns the sequencer to IDLE, and bist_en follows at the
+  // next edge instead of with the reset, so the collars can lower BIST_EN one quiet cycle after
+  // their enables. It holds the gate open until it has fallen.
+  always_ff @(posedge run_clk) begin
+    bist_en <= phase == ENABLE_WAIT || phase == MARCH || phase == TAIL_ENABLE;
   end
 
   // command bus rules

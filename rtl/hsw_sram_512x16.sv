@@ -73,9 +73,11 @@ module hsw_sram_512x16 (
 
   // Datasheet rule on BIST_EN, which the macro's timing model leaves untimed: no access at the
   // last edge with the old value and the first edge with the new one, and no functional access in
-  // BIST mode. We write them as plain Boolean properties, which read_slang takes too; they need no
-  // reset, since the registers that drive these pins are reset asynchronously. At the first edge a
-  // four-state simulator has no past value yet, so an unknown past skips that edge.
+  // BIST mode. We write them as plain Boolean properties, which read_slang takes too. They are
+  // never disabled, since the rule also holds across a core reset: the enables are reset
+  // asynchronously, and BIST_EN's register has no reset and falls at a later clock edge. A
+  // four-state simulator has no past value at the first edge, and BIST_EN is unknown until the
+  // first edges in reset, so an unknown past skips those edges.
   logic any_men;
 
   assign any_men = a_men_gated | b_men_gated | bist_a_men_gated | bist_b_men_gated;
