@@ -176,7 +176,9 @@ module hsw_apb_regs (
   end
 
   // snapshot request
-  // The clear flag is held with the request, since clk samples it when the request arrives.
+  // The clear flag is held with the request, since clk samples it when the request arrives. It has
+  // no reset: presetn drops the request, but a clk side that has already seen it still takes it
+  // with this flag. clk reads the flag only with a request, which rises with the flag's load.
   logic snapshot_start;
 
   assign snapshot_start = write_accept & hit_snapshot & request_strb[0] & request_data[0];
@@ -184,12 +186,16 @@ module hsw_apb_regs (
   always_ff @(posedge pclk or negedge presetn) begin
     if (!presetn) begin
       snapshot_request <= 1'b0;
-      snapshot_clear <= 1'b0;
     end else if (snapshot_start) begin
       snapshot_request <= 1'b1;
-      snapshot_clear <= request_data[1];
     end else if (snapshot_ack_seen) begin
       snapshot_request <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    if (snapshot_start) begin
+      snapshot_clear <= request_data[1];
     end
   end
 

@@ -120,13 +120,11 @@ module hsw_cfg_sync (
     end
   end
 
-  always_ff @(posedge pclk or negedge presetn) begin
-    if (!presetn) begin
-      transfer_slice <= '0;
-      transfer_addr <= '0;
-      transfer_data <= '0;
-      transfer_broadcast <= 1'b0;
-    end else if (start) begin
+  // The transfer registers have no reset. presetn drops the request, but a clk side that has
+  // already seen it still takes it, so they must keep the transfer's values until the next start.
+  // Only a take reads them, and a request rises only with the start that loads them.
+  always_ff @(posedge pclk) begin
+    if (start) begin
       if (flag_found) begin
         transfer_slice <= flag_slice;
         transfer_addr <= flag_addr;
