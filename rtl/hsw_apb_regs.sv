@@ -2,7 +2,8 @@
 // The request is registered in the setup phase and decoded in the first access cycle, which ends
 // with registered prdata, pslverr and pready, so every access has exactly one wait state. The
 // snapshot registers live in clk and are read here directly; they are stable because an access
-// to them is refused until the snapshot handshake has returned.
+// to them is refused until the snapshot handshake has returned. They have no reset, so they read 0
+// until a snapshot has returned after presetn.
 module hsw_apb_regs (
   input  logic                pclk,
   input  logic                presetn,
@@ -199,6 +200,17 @@ module hsw_apb_regs (
     end
   end
 
+  // snapshot taken since presetn
+  logic snapshot_taken;
+
+  always_ff @(posedge pclk or negedge presetn) begin
+    if (!presetn) begin
+      snapshot_taken <= 1'b0;
+    end else if (snapshot_request && snapshot_ack_seen) begin
+      snapshot_taken <= 1'b1;
+    end
+  end
+
   // read mux
   logic [31:0] status_word;
   logic [21:0] slice_status_word;
@@ -221,10 +233,10 @@ module hsw_apb_regs (
     if (hit_config) begin
       read_value = 32'(config_current);
     end
-    if (hit_slice_status) begin
+    if (hit_slice_status && snapshot_taken) begin
       read_value = {6'b0, slice_status_word[21:12], 1'b0, slice_status_word[11:5], 3'b0, slice_status_word[4:0]};
     end
-    if (hit_count) begin
+    if (hit_count && snapshot_taken) begin
       read_value = snapshot_counts[{slice, count_kind}];
     end
   end

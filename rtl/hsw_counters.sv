@@ -97,14 +97,11 @@ module hsw_counters (
       .gated_clk  (snapshot_clk)
     );
 
-    always_ff @(posedge snapshot_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        counts <= '0;
-        status <= '0;
-      end else begin
-        counts <= count[4 * c +: 4];
-        status <= slice_status[c];
-      end
+    // Only a taken snapshot writes these registers, so they have no reset. The APB side may still
+    // be reading them when a core reset begins, before it has seen core_ready fall.
+    always_ff @(posedge snapshot_clk) begin
+      counts <= count[4 * c +: 4];
+      status <= slice_status[c];
     end
 
     assign snapshot_counts[4 * c +: 4] = counts;
