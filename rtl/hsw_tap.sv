@@ -1,7 +1,8 @@
 // IEEE 1149.1 TAP with IDCODE, BYPASS and the memory BIST control and status registers.
-// All flops run on the rising edge of tck, tdo included: it is loaded with the bit that the
-// next Shift-DR or Shift-IR state presents, so the tester still samples each bit at the
-// following rising edge. A BIST start leaves as a four-phase request to clk.
+// The state machine, the shift registers and tdo run on the rising edge of tck. tdo is loaded
+// with the bit that the next Shift-DR or Shift-IR state presents, so the tester still samples
+// each bit at the following rising edge. The instruction and the BIST start are updated on the
+// falling edge, as the standard asks, and a BIST start leaves as a four-phase request to clk.
 module hsw_tap (
   input  logic       tck,
   input  logic       trst_n,
@@ -110,14 +111,23 @@ module hsw_tap (
   always_ff @(posedge tck or negedge trst_n) begin
     if (!trst_n) begin
       ir_shift <= '0;
-      instruction <= IR_IDCODE;
     end else begin
       ir_shift <= ir_next;
-      if (state == TEST_LOGIC_RESET) begin
-        instruction <= IR_IDCODE;
-      end else if (state == UPDATE_IR) begin
-        instruction <= ir_shift;
-      end
+    end
+  end
+
+  // The instruction changes on the falling edge in Test-Logic-Reset and Update-IR, so it takes
+  // effect even if tck stops low there. Its inputs come from rising-edge flops half a period
+  // earlier, never from tms or tdi, whose budget takes that half period. trst_n may rise as late
+  // as this falling edge, but the TAP is then in Test-Logic-Reset, where the flop loads its reset
+  // value, so the edge cannot change it; the start request below is held at 0 there the same way.
+  always_ff @(negedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      instruction <= IR_IDCODE;
+    end else if (state == TEST_LOGIC_RESET) begin
+      instruction <= IR_IDCODE;
+    end else if (state == UPDATE_IR) begin
+      instruction <= ir_shift;
     end
   end
 
@@ -166,12 +176,13 @@ module hsw_tap (
   end
 
   // BIST start request
-  // A start is sent only while the handshake is idle; clk ignores it if a run is under way.
+  // A start is sent only while the handshake is idle; clk ignores it if a run is under way. The
+  // request rises on the falling edge in Update-DR, so a run starts even if tck then stops low.
   logic start_update;
 
   assign start_update = state == UPDATE_DR && instruction == IR_MBIST_CTRL && dr_shift[0];
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       bist_start_request <= 1'b0;
     end else if (start_update && !bist_start_request && !start_ack_seen) begin
