@@ -2,7 +2,8 @@
 // The request is registered in the setup phase and decoded in the first access cycle, which ends
 // with registered prdata, pslverr and pready, so every access has exactly one wait state. The
 // snapshot registers live in clk and are read here directly; they are stable because an access
-// to them is refused until the snapshot handshake has returned.
+// to them is refused until the snapshot handshake has returned. They have no reset, so they read 0
+// until a snapshot has returned after presetn.
 module hsw_apb_regs (
   input  logic                pclk,
   input  logic                presetn,
@@ -176,7 +177,9 @@ module hsw_apb_regs (
   end
 
   // snapshot request
-  // The clear flag is held with the request, since clk samples it when the request arrives.
+  // The clear flag is held with the request, since clk samples it when the request arrives. It has
+  // no reset: presetn drops the request, but a clk side that has already seen it still takes it
+  // with this flag. clk reads the flag only with a request, which rises with the flag's load.
   logic snapshot_start;
 
   assign snapshot_start = write_accept & hit_snapshot & request_strb[0] & request_data[0];
@@ -184,12 +187,27 @@ module hsw_apb_regs (
   always_ff @(posedge pclk or negedge presetn) begin
     if (!presetn) begin
       snapshot_request <= 1'b0;
-      snapshot_clear <= 1'b0;
     end else if (snapshot_start) begin
       snapshot_request <= 1'b1;
-      snapshot_clear <= request_data[1];
     end else if (snapshot_ack_seen) begin
       snapshot_request <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    if (snapshot_start) begin
+      snapshot_clear <= request_data[1];
+    end
+  end
+
+  // snapshot taken since presetn
+  logic snapshot_taken;
+
+  always_ff @(posedge pclk or negedge presetn) begin
+    if (!presetn) begin
+      snapshot_taken <= 1'b0;
+    end else if (snapshot_request && snapshot_ack_seen) begin
+      snapshot_taken <= 1'b1;
     end
   end
 
@@ -215,10 +233,10 @@ module hsw_apb_regs (
     if (hit_config) begin
       read_value = 32'(config_current);
     end
-    if (hit_slice_status) begin
+    if (hit_slice_status && snapshot_taken) begin
       read_value = {6'b0, slice_status_word[21:12], 1'b0, slice_status_word[11:5], 3'b0, slice_status_word[4:0]};
     end
-    if (hit_count) begin
+    if (hit_count && snapshot_taken) begin
       read_value = snapshot_counts[{slice, count_kind}];
     end
   end
