@@ -116,13 +116,25 @@ module hsw_tap (
     end
   end
 
+  // Falling-edge registers leave reset at a rising edge. trst_n is released against the rising
+  // edge with the whole 25 ns budget, so taken directly it would reach these registers at the
+  // falling edge itself. The TAP stays in Test-Logic-Reset at least until the first rising edge
+  // after trst_n, and Update-IR and Update-DR are further away, so the later release changes
+  // nothing that the registers would load.
+  logic update_rst_n;
+
+  hsw_reset_sync u_update_reset (
+    .clk       (tck),
+    .rst_n_in  (trst_n),
+    .test_mode (1'b0),
+    .rst_n_out (update_rst_n)
+  );
+
   // The instruction changes on the falling edge in Test-Logic-Reset and Update-IR, so it takes
   // effect even if tck stops low there. Its inputs come from rising-edge flops half a period
-  // earlier, never from tms or tdi, whose budget takes that half period. trst_n may rise as late
-  // as this falling edge, but the TAP is then in Test-Logic-Reset, where the flop loads its reset
-  // value, so the edge cannot change it; the start request below is held at 0 there the same way.
-  always_ff @(negedge tck or negedge trst_n) begin
-    if (!trst_n) begin
+  // earlier, never from tms or tdi, whose budget takes that half period.
+  always_ff @(negedge tck or negedge update_rst_n) begin
+    if (!update_rst_n) begin
       instruction <= IR_IDCODE;
     end else if (state == TEST_LOGIC_RESET) begin
       instruction <= IR_IDCODE;
@@ -182,8 +194,8 @@ module hsw_tap (
 
   assign start_update = state == UPDATE_DR && instruction == IR_MBIST_CTRL && dr_shift[0];
 
-  always_ff @(negedge tck or negedge trst_n) begin
-    if (!trst_n) begin
+  always_ff @(negedge tck or negedge update_rst_n) begin
+    if (!update_rst_n) begin
       bist_start_request <= 1'b0;
     end else if (start_update && !bist_start_request && !start_ack_seen) begin
       bist_start_request <= 1'b1;
