@@ -510,17 +510,19 @@ module gating_collar_lockstep
   gating_tally tally = new($sformatf("%m"),
                            '{"outputs", "command", "pipes", "bist_fail", "capture_a", "capture_b"});
 
+  // BIST_EN (en_q) has no reset from release 1.5 and falls at the second edge in reset, where
+  // 1.1's copy clears at once, so it is compared only outside the core reset.
   `GATING_CYCLE(
     `GATING_COMPARE(OUTPUTS, 1'b1,
-                    {hold, macro_bist_en, macro_a_men, macro_a_wen, macro_a_ren, macro_b_men, macro_b_wen,
-                     macro_b_ren, macro_addr, macro_din, bist_fail},
-                    {r11_hold, r11_macro_bist_en, r11_macro_a_men, r11_macro_a_wen, r11_macro_a_ren,
+                    {hold, macro_bist_en & rst_n, macro_a_men, macro_a_wen, macro_a_ren, macro_b_men,
+                     macro_b_wen, macro_b_ren, macro_addr, macro_din, bist_fail},
+                    {r11_hold, r11_macro_bist_en & rst_n, r11_macro_a_men, r11_macro_a_wen, r11_macro_a_ren,
                      r11_macro_b_men, r11_macro_b_wen, r11_macro_b_ren, r11_macro_addr, r11_macro_din,
                      r11_bist_fail})
     `GATING_COMPARE(COMMAND, 1'b1,
-                    {hold, en_q, a_men_q, b_men_q, macro_a_wen, macro_a_ren, macro_b_wen, macro_b_ren,
+                    {hold, en_q & rst_n, a_men_q, b_men_q, macro_a_wen, macro_a_ren, macro_b_wen, macro_b_ren,
                      macro_addr, data_q, clear_q},
-                    {u_r11.hold, u_r11.en_q, u_r11.a_men_q, u_r11.b_men_q, u_r11.macro_a_wen,
+                    {u_r11.hold, u_r11.en_q & rst_n, u_r11.a_men_q, u_r11.b_men_q, u_r11.macro_a_wen,
                      u_r11.macro_a_ren, u_r11.macro_b_wen, u_r11.macro_b_ren, u_r11.macro_addr,
                      u_r11.data_q, u_r11.clear_q})
     `GATING_COMPARE(PIPES, 1'b1, {read_a_pipe, read_b_pipe, expect_pipe},
@@ -549,7 +551,8 @@ module gating_counters_lockstep
   input logic [15:0][31:0] snapshot_counts,
   input logic [3:0][21:0]  snapshot_status,
   input logic [15:0][31:0] count,
-  input logic [15:0]       count_full
+  input logic [15:0]       count_full,
+  input logic [3:0]        take
 );
 
   typedef enum int {OUTPUTS, COUNTERS, SNAPSHOT} group_e;
@@ -572,11 +575,24 @@ module gating_counters_lockstep
 
   gating_tally tally = new($sformatf("%m"), '{"outputs", "counters", "snapshot"});
 
+  // From release 1.5 only a taken snapshot writes the snapshot registers, and a core reset leaves
+  // them as they were, where 1.1's copy clears them. They are compared from the first copy after
+  // each core reset on.
+  bit copied = 0;
+
+  always @(posedge clk)
+    if (rst_n && take != '0)
+      copied <= 1;
+
+  always @(negedge rst_n)
+    copied <= 0;
+
   `GATING_CYCLE(
-    `GATING_COMPARE(OUTPUTS, 1'b1, {snapshot_ack, snapshot_counts, snapshot_status},
-                    {r11_snapshot_ack, r11_snapshot_counts, r11_snapshot_status})
+    `GATING_COMPARE(OUTPUTS, 1'b1, snapshot_ack, r11_snapshot_ack)
+    `GATING_COMPARE(OUTPUTS, copied, {snapshot_counts, snapshot_status},
+                    {r11_snapshot_counts, r11_snapshot_status})
     `GATING_COMPARE(COUNTERS, 1'b1, {count, count_full}, {u_r11.count, u_r11.count_full})
-    `GATING_COMPARE(SNAPSHOT, 1'b1, {snapshot_counts, snapshot_status},
+    `GATING_COMPARE(SNAPSHOT, copied, {snapshot_counts, snapshot_status},
                     {u_r11.snapshot_counts, u_r11.snapshot_status})
   )
 
@@ -644,16 +660,16 @@ module gating_mbist_lockstep
 
   `GATING_CYCLE(
     `GATING_COMPARE(OUTPUTS, 1'b1,
-                    {start_ack, busy, done, bist_hold, bist_en, bist_port, bist_we, bist_re, bist_addr,
+                    {start_ack, busy, done, bist_hold, bist_en & rst_n, bist_port, bist_we, bist_re, bist_addr,
                      bist_data, bist_clear},
-                    {r11_start_ack, r11_busy, r11_done, r11_bist_hold, r11_bist_en, r11_bist_port,
+                    {r11_start_ack, r11_busy, r11_done, r11_bist_hold, r11_bist_en & rst_n, r11_bist_port,
                      r11_bist_we, r11_bist_re, r11_bist_addr, r11_bist_data, r11_bist_clear})
     `GATING_COMPARE(SEQUENCER, 1'b1, {phase, wait_count, element, operation, address, port, busy, done},
                     {3'(u_r11.phase), u_r11.wait_count, u_r11.element, u_r11.operation, u_r11.address,
                      u_r11.port, u_r11.busy, u_r11.done})
     `GATING_COMPARE(COMMAND_BUS, 1'b1,
-                    {bist_clear, bist_hold, bist_en, bist_port, bist_we, bist_re, bist_addr, bist_data},
-                    {u_r11.bist_clear, u_r11.bist_hold, u_r11.bist_en, u_r11.bist_port, u_r11.bist_we,
+                    {bist_clear, bist_hold, bist_en & rst_n, bist_port, bist_we, bist_re, bist_addr, bist_data},
+                    {u_r11.bist_clear, u_r11.bist_hold, u_r11.bist_en & rst_n, u_r11.bist_port, u_r11.bist_we,
                      u_r11.bist_re, u_r11.bist_addr, u_r11.bist_data})
   )
 

@@ -291,7 +291,7 @@ Shift-IR ``tdo`` is 0. There is no boundary-scan register.
    * - MBIST_CTRL
      - ``1000``
      - 1
-     - Update-DR with bit 0 = 1 starts a memory BIST run if none is running; 0 does nothing. Capture loads 0.
+     - Update-DR with bit 0 = 1 starts a memory BIST run if none is running, from the falling edge of ``tck`` in Update-DR; 0 does nothing. Capture loads 0.
    * - MBIST_STATUS
      - ``1001``
      - 10
@@ -401,7 +401,9 @@ Configuration).
   ``core_ready`` is 0 (the core is in reset or not yet configured), or while a
   snapshot is pending.
 
-A ``pslverr`` read returns 0 on ``prdata``. Configuration registers accept
+A ``pslverr`` read returns 0 on ``prdata``. After a core reset alone
+``SLICE_STATUS``, ``ERR_*`` and ``SWITCHES`` read the last snapshot taken
+before it, and after ``presetn`` they read 0, each until the next snapshot. Configuration registers accept
 reads and writes at any time, also while the core is in reset.
 
 Where requests meet

@@ -439,7 +439,9 @@ memory enables off. The BIST collar forwards the command to the macros'
 BIST pins and raises ``BIST_EN`` only after one cycle in which neither
 functional nor BIST enables are on, and lowers it one such cycle before
 ``bist_hold`` falls, as the macro's datasheet asks. When ``bist_hold`` falls
-the slice starts again as after a core reset, with its configuration kept.
+the slice starts again as after a core reset, with its configuration kept. A
+core reset turns every enable off at once and lowers ``BIST_EN`` at the
+second ``clk`` edge after it, so the macro's rule holds across the reset.
 
 Top
 ---
@@ -519,10 +521,10 @@ Resets
      - what a reset of this domain alone does
    * - ``rst_n``
      - ``clk``
-     - Asserted asynchronously and released through a synchronizer in each slice and one in the top; bypassed in test mode. Slices, counters, BIST and the core side of the configuration transfer return to reset. Demodulator words are dropped and ``fr_valid`` is 0. APB accesses to core-side registers answer with ``pslverr``; configuration registers keep their values and accept accesses. When the reset ends, the whole master copy is sent to all four slices, followed by ``RUN``; only then do the slices accept words, and ``core_ready`` rises. The snapshot registers read 0 after ``rst_n`` alone; a snapshot pending when ``rst_n`` falls may hold values from before or after the reset. A BIST start given while ``rst_n`` is low is dropped.
+     - Asserted asynchronously and released through a synchronizer in each slice and one in the top; bypassed in test mode. Slices, counters, BIST and the core side of the configuration transfer return to reset. Demodulator words are dropped and ``fr_valid`` is 0. APB accesses to core-side registers answer with ``pslverr``; configuration registers keep their values and accept accesses. When the reset ends, the whole master copy is sent to all four slices, followed by ``RUN``; only then do the slices accept words, and ``core_ready`` rises. The snapshot registers keep the last snapshot, which reads back once ``core_ready`` is 1 again; a snapshot pending when ``rst_n`` falls may hold values from before or after the reset. A BIST start given while ``rst_n`` is low is dropped, and a BIST run under way stops with ``BIST_EN`` lowered at the second ``clk`` edge.
    * - ``presetn``
      - ``pclk``
-     - The register file returns to its defaults and the APB side of the configuration transfer to idle. The slices keep running. When the reset ends, the defaults are sent to all slices, and each applies them at its next output frame start. Counters, the snapshot registers and BIST are not touched.
+     - The register file returns to its defaults and the APB side of the configuration transfer to idle. The slices keep running. When the reset ends, the defaults are sent to all slices, and each applies them at its next output frame start. Counters and BIST are not touched, and the snapshot registers read 0 until the next snapshot. A configuration transfer or a snapshot whose request the ``clk`` side has already seen completes with its own values.
    * - ``trst_n``
      - ``tck``
      - The TAP goes to Test-Logic-Reset with IDCODE selected. A BIST run that is under way completes, and its result can be read afterwards. A BIST start may be lost if ``trst_n`` falls within two ``clk`` cycles after the ``tck`` edge that gives it.
@@ -548,7 +550,10 @@ starts, so that a write during the transfer flags it again. After the last
 register of a replay it sends ``RUN`` to all slices. A replay starts when the
 core leaves reset (seen through a synchronizer) and when ``presetn`` is
 released. If the core enters reset during a transfer, the engine abandons it
-and replays once the core is out of reset.
+and replays once the core is out of reset. The transfer registers have no
+reset: the start that raises a request loads them, and the ``clk`` side
+reads them only on a request, so ``presetn`` cannot change a transfer that
+the ``clk`` side has already seen.
 
 Counters and snapshot
 ~~~~~~~~~~~~~~~~~~~~~
@@ -561,7 +566,10 @@ snapshot registers, and the counters are cleared if asked. The APB side reads
 the snapshot registers only after the handshake has returned, so they are
 stable while read. Each counter and the status reach the snapshot through
 their own pipeline, so the fields of one snapshot may differ by up to three
-cycles in the port events that they include.
+cycles in the port events that they include. Only a taken snapshot writes
+the snapshot registers, so a core reset leaves them holding the last one.
+They have no reset, and the register file returns 0 for them until a
+snapshot has returned after ``presetn``.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -682,8 +690,8 @@ taken into a ``clk`` register with the request).
      - The four terms are the entries' own load terms. The per-slot selects stay.
    * - ``u_bist_collar``
      - command stage, read and expect pipes, ``bist_fail`` (27)
-     - ``bist_hold``, ``bist_clear``, their registered copies, or any bit of the three pipes
-     - Outside a BIST run the command bus is constant, so with the gate shut every register already holds its next value. The gate opens on the incoming command, so the clear cycle before ``bist_hold`` rises is taken.
+     - ``bist_hold``, ``bist_clear``, their registered copies, the registered ``bist_en``, or any bit of the three pipes
+     - Outside a BIST run the command bus is constant, so with the gate shut every register already holds its next value. The gate opens on the incoming command, so the clear cycle before ``bist_hold`` rises is taken. The registered ``bist_en`` (``BIST_EN``) has no reset and keeps the gate open until it has fallen.
    * - ``u_bist_collar``, port A and port B (2 gates)
      - read capture registers (32 each)
      - ``read_a_pipe[0]``, ``read_b_pipe[0]``
@@ -706,8 +714,8 @@ taken into a ``clk`` register with the request).
      - the existing load term
    * - ``u_mbist``
      - sequencer and command bus (39)
-     - ``start`` or ``busy``
-     - ``busy`` is 1 exactly while the sequencer is out of ``IDLE``, and in ``IDLE`` it waits for ``start``. The command bus holds idle values from the drain phase on. The start synchronizer and its acknowledge stay on the free clock.
+     - ``start``, ``busy`` or ``bist_en``
+     - ``busy`` is 1 exactly while the sequencer is out of ``IDLE``, and in ``IDLE`` it waits for ``start``. The command bus holds idle values from the drain phase on. ``bist_en`` has no reset and keeps the gate open until it has fallen after a core reset. The start synchronizer and its acknowledge stay on the free clock.
 
 The slice has 16 gates and the top 21. Each gate sits in the module of the
 registers that it clocks, and the tree builder places it near them and
@@ -745,7 +753,11 @@ from scanned registers and inputs only, so no enable is unknown in capture
 in Chinese, section 3.2). The clock controller's own gates are unchanged.
 
 After a core reset every gated register is at its reset value, as in 1.1,
-because the reset is asynchronous and needs no clock. The first enables after
+because the reset is asynchronous and needs no clock, except three groups
+that have no reset. The snapshot registers keep the last snapshot. The
+controller's ``bist_en`` and the collars' ``BIST_EN`` fall at the first and
+second ``clk`` edges in reset, each holding its own gate open while it is 1.
+The first enables after
 a reset are those of 1.1's first loads: the configuration replay opens the
 pending gate with its first ``cfg_wr``, ``apply`` is 1 while ``run`` is 0,
 and the correlator's gates stay shut until the first frame start. A BIST start
