@@ -44,6 +44,7 @@
       "+test=lags",
       "+test=nolock",
         "+test=bist",
+        "+test=bist_reset",
       "+test=silence",
       "+test=resets",
       "+test=scan",
