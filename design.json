@@ -57,7 +57,8 @@
       "+test=switch",
       "+test=apb",
       "+test=mixed +seed=7",
-      "+test=rule"
+      "+test=rule",
+      "+test=stops"
     ]
   },
   "spec": "doc/specification.rst",
