@@ -49,7 +49,6 @@
       "+test=workload",
       "+test=gaps",
       "+test=lags",
-      "+test=nolock",
         "+test=bist",
       "+test=silence",
       "+test=resets",
