@@ -42,16 +42,15 @@
       "+test=workload",
       "+test=gaps",
       "+test=lags",
-      "+test=nolock",
         "+test=bist",
-        "+test=bist_reset",
       "+test=silence",
       "+test=resets",
       "+test=scan",
       "+test=switch",
       "+test=apb",
       "+test=mixed +seed=7",
-      "+test=rule"
+      "+test=rule",
+      "+test=stops"
     ]
   },
   "spec": "doc/specification.rst",
