@@ -42,7 +42,7 @@
       "+test=workload",
       "+test=gaps",
       "+test=lags",
-        "+test=bist",
+      "+test=bist",
       "+test=silence",
       "+test=resets",
       "+test=scan",
