@@ -23,6 +23,12 @@ Release 1.4's lock rule (specification, section Clean measurements) changes
 the function, so its plan had the same review: E1 to E4 were found while the
 plan was drawn up, E5 to E7 by a reading of the requirements and the plan
 alone, and E8 by a reading of the RTL against the specification.
+Release 1.5 restates the read side, the selection, the restart and the
+outage (specification, sections Ingress, Read side, Selection, Clean
+measurements and Lock state), so its plan had the same review: F1 to F6 come
+from a reading of the requirements and that plan alone. Release 1.5's rule
+replaces the fixes of E5 and E8: a selected branch's return is no outage,
+and the crossing of the gap that it leaves is.
 
 The last column names the bench run (``+test=NAME``) or layout run that
 covers the finding. Its state is kept in the README's results table and in
@@ -287,4 +293,33 @@ covers the finding. Its state is kept in the README's results table and in
      - low
      - The selected branch's return is the rising edge of its own running flag (``u_align.running_before``), as the specification states the outage.
      - equivalence of the ECO'd slice with that RTL (r46); no bench run places a return between a switch and the next frame start, which is listed as open
-
+   * - F1
+     - A restart repeats a codeword that was sent. Both branches deliver one word every second cycle at the same arrival time, codewords of 64 words, diversity running but never locked. Main stops after frame j's codeword 0; the read side drains main's buffer and sends codeword 0 with its frame start. When the wait begins diversity's frame j start is about 260 words old, and it grows to ``T`` with diversity's writes during the wait, so the rule that takes a frame start that has just grown to ``T`` restarts on it and sends codeword 0 again.
+     - high
+     - A frame start qualifies only if it was written after the last frame start that the read side read (``frame_fresh`` in each ingress).
+     - bench run ``stops``, phase ``restart_stale`` (diversity trails by 40 to 62 words and slows to one word in eight cycles after main stops): fails on 1.4's RTL and on the 1.5 RTL without ``frame_fresh``, passes on 1.5's
+   * - F2
+     - The plan's lock rule kept the other branch's lock "until it stops". A branch that stopped while it was selected and is then switched away from never stops again as the other branch, so read literally it stays locked, the read side waits for its fill and the wait for a restart never begins; a reader who unlocks it starts the wait a frame earlier.
+     - medium
+     - The specification says that the other branch is not locked in every cycle in which its running flag is low, from the cycle after it falls. The RTL already clears the lock on the level of the flag.
+     - specification, section Lock state; no bench run places this sequence, which is listed as open
+   * - F3
+     - Rule 3 of the read side ("the codeword that it is reading has words left") could be read as covering a codeword cut by the stop, which moves the first cycle of the wait by the cut codeword's length and with it the frame that the restart takes.
+     - medium
+     - Rule 3 applies only to the codeword that is being sent; a cut codeword is never offered, so it is not read under rule 3.
+     - bench run ``stops``, phase ``restart_idle`` (main stops inside frame 3, the first idle cycle taken from the port)
+   * - F4
+     - A descriptor "leaves its FIFO", yet a coarse step or a restart makes a frame start's descriptor that has already left the head again; a FIFO that frees a left entry has no head to restore, and the frame would go out from its second codeword without ``fr_frame_start``.
+     - medium
+     - The FIFO is an array of eight slots with a head and a tail index; an entry stays in its slot until a push reuses it.
+     - bench runs ``stops`` (phase ``restart_idle``) and ``rule``, with the model's FIFO kept as eight slots
+   * - F5
+     - After a reset the wait begins at once, so the restart could select diversity when its first frame start reaches ``T`` words before main's, which would pulse ``ev_switch`` after a clean start.
+     - low
+     - No change from 1.4, whose wait began in the same cycle and took the same branch. The Restart paragraph names the start after a reset.
+     - bench runs ``lags`` and ``mixed``, whose outcomes are the same on 1.4's and 1.5's RTL
+   * - F6
+     - Wording: the old restart item of the cycle rules, the fragment example, the selection example, "while it runs" for a branch that runs but drops words, the interface's "after its return", and the settled cases without the crossing.
+     - low
+     - Reworded in the specification and the interface.
+     - specification, sections Read side, Selection, Clean measurements and Cycle rules; interface, section Framer output
