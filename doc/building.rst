@@ -56,82 +56,38 @@ GDS), ``make picture`` and ``make routed-picture``, and ``make script
 SCRIPT=look.tcl INPUT=build/hsw_top/cts.odb``, which runs a script of one's
 own on a stage's database with the level's settings.
 
-Release 1.4 on the 1.3 layout
------------------------------
+Earlier ECOs
+------------
 
-Release 1.4 changes the slice's lock rule as an ECO on release 1.3's
-signed-off layout. ``rtl/``, ``constraints/``, ``flow/``, ``tb/`` and
-``model/`` stay as they were for 1.3, so the targets above still build 1.3.
-The RTL, bench and model changes of 1.4 are patches in ``eco/``, which make
-applies to a copy, and the layout change is a script that the flow's
-``eco_change`` stage runs on the routed 1.3 slice. Everything of 1.4 is
-written under ``build/eco/``.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - target
-     - what it does
-   * - ``base``
-     - builds 1.3 (``make final gds LEVEL=hsw_top``) and runs ``base-check``
-   * - ``base-check``, ``base-check-case``
-     - both levels' final DEF and netlists against ``runs/release_1.3.sha256``, and the same comparison on a netlist with one cell resized, which must fail
-   * - ``eco-sources``
-     - the copy of ``rtl/``, ``tb/``, ``model/`` and ``constraints/`` in ``build/eco/src`` with every ``eco/*.patch`` applied
-   * - ``eco-synth``
-     - the 1.4 RTL synthesized alone, the netlist that sign-off's equivalence compares the ECO'd slice with
-   * - ``eco-slice LEVEL=hsw_slice``
-     - the gate list (``eco/derive_change.py`` on 1.3's slice netlist and the 1.4 synthesis), the ``eco_change`` stage with ``eco/lock_clean.tcl`` on ``build/hsw_slice/final.odb``, which also writes the slice's chain reports, then the ``finish`` stage, the GDS and the views at slow, typical and fast
-   * - ``eco-equiv LEVEL=hsw_slice``, ``eco-equiv-case``
-     - the ECO'd slice proved equal to the 1.4 RTL with ``scan_en`` at 0, and the same proof on a gate list with one gate's inputs swapped, which must fail
-   * - ``eco-picture LEVEL=hsw_slice``
-     - the slice's region of the ECO with only the nets that it routed again
-   * - ``own-check-eco CHECK="..."``
-     - one own check on the 1.4 build, while working
-   * - ``eco-top LEVEL=hsw_top``
-     - the 1.3 top read on the ECO'd slice's abstract and written again, with its netlist, parasitics and hold record copied and its GDS merged with the ECO'd slice's
-   * - ``eco``
-     - ``base``, then all of the above in order
-
-``runs/release_1.3.sha256`` was written from the release build by
-``make base-sums``. The ECO reads the patched flow constraints, which equal
-1.3's. The settings of ``eco/`` must not be named like a layout stage's
-(``ECO_%``, ``SCAN_%``, ``VIEW_%`` and so on), since 1.3's stamps would take
-them in and run 1.3's stages again. Two things do make 1.3's steps run again
-without changing a result: the synthesis stamp holds the thread count, so a
-build with other than 8 threads synthesizes both levels again (the netlists
-come out the same), and the GDS merge goes by file dates, so a fresh clone
-writes 1.3's GDS again with only the date in its header changed.
+Release 1.4 was an ECO on release 1.3's routed slice. Its patches and
+scripts (``eco/``, ``signoff/hsw_slice_eco.toml``,
+``signoff/hsw_top_eco.toml``, ``designs/*_eco.json`` and
+``runs/release_1.3.sha256``) stay in the tree, but no target of this
+Makefile includes them and CI does not run them. They run at commit
+``3666608`` (release 1.4), where ``make signoff`` builds release 1.3 from its
+RTL, compares it with the checksums, makes the ECO and signs off both levels
+of 1.4, and where ``make base``, ``eco``, ``eco-equiv-case`` and
+``own-checks-eco`` are described in this file. From release 1.5 ``rtl/``
+holds the whole RTL and both levels are laid out from it.
 
 Tests and checks
 ----------------
 
 ``make ci`` is the test command, and CI runs it on a clean clone
-(``.ci/run``). It patches the 1.4 sources and runs sign-off's lock, design,
-bench, coverage and mutant checks on the top and the lock, design and bench
-checks on the slice, for release 1.4 and for release 1.3. It then
+(``.ci/run``). It runs sign-off's lock, design, bench, coverage and mutant
+checks on the top and the lock, design and bench checks on the slice. It then
 takes the slice through placement, whose stages stop on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an open
 supply, and runs its equivalence proof and the floorplan and scan check. Last
 come sign-off's early constraint and tap checks on the placed slice and on the
 top's synthesized netlist. CI does not route.
 
-``make signoff`` runs outside CI. It builds and checks 1.3 (``make base``),
-makes the ECO (``make eco``), signs off the 1.4 slice and then the 1.4 top
-with ``signoff run --record`` on ``signoff/hsw_slice_eco.toml`` and
-``signoff/hsw_top_eco.toml``, and runs the own checks on the 1.4 build
-(``make own-checks-eco``). Every step runs even after one fails, and the
-target fails at the end if any did. Only sign-off's SIGNOFF PASS signs a level
-off. ``make signoff-1.3`` signs off the 1.3 build as it was done for that
-release.
-
-``make own-checks-eco`` runs ``base-check-case`` and the list below with
-every input that is a layout result taken from ``build/eco/``, the checks that
-read the RTL, bench or constraints taken from the patched copy, sign-off's
-power runs of the ``_eco`` configurations as the functional load, and every
-work folder in ``build/eco/checks/``. The top's scan chains are those of
-1.3.
+``make signoff`` runs outside CI. It lays out both levels (``make final gds
+LEVEL=hsw_top``, which lays out the slice first), signs off the slice and
+then the top with ``signoff run --record`` on ``signoff/hsw_slice.toml`` and
+``signoff/hsw_top.toml``, and runs the own checks on the same build (``make
+own-checks``). Every step runs even after one fails, and the target fails at
+the end if any did. Only sign-off's SIGNOFF PASS signs a level off.
 
 ``make own-checks`` runs the project's own checks of the routed block, each
 also once on a bad input that it must reject:
@@ -242,17 +198,9 @@ test protocol, and a manifest with checksums and the commit.
 committed constraints, and ``make handoff-cases`` runs each hand-off check
 once on a bad input. ``doc/integration.rst`` describes the views.
 
-These targets deliver and check release 1.4, from ``build/eco/`` into
-``build/eco/handoff/``, with the patched constraints. The top's timing views
-and abstract are written there, since the ECO does not make them. ``make
-handoff`` also requires the delivered slice to hold as many flip-flops more
-than 1.3's as the 1.4 RTL's synthesis adds, and ``handoff-cases`` shows that
-requirement failing on the 1.3 slice. ``make handoff-1.3``,
-``handoff-check-1.3`` and ``handoff-cases-1.3`` deliver and check release 1.3
-from the 1.3 build into ``build/handoff/``.
-
 Earlier releases
 ----------------
 
 Releases 1.0 and 1.1 are rebuilt from their own commits, ``f55c295`` and
-``74cba32``, with the targets that those commits hold.
+``74cba32``, and release 1.4 from ``3666608``, with the targets that those
+commits hold.
