@@ -66,8 +66,10 @@ EQUIV_RUN = $(EQUIV) --config
 # simulation
 SIM = poppy
 
-# four-state simulation of one bench run: $(1) file list, $(2) plusargs
-SIM_RUN = $(SIM) sim -f $(1) --top hsw_tb --seed 1 $(2)
+# Four-state simulation of one bench run: $(1) file list, $(2) plusargs. poppy logs a failing
+# assertion and goes on, so the first error must end the run, or a run whose design assertions
+# fail would still print BENCH PASS.
+SIM_RUN = $(SIM) sim -f $(1) --top hsw_tb --seed 1 --stop-after-errors 1 $(2)
 
 # One run of an own check's bench: $(1) file list, $(2) top module, $(3) plusargs. The run itself
 # takes one thread; the build may take SIM_CHECK_BUILD_THREADS.
