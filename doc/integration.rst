@@ -17,8 +17,9 @@ byte to the working build (r21). Behaviour at the ports and the registers is
 in the interface document, and the reasons behind the figures are in the
 specification.
 
-These notes are for release 1.4, which corrects the lock rule (specification,
-section Clean measurements) by an ECO on release 1.3's slice layout. Nothing
+These notes are for release 1.4 (commit ``3666608``), which corrects the lock
+rule (specification, section Clean measurements) by an ECO on release 1.3's
+slice layout. Nothing
 changes at the pins: section Changes in release 1.4 lists what is new for the
 chip, with the figures of run r47. Release 1.3 is the 130 MHz speed grade:
 the core clock at 7.692 ns, with new layouts, timing views, constraints and

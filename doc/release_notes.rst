@@ -67,7 +67,10 @@ What changed:
 
 Figures come from run r47, SIGNOFF PASS on both levels with ``--record`` and
 the goals ``period_ns`` at most 7.692 and ``power_mw`` within the budget,
-and the own checks on the same build (``make own-checks-eco``).
+and the own checks on the same build (``make own-checks-eco``), and from
+``make signoff`` on a clean checkout of ``3666608`` (r49), which gave the same
+figures, with the release run and the hand-off on that build. Release 1.4 is
+commit ``3666608``; the commits after it change documents and records only.
 
 .. list-table::
    :header-rows: 1
@@ -129,14 +132,12 @@ Runs
      - SIGNOFF PASS with ``--record`` on both 1.4 levels, the own checks of 1.4 on the same build, and the bench's two span phases with sign-off's bench, coverage and mutant checks again (``runs/r47_signoff_1p4.rst``).
    * - r48
      - On r47's build: ``make handoff``, ``handoff-check`` and ``handoff-cases`` pass; ``signoff run --release`` passes on both levels (``runs/r47_signoff_1p4.rst``).
+   * - r49
+     - ``make signoff`` on a clean checkout of ``3666608``: passed with r47's figures; on its build the hand-off, its check and cases, and ``signoff run --release`` on both levels pass (``runs/r47_signoff_1p4.rst``).
 
 Known limitations and open items
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Not yet run for 1.4: ``make signoff`` once from a clean checkout. On r47's
-  build ``signoff run --release`` passed on both levels and ``make handoff``
-  and ``handoff-check`` passed (r48). Until the clean run passes, no commit is
-  named as release 1.4, and release 1.3 (``9299482``) is the released one.
 - Mutant survivors: in the top's draw, the ingress's frame-overwrite compare
   and the egress's ``read_seen[1]``, both in ``u_slice2``, which the own
   benches of ``make check-survivors`` catch; in the slice's, the collar's

@@ -542,6 +542,16 @@ Each run that decided something has a record beside this file.
      - --
      - --
      - --
+   * - r49
+     - ``3666608``
+     - both
+     - ``make signoff`` on a clean clone, then hand-off, its check and cases, and ``signoff run --release`` on both
+     - +0.314 slice, +1.248 top
+     - 0.000
+     - +0.072 slice, +0.040 top
+     - --
+     - 0
+     - SIGNOFF PASS on both, ``signoff.csv`` unchanged; own checks passed; release runs 31 and 32 checks, ``record`` 19 of 19; 3,539 s
 
 Records: ``r01_first_synthesis.rst`` (r01, r02), ``r03_placement.rst`` (r03),
 ``r04_bench_and_mutants.rst`` (r04, r05, r05b), ``r06_slice_routed.rst``
@@ -553,7 +563,7 @@ r33), ``r34_hold_cells_1p2.rst`` (r34, with ``r34_port_hold.tcl``, which writes 
 paths), ``r35_hold_cells_fix.rst`` (r35), ``r36_signoff_1p2p1.rst`` (r36), ``r37_clean_signoff.rst`` (r37 to
 r39), ``r40_survivor_benches.rst`` (r40), ``r41_trial_130.rst`` (r41, with ``r41_trial_paths.tcl``,
 which lists its path groups), ``r42_signoff_1p3.rst`` (r42 to r45), ``r46_eco_lock_rule.rst`` (r46) and
-``r47_signoff_1p4.rst`` (r47, r48). ``signoff.csv`` holds
+``r47_signoff_1p4.rst`` (r47 to r49). ``signoff.csv`` holds
 the figures of r42 for both levels of 1.3 (rows ``hsw_slice`` and ``hsw_top``; those of 1.2.1's r36 are in
 its commit ``b3fd1b7``) and of r47 for both levels of 1.4
 (rows ``hsw_slice_eco`` and ``hsw_top_eco``, in place of release 1.1's rows of r24), written by ``signoff run ... --record``, against which

@@ -170,3 +170,32 @@ of setup uncertainty in every mode, and its release check counts the 15 new
 flops of the ECO'd slice. ``make signoff`` from a clean checkout was not run
 for 1.4: it takes about two hours here, and the session's time did not allow
 it after r47.
+
+r49: make signoff from a clean checkout of 3666608
+---------------------------------------------------
+
+A clean clone of ``3666608``, with an empty ``build/`` and ``HOME``, ran
+``make signoff`` in 59 minutes (21:54 to 22:53 UTC), then ``make handoff``,
+``handoff-check`` and ``handoff-cases`` and ``signoff run --release`` on both
+levels, all on that build:
+
+::
+
+   hsw_slice/final.def: OK   hsw_slice/final.v: OK   hsw_top/final.def: OK   hsw_top/final.v: OK   (make base-check)
+   SIGNOFF PASS hsw_slice_eco: 30 passed; not applicable: rebuilt, levels, faults, record   (--record)
+   SIGNOFF PASS hsw_top_eco: 31 passed; not applicable: rebuilt, faults, record   (--record)
+   own checks of release 1.4 passed
+   make signoff passed
+   release 1.4: build/eco/handoff/hsw_slice/hsw_slice.v holds 2725 flip-flops, release 1.3's 2710 and the 15 of the ECO
+   handoff-check: PASS
+   SIGNOFF PASS hsw_slice_eco: 31 passed; not applicable: rebuilt, levels, faults   (--release, record 19 of 19)
+   SIGNOFF PASS hsw_top_eco: 32 passed; not applicable: rebuilt, faults   (--release, record 19 of 19)
+
+``--record`` wrote ``runs/signoff.csv`` again with every figure as r47 had
+recorded it (``git diff`` empty): slice setup +0.314 ns, hold +0.072 ns,
+25.359 mW, 300,185 um2; top setup +1.248 ns, hold +0.040 ns, 105.159 mW. The
+own checks' flat timing gives the README's figures again: setup +0.310 ns in
+func and capture at slow, +4.418 ns in shift, hold +0.055 ns at fast and
++0.202 ns at slow, insertion 1.609 to 2.227 ns and skew 0.618 ns at slow.
+Release 1.4 is therefore commit ``3666608``; the commits after it change
+documents and records only.

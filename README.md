@@ -19,22 +19,20 @@ applies it (`doc/specification.rst`, section Clean measurements). It is a
 functional ECO on release 1.3's signed-off slice layout at 130 MHz, with 1.3's
 outline, pins, abstract, top layout and targets kept. `rtl/`, `tb/`,
 `model/`, `constraints/` and `flow/` still build release 1.3; the 1.4
-changes are the patches and the ECO script in `eco/`. Both levels of 1.4 are signed off on the
-working build: `signoff run` ends in SIGNOFF PASS on `hsw_slice_eco` and
-`hsw_top_eco` with `--record`, with the goals `period_ns` at most 7.692 and
-`power_mw` within the budget, and the own checks pass on the same build
-(r47). On that build `signoff run --release` passes on both levels and the
-hand-off passes its check (r48). `make signoff` from a clean checkout has not
-been run for 1.4 yet, so no commit is named as release 1.4, and release 1.3
-(commit `9299482`) stays the released one. `signoff/pending`
-is empty.
+changes are the patches and the ECO script in `eco/`. Release 1.4 is commit
+`3666608`. `make signoff` from a clean checkout of it passed (r49): SIGNOFF
+PASS on `hsw_slice_eco` and `hsw_top_eco` with `--record`, with the goals
+`period_ns` at most 7.692 and `power_mw` within the budget and every figure
+as recorded in r47, and the own checks on the same build. On that build
+`signoff run --release` passes on both levels and the hand-off passes its
+check. `signoff/pending` is empty.
 
 Release 1.3 (the 130 MHz speed grade) is commit `9299482` (runs r42 to r45),
 release 1.2.1 commit `b3fd1b7`, release 1.2 commit `e7d4a39`, release 1.1
 commit `74cba32` and release 1.0 commit `f55c295`; each rebuilds from its own
 commit. Figures name the runs in `runs/README.rst`.
 
-Open, and listed in the release notes: the 1.4 release steps above; three
+Open, and listed in the release notes: three
 mutants that sign-off's draws leave alive and own benches catch (the top's
 ingress overwrite compare and egress read mask in `u_slice2`, the slice's
 BIST fail flag); no bench run of a branch that returns between a switch away
