@@ -74,16 +74,27 @@ module hsw_sram_512x16 (
   // Datasheet rule on BIST_EN, which the macro's timing model leaves untimed: no access at the
   // last edge with the old value and the first edge with the new one, and no functional access in
   // BIST mode. We write them as plain Boolean properties, which read_slang takes too. They are
-  // never disabled, since the rule also holds across a core reset: the enables are reset
-  // asynchronously, and BIST_EN's register has no reset and falls at a later clock edge. A
-  // four-state simulator has no past value at the first edge, and BIST_EN is unknown until the
-  // first edges in reset, so an unknown past skips those edges.
+  // never disabled by the core reset, since the rule also holds across it: the enables are reset
+  // asynchronously, and BIST_EN's register has no reset and falls at a later clock edge.
   logic any_men;
 
   assign any_men = a_men_gated | b_men_gated | bist_a_men_gated | bist_b_men_gated;
 
-  bist_en_quiet_before: assert property (@(posedge clk) $isunknown($past(bist_en)) || (bist_en == $past(bist_en)) || !$past(any_men));
-  bist_en_quiet_after: assert property (@(posedge clk) $isunknown($past(bist_en)) || (bist_en == $past(bist_en)) || !any_men);
-  bist_functional_off: assert property (@(posedge clk) !(bist_en && (a_men_gated || b_men_gated)));
+  // The rule is checked from the first edge at which the macro is idle with BIST_EN low, as after
+  // every reset. Before it, a simulation that starts from random values drives the pins from
+  // registers that no reset edge has reached yet. The flag drives nothing but the properties.
+  logic rule_armed;
+
+  initial rule_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!bist_en && !any_men) begin
+      rule_armed <= 1'b1;
+    end
+  end
+
+  bist_en_quiet_before: assert property (@(posedge clk) !rule_armed || (bist_en == $past(bist_en)) || !$past(any_men));
+  bist_en_quiet_after: assert property (@(posedge clk) !rule_armed || (bist_en == $past(bist_en)) || !any_men);
+  bist_functional_off: assert property (@(posedge clk) !rule_armed || !(bist_en && (a_men_gated || b_men_gated)));
 
 endmodule
