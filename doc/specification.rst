@@ -1171,3 +1171,14 @@ A measurement now locks only on words that both branches delivered, with no
 outage between its frame start and the one that applies it. Ports, pins,
 latencies, ``LAGS`` and the throughput are unchanged. The change is an ECO on
 release 1.3's routed slice (run r46), signed off in run r47.
+
+Release 1.5 mends seven faults of 1.4 seen at the ports: a one-word fragment
+hid the next frame start codeword, a restart could send a frame twice or miss
+one by a cycle, a selected branch that came back in mid-frame lost codewords
+or jumped frames, a core reset lowered ``BIST_EN`` against the macro's rule, a
+``presetn`` in a configuration transfer wrote reset values, a core reset
+cleared the snapshot registers under an APB read, and the TAP updated on the
+wrong edge. The rules above (sections Ingress, Read side, Selection, Clean
+measurements, Cycle rules, Lock state, Resets, Configuration transfer,
+Counters and snapshot) are those of 1.5. Ports, pins, latencies, ``LAGS`` and
+the throughput are unchanged, and both levels were laid out anew (run r50).

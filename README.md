@@ -12,33 +12,39 @@ staggered scan shift and at-speed capture.
 
 <img src="runs/hsw_top_routed.png" alt="hsw_top routed: four slices stacked south to north over the top region" width="240">
 
-This is release 1.4 (`doc/release_notes.rst`), which corrects the lock rule:
-a branch locks only on a header window of words that both branches
-delivered, with no outage between the window's frame start and the one that
-applies it (`doc/specification.rst`, section Clean measurements). It is a
-functional ECO on release 1.3's signed-off slice layout at 130 MHz, with 1.3's
-outline, pins, abstract, top layout and targets kept. `rtl/`, `tb/`,
-`model/`, `constraints/` and `flow/` still build release 1.3; the 1.4
-changes are the patches and the ECO script in `eco/`. Release 1.4 is commit
-`3666608`. `make signoff` from a clean checkout of it passed (r49): SIGNOFF
-PASS on `hsw_slice_eco` and `hsw_top_eco` with `--record`, with the goals
-`period_ns` at most 7.692 and `power_mw` within the budget and every figure
-as recorded in r47, and the own checks on the same build. On that build
-`signoff run --release` passes on both levels and the hand-off passes its
-check. `signoff/pending` is empty.
+This is release 1.5 (`doc/release_notes.rst`), which mends seven faults of
+release 1.4 seen at the ports: a one-word codeword fragment hid the next frame
+start codeword, a restart could send a frame twice or miss one by a cycle, a
+selected branch that came back in mid-frame lost codewords, a core reset
+lowered `BIST_EN` against the macro's rule, `presetn` in a configuration
+transfer wrote reset values into slice 0, a core reset cleared the snapshot
+registers under an APB read, and the TAP updated on the rising edge.
+`rtl/` holds the whole RTL of 1.5, and both levels are laid out anew from it
+with release 1.4's flow, outline, pins and constraints, because the ECO
+script can't change resets, clock edges or the FIFO's width. Both levels are
+signed off on the working build: `signoff run` ends in SIGNOFF PASS on
+`hsw_slice` and `hsw_top` with `--record`, with the goals `period_ns` at most
+7.692 and `power_mw` within the budget, and the own checks pass on the same
+build (r50). `make signoff` from a clean checkout, the release run and the
+hand-off have not been run for 1.5, so release 1.4 (commit `3666608`) stays
+the released one. `signoff/pending` is empty.
 
-Release 1.3 (the 130 MHz speed grade) is commit `9299482` (runs r42 to r45),
-release 1.2.1 commit `b3fd1b7`, release 1.2 commit `e7d4a39`, release 1.1
-commit `74cba32` and release 1.0 commit `f55c295`; each rebuilds from its own
-commit. Figures name the runs in `runs/README.rst`.
+Release 1.4 is commit `3666608` (runs r46 to r49), release 1.3 commit
+`9299482`, release 1.2.1 commit `b3fd1b7`, release 1.2 commit `e7d4a39`,
+release 1.1 commit `74cba32` and release 1.0 commit `f55c295`; each rebuilds
+from its own commit. Release 1.4's ECO patches and scripts stay in `eco/`
+(with `signoff/*_eco.toml` and `designs/*_eco.json`), outside the build and
+CI, and run at `3666608`. Figures name the runs in `runs/README.rst`.
 
-Open, and listed in the release notes: three
-mutants that sign-off's draws leave alive and own benches catch (the top's
-ingress overwrite compare and egress read mask in `u_slice2`, the slice's
-BIST fail flag); no bench run of a branch that returns between a switch away
-from it and the next frame start; no crosstalk analysis of the clock
-controller's mux select; no density fill in the delivered GDS; and no test
-pattern generation.
+Open, and listed in the release notes: the 1.5 release steps above; three
+mutants that sign-off's draws leave alive (the top's ingress overwrite compare
+in `u_slice2`, which an own bench catches, and the selector's
+`codeword_read` set on any advance in `u_slice3`, which no bench catches yet;
+the slice's BIST fail flag, which the BIST retest catches); no bench run of a
+branch that is switched away from while it is stopped and whose other branch
+then stops (review row F2); no crosstalk analysis of the clock controller's
+mux select; no density fill in the delivered GDS; and no test pattern
+generation.
 
 | target (specification) | measured | run |
 |---|---|---|
@@ -61,16 +67,14 @@ pattern generation.
 | bench, twelve runs; coverage at least 90% | all pass at 7.692 ns; top 99.897% of lines, 99.746% of branches | r47 |
 | mutants: 26 of 30, 14 of 20 in control | top 28 of 30 and 20 of 20; slice 29 of 30 and 20 of 20 (bench of `095dd4b`) | r47 |
 
-RTL freeze: the RTL in `rtl/` is frozen from commit `71a1740`, release
-1.2's, and builds release 1.3. Release 1.4 changes it only by
-`eco/rtl.patch` (the lock rule, 15 flops and their logic in the correlator
-and the read side, no port), which `make eco-sources` applies to a copy, and
-the layout follows by the ECO script on 1.3's routed slice (r46). Release
-1.3 changed no RTL: the trial at 7.692 ns (record r41) met every path group
-once the block was laid out for the new period. 1.2 changed release 1.1's
-RTL only by the clock gates (power record r28); the clock-gating section of
-`doc/specification.rst` says which registers, which enable and why the
-outcome is unchanged.
+RTL freeze: the RTL was frozen from commit `71a1740`, release 1.2's, and
+built release 1.3 unchanged. Release 1.4 changed it only by `eco/rtl.patch`
+(the lock rule, 15 flops, no port), made as an ECO on 1.3's routed slice
+(r46). Release 1.5 holds 1.4's change and its own mends in `rtl/` (items in
+`doc/release_notes.rst`, no port changed), and both levels were laid out anew
+(r50). 1.2 changed release 1.1's RTL only by the clock gates (power record
+r28); the clock-gating section of `doc/specification.rst` says which
+registers, which enable and why the outcome is unchanged.
 
 ## Using it
 
@@ -78,12 +82,9 @@ The test command, which CI runs on a clean clone:
 
     make ci
 
-`make signoff` runs outside CI: it lays out both levels of release 1.3 from
-the RTL and compares them with the release's checksums, makes release 1.4's
-ECO on them, signs off the 1.4 slice and then the 1.4 top, and runs the
-project's own checks on that build (`make signoff-1.3` signs off 1.3).
-`make handoff LEVEL=hsw_top` gathers the views of release 1.4 for chip
-integration.
+`make signoff` runs outside CI: it lays out both levels from `rtl/`, signs
+off the slice and then the top, and runs the project's own checks on that
+build. `make handoff LEVEL=hsw_top` gathers the views for chip integration.
 `doc/building.rst` describes every target of the flow, the checks and the
 hand-off.
 
