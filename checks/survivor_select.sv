@@ -1,5 +1,6 @@
 `timescale 1ns/1ps
-// hsw_top with both branches of every carrier lost and one of them coming back, through the ports.
+// hsw_top with both branches of every carrier lost and one of them coming back, through the ports,
+// and one slice's fill target raised after its restart.
 module survivor_select;
 
   import hsw_pkg::*;
@@ -12,6 +13,17 @@ module survivor_select;
   localparam bit [15:0] ALIGN_WORD = 16'hB5C3;
   localparam int READY_LIMIT = 20000;
   localparam int MSE = 500;
+
+  // The streams stall after the word that makes RETURN_FRAME's start T words old, and slice
+  // RAISED_CARRIER gets a new T in the stall. The stall stays below SILENCE (64 cycles), so that
+  // no branch stops in it.
+  localparam int RAISED_CARRIER = 3;
+  localparam int RAISED_TARGET = 412;
+  localparam int STALL_LIMIT = 48;
+
+  // The first word of a restart frame leaves a few words after the fill has passed T: the port
+  // registers, the pointer and the four cycles to fr_data.
+  localparam int START_SLACK = 16;
 
   // Codeword lengths. A stopped main keeps T = 328 words, so its read side rests at offset 328
   // of its last frame: a codeword start in carriers 0 and 2, and 72 words into the codeword at
@@ -149,6 +161,8 @@ module survivor_select;
   // LOST_FRAME on and main from STOP_FRAME on, both at a frame start. At RETURN_FRAME main comes
   // back on carriers 0 and 1 and diversity on carriers 2 and 3.
   bit       stream_on;
+  bit       stalled;
+  bit       stall_done;
   bit [1:0] on[4];
   int       frame;
   int       offset;
@@ -164,7 +178,7 @@ module survivor_select;
     dm_cw_start = '0;
     dm_cw_end = '0;
     dm_cw_pass = '0;
-    if (stream_on && frame < END_FRAME) begin
+    if (stream_on && !stalled && frame < END_FRAME) begin
       if (offset == 0)
         for (int c = 0; c < 4; c++) begin
           if (frame == 0)
@@ -194,6 +208,10 @@ module survivor_select;
       if (offset == FRAME_WORDS) begin
         offset = 0;
         frame++;
+      end
+      if (frame == RETURN_FRAME && offset == int'(DEF_FILL_TARGET) && !stall_done) begin
+        stalled = 1;
+        stall_done = 1;
       end
     end
   end
@@ -245,6 +263,10 @@ module survivor_select;
   int        pause[4];
   int        pause_words[4];
   codeword_t pause_codeword[4];
+  int        return_words_in[4];
+  int        return_pause[4];
+  int        return_pause_words[4];
+  codeword_t return_pause_codeword[4];
 
   always @(negedge clk)
     for (int c = 0; c < 4; c++) begin
@@ -271,8 +293,10 @@ module survivor_select;
           continue;
         end
         if (e.frame >= RETURN_FRAME) begin
-          if (sent_after_return[c] == 0)
+          if (sent_after_return[c] == 0) begin
             restart_cycle[c] = cycle;
+            return_words_in[c] = (frame - RETURN_FRAME) * FRAME_WORDS + offset;
+          end
           sent_after_return[c]++;
         end else begin
           last_before[c] = e;
@@ -297,6 +321,11 @@ module survivor_select;
           pause[c] = int'(cycle - last_word_cycle[c] - 1);
           pause_words[c] = done;
           pause_codeword[c] = current[c];
+        end
+        if (current[c].frame >= RETURN_FRAME && cycle - last_word_cycle[c] - 1 > return_pause[c]) begin
+          return_pause[c] = int'(cycle - last_word_cycle[c] - 1);
+          return_pause_words[c] = done;
+          return_pause_codeword[c] = current[c];
         end
         words_left[c]--;
       end
@@ -337,6 +366,28 @@ module survivor_select;
         $finish;
       end
     end
+  endtask
+
+  // New T for one slice while the streams stall, written and carried to the slice before the stall
+  // ends
+  task automatic raise_target();
+    bit [31:0] value;
+    bit [31:0] status = 32'h2;
+    bit err;
+    longint start = cycle;
+    apb_access(1, 12'(12'h104 + 12'h40 * RAISED_CARRIER), 32'(RAISED_TARGET), value, err);
+    if (err)
+      problem($sformatf("FILL_TARGET write to slice %0d answered with pslverr", RAISED_CARRIER));
+    while (status[1])
+      apb_access(0, 12'h004, '0, status, err);
+    repeat (4) @(posedge clk);
+    if (cycle - start > STALL_LIMIT)
+      problem($sformatf("stimulus: the FILL_TARGET write took %0d cycles of the stall, more than %0d",
+                        cycle - start, STALL_LIMIT));
+    $display("SURVIVOR SELECT fill target: slice %0d's FILL_TARGET raised to %0d in a %0d-cycle stall of the streams after frame %0d's word %0d",
+             RAISED_CARRIER, RAISED_TARGET, cycle - start, RETURN_FRAME, int'(DEF_FILL_TARGET) - 1);
+    #1;
+    stalled = 0;
   endtask
 
   task automatic wait_stream(input int until_frame, input int until_offset);
@@ -412,6 +463,14 @@ module survivor_select;
     // of RETURN_FRAME once that start is T words old: main again on carriers 0 and 1, diversity on
     // 2 and 3, which counts as a switch.
     step = "restart";
+
+    // The streams stall right after that word, so every slice has restarted and reads nothing
+    // until they go on. A T written now must hold for the restart frame, because no codeword
+    // has been taken since the restart.
+    wait (stalled);
+    step = "fill target";
+    raise_target();
+    step = "restart";
     wait_stream(RETURN_FRAME + 2, FRAME_WORDS - REST + 100);
     for (int c = 0; c < 4; c++)
       if (!broken[c] && sent_after_return[c] < return_codewords[c])
@@ -427,6 +486,26 @@ module survivor_select;
                                   : $sformatf("%0d words into %s, which paused %0d cycles", pause_words[c],
                                               name_of(word(c, pause_codeword[c].frame, pause_codeword[c].pos)), pause[c]),
                  branch_name(returning(c)), RETURN_FRAME, restart_cycle[c]);
+
+    // The restart frame's first word leaves once the fill has passed the slice's T, and from
+    // then on the read side keeps pace with the stream, so no codeword pauses.
+    step = "fill target";
+    for (int c = 0; c < 4; c++) begin
+      automatic int target = c == RAISED_CARRIER ? RAISED_TARGET : int'(DEF_FILL_TARGET);
+      automatic int earlier = problems;
+      if (broken[c] || sent_after_return[c] == 0)
+        continue;
+      if (return_words_in[c] <= target || return_words_in[c] > target + START_SLACK)
+        problem($sformatf("carrier %0d sent frame %0d's start with %0d words of the frame in, expected %0d to %0d at T = %0d",
+                          c, RETURN_FRAME, return_words_in[c], target + 1, target + START_SLACK, target));
+      if (return_pause[c] != 0)
+        problem($sformatf("carrier %0d paused %0d cycles after word %0d of %s", c, return_pause[c],
+                          return_pause_words[c],
+                          name_of(word(c, return_pause_codeword[c].frame, return_pause_codeword[c].pos))));
+      if (problems == earlier)
+        $display("SURVIVOR SELECT carrier %0d: T %0d, frame %0d's start left with %0d words of the frame in, no pause inside a codeword since",
+                 c, target, RETURN_FRAME, return_words_in[c]);
+    end
 
     if (problems == 0)
       $display("SURVIVOR SELECT PASS");

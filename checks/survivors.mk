@@ -1,4 +1,4 @@
-# Own benches for the mutants that sign-off's bench leaves alive, two of the top and one of the
+# Own benches for the mutants that sign-off's bench leaves alive, three of the top and one of the
 # slice, on the RTL and on a copy of rtl/ with each mutant patched in.
 
 SURVIVORS := $(BUILD)/checks/survivors
@@ -39,6 +39,12 @@ check-survivors: $(SURVIVORS_INPUTS)
 	test $$(grep -c "^SURVIVOR SELECT carrier [13]: main stopped 72 words into frame 5 offset 256, which paused " $(SURVIVORS)/rtl/select.log) -eq 2
 	test $$(grep -c "^SURVIVOR SELECT carrier [01]: .*, main restarted at frame 8's start " $(SURVIVORS)/rtl/select.log) -eq 2
 	test $$(grep -c "^SURVIVOR SELECT carrier [23]: .*, diversity restarted at frame 8's start " $(SURVIVORS)/rtl/select.log) -eq 2
+	grep -q "^SURVIVOR SELECT fill target: slice 3's FILL_TARGET raised to 412 in a [0-9]*-cycle stall of the streams after frame 8's word 327$$" \
+	  $(SURVIVORS)/rtl/select.log
+	test $$(grep -c "^SURVIVOR SELECT carrier [012]: T 328, frame 8's start left with [0-9]* words of the frame in, no pause inside a codeword since$$" \
+	  $(SURVIVORS)/rtl/select.log) -eq 3
+	grep -q "^SURVIVOR SELECT carrier 3: T 412, frame 8's start left with [0-9]* words of the frame in, no pause inside a codeword since$$" \
+	  $(SURVIVORS)/rtl/select.log
 	grep -q "^SURVIVOR SELECT PASS$$" $(SURVIVORS)/rtl/select.log
 	grep -h "^SURVIVOR" $(SURVIVORS)/rtl/ingress.log $(SURVIVORS)/rtl/egress.log $(SURVIVORS)/rtl/select.log
 
@@ -47,9 +53,12 @@ check-survivors: $(SURVIVORS_INPUTS)
 # the window in which diversity was lost, on the lock taken when it comes back, and on the codeword
 # that the framer gets. The select bench must pass both status checks before main stops and then
 # fail on every carrier: main's old codewords sent where main comes back, no restart onto diversity
-# where diversity does, so that slice's selection and switch count.
+# where diversity does, so that slice's selection and switch count. With codeword_read set in the
+# cycle after a restart, slice 3 must miss the FILL_TARGET written after its restart, so it sends
+# the first two words of the restart frame at the old T and pauses inside that codeword, and
+# nothing else may fail.
 check-survivors-case: $(SURVIVORS_INPUTS) tests/cases/survivor_frame_overwrite.patch tests/cases/survivor_read_seen.patch \
-  tests/cases/survivor_restart_wait.patch
+  tests/cases/survivor_restart_wait.patch tests/cases/survivor_codeword_read.patch
 	$(call survivors_copy,$(SURVIVORS)/frame_overwrite,tests/cases/survivor_frame_overwrite.patch)
 	$(call survivors_run,$(SURVIVORS)/frame_overwrite,ingress,survivor_ingress)
 	if grep -q "^SURVIVOR INGRESS PASS$$" $(SURVIVORS)/frame_overwrite/ingress.log; then \
@@ -84,6 +93,17 @@ check-survivors-case: $(SURVIVORS_INPUTS) tests/cases/survivor_frame_overwrite.p
 	test $$(grep -c "^SURVIVOR SELECT FAIL restart: slice [23] SWITCHES 0, expected 1 " $(SURVIVORS)/restart_wait/select.log) -eq 2
 	grep -qx "SURVIVOR SELECT FAIL: 8 problems" $(SURVIVORS)/restart_wait/select.log
 	grep "^SURVIVOR SELECT FAIL" $(SURVIVORS)/restart_wait/select.log
+	$(call survivors_copy,$(SURVIVORS)/codeword_read,tests/cases/survivor_codeword_read.patch)
+	$(call survivors_run,$(SURVIVORS)/codeword_read,select,survivor_select)
+	if grep -q "^SURVIVOR SELECT PASS$$" $(SURVIVORS)/codeword_read/select.log; then \
+	  echo "the select bench passed a codeword_read that is set in the cycle after a restart"; exit 1; fi
+	! grep "^SURVIVOR SELECT FAIL \(start\|in step\|diversity lost\|restart\|fill target: stimulus\)" $(SURVIVORS)/codeword_read/select.log
+	grep -q "^SURVIVOR SELECT FAIL fill target: carrier 3 sent frame 8's start with 3[0-9][0-9] words of the frame in, expected 413 to 428 at T = 412 " \
+	  $(SURVIVORS)/codeword_read/select.log
+	grep -q "^SURVIVOR SELECT FAIL fill target: carrier 3 paused [0-9]* cycles after word 2 of frame 8's start " \
+	  $(SURVIVORS)/codeword_read/select.log
+	grep -qx "SURVIVOR SELECT FAIL: 2 problems" $(SURVIVORS)/codeword_read/select.log
+	grep "^SURVIVOR SELECT FAIL" $(SURVIVORS)/codeword_read/select.log
 
 # $(1) folder, $(2) folder that holds rtl/
 define survivors_files
