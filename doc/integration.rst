@@ -17,11 +17,14 @@ byte to the working build (r21). Behaviour at the ports and the registers is
 in the interface document, and the reasons behind the figures are in the
 specification.
 
-These notes are for release 1.4 (commit ``3666608``), which corrects the lock
-rule (specification, section Clean measurements) by an ECO on release 1.3's
-slice layout. Nothing
-changes at the pins: section Changes in release 1.4 lists what is new for the
-chip, with the figures of run r47. Release 1.3 is the 130 MHz speed grade:
+These notes are for release 1.5, which mends seven faults of release 1.4
+seen at the ports, with both levels laid out anew and nothing changed at the
+pins: section Changes in release 1.5 lists what is new for the chip, with the
+figures of run r50. Release 1.5 is signed off on the working build and not
+yet released; release 1.4 (commit ``3666608``) corrects the lock rule
+(specification, section Clean measurements) by an ECO on release 1.3's slice
+layout, and section Changes in release 1.4 lists what it changed, with the
+figures of run r47. Release 1.3 is the 130 MHz speed grade:
 the core clock at 7.692 ns, with new layouts, timing views, constraints and
 power figures, and nothing changed at the pins. Section Changes in release
 1.3 lists what it changed, with the figures of run r42. Release 1.2.1 changed the layout
@@ -802,6 +805,55 @@ The hand-off of release 1.2 is written by ``make handoff LEVEL=hsw_top`` into
 with the committed constraints in all nine sessions of each level. With the
 delivered parasitics the slice's worst setup at slow is +0.420 ns and its
 worst hold at fast +0.053 ns, and the top's +1.705 ns and +0.054 ns.
+
+Changes in release 1.5
+----------------------
+
+Release 1.5 changes behaviour in corner cases, and nothing at the pins
+(release notes, Release 1.5). For the chip this means:
+
+- A carrier whose selected branch stops and comes back in mid-frame keeps
+  its output whole when the other branch is aligned: the selected branch's
+  codewords up to the gap go out, and the other branch takes over at the
+  first codeword that the selected one lacks.
+- A restart never sends a codeword twice, and it takes a frame start that
+  becomes ``T`` words old in the first idle cycle.
+- A core reset during a memory BIST run keeps the macros' ``BIST_EN`` rule;
+  ``BIST_EN`` falls at the second ``clk`` edge in the reset.
+- ``presetn`` during a configuration transfer no longer writes reset values
+  into slice 0.
+- After a core reset alone, ``SLICE_STATUS``, ``ERR_*`` and ``SWITCHES`` read
+  the last snapshot taken before it; after ``presetn`` they read 0 until the
+  next snapshot.
+- A BIST start from the TAP takes effect at the falling edge of ``tck`` in
+  Update-DR, so it also starts when the tester stops ``tck`` low there. The
+  instruction is updated at the falling edge in Update-IR.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 62 12
+
+   * - item
+     - release 1.5
+     - run
+   * - ports, pins, outline, abstract
+     - unchanged (``make check-abstract`` passes on the 1.5 DEFs)
+     - r50
+   * - layouts
+     - both levels laid out anew from ``rtl/`` with 1.4's flow, floorplan, pins and constraints; slice 14,409 cells at synthesis, 303,919 um2 of cell area, 54.05% utilization
+     - r50
+   * - timing
+     - slice +0.332 ns setup at slow and +0.063 ns hold at fast; the top with the slices' views +1.238 ns and +0.035 ns; FLATROW
+     - r50
+   * - power at the workload
+     - slice 25.51 mW, block 105.76 mW at 130 MHz (budget 27.7 and 119.6)
+     - r50
+   * - scan definitions
+     - new chains from the new layouts (``scan_chains.txt``); chain count, ports and the test protocol are unchanged
+     - r50
+   * - timing views and hand-off
+     - not yet written for 1.5 (``make handoff`` has not been run on the 1.5 build)
+     - --
 
 Changes in release 1.4
 ----------------------

@@ -1,6 +1,165 @@
 Starogard-HSW release notes
 ===========================
 
+Release 1.5
+-----------
+
+Release 1.5 mends seven faults of release 1.4 that were found at the ports
+of ``hsw_top`` with inputs that the interface allows. Three lost or repeated
+data:
+
+- A codeword of one word (a fragment cut by a stop) hid the frame start
+  codeword after it, because a passed descriptor left its FIFO one cycle
+  after the pointer had moved past its start. A descriptor now leaves at the
+  edge at which the pointer moves past it.
+- The restart took a frame start whose frame had already been sent (an age
+  that stopped at ``T`` when its branch stopped writing, or a trailing
+  branch's frame start that the selected branch had read), and it could not
+  fire in the first idle cycle. A frame start now qualifies only in the
+  cycle after a write made it exactly ``T`` words old, and only if it was
+  written after the last frame start that the read side read; the wait
+  begins, and the restart may fire, in the first idle cycle.
+- A selected branch that stopped and came back in mid-frame lost codewords
+  that the aligned other branch held, or made the output jump into the next
+  frame and back. The ingress now marks the descriptor after a gap, no
+  branch offers across it (the selected one only when the other is not
+  aligned), a crossing of a gap takes the lock away at once, and the
+  crossing, not the return, is the outage.
+
+Four broke a rule without losing data:
+
+- A core reset during a BIST run lowered ``BIST_EN`` in the cycle after an
+  edge at which a BIST port was enabled. ``BIST_EN`` and the controller's
+  ``bist_en`` now have no reset and fall at clock edges in the reset.
+- ``presetn`` during a configuration transfer made the clk side take a write
+  built from reset values (slice 0, ``CTRL`` = 0). The transfer registers and
+  the snapshot clear flag now have no reset, so a request that the clk side
+  has seen completes with its own values.
+- ``rst_n`` cleared the snapshot registers while an APB read of them could
+  still complete. Only a taken snapshot writes them now; they read 0 until a
+  snapshot after ``presetn``.
+- The TAP took the instruction and the BIST start at the rising edge that
+  leaves Update-IR and Update-DR. They are now taken at the falling edge in
+  those states, as IEEE 1149.1 asks, and their registers leave ``trst_n`` at
+  a rising edge through a reset synchronizer, so the release meets recovery
+  without a timing exception.
+
+The specification and the interface state the new rules (sections Ingress,
+Read side, Selection, Correlator and alignment, Clean measurements, Cycle
+rules, Lock state, Resets, Configuration transfer, Counters and snapshot,
+Memory BIST mode), and the design review has rows F1 to F6 for the restated
+rules. Ports, pins, outline, abstract, ``LAGS``, the fixed latencies and the
+throughput are unchanged.
+
+Both levels were laid out anew from ``rtl/``, which now holds the whole RTL
+of 1.5, with release 1.4's flow, floorplan, pins and constraints. An ECO on
+the routed databases could not make these changes: the ECO script derives
+changes of next-state logic only, while the mends remove the asynchronous
+reset of the top's 600 snapshot registers, its transfer registers,
+``BIST_EN`` and ``bist_en``, move five TAP registers to the falling edge of
+``tck`` behind a new reset synchronizer, widen each descriptor FIFO by a mark
+per slot, and change the pop and restart logic around the one-cycle pointer
+update, and the top has no
+change stage at all. Release 1.4's patches and ECO scripts stay in ``eco/``,
+outside the build and CI, and run at commit ``3666608``.
+
+What changed:
+
+- RTL: ``hsw_align`` (pop on the pointer's move, the crossing, lock and
+  outage), ``hsw_ingress`` (gap mark, ``frame_ripe``, ``frame_fresh``),
+  ``hsw_select`` (offers, the wait and the restart), ``hsw_slice`` (wiring),
+  ``hsw_bist_collar`` and ``hsw_mbist`` (``BIST_EN`` and ``bist_en`` without
+  reset), ``hsw_cfg_sync`` and ``hsw_apb_regs`` (transfer registers and
+  snapshot clear without reset, ``snapshot_taken``), ``hsw_counters``
+  (snapshot registers without reset), ``hsw_tap`` (falling-edge update) and
+  the SRAM wrapper's assertion comment.
+- Bench: run ``stops`` (phases ``fragment``, ``restart_repeat``,
+  ``restart_idle``, ``restart_stale``, ``return_lost``, ``return_jump``) with
+  a port ledger that checks every framer codeword against the branches'
+  deliveries; ``bist`` ends with phase ``bist_reset``, ``resets`` with phase
+  ``presetn_transfer``, ``apb`` reads with ``rst_n`` falling in the access,
+  ``bist`` starts a run with ``tck`` stopped in Update-DR; ``nolock`` is the
+  last phase of ``rule``, so the bench keeps twelve runs. Each item's test
+  fails on 1.4's RTL and passes on 1.5's (r50). The model follows the
+  restated rules.
+- Checks: the four-state bench runs end at the first error, so a failing
+  assertion fails the run; the lockstep check of the clock gates compares the
+  registers without reset only where they are defined.
+- Build: ``make signoff`` lays out both levels from ``rtl/`` and signs off
+  ``hsw_slice`` and ``hsw_top``; ``runs/signoff.csv`` holds 1.5's rows for
+  them in place of 1.3's.
+
+Figures come from run r50: SIGNOFF PASS with ``--record`` on both levels,
+with the goals ``period_ns`` at most 7.692 and ``power_mw`` within the
+budget, and the own checks on the same build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure (r50; 1.4's r47 in brackets)
+     - hsw_slice
+     - hsw_top
+   * - sign-off
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 30 checks
+   * - setup slack at slow, 7.692 ns
+     - +0.332 ns (+0.314)
+     - +1.238 ns (+1.248)
+   * - hold slack at fast
+     - +0.063 ns (+0.072)
+     - +0.035 ns (+0.040)
+   * - power at the workload at 130 MHz (goal)
+     - 25.51 mW (at most 27.7)
+     - 105.76 mW (at most 119.6)
+   * - cell area
+     - 303,919 um2 (300,185)
+     - 177,748 um2 (176,628)
+   * - mutants caught, control
+     - 29 of 30, 20 of 20
+     - 28 of 30, 20 of 20
+
+Runs
+~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - run
+     - what it gave
+   * - r50
+     - Both levels laid out anew from ``rtl/``, SIGNOFF PASS with ``--record`` on both, the own checks on the same build, and each item's test failing on 1.4's RTL and passing on 1.5's (``runs/r50_signoff_1p5.rst``).
+
+Known limitations and open items
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Not yet run for 1.5: ``make signoff`` from a clean checkout, ``signoff run
+  --release`` and the hand-off. Until they pass, release 1.4 (``3666608``)
+  is the released one.
+- Mutant survivors: in the top's draw, the ingress's frame-overwrite compare
+  in ``u_slice2``, which the own ingress bench catches, and the selector's
+  ``codeword_read`` set at the first advance after a restart in ``u_slice3``
+  which the own select bench catches with a ``FILL_TARGET`` raised between a restart and the first codeword; in the slice's, the collar's ``bist_fail[0]``, which the
+  own BIST retest catches.
+- No bench run places review row F2's sequence (a branch switched away from
+  while stopped, then the other branch stopping); the RTL clears the lock on
+  the level of the running flag.
+- The test of ``presetn`` in a transfer writes ``FILL_TARGET``'s default
+  value, so a lost or doubled transfer to slice 1 is not checked there, and
+  its offsets rest on the request's pclk edge as the RTL gives it. The half
+  of the TAP fault that concerns Update-IR does not show at the ports and has
+  no test. The test of ``rst_n`` in a BIST run rests on the SRAM wrapper's
+  own assertions.
+- ``mixed`` with ``+seed=9``, which is not among the bench's runs, fails in
+  the same way on 1.4's and 1.5's RTL (the switch count of one carrier is 7
+  where the model counts 8); it has not been looked into.
+- Carried from 1.3: the south-edge split errs on the safe side (review row
+  S7); the slice's gating checks are not among sign-off's five worst paths of
+  a group; no crosstalk analysis of the clock controller's mux select; no
+  density fill in the delivered GDS; no test pattern generation.
+
+
 Release 1.4
 -----------
 

@@ -552,6 +552,16 @@ Each run that decided something has a record beside this file.
      - --
      - 0
      - SIGNOFF PASS on both, ``signoff.csv`` unchanged; own checks passed; release runs 31 and 32 checks, ``record`` 19 of 19; 3,539 s
+   * - r50
+     - ``80d9896``
+     - both
+     - release 1.5 laid out anew from ``rtl/``; SIGNOFF PASS with ``--record`` on ``hsw_slice`` and ``hsw_top``; own checks; each item's test fails on 1.4's RTL and passes on 1.5's
+     - +0.332 slice, +1.238 top
+     - 0.000
+     - +0.063 slice, +0.035 top
+     - --
+     - 0
+     - 303,919 slice cells, 177,748 top cells; gate-level runs failed from seed 1 before the SRAM wrapper's properties waited for an idle macro
 
 Records: ``r01_first_synthesis.rst`` (r01, r02), ``r03_placement.rst`` (r03),
 ``r04_bench_and_mutants.rst`` (r04, r05, r05b), ``r06_slice_routed.rst``
@@ -563,15 +573,16 @@ r33), ``r34_hold_cells_1p2.rst`` (r34, with ``r34_port_hold.tcl``, which writes 
 paths), ``r35_hold_cells_fix.rst`` (r35), ``r36_signoff_1p2p1.rst`` (r36), ``r37_clean_signoff.rst`` (r37 to
 r39), ``r40_survivor_benches.rst`` (r40), ``r41_trial_130.rst`` (r41, with ``r41_trial_paths.tcl``,
 which lists its path groups), ``r42_signoff_1p3.rst`` (r42 to r45), ``r46_eco_lock_rule.rst`` (r46) and
-``r47_signoff_1p4.rst`` (r47 to r49). ``signoff.csv`` holds
-the figures of r42 for both levels of 1.3 (rows ``hsw_slice`` and ``hsw_top``; those of 1.2.1's r36 are in
-its commit ``b3fd1b7``) and of r47 for both levels of 1.4
+``r47_signoff_1p4.rst`` (r47 to r49) and ``r50_signoff_1p5.rst`` (r50). ``signoff.csv`` holds
+the figures of r50 for both levels of 1.5 (rows ``hsw_slice`` and ``hsw_top``, in place of 1.3's
+r42, which are in its commit ``9299482``) and of r47 for both levels of 1.4
 (rows ``hsw_slice_eco`` and ``hsw_top_eco``, in place of release 1.1's rows of r24), written by ``signoff run ... --record``, against which
 later runs are compared. ``hsw_slice_placed.png`` and ``hsw_top_placed.png`` come from ``make
 run-pictures`` of release 1.0's build; ``r20_routed.png`` is ``make routed-picture`` of r20's
 build, ``r30_routed.png`` and ``r30_slice_routed.png`` are ``make routed-picture`` of r30's
-build, ``r36_routed.png`` and ``r36_slice_routed.png`` of r36's, and ``hsw_top_routed.png``,
-``r42_routed.png`` and ``r42_slice_routed.png`` of r42's,
+build, ``r36_routed.png`` and ``r36_slice_routed.png`` of r36's, ``r42_routed.png`` and
+``r42_slice_routed.png`` of r42's, and ``hsw_top_routed.png``, ``r50_routed.png`` and
+``r50_slice_routed.png`` of r50's,
 each shrunk with ImageMagick; ``r23_eco_region.png`` was made by
 the ECO picture target of release 1.1, shrunk the same way, and ``r46_eco_region.png`` by ``make
 eco-picture LEVEL=hsw_slice`` of r46's build. ``release_1.3.sha256`` holds the checksums of r43's

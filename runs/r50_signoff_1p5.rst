@@ -120,10 +120,21 @@ restart logic. The top's timed endpoints fell from 17,416 to 15,559 with the
 registers whose asynchronous reset was taken off (the 600 snapshot
 registers, the transfer registers and the snapshot clear flag).
 
+The survivor in ``u_slice3.u_select.codeword_read`` is new: its mutant ends
+the window in which a written configuration value is taken after a restart
+at the first advance instead of the first codeword. The own select bench
+(``make check-survivors``) now raises slice 3's ``FILL_TARGET`` to 412 while
+the streams are held after the restart and before the first codeword, and
+the mutant's copy fails it (``check-survivors-case``):
+
+::
+
+   SURVIVOR SELECT FAIL fill target: carrier 3 sent frame 8's start with 336 words of the frame in, expected 413 to 428 at T = 412
+   SURVIVOR SELECT FAIL fill target: carrier 3 paused 84 cycles after word 2 of frame 8's start
+
+The restart-wait mutant's patch of that case no longer applied to the new
+selector and was moved onto the wait's new condition; the bench still fails
+on it with the same eight problems.
+
 Not run for 1.5: ``make signoff`` from a clean checkout, ``signoff run
---release``, ``make handoff`` and its check. The survivor in
-``u_slice3.u_select.codeword_read`` is new: its mutant ends the window in
-which a written configuration value is taken after a restart at the first
-advance instead of the first codeword, which a bench phase that writes
-``FILL_TARGET`` while a slice waits for its restart would show; that phase
-is not written yet.
+--release``, ``make handoff`` and its check.

@@ -1,21 +1,21 @@
 name,figure,value
-hsw_slice,bench_cycles,25075
-hsw_slice,bench_steady_from_ns,6427
-hsw_slice,bench_steady_to_ns,191035
+hsw_slice,bench_cycles,26138
+hsw_slice,bench_steady_from_ns,14611
+hsw_slice,bench_steady_to_ns,199219
 hsw_slice,bench_words_per_kcycle,1000
-hsw_slice,cell_area_um2,298688
+hsw_slice,cell_area_um2,303919
 hsw_slice,core_area_um2,889647
 hsw_slice,die_area_um2,938517
-hsw_slice,excepted_endpoints,11008
+hsw_slice,excepted_endpoints,11144
 hsw_slice,exceptions,20
-hsw_slice,hold_slack_ns,0.075482
+hsw_slice,hold_slack_ns,0.062941
 hsw_slice,max_delays_ns,32.692
 hsw_slice,period_ns,7.692
-hsw_slice,power_mw,26.4393
-hsw_slice,setup_slack_ns,0.317231
-hsw_slice,synth_cells,14149
-hsw_slice,timed_endpoints,24833
-hsw_slice,wire_length_um,731336
+hsw_slice,power_mw,25.5059
+hsw_slice,setup_slack_ns,0.332492
+hsw_slice,synth_cells,14409
+hsw_slice,timed_endpoints,25145
+hsw_slice,wire_length_um,747421
 hsw_slice_eco,bench_cycles,26138
 hsw_slice_eco,bench_steady_from_ns,14611
 hsw_slice_eco,bench_steady_to_ns,199219
@@ -33,23 +33,23 @@ hsw_slice_eco,setup_slack_ns,0.314066
 hsw_slice_eco,synth_cells,14188
 hsw_slice_eco,timed_endpoints,24968
 hsw_slice_eco,wire_length_um,750653
-hsw_top,bench_cycles,25075
-hsw_top,bench_steady_from_ns,6427
-hsw_top,bench_steady_to_ns,191035
+hsw_top,bench_cycles,26138
+hsw_top,bench_steady_from_ns,14611
+hsw_top,bench_steady_to_ns,199219
 hsw_top,bench_words_per_kcycle,1000
-hsw_top,cell_area_um2,176628
+hsw_top,cell_area_um2,177748
 hsw_top,core_area_um2,4.50131e+06
 hsw_top,die_area_um2,4.67224e+06
-hsw_top,excepted_endpoints,6210
+hsw_top,excepted_endpoints,3806
 hsw_top,exceptions,40
-hsw_top,hold_slack_ns,0.040533
+hsw_top,hold_slack_ns,0.035058
 hsw_top,max_delays_ns,32.692
 hsw_top,period_ns,7.692
-hsw_top,power_mw,109.507
-hsw_top,setup_slack_ns,1.24805
-hsw_top,synth_cells,6030
-hsw_top,timed_endpoints,17416
-hsw_top,wire_length_um,1.05285e+06
+hsw_top,power_mw,105.755
+hsw_top,setup_slack_ns,1.23814
+hsw_top,synth_cells,6070
+hsw_top,timed_endpoints,15559
+hsw_top,wire_length_um,1.02409e+06
 hsw_top_eco,bench_cycles,26138
 hsw_top_eco,bench_steady_from_ns,14611
 hsw_top_eco,bench_steady_to_ns,199219

@@ -38,9 +38,9 @@ CI, and run at `3666608`. Figures name the runs in `runs/README.rst`.
 
 Open, and listed in the release notes: the 1.5 release steps above; three
 mutants that sign-off's draws leave alive (the top's ingress overwrite compare
-in `u_slice2`, which an own bench catches, and the selector's
-`codeword_read` set on any advance in `u_slice3`, which no bench catches yet;
-the slice's BIST fail flag, which the BIST retest catches); no bench run of a
+in `u_slice2` and the selector's `codeword_read` set at the first advance
+after a restart in `u_slice3`, which own benches catch, and the slice's BIST
+fail flag, which the BIST retest catches); no bench run of a
 branch that is switched away from while it is stopped and whose other branch
 then stops (review row F2); no crosstalk analysis of the clock controller's
 mux select; no density fill in the delivered GDS; and no test pattern
