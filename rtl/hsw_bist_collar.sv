@@ -60,7 +60,7 @@ module hsw_bist_collar (
   logic command_enable;
   logic command_clk;
 
-  assign command_enable = bist_hold | hold | bist_clear | clear_q | en_q
+  assign command_enable = bist_hold | hold | bist_clear | clear_q | en_q | ~rst_n
                           | (|read_a_pipe) | (|read_b_pipe) | (|expect_pipe);
 
   hsw_clock_gate u_gate_command (
@@ -99,7 +99,8 @@ module hsw_bist_collar (
   // BIST_EN has no reset. A core reset turns the enables off at once, and BIST_EN then falls at a
   // clock edge, one cycle after the controller's bist_en, so the macro sees quiet edges on both
   // sides of the change. While en_q is 1 it holds the command gate open, so the reset cannot shut
-  // the gate before BIST_EN has fallen.
+  // the gate before BIST_EN has fallen. The reset holds the gate open as well, so that en_q is
+  // loaded while the reset lasts even from an unknown power-up value.
   always_ff @(posedge command_clk) begin
     en_q <= bist_en;
   end

@@ -88,7 +88,7 @@ module hsw_mbist (
   logic run_enable;
   logic run_clk;
 
-  assign run_enable = start | busy | bist_en;
+  assign run_enable = start | busy | bist_en | ~rst_n;
 
   hsw_clock_gate u_gate_run (
     .clk        (clk),
@@ -213,7 +213,8 @@ module hsw_mbist (
 
   // bist_en has no reset. A core reset returns the sequencer to IDLE, and bist_en follows at the
   // next edge instead of with the reset, so the collars can lower BIST_EN one quiet cycle after
-  // their enables. It holds the gate open until it has fallen.
+  // their enables. It holds the gate open until it has fallen, and the reset holds the gate open
+  // too, so that bist_en is loaded while the reset lasts even from an unknown power-up value.
   always_ff @(posedge run_clk) begin
     bist_en <= phase == ENABLE_WAIT || phase == MARCH || phase == TAIL_ENABLE;
   end
