@@ -107,6 +107,43 @@ foreach order $orders {
   lappend stitched [list [lindex $order 1] $flops]
 }
 
+# No chain ends on a flop without a reset either, so that every scan_out is known while the core
+# is in reset. Such a flop has its reset pin on a tie cell. The last flop of the chain that has a
+# reset, and is no synchronizer's first stage, moves to the end.
+proc has_reset {flop} {
+  set net [[$flop findITerm RESET_B] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return 1
+  }
+  return [expr {![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]}]
+}
+set ordered $stitched
+set stitched {}
+foreach item $ordered {
+  lassign $item domain flops
+  set last [expr {[llength $flops] - 1}]
+  if {![has_reset [lindex $flops $last]]} {
+    set end -1
+    for {set index $last} {$index >= 0} {incr index -1} {
+      set flop [lindex $flops $index]
+      if {[has_reset $flop] && ![string match $::env(SCAN_SYNC_FIRST) [$flop getName]]} {
+        set end $index
+        break
+      }
+    }
+    if {$end < 0} {
+      error "a chain of domain $domain holds no flop with a reset to end on"
+    }
+    set flop [lindex $flops $end]
+    set flops [concat [lreplace $flops $end $end] [list $flop]]
+  }
+  lappend stitched [list $domain $flops]
+}
+
 # scan_in[i] -> SCD ... Q -> SCD ... Q -> scan_out[i]; the tie that held scan_out low goes
 set report [open $::env(REPORTS)/scan_chains.rpt w]
 set chain 0
