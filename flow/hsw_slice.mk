@@ -60,6 +60,12 @@ export PLACE_DENSITY = 0.65
 export PLACE_TIMING_DRIVEN = 1
 export PLACE_SEED = 1
 export PLACE_SETUP_MARGIN = 0.0
+# From placement on, setup slack beyond the repairs' margins goes back into area (tools/pnr_stage.tcl):
+# 1,500 um2 of the slice's cells, with its setup slack at slow still near 0.3 ns.
+export PLACE_SPEND_SLACK = 1
+# The SRAMs' constant pins share tie cells, up to the fanout limit of 8 pins a tie (168 ties down
+# to 24).
+export PLACE_TIE_FANOUT = 8
 export PICTURE_RESOLUTION = 1.0
 
 export ROUTE_CLOCK_LAYERS =

@@ -99,6 +99,8 @@ export PLACE_DENSITY = 0.65
 export PLACE_TIMING_DRIVEN = 0
 export PLACE_SEED = 1
 export PLACE_SETUP_MARGIN = 0.0
+export PLACE_SPEND_SLACK = 0
+export PLACE_TIE_FANOUT =
 export PICTURE_RESOLUTION = 2.0
 
 # Clock nets keep to Metal5 and TopMetal1, apart from the nets at clock pins. The trunks from the

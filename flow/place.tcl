@@ -8,9 +8,67 @@ foreach {layer share} $::env(ROUTE_LAYER_ADJUSTMENTS) {
 # placement again with the chains stitched
 global_placement -incremental {*}[expr {$::env(PLACE_TIMING_DRIVEN) ? "-timing_driven" : ""}] -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 
-# electrical repair, which also builds the buffer tree of scan_en, then setup before the tree
+# electrical repair, which also builds the buffer tree of scan_en
 estimate_parasitics -placement
 repair_design
+
+# Constant pins of the blocks share tie cells, up to PLACE_TIE_FANOUT pins a tie, west to east.
+# repair_design gives each such pin a tie of its own, though a constant net has no timing and
+# the fanout limit allows more. The ties kept are dont_touch, or later repairs split them again.
+if {$::env(PLACE_TIE_FANOUT) ne ""} {
+  proc tie_output {inst} {
+    if {[llength [lmap mterm [[$inst getMaster] getMTerms] {
+      if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} continue
+      set mterm
+    }]]} {
+      return NULL
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        return $iterm
+      }
+    }
+    return NULL
+  }
+  set groups {}
+  foreach inst [$block getInsts] {
+    set output [tie_output $inst]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set loads [lmap iterm [[$output getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set iterm
+    }]
+    if {[llength $loads] != 1 || ![[[[lindex $loads 0] getInst] getMaster] isBlock]} continue
+    dict lappend groups "[[$inst getMaster] getName] [[[lindex $loads 0] getInst] getName]" $inst
+  }
+  set merged 0
+  dict for {kind ties} $groups {
+    set ties [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $ties]
+    for {set first 0} {$first < [llength $ties]} {incr first $::env(PLACE_TIE_FANOUT)} {
+      set shared [lrange $ties $first [expr {$first + $::env(PLACE_TIE_FANOUT) - 1}]]
+      set kept [lindex $shared [expr {[llength $shared] / 2}]]
+      set kept_net [[tie_output $kept] getNet]
+      foreach tie $shared {
+        if {$tie eq $kept} continue
+        set net [[tie_output $tie] getNet]
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $kept_net
+          }
+        }
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $net
+        incr merged
+      }
+      set_dont_touch [get_cells [$kept getName]]
+      set_dont_touch [get_nets [$kept_net getName]]
+    }
+  }
+  puts "tie cells at block pins: $merged merged into others"
+}
+
+# setup before the tree
 repair_timing -setup -setup_margin $::env(PLACE_SETUP_MARGIN)
 detailed_placement
 check_placement -verbose

@@ -9,7 +9,12 @@ global_route -verbose -congestion_report_file $::env(REPORTS)/route_global_conge
 estimate_parasitics -global_routing
 read_constraints
 global_route -start_incremental
-repair_design
+# Electrical repair only where the routes break a slew, load or fanout limit: with none broken,
+# repair_design still split about 110 nets of the slice that met every limit with 0.4 to 6 ns
+# of setup slack.
+if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]} {
+  repair_design
+}
 repair_timing -setup -setup_margin $::env(GROUTE_SETUP_MARGIN)
 repair_hold $::env(CTS_HOLD_MARGIN)
 detailed_placement
