@@ -171,8 +171,9 @@ Scan chains
 ``scan_in[8:0]`` and ``scan_out[8:0]`` are the top's own chains, shifted by
 ``test_clk[0]``. Slice ``c`` has 13 chains, on ``scan_in[9 + 13*c + i]`` and
 ``scan_out[9 + 13*c + i]`` for ``i`` = 0 to 12, shifted by ``test_clk[c+1]``.
-Every chain holds at most 250 flops. The chains are stitched during layout;
-the delivered scan definition file lists their order. Before stitching, the
+Every chain holds at most 250 flops and ends on a flop with a reset, so that
+every ``scan_out`` is known while the core is in reset. The chains are
+stitched during layout; the delivered scan definition file lists their order. Before stitching, the
 RTL ties every ``scan_out`` bit low.
 
 SRAMs in scan test

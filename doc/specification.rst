@@ -590,7 +590,8 @@ Scan
 Chains hold at most 250 flops and stay in one shift group: the top, or one
 slice instance. Flops are ``sg13g2_sdfrbpq_1`` after the scan swap, and clock
 gates are ``sg13g2_slgcp_1`` with the test enable on ``scan_en``. A slice has
-13 chains and the top 9. No chain ends on the first stage of a synchronizer.
+13 chains and the top 9. No chain ends on the first stage of a synchronizer,
+nor on a flop without a reset, so every ``scan_out`` is known in reset.
 Shift-mode port budgets are 25 ns, counted against the test clock of the
 group whose registers the port meets: a slice's ``dm_*``, ``fr_*`` and scan
 bits against ``test_clk[c+1]``, top ports against ``test_clk0``. Like every
@@ -690,8 +691,8 @@ taken into a ``clk`` register with the request).
      - The four terms are the entries' own load terms. The per-slot selects stay.
    * - ``u_bist_collar``
      - command stage, read and expect pipes, ``bist_fail`` (27)
-     - ``bist_hold``, ``bist_clear``, their registered copies, the registered ``bist_en``, or any bit of the three pipes
-     - Outside a BIST run the command bus is constant, so with the gate shut every register already holds its next value. The gate opens on the incoming command, so the clear cycle before ``bist_hold`` rises is taken. The registered ``bist_en`` (``BIST_EN``) has no reset and keeps the gate open until it has fallen.
+     - ``bist_hold``, ``bist_clear``, their registered copies, the registered ``bist_en``, any bit of the three pipes, or the core reset
+     - Outside a BIST run the command bus is constant, so with the gate shut every register already holds its next value. The gate opens on the incoming command, so the clear cycle before ``bist_hold`` rises is taken. The registered ``bist_en`` (``BIST_EN``) has no reset and keeps the gate open until it has fallen. The core reset keeps it open as well, so that ``BIST_EN`` is loaded in reset even from an unknown power-up value.
    * - ``u_bist_collar``, port A and port B (2 gates)
      - read capture registers (32 each)
      - ``read_a_pipe[0]``, ``read_b_pipe[0]``
@@ -714,8 +715,8 @@ taken into a ``clk`` register with the request).
      - the existing load term
    * - ``u_mbist``
      - sequencer and command bus (39)
-     - ``start``, ``busy`` or ``bist_en``
-     - ``busy`` is 1 exactly while the sequencer is out of ``IDLE``, and in ``IDLE`` it waits for ``start``. The command bus holds idle values from the drain phase on. ``bist_en`` has no reset and keeps the gate open until it has fallen after a core reset. The start synchronizer and its acknowledge stay on the free clock.
+     - ``start``, ``busy``, ``bist_en`` or the core reset
+     - ``busy`` is 1 exactly while the sequencer is out of ``IDLE``, and in ``IDLE`` it waits for ``start``. The command bus holds idle values from the drain phase on. ``bist_en`` has no reset and keeps the gate open until it has fallen after a core reset, and the reset keeps the gate open too, so that ``bist_en`` is loaded in reset even from an unknown power-up value. The start synchronizer and its acknowledge stay on the free clock.
 
 The slice has 16 gates and the top 21. Each gate sits in the module of the
 registers that it clocks, and the tree builder places it near them and
@@ -756,7 +757,7 @@ After a core reset every gated register is at its reset value, as in 1.1,
 because the reset is asynchronous and needs no clock, except three groups
 that have no reset. The snapshot registers keep the last snapshot. The
 controller's ``bist_en`` and the collars' ``BIST_EN`` fall at the first and
-second ``clk`` edges in reset, each holding its own gate open while it is 1.
+second ``clk`` edges in reset, each holding its own gate open while it is 1, and the reset holds both gates open while it lasts.
 The first enables after
 a reset are those of 1.1's first loads: the configuration replay opens the
 pending gate with its first ``cfg_wr``, ``apply`` is 1 while ``run`` is 0,
@@ -1181,4 +1182,4 @@ cleared the snapshot registers under an APB read, and the TAP updated on the
 wrong edge. The rules above (sections Ingress, Read side, Selection, Clean
 measurements, Cycle rules, Lock state, Resets, Configuration transfer,
 Counters and snapshot) are those of 1.5. Ports, pins, latencies, ``LAGS`` and
-the throughput are unchanged, and both levels were laid out anew (run r50).
+the throughput are unchanged, and both levels were laid out anew (runs r50 and r52).
