@@ -20,8 +20,7 @@ specification.
 These notes are for release 1.5, which mends seven faults of release 1.4
 seen at the ports, with both levels laid out anew and nothing changed at the
 pins: section Changes in release 1.5 lists what is new for the chip, with the
-figures of run r50. Release 1.5 is signed off on the working build and not
-yet released; release 1.4 (commit ``3666608``) corrects the lock rule
+figures of run r52, which built it from a clean checkout. Release 1.4 (commit ``3666608``) corrects the lock rule
 (specification, section Clean measurements) by an ECO on release 1.3's slice
 layout, and section Changes in release 1.4 lists what it changed, with the
 figures of run r47. Release 1.3 is the 130 MHz speed grade:
@@ -828,6 +827,8 @@ Release 1.5 changes behaviour in corner cases, and nothing at the pins
 - A BIST start from the TAP takes effect at the falling edge of ``tck`` in
   Update-DR, so it also starts when the tester stops ``tck`` low there. The
   instruction is updated at the falling edge in Update-IR.
+- Every scan chain ends on a flop with a reset, so every ``scan_out`` is known
+  while the core is in reset.
 
 .. list-table::
    :header-rows: 1
@@ -838,22 +839,22 @@ Release 1.5 changes behaviour in corner cases, and nothing at the pins
      - run
    * - ports, pins, outline, abstract
      - unchanged (``make check-abstract`` passes on the 1.5 DEFs)
-     - r50
+     - r52
    * - layouts
-     - both levels laid out anew from ``rtl/`` with 1.4's flow, floorplan, pins and constraints; slice 14,409 cells at synthesis, 303,919 um2 of cell area, 54.05% utilization
-     - r50
+     - both levels laid out anew from ``rtl/`` with 1.4's floorplan, pins and constraints; slice 14,419 cells at synthesis, 302,580 um2 of cell area, 53.90% utilization
+     - r52
    * - timing
-     - slice +0.332 ns setup at slow and +0.063 ns hold at fast; the top with the slices' views +1.238 ns and +0.035 ns; FLATROW
-     - r50
+     - slice +0.257 ns setup at slow and +0.078 ns hold at fast; the top with the slices' views +1.073 ns and +0.015 ns; the block flat +0.324 ns setup at slow and +0.062 ns hold at fast
+     - r52
    * - power at the workload
-     - slice 25.51 mW, block 105.76 mW at 130 MHz (budget 27.7 and 119.6)
-     - r50
+     - slice 25.42 mW, block 105.46 mW at 130 MHz (budget 27.7 and 119.6)
+     - r52
    * - scan definitions
-     - new chains from the new layouts (``scan_chains.txt``); chain count, ports and the test protocol are unchanged
-     - r50
+     - new chains from the new layouts (``scan_chains.txt``), at most 212 flops; chain count, ports and the test protocol are unchanged
+     - r52
    * - timing views and hand-off
-     - not yet written for 1.5 (``make handoff`` has not been run on the 1.5 build)
-     - --
+     - written by ``make handoff`` on r52's build and checked by ``make handoff-check``
+     - r52
 
 Changes in release 1.4
 ----------------------

@@ -80,7 +80,7 @@ What changed:
   ``presetn_transfer``, ``apb`` reads with ``rst_n`` falling in the access,
   ``bist`` starts a run with ``tck`` stopped in Update-DR; ``nolock`` is the
   last phase of ``rule``, so the bench keeps twelve runs. Each item's test
-  fails on 1.4's RTL and passes on 1.5's (r50). The model follows the
+  fails on 1.4's RTL and passes on 1.5's (r50, r51). The model follows the
   restated rules.
 - Checks: the four-state bench runs end at the first error, so a failing
   assertion fails the run; the lockstep check of the clock gates compares the
@@ -89,32 +89,52 @@ What changed:
   ``hsw_slice`` and ``hsw_top``; ``runs/signoff.csv`` holds 1.5's rows for
   them in place of 1.3's.
 
-Figures come from run r50: SIGNOFF PASS with ``--record`` on both levels,
-with the goals ``period_ns`` at most 7.692 and ``power_mw`` within the
-budget, and the own checks on the same build.
+The own checks of the first 1.5 build (r51) found four more things to mend
+(``runs/r51_clean_signoff_1p5.rst``):
+
+- The controller's ``bist_en`` and the collars' ``BIST_EN``, which have no
+  reset, each held its own clock gate open, so a four-state simulation never
+  loaded them and the gate-level BIST run saw unknown status. The core reset
+  now holds both gates open too.
+- Two of the top's chains ended on snapshot registers, which have no reset,
+  so ``scan_out[0]`` and ``scan_out[8]`` were unknown in reset. Every chain
+  now ends on a flop with a reset.
+- The slice's utilization came to 54.13 %, over the 52 % target's limit of 2
+  points. Placement and setup repair now give spare slack back for area, the
+  SRAMs' constant pins share tie cells, and global routing repairs only where
+  a limit is broken.
+- Draws of the bench's ``mixed`` run with other seeds failed on three faults
+  of the bench and one of the model, on 1.4's RTL as on 1.5's. They are
+  mended, and seeds 1 to 600 pass.
+
+Release 1.5 is built by commit ``ffcd36c`` and the commits after it, which
+add records and documents only. Figures come from run r52, ``make signoff``
+from a clean checkout of ``ffcd36c``: SIGNOFF PASS with ``--record`` on both
+levels, with the goals ``period_ns`` at most 7.692 and ``power_mw`` within
+the budget, and every own check passing on the same build.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - figure (r50; 1.4's r47 in brackets)
+   * - figure (r52; 1.4's r47 in brackets)
      - hsw_slice
      - hsw_top
    * - sign-off
      - SIGNOFF PASS, 29 checks
      - SIGNOFF PASS, 30 checks
    * - setup slack at slow, 7.692 ns
-     - +0.332 ns (+0.314)
-     - +1.238 ns (+1.248)
+     - +0.257 ns (+0.314)
+     - +1.073 ns (+1.248)
    * - hold slack at fast
-     - +0.063 ns (+0.072)
-     - +0.035 ns (+0.040)
+     - +0.078 ns (+0.072)
+     - +0.015 ns (+0.040)
    * - power at the workload at 130 MHz (goal)
-     - 25.51 mW (at most 27.7)
-     - 105.76 mW (at most 119.6)
+     - 25.42 mW (at most 27.7)
+     - 105.46 mW (at most 119.6)
    * - cell area
-     - 303,919 um2 (300,185)
-     - 177,748 um2 (176,628)
+     - 302,580 um2, 53.90 % (300,185, 53.63 %)
+     - 178,513 um2 (176,628)
    * - mutants caught, control
      - 29 of 30, 20 of 20
      - 28 of 30, 20 of 20
@@ -129,14 +149,15 @@ Runs
    * - run
      - what it gave
    * - r50
-     - Both levels laid out anew from ``rtl/``, SIGNOFF PASS with ``--record`` on both, the own checks on the same build, and each item's test failing on 1.4's RTL and passing on 1.5's (``runs/r50_signoff_1p5.rst``).
+     - Both levels laid out anew from ``rtl/``, SIGNOFF PASS with ``--record`` on both, and each item's test failing on 1.4's RTL and passing on 1.5's; the own checks were lost with the build folder (``runs/r50_signoff_1p5.rst``).
+   * - r51
+     - ``make signoff`` from a clean checkout of r50's tree: SIGNOFF PASS on both, five own checks failed, and draws of ``mixed`` showed the bench's and the model's faults; the mends (``runs/r51_clean_signoff_1p5.rst``).
+   * - r52
+     - ``make signoff`` from a clean checkout of ``ffcd36c``: SIGNOFF PASS with ``--record`` on both, every own check passed; ``signoff run --release`` on both levels and the hand-off with its check and cases on that build (same record).
 
 Known limitations and open items
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Not yet run for 1.5: ``make signoff`` from a clean checkout, ``signoff run
-  --release`` and the hand-off. Until they pass, release 1.4 (``3666608``)
-  is the released one.
 - Mutant survivors: in the top's draw, the ingress's frame-overwrite compare
   in ``u_slice2``, which the own ingress bench catches, and the selector's
   ``codeword_read`` set at the first advance after a restart in ``u_slice3``
@@ -151,9 +172,14 @@ Known limitations and open items
   of the TAP fault that concerns Update-IR does not show at the ports and has
   no test. The test of ``rst_n`` in a BIST run rests on the SRAM wrapper's
   own assertions.
-- ``mixed`` with ``+seed=9``, which is not among the bench's runs, fails in
-  the same way on 1.4's and 1.5's RTL (the switch count of one carrier is 7
-  where the model counts 8); it has not been looked into.
+- The slice's utilization, 53.90 %, is 0.1 point inside the limit of 2
+  points over the 52 % target. The next change that adds cells to the slice
+  needs room found elsewhere or a larger outline.
+- The top's flow does not see the south-edge split: the slices' views time
+  their inputs from the pin, and only the own check holds the top's share.
+  r51's top missed it by 28 ps, and r52's meets it by 0.69 ns.
+- Sign-off's gate-level runs start from random values, so only the own
+  four-state runs show a register that no reset or clock edge loads (r51).
 - Carried from 1.3: the south-edge split errs on the safe side (review row
   S7); the slice's gating checks are not among sign-off's five worst paths of
   a group; no crosstalk analysis of the clock controller's mux select; no

@@ -2,14 +2,96 @@ Starogard-HSW results
 =====================
 
 This document gives the measured results of the routed block of release
-1.4 in functional and shift mode, for chip integration and for the record.
-Release 1.4 corrects the lock rule by an ECO on release 1.3's slice layout,
-at 130 MHz (7.692 ns), with 1.3's outline, pins, abstract and top layout.
-Its figures come from runs r46 (the ECO) and r47, which signed off both
-levels whole and ran the own checks on one build
-(``runs/r47_signoff_1p4.rst``). The sections after it keep the figures of
-release 1.3 (run r42), 1.2.1 (run r36), 1.2 (runs r29 to r31) and 1.1 (runs
-r23, r24 and r26) for comparison.
+1.5 in functional and shift mode, for chip integration and for the record.
+Release 1.5 mends seven faults of 1.4 at the ports, with both levels laid
+out anew from ``rtl/`` at 130 MHz (7.692 ns) inside 1.4's outline, pins and
+abstract. Its figures come from run r52, ``make signoff`` from a clean
+checkout, which signed off both levels whole and ran the own checks on one
+build (``runs/r51_clean_signoff_1p5.rst``). The sections after it keep the
+figures of release 1.4 (runs r46 and r47), 1.3 (run r42), 1.2.1 (run r36),
+1.2 (runs r29 to r31) and 1.1 (runs r23, r24 and r26) for comparison.
+
+Release 1.5
+-----------
+
+.. list-table:: Worst slack of each level, sign-off, r52 (setup / hold in ns)
+   :header-rows: 1
+   :widths: 16 14 70
+
+   * - level
+     - mode
+     - slow / typical / fast
+   * - slice
+     - func
+     - +0.257 / +0.273, +1.604 / +0.153, +2.383 / +0.078
+   * - slice
+     - shift
+     - +20.480 / +0.273, +21.672 / +0.153, +22.363 / +0.078
+   * - slice
+     - capture
+     - +0.340 / +0.273, +1.953 / +0.153, +2.507 / +0.078
+   * - top
+     - func
+     - +1.073 / +0.223, +2.036 / +0.123, +2.560 / +0.065
+   * - top
+     - shift
+     - +4.267 / +0.210, +5.533 / +0.095, +6.228 / +0.015
+   * - top
+     - capture
+     - +1.073 / +0.223, +2.036 / +0.123, +2.560 / +0.065
+
+The slice's worst setup path is ``bist_en`` into the macros' BIST enables,
+and the top's worst hold is a scan input into slice 2 in shift at fast
+(+0.015 ns over the 50 ps margin). The block timed flat (``make check-sta``
+on r52's build): setup +0.324 ns and hold +0.216 ns at slow in func and
+capture, +4.324 ns setup in shift, hold +0.062 ns at fast in every mode.
+Insertion is 1.726 to 2.327 ns at slow (skew 0.601 ns) and 0.737 to
+1.004 ns at fast (0.268 ns) over 12,345 clock pins. The shift groups' edges
+are at least 9.315 ns apart at slow. The top takes at most 2.964 ns of the
+slices' south-edge inputs (budget 3.65 ns) and 2.478 ns of their outputs
+(budget 2.75 ns).
+
+.. list-table:: Physical figures of release 1.5, r52
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - figure
+     - slice
+     - top
+   * - power at the workload at 130 MHz (sign-off, typical corner)
+     - 25.42 mW (goal at most 27.7)
+     - 105.46 mW for the block (goal at most 119.6)
+   * - cells at synthesis, cell area (sign-off)
+     - 14,419, 302,580 um2 (1.4: 14,188, 300,185 um2)
+     - 6,083, 178,513 um2
+   * - hold and delay cells by function
+     - 259 cells, 0.94%
+     - 875 cells, 5.62%
+   * - static drop at the workload (sign-off)
+     - 0.050%
+     - 0.330%
+   * - utilization, routed
+     - 53.90% (limit 54%)
+     -
+   * - whole path's drop at 1.25 times shift load (own)
+     - 0.1452% on the worst path
+     -
+   * - current density, functional / shift (own)
+     - 46.35% / 12.72% of the DC limit, both in the top's grid
+     -
+   * - nets across the slice boundary, worst share of a limit
+     -
+     - 58.9% (capacitance, ``u_slice2/cfg_wdata[6]``)
+   * - antennas across the slice boundary, worst ratio
+     -
+     - 179.78 of 200
+
+The slice's cells grew with the mends by about 230 at synthesis, and three
+flow changes took 2,031 um2 off the routed slice so that it stays within
+the utilization limit (``runs/r51_clean_signoff_1p5.rst``). Not run for 1.5:
+as before, crosstalk on the clock controller's mux select, test pattern
+generation, density fill in the delivered GDS and flat timing at the typical
+corner.
 
 Release 1.4
 -----------

@@ -555,13 +555,33 @@ Each run that decided something has a record beside this file.
    * - r50
      - ``80d9896``
      - both
-     - release 1.5 laid out anew from ``rtl/``; SIGNOFF PASS with ``--record`` on ``hsw_slice`` and ``hsw_top``; own checks; each item's test fails on 1.4's RTL and passes on 1.5's
+     - release 1.5 laid out anew from ``rtl/``; SIGNOFF PASS with ``--record`` on ``hsw_slice`` and ``hsw_top``; own checks started, lost with the build folder; each item's test fails on 1.4's RTL and passes on 1.5's
      - +0.332 slice, +1.238 top
      - 0.000
      - +0.063 slice, +0.035 top
      - --
      - 0
      - 303,919 slice cells, 177,748 top cells; gate-level runs failed from seed 1 before the SRAM wrapper's properties waited for an idle macro
+   * - r51
+     - ``9a2b61c``
+     - both
+     - ``make signoff`` from a clean checkout: SIGNOFF PASS on both with r50's figures; own checks failed (gate-level BIST unknown, ``scan_out`` unknown in reset, share 3.678 ns over 3.65, slice utilization 54.05%, a stale bad input); bench draws of ``mixed`` seeds 1 to 600 failed 21 times on the bench's and model's own faults
+     - +0.332 slice, +1.238 top
+     - 0.000
+     - +0.063 slice, +0.035 top
+     - --
+     - 0
+     - 303,919 slice cells, 177,748 top cells
+   * - r52
+     - ``ffcd36c``
+     - both
+     - ``make signoff`` from a clean checkout, with r51's mends: SIGNOFF PASS with ``--record`` on both, every own check passed; ``signoff run --release`` and the hand-off on that build
+     - +0.257 slice, +1.073 top
+     - 0.000
+     - +0.078 slice, +0.015 top
+     - --
+     - 0
+     - 302,580 slice cells (53.90%), 178,513 top cells
 
 Records: ``r01_first_synthesis.rst`` (r01, r02), ``r03_placement.rst`` (r03),
 ``r04_bench_and_mutants.rst`` (r04, r05, r05b), ``r06_slice_routed.rst``
@@ -572,17 +592,17 @@ Records: ``r01_first_synthesis.rst`` (r01, r02), ``r03_placement.rst`` (r03),
 r33), ``r34_hold_cells_1p2.rst`` (r34, with ``r34_port_hold.tcl``, which writes its table of hold
 paths), ``r35_hold_cells_fix.rst`` (r35), ``r36_signoff_1p2p1.rst`` (r36), ``r37_clean_signoff.rst`` (r37 to
 r39), ``r40_survivor_benches.rst`` (r40), ``r41_trial_130.rst`` (r41, with ``r41_trial_paths.tcl``,
-which lists its path groups), ``r42_signoff_1p3.rst`` (r42 to r45), ``r46_eco_lock_rule.rst`` (r46) and
-``r47_signoff_1p4.rst`` (r47 to r49) and ``r50_signoff_1p5.rst`` (r50). ``signoff.csv`` holds
-the figures of r50 for both levels of 1.5 (rows ``hsw_slice`` and ``hsw_top``, in place of 1.3's
+which lists its path groups), ``r42_signoff_1p3.rst`` (r42 to r45), ``r46_eco_lock_rule.rst`` (r46),
+``r47_signoff_1p4.rst`` (r47 to r49), ``r50_signoff_1p5.rst`` (r50) and ``r51_clean_signoff_1p5.rst``
+(r51, r52). ``signoff.csv`` holds the figures of r52 for both levels of 1.5 (rows ``hsw_slice`` and ``hsw_top``, in place of 1.3's
 r42, which are in its commit ``9299482``) and of r47 for both levels of 1.4
 (rows ``hsw_slice_eco`` and ``hsw_top_eco``, in place of release 1.1's rows of r24), written by ``signoff run ... --record``, against which
 later runs are compared. ``hsw_slice_placed.png`` and ``hsw_top_placed.png`` come from ``make
 run-pictures`` of release 1.0's build; ``r20_routed.png`` is ``make routed-picture`` of r20's
 build, ``r30_routed.png`` and ``r30_slice_routed.png`` are ``make routed-picture`` of r30's
 build, ``r36_routed.png`` and ``r36_slice_routed.png`` of r36's, ``r42_routed.png`` and
-``r42_slice_routed.png`` of r42's, and ``hsw_top_routed.png``, ``r50_routed.png`` and
-``r50_slice_routed.png`` of r50's,
+``r42_slice_routed.png`` of r42's, ``r50_routed.png`` and ``r50_slice_routed.png`` of r50's, and
+``hsw_top_routed.png``, ``r52_routed.png`` and ``r52_slice_routed.png`` of r52's,
 each shrunk with ImageMagick; ``r23_eco_region.png`` was made by
 the ECO picture target of release 1.1, shrunk the same way, and ``r46_eco_region.png`` by ``make
 eco-picture LEVEL=hsw_slice`` of r46's build. ``release_1.3.sha256`` holds the checksums of r43's

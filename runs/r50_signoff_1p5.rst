@@ -78,7 +78,11 @@ The flow met every group at 7.692 ns on both levels (final reports: slice
    note: survivor 5 (all): rtl/hsw_bist_collar.sv:185: u_bist_collar.bist_fail[0] stuck at 0
    note: survivor 0 (all): rtl/hsw_ingress.sv:274: 'frame_distance == INDEX_W'(DESC_DEPTH)' stuck at 0, in the logic of u_slice2.u_ingress_div.frame_overwrite
    note: survivor 11 (all): rtl/hsw_select.sv:143: u_slice3.u_egress.codeword_start stuck at 1 in 'codeword_read <= 1'b1;', in the logic of u_slice3.u_select.codeword_read
-OWNCHECKS
+
+The project's own checks were started on this build, but the build folder
+was lost at a restart of the machine before they ended, so r50 has no own
+check results. Run r51 built the same tree again from a clean checkout and
+ran them (``r51_clean_signoff_1p5.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -111,7 +115,6 @@ OWNCHECKS
    * - mutants, top and slice (control)
      - 28 of 30, 29 of 30 (20 and 20 of 20)
      - 28 of 30, 29 of 30 (20 and 20 of 20)
-FIGTABLE
 
 The slice's synthesis grew by 221 cells and 20 registers (2,725 to 2,745):
 the gap marks (16), ``gap_due`` (2), ``frame_ripe`` (2) and ``frame_fresh``
@@ -136,5 +139,5 @@ The restart-wait mutant's patch of that case no longer applied to the new
 selector and was moved onto the wait's new condition; the bench still fails
 on it with the same eight problems.
 
-Not run for 1.5: ``make signoff`` from a clean checkout, ``signoff run
---release``, ``make handoff`` and its check.
+Not run on this build: the own checks (see above), ``make signoff`` from a
+clean checkout, ``signoff run --release``, ``make handoff`` and its check.

@@ -20,14 +20,15 @@ lowered `BIST_EN` against the macro's rule, `presetn` in a configuration
 transfer wrote reset values into slice 0, a core reset cleared the snapshot
 registers under an APB read, and the TAP updated on the rising edge.
 `rtl/` holds the whole RTL of 1.5, and both levels are laid out anew from it
-with release 1.4's flow, outline, pins and constraints, because the ECO
-script can't change resets, clock edges or the FIFO's width. Both levels are
-signed off on the working build: `signoff run` ends in SIGNOFF PASS on
-`hsw_slice` and `hsw_top` with `--record`, with the goals `period_ns` at most
-7.692 and `power_mw` within the budget, and the own checks pass on the same
-build (r50). `make signoff` from a clean checkout, the release run and the
-hand-off have not been run for 1.5, so release 1.4 (commit `3666608`) stays
-the released one. `signoff/pending` is empty.
+with release 1.4's outline, pins and constraints, because the ECO script
+can't change resets, clock edges or the FIFO's width. `make signoff` from a
+clean checkout of `ffcd36c` passed (r52): SIGNOFF PASS on `hsw_slice` and
+`hsw_top` with `--record`, with the goals `period_ns` at most 7.692 and
+`power_mw` within the budget, and every own check on the same build. On that
+build `signoff run --release` passes on both levels, and the hand-off passes
+its check and cases (r52). The commits after `ffcd36c` add r52's records and
+documents only.
+`signoff/pending` is empty.
 
 Release 1.4 is commit `3666608` (runs r46 to r49), release 1.3 commit
 `9299482`, release 1.2.1 commit `b3fd1b7`, release 1.2 commit `e7d4a39`,
@@ -36,43 +37,44 @@ from its own commit. Release 1.4's ECO patches and scripts stay in `eco/`
 (with `signoff/*_eco.toml` and `designs/*_eco.json`), outside the build and
 CI, and run at `3666608`. Figures name the runs in `runs/README.rst`.
 
-Open, and listed in the release notes: the 1.5 release steps above; three
-mutants that sign-off's draws leave alive (the top's ingress overwrite compare
-in `u_slice2` and the selector's `codeword_read` set at the first advance
-after a restart in `u_slice3`, which own benches catch, and the slice's BIST
-fail flag, which the BIST retest catches); no bench run of a
-branch that is switched away from while it is stopped and whose other branch
-then stops (review row F2); no crosstalk analysis of the clock controller's
-mux select; no density fill in the delivered GDS; and no test pattern
-generation.
+Open, and listed in the release notes: three mutants that sign-off's draws
+leave alive (the top's ingress overwrite compare in `u_slice2` and the
+selector's `codeword_read` set at the first advance after a restart in
+`u_slice3`, which own benches catch, and the slice's BIST fail flag, which the
+BIST retest catches); no bench run of a branch that is switched away from
+while it is stopped and whose other branch then stops (review row F2); the
+top's flow does not see the south-edge split, which only the own check holds
+(r51 missed it by 28 ps); the slice at 53.90% is 0.1 point inside the
+utilization limit; no crosstalk analysis of the clock controller's mux
+select; no density fill in the delivered GDS; and no test pattern generation.
 
 | target (specification) | measured | run |
 |---|---|---|
-| a branch locks only on a window of words that both branches delivered, with no outage between its frame start and the one that applies it | bench run `rule` (start-up, windows over zeros and over dry buffers, returns) fails on 1.3's RTL and passes on 1.4's; the egress bench with headers that agree with 0 fails on 1.3 and passes on 1.4 | r47 |
-| ECO on 1.3's routed slice with every other 1.3 cell unmoved, top layout kept | 81 cells added (15 scan flops), 2 dead gates removed; sign-off's frozen check passes on both levels; ECO'd slice equal to the 1.4 RTL (eqcheck) | r46, r47 |
-| core clock 130 MHz (7.692 ns) at slow, 5% OCV, setup uncertainty 0.261 ns | slice: setup +0.314 ns (the macro read); top with the slices' views: +1.248 ns; block flat: +0.310 ns in func and capture, +4.418 ns in shift | r47 |
-| hold 50 ps, at slow and fast in every mode | slice +0.072 ns at fast; top +0.040 ns (shift, fast); block flat +0.055 ns at fast, +0.202 ns at slow | r47 |
-| functional power at the workload within release 1.2's budget, at 130 MHz | slice 25.36 mW (goal at most 27.7); block 105.16 mW (goal at most 119.6) | r47 |
-| south-edge split of the period (3.65 ns in, 2.75 ns out to the top) | top's share flat: 3.251 ns in, 2.397 ns out | r47 |
-| one word per branch per cycle, pointer update in one cycle, five cycles to the framer | `words_per_kcycle` 1000; the RTL change is off the pointer update, and the egress keeps its four stages | r47 |
-| slice about 15,000 cells, `LAGS` 32 to 64 | 14,188 at synthesis of the 1.4 RTL (`LAGS` = 34), 13,587 logic cells in sign-off's count | r47 |
-| outline, pins and abstract of 1.3 (about 1.5:1, slice utilization 52%, channels under 40 um) | unchanged (`make check-abstract`); slice 53.63% routed; 30.66 um channels | r47 |
-| chains of at most 250 flops, one group each | 61 chains, at most 217 flops; all shift through at gate level, zero-delay and with SDF at slow and fast, and capture at speed gives the zero-delay unload | r47 |
-| insertion at most 4.6 ns, skew 0.7 ns, flat over the block | 2.227 ns and 0.618 ns at slow, 0.952 ns and 0.261 ns at fast | r47 |
-| shift edges at least 6 ns apart | 9.337 ns at slow | r47 |
-| hold buffers under 8% of cell area, by cell function | slice 0.97%, top 5.11% | r47 |
-| static IR within 2% at 1.25 times load (0.6% in a slice, 1.0% taps to slices) | sign-off at the workload: slice 0.037%, top 0.325%; own check at 1.25 times shift load: 0.1442% on the worst whole path | r47 |
-| current density under 70% of the DC limit | 46.26% at functional load (TopVia2 at a north tap), 12.83% in shift | r47 |
-| antennas across the slice boundary (own check, strict deck) | worst 178.49 of 200, no violation | r47 |
-| bench, twelve runs; coverage at least 90% | all pass at 7.692 ns; top 99.897% of lines, 99.746% of branches | r47 |
-| mutants: 26 of 30, 14 of 20 in control | top 28 of 30 and 20 of 20; slice 29 of 30 and 20 of 20 (bench of `095dd4b`) | r47 |
+| whole codewords, none skipped or repeated, across fragments, restarts and a selected branch that returns; `BIST_EN`, `presetn`, snapshot and TAP rules at the ports | bench run `stops` (six phases), `bist` (tck stopped in Update-DR, `rst_n` in a run), `resets` (`presetn` in a transfer) and `apb` (`rst_n` in a read) fail on 1.4's RTL and pass on 1.5's | r50, r51 |
+| a branch locks only on a window of words that both branches delivered, with no outage between its frame start and the one that applies it | bench run `rule`; the egress bench with headers that agree with 0 | r52 |
+| core clock 130 MHz (7.692 ns) at slow, 5% OCV, setup uncertainty 0.261 ns | slice: setup +0.257 ns (`bist_en` to the macro); top with the slices' views: +1.073 ns; block flat: +0.324 ns in func and capture, +4.324 ns in shift | r52 |
+| hold 50 ps, at slow and fast in every mode | slice +0.078 ns at fast; top +0.015 ns (shift, fast, `scan_in[40]`); block flat +0.062 ns at fast, +0.216 ns at slow | r52 |
+| functional power at the workload within release 1.2's budget, at 130 MHz | slice 25.42 mW (goal at most 27.7); block 105.46 mW (goal at most 119.6) | r52 |
+| south-edge split of the period (3.65 ns in, 2.75 ns out to the top) | top's share flat: 2.964 ns in, 2.478 ns out | r52 |
+| one word per branch per cycle, pointer update in one cycle, five cycles to the framer | `words_per_kcycle` 1000; the pop now follows the pointer's next value beside the one-cycle update, and the egress keeps its four stages | r52 |
+| slice about 15,000 cells, `LAGS` 32 to 64 | 14,419 at synthesis of the 1.5 RTL (`LAGS` = 34), 13,850 logic cells in sign-off's count | r52 |
+| outline, pins and abstract of 1.3 (about 1.5:1, slice utilization 52%, channels under 40 um) | unchanged (`make check-abstract`); slice 53.90% routed (limit 54%); 30.66 um channels | r52 |
+| chains of at most 250 flops, one group each | 61 chains, at most 212 flops, each ending on a flop with a reset; all shift through at gate level, zero-delay and with SDF at slow and fast, and capture at speed gives the zero-delay unload | r52 |
+| insertion at most 4.6 ns, skew 0.7 ns, flat over the block | 2.327 ns and 0.601 ns at slow, 1.004 ns and 0.268 ns at fast | r52 |
+| shift edges at least 6 ns apart | 9.315 ns at slow | r52 |
+| hold buffers under 8% of cell area, by cell function | slice 0.94%, top 5.62% | r52 |
+| static IR within 2% at 1.25 times load (0.6% in a slice, 1.0% taps to slices) | sign-off at the workload: slice 0.050%, top 0.330%; own check at 1.25 times shift load: 0.1452% on the worst whole path | r52 |
+| current density under 70% of the DC limit | 46.35% at functional load (TopVia2 at a north tap), 12.72% in shift | r52 |
+| antennas across the slice boundary (own check, strict deck) | worst 179.78 of 200, no violation | r52 |
+| bench, twelve runs; coverage at least 90% | all pass at 7.692 ns, and `mixed` with seeds 1 to 600; top 99.901% of lines, 99.758% of branches | r51, r52 |
+| mutants: 26 of 30, 14 of 20 in control | top 28 of 30 and 20 of 20; slice 29 of 30 and 20 of 20 | r52 |
 
 RTL freeze: the RTL was frozen from commit `71a1740`, release 1.2's, and
 built release 1.3 unchanged. Release 1.4 changed it only by `eco/rtl.patch`
 (the lock rule, 15 flops, no port), made as an ECO on 1.3's routed slice
 (r46). Release 1.5 holds 1.4's change and its own mends in `rtl/` (items in
 `doc/release_notes.rst`, no port changed), and both levels were laid out anew
-(r50). 1.2 changed release 1.1's RTL only by the clock gates (power record
+(r50, and with the mends of r51 in r52). 1.2 changed release 1.1's RTL only by the clock gates (power record
 r28); the clock-gating section of `doc/specification.rst` says which
 registers, which enable and why the outcome is unchanged.
 
