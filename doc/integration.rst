@@ -20,7 +20,9 @@ specification.
 These notes are for release 1.5, which mends seven faults of release 1.4
 seen at the ports, with both levels laid out anew and nothing changed at the
 pins: section Changes in release 1.5 lists what is new for the chip, with the
-figures of run r52, which built it from a clean checkout. Release 1.4 (commit ``3666608``) corrects the lock rule
+figures of run r52, which built it from a clean checkout. Release 1.5 is
+commit ``1b73fc9``, which run r53 built from a clean checkout with the same
+figures. Release 1.4 (commit ``3666608``) corrects the lock rule
 (specification, section Clean measurements) by an ECO on release 1.3's slice
 layout, and section Changes in release 1.4 lists what it changed, with the
 figures of run r47. Release 1.3 is the 130 MHz speed grade:

@@ -107,11 +107,13 @@ The own checks of the first 1.5 build (r51) found four more things to mend
   of the bench and one of the model, on 1.4's RTL as on 1.5's. They are
   mended, and seeds 1 to 600 pass.
 
-Release 1.5 is built by commit ``ffcd36c`` and the commits after it, which
-add records and documents only. Figures come from run r52, ``make signoff``
-from a clean checkout of ``ffcd36c``: SIGNOFF PASS with ``--record`` on both
-levels, with the goals ``period_ns`` at most 7.692 and ``power_mw`` within
-the budget, and every own check passing on the same build.
+Figures come from run r52, ``make signoff`` from a clean checkout of
+``ffcd36c``: SIGNOFF PASS with ``--record`` on both levels, with the goals
+``period_ns`` at most 7.692 and ``power_mw`` within the budget, and every own
+check passing on the same build. ``make signoff`` from a clean checkout of
+``1b73fc9``, which adds r52's records and documents to ``ffcd36c``, gave the
+same figures (r53), with the release run and the hand-off on that build.
+Release 1.5 is commit ``1b73fc9``; the commits after it change records only.
 
 .. list-table::
    :header-rows: 1
@@ -154,6 +156,8 @@ Runs
      - ``make signoff`` from a clean checkout of r50's tree: SIGNOFF PASS on both, five own checks failed, and draws of ``mixed`` showed the bench's and the model's faults; the mends (``runs/r51_clean_signoff_1p5.rst``).
    * - r52
      - ``make signoff`` from a clean checkout of ``ffcd36c``: SIGNOFF PASS with ``--record`` on both, every own check passed; ``signoff run --release`` on both levels and the hand-off with its check and cases on that build (same record).
+   * - r53
+     - ``make signoff`` from a clean checkout of ``1b73fc9``: passed with r52's figures (``signoff.csv`` unchanged); on its build ``signoff run --release`` on both levels and the hand-off with its check and cases pass (``runs/r51_clean_signoff_1p5.rst``).
 
 Known limitations and open items
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,5 +1,5 @@
-r51 and r52: make signoff of release 1.5 from clean checkouts
-=============================================================
+r51 to r53: make signoff of release 1.5 from clean checkouts
+============================================================
 
 r51: the tree of r50, from a clean checkout
 -------------------------------------------
@@ -158,6 +158,33 @@ retest catches, and the top's ingress overwrite compare in ``u_slice2`` and
 selector's ``codeword_read`` in ``u_slice3``, which the own survivor benches
 catch (``make check-survivors`` and its case passed in the own checks).
 
-Not run: ``make signoff`` again from a clean checkout of the commit that
-holds r52's records; crosstalk on the clock controller's mux select; density
-fill; test pattern generation.
+Not run: crosstalk on the clock controller's mux select; density fill; test
+pattern generation.
+
+r53: release 1.5 from a clean checkout of 1b73fc9
+-------------------------------------------------
+
+A clean clone of ``1b73fc9``, which adds r52's records and documents to
+``ffcd36c``, with an empty ``build/`` and an empty ``HOME``, ran ``make
+signoff`` in 67 minutes (06:57 to 08:04 UTC). ``--record`` left
+``runs/signoff.csv`` as committed (``git diff`` empty), so every recorded
+figure of both levels came out as in r52. On that build ``signoff run
+--release`` ran on both levels, then ``make handoff``, ``handoff-check`` and
+``handoff-cases``:
+
+::
+
+   SIGNOFF PASS hsw_slice: 29 passed; not applicable: frozen, rebuilt, levels, faults, record   (--record)
+   SIGNOFF PASS hsw_top: 30 passed; not applicable: frozen, rebuilt, faults, record   (--record)
+   own checks passed
+   make signoff passed
+   SIGNOFF PASS hsw_slice: 30 passed; not applicable: frozen, rebuilt, levels, faults   (--release, record 19 of 19)
+   SIGNOFF PASS hsw_top: 31 passed; not applicable: frozen, rebuilt, faults   (--release, record 19 of 19)
+   handoff-check: PASS   (hand-off of release 1.5, 24 files in MANIFEST.sha256)
+   make handoff-cases: passed, each of its five bad hand-offs refused
+
+Own-check figures read on r53's build, the same as r52's: flat hold at fast
++0.062 ns and at slow +0.216 ns in func; the top's south-edge share 2.964 ns
+in (``u_slice3``) and 2.478 ns out (``u_slice2``) against 3.65 and 2.75 ns.
+The sign-off notes name the same mutant survivors as r52. Release 1.5 is
+commit ``1b73fc9``.

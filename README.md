@@ -26,8 +26,11 @@ clean checkout of `ffcd36c` passed (r52): SIGNOFF PASS on `hsw_slice` and
 `hsw_top` with `--record`, with the goals `period_ns` at most 7.692 and
 `power_mw` within the budget, and every own check on the same build. On that
 build `signoff run --release` passes on both levels, and the hand-off passes
-its check and cases (r52). The commits after `ffcd36c` add r52's records and
-documents only.
+its check and cases (r52). `make signoff` from a clean checkout of
+`1b73fc9`, which holds r52's records, passed again with the same figures
+(`--record` left `runs/signoff.csv` unchanged), and on its build the release
+run and the hand-off pass (r53). Release 1.5 is commit `1b73fc9` (runs r50 to
+r53); the commits after it add records only.
 `signoff/pending` is empty.
 
 Release 1.4 is commit `3666608` (runs r46 to r49), release 1.3 commit
