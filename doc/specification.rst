@@ -345,6 +345,13 @@ follows them.
 - A skip moves the pointer by two, or by one when the buffer holds a single
   word (the next measurement corrects it). A repeat reads the word at the
   pointer and holds the pointer.
+- A word that arrives at a buffer that held 511 words at the start of the
+  cycle overflows it, even when the read side reads that buffer or loads its
+  pointer in the same cycle. Without a load the oldest word is dropped and a
+  read in that cycle takes the word after it, so the pointer moves one word
+  further; a load sets the pointer, and the word still counts as an overflow.
+  The first advance after a restart is such a cycle for the other branch
+  when its buffer filled up during the wait.
 - A coarse step loads the latest frame start and reads it in the same
   advance. It needs a current frame start and no overflow of that branch in
   the same cycle.
