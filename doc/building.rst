@@ -129,7 +129,7 @@ also once on a bad input that it must reject:
    * - ``power-split POWER_SPLIT_RUN=...``
      - a sign-off power run by class, unit and register group (a report; its case is a table with a short row)
    * - ``check-survivors``, ``check-survivors-case``
-     - own benches for the mutants that sign-off's bench leaves alive (two of the top, one of the slice), on the RTL and on a copy with each mutant
+     - own benches for mutants of the top that sign-off's draws left alive (since r54 sign-off's bench also catches the selector's ``codeword_read`` mutant), on the RTL and on a copy with each mutant
 
 ``make check-survivors`` runs three benches in the four-state simulator. One
 drives a single ingress unit, first under the demodulator input rules and

@@ -158,15 +158,44 @@ Runs
      - ``make signoff`` from a clean checkout of ``ffcd36c``: SIGNOFF PASS with ``--record`` on both, every own check passed; ``signoff run --release`` on both levels and the hand-off with its check and cases on that build (same record).
    * - r53
      - ``make signoff`` from a clean checkout of ``1b73fc9``: passed with r52's figures (``signoff.csv`` unchanged); on its build ``signoff run --release`` on both levels and the hand-off with its check and cases pass (``runs/r51_clean_signoff_1p5.rst``).
+   * - r54
+     - The bench phase ``restart_overflow`` and the model's rule for a word at a full buffer: every run passes on 1.5's RTL, ``stops`` fails with the overflow push reversed; ``make signoff`` from a clean checkout of ``1e613e1`` passed with r52's figures (``signoff.csv`` unchanged), and on its build ``signoff run --release`` on both levels and the hand-off with its check and cases pass (``runs/r54_overflow_phase.rst``).
+
+The bench after release 1.5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The commits after ``1b73fc9`` change no RTL and no layout. An overflow push
+that moved the read pointer back instead of on
+(``tests/cases/mutant_overflow_push_back.patch``) passed all twelve bench
+runs of ``6ff81e9``. By the specification's bound on the highest fill, a buffer within the interface's rules overflows only while the read
+side holds with it full, as during a wait for a restart, and only the
+correlator reads a pushed pointer before a load replaces it (an argument, not
+an exhaustive search). The last phase of run ``stops``,
+``restart_overflow``, has diversity overflow 128 to 219 times while each
+slice waits, with coarse alignment off, and checks the peak of three windows
+over its buffer after the restart against the model's. It found that the
+model and the RTL differed on a word that arrives at a buffer that held 511
+words in a cycle that also reads it: the RTL drops the oldest word and reads
+the one after it. The specification's Cycle rules now state that rule and
+the model follows it. With the phase the sign-off bench also catches the
+selector's ``codeword_read`` mutant in ``u_slice3``, whose phase writes a
+``FILL_TARGET`` other than the default before the first restart; the top's
+draw catches 29 of 30 (r54).
 
 Known limitations and open items
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - Mutant survivors: in the top's draw, the ingress's frame-overwrite compare
-  in ``u_slice2``, which the own ingress bench catches, and the selector's
-  ``codeword_read`` set at the first advance after a restart in ``u_slice3``
-  which the own select bench catches with a ``FILL_TARGET`` raised between a restart and the first codeword; in the slice's, the collar's ``bist_fail[0]``, which the
-  own BIST retest catches.
+  in ``u_slice2``, which the own ingress bench catches; in the slice's, the
+  collar's ``bist_fail[0]``, which the own BIST retest catches. The
+  selector's ``codeword_read`` mutant in ``u_slice3``, a survivor of r52's
+  draw, fails the phase ``restart_overflow`` since r54, and the own select
+  bench still runs on it.
+- The model cannot see, at a frame start, whether a word arrives at the
+  other branch's full buffer in that cycle, which blocks a coarse step; a
+  stimulus that reaches that case fails as too close to a timing-dependent
+  event; none of r54's runs, ``mixed`` with seeds 1 to 600 among them,
+  reaches it.
 - No bench run places review row F2's sequence (a branch switched away from
   while stopped, then the other branch stopping); the RTL clears the lock on
   the level of the running flag.

@@ -93,6 +93,14 @@ as before, crosstalk on the clock controller's mux select, test pattern
 generation, density fill in the delivered GDS and flat timing at the typical
 corner.
 
+The bench after 1.5 (r54) adds the phase ``restart_overflow`` to run
+``stops``: diversity overflows 128 to 219 times while each slice waits for a
+restart, and the peaks of three windows over its buffer after the restart
+match the model's. With it, sign-off's draw on the top catches 29 of 30
+mutants (the ingress's frame-overwrite compare in ``u_slice2`` survives), and
+``make signoff`` from a clean checkout of ``1e613e1`` gave every figure
+above again.
+
 Release 1.4
 -----------
 

@@ -592,6 +592,16 @@ Each run that decided something has a record beside this file.
      - --
      - 0
      - SIGNOFF PASS on both, ``signoff.csv`` unchanged; own checks passed; release runs 30 and 31 checks, ``record`` 19 of 19; hand-off check and cases pass; 3,990 s
+   * - r54
+     - ``1e613e1``
+     - both
+     - the bench phase ``restart_overflow`` and the model's overflow rule; ``make signoff`` from a clean checkout
+     - +0.257 slice, +1.073 top
+     - 0.000
+     - +0.078 slice, +0.015 top
+     - --
+     - 0
+     - SIGNOFF PASS on both, ``signoff.csv`` unchanged; own checks passed; top mutants 29 of 30; release runs 30 and 31 checks, ``record`` 19 of 19; hand-off check and cases pass; 8,074 s
 
 Records: ``r01_first_synthesis.rst`` (r01, r02), ``r03_placement.rst`` (r03),
 ``r04_bench_and_mutants.rst`` (r04, r05, r05b), ``r06_slice_routed.rst``
@@ -603,8 +613,8 @@ r33), ``r34_hold_cells_1p2.rst`` (r34, with ``r34_port_hold.tcl``, which writes 
 paths), ``r35_hold_cells_fix.rst`` (r35), ``r36_signoff_1p2p1.rst`` (r36), ``r37_clean_signoff.rst`` (r37 to
 r39), ``r40_survivor_benches.rst`` (r40), ``r41_trial_130.rst`` (r41, with ``r41_trial_paths.tcl``,
 which lists its path groups), ``r42_signoff_1p3.rst`` (r42 to r45), ``r46_eco_lock_rule.rst`` (r46),
-``r47_signoff_1p4.rst`` (r47 to r49), ``r50_signoff_1p5.rst`` (r50) and ``r51_clean_signoff_1p5.rst``
-(r51 to r53). ``signoff.csv`` holds the figures of r52 for both levels of 1.5 (rows ``hsw_slice`` and ``hsw_top``, in place of 1.3's
+``r47_signoff_1p4.rst`` (r47 to r49), ``r50_signoff_1p5.rst`` (r50), ``r51_clean_signoff_1p5.rst``
+(r51 to r53) and ``r54_overflow_phase.rst`` (r54). ``signoff.csv`` holds the figures of r52 for both levels of 1.5 (rows ``hsw_slice`` and ``hsw_top``, in place of 1.3's
 r42, which are in its commit ``9299482``) and of r47 for both levels of 1.4
 (rows ``hsw_slice_eco`` and ``hsw_top_eco``, in place of release 1.1's rows of r24), written by ``signoff run ... --record``, against which
 later runs are compared. ``hsw_slice_placed.png`` and ``hsw_top_placed.png`` come from ``make

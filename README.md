@@ -30,7 +30,12 @@ its check and cases (r52). `make signoff` from a clean checkout of
 `1b73fc9`, which holds r52's records, passed again with the same figures
 (`--record` left `runs/signoff.csv` unchanged), and on its build the release
 run and the hand-off pass (r53). Release 1.5 is commit `1b73fc9` (runs r50 to
-r53); the commits after it add records only.
+r53). The commits after it change no RTL and no layout: they add records,
+and the bench phase `restart_overflow`, which checks where overflow pushes
+leave a read pointer, with the reference model's rule for a word that
+arrives at a full buffer in a cycle that also reads it. `make signoff` from a
+clean checkout of `1e613e1`, which holds them, passed with the same figures,
+and on its build the release run and the hand-off pass (r54).
 `signoff/pending` is empty.
 
 Release 1.4 is commit `3666608` (runs r46 to r49), release 1.3 commit
@@ -40,11 +45,10 @@ from its own commit. Release 1.4's ECO patches and scripts stay in `eco/`
 (with `signoff/*_eco.toml` and `designs/*_eco.json`), outside the build and
 CI, and run at `3666608`. Figures name the runs in `runs/README.rst`.
 
-Open, and listed in the release notes: three mutants that sign-off's draws
-leave alive (the top's ingress overwrite compare in `u_slice2` and the
-selector's `codeword_read` set at the first advance after a restart in
-`u_slice3`, which own benches catch, and the slice's BIST fail flag, which the
-BIST retest catches); no bench run of a branch that is switched away from
+Open, and listed in the release notes: two mutants that sign-off's draws
+leave alive (the top's ingress overwrite compare in `u_slice2`, which an own
+bench catches, and the slice's BIST fail flag, which the BIST retest
+catches); no bench run of a branch that is switched away from
 while it is stopped and whose other branch then stops (review row F2); the
 top's flow does not see the south-edge split, which only the own check holds
 (r51 missed it by 28 ps); the slice at 53.90% is 0.1 point inside the
@@ -53,7 +57,8 @@ select; no density fill in the delivered GDS; and no test pattern generation.
 
 | target (specification) | measured | run |
 |---|---|---|
-| whole codewords, none skipped or repeated, across fragments, restarts and a selected branch that returns; `BIST_EN`, `presetn`, snapshot and TAP rules at the ports | bench run `stops` (six phases), `bist` (tck stopped in Update-DR, `rst_n` in a run), `resets` (`presetn` in a transfer) and `apb` (`rst_n` in a read) fail on 1.4's RTL and pass on 1.5's | r50, r51 |
+| whole codewords, none skipped or repeated, across fragments, restarts and a selected branch that returns; `BIST_EN`, `presetn`, snapshot and TAP rules at the ports | bench run `stops` (its first six phases), `bist` (tck stopped in Update-DR, `rst_n` in a run), `resets` (`presetn` in a transfer) and `apb` (`rst_n` in a read) fail on 1.4's RTL and pass on 1.5's | r50, r51 |
+| a word that arrives at a full buffer drops the oldest word and pushes the read pointer on by one | bench run `stops`, phase `restart_overflow`: with 128 to 219 overflows in a wait for a restart, each slice's peak over the pushed buffer matches the model's after three windows; fails with the push reversed | r54 |
 | a branch locks only on a window of words that both branches delivered, with no outage between its frame start and the one that applies it | bench run `rule`; the egress bench with headers that agree with 0 | r52 |
 | core clock 130 MHz (7.692 ns) at slow, 5% OCV, setup uncertainty 0.261 ns | slice: setup +0.257 ns (`bist_en` to the macro); top with the slices' views: +1.073 ns; block flat: +0.324 ns in func and capture, +4.324 ns in shift | r52 |
 | hold 50 ps, at slow and fast in every mode | slice +0.078 ns at fast; top +0.015 ns (shift, fast, `scan_in[40]`); block flat +0.062 ns at fast, +0.216 ns at slow | r52 |
@@ -69,8 +74,8 @@ select; no density fill in the delivered GDS; and no test pattern generation.
 | static IR within 2% at 1.25 times load (0.6% in a slice, 1.0% taps to slices) | sign-off at the workload: slice 0.050%, top 0.330%; own check at 1.25 times shift load: 0.1452% on the worst whole path | r52 |
 | current density under 70% of the DC limit | 46.35% at functional load (TopVia2 at a north tap), 12.72% in shift | r52 |
 | antennas across the slice boundary (own check, strict deck) | worst 179.78 of 200, no violation | r52 |
-| bench, twelve runs; coverage at least 90% | all pass at 7.692 ns, and `mixed` with seeds 1 to 600; top 99.901% of lines, 99.758% of branches | r51, r52 |
-| mutants: 26 of 30, 14 of 20 in control | top 28 of 30 and 20 of 20; slice 29 of 30 and 20 of 20 | r52 |
+| bench, twelve runs; coverage at least 90% | all pass at 7.692 ns, and `mixed` with seeds 1 to 600; top 99.901% of lines, 99.758% of branches | r54 |
+| mutants: 26 of 30, 14 of 20 in control | top 29 of 30 and 20 of 20; slice 29 of 30 and 20 of 20 | r54 |
 
 RTL freeze: the RTL was frozen from commit `71a1740`, release 1.2's, and
 built release 1.3 unchanged. Release 1.4 changed it only by `eco/rtl.patch`
